@@ -72,7 +72,10 @@ module ec_core_regs (
   localparam logic [9:0] ADDR_WIN_DATA0    = 10'h081;
   localparam logic [9:0] ADDR_WIN_DATA1    = 10'h082;
 
-  localparam logic [7:0] SWEEPS_DEFAULT = 8'd32;
+  localparam logic [3:0] LMS_SHIFT_DEFAULT   = 4'd7;
+  localparam logic [3:0] TRACK_SHIFT_DEFAULT = 4'd9;
+  localparam logic [7:0] TRACK_HYST_DEFAULT  = 8'd16;
+  localparam logic [7:0] SWEEPS_DEFAULT      = 8'd32;
 
   logic        committed;
   logic [9:0]  window_addr;
@@ -173,9 +176,9 @@ module ec_core_regs (
       ec_enable     <= 1'b0;
       lms_enable    <= 1'b0;
       track_enable  <= 1'b0;
-      lms_shift     <= 4'd8;
-      track_shift   <= 4'd8;
-      track_hyst    <= 8'd32;
+      lms_shift     <= LMS_SHIFT_DEFAULT;
+      track_shift   <= TRACK_SHIFT_DEFAULT;
+      track_hyst    <= TRACK_HYST_DEFAULT;
       sweeps        <= SWEEPS_DEFAULT;
       window_addr   <= '0;
       window_target <= '0;
