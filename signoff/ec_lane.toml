@@ -1,0 +1,42 @@
+include = "signoff/ec_lane.limits.toml"
+design = "designs/ec_lane.json"
+
+[files]
+synth = "build/flow/ec_lane/results/1_synth.v"
+def = "build/flow/ec_lane/results/6_final.def"
+gds = "build/flow/ec_lane/results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_lane_shift.sdc"]
+
+# PORTS
+# Every lane port is registered on both sides. Of the period, the top keeps 60% for its
+# clock-to-output and the wire along the lane stack, and the lane 40% for its wire and setup,
+# counted from the mean clock arrival at the lane's registers.
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the lane's flops are swapped for scan flops after the floorplan and stitched after global placement"
