@@ -233,7 +233,8 @@ module ec_core_regs (
   end
 
   // INDIRECT WINDOW
-  // A WIN_DATA1 write and the high half of a fetch share one register.
+  // A WIN_DATA1 write and the high half of a bank fetch share one register.
+  // The capture RAMs are 32 bits wide and leave it as it is.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_busy <= 1'b0;
@@ -253,7 +254,7 @@ module ec_core_regs (
         win_wdata   <= {window_high, access_wdata};
       end else if (window_busy && win_ack) begin
         window_busy <= 1'b0;
-        if (!win_write && !win_err) begin
+        if (!win_write && !win_err && win_target >= 3'd2) begin
           window_high <= win_rdata[63:32];
         end
       end else if (write_ok && access_addr == ADDR_WIN_DATA1) begin
