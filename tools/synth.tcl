@@ -1,0 +1,50 @@
+# LIBRARIES AND TECHNOLOGY
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+set_dont_use -quiet $::env(SYNTH_DONT_USE)
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# SOURCES
+set read_args [list -top $::env(SYNTH_TOP) -include [file dirname [lindex $::env(SYNTH_FILES) 0]]]
+foreach parameter [split [string trim $::env(SYNTH_PARAMS)]] {
+  if {$parameter ne ""} {
+    lappend read_args -parameter $parameter
+  }
+}
+foreach module [split [string trim $::env(SYNTH_BLACKBOXES)]] {
+  if {$module ne ""} {
+    lappend read_args -blackbox $module
+  }
+}
+read_rtl {*}$read_args {*}$::env(SYNTH_FILES)
+
+# SETTINGS
+# Flat names use the layout's divider, so that one SDC serves every stage.
+set_flatten_separator /
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_thread_count $::env(SYNTH_THREADS)
+
+# CONSTRAINTS
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir [file dirname $sdc] $sdc
+}
+
+# BUILD
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# RESULTS
+set reports $::env(SYNTH_REPORTS)
+file mkdir $reports
+report_results > $reports/synth_results.txt
+report_cell_usage > $reports/synth_cells.txt
+report_cell_usage -flat > $reports/synth_cells_flat.txt
+report_estimate -path_count 4 > $reports/synth_estimate.txt
+report_memories > $reports/synth_memories.txt
+write_register_record $reports/synth_registers.tsv
+write_netlist $::env(SYNTH_OUT)
