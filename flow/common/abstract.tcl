@@ -1,0 +1,39 @@
+# Timing view and LEF abstract of a placed level, for the one corner that CORNERS names.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+# The view carries the block's own clock insertion, not the source latency of its SDC.
+set_clock_latency -source 0 [all_clocks]
+
+set corner [lindex $::env(CORNERS) 0]
+set name $::env(DESIGN_NAME)
+write_timing_model -corner $corner -library_name ${name}_$corner $::env(VIEWS_DIR)/${name}_$corner.lib
+
+# ABSTRACT
+# TopMetal1 holds only the supply straps, which are pins, so its blanket obstruction is
+# dropped: the parent's TopMetal1 straps run over those pins and join them there.
+set lef $::env(VIEWS_DIR)/$name.lef
+write_abstract_lef -bloat_occupied_layers $lef
+set file [open $lef]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set in_obstruction 0
+set skip 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+    set skip 0
+  } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skip [expr {$layer eq "TopMetal1"}]
+  }
+  if {!$skip} {
+    lappend kept $line
+  }
+}
+set file [open $lef w]
+puts -nonewline $file [join $kept \n]
+close $file

@@ -1,0 +1,33 @@
+TOP_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(TOP_SCRIPTS)/../common/platform.mk
+
+export DESIGN_NAME = sentosa_ec
+export DESIGN_NICKNAME = sentosa_ec
+export SDC_FILE = $(FLOW_SDC)
+export VERILOG_FILES = $(FLOW_NETLIST)
+
+# MACROS
+CAPTURE_RAM = RM_IHPSG13_1P_1024x32_c2_bm_bist
+DELAY_RAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_VIEWS)/ec_lane.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CAPTURE_RAM).gds $(SRAM_DIR)/gds/$(DELAY_RAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/ec_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_RAM)_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/$(DELAY_RAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/ec_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_RAM)_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(DELAY_RAM)_typ_1p20V_25C.lib
+
+# FLOORPLAN
+include $(FLOW_OUTLINE)
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/pins.tcl
+export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/lane_straps.tcl
+export FLOORPLAN_REGIONS = $(TOP_SCRIPTS)/regions.tcl
+
+# The clock mux's synchronizers and enable flops stay plain flops, off the chains.
+export SCAN_EXCLUDE = u_clk_mux/*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62

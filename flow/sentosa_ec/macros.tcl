@@ -1,0 +1,43 @@
+# MACRO PLACEMENT
+# Every SRAM has its pins on its south edge and stays in R0, so its pins face south. The lanes
+# keep R0 too, with their ports on the west edge facing the lane port column.
+source $::env(FLOORPLAN_REGIONS)
+set fp [floorplan_geometry]
+set channel [dict get $fp channel]
+
+proc place_block {inst x y} {
+  place_macro -macro_name [$inst getName] -location [list [snap_to $x 0.48] [snap_to $y 0.42]] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# LANES
+# Stacked against the east edge from the south, one channel apart.
+set y [dict get $fp ymin]
+foreach lane [macros_matching *u_lane*] {
+  place_block $lane [expr {[dict get $fp xmax] - [dict get $fp lane_width]}] $y
+  set y [expr {$y + [dict get $fp lane_height] + $channel}]
+}
+
+# CAPTURE RAMS
+# Side by side against the north edge, the reference RAM to the west.
+set capture_rx [one_macro *u_cap_rx*]
+set capture_ref [one_macro *u_cap_ref*]
+set width [microns [[$capture_rx getMaster] getWidth]]
+place_block $capture_rx [expr {[dict get $fp xmax] - $width}] [dict get $fp capture_bottom]
+place_block $capture_ref [dict get $fp boundary] [dict get $fp capture_bottom]
+
+# DELAY LINE
+# Across the strip's east boundary, just north of the live path.
+set delay [one_macro *u_delay*]
+set width [microns [[$delay getMaster] getWidth]]
+set x [expr {max([dict get $fp xmin] + $channel, [dict get $fp boundary] - $width / 2)}]
+place_block $delay $x [dict get $fp delay_bottom]
+
+if {[dict get $fp delay_top] + $channel > [dict get $fp capture_bottom]} {
+  utl::error FLW 922 [format "delay line (top %.1f) and capture RAMs (bottom %.1f) collide: the column is short by %.1f um" \
+    [dict get $fp delay_top] [dict get $fp capture_bottom] \
+    [expr {[dict get $fp delay_top] + $channel - [dict get $fp capture_bottom]}]]
+}
+utl::info FLW 923 [format "column %.1f um, strip %.1f um, lanes top %.1f, delay line %.1f to %.1f, capture RAMs from %.1f" \
+  [dict get $fp column] [expr {[dict get $fp boundary] - [dict get $fp xmin]}] [dict get $fp lanes_top] \
+  [dict get $fp delay_bottom] [dict get $fp delay_top] [dict get $fp capture_bottom]]

@@ -1,0 +1,74 @@
+# FLOORPLAN GEOMETRY
+# Shared by the macro and pin scripts. All figures are in microns.
+#   west strip   live path, delay line, APB registers (north-west), lane port column (south)
+#   east column  lanes stacked from the south edge, capture RAMs side by side on the north edge
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap_to {value step} {
+  return [expr {round(floor($value / $step + 1e-9) * $step * 1000) / 1000.0}]
+}
+
+proc macros_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc one_macro {pattern} {
+  set found [macros_matching $pattern]
+  if {[llength $found] != 1} {
+    utl::error FLW 921 "expected one macro matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc floorplan_geometry {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set geometry [dict create \
+    xmin [microns [$core xMin]] ymin [microns [$core yMin]] xmax [microns [$core xMax]] ymax [microns [$core yMax]]]
+  dict set geometry channel 40.0
+
+  # The column holds the two capture RAMs side by side, with at least 870 um in all.
+  set capture [one_macro *u_cap_ref*]
+  set lanes [macros_matching *u_lane*]
+  set lane_width [microns [[[lindex $lanes 0] getMaster] getWidth]]
+  set lane_height [microns [[[lindex $lanes 0] getMaster] getHeight]]
+  set capture_width [microns [[$capture getMaster] getWidth]]
+  set capture_height [microns [[$capture getMaster] getHeight]]
+  set column [expr {max(870.0, 2 * $capture_width + 36.0, $lane_width)}]
+  dict set geometry column $column
+  dict set geometry boundary [expr {[dict get $geometry xmax] - $column}]
+  dict set geometry lane_width $lane_width
+  dict set geometry lane_height $lane_height
+  dict set geometry lanes [llength $lanes]
+  dict set geometry lanes_top [expr {[dict get $geometry ymin] + [llength $lanes] * $lane_height \
+    + ([llength $lanes] - 1) * [dict get $geometry channel]}]
+  dict set geometry capture_bottom [expr {[dict get $geometry ymax] - $capture_height}]
+
+  # The delay line sits on the lane stack, across the strip's boundary; the live path lies
+  # south of it in the strip, centred on the converter pins.
+  set delay [one_macro *u_delay*]
+  set delay_height [microns [[$delay getMaster] getHeight]]
+  dict set geometry delay_bottom [expr {[dict get $geometry lanes_top] + [dict get $geometry channel]}]
+  dict set geometry delay_top [expr {[dict get $geometry delay_bottom] + $delay_height}]
+
+  set live_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match u_live/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      set live_area [expr {$live_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set strip [expr {[dict get $geometry boundary] - [dict get $geometry xmin]}]
+  set live_height [expr {max(100.0, $live_area / (0.6 * $strip))}]
+  dict set geometry live_area $live_area
+  dict set geometry live_centre [expr {[dict get $geometry delay_bottom] - 20.0 - $live_height / 2}]
+  return $geometry
+}
