@@ -28,11 +28,19 @@ set_flatten_separator /
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  if {$::env(SYNTH_KEEP) eq "all"} {
+    set_keep_hierarchy -all
+  } else {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+  }
+}
 set_thread_count $::env(SYNTH_THREADS)
 
 # CONSTRAINTS
+# An SDC reads files beside it; SYNTH_SDC_DIR adds the folder of a helper that it sources.
 foreach sdc $::env(SYNTH_SDC) {
-  read_sdc -read_dir [file dirname $sdc] $sdc
+  read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 }
 
 # BUILD
