@@ -1,13 +1,29 @@
 # Timing view and LEF abstract of a placed level, for the one corner that CORNERS names.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+set corner [lindex $::env(CORNERS) 0]
+set name $::env(DESIGN_NAME)
+
+# The ports' driving cells are left out, because the view would count the clock port's
+# driver into every arc; the parent's own drivers take their place.
+set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set sdc $::env(VIEWS_DIR)/${name}_$corner.sdc
+set copy [open $sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # The view carries the block's own clock insertion, not the source latency of its SDC.
 set_clock_latency -source 0 [all_clocks]
 
-set corner [lindex $::env(CORNERS) 0]
-set name $::env(DESIGN_NAME)
 write_timing_model -corner $corner -library_name ${name}_$corner $::env(VIEWS_DIR)/${name}_$corner.lib
 
 # ABSTRACT
