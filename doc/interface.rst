@@ -348,7 +348,7 @@ These registers are answered without the handshake and stay readable while the c
 
 Unlisted bits read 0 and are ignored on write. STATUS is sampled through two-flop synchronizers, so it follows the mux and the core by two or three pclk cycles. CORE_RESET reads 1 after rst_n until the core has left reset, and stays 1 while the selected source does not run.
 
-IRQ_STATUS bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as the clear of its bit sets it again. An event reaches IRQ_STATUS two to four pclk cycles after the core raises it, and irq follows one pclk cycle after IRQ_STATUS. Events of one kind closer than 16 clk_core cycles may merge into one.
+IRQ_STATUS bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as the clear of its bit sets it again. An event reaches IRQ_STATUS two to four pclk cycles after the core raises it, and irq follows one pclk cycle after IRQ_STATUS. Events of one kind closer than 16 clk_core cycles may merge into one. Events are taken only once STATUS.CORE_RESET has been clear for two pclk cycles, so clearing the core's event state in a reset never raises a bit.
 
 Core registers
 ~~~~~~~~~~~~~~

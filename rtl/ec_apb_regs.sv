@@ -39,9 +39,14 @@ module ec_apb_regs #(
   logic [2:0]                      irq_status;
   logic [2:0]                      irq_enable;
   logic [2:0]                      irq_events;
+  logic [1:0]                      core_up;       // core out of reset one and two cycles ago
   logic [$clog2(HOLD_CYCLES)-1:0]  hold;
 
-  assign irq_events = {event_ident_error, event_track_limit, event_commit};
+  // Events count only once the core has been out of reset for two cycles.
+  // A toggle that the core reset clears can reach this domain one cycle
+  // after CORE_RESET falls, and it must not raise an interrupt.
+  assign irq_events = {event_ident_error, event_track_limit, event_commit}
+                      & {3{!core_reset && core_up[0] && core_up[1]}};
 
   // READ AND DECODE
   always_comb begin
@@ -94,10 +99,12 @@ module ec_apb_regs #(
   // An event in the same cycle as a write-one-to-clear of its bit wins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      core_up    <= '0;
       irq_status <= '0;
       irq_enable <= '0;
       irq        <= 1'b0;
     end else begin
+      core_up <= {core_up[0], !core_reset};
       if (reg_write && word == ADDR_IRQ_STATUS) begin
         irq_status <= (irq_status & ~pwdata[2:0]) | irq_events;
       end else begin
