@@ -32,6 +32,19 @@ endef
 write_def = $(1) ODB_FILE=$(2)/$(3).odb DEF_FILE=$(2)/$(3).def RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
   RUN_LOG_NAME_STEM=$(3)_def run
 
+# $(call place_reports,flow,results,stage,report folder,block lefs) times a placed stage and
+# draws its layout and its global-route congestion.
+define place_reports
+$(1) REPORT_DB=$(2)/$(3).odb REPORT_SDC=$(2)/2_floorplan.sdc REPORT_DIR=$(4) \
+  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=$(3)_report run
+$(PYTHON) $(FLOW_ROOT)/flow/common/congestion_png.py --def $(2)/$(3).def --lef $(5) \
+  --report $(4)/congestion.rpt --output $(4)/congestion.png
+TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5)' PICTURE_DEF=$(2)/$(3).def \
+  PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+  $(VIEW_EXE) -exit -no_splash $(FLOW_ROOT)/flow/common/picture.tcl > $(4)/picture.log 2>&1
+endef
+VIEW_EXE ?= openroad
+
 # LANE
 LANE_VARIANT ?= base
 LANE_WORK = $(FLOW_BUILD)/ec_lane/$(LANE_VARIANT)
@@ -41,10 +54,11 @@ LANE_VIEWS = $(LANE_WORK)/views
 LANE_FLOW = $(call stock_flow,ec_lane,$(LANE_WORK),$(LANE_SDC),$(LANE_RESULTS))
 LANE_CONFIG = $(wildcard $(FLOW_ROOT)/flow/ec_lane/*) $(FLOW_SCRIPTS)
 
-.PHONY: synth-lane place-lane abstract-lane
+.PHONY: synth-lane place-lane abstract-lane report-lane
 synth-lane: $(LANE_RESULTS)/1_2_yosys.v
 place-lane: $(LANE_RESULTS)/3_place.def
 abstract-lane: $(LANE_VIEWS)/ec_lane_slow.lib
+report-lane: $(LANE_WORK)/place_reports/layout.png
 
 $(LANE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize,ec_lane,$(RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
@@ -60,6 +74,9 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/outline.mk
 $(LANE_RESULTS)/3_place.def: $(LANE_RESULTS)/3_place.odb
 	$(call write_def,$(LANE_FLOW),$(LANE_RESULTS),2_floorplan)
 	$(call write_def,$(LANE_FLOW),$(LANE_RESULTS),3_place)
+
+$(LANE_WORK)/place_reports/layout.png: $(LANE_RESULTS)/3_place.def $(FLOW_ROOT)/flow/common/report_place.tcl
+	$(call place_reports,$(LANE_FLOW),$(LANE_RESULTS),3_place,$(LANE_WORK)/place_reports,$(SRAM_DIR)/lef/$(BANK).lef)
 
 # Each corner's timing view is written in a session of its own, since a session that holds
 # several corners writes the slow clock-to-output into every view.
@@ -81,10 +98,12 @@ TOP_SYNTH_LIBS = $(STD_SLOW_LIB) $(wildcard $(LANE_VIEWS)/ec_lane_slow.lib) \
 TOP_SYNTH_LEFS = $(STD_LEFS) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
   $(wildcard $(LANE_VIEWS)/ec_lane.lef)
 
-.PHONY: synth-top place-top check-top
+.PHONY: synth-top place-top check-top report-top
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
 place-top: $(TOP_RESULTS)/3_3_place_gp.def
 check-top: $(TOP_WORK)/checks.ok
+report-top: $(TOP_WORK)/place_reports/layout.png
+TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_VIEWS)/ec_lane.lef
 
 $(TOP_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(LANE_VIEWS)/ec_lane_slow.lib
 	$(call synthesize,sentosa_ec,$(RTL_FILES),LANES=$(LANES),ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
@@ -101,6 +120,9 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/outline.
 $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),2_floorplan)
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),3_3_place_gp)
+
+$(TOP_WORK)/place_reports/layout.png: $(TOP_RESULTS)/3_3_place_gp.def $(FLOW_ROOT)/flow/common/report_place.tcl
+	$(call place_reports,$(TOP_FLOW),$(TOP_RESULTS),3_3_place_gp,$(TOP_WORK)/place_reports,$(TOP_BLOCK_LEFS))
 
 # Placement checks: unconstrained endpoints, constraints that match nothing, illegal macros
 # and unconnected supplies each fail the target.

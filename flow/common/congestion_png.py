@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Draw the global router's congestion report over the die and its macros as a PNG."""
+
+import argparse
+import os
+import re
+import struct
+import zlib
+
+
+def read_def(path):
+    """Return the die box and the placed blocks' boxes (in um) of a DEF."""
+    units = 1000.0
+    die = None
+    components = []
+    with open(path) as text:
+        body = text.read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", body)
+    if match:
+        units = float(match.group(1))
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+    if match:
+        die = [int(value) / units for value in match.groups()]
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", body, re.S | re.M)
+    for entry in re.finditer(r"- (\S+) (\S+) .*?\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)",
+                             section.group(1) if section else ""):
+        components.append((entry.group(2), int(entry.group(3)) / units, int(entry.group(4)) / units))
+    return die, components
+
+
+def read_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as text:
+            body = text.read()
+        for macro in re.finditer(r"MACRO (\S+)(.*?)END \1", body, re.S):
+            if re.search(r"CLASS BLOCK", macro.group(2)):
+                size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
+                if size:
+                    sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def read_congestion(path):
+    """Return (overflow, box) of each congested gcell; the router writes no report without any."""
+    boxes = []
+    if not os.path.exists(path):
+        return boxes
+    with open(path) as text:
+        body = text.read()
+    for entry in re.finditer(r"usage:(\d+) congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", body):
+        overflow = int(entry.group(2))
+        boxes.append((overflow, *(float(entry.group(k)) for k in range(3, 7))))
+    return boxes
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--width", type=int, default=400)
+    args = parser.parse_args()
+
+    die, components = read_def(args.def_file)
+    sizes = read_sizes(args.lef)
+    boxes = read_congestion(args.report)
+    scale = args.width / (die[2] - die[0])
+    height = int(round((die[3] - die[1]) * scale))
+    pixels = [[0x10, 0x10, 0x30] * args.width for _ in range(height)]
+
+    def fill(x0, y0, x1, y1, colour):
+        left = max(0, int((x0 - die[0]) * scale))
+        right = min(args.width, max(left + 1, int((x1 - die[0]) * scale)))
+        top = max(0, height - int((y1 - die[1]) * scale))
+        bottom = min(height, max(top + 1, height - int((y0 - die[1]) * scale)))
+        for row in range(top, bottom):
+            pixels[row][3 * left:3 * right] = colour * (right - left)
+
+    for master, x, y in components:
+        if master in sizes:
+            w, h = sizes[master]
+            fill(x, y, x + w, y + h, [0x60, 0x60, 0x70])
+    # Overflow of one track is orange, two or more red.
+    for overflow, x0, y0, x1, y1 in boxes:
+        fill(x0, y0, x1, y1, [0xFF, 0x30, 0x20] if overflow >= 2 else [0xFF, 0xA0, 0x20])
+    write_png(args.output, args.width, height, pixels)
+    print(f"{len(boxes)} congested gcells drawn")
+
+
+if __name__ == "__main__":
+    main()
