@@ -421,39 +421,100 @@ module sentosa_ec #(
   );
 
   // IDENTIFICATION
+  logic [143:0]           lane_operand_bus;
+  logic [LANES-1:0][22:0] lane_command;
+  logic [LANES-1:0][63:0] lane_result;
+  logic [LANES-1:0]       lane_result_valid;
+
   ec_ident #(.LANES(LANES)) u_ident (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .smp_ref_i     (smp_ref_i),
-    .smp_ref_q     (smp_ref_q),
-    .smp_ref_valid (smp_ref_valid),
-    .smp_rx_i      (smp_rx_i),
-    .smp_rx_q      (smp_rx_q),
-    .smp_rx_valid  (smp_rx_valid),
-    .cmd_start     (cmd_start),
-    .cmd_abort     (cmd_abort),
-    .sweeps        (sweeps),
-    .mode_change   (mode_change),
-    .win_req       (win_req),
-    .win_write     (win_write),
-    .win_target    (win_target),
-    .win_addr      (win_addr),
-    .win_wdata     (win_wdata),
-    .win_ack       (win_ack),
-    .win_err       (win_err),
-    .win_rdata     (win_rdata),
-    .busy          (busy),
-    .phase         (phase),
-    .found_delay   (found_delay),
-    .peak          (peak),
-    .ident_cycles  (ident_cycles),
-    .ident_error   (ident_error),
-    .commit        (commit),
-    .commit_b      (commit_b),
-    .commit_w_i    (commit_w_i),
-    .commit_w_q    (commit_w_q)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .smp_ref_i         (smp_ref_i),
+    .smp_ref_q         (smp_ref_q),
+    .smp_ref_valid     (smp_ref_valid),
+    .smp_rx_i          (smp_rx_i),
+    .smp_rx_q          (smp_rx_q),
+    .smp_rx_valid      (smp_rx_valid),
+    .cmd_start         (cmd_start),
+    .cmd_abort         (cmd_abort),
+    .sweeps            (sweeps),
+    .mode_change       (mode_change),
+    .win_req           (win_req),
+    .win_write         (win_write),
+    .win_target        (win_target),
+    .win_addr          (win_addr),
+    .win_wdata         (win_wdata),
+    .win_ack           (win_ack),
+    .win_err           (win_err),
+    .win_rdata         (win_rdata),
+    .busy              (busy),
+    .phase             (phase),
+    .found_delay       (found_delay),
+    .peak              (peak),
+    .ident_cycles      (ident_cycles),
+    .ident_error       (ident_error),
+    .commit            (commit),
+    .commit_b          (commit_b),
+    .commit_w_i        (commit_w_i),
+    .commit_w_q        (commit_w_q),
+    .lane_operand_bus  (lane_operand_bus),
+    .lane_command      (lane_command),
+    .lane_result       (lane_result),
+    .lane_result_valid (lane_result_valid)
   );
+
+  // LANES
+  // The lanes' scan segments join the chains when they are stitched.
+  ec_lane u_lane0 (
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (1'b0),
+    .scan_out     (),
+    .operand_bus  (lane_operand_bus),
+    .command      (lane_command[0]),
+    .result       (lane_result[0]),
+    .result_valid (lane_result_valid[0])
+  );
+
+  ec_lane u_lane1 (
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (1'b0),
+    .scan_out     (),
+    .operand_bus  (lane_operand_bus),
+    .command      (lane_command[1]),
+    .result       (lane_result[1]),
+    .result_valid (lane_result_valid[1])
+  );
+
+  ec_lane u_lane2 (
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (1'b0),
+    .scan_out     (),
+    .operand_bus  (lane_operand_bus),
+    .command      (lane_command[2]),
+    .result       (lane_result[2]),
+    .result_valid (lane_result_valid[2])
+  );
+
+  if (LANES > 3) begin : g_lane3
+    ec_lane u_lane3 (
+      .clk          (clk_core),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .scan_in      (1'b0),
+      .scan_out     (),
+      .operand_bus  (lane_operand_bus),
+      .command      (lane_command[3]),
+      .result       (lane_result[3]),
+      .result_valid (lane_result_valid[3])
+    );
+  end
 
   // TEST
   assign scan_out = '0;
