@@ -337,7 +337,7 @@ These registers are answered without the handshake and stay readable while the c
      - [2]
      - IDENT_ERROR
      - 0
-     - the identification engine ended an identification without a commit
+     - ABORT or a mode change ended an identification before its commit
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -453,7 +453,7 @@ Core registers
      - [15:8]
      - FOUND_DELAY
      - 0
-     - coupling delay found by the last lag search
+     - coupling delay D found by the last lag search, in samples
    * - 0x10C
      - SWEEPS
      - RW
