@@ -205,7 +205,7 @@ The block leaves reset in this order once rst_n rises:
    * - core registers leave reset
      - at the second rising edge of clk_core after that
    * - STATUS.CORE_RESET reads 0
-     - two or three pclk edges later, 200 ns at most with either source
+     - two or three pclk edges later, within 210 ns of rst_n rising with either source
 
 presetn acts from the second pclk edge after it falls and ends at the second pclk edge after it rises. A transfer whose setup phase ends in the synchronizer's delay after presetn rises is taken in its access phase, one cycle later than usual.
 

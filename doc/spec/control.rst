@@ -60,7 +60,7 @@ The interlock holds only if CLK_SEL stays put long enough. If it changes back be
 Test muxes and modes
 ~~~~~~~~~~~~~~~~~~~~
 
-``u_test_mux_core`` and ``u_test_mux_apb`` (ec_clk_test_mux) each hold one hand-placed sg13g2_mux2_1, ``u_mux``, with the functional clock on A0, scan_clk on A1 and scan_mode on S. The core mux takes the output of ``u_clk_mux`` and gives clk_core. The APB mux takes pclk and gives clk_apb.
+``u_test_mux_core`` and ``u_test_mux_apb`` (ec_clk_test_mux) each hold one hand-instantiated sg13g2_mux2_1, ``u_mux``, with the functional clock on A0, scan_clk on A1 and scan_mode on S. The core mux takes the output of ``u_clk_mux`` and gives clk_core. The APB mux takes pclk and gives clk_apb.
 
 .. list-table::
    :header-rows: 1
