@@ -26,5 +26,5 @@ endef
 
 # PLACE AND ROUTE
 # The stock flow runs every stage in the router, which reads the flow's own scripts and hooks.
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_REPORT_HOOK=$(TOOLS_DIR)/failing_paths.tcl
 PNR_RUN = $(PNR_EXE) -exit -no_splash
