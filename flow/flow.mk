@@ -14,11 +14,15 @@ BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 CAPTURE_RAM := RM_IHPSG13_1P_1024x32_c2_bm_bist
 DELAY_RAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
-RTL_FILES ?= $(FLOW_ROOT)/rtl/ec_pkg.sv $(filter-out %/ec_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+# Packages are read first, the shared one ahead of the others.
+RTL_PACKAGES = $(FLOW_ROOT)/rtl/ec_pkg.sv $(filter-out %/ec_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*_pkg.sv)))
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 LANE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func.sdc
 TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a.sdc
 FLOW_SCRIPTS := $(wildcard $(FLOW_ROOT)/flow/common/*)
 
+# The SDC files source their neighbours, so the flow gets a one-line SDC that sources the
+# constraints where they stand.
 # The stock flow's stages are run by their unconditional targets; this file decides
 # what needs running. The netlist and its SDC are marked old so that the stock flow
 # never tries to synthesize them itself.
@@ -63,7 +67,7 @@ report-lane: $(LANE_WORK)/place_reports/layout.png
 $(LANE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize,ec_lane,$(RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
 	  $(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,$(LANE_SDC),$@,$(LANE_WORK)/synth)
-	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	echo 'source $(LANE_SDC)' > $(LANE_RESULTS)/1_2_yosys.sdc
 
 $(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/flow/common/outline.py
 	$(PYTHON) $(FLOW_ROOT)/flow/common/outline.py lane --cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $@
@@ -108,7 +112,7 @@ TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM)
 $(TOP_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(LANE_VIEWS)/ec_lane_slow.lib
 	$(call synthesize,sentosa_ec,$(RTL_FILES),LANES=$(LANES),ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
 	  $(TOP_SDC),$@,$(TOP_WORK)/synth)
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	echo 'source $(TOP_SDC)' > $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_WORK)/outline.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/flow/common/outline.py
 	$(PYTHON) $(FLOW_ROOT)/flow/common/outline.py top --lanes $(LANES) --cells $(TOP_WORK)/synth/synth_cells_flat.txt \
