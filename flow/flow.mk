@@ -44,7 +44,7 @@ $(1) REPORT_DB=$(2)/$(3).odb REPORT_SDC=$(2)/2_floorplan.sdc REPORT_DIR=$(4) \
 $(PYTHON) $(FLOW_ROOT)/flow/common/congestion_png.py --def $(2)/$(3).def --lef $(5) \
   --report $(4)/congestion.rpt --output $(4)/congestion.png
 TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5)' PICTURE_DEF=$(2)/$(3).def \
-  PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+  PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
   $(VIEW_EXE) -exit -no_splash $(FLOW_ROOT)/flow/common/picture.tcl > $(4)/picture.log 2>&1
 endef
 VIEW_EXE ?= openroad

@@ -99,7 +99,7 @@ def main():
     for overflow, x0, y0, x1, y1 in boxes:
         fill(x0, y0, x1, y1, [0xFF, 0x30, 0x20] if overflow >= 2 else [0xFF, 0xA0, 0x20])
     write_png(args.output, args.width, height, pixels)
-    print(f"{len(boxes)} congested gcells drawn")
+    print(f"{len(boxes)} congested gcells, total overflow {sum(box[0] for box in boxes)}")
 
 
 if __name__ == "__main__":

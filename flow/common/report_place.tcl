@@ -28,4 +28,4 @@ if {[info exists ::env(PNR_REPORT_HOOK)] && $::env(PNR_REPORT_HOOK) ne ""} {
 }
 
 # CONGESTION
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
