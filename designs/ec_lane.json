@@ -1,73 +1,25 @@
 {
   "top": "ec_lane",
-  "files": [
-    "rtl/ec_pkg.sv",
-    "rtl/ec_clock_gate.sv"
-  ],
+  "files": ["rtl/ec_pkg.sv", "rtl/ec_lane_pkg.sv", "rtl/ec_clock_gate.sv", "rtl/ec_lane.sv", "rtl/ec_lane_scale.sv", "rtl/ec_sram_1p_256x64.sv"],
   "inc": [],
   "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 9.765625
-    }
+    {"port": "clk", "period_ns": 9.765625, "target_ns": 9.765625}
   ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "sentosa_ec_tb",
-    "files": [
-      "rtl/ec_apb.sv",
-      "rtl/ec_apb_regs.sv",
-      "rtl/ec_clk_mux.sv",
-      "rtl/ec_clk_test_mux.sv",
-      "rtl/ec_core_regs.sv",
-      "rtl/ec_cubic_kernel.sv",
-      "rtl/ec_delay_line.sv",
-      "rtl/ec_farrow.sv",
-      "rtl/ec_handshake_core.sv",
-      "rtl/ec_handshake_pclk.sv",
-      "rtl/ec_live.sv",
-      "rtl/ec_live_control.sv",
-      "rtl/ec_lms.sv",
-      "rtl/ec_reset_sync.sv",
-      "rtl/ec_sram_2p_256x32.sv",
-      "rtl/ec_subtract.sv",
-      "rtl/ec_sync.sv",
-      "rtl/ec_sync_toggle.sv",
-      "rtl/ec_taps.sv",
-      "rtl/ec_tracker.sv",
-      "rtl/ec_window.sv",
-      "rtl/sentosa_ec.sv",
-      "tb/ec_tb_pkg.sv",
-      "tb/ec_tb_apb_master.sv",
-      "tb/ec_tb_clock.sv",
-      "tb/ec_tb_converter.sv",
-      "tb/ec_tb_edge_checker.sv",
-      "tb/ec_tb_output_monitor.sv",
-      "tb/ec_tb_watchdog.sv",
-      "tb/sentosa_ec_tb.sv"
-    ],
+    "files": ["rtl/ec_apb.sv", "rtl/ec_apb_regs.sv", "rtl/ec_clk_mux.sv", "rtl/ec_clk_test_mux.sv", "rtl/ec_core_regs.sv", "rtl/ec_cubic_basis.sv", "rtl/ec_cubic_kernel.sv", "rtl/ec_delay_line.sv", "rtl/ec_farrow.sv", "rtl/ec_handshake_core.sv", "rtl/ec_handshake_pclk.sv", "rtl/ec_ident_round_shift.sv", "rtl/ec_live.sv", "rtl/ec_live_control.sv", "rtl/ec_lms.sv", "rtl/ec_reset_sync.sv", "rtl/ec_sram_1p_1024x32.sv", "rtl/ec_sram_2p_256x32.sv", "rtl/ec_subtract.sv", "rtl/ec_sync.sv", "rtl/ec_sync_toggle.sv", "rtl/ec_taps.sv", "rtl/ec_tracker.sv", "rtl/ec_window.sv", "rtl/sentosa_ec.sv", "tb/ec_tb_pkg.sv", "tb/ec_tb_apb_master.sv", "tb/ec_tb_clock.sv", "tb/ec_tb_converter.sv", "tb/ec_tb_edge_checker.sv", "tb/ec_tb_output_monitor.sv", "tb/ec_tb_watchdog.sv", "tb/sentosa_ec_tb.sv"],
     "inc": [],
     "instance": "dut.u_lane0",
-    "plusargs": [
-      "+test=live"
-    ]
+    "plusargs": ["+test=live"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sentosa_ec.py",
-  "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
-  ],
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/ec_lane/config.mk",
-    "sdc": [
-      "constraints/ec_lane_func.sdc",
-      "constraints/ec_lane_shift.sdc"
-    ]
+    "sdc": ["constraints/ec_lane_func.sdc"]
   },
   "goal": null,
   "lineage": {

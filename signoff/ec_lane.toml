@@ -2,9 +2,9 @@ include = "signoff/ec_lane.limits.toml"
 design = "designs/ec_lane.json"
 
 [files]
-synth = "build/flow/ec_lane/results/1_synth.v"
-def = "build/flow/ec_lane/results/6_final.def"
-gds = "build/flow/ec_lane/results/6_final.gds"
+synth = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/1_2_yosys.v"
+def = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/6_final.def"
+gds = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/6_final.gds"
 
 # MODES
 [[mode]]

@@ -2,9 +2,9 @@ include = "signoff/sentosa_ec.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/sentosa_ec/base/results/ihp-sg13g2/sentosa_ec/base/1_2_yosys.v"
-def = "build/flow/sentosa_ec/base/results/ihp-sg13g2/sentosa_ec/base/6_final.def"
-gds = "build/flow/sentosa_ec/base/results/ihp-sg13g2/sentosa_ec/base/6_final.gds"
+synth = "build/flow/sentosa_ec/l3/results/ihp-sg13g2/sentosa_ec/base/1_2_yosys.v"
+def = "build/flow/sentosa_ec/l3/results/ihp-sg13g2/sentosa_ec/base/6_final.def"
+gds = "build/flow/sentosa_ec/l3/results/ihp-sg13g2/sentosa_ec/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -32,7 +32,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "ec_lane"
 lef = "build/flow/ec_lane/base/views/ec_lane.lef"
-gds = "build/flow/ec_lane/base/views/ec_lane.gds"
+gds = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/6_final.gds"
 lib = { slow = "build/flow/ec_lane/base/views/ec_lane_slow.lib", typical = "build/flow/ec_lane/base/views/ec_lane_typ.lib", fast = "build/flow/ec_lane/base/views/ec_lane_fast.lib" }
 report = "build/signoff/ec_lane/report.json"
 
