@@ -12,7 +12,7 @@ else:
 
 # PIPELINE CONSTANTS
 DEPTH = 256                 # delay-line words
-HOLD_CYCLES = 22            # LMS and tracker rest after a commit or bulk load
+HOLD_CYCLES = 20            # LMS and tracker rest after a commit or bulk load
 S_MAX = 4
 S_COMMIT = 2
 MU_ONE = 1 << 24            # tracker position, 24 fraction bits
@@ -428,14 +428,19 @@ class Channel:
     cubic: complex = 0.0            # third-order coupling, on |x|^2 x
     noise_dbfs: float = -120.0      # complex noise power at the received input
     band: float = 96.0 / 102.4      # occupied fraction of the sample rate
+    lms_shift: int = 7
+    track_shift: int = 9
+    track_enable: int = 1
 
 
 CHANNELS = [
-    Channel("integer delay, linear", delay=40.0, gain=0.5 * complex(0.76, 0.64)),
-    Channel("fractional delay, cubic", delay=57.3, gain=0.35 * complex(0.36, -0.93),
-            cubic=0.04 * complex(0.5, 0.87), noise_dbfs=-65.0),
-    Channel("drifting delay, cubic", delay=77.7, drift=4e-6, gain=0.4 * complex(-0.6, 0.8),
-            cubic=0.03, noise_dbfs=-65.0),
+    Channel("A integer delay", delay=40.0, gain=0.5 * complex(0.76, 0.64)),
+    Channel("B fractional delay", delay=57.3, gain=0.35 * complex(0.36, -0.93),
+            cubic=0.04 * complex(0.5, 0.87), noise_dbfs=-65.0, band=64.0 / 76.8),
+    Channel("C drifting delay", delay=77.7, drift=1e-5, gain=0.4 * complex(-0.6, 0.8),
+            cubic=0.03, noise_dbfs=-65.0, band=0.6, track_shift=5),
+    Channel("C, tracker off", delay=77.7, drift=1e-5, gain=0.4 * complex(-0.6, 0.8),
+            cubic=0.03, noise_dbfs=-65.0, band=0.6, track_shift=5, track_enable=0),
 ]
 
 
@@ -495,7 +500,7 @@ def solve_taps(ref_i, ref_q, rx_i, rx_q, lag, block=1024):
     return w_i, w_q
 
 
-def run_erle(channel, count=240000, seed=1, lms_shift=7, track_shift=9, track_hyst=16, window=40000):
+def run_erle(channel, count=240000, seed=1, track_hyst=16, window=40000):
     import numpy as np
     ref_i, ref_q, rx_i, rx_q = make_stream(channel, count, seed)
     lag = int(round(channel.delay))
@@ -504,33 +509,33 @@ def run_erle(channel, count=240000, seed=1, lms_shift=7, track_shift=9, track_hy
     live = LiveModel()
     live.ec_enable = 1
     live.lms_enable = 1
-    live.track_enable = 1
-    live.lms_shift = lms_shift
-    live.track_shift = track_shift
+    live.track_enable = channel.track_enable
+    live.lms_shift = channel.lms_shift
+    live.track_shift = channel.track_shift
     live.track_hyst = track_hyst
     live.commit(lag - LAG_OFFSET - S_COMMIT, w_i, w_q)
 
     out = np.zeros(count, dtype=complex)
-    lags = np.zeros(count)
-    wraps = 0
+    steps = 0
     last_s = live.s
     for t in range(count):
         o = live.step(ref_i[t], ref_q[t], 1, rx_i[t], rx_q[t], 1)
         out[t] = complex(o.out_i, o.out_q) / 4
-        lags[t] = live.centre_lag()
         if live.s != last_s:
-            wraps += 1
+            steps += 1
             last_s = live.s
 
-    # out after edge t pairs with rx from edge t - 1
+    # the output after edge t carries the received sample of edge t - 1
     rx = (rx_i + 1j * rx_q)[:-1]
     residual = out[1:]
     start = 1024
-    first = 10 * np.log10(np.mean(np.abs(rx[start:start + 4096]) ** 2) / np.mean(np.abs(residual[start:start + 4096]) ** 2))
-    final = 10 * np.log10(np.mean(np.abs(rx[-window:]) ** 2) / np.mean(np.abs(residual[-window:]) ** 2))
-    true_end = channel.delay + channel.drift * count
-    return {"name": channel.name, "erle_commit_db": first, "erle_final_db": final,
-            "lag_end": lags[-1], "true_end": true_end, "wraps": wraps, "track_limit": live.limit_held}
+
+    def erle(a, b):
+        return 10 * np.log10(np.mean(np.abs(rx[a:b]) ** 2) / np.mean(np.abs(residual[a:b]) ** 2))
+
+    return {"name": channel.name, "first": erle(start, start + 4096), "last": erle(count - window, count),
+            "lag": live.centre_lag(), "true": channel.delay + channel.drift * count, "steps": steps,
+            "limit": live.limit_held}
 
 
 def main(argv=None):
@@ -539,10 +544,11 @@ def main(argv=None):
     parser.add_argument("--count", type=int, default=240000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
+    print(f"{'channel':20s} {'first 4096':>10s} {'last 40000':>10s} {'lag':>8s} {'true':>8s} steps limit")
     for channel in CHANNELS:
         r = run_erle(channel, count=args.count, seed=args.seed)
-        print(f"{r['name']:28s} after commit {r['erle_commit_db']:5.1f} dB  final {r['erle_final_db']:5.1f} dB  "
-              f"lag {r['lag_end']:.3f} (true {r['true_end']:.3f})  s steps {r['wraps']}  limit {r['track_limit']}")
+        print(f"{r['name']:20s} {r['first']:10.1f} {r['last']:10.1f} {r['lag']:8.3f} {r['true']:8.3f} "
+              f"{r['steps']:5d} {r['limit']:5d}", flush=True)
 
 
 if __name__ == "__main__":

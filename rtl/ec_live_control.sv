@@ -17,9 +17,10 @@ module ec_live_control (
   output logic [2:0] load_offset
 );
 
-  // The pipeline from the delay-line read to the LMS update holds samples
-  // read at the old distance for 22 cycles after a load.
-  localparam logic [4:0] HOLD_CYCLES = 5'd22;
+  // Errors still carry samples read at the old distance for 20 cycles after
+  // a load (mu is 0 meanwhile, and s is at most 4), so the LMS and tracker
+  // wait that long.
+  localparam logic [4:0] HOLD_CYCLES = 5'd20;
 
   logic [4:0] hold;
   logic [7:0] load_distance;
