@@ -484,4 +484,4 @@ We measured the echo return loss enhancement of the bit-exact model, ERLE = 10 l
 
 Channel A is limited by the 12-bit quantization of the received input. On channel C the tracker followed 2.4 samples of drift with three window steps and ended 0.45 sample behind the true delay, while without it the cancellation is lost within the run.
 
-Fractional delays are the weak case of this structure. Channels are 94 % (mode A) and 83 % (mode B) of the sample rate wide, and near the band edge a cubic interpolator followed by three taps cannot represent a fractional delay well. In floating point, with the same interpolator, taps and cubic term fitted at each fixed mu, channel B reaches 15.9 dB at mu = 0 and at best 19.3 dB (mu = 0.4). The model's 15.8 dB at commit shows that the number formats cost nothing here. The tracker settles where w0 and w2 balance (mu near 0.08 on channel B), which is not where the fit is best, so the 3.5 dB between the two is lost as well.
+Fractional delays are the weak case of this structure. The channel fills 94 % of the sample rate in mode A and 83 % in mode B, and near the band edge a cubic interpolator followed by three taps cannot represent a fractional delay well. In floating point, with the same interpolator, taps and cubic term fitted at each fixed mu, channel B reaches 15.9 dB at mu = 0 and at best 19.3 dB (mu = 0.4). The model's 15.8 dB at commit shows that the number formats cost nothing here. The tracker settles where w0 and w2 balance (mu near 0.08 on channel B), which is not where the fit is best, so the 3.5 dB between the two is lost as well.
