@@ -552,7 +552,7 @@ Requests that meet
    * - requests
      - outcome
    * - APB tap write and an LMS update of the same tap in one cycle
-     - the APB write wins, and that cycle's LMS update of the tap is dropped
+     - the APB write wins: the written part takes its value, the other part keeps its own, and that cycle's LMS update of the tap is dropped
    * - commit and an LMS update
      - the commit wins
    * - commit and an APB tap write in one cycle
@@ -560,7 +560,7 @@ Requests that meet
    * - commit and a BULK write in one cycle
      - the commit's b, s = 2 and mu = 0 are loaded
    * - commit and a mode change in one cycle
-     - the mode change wins: FROZEN is set and COMMITTED is cleared
+     - the commit loads its kernel, but FROZEN is set and COMMITTED is cleared, so the estimate stays zero until the next commit
    * - window access to a capture RAM or bank while BUSY, capture included
      - pslverr, no effect
    * - START while BUSY
