@@ -58,11 +58,12 @@ LANE_VIEWS = $(LANE_WORK)/views
 LANE_FLOW = $(call stock_flow,ec_lane,$(LANE_WORK),$(LANE_SDC),$(LANE_RESULTS))
 LANE_CONFIG = $(wildcard $(FLOW_ROOT)/flow/ec_lane/*) $(FLOW_SCRIPTS)
 
-.PHONY: synth-lane place-lane abstract-lane report-lane
+.PHONY: synth-lane place-lane abstract-lane report-lane check-lane
 synth-lane: $(LANE_RESULTS)/1_2_yosys.v
 place-lane: $(LANE_RESULTS)/3_place.def
 abstract-lane: $(LANE_VIEWS)/ec_lane_slow.lib
 report-lane: $(LANE_WORK)/place_reports/layout.png
+check-lane: $(LANE_WORK)/checks.ok
 
 $(LANE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize,ec_lane,$(RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
@@ -81,6 +82,12 @@ $(LANE_RESULTS)/3_place.def: $(LANE_RESULTS)/3_place.odb
 
 $(LANE_WORK)/place_reports/layout.png: $(LANE_RESULTS)/3_place.def $(FLOW_ROOT)/flow/common/report_place.tcl
 	$(call place_reports,$(LANE_FLOW),$(LANE_RESULTS),3_place,$(LANE_WORK)/place_reports,$(SRAM_DIR)/lef/$(BANK).lef)
+
+$(LANE_WORK)/checks.ok: $(LANE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/checks.tcl
+	rm -f $@
+	$(LANE_FLOW) CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$(LANE_SDC) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/checks.tcl RUN_LOG_NAME_STEM=3_9_checks run
+	touch $@
 
 # Each corner's timing view is written in a session of its own, since a session that holds
 # several corners writes the slow clock-to-output into every view.

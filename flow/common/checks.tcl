@@ -54,7 +54,8 @@ report_check "unclocked registers" [expr {!$status && [string trim $text] eq ""}
 
 # MACROS
 # Placed and fixed, inside the core, on the manufacturing grid, in the planned orientation,
-# clear of every other macro and of every row.
+# clear of every other macro and of every row. MACRO_ORIENT pairs instance patterns with an
+# orientation; every other macro is in R0.
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set core [$block getCoreArea]
 set macros {}
@@ -77,8 +78,16 @@ foreach inst $macros {
   if {$x % $grid || $y % $grid} {
     lappend faults "$name at ($x $y) is off the manufacturing grid"
   }
-  if {[$inst getOrient] ne "R0"} {
-    lappend faults "$name is in [$inst getOrient], not R0"
+  set planned R0
+  if {[info exists ::env(MACRO_ORIENT)]} {
+    foreach {pattern orient} $::env(MACRO_ORIENT) {
+      if {[string match $pattern [string map {\\ {}} $name]]} {
+        set planned $orient
+      }
+    }
+  }
+  if {[$inst getOrient] ne $planned} {
+    lappend faults "$name is in [$inst getOrient], not $planned"
   }
   foreach other $macros {
     if {$other ne $inst && [string compare $name [$other getName]] < 0} {

@@ -1,5 +1,6 @@
 # SCAN FLOP SWAP
-# Every flop becomes its scan twin with scan_en on SCE, except those under SCAN_EXCLUDE.
+# Every flop becomes its scan twin with scan_en on SCE, except those under SCAN_EXCLUDE
+# (patterns on instance names, matched without the escapes of the netlist).
 # Until the chains are stitched, SCD reads the flop's own Q, so shift mode only holds.
 # This runs before the power grid because the kit's scan cells are swapped by editing the
 # database, and the stock scan insertion stops once a grid exists.
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set skip 0
   foreach pattern $excluded {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
       set skip 1
     }
   }
@@ -62,3 +63,7 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 912 "scan swap: $swapped flops swapped, $kept kept by SCAN_EXCLUDE"
+
+# Exceptions that named a swapped flop lost it with the old instance, so the constraints are
+# read again onto the new flops, which carry the old names.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

@@ -26,6 +26,11 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/lane_straps.tcl
 export FLOORPLAN_REGIONS = $(TOP_SCRIPTS)/regions.tcl
 
+# The column cannot hold three lanes, the delay line across the strip's boundary and the
+# capture RAMs (see the run records), so the delay line stands in the strip beside it.
+export DELAY_PLACEMENT = beside
+export MACRO_ORIENT = *u_delay* R270
+
 # The clock mux's synchronizers and enable flops stay plain flops, off the chains.
 export SCAN_EXCLUDE = u_clk_mux/*
 

@@ -1,12 +1,13 @@
 # MACRO PLACEMENT
-# Every SRAM has its pins on its south edge and stays in R0, so its pins face south. The lanes
-# keep R0 too, with their ports on the west edge facing the lane port column.
+# Every SRAM has its pins on its south edge. The capture RAMs stay in R0, so their pins face
+# south; the delay line turns as DELAY_PLACEMENT says. The lanes keep R0, with their ports on
+# the west edge facing the lane port column.
 source $::env(FLOORPLAN_REGIONS)
 set fp [floorplan_geometry]
 set channel [dict get $fp channel]
 
-proc place_block {inst x y} {
-  place_macro -macro_name [$inst getName] -location [list [snap_to $x 0.48] [snap_to $y 0.42]] -orientation R0 -exact
+proc place_block {inst x y {orient R0}} {
+  place_macro -macro_name [$inst getName] -location [list [snap_to $x 0.48] [snap_to $y 0.42]] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -27,17 +28,14 @@ place_block $capture_rx [expr {[dict get $fp xmax] - $width}] [dict get $fp capt
 place_block $capture_ref [dict get $fp boundary] [dict get $fp capture_bottom]
 
 # DELAY LINE
-# Across the strip's east boundary, just north of the live path.
 set delay [one_macro *u_delay*]
-set width [microns [[$delay getMaster] getWidth]]
-set x [expr {max([dict get $fp xmin] + $channel, [dict get $fp boundary] - $width / 2)}]
-place_block $delay $x [dict get $fp delay_bottom]
+place_block $delay [dict get $fp delay_x] [dict get $fp delay_bottom] [dict get $fp delay_orient]
 
-if {[dict get $fp delay_top] + $channel > [dict get $fp capture_bottom]} {
+if {[dict get $fp delay_placement] eq "across" && [dict get $fp delay_top] + $channel > [dict get $fp capture_bottom]} {
   utl::error FLW 922 [format "delay line (top %.1f) and capture RAMs (bottom %.1f) collide: the column is short by %.1f um" \
     [dict get $fp delay_top] [dict get $fp capture_bottom] \
     [expr {[dict get $fp delay_top] + $channel - [dict get $fp capture_bottom]}]]
 }
-utl::info FLW 923 [format "column %.1f um, strip %.1f um, lanes top %.1f, delay line %.1f to %.1f, capture RAMs from %.1f" \
+utl::info FLW 923 [format "column %.1f um, strip %.1f um, lanes top %.1f, delay line %s %.1f to %.1f, capture RAMs from %.1f" \
   [dict get $fp column] [expr {[dict get $fp boundary] - [dict get $fp xmin]}] [dict get $fp lanes_top] \
-  [dict get $fp delay_bottom] [dict get $fp delay_top] [dict get $fp capture_bottom]]
+  [dict get $fp delay_placement] [dict get $fp delay_bottom] [dict get $fp delay_top] [dict get $fp capture_bottom]]

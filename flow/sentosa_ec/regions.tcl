@@ -52,16 +52,29 @@ proc floorplan_geometry {} {
     + ([llength $lanes] - 1) * [dict get $geometry channel]}]
   dict set geometry capture_bottom [expr {[dict get $geometry ymax] - $capture_height}]
 
-  # The delay line sits on the lane stack, across the strip's boundary; the live path lies
-  # south of it in the strip, centred on the converter pins.
+  # The delay line either sits on the lane stack across the strip's boundary (across), or
+  # stands upright in the strip against the boundary, under the capture RAMs (beside). Its
+  # pins face the live path either way: south across, west beside.
   set delay [one_macro *u_delay*]
+  set delay_width [microns [[$delay getMaster] getWidth]]
   set delay_height [microns [[$delay getMaster] getHeight]]
-  dict set geometry delay_bottom [expr {[dict get $geometry lanes_top] + [dict get $geometry channel]}]
-  dict set geometry delay_top [expr {[dict get $geometry delay_bottom] + $delay_height}]
+  dict set geometry delay_placement $::env(DELAY_PLACEMENT)
+  if {$::env(DELAY_PLACEMENT) eq "across"} {
+    dict set geometry delay_orient R0
+    dict set geometry delay_x [expr {max([dict get $geometry xmin] + [dict get $geometry channel], \
+      [dict get $geometry boundary] - $delay_width / 2)}]
+    dict set geometry delay_bottom [expr {[dict get $geometry lanes_top] + [dict get $geometry channel]}]
+    dict set geometry delay_top [expr {[dict get $geometry delay_bottom] + $delay_height}]
+  } else {
+    dict set geometry delay_orient R270
+    dict set geometry delay_x [expr {[dict get $geometry boundary] - $delay_height - [dict get $geometry channel] / 2}]
+    dict set geometry delay_top [expr {[dict get $geometry capture_bottom] - [dict get $geometry channel]}]
+    dict set geometry delay_bottom [expr {[dict get $geometry delay_top] - $delay_width}]
+  }
 
   set live_area 0.0
   foreach inst [$block getInsts] {
-    if {[string match u_live/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[string match u_live/* [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
       set master [$inst getMaster]
       set live_area [expr {$live_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
@@ -69,6 +82,10 @@ proc floorplan_geometry {} {
   set strip [expr {[dict get $geometry boundary] - [dict get $geometry xmin]}]
   set live_height [expr {max(100.0, $live_area / (0.6 * $strip))}]
   dict set geometry live_area $live_area
-  dict set geometry live_centre [expr {[dict get $geometry delay_bottom] - 20.0 - $live_height / 2}]
+  if {$::env(DELAY_PLACEMENT) eq "across"} {
+    dict set geometry live_centre [expr {[dict get $geometry delay_bottom] - 20.0 - $live_height / 2}]
+  } else {
+    dict set geometry live_centre [expr {([dict get $geometry delay_bottom] + [dict get $geometry delay_top]) / 2}]
+  }
   return $geometry
 }
