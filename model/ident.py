@@ -35,11 +35,12 @@ K_MAX = 12
 PRIME = 3                          # stream samples ahead of the first product
 PASS_CYCLES = SAMPLES + PRIME + 1  # samples, priming and the bank write
 CAPTURE_CYCLES = BLOCK_LEN + 2     # with both valids high throughout
-SEARCH_TAIL = 18                   # plus one edge per lane
-GRAM_GAP = 16
-SOLVE_SETUP = 110
+SEARCH_TAIL = 18                   # plus one edge per lane of the last lag pass
+MU_WAIT = 16                       # after the first Gram pass
+DRAIN = 14                         # after the last Gram pass
+SOLVE_SETUP = 49                   # row scales, diagonals and the first divisions
 ROW_CYCLES = 12
-SOLVE_TAIL = 32
+SOLVE_TAIL = 18                    # closing quotient, back-translation and commit
 
 # Gram entries in pass order: (name, row, column, A source, B source, cubic class).
 # A lane forms sum A conj(B), so M[i][j] = sum conj(phi_i) phi_j has A = phi_j, B = phi_i.
@@ -317,8 +318,9 @@ def cycles(lanes=3, sweeps=32, capture_cycles=None):
     """clk cycles from the edge that accepts START to the edge that raises commit."""
     if capture_cycles is None:
         capture_cycles = CAPTURE_CYCLES
-    search = lag_passes(lanes) * PASS_CYCLES + SEARCH_TAIL + lanes
-    gram_part = gram_passes(lanes) * PASS_CYCLES + GRAM_GAP
+    last_lanes = LAG_COUNT - lanes * (lag_passes(lanes) - 1)
+    search = lag_passes(lanes) * PASS_CYCLES + SEARCH_TAIL + last_lanes
+    gram_part = gram_passes(lanes) * PASS_CYCLES + MU_WAIT + DRAIN
     solve_part = SOLVE_SETUP + sweeps * 4 * ROW_CYCLES + SOLVE_TAIL
     return capture_cycles + search + gram_part + solve_part
 
