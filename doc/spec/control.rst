@@ -48,7 +48,7 @@ The bound is therefore 3.5 T_old + 4 T_new, plus a few flop and gate delays.
      - 61.8 ns
      - 6.5
 
-Both are inside the 8 cycles of clk_b (104.2 ns) that the requirements allow. A simulation of 400 switches at random source phases, which does not model late resolution, measured at most 4.85 cycles of clk_b.
+Both are inside the 8 cycles of clk_b (104.2 ns) that the requirements allow. Simulations of 400 switches at random source phases, run from six seeds without modelling late resolution, measured at most 4.86 cycles of clk_b.
 
 Spacing of select changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
