@@ -51,7 +51,8 @@ def band_limited(count, band, level_dbfs, rng):
 
 
 def delayed(history, delay):
-    """history[PAD + n - delay[n]] by a Hann-windowed sinc, delay per sample."""
+    """history[PAD + n - delay[n]] by a Hann-windowed sinc, delay per sample.
+    history runs SINC_HALF samples past the stream, for delays below that."""
     count = len(delay)
     whole = np.floor(delay).astype(np.int64)
     frac = delay - whole
@@ -64,13 +65,23 @@ def delayed(history, delay):
     return result
 
 
-def generate(channel, count, seed):
+def generate(channel, count, seed, quiet_history=False, periodic=False):
     """Quantized pin streams of count samples. Reference samples before 0 are
-    part of the same signal, so an echo is complete from the first sample."""
+    part of the same signal, so an echo is complete from the first sample,
+    unless quiet_history makes them zero as after an idle gap. A periodic
+    stream is one period of a stream that repeats every count samples."""
     rng = np.random.default_rng(seed)
-    history = band_limited(count + PAD + SINC_HALF, channel.band, channel.level_dbfs, rng)
-    ref_i, ref_q = quantize(history[PAD:PAD + count])
-    pins = np.concatenate([history[:PAD], (ref_i + 1j * ref_q) / FULL_SCALE])
+    if periodic:
+        signal = band_limited(count, channel.band, channel.level_dbfs, rng)
+        ref_i, ref_q = quantize(signal)
+        period = (ref_i + 1j * ref_q) / FULL_SCALE
+        pins = period[(np.arange(PAD + count + SINC_HALF) - PAD) % count]
+    else:
+        history = band_limited(count + PAD + SINC_HALF, channel.band, channel.level_dbfs, rng)
+        ref_i, ref_q = quantize(history[PAD:PAD + count])
+        pins = np.concatenate([history[:PAD], (ref_i + 1j * ref_q) / FULL_SCALE, history[PAD + count:]])
+    if quiet_history:
+        pins[:PAD] = 0.0
 
     echo = np.zeros(count, dtype=complex)
     for path in channel.echoes:

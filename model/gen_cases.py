@@ -1,0 +1,625 @@
+import argparse
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import channel as ch
+    import ident
+    import sentosa_ec as ec
+    from constants import D_MIN, LAG_OFFSET
+else:
+    from . import channel as ch
+    from . import ident
+    from . import sentosa_ec as ec
+    from .constants import D_MIN, LAG_OFFSET
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+HEADER = "// made by model/gen_cases.py from the bit-exact model: python3 model/gen_cases.py {name}"
+MASK32 = 0xFFFF_FFFF
+
+# PROGRAM OPERATIONS, as in the bench's package
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_EXPECT = 0x02
+OP_POLL = 0x03
+OP_IDLE = 0x04
+OP_STREAM = 0x05
+OP_WINDOW_START = 0x06
+OP_WINDOW_CHECK = 0x07
+OP_FIGURE = 0x08
+OP_WATCH_CHECK = 0x09
+OP_EXPECT_NEAR = 0x0A
+OP_LOOP = 0x0B
+OP_LOOP_TAIL = 0x0C
+OP_IRQ = 0x0D
+
+STREAM_FREE = 0
+STREAM_ALIGNED = 1
+STREAM_WATCH = 16
+
+FIGURE_IDENT_CYCLES = 1
+FIGURE_LANES = 2
+
+DUAL_TRANSITION_LIMIT = 32
+FLUSH = 300                 # idle edges before a stream: delay line, pipeline and settling count
+GAP_CYCLES_MAX = 600        # longest gap between the end of a stream and a following read, in edges
+
+
+@dataclass
+class Timing:
+    """Where the model places the effect of a register access inside a gap.
+    Every case is built with two timings, and its program and expected
+    outputs must not depend on which."""
+    before: int
+    after: int
+    extra: int
+
+
+TIMINGS = (Timing(9, 14, 0), Timing(27, 5, 7))
+
+
+# WORDS
+
+def stimulus_word(ref_i, ref_q, ref_valid, rx_i, rx_q, rx_valid):
+    return ((ref_valid & 1) << 49 | (rx_valid & 1) << 48 | (ref_i & 0xFFF) << 36 | (ref_q & 0xFFF) << 24
+            | (rx_i & 0xFFF) << 12 | (rx_q & 0xFFF))
+
+
+def unpack(word):
+    def part(shift):
+        value = (word >> shift) & 0xFFF
+        return value - 4096 if value & 0x800 else value
+    return part(36), part(24), (word >> 49) & 1, part(12), part(0), (word >> 48) & 1
+
+
+def output_word(out_i, out_q):
+    return ((out_i & 0xFFFF) << 16) | (out_q & 0xFFFF)
+
+
+def stream_words(stream, ref_valid=None, rx_valid=None, rng=None):
+    """Stimulus words of a channel stream. Invalid samples carry random data,
+    because the design must ignore it."""
+    count = len(stream)
+    ref_valid = np.ones(count, dtype=int) if ref_valid is None else ref_valid
+    rx_valid = np.ones(count, dtype=int) if rx_valid is None else rx_valid
+    rng = rng or np.random.default_rng(0)
+    words = []
+    for t in range(count):
+        ref = (int(stream.ref_i[t]), int(stream.ref_q[t])) if ref_valid[t] else tuple(rng.integers(-2048, 2048, 2))
+        rx = (int(stream.rx_i[t]), int(stream.rx_q[t])) if rx_valid[t] else tuple(rng.integers(-2048, 2048, 2))
+        words.append(stimulus_word(int(ref[0]), int(ref[1]), int(ref_valid[t]), int(rx[0]), int(rx[1]),
+                                   int(rx_valid[t])))
+    return words
+
+
+def random_words(count, rng, valid_fraction=1.0, level=2048):
+    words = []
+    for _ in range(count):
+        ref_i, ref_q, rx_i, rx_q = (int(v) for v in rng.integers(-level, level, 4))
+        ref_valid = int(rng.random() < valid_fraction)
+        rx_valid = int(rng.random() < valid_fraction)
+        words.append(stimulus_word(ref_i, ref_q, ref_valid, rx_i, rx_q, rx_valid))
+    return words
+
+
+def signed32(value):
+    return value & MASK32
+
+
+def tap_parts(w_i, w_q):
+    """Register values W0_I, W0_Q, ... W3_Q of taps given per tap."""
+    return [part for k in range(4) for part in (w_i[k], w_q[k])]
+
+
+# PROGRAM BUILDER
+
+class Builder:
+    def __init__(self, name, timing, lanes=3):
+        self.name = name
+        self.timing = timing
+        self.model = ec.SentosaEc(lanes)
+        self.ops = []
+        self.stimulus = []
+        self.expected = []
+        self.notes = {}
+
+    def op(self, code, address=0, a=0, b=0, c=0, note=""):
+        self.ops.append((code, address & 0xFFF, a & MASK32, b & MASK32, c & MASK32, note))
+
+    def step(self, word):
+        return self.model.step(*unpack(word))
+
+    def idle_model(self, cycles):
+        self.model.idle(cycles)
+
+    # register accesses, placed inside a gap by the timing
+
+    def power_on(self):
+        self.model.reset()
+        self.idle_model(40 + self.timing.extra)
+
+    def write(self, address, data, note=""):
+        self.idle_model(self.timing.before)
+        self.model.write(address, data)
+        self.idle_model(self.timing.after)
+        self.op(OP_WRITE, address, data, note=note)
+
+    def write_taps(self, parts, note="taps"):
+        for index, value in enumerate(parts):
+            self.write(ec.tap_address(index), signed32(value), note=f"{note} {index}")
+
+    def expect(self, address, mask=MASK32, note=""):
+        self.idle_model(self.timing.before)
+        value = self.model.read(address)
+        self.idle_model(self.timing.after)
+        self.op(OP_EXPECT, address, value, mask, note=note)
+        return value
+
+    def expect_near(self, address, tolerance, mask=MASK32, note=""):
+        self.idle_model(self.timing.before)
+        value = self.model.read(address)
+        self.idle_model(self.timing.after)
+        self.op(OP_EXPECT_NEAR, address, value, tolerance, mask, note=note)
+        return value
+
+    def poll(self, address, want, mask, reads, note="", cycles=200000):
+        for _ in range(cycles):
+            if (self.model.read(address) & mask) == (want & mask):
+                break
+            self.idle_model(1)
+        else:
+            raise RuntimeError(f"{self.name}: model never reached 0x{want:x} at 0x{address:03x}")
+        self.idle_model(self.timing.after)
+        self.op(OP_POLL, address, want, mask, reads, note=note)
+
+    def expect_irq(self, level, note=""):
+        self.op(OP_IRQ, 0, level, note=note)
+        if self.model.irq != level:
+            raise RuntimeError(f"{self.name}: model irq is {self.model.irq}, the case expects {level}")
+
+    def idle(self, cycles, note=""):
+        self.idle_model(cycles + self.timing.extra)
+        self.op(OP_IDLE, 0, cycles, note=note)
+
+    def figure(self, code, note=""):
+        self.op(OP_FIGURE, 0, code, note=note)
+
+    def window_start(self):
+        self.op(OP_WINDOW_START, note="residual window")
+
+    def window_check(self, rx_energy, min_db, peak_limit, note=""):
+        self.op(OP_WINDOW_CHECK, 0, int(round(rx_energy)), int(round(min_db * 100)), int(peak_limit), note=note)
+
+    # streams
+
+    def align(self):
+        while self.model.live.rotation != 0:
+            self.idle_model(1)
+
+    def run_words(self, words, watch=None):
+        outputs = []
+        last_s = self.model.live.s
+        for word in words:
+            o = self.step(word)
+            if o.out_valid:
+                outputs.append((o.out_i, o.out_q))
+            if watch is not None and self.model.live.s != last_s:
+                watch["up" if self.model.live.s > last_s else "down"] += abs(self.model.live.s - last_s)
+                last_s = self.model.live.s
+        for _ in range(4):
+            o = self.model.step(0, 0, 0, 0, 0, 0)
+            if o.out_valid:
+                outputs.append((o.out_i, o.out_q))
+        valid = sum(unpack(word)[5] for word in words)
+        if len(outputs) != valid:
+            raise RuntimeError(f"{self.name}: {len(outputs)} outputs for {valid} valid samples")
+        return outputs
+
+    def stream(self, words, aligned=False, watch=False, compare_last=None, note=""):
+        """Streams the words and expects their outputs, or only the last
+        compare_last of them. Returns the outputs and the window steps."""
+        if aligned:
+            self.align()
+        steps = {"up": 0, "down": 0}
+        outputs = self.run_words(words, steps)
+        compared = outputs if compare_last is None else outputs[len(outputs) - compare_last:]
+        skip = len(outputs) - len(compared)
+        mode = (STREAM_ALIGNED if aligned else STREAM_FREE) | (STREAM_WATCH if watch else 0) | skip << 8
+        self.stimulus += words
+        self.expected += [output_word(*o) for o in compared]
+        self.op(OP_STREAM, 0, len(words), len(compared), mode, note=note)
+        if watch:
+            self.op(OP_WATCH_CHECK, 0, steps["up"], steps["down"], note="window steps")
+        return outputs, steps
+
+    def loop_tail(self, period_words, samples, tail, aligned=False, note=""):
+        """Plays the period of words as a loop for the given number of
+        samples and expects the last tail outputs."""
+        if aligned:
+            self.align()
+        words = [period_words[t % len(period_words)] for t in range(samples)]
+        outputs = self.run_words(words)
+        compared = outputs[len(outputs) - tail:]
+        mode = (STREAM_ALIGNED if aligned else STREAM_FREE) | (len(outputs) - tail) << 8
+        self.stimulus += period_words
+        self.expected += [output_word(*o) for o in compared]
+        self.op(OP_LOOP_TAIL, 0, samples, len(period_words), mode, note=note)
+        return outputs
+
+    def loop_across_commit(self, period_words, samples, result, note=""):
+        """Plays the period as a loop while an identification commits. The
+        expected words are the outputs of the first and a steady period with
+        the old kernel and of a steady period with the committed one."""
+        period = len(period_words)
+        before = self.model.copy()
+        before.ident.reset()
+        after = self.model.copy()
+        after.ident.reset()
+        after.live.commit(result["b"], result["w_i"], result["w_q"])
+        old = [before.live.step(*unpack(period_words[t % period])) for t in range(3 * period)]
+        new = [after.live.step(*unpack(period_words[t % period])) for t in range(4 * period)]
+
+        # the output after edge t carries the sample of edge t - 1
+        old = [(o.out_i, o.out_q) for o in old[1:]]
+        new = [(o.out_i, o.out_q) for o in new[1:]]
+        pre = old[:2 * period]
+        post = new[2 * period:3 * period]
+        if old[2 * period:3 * period - 1] != old[period:2 * period - 1]:
+            raise RuntimeError(f"{self.name}: the old kernel's output is not periodic")
+        if new[3 * period:4 * period - 1] != new[2 * period:3 * period - 1]:
+            raise RuntimeError(f"{self.name}: the committed kernel's output is not periodic")
+
+        # the whole model, with the commit where the model places it
+        words = [period_words[t % period] for t in range(samples)]
+        outputs = self.run_words(words)
+        state = "pre"
+        mixed = 0
+        for index, value in enumerate(outputs):
+            pre_value = pre[index] if index < period else pre[period + index % period]
+            post_value = post[index % period]
+            if state == "pre" and value != pre_value:
+                state = "mixed"
+            if state == "mixed":
+                if value == post_value:
+                    state = "post"
+                    self.notes["commit_sample"] = index
+                else:
+                    mixed += 1
+            elif state == "post" and value != post_value:
+                raise RuntimeError(f"{self.name}: output {index} after the commit is not the committed kernel's")
+        if state != "post" or mixed > DUAL_TRANSITION_LIMIT:
+            raise RuntimeError(f"{self.name}: commit not seen cleanly in the loop ({state}, {mixed} mixed)")
+        self.stimulus += period_words
+        self.expected += [output_word(*o) for o in pre + post]
+        self.op(OP_LOOP, 0, samples, period, STREAM_FREE, note=note)
+        return outputs
+
+    # files
+
+    def program_lines(self):
+        lines = []
+        for code, address, a, b, c, note in self.ops + [(OP_END, 0, 0, 0, 0, "end")]:
+            head = (code << 24) | (address << 12)
+            lines.append(f"{head:08x} {a:08x} {b:08x} {c:08x}  // {note}".rstrip())
+        return lines
+
+    def files(self):
+        header = HEADER.format(name=self.name)
+        return {
+            f"{self.name}.prog.hex": [header] + self.program_lines(),
+            f"{self.name}.stim.hex": [header] + [f"{w:013x}" for w in self.stimulus],
+            f"{self.name}.expect.hex": [header] + [f"{w:08x}" for w in self.expected],
+        }
+
+
+# CASE CONTENT
+
+def ident_program(b, capture, sweeps=None, note=""):
+    """START with both valids low, stream the capture block once the engine
+    is in capture, wait for the commit and read back its results."""
+    if sweeps is not None:
+        b.write(ec.SWEEPS, sweeps, note="sweeps")
+    b.write(ec.IRQ_STATUS, 7, note="clear events")
+    b.write(ec.IRQ_ENABLE, ec.IRQ_COMMIT, note="irq on commit")
+    b.idle(FLUSH)
+    b.write(ec.CMD, ec.CMD_START, note=f"START {note}")
+    b.poll(ec.CORE_STATUS, ec.PHASE_CAPTURE << 1, 0xE, 50, note="capture")
+    b.stream(capture, note="capture block")
+    b.poll(ec.IRQ_STATUS, ec.IRQ_COMMIT, ec.IRQ_COMMIT, 20000, note="commit")
+    result = b.model.ident.result
+    b.expect_irq(1, note="irq on commit")
+    b.write(ec.IRQ_STATUS, ec.IRQ_COMMIT, note="clear commit")
+    b.expect_irq(0, note="irq cleared")
+    b.expect(ec.CORE_STATUS, note="idle, committed, found delay")
+    b.expect(ec.BULK, 0x7FF, note="b and s of the commit")
+    b.expect(ec.MU, note="mu")
+    b.expect(ec.PEAK, note="peak")
+    for index in range(8):
+        b.expect(ec.tap_address(index), note=f"committed tap {index}")
+    return result
+
+
+def case_live(timing, seed=11):
+    b = Builder("live", timing)
+    rng = np.random.default_rng(seed)
+    b.power_on()
+
+    # canceller off: the output is sat14(4 rx), invalid samples ignored
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0), note="canceller off")
+    b.idle(FLUSH)
+    b.stream(random_words(400, rng, valid_fraction=0.85), note="canceller off, gaps")
+
+    # random taps at full range, every offset, saturating estimate and output
+    for round_ in range(3):
+        parts = [int(v) for v in rng.integers(-(1 << 17), 1 << 17, 8)]
+        b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0), note="canceller off for the load")
+        b.write_taps(parts, note="random tap")
+        b.write(ec.BULK, int(rng.integers(1, 256)) | int(rng.integers(0, 5)) << 8, note="random b and s")
+        b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1), note="canceller on")
+        b.idle(FLUSH)
+        b.stream(random_words(500, rng, valid_fraction=0.9), note=f"random taps {round_}")
+        b.expect(ec.BULK, 0x7FF, note="b and s read back")
+        for index in range(8):
+            b.expect(ec.tap_address(index), note=f"tap {index} read back")
+
+    # an echo cancelled by its own kernel, with the received input clipping
+    gain = 0.8 * np.exp(1.1j)
+    echo = ch.Channel(echoes=[ch.Echo(delay=33.0, gain=gain, cubic=0.05)], level_dbfs=-6.0, band=0.9,
+                      noise_dbfs=-70.0)
+    stream = ch.generate(echo, 800, seed)
+    w_i = [0, int(round(gain.real * 65536)), 0, int(round(0.05 * 65536))]
+    w_q = [0, int(round(gain.imag * 65536)), 0, 0]
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0))
+    b.write_taps(tap_parts(w_i, w_q), note="echo kernel")
+    b.write(ec.BULK, 33 - LAG_OFFSET - 2 | 2 << 8, note="b for a lag of 33")
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1), note="canceller on")
+    b.idle(FLUSH)
+    b.stream(stream_words(stream, rng=rng), note="echo with clipping")
+
+    # LMS from a perturbed kernel, rotation from w0 at the first sample
+    for lms_shift in (0, 3, 6):
+        perturbed = [v + int(rng.integers(-3000, 3000)) for v in tap_parts(w_i, w_q)]
+        b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0))
+        b.write_taps(perturbed, note="perturbed kernel")
+        b.write(ec.BULK, 33 - LAG_OFFSET - 2 | 2 << 8)
+        b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1, lms=1, lms_shift=lms_shift), note=f"LMS shift {lms_shift}")
+        b.idle(FLUSH)
+        words = stream_words(ch.generate(echo, 700, seed + lms_shift), rng=rng)
+        b.stream(words, aligned=True, note=f"LMS shift {lms_shift}")
+        b.idle(64)
+        for index in range(8):
+            b.expect(ec.tap_address(index), note=f"tap {index} after the LMS")
+
+    # LMS and tracker, started with balanced outer taps so that the tracker
+    # makes no step in the gap
+    frac = ch.Channel(echoes=[ch.Echo(delay=33.4, gain=gain)], band=0.5, noise_dbfs=-80.0)
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0))
+    b.write_taps(tap_parts(w_i, [0, w_q[1], 0, 0]), note="kernel with w0 = w2 = 0")
+    b.write(ec.BULK, 33 - LAG_OFFSET - 2 | 2 << 8)
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1, lms=1, track=1, lms_shift=2, track_shift=0), note="LMS and tracker")
+    b.idle(FLUSH)
+    b.stream(stream_words(ch.generate(frac, 1500, seed), rng=rng), aligned=True, note="LMS and tracker")
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1, lms=1, track=0), note="tracker off")
+    b.idle(64)
+    for index in range(8):
+        b.expect(ec.tap_address(index), note=f"tap {index} after tracking")
+    b.expect(ec.BULK, 0xFF, note="b unchanged by the tracker")
+    return b
+
+
+def case_ident(timing, seed=21):
+    b = Builder("ident", timing)
+    rng = np.random.default_rng(seed)
+    b.power_on()
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1), note="canceller on, LMS and tracker off")
+
+    # channel A of the specification's cancellation table
+    channel = ch.Channel(echoes=[ch.Echo(delay=40.0, gain=0.5 * complex(0.76, 0.64))], band=0.9375,
+                         noise_dbfs=-120.0)
+    capture = ch.generate(channel, 1024, seed)
+    result = ident_program(b, stream_words(capture, rng=rng), note="channel A")
+    if result["found_delay"] != 40:
+        raise RuntimeError(f"ident: found delay {result['found_delay']}, expected 40")
+    b.figure(FIGURE_IDENT_CYCLES)
+    b.figure(FIGURE_LANES)
+
+    post = ch.generate(channel, 2048, seed + 1, quiet_history=True)
+    b.idle(FLUSH)
+    b.window_start()
+    outputs, _ = b.stream(stream_words(post, rng=rng), note="after the commit")
+    residual = np.array([complex(*o) for o in outputs]) / 4
+    rx = post.rx_i + 1j * post.rx_q
+    erle = ch.erle_db(rx, residual)
+    b.notes["erle_db"] = erle
+    limit = ERLE_CHANNEL_A_DB - ERLE_MARGIN_DB
+    if erle < limit:
+        raise RuntimeError(f"ident: model ERLE {erle:.1f} dB below {limit:.1f} dB")
+    b.window_check(np.mean(np.abs(rx) ** 2), limit, 8191, note="ERLE after the commit")
+    return b
+
+
+ERLE_CHANNEL_A_DB = 54.8
+ERLE_MARGIN_DB = 3.0
+
+
+def case_lag_edges(timing, seed=31):
+    b = Builder("lag_edges", timing)
+    rng = np.random.default_rng(seed)
+    b.power_on()
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1), note="canceller on")
+
+    # shortest lag
+    shortest = ch.Channel(echoes=[ch.Echo(delay=float(D_MIN), gain=0.5 * np.exp(0.3j))], band=0.9375,
+                          noise_dbfs=-90.0)
+    capture = ch.generate(shortest, 1024, seed)
+    result = ident_program(b, stream_words(capture, rng=rng), note="echo at D_MIN")
+    if result["found_delay"] != D_MIN or result["b"] != 1:
+        raise RuntimeError(f"lag_edges: D_MIN echo found at {result['found_delay']}")
+    b.idle(FLUSH)
+    b.stream(stream_words(ch.generate(shortest, 512, seed + 1, quiet_history=True), rng=rng), note="at D_MIN")
+
+    # longest lag, with a stronger leak below D_MIN that the search must not see
+    longest = ch.Channel(echoes=[ch.Echo(delay=float(D_MIN + 127), gain=0.3 * np.exp(-1.2j)),
+                                 ch.Echo(delay=float(D_MIN - 6), gain=0.6 * np.exp(2.0j))],
+                         band=0.9375, noise_dbfs=-90.0)
+    capture = ch.generate(longest, 1024, seed + 2)
+    result = ident_program(b, stream_words(capture, rng=rng), note="echo at D_MIN + 127 and a leak")
+    if result["found_delay"] != D_MIN + 127 or result["b"] != 128:
+        raise RuntimeError(f"lag_edges: D_MIN + 127 echo found at {result['found_delay']}")
+    b.idle(FLUSH)
+    b.stream(stream_words(ch.generate(longest, 512, seed + 3, quiet_history=True), rng=rng),
+             note="at D_MIN + 127")
+    return b
+
+
+def case_track(timing, seed=41):
+    b = Builder("track", timing)
+    rng = np.random.default_rng(seed)
+    b.power_on()
+    gain = 0.5 * np.exp(0.7j)
+    kernel = tap_parts([0, int(round(gain.real * 65536)), 0, 0], [0, int(round(gain.imag * 65536)), 0, 0])
+
+    # drifting delay: two window steps up, four down, two up
+    legs, hold, tail, rate = (2.3, -1.7, 0.0), 2000, 2000, 4e-4
+    span = sum(abs(end - start) for start, end in zip((0.0,) + legs[:-1], legs))
+    count = hold + int(span / rate) + tail
+    drift = np.concatenate([ch.triangle_drift(count - tail, list(legs), hold), np.full(tail, legs[-1])])
+    channel = ch.Channel(echoes=[ch.Echo(delay=40.0, gain=gain, cubic=0.02, drift=drift)], band=0.5,
+                         noise_dbfs=-75.0)
+    stream = ch.generate(channel, count, seed, quiet_history=True)
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0))
+    b.write_taps(kernel, note="centre tap only")
+    b.write(ec.BULK, 40 - LAG_OFFSET - 2 | 2 << 8, note="b for a lag of 40")
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1, lms=1, track=1, lms_shift=2, track_shift=0), note="LMS and tracker")
+    b.idle(FLUSH)
+    b.window_start()
+    outputs, steps = b.stream(stream_words(stream, rng=rng), aligned=True, watch=True, note="drifting delay")
+    if steps["up"] < 4 or steps["down"] < 4:
+        raise RuntimeError(f"track: window steps {steps}, the drift must wrap several times each way")
+    residual = np.array([complex(*o) for o in outputs])
+    received = 4 * (stream.rx_i + 1j * stream.rx_q)
+    peak_limit = burst_limit(received, residual, hold)
+    peak = int(max(np.max(np.abs(residual.real[hold:])), np.max(np.abs(residual.imag[hold:]))))
+    b.window_check(np.mean(np.abs(received / 4) ** 2), 0.0, max(peak, peak_limit), note="no burst at a step")
+    b.notes["drift"] = (steps, peak, peak_limit)
+
+    # fixed fractional delays settle
+    for frac in (0.3, 0.7):
+        channel = ch.Channel(echoes=[ch.Echo(delay=40.0 + frac, gain=gain)], band=0.5, noise_dbfs=-75.0)
+        period = ch.generate(channel, 1024, seed, periodic=True)
+        b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0))
+        b.write_taps(kernel, note="centre tap only")
+        b.write(ec.BULK, 40 - LAG_OFFSET - 2 | 2 << 8)
+        b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1, lms=1, track=1, lms_shift=4, track_shift=3), note=f"delay {frac}")
+        b.idle(FLUSH)
+        b.loop_tail(stream_words(period, rng=rng), SETTLE_SAMPLES, 1024, aligned=True, note=f"delay 40 + {frac}")
+        live = b.model.live
+        step = abs(live.step_size) + abs(live.imbalance >> live.track_shift)
+        tolerance = (step * GAP_CYCLES_MAX >> 8) + 2
+        b.notes[f"mu {frac}"] = (live.mu / 65536, live.s, tolerance)
+        b.idle(64)
+        b.expect_near(ec.MU, tolerance, 0xFFFF, note=f"mu settled near {frac}")
+        b.expect(ec.BULK, 0x7FF, note="window offset unchanged")
+        for index in range(8):
+            b.expect(ec.tap_address(index), note=f"tap {index} settled")
+    return b
+
+
+SETTLE_SAMPLES = 16384
+
+
+def burst_limit(received, residual, start, window=64):
+    """Half the peak of the received stream: a residual burst of about the
+    echo's size at a window step would exceed it."""
+    return int(0.5 * max(np.max(np.abs(received.real[start:])), np.max(np.abs(received.imag[start:]))))
+
+
+def case_workload(timing, seed=51):
+    b = Builder("workload", timing)
+    rng = np.random.default_rng(seed)
+    b.power_on()
+    channel = ch.Channel(echoes=[ch.Echo(delay=57.0, gain=0.35 * complex(0.36, -0.93), cubic=0.04 * complex(0.5, 0.87))],
+                         band=64.0 / 76.8, noise_dbfs=-65.0)
+    period = ch.generate(channel, 1024, seed, periodic=True)
+    words = stream_words(period, rng=rng)
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1), note="canceller on with zero taps")
+    b.write(ec.IRQ_STATUS, 7)
+    b.idle(FLUSH)
+    b.write(ec.CMD, ec.CMD_START, note="START")
+    b.poll(ec.CORE_STATUS, ec.PHASE_CAPTURE << 1, 0xE, 50, note="capture")
+    result = ident.identify(period.ref_i.tolist(), period.ref_q.tolist(), period.rx_i.tolist(),
+                            period.rx_q.tolist(), sweeps=32, lanes=3)
+    samples = ident.cycles(3, 32) + WORKLOAD_AFTER_COMMIT
+    b.window_start()
+    outputs = b.loop_across_commit(words, samples, result, note="live traffic across an identification")
+    if b.model.ident.result is None or b.model.ident.result["commit_w_i"] != result["commit_w_i"]:
+        raise RuntimeError("workload: the engine's result differs from the period's identification")
+    settled = b.notes["commit_sample"]
+    residual = np.array([complex(*o) for o in outputs[settled:]]) / 4
+    rx = np.resize(period.rx_i + 1j * period.rx_q, samples)[settled:settled + len(residual)]
+    erle = ch.erle_db(rx, residual)
+    b.notes["erle_db"] = erle
+    b.window_check(np.mean(np.abs(rx) ** 2), erle - 0.5, 8191, note="ERLE after the commit")
+    b.expect(ec.CORE_STATUS, note="idle, committed")
+    b.expect(ec.BULK, 0x7FF, note="b and s of the commit")
+    for index in range(8):
+        b.expect(ec.tap_address(index), note=f"committed tap {index}")
+    b.figure(FIGURE_IDENT_CYCLES)
+    b.figure(FIGURE_LANES)
+    return b
+
+
+WORKLOAD_AFTER_COMMIT = 6000
+
+CASE_BUILDERS = {
+    "live": case_live,
+    "ident": case_ident,
+    "track": case_track,
+    "lag_edges": case_lag_edges,
+    "workload": case_workload,
+}
+
+
+def same_case(first, second):
+    """Equal programs and words; a value read within a tolerance may move."""
+    if first.stimulus != second.stimulus or first.expected != second.expected:
+        return False
+    if len(first.ops) != len(second.ops):
+        return False
+    for one, other in zip(first.ops, second.ops):
+        if one[0] == OP_EXPECT_NEAR and other[0] == OP_EXPECT_NEAR:
+            if one[1] != other[1] or abs(one[2] - other[2]) > min(one[3], other[3]):
+                return False
+        elif one != other:
+            return False
+    return True
+
+
+def build(name):
+    first = CASE_BUILDERS[name](TIMINGS[0])
+    second = CASE_BUILDERS[name](TIMINGS[1])
+    if not same_case(first, second):
+        raise RuntimeError(f"{name}: the case depends on where the accesses fall inside their gaps")
+    return first
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Writes the testbench's cases into tests/cases.")
+    parser.add_argument("names", nargs="*", choices=[[]] + list(CASE_BUILDERS), default=[])
+    args = parser.parse_args(argv)
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name in args.names or list(CASE_BUILDERS):
+        case = build(name)
+        for file, lines in case.files().items():
+            (CASES / file).write_text("\n".join(lines) + "\n")
+        print(f"{name}: {len(case.ops)} operations, {len(case.stimulus)} stimulus words, "
+              f"{len(case.expected)} expected outputs {case.notes}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
