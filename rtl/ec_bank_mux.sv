@@ -69,9 +69,13 @@ module ec_bank_mux
     end
   end
 
+  // A lane holds its result until the next one, so the copy needs no enable.
+  always_ff @(posedge clk) begin
+    result <= lane_result;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result     <= '0;
       result_tag <= '0;
       result_new <= '0;
       fresh      <= '0;
@@ -79,7 +83,6 @@ module ec_bank_mux
       for (int lane = 0; lane < LANES; lane++) begin
         result_new[lane] <= lane_result_valid[lane] && !flush;
         if (lane_result_valid[lane]) begin
-          result[lane]     <= lane_result[lane];
           result_tag[lane] <= tag_pipe[4][lane];
         end
         if (flush) begin

@@ -112,8 +112,18 @@ module ec_ident_stream
   logic signed [17:0] cubic_q;
   logic [35:0]        cubic_slot;
 
-  assign cubic_in_i = peak_mode ? peak_re : ref_stage[5][23:12];
-  assign cubic_in_q = peak_mode ? peak_im : ref_stage[5][11:0];
+  logic peak_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_select <= 1'b0;
+    end else begin
+      peak_select <= peak_mode;
+    end
+  end
+
+  assign cubic_in_i = peak_select ? peak_re : ref_stage[5][23:12];
+  assign cubic_in_q = peak_select ? peak_im : ref_stage[5][11:0];
 
   ec_cubic_basis u_cubic (
     .clk    (clk),

@@ -61,19 +61,25 @@ module ec_lane
   assign b_now_im = slot_im[cmd.sel_b];
 
   // STAGE 0, INPUT REGISTERS
+  // conj(B) is formed here by negating the imaginary part into 19 bits, so that
+  // stage 1 is one plain complex product whatever the command.
   logic signed [OPERAND_BITS-1:0] a0_re;
   logic signed [OPERAND_BITS-1:0] a0_im;
   logic signed [OPERAND_BITS-1:0] b0_re;
-  logic signed [OPERAND_BITS-1:0] b0_im;
+  logic signed [OPERAND_BITS:0]   b0_im;
+  logic signed [OPERAND_BITS-1:0] b_pick_re;
+  logic signed [OPERAND_BITS-1:0] b_pick_im;
   logic       s0_mac;
   logic       s0_write;
-  logic       s0_conj;
   logic       s0_pre;
   logic       s0_clear;
   logic       s0_subtract;
   logic       s0_emit;
   logic [1:0] s0_scale;
   logic [7:0] s0_address;
+
+  assign b_pick_re = cmd.delay_b ? b_held_re : b_now_re;
+  assign b_pick_im = cmd.delay_b ? b_held_im : b_now_im;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +92,6 @@ module ec_lane
   end
 
   always_ff @(posedge gclk) begin
-    s0_conj     <= cmd.conj;
     s0_pre      <= cmd.pre;
     s0_clear    <= cmd.clear;
     s0_subtract <= cmd.subtract;
@@ -103,29 +108,21 @@ module ec_lane
     if (is_mac) begin
       a0_re <= slot_re[cmd.sel_a];
       a0_im <= slot_im[cmd.sel_a];
-      b0_re <= cmd.delay_b ? b_held_re : b_now_re;
-      b0_im <= cmd.delay_b ? b_held_im : b_now_im;
+      b0_re <= b_pick_re;
+      b0_im <= cmd.conj ? -19'(b_pick_im) : 19'(b_pick_im);
     end
   end
 
   // STAGE 1, PRODUCT
-  // The four partial products and the complex sum form one stage, and the
-  // rounding constant joins the same adder tree.
-  logic signed [35:0] prod_rr;
-  logic signed [35:0] prod_ii;
-  logic signed [35:0] prod_ir;
-  logic signed [35:0] prod_ri;
+  // Each part is one sum of two products, with the rounding constant in the
+  // same adder tree.
   logic signed [36:0] sum_re;
   logic signed [36:0] sum_im;
   logic signed [36:0] round_term;
 
-  assign prod_rr    = a0_re * b0_re;
-  assign prod_ii    = a0_im * b0_im;
-  assign prod_ir    = a0_im * b0_re;
-  assign prod_ri    = a0_re * b0_im;
   assign round_term = s0_pre ? 37'sd32 : 37'sd0;
-  assign sum_re     = s0_conj ? prod_rr + prod_ii + round_term : prod_rr - prod_ii + round_term;
-  assign sum_im     = s0_conj ? prod_ir - prod_ri + round_term : prod_ir + prod_ri + round_term;
+  assign sum_re     = a0_re * b0_re - a0_im * b0_im + round_term;
+  assign sum_im     = a0_im * b0_re + a0_re * b0_im + round_term;
 
   logic signed [36:0] p_re;
   logic signed [36:0] p_im;

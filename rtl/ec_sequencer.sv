@@ -196,25 +196,34 @@ module ec_sequencer
   always_comb begin
     mu_length = 5'd0;
     for (int b = 0; b < 17; b++) begin
-      if (mu_next[b]) begin
+      if (mu[b]) begin
         mu_length = 5'(b + 1);
       end
     end
   end
 
+  logic mu_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mu       <= '0;
       k        <= '0;
+      mu_taken <= 1'b0;
       mu_ready <= 1'b0;
     end else if (capture_start || flush) begin
       mu       <= '0;
       k        <= '0;
+      mu_taken <= 1'b0;
       mu_ready <= 1'b0;
-    end else if (mu_word_valid && state == MU_WAIT) begin
-      mu       <= mu_next;
-      k        <= mu_length >= 5'd13 ? 4'd0 : (mu_length <= 5'd1 ? 4'd12 : 4'(5'd13 - mu_length));
-      mu_ready <= 1'b1;
+    end else begin
+      mu_taken <= mu_word_valid && state == MU_WAIT;
+      if (mu_word_valid && state == MU_WAIT) begin
+        mu <= mu_next;
+      end
+      if (mu_taken) begin
+        k        <= mu_length >= 5'd13 ? 4'd0 : (mu_length <= 5'd1 ? 4'd12 : 4'(5'd13 - mu_length));
+        mu_ready <= 1'b1;
+      end
     end
   end
 

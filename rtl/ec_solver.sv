@@ -451,7 +451,6 @@ module ec_solver
   logic signed [17:0] num_re;
   logic signed [17:0] num_im;
 
-  assign num_count = 6'sd11 - 6'($signed({1'b0, shift_y[numerator_row]}));
 
   ec_ident_round_shift #(
     .IN_BITS    (32),
@@ -564,6 +563,7 @@ module ec_solver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       numerator_row <= '0;
+      num_count     <= '0;
       quotient_tap  <= '0;
       back_pending  <= 1'b0;
       done          <= 1'b0;
@@ -571,6 +571,7 @@ module ec_solver
       done <= 1'b0;
       if (mac_last) begin
         numerator_row <= row;
+        num_count     <= 6'sd11 - 6'($signed({1'b0, shift_y[row]}));
       end
       if (numerator_valid && running) begin
         quotient_tap <= numerator_row;
