@@ -155,9 +155,9 @@ Peak
 
 The peak search takes each lag's value as its WRITE returns it, in increasing lag. For a value (re, im) it forms the metric
 
-   e = max(0, bitlen(|re| or |im|) - 11),   m = (re >> e)^2 + (im >> e)^2,   metric = m 2^(2e)
+   e = max(0, bitlen(mag(re) or mag(im)) - 11),   m = (re >> e)^2 + (im >> e)^2,   metric = m 2^(2e)
 
-where |v| stands for v, or -v - 1 for negative v, "or" is the bitwise OR and the shifts are floors. Both parts then fit in 12 bits, and the two squares are formed by the cubic-basis unit's two squarers, which are idle in this phase. The found delay D is the first lag with the largest metric. ``found_delay`` gives D and ``peak`` gives {3'b0, e[4:0], m[23:0]} of that lag, so that abs(r[D] / 4)^2 is about m 4^e. Both are updated when the search ends and hold until the next search ends.
+where mag(v) is v, or -v - 1 for negative v, "or" is the bitwise OR and the shifts are floors. Both parts then fit in 12 bits, and the two squares are formed by the cubic-basis unit's two squarers, which are idle in this phase. The found delay D is the first lag with the largest metric. ``found_delay`` gives D and ``peak`` gives {3'b0, e[4:0], m[23:0]} of that lag, so that abs(r[D] / 4)^2 is about m 4^e. Both are updated when the search ends and hold until the next search ends.
 
 Gram build
 ~~~~~~~~~~
@@ -177,7 +177,7 @@ mu and k come from M00 = sum abs(x[n - D + 1])^2, which the first Gram pass comp
 where M00_re is the real part of the bank word of M00. mu has the LSB 2^-16 of full scale squared and is about 0.97 x 2 E abs(x)^2. k is 0 for a reference of -15 dBFS and above and grows by one for every halving of mu. The cubic-basis unit (``u_cubic``, four 12x12 multipliers) forms the fourth operand from the centre sample (i, q) in four pipeline stages:
 
 1. t = i^2 + q^2 - 64 mu, 25 bits signed.
-2. e = max(0, bitlen(|t|) - 11) and the mantissa m = sat12((t + 2^(e-1)) >> e), with no rounding term for e = 0.
+2. e = max(0, bitlen(mag(t)) - 11) and the mantissa m = sat12((t + 2^(e-1)) >> e), with no rounding term for e = 0.
 3. p_i = m i and p_q = m q, 23 bits each.
 4. c_i = sat18(p_i rounded by 16 - e - k bits) and likewise c_q, where a negative count shifts left.
 
@@ -225,7 +225,7 @@ The solver runs Gauss-Seidel sweeps on the system in the tap variables, with M r
 
 The exponent d_ij is 6 for an entry without the cubic term and 0 for one with it, and column 3 has k subtracted, because the solver's w3 is the plain cubic tap in the tap format. q[i] has 6 for i < 3 and 0 for i = 3.
 
-Row scaling. Each row, q[i] included, is scaled by its own power of two, 2^-g_i, so that its largest part has exactly 17 magnitude bits. With bitlen(|re| or |im|) + d for every nonzero entry of the row, g_i is the largest of these minus 17 (0 for a row without a nonzero entry). Every entry then becomes an 18-bit operand: the 32-bit part is shifted right by g_i - d_ij bits with round-half-up, or left if the count is negative, and saturated to 18 bits.
+Row scaling. Each row, q[i] included, is scaled by its own power of two, 2^-g_i, so that its largest part has exactly 17 magnitude bits. With bitlen(mag(re) or mag(im)) + d for every nonzero entry of the row, g_i is the largest of these minus 17 (0 for a row without a nonzero entry). Every entry then becomes an 18-bit operand: the 32-bit part is shifted right by g_i - d_ij bits with round-half-up, or left if the count is negative, and saturated to 18 bits.
 
 Reciprocals. For each diagonal operand a = A[i][i] (real, imaginary part zero) the solver forms y = 17 - bitlen(a) and the mantissa m_i = floor((2^33 - 1) / (a 2^y)), which lies in [2^16, 2^17). A serial divider takes 17 cycles for each of the four. A diagonal of zero or less gives m_i = 0 and y = 0, and the tap stays zero.
 
@@ -298,17 +298,18 @@ Cycle count
 
 ``ident_cycles`` counts the edges from the one that accepts START to the one that raises commit. With both valids high during the capture it is
 
-   1,026 + P_lag x 885 + 18 + L + P_gram x 885 + 16 + 110 + 48 S + 32
+   1,026 + 885 P_lag + 18 + V + 885 P_gram + 17 + 14 + 49 + 48 S + 18
 
-where P_lag = ceil(128/L), P_gram = ceil(14/L) and S = SWEEPS. The terms are:
+where P_lag = ceil(128/L), P_gram = ceil(14/L), V = 128 - L (P_lag - 1) is the number of lanes in the last lag pass and S = SWEEPS. The terms are:
 
 - 1,026 edges of capture,
 - 885 edges per pass: 881 products, three leading samples and the bank write, with the passes back to back,
-- 18 + L edges from the last lag pass's write to the found delay (the bus, lane and result registers, then the peak of the last L values),
-- 16 edges after the first Gram pass, until mu and k are in the cubic-basis unit,
-- 110 edges of solver set-up: the row scales from 14 reads, the 4 diagonal reads and the four divisions,
+- 18 + V edges from the last lag pass's write to the found delay (the bus, lane and result registers, then the peak of the last V values),
+- 17 edges after the first Gram pass, until mu and k are in the cubic-basis unit,
+- 14 edges after the last Gram pass, until its bank writes are done,
+- 49 edges of solver set-up: 14 reads for the row scales, 4 diagonal reads and the first divisions, which overlap the first sweep,
 - 12 edges per tap update, 48 per sweep,
-- 32 edges for the last update's result, the back-translation and the commit.
+- 18 edges for the last quotient, the back-translation and the commit.
 
 .. list-table::
    :header-rows: 1
@@ -319,12 +320,12 @@ where P_lag = ceil(128/L), P_gram = ceil(14/L) and S = SWEEPS. The terms are:
      - without capture, times L
    * - 3
      - 43, 5
-     - 45,221
-     - 132,585
+     - 45,160
+     - 132,402
    * - 4
      - 32, 4
-     - 34,602
-     - 134,304
+     - 34,542
+     - 134,064
 
 Both stay inside the requirement of about 150,000/L. The testbench prints the measured count as ``FIGURE ident_cycles``.
 
@@ -355,31 +356,31 @@ Software reaches the capture RAMs and the banks through the indirect window of t
      - u_cap_ref
      - 9:0
      - 32 bits in win_wdata[31:0], read with the upper half zero
-     - 3 edges
+     - 4 edges
    * - 1
      - u_cap_rx
      - 9:0
      - as target 0
-     - 3 edges
+     - 4 edges
    * - 2 + k, k < L
      - bank of lane k
      - 7:0
      - 64 bits
-     - 9 edges
+     - 8 edges
    * - 2 + k, k >= L, and 6, 7
      - none
      - none
      - none
-     - 1 edge, with win_err
+     - at once, with win_err
 
-While the engine is busy every access ends after 1 edge with win_err and no effect. While it is idle a read returns the addressed word in win_rdata and a write stores it. A bank keeps the values of the last identification until it is written or identified again, and the capture RAMs keep the last block, so software can read back every intermediate result.
+The latency counts the edges after the one that samples win_req, and "at once" means that this edge itself raises win_ack. While the engine is busy every access ends at once with win_err and no effect. While it is idle a read returns the addressed word in win_rdata and a write stores it. A bank keeps the values of the last identification until it is written or identified again, and the capture RAMs keep the last block, so software can read back every intermediate result.
 
 Abort, mode change and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 CMD.ABORT and mode_change (a write of CTRL.CLK_SEL) end a run at once, in any phase: the engine raises ``ident_error`` for one cycle, returns to idle at the same edge and issues no further lane command. Commands already in the lanes finish, so the banks and the capture RAMs hold partial results afterwards. Results still in flight are discarded. ``found_delay`` and ``peak`` keep the values of the last search that ended, and ``ident_cycles`` those of the last commit. ABORT and mode_change while idle have no effect. START while busy is ignored.
 
-The core reset clears every register of the engine and of the lanes: the engine is idle, ``found_delay``, ``peak`` and ``ident_cycles`` are zero, and no result is in flight. The SRAM contents are not cleared. A START may follow in the first cycle after the reset ends.
+The core reset clears every control register of the engine and of the lanes: the engine is idle, ``found_delay``, ``peak``, ``ident_cycles`` and the taps are zero, and no command or result is in flight. Datapath registers (operands, products, accumulators and stream samples) are not reset, because each is written before it is read. The SRAM contents are not cleared. A START may follow in the first cycle after the reset ends.
 
 Ports of ec_ident beyond the core registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
