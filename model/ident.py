@@ -314,15 +314,25 @@ def gram_passes(lanes):
     return -(-ENTRY_COUNT // lanes)
 
 
-def cycles(lanes=3, sweeps=32, capture_cycles=None):
-    """clk cycles from the edge that accepts START to the edge that raises commit."""
+def phase_edges(lanes=3, sweeps=32, capture_cycles=None):
+    """Edges, counted from the one that accepts START, at which PHASE takes each value.
+
+    found_delay and peak change one edge before the Gram phase starts, and the
+    commit edge is the one that enters phase 5; phase 0 follows one edge later.
+    """
     if capture_cycles is None:
         capture_cycles = CAPTURE_CYCLES
     last_lanes = LAG_COUNT - lanes * (lag_passes(lanes) - 1)
-    search = lag_passes(lanes) * PASS_CYCLES + SEARCH_TAIL + last_lanes
-    gram_part = gram_passes(lanes) * PASS_CYCLES + MU_WAIT + DRAIN
-    solve_part = SOLVE_SETUP + sweeps * 4 * ROW_CYCLES + SOLVE_TAIL
-    return capture_cycles + search + gram_part + solve_part
+    search = capture_cycles
+    gram_start = search + lag_passes(lanes) * PASS_CYCLES + SEARCH_TAIL + last_lanes
+    solve_start = gram_start + gram_passes(lanes) * PASS_CYCLES + MU_WAIT + DRAIN
+    commit_edge = solve_start + SOLVE_SETUP + sweeps * 4 * ROW_CYCLES + SOLVE_TAIL
+    return {1: 0, 2: search, 3: gram_start, 4: solve_start, 5: commit_edge, 0: commit_edge + 1}
+
+
+def cycles(lanes=3, sweeps=32, capture_cycles=None):
+    """clk cycles from the edge that accepts START to the edge that raises commit."""
+    return phase_edges(lanes, sweeps, capture_cycles)[5]
 
 
 def banks_image(lag_values, gram_values, lanes):

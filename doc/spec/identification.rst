@@ -327,6 +327,35 @@ where P_lag = ceil(128/L), P_gram = ceil(14/L), V = 128 - L (P_lag - 1) is the n
      - 34,542
      - 134,064
 
+PHASE changes at the boundaries of these terms, counted in edges from the one that accepts START:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHASE
+     - from edge
+     - L = 3, S = 32
+   * - 1 capture
+     - 0
+     - 0
+   * - 2 search
+     - capture end (1,026 with both valids high)
+     - 1,026
+   * - 3 gram
+     - search start + 885 P_lag + 18 + V
+     - 39,101
+   * - 4 solve
+     - gram start + 885 P_gram + 31
+     - 43,557
+   * - 5 commit
+     - solve start + 67 + 48 S, the commit edge
+     - 45,160
+   * - 0 idle
+     - commit edge + 1
+     - 45,161
+
+``found_delay`` and ``peak`` change at the edge before phase 3 starts.
+
 Both stay inside the requirement of about 150,000/L. The testbench prints the measured count as ``FIGURE ident_cycles``.
 
 Widths and margins
