@@ -276,12 +276,23 @@ module ec_ident
   );
 
   // SOLVER
+  // SWEEPS is taken at START, so a write during a run changes nothing.
+  logic [7:0] run_sweeps;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_sweeps <= '0;
+    end else if (capture_start) begin
+      run_sweeps <= sweeps;
+    end
+  end
+
   ec_solver #(.LANES(LANES)) u_solver (
     .clk             (clk),
     .rst_n           (rst_n),
     .flush           (flush),
     .start           (solver_start),
-    .sweeps          (sweeps),
+    .sweeps          (run_sweeps),
     .mu              (mu),
     .k               (k),
     .done            (solver_done),

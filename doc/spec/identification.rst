@@ -229,7 +229,7 @@ Row scaling. Each row, q[i] included, is scaled by its own power of two, 2^-g_i,
 
 Reciprocals. For each diagonal operand a = A[i][i] (real, imaginary part zero) the solver forms y = 17 - bitlen(a) and the mantissa m_i = floor((2^33 - 1) / (a 2^y)), which lies in [2^16, 2^17). A serial divider takes 17 cycles for each of the four. A diagonal of zero or less gives m_i = 0 and y = 0, and the tap stays zero.
 
-Sweeps. Every sweep updates w0, w1, w2 and w3 in turn, starting from zero taps, SWEEPS times (register SWEEPS, default 32; 0 commits zero taps). Tap i is updated in two lane operations:
+Sweeps. Every sweep updates w0, w1, w2 and w3 in turn, starting from zero taps, SWEEPS times (register SWEEPS, default 32, taken at START; 0 commits zero taps). Tap i is updated in two lane operations:
 
 1. Lane 0 forms the numerator q[i] 2^16 - sum over j != i of A[i][j] w_j, exactly, in its accumulator, and returns N = sat32(acc >> 6).
 2. The solver shifts N by 11 - y to an 18-bit operand (round-half-up, saturated), lane 1 multiplies it by m_i and returns Y = sat32(acc >> 6), and the new tap is w_i = sat18((Y + 2^9) >> 10).
