@@ -1,0 +1,63 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is in the main functional
+mode (func_a at the top, func at the lane): WNS and TNS for setup at the slow corner, hold at the
+fast corner, with 5% derates, 3% setup uncertainty and ideal clocks. Overflow is the global
+router's total, in tracks. Area is that of the placed cells and macros, with each lane counted as
+its outline at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `trial synthesis <trial_synthesis.rst>`_, L = 3 and 4
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     - not routed
+     - 1,717,099 (L = 3), 1,928,337 (L = 4)
+   * - `lane r1 <lane_r1.rst>`_
+     - detailed placement, abstract
+     - 0 (+0.91)
+     - 0
+     - -0.68
+     - 0
+     - not routed
+     - 206,648
+   * - `top r1, delay line across <top_l3.rst>`_
+     - detailed placement
+     - 0 (+0.64)
+     - 0
+     - -0.52
+     - 619
+     - not routed
+     - 2,336,297
+   * - `top r1, delay line beside <top_l3.rst>`_
+     - detailed placement
+     - 0 (+0.76)
+     - 0
+     - -0.56
+     - 329
+     - not routed
+     - 2,334,259
+   * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
+     - global placement
+     -
+     -
+     -
+     -
+     - not routed
+     -
+
+The figure in brackets is the worst setup slack where it is positive. Top r1 with the delay line
+beside is the flow's present setting; its placement checks fail on two unconstrained endpoints.
