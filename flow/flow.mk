@@ -19,7 +19,7 @@ RTL_PACKAGES = $(FLOW_ROOT)/rtl/ec_pkg.sv $(filter-out %/ec_pkg.sv,$(sort $(wild
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 LANE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func.sdc
 TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a.sdc
-FLOW_SCRIPTS := $(wildcard $(FLOW_ROOT)/flow/common/*)
+FLOW_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/common/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl outline.py)
 
 # The SDC files source their neighbours, so the flow gets a one-line SDC that sources the
 # constraints where they stand.
@@ -41,7 +41,7 @@ write_def = $(1) ODB_FILE=$(2)/$(3).odb DEF_FILE=$(2)/$(3).def RUN_SCRIPT=$(FLOW
 define place_reports
 $(1) REPORT_DB=$(2)/$(3).odb REPORT_SDC=$(2)/2_floorplan.sdc REPORT_DIR=$(4) \
   RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=$(3)_report run
-$(PYTHON) $(FLOW_ROOT)/flow/common/congestion_png.py --def $(2)/$(3).def --lef $(5) \
+$(PYTHON) $(FLOW_ROOT)/flow/common/congestion_png.py --def $(2)/$(3).def --lef $(word 2,$(STD_LEFS)) $(5) \
   --report $(4)/congestion.rpt --output $(4)/congestion.png
 TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5)' PICTURE_DEF=$(2)/$(3).def \
   PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
@@ -62,7 +62,7 @@ LANE_CONFIG = $(wildcard $(FLOW_ROOT)/flow/ec_lane/*) $(FLOW_SCRIPTS)
 synth-lane: $(LANE_RESULTS)/1_2_yosys.v
 place-lane: $(LANE_RESULTS)/3_place.def
 abstract-lane: $(LANE_VIEWS)/ec_lane_slow.lib
-report-lane: $(LANE_WORK)/place_reports/layout.png
+report-lane: $(LANE_WORK)/place_reports/3_place/layout.png
 check-lane: $(LANE_WORK)/checks.ok
 
 $(LANE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl
@@ -80,8 +80,8 @@ $(LANE_RESULTS)/3_place.def: $(LANE_RESULTS)/3_place.odb
 	$(call write_def,$(LANE_FLOW),$(LANE_RESULTS),2_floorplan)
 	$(call write_def,$(LANE_FLOW),$(LANE_RESULTS),3_place)
 
-$(LANE_WORK)/place_reports/layout.png: $(LANE_RESULTS)/3_place.def $(FLOW_ROOT)/flow/common/report_place.tcl
-	$(call place_reports,$(LANE_FLOW),$(LANE_RESULTS),3_place,$(LANE_WORK)/place_reports,$(SRAM_DIR)/lef/$(BANK).lef)
+$(LANE_WORK)/place_reports/3_place/layout.png: $(LANE_RESULTS)/3_place.def $(FLOW_ROOT)/flow/common/report_place.tcl
+	$(call place_reports,$(LANE_FLOW),$(LANE_RESULTS),3_place,$(dir $@),$(SRAM_DIR)/lef/$(BANK).lef)
 
 $(LANE_WORK)/checks.ok: $(LANE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/checks.tcl
 	rm -f $@
@@ -109,11 +109,12 @@ TOP_SYNTH_LIBS = $(STD_SLOW_LIB) $(wildcard $(LANE_VIEWS)/ec_lane_slow.lib) \
 TOP_SYNTH_LEFS = $(STD_LEFS) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
   $(wildcard $(LANE_VIEWS)/ec_lane.lef)
 
-.PHONY: synth-top place-top check-top report-top
+.PHONY: synth-top place-top check-top report-top legalize-top
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
 place-top: $(TOP_RESULTS)/3_3_place_gp.def
 check-top: $(TOP_WORK)/checks.ok
-report-top: $(TOP_WORK)/place_reports/layout.png
+report-top: $(TOP_WORK)/place_reports/3_3_place_gp/layout.png
+legalize-top: $(TOP_WORK)/place_reports/3_place/layout.png
 TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_VIEWS)/ec_lane.lef
 
 $(TOP_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(LANE_VIEWS)/ec_lane_slow.lib
@@ -132,8 +133,20 @@ $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),2_floorplan)
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),3_3_place_gp)
 
-$(TOP_WORK)/place_reports/layout.png: $(TOP_RESULTS)/3_3_place_gp.def $(FLOW_ROOT)/flow/common/report_place.tcl
-	$(call place_reports,$(TOP_FLOW),$(TOP_RESULTS),3_3_place_gp,$(TOP_WORK)/place_reports,$(TOP_BLOCK_LEFS))
+$(TOP_WORK)/place_reports/3_3_place_gp/layout.png: $(TOP_RESULTS)/3_3_place_gp.def $(FLOW_ROOT)/flow/common/report_place.tcl
+	$(call place_reports,$(TOP_FLOW),$(TOP_RESULTS),3_3_place_gp,$(dir $@),$(TOP_BLOCK_LEFS))
+
+# Repair and legal placement, for the record of placed timing; the checks stop at global placement.
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),3_place)
+
+$(TOP_WORK)/place_reports/3_place/layout.png: $(TOP_RESULTS)/3_place.def $(FLOW_ROOT)/flow/common/report_place.tcl
+	$(call place_reports,$(TOP_FLOW),$(TOP_RESULTS),3_place,$(dir $@),$(TOP_BLOCK_LEFS))
+
+# The continuous-integration target: both levels through their placement checks.
+.PHONY: check-flow
+check-flow: check-lane check-top
 
 # Placement checks: unconstrained endpoints, constraints that match nothing, illegal macros
 # and unconnected supplies each fail the target.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the global router's congestion report over the die and its macros as a PNG."""
+"""Draw the cell density, the macros and the global router's congestion report of a DEF as a PNG."""
 
 import argparse
 import os
@@ -24,20 +24,22 @@ def read_def(path):
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", body, re.S | re.M)
     for entry in re.finditer(r"- (\S+) (\S+) .*?\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)",
                              section.group(1) if section else ""):
-        components.append((entry.group(2), int(entry.group(3)) / units, int(entry.group(4)) / units))
+        components.append((entry.group(2), int(entry.group(3)) / units, int(entry.group(4)) / units,
+                           entry.group(5)))
     return die, components
 
 
 def read_sizes(lef_paths):
+    """Return {master: (width, height, is_block)} of every macro in the LEF files."""
     sizes = {}
     for path in lef_paths:
         with open(path) as text:
             body = text.read()
         for macro in re.finditer(r"MACRO (\S+)(.*?)END \1", body, re.S):
-            if re.search(r"CLASS BLOCK", macro.group(2)):
-                size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
-                if size:
-                    sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
+            if size:
+                block = re.search(r"CLASS BLOCK", macro.group(2)) is not None
+                sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)), block)
     return sizes
 
 
@@ -91,10 +93,29 @@ def main():
         for row in range(top, bottom):
             pixels[row][3 * left:3 * right] = colour * (right - left)
 
-    for master, x, y in components:
-        if master in sizes:
-            w, h = sizes[master]
-            fill(x, y, x + w, y + h, [0x60, 0x60, 0x70])
+    # Cell density in bins of four rows, from dark blue (empty) to white (full).
+    bin_size = 15.12
+    columns = int((die[2] - die[0]) / bin_size) + 1
+    rows = int((die[3] - die[1]) / bin_size) + 1
+    density = [[0.0] * columns for _ in range(rows)]
+    for master, x, y, orient in components:
+        if master in sizes and not sizes[master][2]:
+            w, h = sizes[master][:2]
+            density[int((y - die[1]) / bin_size)][int((x - die[0]) / bin_size)] += w * h
+    for row in range(rows):
+        for column in range(columns):
+            share = min(1.0, density[row][column] / bin_size ** 2)
+            if share > 0:
+                level = int(0x30 + share * 0xA0)
+                fill(die[0] + column * bin_size, die[1] + row * bin_size,
+                     die[0] + (column + 1) * bin_size, die[1] + (row + 1) * bin_size, [level, level, 0x40 + level // 2])
+
+    for master, x, y, orient in components:
+        if master in sizes and sizes[master][2]:
+            w, h = sizes[master][:2]
+            if orient in ("W", "E", "FW", "FE"):
+                w, h = h, w
+            fill(x, y, x + w, y + h, [0x50, 0x70, 0x50])
     # Overflow of one track is orange, two or more red.
     for overflow, x0, y0, x1, y1 in boxes:
         fill(x0, y0, x1, y1, [0xFF, 0x30, 0x20] if overflow >= 2 else [0xFF, 0xA0, 0x20])

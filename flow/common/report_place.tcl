@@ -19,6 +19,11 @@ report_worst_slack -min > $reports/worst_hold.txt
 report_checks -path_delay max -corner slow -group_path_count 40 -format end > $reports/setup_ends.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} \
   -digits 3 > $reports/setup_paths.txt
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  report_checks -path_delay max -corner slow -path_group $name -group_path_count 3 \
+    -fields {slew capacitance fanout} -digits 3 > $reports/setup_paths_$name.txt
+}
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/hold_ends.txt
 report_design_area > $reports/area.txt
 

@@ -26,8 +26,9 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/lane_straps.tcl
 export FLOORPLAN_REGIONS = $(TOP_SCRIPTS)/regions.tcl
 
-# The column cannot hold three lanes, the delay line across the strip's boundary and the
-# capture RAMs (see the run records), so the delay line stands in the strip beside it.
+# The delay line stands upright in the strip beside the lane column (beside), rather than
+# across the strip's boundary on the lane stack (across), because across closes the column to
+# all but the lanes' channels and doubled the global-route overflow at L = 3.
 export DELAY_PLACEMENT = beside
 export MACRO_ORIENT = *u_delay* R270
 
