@@ -415,12 +415,17 @@ module ec_solver
   assign fresh_im = round_tap(quotient[31:0]);
 
   // A tap that the quotient arriving now updates is taken from it directly.
-  function automatic logic [35:0] tap_slot(input logic [1:0] j);
-    if (quotient_valid && quotient_tap == j) begin
-      return {fresh_re, fresh_im};
+  logic [35:0] tap_slot [4];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      if (quotient_valid && quotient_tap == 2'(t)) begin
+        tap_slot[t] = {fresh_re, fresh_im};
+      end else begin
+        tap_slot[t] = {tap_re[t], tap_im[t]};
+      end
     end
-    return {tap_re[j], tap_im[j]};
-  endfunction
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -517,14 +522,14 @@ module ec_solver
   end
 
   assign slot_0 = {op_re, op_im};
-  assign slot_1 = frame_cycle == 4'd7 ? {ONE, 18'sd0} : tap_slot(mac_column);
+  assign slot_1 = frame_cycle == 4'd7 ? {ONE, 18'sd0} : tap_slot[mac_column];
 
   always_comb begin
     if (back_first) begin
-      slot_2 = tap_slot(2'd1);
+      slot_2 = tap_slot[1];
       slot_3 = {ONE, 18'sd0};
     end else if (back_last) begin
-      slot_2 = tap_slot(2'd3);
+      slot_2 = tap_slot[3];
       slot_3 = {1'b0, mu, 18'sd0};
     end else begin
       slot_2 = {num_re, num_im};
