@@ -236,7 +236,7 @@ Sweeps. Every sweep updates w0, w1, w2 and w3 in turn, starting from zero taps, 
 
 The tap operands have the contract's format, 18 bits with the LSB 2^-16, and the constant 2^16 is the operand 1.0. The result of step 2 is the quotient of the numerator by the diagonal to within about one LSB.
 
-Back-translation. After the last sweep lane 0 forms w1 2^16 - mu w3 and the solver rounds it like a tap, which gives the w1 of the plain basis. w0, w2 and w3 are taken as they are.
+Back-translation. After the last sweep lane 1 forms w1 2^16 - mu w3 and the solver rounds it like a tap, which gives the w1 of the plain basis. w0, w2 and w3 are taken as they are.
 
 Accuracy. The bit-exact model compares the committed taps with a floating-point least-squares solution over the same window and basis (model/ident.py, command accuracy). A reference band-limited to 96/102.4 of the sample rate, echo gains of 0.05 to 1 with random phase, cubic coupling up to 0.1 of the linear gain and fractional delays of -0.5 to 0.5 sample gave these largest differences over 30 channels per row, in LSB of the tap format:
 
