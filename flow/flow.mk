@@ -19,7 +19,8 @@ RTL_PACKAGES = $(FLOW_ROOT)/rtl/ec_pkg.sv $(filter-out %/ec_pkg.sv,$(sort $(wild
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 LANE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func.sdc
 TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a.sdc
-FLOW_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/common/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl outline.py)
+FLOW_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/common/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl scan_stitch.tcl \
+  outline.py)
 
 # The SDC files source their neighbours, so the flow gets a one-line SDC that sources the
 # constraints where they stand.
@@ -102,7 +103,9 @@ $(LANE_VIEWS)/ec_lane_slow.lib: $(LANE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/co
 TOP_VARIANT ?= l$(LANES)
 TOP_WORK = $(FLOW_BUILD)/sentosa_ec/$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sentosa_ec/base
-TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) LANE_VIEWS=$(LANE_VIEWS) LANES=$(LANES)
+# Each lane is one segment of a top-level chain, as long as the lane's own chain.
+TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) LANE_VIEWS=$(LANE_VIEWS) LANES=$(LANES) \
+  SCAN_SEGMENT_LENGTH=$(shell grep -c ' sg13g2_sdfrbp' $(LANE_RESULTS)/3_place.def 2>/dev/null)
 TOP_CONFIG = $(wildcard $(FLOW_ROOT)/flow/sentosa_ec/*) $(FLOW_SCRIPTS)
 TOP_SYNTH_LIBS = $(STD_SLOW_LIB) $(wildcard $(LANE_VIEWS)/ec_lane_slow.lib) \
   $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib

@@ -1,0 +1,167 @@
+# SCAN CHAIN STITCHING
+# After the first global placement, the scan flops are chained by place: scan_in[k] feeds the
+# first SCD of chain k, each Q the next SCD, and the last Q drives scan_out[k]. A block with its
+# own chain (a lane) is one segment of a chain, counted as SCAN_SEGMENT_LENGTH flops. The chains
+# are cut to equal lengths along a serpentine over columns SCAN_COLUMN_WIDTH um wide, so that
+# most links are short. The flops are not moved; placement repair buffers long links later.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_width [expr {round($::env(SCAN_COLUMN_WIDTH) * $dbu)}]
+set segment_length [expr {[info exists ::env(SCAN_SEGMENT_LENGTH)] ? $::env(SCAN_SEGMENT_LENGTH) : 0}]
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc port_bits {block base} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $base} {
+      lappend bits [list 0 $bterm]
+    } elseif {[regexp "^${base}\\\[(\\d+)\\\]$" $name -> bit]} {
+      lappend bits [list $bit $bterm]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# Takes a pin or port off whatever drives it now (a tie cell in the RTL's placeholder), and
+# removes a tie cell that is left driving nothing.
+proc release {block object} {
+  set net [$object getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $object disconnect
+  set loads 0
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc output_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# CHAIN MEMBERS
+set flops {}
+set segments {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    if {[$master findMTerm scan_in] ne "NULL"} {
+      lappend segments $inst
+    }
+  } elseif {[$master findMTerm SCD] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+set inputs [port_bits $block scan_in]
+set outputs [port_bits $block scan_out]
+set chains [llength $inputs]
+if {$chains == 0 || $chains != [llength $outputs] || [llength $segments] > $chains} {
+  utl::error FLW 941 "scan stitching needs as many scan_in as scan_out ports, and no more segments than chains"
+}
+
+# SERPENTINE ORDER
+# Flops are grouped by the clocks that reach them in the mode at hand, the smallest group first,
+# so that a chain crosses between functional clock domains at most once in all.
+set domains [dict create]
+foreach flop $flops {
+  set clocks [get_property [sta::db_to_sta_pin [$flop findITerm CLK]] clocks]
+  dict lappend domains [lsort [lmap clock $clocks {get_name $clock}]] $flop
+}
+set ordered {}
+foreach domain [lsort -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} \
+    [lmap {key members} $domains {list $key $members}]] {
+  set keyed {}
+  foreach flop [lindex $domain 1] {
+    lassign [$flop getLocation] x y
+    set column [expr {$x / $column_width}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+  }
+  lappend ordered {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  utl::info FLW 943 "scan: [llength [lindex $domain 1]] flops on {[lindex $domain 0]}"
+}
+
+# LENGTHS
+# The segments end the last chains, which take their flops from the east end of the serpentine,
+# nearest the lanes; those chains take fewer flops of their own, so that every chain is as long.
+set segments [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $segments]
+set first_segment [expr {$chains - [llength $segments]}]
+set total [expr {[llength $flops] + $segment_length * [llength $segments]}]
+set mean [expr {double($total) / $chains}]
+set lengths {}
+set remaining [llength $flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set own [expr {$chain >= $first_segment ? round($mean) - $segment_length : round($mean)}]
+  if {$chain == $chains - 1} {
+    set own $remaining
+  }
+  set own [expr {max(0, min($own, $remaining))}]
+  lappend lengths $own
+  set remaining [expr {$remaining - $own}]
+}
+
+# LINKS
+set first_stage {(^|/)stage1(\[\d+\])?\$|(^|/)u_\w*reset\w*/stage\[0\]\$}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $ordered $start [expr {$start + [lindex $lengths $chain] - 1}]]
+  set start [expr {$start + [lindex $lengths $chain]}]
+
+  # A chain must not end on the first stage of a synchronizer, where shift data would arrive
+  # asynchronously in capture, so the last flop that is none moves to the end.
+  if {$chain < $first_segment} {
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+      if {![regexp $first_stage [plain_name [[lindex $members $index] getName]]]} {
+        break
+      }
+    }
+    if {$index >= 0} {
+      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
+  } else {
+    lappend members [lindex $segments [expr {$chain - $first_segment}]]
+  }
+
+  set source_port [lindex $inputs $chain]
+  set net [$source_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$source_port getName]]
+    $source_port connect $net
+  }
+  foreach member $members {
+    if {[[$member getMaster] isBlock]} {
+      set scan_input [$member findITerm scan_in]
+      set scan_output [$member findITerm scan_out]
+    } else {
+      set scan_input [$member findITerm SCD]
+      set scan_output [$member findITerm Q]
+    }
+    release $block $scan_input
+    $scan_input connect $net
+    set net [output_net $block $scan_output "[plain_name [$member getName]]_scan"]
+  }
+  set sink_port [lindex $outputs $chain]
+  release $block $sink_port
+  $sink_port connect $net
+  utl::info FLW 942 "scan chain $chain: [llength $members] members from [$source_port getName] to [$sink_port getName]"
+}
