@@ -26,14 +26,14 @@ its outline at the top.
      -
      - not routed
      - 1,717,099 (L = 3), 1,928,337 (L = 4)
-   * - `lane r1 <lane_r1.rst>`_
+   * - `lane r1 <lane_r1.rst>`_, chain stitched
      - detailed placement, abstract
-     - 0 (+0.91)
+     - 0 (+0.90)
      - 0
-     - -0.68
+     - -0.70
      - 0
      - not routed
-     - 206,648
+     - 206,713
    * - `top r1, delay line across <top_l3.rst>`_
      - detailed placement
      - 0 (+0.64)
@@ -50,6 +50,14 @@ its outline at the top.
      - 329
      - not routed
      - 2,334,259
+   * - `top r1, delay line beside, chains stitched <top_l3.rst>`_
+     - detailed placement
+     - -2.20 (one scan link; functional paths +0.74)
+     - -2.20
+     - -0.60
+     - 232
+     - not routed
+     - 2,332,022
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
@@ -60,4 +68,6 @@ its outline at the top.
      -
 
 The figure in brackets is the worst setup slack where it is positive. Top r1 with the delay line
-beside is the flow's present setting; its placement checks fail on two unconstrained endpoints.
+beside and stitched chains is the flow's present setting; its placement checks fail on ten
+unconstrained endpoints, and its one failing path is a scan link that the functional modes should
+not time.

@@ -42,7 +42,9 @@ Floorplan and grid
   core edge) through full via stacks. The straps run to the outline and are the lane's supply
   pins. Metal5 straps (2.0 um at 10 um) cross the bank's Metal4 supply pins and meet the
   TopMetal1 straps; VDDARRAY joins VDD.
-- The scan swap replaced all 512 flops; the clock gate stays as instantiated.
+- The scan swap replaced all 512 flops; the clock gate stays as instantiated. After global
+  placement the flops were stitched by place into the lane's one chain, from ``scan_in`` to
+  ``scan_out``.
 
 Results
 -------
@@ -56,14 +58,21 @@ Results
      - worst hold (ns)
      - global-route overflow
      - utilization
-   * - detailed placement
+   * - detailed placement, chain not stitched
      - +0.91
      - 0
      - -0.68
      - 0
      - 56% of the core (206,648 um2, 9,355 cells and the bank)
+   * - detailed placement, chain stitched
+     - +0.90
+     - 0
+     - -0.70
+     - 0
+     - 56% of the core (206,713 um2, 9,364 cells and the bank)
 
-The worst setup end is an operand register fed from a command port::
+The chain costs nothing in timing. The worst setup end is an operand register fed from a command
+port::
 
     b0_im[13]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    9.11    8.21    0.91 (MET)
 
@@ -91,5 +100,5 @@ bank is legal, and every supply pin and both grids are connected.
 
 Cell density after placement (light is dense), with the bank in green at the north edge.
 
-Not checked here: clock tree, hold repair, routing, IR drop and the scan chain, which is not yet
-stitched.
+Not checked here: clock tree, hold repair, routing, IR drop, and a shift of the chain in
+simulation.

@@ -47,7 +47,8 @@ constraints, and the check for it failed.
 Found on the design
 -------------------
 
-On top r1 the checks fail for two unconstrained endpoints in func_a::
+On top r1 before the chains were stitched, the checks fail for two unconstrained endpoints in
+func_a::
 
     Warning: There are 2 unconstrained endpoints.
       u_preset_pclk/stage[0]$_DFF_P_/D
@@ -57,5 +58,9 @@ Both are the first stage of a reset synchronizer without asynchronous assertion,
 is the reset port itself. The resets' constraints bound them with ``set_max_delay -from`` the
 ports, but the ports carry no input delay, so no path starts there and the timer leaves the ends
 untimed. The fix belongs to the constraints (an input delay on ``rst_n`` and ``presetn`` to pclk,
-or a bound that names the ends), and the checks will pass once it is in. The lane passes every
-check.
+or a bound that names the ends).
+
+With the chains stitched, eight more ends are unconstrained: the first scan input of each chain,
+which only ``scan_in[k]`` feeds and which func_a cuts with ``set_false_path -from scan_in*``.
+Timing those ports in the functional modes, rather than cutting them, would close these ends. The
+lane passes every check, with its chain stitched.

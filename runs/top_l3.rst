@@ -193,6 +193,49 @@ the APB side have several nanoseconds to spare.
 Hold is negative by 0.56 ns at the fast corner; no clock tree has been built and no hold repair
 run, so this is expected here.
 
+Scan chains
+-----------
+
+The figures above are from a placement whose chains were not yet stitched. We then stitched the
+chains after global placement (delay line beside) and placed again.
+
+- 4,473 flops and the three lanes' segments (512 flops each) form 8 chains of 751 or 752, each
+  from ``scan_in[k]`` to ``scan_out[k]``, the lanes ending the last three. The 14 flops of the clock
+  mux stay off the chains, and no chain ends on a synchronizer's first stage.
+- The flops are ordered by the clock that reaches them in func_a, pclk (154) before clk_a (4,319),
+  so the chains cross between the two domains at one link only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst setup (ns)
+     - worst setup, functional paths (ns)
+     - worst hold (ns)
+     - overflow (tracks)
+   * - global placement
+     - -3.33
+     - +0.42
+     - -0.47
+     - 157
+   * - detailed placement
+     - -2.20
+     - +0.74
+     - -0.60
+     - 232
+
+The one failing end is that domain crossing::
+
+    u_ident/u_solver/remainder[14]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1) 2079.20 2081.40   -2.20 (VIOLATED)
+
+It is a pclk flop's Q feeding a clk_a flop's scan input 1,955 um away, timed in func_a because
+the timer does not carry scan_en = 0 into the flop's own scan multiplexer. The path exists only in
+shift, where both domains run on scan_clk, so it wants an exception in the functional modes on the
+scan data inputs. The chains also leave the first scan input of each chain fed only by
+``scan_in[k]``, which func_a cuts with a false path, so those 8 ends now count as unconstrained.
+Every functional path keeps the slack it had without the chains; overflow fell because the
+global placement was redrawn.
+
 Not checked here: clock tree (insertion, skew and the mux), hold repair, routing, IR drop, func_b
-and shift, and the scan chains, which are not yet stitched. The placement checks fail on this
-database for two unconstrained endpoints, which the record of the placement checks describes.
+and shift, and a shift of the chains in simulation. The placement checks fail on this database for
+unconstrained endpoints, which the record of the placement checks describes.
