@@ -179,7 +179,7 @@ rst_n resets the whole block. presetn resets only the APB transfer state machine
    * - rst_n
      - clock mux, core domain, every register behind the handshake, CTRL.CLK_SEL, IRQ_STATUS, IRQ_ENABLE, irq, both halves of the handshake with the held address and data
      - the live path and identification stop, cv_out_valid falls, configuration returns to its reset values, both mux sides turn off and clk_core stops until rst_n rises
-     - 2 pclk cycles (80 ns)
+     - 4 pclk cycles (160 ns), with pclk running
    * - presetn
      - APB transfer state machine, prdata, pready, pslverr
      - the transfer in flight ends without pready; core, configuration and interrupts carry on
@@ -189,7 +189,8 @@ The minimum lengths follow from the synchronizers:
 
 - The core and the clock mux clear asynchronously, so they need no clock edge while rst_n is low. That holds for clk_a, clk_b and clk_core alike, and a stopped source is no obstacle.
 - The pclk-domain registers reset synchronously from copies of rst_n and presetn taken through two pclk flops. A low time of two pclk periods contains at least one rising edge that is 20 ns or more from both ends of the pulse, so each copy is low for at least one cycle and every pclk register it resets is cleared.
-- The interrupt event synchronizers flush to the cleared core level within three pclk edges of rst_n falling, and the pclk copy of rst_n releases no sooner than the second edge after rst_n rises, which a two-cycle pulse places four edges after the fall. No event is therefore seen from the reset itself.
+- CTRL.CLK_SEL is cleared through the pclk copy of rst_n, so it can fall as late as the third pclk edge after rst_n falls (120 ns). Both mux sides must see it cleared before they leave their own resets, because a side that leaves reset still seeing the old select, while the other already sees the new one, turns on together with it. The select synchronizers need two edges of the slower source (26 ns), so rst_n must stay low for at least 146 ns, which is rounded up to four pclk cycles. pclk must run while rst_n is low.
+- The interrupt event synchronizers flush to the cleared core level within three pclk edges of rst_n falling, and the pclk copy of rst_n releases no sooner than the second edge after rst_n rises, which a four-cycle pulse places six edges after the fall. No event is therefore seen from the reset itself.
 
 The block leaves reset in this order once rst_n rises:
 

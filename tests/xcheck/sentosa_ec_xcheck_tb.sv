@@ -10,11 +10,9 @@ module sentosa_ec_xcheck_tb;
   localparam realtime PERIOD_SCAN = 50.0;
 
   // RESET SEQUENCE
-  // The reset is held for the specification's minimum low time. Checking
-  // starts at the bound for CORE_RESET to clear, because the pclk registers
-  // take their reset through a synchronizer and can stay unknown until the
-  // third pclk edge after the fall, later than the release at this length.
-  localparam realtime RESET_LOW    = 80.0;
+  // The reset is held for the specification's minimum low time, and checking
+  // starts at the bound for CORE_RESET to clear.
+  localparam realtime RESET_LOW    = 160.0;
   localparam realtime RESET_SETTLE = 210.0;
 
   // REGISTERS
