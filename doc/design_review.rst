@@ -113,3 +113,8 @@ Specification review
      - medium
      - A timed-out write may take effect once, when the core clock returns. Its request and data stay held until acknowledged, and later core accesses end with pslverr until the handshake is idle again or rst_n clears it.
      - Testbench: write with the selected clock stopped, restart the clock, check the register and the next access.
+   * - S5
+     - With rst_n held for two pclk cycles, CTRL.CLK_SEL (reset through the pclk copy of rst_n) can clear after both mux sides have left their own resets. If the block was running on clk_b, side A can leave reset seeing the new select while side B still sees the old one, both sides being off, and both turn on together while the core reset is being released. The four-state reset check showed the mux enables unknown after such a reset.
+     - high
+     - The minimum low time of rst_n is four pclk cycles (160 ns) with pclk running, derived from the latest CLK_SEL clear (120 ns) plus two edges of the slower source in the select synchronizers.
+     - make xcheck (four-state reset check at the minimum length); testbench reset runs at the minimum length.
