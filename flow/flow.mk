@@ -129,7 +129,8 @@ $(TOP_WORK)/outline.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v $
 	$(PYTHON) $(FLOW_ROOT)/flow/common/outline.py top --lanes $(LANES) --cells $(TOP_WORK)/synth/synth_cells_flat.txt \
 	  --lane-cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $@
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/outline.mk $(TOP_CONFIG) $(LANE_VIEWS)/ec_lane_slow.lib
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/outline.mk $(TOP_CONFIG) $(LANE_VIEWS)/ec_lane_slow.lib \
+  $(LANE_RESULTS)/3_place.def
 	$(TOP_FLOW) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb

@@ -7,7 +7,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column_width [expr {round($::env(SCAN_COLUMN_WIDTH) * $dbu)}]
-set segment_length [expr {[info exists ::env(SCAN_SEGMENT_LENGTH)] ? $::env(SCAN_SEGMENT_LENGTH) : 0}]
+set segment_length 0
+if {[info exists ::env(SCAN_SEGMENT_LENGTH)] && $::env(SCAN_SEGMENT_LENGTH) ne ""} {
+  set segment_length $::env(SCAN_SEGMENT_LENGTH)
+}
 
 proc plain_name {name} {
   return [string map {\\ {}} $name]
@@ -78,6 +81,9 @@ set outputs [port_bits $block scan_out]
 set chains [llength $inputs]
 if {$chains == 0 || $chains != [llength $outputs] || [llength $segments] > $chains} {
   utl::error FLW 941 "scan stitching needs as many scan_in as scan_out ports, and no more segments than chains"
+}
+if {[llength $segments] && $segment_length == 0} {
+  utl::error FLW 944 "SCAN_SEGMENT_LENGTH must give the length of the blocks' own chains"
 }
 
 # SERPENTINE ORDER
