@@ -1,4 +1,4 @@
-# Timing view and LEF abstract of a placed level, for the one corner that CORNERS names.
+# DESIGN
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
@@ -24,6 +24,8 @@ estimate_parasitics -placement
 # The view carries the block's own clock insertion, not the source latency of its SDC.
 set_clock_latency -source 0 [all_clocks]
 
+# TIMING VIEW
+# One corner a session: CORNERS names a single corner here.
 write_timing_model -corner $corner -library_name ${name}_$corner $::env(VIEWS_DIR)/${name}_$corner.lib
 
 # ABSTRACT

@@ -1,6 +1,5 @@
-# PLACEMENT CHECKS
-# Each check prints CHECK PASS or CHECK FAIL; any failure, or a check that cannot run, ends
-# the session with exit status 1.
+# DESIGN
+# Any failed check, or one that cannot run, ends the session with exit status 1.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_DB)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draw the cell density, the macros and the global router's congestion report of a DEF as a PNG."""
-
 import argparse
 import os
 import re

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Derive the outline of a level from its synthesized cell areas."""
-
 import argparse
 import math
 import re

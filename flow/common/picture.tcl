@@ -1,4 +1,4 @@
-# Layout picture of a DEF, for the run records.
+# DESIGN
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -6,6 +6,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# VIEW
 gui::set_display_controls "Layers/*" visible false
 foreach layer {Metal5 TopMetal1} {
   gui::set_display_controls "Layers/$layer" visible true

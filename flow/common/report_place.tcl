@@ -1,4 +1,4 @@
-# Timing and congestion of a placed stage, for the run records.
+# DESIGN
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DB)

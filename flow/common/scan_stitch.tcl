@@ -1,9 +1,6 @@
-# SCAN CHAIN STITCHING
-# After the first global placement, the scan flops are chained by place: scan_in[k] feeds the
-# first SCD of chain k, each Q the next SCD, and the last Q drives scan_out[k]. A block with its
-# own chain (a lane) is one segment of a chain, counted as SCAN_SEGMENT_LENGTH flops. The chains
-# are cut to equal lengths along a serpentine over columns SCAN_COLUMN_WIDTH um wide, so that
-# most links are short. The flops are not moved; placement repair buffers long links later.
+# SETTINGS
+# A block with a chain of its own (a lane) counts as SCAN_SEGMENT_LENGTH flops of the chain that
+# it joins. The flops are not moved; placement repair buffers the long links.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column_width [expr {round($::env(SCAN_COLUMN_WIDTH) * $dbu)}]
@@ -87,8 +84,9 @@ if {[llength $segments] && $segment_length == 0} {
 }
 
 # SERPENTINE ORDER
-# Flops are grouped by the clocks that reach them in the mode at hand, the smallest group first,
-# so that a chain crosses between functional clock domains at most once in all.
+# Within each group of flops the order runs up and down columns SCAN_COLUMN_WIDTH um wide, so
+# that most links are short. Flops are grouped by the clocks that reach them in the mode at hand,
+# the smallest group first, so that the chains cross between functional domains once in all.
 set domains [dict create]
 foreach flop $flops {
   set clocks [get_property [sta::db_to_sta_pin [$flop findITerm CLK]] clocks]

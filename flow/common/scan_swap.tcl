@@ -1,9 +1,7 @@
-# SCAN FLOP SWAP
-# Every flop becomes its scan twin with scan_en on SCE, except those under SCAN_EXCLUDE
-# (patterns on instance names, matched without the escapes of the netlist).
-# Until the chains are stitched, SCD reads the flop's own Q, so shift mode only holds.
-# This runs before the power grid because the kit's scan cells are swapped by editing the
-# database, and the stock scan insertion stops once a grid exists.
+# SCAN TWINS
+# SCAN_EXCLUDE patterns match instance names without the netlist's escapes. Until the chains are
+# stitched, SCD reads the flop's own Q, so shift mode only holds. The swap edits the database
+# before the power grid, because the stock scan insertion stops once a grid exists.
 set block [ord::get_db_block]
 set db [ord::get_db]
 

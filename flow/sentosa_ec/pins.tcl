@@ -1,11 +1,6 @@
-# PIN PLACEMENT
-#   west   converter buses and both sample clocks, in the converter macro's order, centred on the live path
-#   north  APB and the resets, over the APB registers in the north-west
-#   south  scan
 source $::env(FLOORPLAN_REGIONS)
 set fp [floorplan_geometry]
 set block [ord::get_db_block]
-set die [$block getDieArea]
 
 proc place_row {names layer edge start pitch} {
   set position $start
@@ -28,8 +23,9 @@ proc bits {bus width} {
   return $names
 }
 
-# CONVERTER, SOUTH TO NORTH
-# For each bit k: reference, received (both only below bit 12), then output; I bits first.
+# CONVERTER, WEST EDGE
+# South to north, in the converter macro's order, centred on the live path: for each bit k the
+# reference, received (both only below bit 12) and output bits, I before Q.
 set converter {}
 foreach part {i q} {
   for {set bit 0} {$bit < 14} {incr bit} {
@@ -46,12 +42,13 @@ set west_pitch 3.36
 set start [expr {[dict get $fp live_centre] - $west_pitch * ([llength $converter] - 1) / 2}]
 place_row $converter Metal3 west $start $west_pitch
 
-# APB
+# APB AND RESETS, NORTH EDGE
+# Over the APB registers in the north-west.
 set apb [concat pclk presetn rst_n [bits paddr 12] psel penable pwrite [bits pwdata 32] [bits prdata 32] \
   pready pslverr irq]
 place_row $apb Metal2 north [expr {[dict get $fp xmin] + 20.0}] 3.84
 
-# SCAN
+# SCAN, SOUTH EDGE
 set scan [concat scan_clk scan_mode scan_en [bits scan_in 8] [bits scan_out 8]]
 set centre [expr {([dict get $fp xmin] + [dict get $fp boundary]) / 2}]
 place_row $scan Metal2 south [expr {$centre - 3.84 * ([llength $scan] - 1) / 2}] 3.84

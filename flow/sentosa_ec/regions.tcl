@@ -1,7 +1,5 @@
-# FLOORPLAN GEOMETRY
-# Shared by the macro and pin scripts. All figures are in microns.
-#   west strip   live path, delay line, APB registers (north-west), lane port column (south)
-#   east column  lanes stacked from the south edge, capture RAMs side by side on the north edge
+# UNITS
+# Every figure here is in microns.
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
