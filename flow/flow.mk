@@ -5,6 +5,7 @@ FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 4
 LANES ?= 3
 PYTHON ?= python3
+VIEW_EXE ?= openroad
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -22,8 +23,6 @@ TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a.sdc
 FLOW_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/common/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl scan_stitch.tcl \
   outline.py)
 
-# The SDC files source their neighbours, so the flow gets a one-line SDC that sources the
-# constraints where they stand.
 # The stock flow's stages are run by their unconditional targets; this file decides
 # what needs running. The netlist and its SDC are marked old so that the stock flow
 # never tries to synthesize them itself.
@@ -48,13 +47,11 @@ TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5
   PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
   $(VIEW_EXE) -exit -no_splash $(FLOW_ROOT)/flow/common/picture.tcl > $(4)/picture.log 2>&1
 endef
-VIEW_EXE ?= openroad
 
 # LANE
 LANE_VARIANT ?= base
 LANE_WORK = $(FLOW_BUILD)/ec_lane/$(LANE_VARIANT)
 LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/ec_lane/base
-LANE_LOGS = $(LANE_WORK)/logs/ihp-sg13g2/ec_lane/base
 LANE_VIEWS = $(LANE_WORK)/views
 LANE_FLOW = $(call stock_flow,ec_lane,$(LANE_WORK),$(LANE_SDC),$(LANE_RESULTS))
 LANE_CONFIG = $(wildcard $(FLOW_ROOT)/flow/ec_lane/*) $(FLOW_SCRIPTS)
@@ -66,6 +63,8 @@ abstract-lane: $(LANE_VIEWS)/ec_lane_slow.lib
 report-lane: $(LANE_WORK)/place_reports/3_place/layout.png
 check-lane: $(LANE_WORK)/checks.ok
 
+# The SDC files source their neighbours, so the flow gets a one-line SDC that sources the
+# constraints where they stand.
 $(LANE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize,ec_lane,$(RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
 	  $(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,$(LANE_SDC),$@,$(LANE_WORK)/synth)
