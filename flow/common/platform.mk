@@ -12,8 +12,10 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROW_HALO_X = 7.68
 export MACRO_ROW_HALO_Y = 7.56
+export MACRO_PLACE_HALO = 7.68 7.56
 
-# Power grid: the top's TopMetal1 strap pitch, which every level keeps
+# POWER GRID
+# The top's TopMetal1 strap pitch, which every level keeps.
 export PDN_STRAP_WIDTH = 2.2
 export PDN_STRAP_PITCH = 75.6
 
@@ -29,4 +31,3 @@ export SKIP_REPORT_METRICS = 1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export MACRO_PLACE_HALO = 7.68 7.56

@@ -32,7 +32,8 @@ export FLOORPLAN_REGIONS = $(TOP_SCRIPTS)/regions.tcl
 export DELAY_PLACEMENT = beside
 export MACRO_ORIENT = *u_delay* R270
 
-# The clock mux's synchronizers and enable flops stay plain flops, off the chains.
+# The clock mux's synchronizers and enable flops stay plain flops, off the chains, because they
+# run on clk_a and clk_b ahead of the test mux, which scan_clk never reaches.
 export SCAN_EXCLUDE = u_clk_mux/*
 
 # PLACEMENT
