@@ -57,9 +57,11 @@ west strip, against the plan's 550 um.
      - 2215.08
 
 The plan's placement of the delay line fits: across the strip's boundary on the lane stack it
-takes 1548.8 to 1685.8 um, leaving 192.8 um below the capture RAMs. It does not fit at L = 4,
-where four lanes reach 2021.3 um and the capture RAMs start at 2003.4 um, so the column would have to
-be rebuilt before L = 4 could be placed.
+takes 1548.8 to 1685.8 um, leaving 192.8 um below the capture RAMs. The column does not hold
+L = 4: in its 1.5:1 outline at 52% (1567.68 x 2351.52 um) four lanes reach 2021.3 um and the
+capture RAMs start at 2003.4 um, 57.9 um short of the lanes and one channel, before the delay line
+is placed at all. Since L = 3 is the nearer to the requirement, we did not pursue a floorplan for
+L = 4.
 
 Delay line across or beside
 ---------------------------
