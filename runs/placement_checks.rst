@@ -62,5 +62,6 @@ or a bound that names the ends).
 
 With the chains stitched, eight more ends are unconstrained: the first scan input of each chain,
 which only ``scan_in[k]`` feeds and which func_a cuts with ``set_false_path -from scan_in*``.
-Timing those ports in the functional modes, rather than cutting them, would close these ends. The
+Timing those ports in the functional modes against their input delay, rather than cutting them,
+would close these ends. The
 lane passes every check, with its chain stitched.

@@ -232,9 +232,12 @@ The one failing end is that domain crossing::
 
 It is a pclk flop's Q feeding a clk_a flop's scan input 1,955 um away, timed in func_a because
 the timer does not carry scan_en = 0 into the flop's own scan multiplexer. The path exists only in
-shift, where both domains run on scan_clk, so it wants an exception in the functional modes on the
-scan data inputs. The chains also leave the first scan input of each chain fed only by
-``scan_in[k]``, which func_a cuts with a false path, so those 8 ends now count as unconstrained.
+shift, where both domains run on scan_clk. A false path to the scan inputs would leave 4,473
+ends unconstrained; a bound on the crossing keeps them timed and needs no names from the
+stitching (``set_max_delay -ignore_clock_latency`` of one clk_a period from each clock to the
+``SCD`` pins of the other, with ``set_false_path -hold`` on the same paths). The chains also leave
+the first scan input of each chain fed only by ``scan_in[k]``, which func_a cuts with a false
+path, so those 8 ends now count as unconstrained.
 Every functional path keeps the slack it had without the chains; overflow fell because the
 global placement was redrawn.
 
