@@ -95,6 +95,8 @@ $(LANE_VIEWS)/ec_lane_slow.lib: $(LANE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/co
 	mkdir -p $(LANE_VIEWS)
 	$(LANE_FLOW) CORNERS=fast VIEWS_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=3_9_abstract_fast run
+	$(LANE_FLOW) CORNERS=typ VIEWS_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=3_9_abstract_typ run
 	$(LANE_FLOW) CORNERS=slow VIEWS_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=3_9_abstract_slow run
 
