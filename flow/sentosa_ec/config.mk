@@ -26,11 +26,12 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/lane_straps.tcl
 export FLOORPLAN_REGIONS = $(TOP_SCRIPTS)/regions.tcl
 
-# The delay line stands upright in the strip beside the lane column (beside), rather than
-# across the strip's boundary on the lane stack (across), because across closes the column to
-# all but the lanes' channels and doubled the global-route overflow at L = 3.
-export DELAY_PLACEMENT = beside
-export MACRO_ORIENT = *u_delay* R270
+# The delay line lies across the strip's boundary on the lane stack, pins facing south into the
+# window registers. Standing it upright beside the column (beside, R270) halved the overflow at
+# placement, but it turns the SRAM's Metal4 supply pins parallel to the Metal5 straps that must
+# cross them, and turns its devices, so it is kept only for comparison.
+export DELAY_PLACEMENT = across
+export MACRO_ORIENT = *u_delay* R0
 
 # The clock mux's synchronizers and enable flops stay plain flops, off the chains, because they
 # run on clk_a and clk_b ahead of the test mux, which scan_clk never reaches.
