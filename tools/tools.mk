@@ -26,5 +26,9 @@ endef
 
 # PLACE AND ROUTE
 # The stock flow runs every stage in the router, which reads the flow's own scripts and hooks.
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_REPORT_HOOK=$(TOOLS_DIR)/failing_paths.tcl
+# The tree builder spends skew on setup slack unless -max_skew bounds it. The bound (ns) keeps
+# the tree's own skew, with the router's share, well inside the 0.6 ns that every level shares.
+PNR_CTS_SKEW ?= 0.2
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_REPORT_HOOK=$(TOOLS_DIR)/failing_paths.tcl \
+  PNR_CTS_OPTIONS='-max_skew $(PNR_CTS_SKEW)'
 PNR_RUN = $(PNR_EXE) -exit -no_splash
