@@ -1,4 +1,5 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 include $(FLOW_ROOT)/tools/tools.mk
 
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
@@ -20,8 +21,19 @@ RTL_PACKAGES = $(FLOW_ROOT)/rtl/ec_pkg.sv $(filter-out %/ec_pkg.sv,$(sort $(wild
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 LANE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func.sdc
 TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a.sdc
-FLOW_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/common/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl scan_stitch.tcl \
-  outline.py)
+COMMON := $(FLOW_ROOT)/flow/common
+FLOW_SCRIPTS := $(addprefix $(COMMON)/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl scan_stitch.tcl outline.py)
+ROUTE_SCRIPTS := $(addprefix $(COMMON)/,platform.mk post_cts.tcl global_route.tcl fill.tcl)
+REPORT_SCRIPTS := $(addprefix $(COMMON)/,report_place.tcl congestion_png.py picture.tcl)
+
+# CONTENT STAMPS
+# Each stage depends on a stamp of its committed inputs, whose date moves only when their
+# content does, so neither a fresh clone nor a touched file redoes a stage. Generated files keep
+# their dates. $(call stamp,name,files,settings)
+STAMP_DIR = $(FLOW_BUILD)/stamps
+stamp = $(or $(shell $(PYTHON) $(COMMON)/stamp.py --root $(FLOW_ROOT) $(STAMP_DIR)/$(1).sha $(2) \
+  $(foreach setting,$(3),--setting '$(setting)')),$(error no stamp for $(1), see the message above))
+SYNTH_SETTINGS = $(SYNTH_DONT_USE) effort=$(SYNTH_EFFORT) keep=$(SYNTH_KEEP)
 
 # The stock flow's stages are run by their unconditional targets; this file decides
 # what needs running. The netlist and its SDC are marked old so that the stock flow
@@ -40,78 +52,159 @@ write_def = $(1) ODB_FILE=$(2)/$(3).odb DEF_FILE=$(2)/$(3).def RUN_SCRIPT=$(FLOW
 # draws its layout and its global-route congestion.
 define place_reports
 $(1) REPORT_DB=$(2)/$(3).odb REPORT_SDC=$(2)/2_floorplan.sdc REPORT_DIR=$(4) \
-  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=$(3)_report run
-$(PYTHON) $(FLOW_ROOT)/flow/common/congestion_png.py --def $(2)/$(3).def --lef $(word 2,$(STD_LEFS)) $(5) \
+  RUN_SCRIPT=$(COMMON)/report_place.tcl RUN_LOG_NAME_STEM=$(3)_report run
+$(PYTHON) $(COMMON)/congestion_png.py --def $(2)/$(3).def --lef $(word 2,$(STD_LEFS)) $(5) \
   --report $(4)/congestion.rpt --output $(4)/congestion.png
 TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5)' PICTURE_DEF=$(2)/$(3).def \
   PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
-  $(VIEW_EXE) -exit -no_splash $(FLOW_ROOT)/flow/common/picture.tcl > $(4)/picture.log 2>&1
+  $(VIEW_EXE) -exit -no_splash $(COMMON)/picture.tcl > $(4)/picture.log 2>&1
+endef
+
+# $(call route_reports,flow,results,stage,report folder,block lefs) times a stage after the
+# clock tree, with propagated clocks, and draws it.
+define route_reports
+$(1) REPORT_DB=$(2)/$(3).odb REPORT_SDC=$(2)/$(3).sdc REPORT_DIR=$(4) \
+  RUN_SCRIPT=$(COMMON)/report_route.tcl RUN_LOG_NAME_STEM=$(3)_report run
+TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5)' PICTURE_DEF=$(2)/$(3).def \
+  PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+  $(VIEW_EXE) -exit -no_splash $(COMMON)/picture.tcl > $(4)/picture.log 2>&1
+endef
+
+# $(call finish,flow,results) writes the final database, DEF and netlist, and the merged GDS
+# with every pin shape also on the layer's drawing datatype.
+define finish
+$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(1) do-gds
+$(PYTHON) $(COMMON)/gds_pins.py $(2)/6_final.gds
 endef
 
 # LANE
 LANE_VARIANT ?= base
 LANE_WORK = $(FLOW_BUILD)/ec_lane/$(LANE_VARIANT)
 LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/ec_lane/base
-LANE_VIEWS = $(LANE_WORK)/views
+LANE_PLACED_VIEWS = $(LANE_WORK)/views_placed
+LANE_FINAL_VIEWS = $(LANE_WORK)/views
+# The top takes the lane's views from the routed lane, or from its placement where only the
+# top's placement is wanted, as in continuous integration.
+LANE_VIEWS_FROM ?= placed
+LANE_VIEWS = $(if $(filter final,$(LANE_VIEWS_FROM)),$(LANE_FINAL_VIEWS),$(LANE_PLACED_VIEWS))
 LANE_FLOW = $(call stock_flow,ec_lane,$(LANE_WORK),$(LANE_SDC),$(LANE_RESULTS))
-LANE_CONFIG = $(wildcard $(FLOW_ROOT)/flow/ec_lane/*) $(FLOW_SCRIPTS)
+LANE_SDC_FILES = $(wildcard $(dir $(LANE_SDC))ec_lane_*.sdc)
+LANE_OWN = $(wildcard $(FLOW_ROOT)/flow/ec_lane/*)
+
+LANE_SYNTH_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-synth,$(RTL_FILES) $(LANE_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
+  $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(LANE_SDC))
+LANE_PLACE_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-place,$(LANE_OWN) $(FLOW_SCRIPTS) $(LANE_SDC_FILES) \
+  $(TOOLS_DIR)/tools.mk,sdc=$(LANE_SDC))
+LANE_CHECK_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-checks,$(COMMON)/checks.tcl $(LANE_SDC_FILES),sdc=$(LANE_SDC))
+LANE_REPORT_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-report,$(REPORT_SCRIPTS))
+LANE_VIEWS_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-views,$(COMMON)/abstract.tcl $(LANE_SDC_FILES))
+LANE_ROUTE_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-route,$(LANE_OWN) $(ROUTE_SCRIPTS) $(LANE_SDC_FILES) \
+  $(TOOLS_DIR)/tools.mk,sdc=$(LANE_SDC))
+LANE_FINISH_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-finish,$(COMMON)/gds_pins.py $(COMMON)/report_route.tcl)
 
 .PHONY: synth-lane place-lane abstract-lane report-lane check-lane
 synth-lane: $(LANE_RESULTS)/1_2_yosys.v
 place-lane: $(LANE_RESULTS)/3_place.def
-abstract-lane: $(LANE_VIEWS)/ec_lane_slow.lib
+abstract-lane: $(LANE_PLACED_VIEWS)/ec_lane_slow.lib
 report-lane: $(LANE_WORK)/place_reports/3_place/layout.png
 check-lane: $(LANE_WORK)/checks.ok
 
 # The SDC files source their neighbours, so the flow gets a one-line SDC that sources the
 # constraints where they stand.
-$(LANE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_STAMP)
 	$(call synthesize,ec_lane,$(RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
 	  $(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,$(LANE_SDC),$@,$(LANE_WORK)/synth)
 	echo 'source $(LANE_SDC)' > $(LANE_RESULTS)/1_2_yosys.sdc
 
-$(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/flow/common/outline.py
-	$(PYTHON) $(FLOW_ROOT)/flow/common/outline.py lane --cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $@
+$(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_2_yosys.v $(LANE_PLACE_STAMP)
+	$(PYTHON) $(COMMON)/outline.py lane --cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $@
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/outline.mk $(LANE_CONFIG)
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/outline.mk $(LANE_PLACE_STAMP)
 	$(LANE_FLOW) do-1_synth do-floorplan do-place
 
 $(LANE_RESULTS)/3_place.def: $(LANE_RESULTS)/3_place.odb
 	$(call write_def,$(LANE_FLOW),$(LANE_RESULTS),2_floorplan)
 	$(call write_def,$(LANE_FLOW),$(LANE_RESULTS),3_place)
 
-$(LANE_WORK)/place_reports/3_place/layout.png: $(LANE_RESULTS)/3_place.def $(FLOW_ROOT)/flow/common/report_place.tcl
+$(LANE_WORK)/place_reports/3_place/layout.png: $(LANE_RESULTS)/3_place.def $(LANE_REPORT_STAMP)
 	$(call place_reports,$(LANE_FLOW),$(LANE_RESULTS),3_place,$(dir $@),$(SRAM_DIR)/lef/$(BANK).lef)
 
-$(LANE_WORK)/checks.ok: $(LANE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/checks.tcl
+$(LANE_WORK)/checks.ok: $(LANE_RESULTS)/3_place.odb $(LANE_CHECK_STAMP)
 	rm -f $@
 	$(LANE_FLOW) CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$(LANE_SDC) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/checks.tcl RUN_LOG_NAME_STEM=3_9_checks run
+	  RUN_SCRIPT=$(COMMON)/checks.tcl RUN_LOG_NAME_STEM=3_9_checks run
 	touch $@
 
 # Each corner's timing view is written in a session of its own, since a session that holds
 # several corners writes the slow clock-to-output into every view.
-$(LANE_VIEWS)/ec_lane_slow.lib: $(LANE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/abstract.tcl
-	mkdir -p $(LANE_VIEWS)
-	$(LANE_FLOW) CORNERS=fast VIEWS_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
-	  RUN_LOG_NAME_STEM=3_9_abstract_fast run
-	$(LANE_FLOW) CORNERS=typ VIEWS_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
-	  RUN_LOG_NAME_STEM=3_9_abstract_typ run
-	$(LANE_FLOW) CORNERS=slow VIEWS_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
-	  RUN_LOG_NAME_STEM=3_9_abstract_slow run
+# $(call lane_views,stage,folder)
+lane_view = $(LANE_FLOW) CORNERS=$(3) VIEWS_STAGE=$(1) VIEWS_DIR=$(2) RUN_SCRIPT=$(COMMON)/abstract.tcl \
+  RUN_LOG_NAME_STEM=$(1)_abstract_$(3) run
+define lane_views
+mkdir -p $(2)
+$(call lane_view,$(1),$(2),fast)
+$(call lane_view,$(1),$(2),typ)
+$(call lane_view,$(1),$(2),slow)
+endef
+
+$(LANE_PLACED_VIEWS)/ec_lane_slow.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS_STAMP)
+	$(call lane_views,3_place,$(LANE_PLACED_VIEWS))
+
+# LANE, CLOCK TREE TO GDS
+# Each stage keeps its database, so a run can be judged and stopped at the tree or at
+# global routing before detailed routing is spent on it.
+.PHONY: cts-lane grt-lane route-lane gds-lane views-lane report-lane-route
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+grt-lane: $(LANE_RESULTS)/5_1_grt.odb
+route-lane: $(LANE_RESULTS)/5_route.odb
+gds-lane: $(LANE_RESULTS)/6_final.gds
+views-lane: $(LANE_FINAL_VIEWS)/ec_lane_slow.lib
+report-lane-route: $(LANE_WORK)/route_reports/6_final/layout.png
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_ROUTE_STAMP)
+	$(LANE_FLOW) do-cts
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_FLOW) do-5_1_grt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(LANE_FINISH_STAMP)
+	$(call finish,$(LANE_FLOW),$(LANE_RESULTS))
+
+$(LANE_FINAL_VIEWS)/ec_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS_STAMP)
+	$(call lane_views,6_final,$(LANE_FINAL_VIEWS))
+
+$(LANE_WORK)/route_reports/6_final/layout.png: $(LANE_RESULTS)/6_final.gds $(LANE_REPORT_STAMP)
+	$(call route_reports,$(LANE_FLOW),$(LANE_RESULTS),6_final,$(dir $@),$(SRAM_DIR)/lef/$(BANK).lef)
 
 # TOP
-TOP_VARIANT ?= l$(LANES)
+TOP_VARIANT ?= l$(LANES)$(if $(filter placed,$(LANE_VIEWS_FROM)),_placed)
 TOP_WORK = $(FLOW_BUILD)/sentosa_ec/$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sentosa_ec/base
 # Each lane is one segment of a top-level chain, as long as the lane's own chain.
 TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) LANE_VIEWS=$(LANE_VIEWS) LANES=$(LANES) \
-  SCAN_SEGMENT_LENGTH=$(shell grep -c ' sg13g2_sdfrbp' $(LANE_RESULTS)/3_place.def 2>/dev/null)
-TOP_CONFIG = $(wildcard $(FLOW_ROOT)/flow/sentosa_ec/*) $(FLOW_SCRIPTS)
+  SCAN_SEGMENT_LENGTH=$(shell grep -c ' sg13g2_sdfrbp' $(LANE_RESULTS)/3_place.def 2>/dev/null) \
+  $(if $(filter final,$(LANE_VIEWS_FROM)),LANE_GDS=$(LANE_RESULTS)/6_final.gds)
+TOP_SDC_FILES = $(wildcard $(dir $(TOP_SDC))sentosa_ec_*.sdc)
+TOP_OWN = $(wildcard $(FLOW_ROOT)/flow/sentosa_ec/*)
 TOP_SYNTH_LIBS = $(STD_SLOW_LIB) $(wildcard $(LANE_VIEWS)/ec_lane_slow.lib) \
   $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib
 TOP_SYNTH_LEFS = $(STD_LEFS) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
   $(wildcard $(LANE_VIEWS)/ec_lane.lef)
+TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_VIEWS)/ec_lane.lef
+
+TOP_SYNTH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-synth,$(RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
+  $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(TOP_SDC) lanes=$(LANES))
+TOP_PLACE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-place,$(TOP_OWN) $(FLOW_SCRIPTS) $(TOP_SDC_FILES) \
+  $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
+TOP_CHECK_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-checks,$(COMMON)/checks.tcl $(TOP_SDC_FILES),sdc=$(TOP_SDC))
+TOP_REPORT_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-report,$(REPORT_SCRIPTS))
+TOP_ROUTE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-route,$(TOP_OWN) $(ROUTE_SCRIPTS) $(TOP_SDC_FILES) \
+  $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
+TOP_FINISH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-finish,$(COMMON)/gds_pins.py $(COMMON)/report_route.tcl)
 
 .PHONY: synth-top place-top check-top report-top legalize-top
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
@@ -119,35 +212,65 @@ place-top: $(TOP_RESULTS)/3_3_place_gp.def
 check-top: $(TOP_WORK)/checks.ok
 report-top: $(TOP_WORK)/place_reports/3_3_place_gp/layout.png
 legalize-top: $(TOP_WORK)/place_reports/3_place/layout.png
-TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_VIEWS)/ec_lane.lef
 
-$(TOP_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(LANE_VIEWS)/ec_lane_slow.lib
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_STAMP) $(LANE_VIEWS)/ec_lane_slow.lib
 	$(call synthesize,sentosa_ec,$(RTL_FILES),LANES=$(LANES),ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
 	  $(TOP_SDC),$@,$(TOP_WORK)/synth)
 	echo 'source $(TOP_SDC)' > $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(TOP_WORK)/outline.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/flow/common/outline.py
-	$(PYTHON) $(FLOW_ROOT)/flow/common/outline.py top --lanes $(LANES) --cells $(TOP_WORK)/synth/synth_cells_flat.txt \
+$(TOP_WORK)/outline.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v $(TOP_PLACE_STAMP)
+	$(PYTHON) $(COMMON)/outline.py top --lanes $(LANES) --cells $(TOP_WORK)/synth/synth_cells_flat.txt \
 	  --lane-cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $@
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/outline.mk $(TOP_CONFIG) $(LANE_VIEWS)/ec_lane_slow.lib \
-  $(LANE_RESULTS)/3_place.def
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/outline.mk $(TOP_PLACE_STAMP) \
+  $(LANE_VIEWS)/ec_lane_slow.lib $(LANE_RESULTS)/3_place.def
 	$(TOP_FLOW) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),2_floorplan)
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),3_3_place_gp)
 
-$(TOP_WORK)/place_reports/3_3_place_gp/layout.png: $(TOP_RESULTS)/3_3_place_gp.def $(FLOW_ROOT)/flow/common/report_place.tcl
+$(TOP_WORK)/place_reports/3_3_place_gp/layout.png: $(TOP_RESULTS)/3_3_place_gp.def $(TOP_REPORT_STAMP)
 	$(call place_reports,$(TOP_FLOW),$(TOP_RESULTS),3_3_place_gp,$(dir $@),$(TOP_BLOCK_LEFS))
 
 # Repair and legal placement, for the record of placed timing; the checks stop at global placement.
-$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_3_place_gp.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),3_place)
 
-$(TOP_WORK)/place_reports/3_place/layout.png: $(TOP_RESULTS)/3_place.def $(FLOW_ROOT)/flow/common/report_place.tcl
+$(TOP_WORK)/place_reports/3_place/layout.png: $(TOP_RESULTS)/3_place.def $(TOP_REPORT_STAMP)
 	$(call place_reports,$(TOP_FLOW),$(TOP_RESULTS),3_place,$(dir $@),$(TOP_BLOCK_LEFS))
+
+# TOP, CLOCK TREE TO GDS
+# The top is routed on the routed lane's views, in a variant of its own, from synthesis on.
+.PHONY: cts-top grt-top route-top gds-top report-top-route
+ifeq ($(LANE_VIEWS_FROM),final)
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+gds-top: $(TOP_RESULTS)/6_final.gds
+report-top-route: $(TOP_WORK)/route_reports/6_final/layout.png
+else
+cts-top grt-top route-top gds-top report-top-route:
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) LANE_VIEWS_FROM=final $@
+endif
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_STAMP)
+	$(TOP_FLOW) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds $(TOP_FINISH_STAMP)
+	$(call finish,$(TOP_FLOW),$(TOP_RESULTS))
+
+$(TOP_WORK)/route_reports/6_final/layout.png: $(TOP_RESULTS)/6_final.gds $(TOP_REPORT_STAMP)
+	$(call route_reports,$(TOP_FLOW),$(TOP_RESULTS),6_final,$(dir $@),$(TOP_BLOCK_LEFS))
 
 # The continuous-integration target: both levels through their placement checks.
 .PHONY: check-flow
@@ -155,8 +278,8 @@ check-flow: check-lane check-top
 
 # Placement checks: unconstrained endpoints, constraints that match nothing, illegal macros
 # and unconnected supplies each fail the target.
-$(TOP_WORK)/checks.ok: $(TOP_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/common/checks.tcl
+$(TOP_WORK)/checks.ok: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CHECK_STAMP)
 	rm -f $@
 	$(TOP_FLOW) CHECK_DB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TOP_SDC) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/checks.tcl RUN_LOG_NAME_STEM=3_9_checks run
+	  RUN_SCRIPT=$(COMMON)/checks.tcl RUN_LOG_NAME_STEM=3_9_checks run
 	touch $@

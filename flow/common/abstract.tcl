@@ -1,13 +1,14 @@
 # DESIGN
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(VIEWS_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 set corner [lindex $::env(CORNERS) 0]
 set name $::env(DESIGN_NAME)
 
 # The ports' driving cells are left out, because the view would count the clock port's
 # driver into every arc; the parent's own drivers take their place.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set source [open $::env(RESULTS_DIR)/$stage.sdc]
 set sdc $::env(VIEWS_DIR)/${name}_$corner.sdc
 set copy [open $sdc w]
 foreach line [split [read $source] \n] {
@@ -19,7 +20,15 @@ close $source
 close $copy
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed lane is timed on its extracted wires and its own clock tree.
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The view carries the block's own clock insertion, not the source latency of its SDC.
 set_clock_latency -source 0 [all_clocks]
