@@ -82,8 +82,8 @@ endef
 LANE_VARIANT ?= base
 LANE_WORK = $(FLOW_BUILD)/ec_lane/$(LANE_VARIANT)
 LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/ec_lane/base
-LANE_PLACED_VIEWS = $(LANE_WORK)/views_placed
-LANE_FINAL_VIEWS = $(LANE_WORK)/views
+LANE_PLACED_VIEWS = $(LANE_WORK)/views
+LANE_FINAL_VIEWS = $(LANE_WORK)/views_final
 # The top takes the lane's views from the routed lane, or from its placement where only the
 # top's placement is wanted, as in continuous integration.
 LANE_VIEWS_FROM ?= placed
@@ -181,7 +181,7 @@ $(LANE_WORK)/route_reports/6_final/layout.png: $(LANE_RESULTS)/6_final.gds $(LAN
 	$(call route_reports,$(LANE_FLOW),$(LANE_RESULTS),6_final,$(dir $@),$(SRAM_DIR)/lef/$(BANK).lef)
 
 # TOP
-TOP_VARIANT ?= l$(LANES)$(if $(filter placed,$(LANE_VIEWS_FROM)),_placed)
+TOP_VARIANT ?= l$(LANES)$(if $(filter final,$(LANE_VIEWS_FROM)),_final)
 TOP_WORK = $(FLOW_BUILD)/sentosa_ec/$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sentosa_ec/base
 # Each lane is one segment of a top-level chain, as long as the lane's own chain.
