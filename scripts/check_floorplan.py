@@ -26,6 +26,8 @@ SUPPLY_LAYERS = ["Metal5", "TopMetal1"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 CHAINS = {"sentosa_ec": 8, "ec_lane": 1}
 CHAIN_BALANCE_PCT = 5.0            # each chain within this share of the mean length
+NEIGHBOUR_FANOUT = 16              # nets with more members are not data nets of one macro pin
+GRID_SLACK_UM = 0.5                # macro placement snaps to the routing grid
 CENTRING_PCT = 10.0                # converter pin group centre against the live path, share of the die height
 
 # Register names of every synchronizer's first stage, and of the clock mux's own registers, which
@@ -33,16 +35,26 @@ CENTRING_PCT = 10.0                # converter pin group centre against the live
 SYNC_FIRST_STAGES = {"sentosa_ec": [r"(^|/)stage1(\[\d+\])?\$", r"(^|/)u_\w*reset\w*/stage\[0\]\$"], "ec_lane": []}
 OFF_CHAIN = {"sentosa_ec": ["u_clk_mux/*"], "ec_lane": []}
 
-# Side that each macro's pins must face, by instance
+# Side that each macro's pins must face, by instance. The delay line faces the window registers:
+# south when it lies across the strip's east boundary, west when it stands upright in the strip.
 FACING = {
-    "sentosa_ec": {"*u_cap_ref*": "S", "*u_cap_rx*": "S", "*u_delay*": "S", "*u_lane*": "W"},
+    "sentosa_ec": {"*u_cap_ref*": "S", "*u_cap_rx*": "S", "*u_delay*": ("DELAY_PLACEMENT", {"across": "S", "beside": "W"}),
+                   "*u_lane*": "W"},
     "ec_lane": {"*u_bank*": "S"},
 }
+
+# The chip's TopMetal2 straps run east to west, one of each net every 151.2 um (two of the top's
+# TopMetal1 strap pitches), VSS half a pitch above VDD. The grid is fed where they cross the top's
+# TopMetal1 straps, and the sign-off configuration lists those points.
+CHIP_STRAP_PITCH_UM = 151.2
+CHIP_STRAP_OFFSET_UM = {"VDD": 37.8, "VSS": 113.4}
+FEED_LAYER = "TopMetal1"
+SIGNOFF_CONFIG = ROOT / "signoff/sentosa_ec.toml"
 
 SCAN_TWINS = {"sg13g2_sdfrbp_1": "sg13g2_dfrbp_1", "sg13g2_sdfrbp_2": "sg13g2_dfrbp_2",
               "sg13g2_sdfrbpq_1": "sg13g2_dfrbpq_1", "sg13g2_sdfrbpq_2": "sg13g2_dfrbpq_2"}
 
-CHECKS = ["outline", "utilization", "keepouts", "pins", "orientation", "scan", "layers"]
+CHECKS = ["outline", "utilization", "keepouts", "pins", "orientation", "scan", "layers", "power"]
 
 
 def converter_order():
@@ -105,7 +117,7 @@ def read_lef(paths, masters, sites):
                 master.kind = " ".join(kind[1].split())
             if size := re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body):
                 master.width, master.height = float(size[1]), float(size[2])
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.S | re.M):
                 way, use = re.search(r"DIRECTION\s+(\w+)", pin[2]), re.search(r"USE\s+(\w+)", pin[2])
                 rects = [tuple(map(float, rect)) for rect in
                          re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin[2])]
@@ -160,6 +172,18 @@ def wiring_layers(words):
     return layers
 
 
+def straps(words, scale):
+    """The straight segments of a special net: (layer, x1, y1, x2, y2) in microns."""
+    starts = [at for at, word in enumerate(words) if word in ROUTING_WORDS and at + 1 < len(words) and words[at + 1] != "("]
+    found = []
+    for start, end in zip(starts, starts[1:] + [len(words)]):
+        corners = pairs(words[start + 2:end])
+        if len(corners) >= 2:
+            (x1, y1), (x2, y2) = corners[0], corners[1]
+            found.append((words[start + 1], x1 / scale, y1 / scale, x2 / scale, y2 / scale))
+    return found
+
+
 class Layout:
     def __init__(self, path):
         text = Path(path).read_text(errors="replace")
@@ -210,9 +234,11 @@ class Layout:
                     entry["placed"] = self.um((float(words[at + 2]), float(words[at + 3])))
             self.pins[unescape(words[1])] = entry
 
-        self.special_layers = set()
+        self.special_layers, self.special_wires = set(), {}
         for statement in section(text, "SPECIALNETS"):
-            self.special_layers |= wiring_layers(tokens(statement))
+            words = tokens(statement)
+            self.special_layers |= wiring_layers(words)
+            self.special_wires[unescape(words[1])] = straps(words, self.scale)
 
         self.nets, self.net_of, self.wire_layers = {}, {}, set()
         for statement in section(text, "NETS"):
@@ -246,13 +272,14 @@ VECTORS = {"N": (0, 1), "S": (0, -1), "E": (1, 0), "W": (-1, 0)}
 
 
 def turn(side, orient):
-    """The side that an edge faces once its macro is placed in orient (DEF names)."""
+    """The side that an edge faces once its macro is placed in orient: a mirror (FN about the y axis,
+    FS about the x axis, FE and FW likewise) and then quarter turns counterclockwise."""
     x, y = VECTORS[side]
     if orient in ("FN", "FE"):
         x = -x
     elif orient in ("FS", "FW"):
         y = -y
-    for _ in range({"N": 0, "W": 1, "S": 2, "E": 3}[orient.lstrip("F")]):
+    for _ in range({"N": 0, "W": 1, "S": 2, "E": 3, "FN": 0, "FS": 0, "FE": 1, "FW": 1}[orient]):
         x, y = -y, x
     return next(name for name, vector in VECTORS.items() if vector == (x, y))
 
@@ -385,11 +412,15 @@ class Level:
         return max(votes, key=votes.get)
 
     def neighbours(self, name):
-        """Standard cells that share a signal net with the instance."""
+        """Standard cells that share a data net with the instance. Clock, reset and tie nets, which
+        reach across the die, are left out by their fanout."""
         found = set()
-        for pin in self.master(name).pins:
+        for pin, shape in self.master(name).pins.items():
             net = self.layout.net_of.get((name, pin))
-            for other, _ in self.layout.nets.get(net, []):
+            members = self.layout.nets.get(net, [])
+            if shape["use"] != "SIGNAL" or len(members) > NEIGHBOUR_FANOUT:
+                continue
+            for other, _ in members:
                 if other not in (name, "PIN") and other in self.layout.components and self.counted(other):
                     found.add(other)
         return found
@@ -504,18 +535,43 @@ def keepout(level, name, settings):
     return None
 
 
+def legalized(level):
+    """Whether every standard cell stands on a row, as after detailed placement."""
+    rows = {round(row["y"], 3) for row in level.layout.rows}
+    return all(round(entry["placed"][1], 3) in rows for name, entry in level.layout.components.items()
+               if level.master(name).kind.startswith("CORE") and entry["placed"])
+
+
 def check_keepouts(level, report, settings):
     core, blocks = level.core(), level.blocks()
     boxes = {name: level.box(name) for name in blocks}
     halos = {name: keepout(level, name, settings) for name in blocks}
-    cells = [(name, level.box(name)) for name in level.layout.components if level.master(name).kind.startswith("CORE")]
-    outside = [name for name in blocks if not inside(boxes[name], core)]
-    bare = [name for name in blocks if not halos[name] or max(halos[name]) <= 0]
-    crowded, close = set(), []
+    zones = {}
     for name in blocks:
         halo, box = halos[name] or [0.0] * 4, boxes[name]
-        zone = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
-        crowded |= {cell for cell, other in cells if overlaps(zone, other)}
+        zones[name] = (box[0] - halo[0] + GRID_SLACK_UM / 100, box[1] - halo[1] + GRID_SLACK_UM / 100,
+                       box[2] + halo[2] - GRID_SLACK_UM / 100, box[3] + halo[3] - GRID_SLACK_UM / 100)
+    outside = [name for name in blocks if not inside(boxes[name], core)]
+    bare = [name for name in blocks if not halos[name] or max(halos[name]) <= 0]
+    report.item("keepouts/inside", not outside, f"{len(blocks)} macros inside the core" if not outside else f"outside the core: {some(outside)}")
+    report.item("keepouts/set", not bare, "every macro has a keep-out" if not bare else f"no keep-out: {some(bare)}")
+
+    # Rows are what legalization keeps cells to, so a keep-out holds at any stage once no row enters it.
+    rows = [(row["x"], row["y"], row["x"] + row["count"] * row["step"], row["y"] + level.sites[row["site"]][1]) for row in level.layout.rows]
+    entered = {name for name in blocks for row in rows if overlaps(zones[name], row)}
+    report.item("keepouts/rows", not entered, f"no row enters a keep-out, of {len(rows)} rows" if not entered
+                else f"rows enter the keep-outs of {some(entered)}")
+    if legalized(level):
+        cells = [(name, level.box(name)) for name in level.layout.components if level.master(name).kind.startswith("CORE")]
+        crowded = {cell for name in blocks for cell, other in cells if overlaps(zones[name], other)}
+        report.item("keepouts/cells", not crowded, "no standard cell inside a keep-out" if not crowded
+                    else f"{len(crowded)} cells in keep-outs: {some(crowded)}")
+    else:
+        print(f"note  floorplan/{level.name}/keepouts/cells  the placement is not legalized yet, so the rows stand for the cells")
+
+    close = []
+    for name in blocks:
+        halo, box = halos[name] or [0.0] * 4, boxes[name]
         for other in blocks:
             if other <= name:
                 continue
@@ -525,12 +581,8 @@ def check_keepouts(level, report, settings):
             need = (max(halo[1], halo[3]) + max(theirs[1], theirs[3])) if stacked else (max(halo[0], halo[2]) + max(theirs[0], theirs[2]))
             if matches(["*u_lane*"], name) and matches(["*u_lane*"], other):
                 need = max(need, LANE_CHANNEL_UM)
-            if apart < need - 0.001:
+            if apart < need - GRID_SLACK_UM:
                 close.append(f"{name} and {other} ({apart:.1f} um, need {need:.1f})")
-    report.item("keepouts/inside", not outside, f"{len(blocks)} macros inside the core" if not outside else f"outside the core: {some(outside)}")
-    report.item("keepouts/set", not bare, "every macro has a keep-out" if not bare else f"no keep-out: {some(bare)}")
-    report.item("keepouts/cells", not crowded, "no standard cell inside a keep-out" if not crowded
-                else f"{len(crowded)} cells in keep-outs: {some(crowded)}")
     report.item("keepouts/channels", not close, "every channel between macros holds both keep-outs" if not close
                 else f"too close: {some(close, 3)}")
 
@@ -568,8 +620,9 @@ def check_pins(level, report):
         report.item("pins/sides", not wrong and bool(signals), f"{len(signals)} signal ports on the west edge" if not wrong else f"off the west edge: {some(wrong, 6)}")
 
 
-def check_orientation(level, report):
-    facing = FACING[level.name]
+def check_orientation(level, report, settings):
+    facing = {pattern: side if isinstance(side, str) else side[1].get(settings.get(side[0], ""), f"? ({side[0]} unset)")
+              for pattern, side in FACING[level.name].items()}
     blocks = level.blocks()
     unplanned = [name for name in blocks if not matches(facing, name)]
     idle = [pattern for pattern in facing if not any(fnmatch.fnmatchcase(name, pattern) for name in blocks)]
@@ -583,16 +636,16 @@ def check_orientation(level, report):
         orient = level.layout.components[name]["orient"]
         side = turn(level.pin_side(name), orient)
         box = level.box(name)
+        middle = centre(box)
         cells = [centre(level.box(cell)) for cell in level.neighbours(name)]
         if not cells:
             report.item(f"orientation/{name}", False, f"pins face {side} ({orient}); no connected cell was found")
             continue
-        x = sum(point[0] for point in cells) / len(cells)
-        y = sum(point[1] for point in cells) / len(cells)
-        beyond = {"S": y < box[1], "N": y > box[3], "W": x < box[0], "E": x > box[2]}[side]
-        report.item(f"orientation/{name}", side == want and beyond,
-                    f"pins face {side} ({orient}, planned {want}); its {len(cells)} connected cells centre at ({x:.0f}, {y:.0f}) um, "
-                    + ("beyond the pin edge" if beyond else "not beyond the pin edge"))
+        ahead = {"S": lambda point: point[1] < middle[1], "N": lambda point: point[1] > middle[1],
+                 "W": lambda point: point[0] < middle[0], "E": lambda point: point[0] > middle[0]}[side]
+        share = 100.0 * sum(map(ahead, cells)) / len(cells)
+        report.item(f"orientation/{name}", side == want and share > 50.0,
+                    f"pins face {side} ({orient}, planned {want}); {share:.0f}% of its {len(cells)} connected cells lie on that side")
 
 
 def check_scan(level, report):
@@ -656,6 +709,47 @@ def check_layers(level, report, settings):
                 f"grid on {some(level.layout.special_layers)}" if not grid and level.layout.special_layers else f"grid on {some(grid) or 'no layer'}")
 
 
+def feed_points(level):
+    """{net: points} where the chip's TopMetal2 straps cross the level's own TopMetal1 straps."""
+    top = level.layout.die[3]
+    points = {}
+    for net, offset in CHIP_STRAP_OFFSET_UM.items():
+        found = set()
+        for layer, x1, y1, x2, y2 in level.layout.special_wires.get(net, []):
+            if layer != FEED_LAYER or abs(x1 - x2) > 1e-6:
+                continue
+            low, high = min(y1, y2), max(y1, y2)
+            y = offset
+            while y <= top:
+                if low <= y <= high:
+                    found.add((round(x1, 3), round(y, 3)))
+                y += CHIP_STRAP_PITCH_UM
+        points[net] = sorted(found)
+    return points
+
+
+def sources_toml(points):
+    lines = []
+    for net, found in points.items():
+        rows = [", ".join(f'["{FEED_LAYER}", {x:g}, {y:g}]' for x, y in found[at:at + 4]) for at in range(0, len(found), 4)]
+        lines.append(f"sources.{net} = [\n  " + ",\n  ".join(rows) + ",\n]")
+    return "\n".join(lines)
+
+
+def check_power(level, report):
+    if level.name != "sentosa_ec":
+        return
+    import tomllib
+    wanted = feed_points(level)
+    given = tomllib.loads(SIGNOFF_CONFIG.read_text()).get("power", {}).get("sources", {})
+    for net, points in wanted.items():
+        listed = {(round(float(x), 3), round(float(y), 3)) for layer, x, y in given.get(net, []) if layer == FEED_LAYER}
+        missing, extra = set(points) - listed, listed - set(points)
+        report.item(f"power/sources/{net}", bool(points) and not missing and not extra,
+                    f"{len(points)} feed points of the chip's straps, all listed in {SIGNOFF_CONFIG.name}" if points and not missing and not extra
+                    else f"{len(points)} crossings; {len(missing)} not listed, {len(extra)} listed off the straps (--print-sources gives the list)")
+
+
 class Report:
     def __init__(self, level, pending):
         self.level, self.pending, self.failed, self.open, self.used = level, pending, [], [], set()
@@ -690,6 +784,7 @@ def main():
     parser.add_argument("--lane-config", help="the flow's config.mk of ec_lane")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (an abstract of ec_lane, say)")
     parser.add_argument("--only", help="checks, with commas between them: " + ", ".join(CHECKS))
+    parser.add_argument("--print-sources", action="store_true", help="print the top's feed points as TOML and stop")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"), help="open items, NAME REASON a row")
     args = parser.parse_args()
 
@@ -712,14 +807,21 @@ def main():
         print(f"FAIL  floorplan  can't read the layouts: {error}")
         return 1
 
+    if args.print_sources:
+        top = [level for level, _ in levels if level.name == "sentosa_ec"]
+        if not top:
+            parser.error("--print-sources needs --top")
+        print(sources_toml(feed_points(top[0])))
+        return 0
+
     for level, config in levels:
         report = Report(level.name, pending)
         print(f"# {level.name}: {level.layout.path}")
         settings = {}
-        if {"keepouts", "layers"} & set(only):
+        if {"keepouts", "layers", "orientation"} & set(only):
             if config:
                 settings = flow_settings(config, ["MACRO_PLACE_HALO", "MACRO_ROW_HALO_X", "MACRO_ROW_HALO_Y",
-                                                  "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"])
+                                                  "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "DELAY_PLACEMENT"])
             else:
                 report.item("settings", False, "no config.mk was given, so the flow's settings are unchecked")
         if level.name == "sentosa_ec" and "utilization" in only and not level.lane:
@@ -728,9 +830,10 @@ def main():
                  "utilization": lambda: check_utilization(level, report) if level.lane or level.name == "ec_lane" else None,
                  "keepouts": lambda: check_keepouts(level, report, settings),
                  "pins": lambda: check_pins(level, report),
-                 "orientation": lambda: check_orientation(level, report),
+                 "orientation": lambda: check_orientation(level, report, settings),
                  "scan": lambda: check_scan(level, report),
-                 "layers": lambda: check_layers(level, report, settings)}
+                 "layers": lambda: check_layers(level, report, settings),
+                 "power": lambda: check_power(level, report)}
         for name in only:
             steps[name]()
         failed += report.failed

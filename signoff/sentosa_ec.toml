@@ -94,5 +94,161 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into 8 chains after global placement"
 
 # POWER
+# The grid is fed where the chip's TopMetal2 straps cross the top's TopMetal1 straps. The chip's
+# straps run east to west, one of each net every 151.2 um, VDD at 37.8 um from the south edge of
+# the die and VSS half a pitch above it. scripts/check_floorplan.py holds this list to the placed
+# grid and prints it anew when the floorplan moves.
 [power]
 mode = "func_a"
+sources.VDD = [
+  ["TopMetal1", 21.54, 37.8], ["TopMetal1", 21.54, 189], ["TopMetal1", 21.54, 340.2], ["TopMetal1", 21.54, 491.4],
+  ["TopMetal1", 21.54, 642.6], ["TopMetal1", 21.54, 793.8], ["TopMetal1", 21.54, 945], ["TopMetal1", 21.54, 1096.2],
+  ["TopMetal1", 21.54, 1247.4], ["TopMetal1", 21.54, 1398.6], ["TopMetal1", 21.54, 1549.8], ["TopMetal1", 21.54, 1701],
+  ["TopMetal1", 21.54, 1852.2], ["TopMetal1", 21.54, 2003.4], ["TopMetal1", 21.54, 2154.6], ["TopMetal1", 97.14, 37.8],
+  ["TopMetal1", 97.14, 189], ["TopMetal1", 97.14, 340.2], ["TopMetal1", 97.14, 491.4], ["TopMetal1", 97.14, 642.6],
+  ["TopMetal1", 97.14, 793.8], ["TopMetal1", 97.14, 945], ["TopMetal1", 97.14, 1096.2], ["TopMetal1", 97.14, 1247.4],
+  ["TopMetal1", 97.14, 1398.6], ["TopMetal1", 97.14, 1549.8], ["TopMetal1", 97.14, 1701], ["TopMetal1", 97.14, 1852.2],
+  ["TopMetal1", 97.14, 2003.4], ["TopMetal1", 97.14, 2154.6], ["TopMetal1", 172.74, 37.8], ["TopMetal1", 172.74, 189],
+  ["TopMetal1", 172.74, 340.2], ["TopMetal1", 172.74, 491.4], ["TopMetal1", 172.74, 642.6], ["TopMetal1", 172.74, 793.8],
+  ["TopMetal1", 172.74, 945], ["TopMetal1", 172.74, 1096.2], ["TopMetal1", 172.74, 1247.4], ["TopMetal1", 172.74, 1398.6],
+  ["TopMetal1", 172.74, 1549.8], ["TopMetal1", 172.74, 1701], ["TopMetal1", 172.74, 1852.2], ["TopMetal1", 172.74, 2003.4],
+  ["TopMetal1", 172.74, 2154.6], ["TopMetal1", 248.34, 37.8], ["TopMetal1", 248.34, 189], ["TopMetal1", 248.34, 340.2],
+  ["TopMetal1", 248.34, 491.4], ["TopMetal1", 248.34, 642.6], ["TopMetal1", 248.34, 793.8], ["TopMetal1", 248.34, 945],
+  ["TopMetal1", 248.34, 1096.2], ["TopMetal1", 248.34, 1247.4], ["TopMetal1", 248.34, 1398.6], ["TopMetal1", 248.34, 1549.8],
+  ["TopMetal1", 248.34, 1701], ["TopMetal1", 248.34, 1852.2], ["TopMetal1", 248.34, 2003.4], ["TopMetal1", 248.34, 2154.6],
+  ["TopMetal1", 323.94, 37.8], ["TopMetal1", 323.94, 189], ["TopMetal1", 323.94, 340.2], ["TopMetal1", 323.94, 491.4],
+  ["TopMetal1", 323.94, 642.6], ["TopMetal1", 323.94, 793.8], ["TopMetal1", 323.94, 945], ["TopMetal1", 323.94, 1096.2],
+  ["TopMetal1", 323.94, 1247.4], ["TopMetal1", 323.94, 1398.6], ["TopMetal1", 323.94, 1549.8], ["TopMetal1", 323.94, 1701],
+  ["TopMetal1", 323.94, 1852.2], ["TopMetal1", 323.94, 2003.4], ["TopMetal1", 323.94, 2154.6], ["TopMetal1", 399.54, 37.8],
+  ["TopMetal1", 399.54, 189], ["TopMetal1", 399.54, 340.2], ["TopMetal1", 399.54, 491.4], ["TopMetal1", 399.54, 642.6],
+  ["TopMetal1", 399.54, 793.8], ["TopMetal1", 399.54, 945], ["TopMetal1", 399.54, 1096.2], ["TopMetal1", 399.54, 1247.4],
+  ["TopMetal1", 399.54, 1398.6], ["TopMetal1", 399.54, 1549.8], ["TopMetal1", 399.54, 1701], ["TopMetal1", 399.54, 1852.2],
+  ["TopMetal1", 399.54, 2003.4], ["TopMetal1", 399.54, 2154.6], ["TopMetal1", 475.14, 37.8], ["TopMetal1", 475.14, 189],
+  ["TopMetal1", 475.14, 340.2], ["TopMetal1", 475.14, 491.4], ["TopMetal1", 475.14, 642.6], ["TopMetal1", 475.14, 793.8],
+  ["TopMetal1", 475.14, 945], ["TopMetal1", 475.14, 1096.2], ["TopMetal1", 475.14, 1247.4], ["TopMetal1", 475.14, 1398.6],
+  ["TopMetal1", 475.14, 1549.8], ["TopMetal1", 475.14, 1701], ["TopMetal1", 475.14, 1852.2], ["TopMetal1", 475.14, 2003.4],
+  ["TopMetal1", 475.14, 2154.6], ["TopMetal1", 550.74, 37.8], ["TopMetal1", 550.74, 189], ["TopMetal1", 550.74, 340.2],
+  ["TopMetal1", 550.74, 491.4], ["TopMetal1", 550.74, 642.6], ["TopMetal1", 550.74, 793.8], ["TopMetal1", 550.74, 945],
+  ["TopMetal1", 550.74, 1096.2], ["TopMetal1", 550.74, 1247.4], ["TopMetal1", 550.74, 1398.6], ["TopMetal1", 550.74, 1549.8],
+  ["TopMetal1", 550.74, 1701], ["TopMetal1", 550.74, 1852.2], ["TopMetal1", 550.74, 2003.4], ["TopMetal1", 550.74, 2154.6],
+  ["TopMetal1", 626.34, 37.8], ["TopMetal1", 626.34, 189], ["TopMetal1", 626.34, 340.2], ["TopMetal1", 626.34, 491.4],
+  ["TopMetal1", 626.34, 642.6], ["TopMetal1", 626.34, 793.8], ["TopMetal1", 626.34, 945], ["TopMetal1", 626.34, 1096.2],
+  ["TopMetal1", 626.34, 1247.4], ["TopMetal1", 626.34, 1398.6], ["TopMetal1", 626.34, 1549.8], ["TopMetal1", 626.34, 1701],
+  ["TopMetal1", 626.34, 1852.2], ["TopMetal1", 626.34, 2003.4], ["TopMetal1", 626.34, 2154.6], ["TopMetal1", 701.94, 37.8],
+  ["TopMetal1", 701.94, 189], ["TopMetal1", 701.94, 340.2], ["TopMetal1", 701.94, 491.4], ["TopMetal1", 701.94, 642.6],
+  ["TopMetal1", 701.94, 793.8], ["TopMetal1", 701.94, 945], ["TopMetal1", 701.94, 1096.2], ["TopMetal1", 701.94, 1247.4],
+  ["TopMetal1", 701.94, 1398.6], ["TopMetal1", 701.94, 1549.8], ["TopMetal1", 701.94, 1701], ["TopMetal1", 701.94, 1852.2],
+  ["TopMetal1", 701.94, 2003.4], ["TopMetal1", 701.94, 2154.6], ["TopMetal1", 777.54, 37.8], ["TopMetal1", 777.54, 189],
+  ["TopMetal1", 777.54, 340.2], ["TopMetal1", 777.54, 491.4], ["TopMetal1", 777.54, 642.6], ["TopMetal1", 777.54, 793.8],
+  ["TopMetal1", 777.54, 945], ["TopMetal1", 777.54, 1096.2], ["TopMetal1", 777.54, 1247.4], ["TopMetal1", 777.54, 1398.6],
+  ["TopMetal1", 777.54, 1549.8], ["TopMetal1", 777.54, 1701], ["TopMetal1", 777.54, 1852.2], ["TopMetal1", 777.54, 2003.4],
+  ["TopMetal1", 777.54, 2154.6], ["TopMetal1", 853.14, 37.8], ["TopMetal1", 853.14, 189], ["TopMetal1", 853.14, 340.2],
+  ["TopMetal1", 853.14, 491.4], ["TopMetal1", 853.14, 642.6], ["TopMetal1", 853.14, 793.8], ["TopMetal1", 853.14, 945],
+  ["TopMetal1", 853.14, 1096.2], ["TopMetal1", 853.14, 1247.4], ["TopMetal1", 853.14, 1398.6], ["TopMetal1", 853.14, 1549.8],
+  ["TopMetal1", 853.14, 1701], ["TopMetal1", 853.14, 1852.2], ["TopMetal1", 853.14, 2003.4], ["TopMetal1", 853.14, 2154.6],
+  ["TopMetal1", 928.74, 37.8], ["TopMetal1", 928.74, 189], ["TopMetal1", 928.74, 340.2], ["TopMetal1", 928.74, 491.4],
+  ["TopMetal1", 928.74, 642.6], ["TopMetal1", 928.74, 793.8], ["TopMetal1", 928.74, 945], ["TopMetal1", 928.74, 1096.2],
+  ["TopMetal1", 928.74, 1247.4], ["TopMetal1", 928.74, 1398.6], ["TopMetal1", 928.74, 1549.8], ["TopMetal1", 928.74, 1701],
+  ["TopMetal1", 928.74, 1852.2], ["TopMetal1", 928.74, 2003.4], ["TopMetal1", 928.74, 2154.6], ["TopMetal1", 1004.34, 37.8],
+  ["TopMetal1", 1004.34, 189], ["TopMetal1", 1004.34, 340.2], ["TopMetal1", 1004.34, 491.4], ["TopMetal1", 1004.34, 642.6],
+  ["TopMetal1", 1004.34, 793.8], ["TopMetal1", 1004.34, 945], ["TopMetal1", 1004.34, 1096.2], ["TopMetal1", 1004.34, 1247.4],
+  ["TopMetal1", 1004.34, 1398.6], ["TopMetal1", 1004.34, 1549.8], ["TopMetal1", 1004.34, 1701], ["TopMetal1", 1004.34, 1852.2],
+  ["TopMetal1", 1004.34, 2003.4], ["TopMetal1", 1004.34, 2154.6], ["TopMetal1", 1054.82, 2003.4], ["TopMetal1", 1054.82, 2154.6],
+  ["TopMetal1", 1079.94, 37.8], ["TopMetal1", 1079.94, 189], ["TopMetal1", 1079.94, 340.2], ["TopMetal1", 1079.94, 491.4],
+  ["TopMetal1", 1079.94, 642.6], ["TopMetal1", 1079.94, 793.8], ["TopMetal1", 1079.94, 945], ["TopMetal1", 1079.94, 1096.2],
+  ["TopMetal1", 1079.94, 1247.4], ["TopMetal1", 1079.94, 1398.6], ["TopMetal1", 1079.94, 1549.8], ["TopMetal1", 1079.94, 1701],
+  ["TopMetal1", 1079.94, 1852.2], ["TopMetal1", 1079.94, 2003.4], ["TopMetal1", 1079.94, 2154.6], ["TopMetal1", 1155.54, 37.8],
+  ["TopMetal1", 1155.54, 189], ["TopMetal1", 1155.54, 340.2], ["TopMetal1", 1155.54, 491.4], ["TopMetal1", 1155.54, 642.6],
+  ["TopMetal1", 1155.54, 793.8], ["TopMetal1", 1155.54, 945], ["TopMetal1", 1155.54, 1096.2], ["TopMetal1", 1155.54, 1247.4],
+  ["TopMetal1", 1155.54, 1398.6], ["TopMetal1", 1155.54, 1549.8], ["TopMetal1", 1155.54, 1701], ["TopMetal1", 1155.54, 1852.2],
+  ["TopMetal1", 1155.54, 2003.4], ["TopMetal1", 1155.54, 2154.6], ["TopMetal1", 1231.14, 37.8], ["TopMetal1", 1231.14, 189],
+  ["TopMetal1", 1231.14, 340.2], ["TopMetal1", 1231.14, 491.4], ["TopMetal1", 1231.14, 642.6], ["TopMetal1", 1231.14, 793.8],
+  ["TopMetal1", 1231.14, 945], ["TopMetal1", 1231.14, 1096.2], ["TopMetal1", 1231.14, 1247.4], ["TopMetal1", 1231.14, 1398.6],
+  ["TopMetal1", 1231.14, 1549.8], ["TopMetal1", 1231.14, 1701], ["TopMetal1", 1231.14, 1852.2], ["TopMetal1", 1231.14, 2003.4],
+  ["TopMetal1", 1231.14, 2154.6], ["TopMetal1", 1306.74, 37.8], ["TopMetal1", 1306.74, 189], ["TopMetal1", 1306.74, 340.2],
+  ["TopMetal1", 1306.74, 491.4], ["TopMetal1", 1306.74, 642.6], ["TopMetal1", 1306.74, 793.8], ["TopMetal1", 1306.74, 945],
+  ["TopMetal1", 1306.74, 1096.2], ["TopMetal1", 1306.74, 1247.4], ["TopMetal1", 1306.74, 1398.6], ["TopMetal1", 1306.74, 1549.8],
+  ["TopMetal1", 1306.74, 1701], ["TopMetal1", 1306.74, 1852.2], ["TopMetal1", 1306.74, 2003.4], ["TopMetal1", 1306.74, 2154.6],
+  ["TopMetal1", 1382.34, 37.8], ["TopMetal1", 1382.34, 189], ["TopMetal1", 1382.34, 340.2], ["TopMetal1", 1382.34, 491.4],
+  ["TopMetal1", 1382.34, 642.6], ["TopMetal1", 1382.34, 793.8], ["TopMetal1", 1382.34, 945], ["TopMetal1", 1382.34, 1096.2],
+  ["TopMetal1", 1382.34, 1247.4], ["TopMetal1", 1382.34, 1398.6], ["TopMetal1", 1382.34, 1549.8], ["TopMetal1", 1382.34, 1701],
+  ["TopMetal1", 1382.34, 1852.2], ["TopMetal1", 1382.34, 2003.4], ["TopMetal1", 1382.34, 2154.6], ["TopMetal1", 1457.94, 37.8],
+  ["TopMetal1", 1457.94, 189], ["TopMetal1", 1457.94, 340.2], ["TopMetal1", 1457.94, 491.4], ["TopMetal1", 1457.94, 642.6],
+  ["TopMetal1", 1457.94, 793.8], ["TopMetal1", 1457.94, 945], ["TopMetal1", 1457.94, 1096.2], ["TopMetal1", 1457.94, 1247.4],
+  ["TopMetal1", 1457.94, 1398.6], ["TopMetal1", 1457.94, 1549.8], ["TopMetal1", 1457.94, 1701], ["TopMetal1", 1457.94, 1852.2],
+  ["TopMetal1", 1457.94, 2003.4], ["TopMetal1", 1457.94, 2154.6],
+]
+sources.VSS = [
+  ["TopMetal1", 59.34, 113.4], ["TopMetal1", 59.34, 264.6], ["TopMetal1", 59.34, 415.8], ["TopMetal1", 59.34, 567],
+  ["TopMetal1", 59.34, 718.2], ["TopMetal1", 59.34, 869.4], ["TopMetal1", 59.34, 1020.6], ["TopMetal1", 59.34, 1171.8],
+  ["TopMetal1", 59.34, 1323], ["TopMetal1", 59.34, 1474.2], ["TopMetal1", 59.34, 1625.4], ["TopMetal1", 59.34, 1776.6],
+  ["TopMetal1", 59.34, 1927.8], ["TopMetal1", 59.34, 2079], ["TopMetal1", 59.34, 2230.2], ["TopMetal1", 134.94, 113.4],
+  ["TopMetal1", 134.94, 264.6], ["TopMetal1", 134.94, 415.8], ["TopMetal1", 134.94, 567], ["TopMetal1", 134.94, 718.2],
+  ["TopMetal1", 134.94, 869.4], ["TopMetal1", 134.94, 1020.6], ["TopMetal1", 134.94, 1171.8], ["TopMetal1", 134.94, 1323],
+  ["TopMetal1", 134.94, 1474.2], ["TopMetal1", 134.94, 1625.4], ["TopMetal1", 134.94, 1776.6], ["TopMetal1", 134.94, 1927.8],
+  ["TopMetal1", 134.94, 2079], ["TopMetal1", 134.94, 2230.2], ["TopMetal1", 210.54, 113.4], ["TopMetal1", 210.54, 264.6],
+  ["TopMetal1", 210.54, 415.8], ["TopMetal1", 210.54, 567], ["TopMetal1", 210.54, 718.2], ["TopMetal1", 210.54, 869.4],
+  ["TopMetal1", 210.54, 1020.6], ["TopMetal1", 210.54, 1171.8], ["TopMetal1", 210.54, 1323], ["TopMetal1", 210.54, 1474.2],
+  ["TopMetal1", 210.54, 1625.4], ["TopMetal1", 210.54, 1776.6], ["TopMetal1", 210.54, 1927.8], ["TopMetal1", 210.54, 2079],
+  ["TopMetal1", 210.54, 2230.2], ["TopMetal1", 286.14, 113.4], ["TopMetal1", 286.14, 264.6], ["TopMetal1", 286.14, 415.8],
+  ["TopMetal1", 286.14, 567], ["TopMetal1", 286.14, 718.2], ["TopMetal1", 286.14, 869.4], ["TopMetal1", 286.14, 1020.6],
+  ["TopMetal1", 286.14, 1171.8], ["TopMetal1", 286.14, 1323], ["TopMetal1", 286.14, 1474.2], ["TopMetal1", 286.14, 1625.4],
+  ["TopMetal1", 286.14, 1776.6], ["TopMetal1", 286.14, 1927.8], ["TopMetal1", 286.14, 2079], ["TopMetal1", 286.14, 2230.2],
+  ["TopMetal1", 361.74, 113.4], ["TopMetal1", 361.74, 264.6], ["TopMetal1", 361.74, 415.8], ["TopMetal1", 361.74, 567],
+  ["TopMetal1", 361.74, 718.2], ["TopMetal1", 361.74, 869.4], ["TopMetal1", 361.74, 1020.6], ["TopMetal1", 361.74, 1171.8],
+  ["TopMetal1", 361.74, 1323], ["TopMetal1", 361.74, 1474.2], ["TopMetal1", 361.74, 1625.4], ["TopMetal1", 361.74, 1776.6],
+  ["TopMetal1", 361.74, 1927.8], ["TopMetal1", 361.74, 2079], ["TopMetal1", 361.74, 2230.2], ["TopMetal1", 437.34, 113.4],
+  ["TopMetal1", 437.34, 264.6], ["TopMetal1", 437.34, 415.8], ["TopMetal1", 437.34, 567], ["TopMetal1", 437.34, 718.2],
+  ["TopMetal1", 437.34, 869.4], ["TopMetal1", 437.34, 1020.6], ["TopMetal1", 437.34, 1171.8], ["TopMetal1", 437.34, 1323],
+  ["TopMetal1", 437.34, 1474.2], ["TopMetal1", 437.34, 1625.4], ["TopMetal1", 437.34, 1776.6], ["TopMetal1", 437.34, 1927.8],
+  ["TopMetal1", 437.34, 2079], ["TopMetal1", 437.34, 2230.2], ["TopMetal1", 512.94, 113.4], ["TopMetal1", 512.94, 264.6],
+  ["TopMetal1", 512.94, 415.8], ["TopMetal1", 512.94, 567], ["TopMetal1", 512.94, 718.2], ["TopMetal1", 512.94, 869.4],
+  ["TopMetal1", 512.94, 1020.6], ["TopMetal1", 512.94, 1171.8], ["TopMetal1", 512.94, 1323], ["TopMetal1", 512.94, 1474.2],
+  ["TopMetal1", 512.94, 1625.4], ["TopMetal1", 512.94, 1776.6], ["TopMetal1", 512.94, 1927.8], ["TopMetal1", 512.94, 2079],
+  ["TopMetal1", 512.94, 2230.2], ["TopMetal1", 588.54, 113.4], ["TopMetal1", 588.54, 264.6], ["TopMetal1", 588.54, 415.8],
+  ["TopMetal1", 588.54, 567], ["TopMetal1", 588.54, 718.2], ["TopMetal1", 588.54, 869.4], ["TopMetal1", 588.54, 1020.6],
+  ["TopMetal1", 588.54, 1171.8], ["TopMetal1", 588.54, 1323], ["TopMetal1", 588.54, 1474.2], ["TopMetal1", 588.54, 1625.4],
+  ["TopMetal1", 588.54, 1776.6], ["TopMetal1", 588.54, 1927.8], ["TopMetal1", 588.54, 2079], ["TopMetal1", 588.54, 2230.2],
+  ["TopMetal1", 664.14, 113.4], ["TopMetal1", 664.14, 264.6], ["TopMetal1", 664.14, 415.8], ["TopMetal1", 664.14, 567],
+  ["TopMetal1", 664.14, 718.2], ["TopMetal1", 664.14, 869.4], ["TopMetal1", 664.14, 1020.6], ["TopMetal1", 664.14, 1171.8],
+  ["TopMetal1", 664.14, 1323], ["TopMetal1", 664.14, 1474.2], ["TopMetal1", 664.14, 1625.4], ["TopMetal1", 664.14, 1776.6],
+  ["TopMetal1", 664.14, 1927.8], ["TopMetal1", 664.14, 2079], ["TopMetal1", 664.14, 2230.2], ["TopMetal1", 739.74, 113.4],
+  ["TopMetal1", 739.74, 264.6], ["TopMetal1", 739.74, 415.8], ["TopMetal1", 739.74, 567], ["TopMetal1", 739.74, 718.2],
+  ["TopMetal1", 739.74, 869.4], ["TopMetal1", 739.74, 1020.6], ["TopMetal1", 739.74, 1171.8], ["TopMetal1", 739.74, 1323],
+  ["TopMetal1", 739.74, 1474.2], ["TopMetal1", 739.74, 1625.4], ["TopMetal1", 739.74, 1776.6], ["TopMetal1", 739.74, 1927.8],
+  ["TopMetal1", 739.74, 2079], ["TopMetal1", 739.74, 2230.2], ["TopMetal1", 815.34, 113.4], ["TopMetal1", 815.34, 264.6],
+  ["TopMetal1", 815.34, 415.8], ["TopMetal1", 815.34, 567], ["TopMetal1", 815.34, 718.2], ["TopMetal1", 815.34, 869.4],
+  ["TopMetal1", 815.34, 1020.6], ["TopMetal1", 815.34, 1171.8], ["TopMetal1", 815.34, 1323], ["TopMetal1", 815.34, 1474.2],
+  ["TopMetal1", 815.34, 1625.4], ["TopMetal1", 815.34, 1776.6], ["TopMetal1", 815.34, 1927.8], ["TopMetal1", 815.34, 2079],
+  ["TopMetal1", 815.34, 2230.2], ["TopMetal1", 890.94, 113.4], ["TopMetal1", 890.94, 264.6], ["TopMetal1", 890.94, 415.8],
+  ["TopMetal1", 890.94, 567], ["TopMetal1", 890.94, 718.2], ["TopMetal1", 890.94, 869.4], ["TopMetal1", 890.94, 1020.6],
+  ["TopMetal1", 890.94, 1171.8], ["TopMetal1", 890.94, 1323], ["TopMetal1", 890.94, 1474.2], ["TopMetal1", 890.94, 1625.4],
+  ["TopMetal1", 890.94, 1776.6], ["TopMetal1", 890.94, 1927.8], ["TopMetal1", 890.94, 2079], ["TopMetal1", 890.94, 2230.2],
+  ["TopMetal1", 966.54, 113.4], ["TopMetal1", 966.54, 264.6], ["TopMetal1", 966.54, 415.8], ["TopMetal1", 966.54, 567],
+  ["TopMetal1", 966.54, 718.2], ["TopMetal1", 966.54, 869.4], ["TopMetal1", 966.54, 1020.6], ["TopMetal1", 966.54, 1171.8],
+  ["TopMetal1", 966.54, 1323], ["TopMetal1", 966.54, 1474.2], ["TopMetal1", 966.54, 1625.4], ["TopMetal1", 966.54, 1776.6],
+  ["TopMetal1", 966.54, 1927.8], ["TopMetal1", 966.54, 2079], ["TopMetal1", 966.54, 2230.2], ["TopMetal1", 1042.14, 113.4],
+  ["TopMetal1", 1042.14, 264.6], ["TopMetal1", 1042.14, 415.8], ["TopMetal1", 1042.14, 567], ["TopMetal1", 1042.14, 718.2],
+  ["TopMetal1", 1042.14, 869.4], ["TopMetal1", 1042.14, 1020.6], ["TopMetal1", 1042.14, 1171.8], ["TopMetal1", 1042.14, 1323],
+  ["TopMetal1", 1042.14, 1474.2], ["TopMetal1", 1042.14, 1625.4], ["TopMetal1", 1042.14, 1776.6], ["TopMetal1", 1042.14, 1927.8],
+  ["TopMetal1", 1042.14, 2079], ["TopMetal1", 1042.14, 2230.2], ["TopMetal1", 1117.74, 113.4], ["TopMetal1", 1117.74, 264.6],
+  ["TopMetal1", 1117.74, 415.8], ["TopMetal1", 1117.74, 567], ["TopMetal1", 1117.74, 718.2], ["TopMetal1", 1117.74, 869.4],
+  ["TopMetal1", 1117.74, 1020.6], ["TopMetal1", 1117.74, 1171.8], ["TopMetal1", 1117.74, 1323], ["TopMetal1", 1117.74, 1474.2],
+  ["TopMetal1", 1117.74, 1625.4], ["TopMetal1", 1117.74, 1776.6], ["TopMetal1", 1117.74, 1927.8], ["TopMetal1", 1117.74, 2079],
+  ["TopMetal1", 1117.74, 2230.2], ["TopMetal1", 1193.34, 113.4], ["TopMetal1", 1193.34, 264.6], ["TopMetal1", 1193.34, 415.8],
+  ["TopMetal1", 1193.34, 567], ["TopMetal1", 1193.34, 718.2], ["TopMetal1", 1193.34, 869.4], ["TopMetal1", 1193.34, 1020.6],
+  ["TopMetal1", 1193.34, 1171.8], ["TopMetal1", 1193.34, 1323], ["TopMetal1", 1193.34, 1474.2], ["TopMetal1", 1193.34, 1625.4],
+  ["TopMetal1", 1193.34, 1776.6], ["TopMetal1", 1193.34, 1927.8], ["TopMetal1", 1193.34, 2079], ["TopMetal1", 1193.34, 2230.2],
+  ["TopMetal1", 1268.94, 113.4], ["TopMetal1", 1268.94, 264.6], ["TopMetal1", 1268.94, 415.8], ["TopMetal1", 1268.94, 567],
+  ["TopMetal1", 1268.94, 718.2], ["TopMetal1", 1268.94, 869.4], ["TopMetal1", 1268.94, 1020.6], ["TopMetal1", 1268.94, 1171.8],
+  ["TopMetal1", 1268.94, 1323], ["TopMetal1", 1268.94, 1474.2], ["TopMetal1", 1268.94, 1625.4], ["TopMetal1", 1268.94, 1776.6],
+  ["TopMetal1", 1268.94, 1927.8], ["TopMetal1", 1268.94, 2079], ["TopMetal1", 1268.94, 2230.2], ["TopMetal1", 1344.54, 113.4],
+  ["TopMetal1", 1344.54, 264.6], ["TopMetal1", 1344.54, 415.8], ["TopMetal1", 1344.54, 567], ["TopMetal1", 1344.54, 718.2],
+  ["TopMetal1", 1344.54, 869.4], ["TopMetal1", 1344.54, 1020.6], ["TopMetal1", 1344.54, 1171.8], ["TopMetal1", 1344.54, 1323],
+  ["TopMetal1", 1344.54, 1474.2], ["TopMetal1", 1344.54, 1625.4], ["TopMetal1", 1344.54, 1776.6], ["TopMetal1", 1344.54, 1927.8],
+  ["TopMetal1", 1344.54, 2079], ["TopMetal1", 1344.54, 2230.2], ["TopMetal1", 1420.14, 113.4], ["TopMetal1", 1420.14, 264.6],
+  ["TopMetal1", 1420.14, 415.8], ["TopMetal1", 1420.14, 567], ["TopMetal1", 1420.14, 718.2], ["TopMetal1", 1420.14, 869.4],
+  ["TopMetal1", 1420.14, 1020.6], ["TopMetal1", 1420.14, 1171.8], ["TopMetal1", 1420.14, 1323], ["TopMetal1", 1420.14, 1474.2],
+  ["TopMetal1", 1420.14, 1625.4], ["TopMetal1", 1420.14, 1776.6], ["TopMetal1", 1420.14, 1927.8], ["TopMetal1", 1420.14, 2079],
+  ["TopMetal1", 1420.14, 2230.2],
+]
