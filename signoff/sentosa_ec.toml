@@ -1,10 +1,15 @@
 include = "signoff/sentosa_ec.limits.toml"
 design = "design.json"
 
+# The top is signed off on the routed lane's views. An early run on the placed top passes
+# -D lane_views=build/flow/ec_lane/base/views, the views it was placed with.
+[vars]
+lane_views = "build/flow/ec_lane/base/views_final"
+
 [files]
-synth = "build/flow/sentosa_ec/l3/results/ihp-sg13g2/sentosa_ec/base/1_2_yosys.v"
-def = "build/flow/sentosa_ec/l3/results/ihp-sg13g2/sentosa_ec/base/6_final.def"
-gds = "build/flow/sentosa_ec/l3/results/ihp-sg13g2/sentosa_ec/base/6_final.gds"
+synth = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/base/1_2_yosys.v"
+def = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/base/6_final.def"
+gds = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -31,9 +36,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "ec_lane"
-lef = "build/flow/ec_lane/base/views/ec_lane.lef"
+lef = "$lane_views/ec_lane.lef"
 gds = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/6_final.gds"
-lib = { slow = "build/flow/ec_lane/base/views/ec_lane_slow.lib", typical = "build/flow/ec_lane/base/views/ec_lane_typ.lib", fast = "build/flow/ec_lane/base/views/ec_lane_fast.lib" }
+lib = { slow = "$lane_views/ec_lane_slow.lib", typical = "$lane_views/ec_lane_typ.lib", fast = "$lane_views/ec_lane_fast.lib" }
 report = "build/signoff/ec_lane/report.json"
 
 # RESETS
