@@ -44,5 +44,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -10,7 +10,7 @@ export VERILOG_FILES = $(FLOW_NETLIST)
 CAPTURE_RAM = RM_IHPSG13_1P_1024x32_c2_bm_bist
 DELAY_RAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_VIEWS)/ec_lane.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CAPTURE_RAM).gds $(SRAM_DIR)/gds/$(DELAY_RAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CAPTURE_RAM).gds $(SRAM_DIR)/gds/$(DELAY_RAM).gds $(LANE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/ec_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_RAM)_fast_1p32V_m55C.lib \
@@ -29,8 +29,14 @@ export FLOORPLAN_REGIONS = $(TOP_SCRIPTS)/regions.tcl
 # The delay line lies across the strip's boundary on the lane stack, pins facing south into the
 # window registers. Standing it upright beside the column (beside, R270) halved the overflow at
 # placement, but it turns the SRAM's Metal4 supply pins parallel to the Metal5 straps that must
-# cross them, and turns its devices, so it is kept only for comparison.
+# cross them, and turns its devices, so it is kept only for comparison. Across, its pins east
+# of the boundary face a channel that is closed to the east by the lanes, so the channel is
+# 110 um rather than 40, and a third of the delay line lies west of the boundary, which widens
+# the strip's passage west of it. Centred on the boundary over a 40 um channel, global routing
+# overflowed by 4,800 tracks.
 export DELAY_PLACEMENT = across
+export DELAY_WEST_SHARE = 0.35
+export DELAY_CHANNEL = 110
 export MACRO_ORIENT = *u_delay* R0
 
 # The clock mux's synchronizers and enable flops stay plain flops, off the chains, because they
@@ -39,3 +45,13 @@ export SCAN_EXCLUDE = u_clk_mux/*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
+
+# ROUTING
+# The top is denser in wires than the lane, and the router clears what the global router
+# leaves on Metal2 and Metal3 at these lower adjustments.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/lane_antennas.tcl
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15

@@ -57,11 +57,13 @@ proc floorplan_geometry {} {
   set delay_width [microns [[$delay getMaster] getWidth]]
   set delay_height [microns [[$delay getMaster] getHeight]]
   dict set geometry delay_placement $::env(DELAY_PLACEMENT)
+  # Across, DELAY_WEST_SHARE of its width lies west of the boundary, and DELAY_CHANNEL um stay
+  # free below it, over the lane stack, for the wires from its pins.
   if {$::env(DELAY_PLACEMENT) eq "across"} {
     dict set geometry delay_orient R0
     dict set geometry delay_x [expr {max([dict get $geometry xmin] + [dict get $geometry channel], \
-      [dict get $geometry boundary] - $delay_width / 2)}]
-    dict set geometry delay_bottom [expr {[dict get $geometry lanes_top] + [dict get $geometry channel]}]
+      [dict get $geometry boundary] - $delay_width * $::env(DELAY_WEST_SHARE))}]
+    dict set geometry delay_bottom [expr {[dict get $geometry lanes_top] + $::env(DELAY_CHANNEL)}]
     dict set geometry delay_top [expr {[dict get $geometry delay_bottom] + $delay_height}]
   } else {
     dict set geometry delay_orient R270
