@@ -34,6 +34,13 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top's own SRAMs, which the lane's testbench simulates by the kit's models
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
