@@ -1,0 +1,50 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include $(ROOT)/flow/flow.mk
+-include $(ROOT)/tools/equiv.mk
+-include $(ROOT)/tools/xcheck.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CI_OUT = build/ci
+
+.PHONY: all ci cases bench-top bench-lane early-top early-lane floorplan-check equiv signoff
+
+all: place-top
+
+# TEST VECTORS
+# The committed vectors in tests/cases are written by the reference model.
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# FUNCTION
+bench-top:
+	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/sentosa_ec.bench
+
+bench-lane:
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/ec_lane.bench
+
+# CONSTRAINTS ON THE PLACED DESIGN
+early-lane: place-lane
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_place.def --out $(CI_OUT)/ec_lane.early
+
+early-top: place-top
+	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/sentosa_ec.early
+
+floorplan-check: place-lane place-top
+	$(PYTHON) scripts/check_floorplan.py \
+	  --lane $(LANE_RESULTS)/3_place.def --lane-config flow/ec_lane/config.mk \
+	  --top $(TOP_RESULTS)/3_3_place_gp.def --top-config flow/sentosa_ec/config.mk \
+	  --lef $(LANE_VIEWS)/ec_lane.lef
+
+equiv: equiv-lane equiv-top
+
+ci: bench-top bench-lane check-flow equiv early-lane early-top floorplan-check xcheck
+
+# SIGN-OFF
+# Every level to GDS, then the whole sign-off of the lane and of the top, one at a time.
+signoff: gds-lane views-lane gds-top
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/ec_lane
+	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --out build/signoff/sentosa_ec

@@ -1,0 +1,53 @@
+Integration notes
+=================
+
+These notes are for placing sentosa-ec on the amplifier die. The ports, registers and reset rules are in the interface specification, and the floorplan, power grid and clock tree are derived in the specification.
+
+Outline and pins
+----------------
+
+The block is a rectangle with a 1.5:1 aspect, its long side on the west. The die and core figures of the present floorplan are in the run record of the top placement (runs/top_l3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer and pitch
+   * - west
+     - clk_a, clk_b and the converter buses, in the converter macro's order
+     - Metal3, 3.36 um, centred on the live path
+   * - north
+     - pclk, presetn, rst_n and the APB bus, irq
+     - Metal2, 3.84 um
+   * - south
+     - scan_clk, scan_mode, scan_en, scan_in, scan_out
+     - Metal2, 3.84 um
+
+The converter pin order is inherited from the converter macro and must not be changed at the chip level: from south to north, for k = 0 to 13, cv_ref_i[k], cv_rx_i[k] and cv_out_i[k] (the inputs only for k < 12), then cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a and clk_b, then the Q bits in the same pattern.
+
+Signals use Metal1 to Metal5 inside the block. TopMetal1 carries the block's supply straps and pins. TopMetal2 is free for the chip.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins are the TopMetal1 straps, 2.2 um wide, alternating VDD and VSS at a pitch of 75.6 um per net pair (VDD and VSS 37.8 um apart). The chip must feed them from horizontal TopMetal2 straps with vias at each crossing. Sign-off assumes TopMetal2 straps every 151.2 um for each net, VDD at y = 37.8 um plus multiples of 151.2 um and VSS at y = 113.4 um plus multiples of 151.2 um, measured from the die's lower edge, and takes every crossing as a feed point. The block's share of the 3% static IR drop is 2% at the top level and 1% inside each lane, so the chip's own drop to the TopMetal2 straps is not part of it.
+
+The SRAMs' array supply (VDDARRAY) joins VDD inside the block.
+
+Clocks and resets
+-----------------
+
+clk_a (102.4 MHz) and clk_b (76.8 MHz) come from the converter's synthesizers, on the west edge beside the converter buses. The converter buses are timed at the pins against the source clock's edge at the pin, in the mode that the clock belongs to. pclk (25 MHz) comes from the housekeeping controller and is asynchronous to both. scan_clk (20 MHz) comes from the test controller and is used only with scan_mode high.
+
+rst_n must stay low for at least four pclk cycles with pclk running, and presetn for at least two. scan_mode holds both inactive. The block switches its core clock only on a CTRL.CLK_SEL write.
+
+Test
+----
+
+With scan_mode high the core and the APB registers run on scan_clk, and scan_en selects shift. The block has 8 chains between scan_in[k] and scan_out[k]. The clock mux's own synchronizers and enable flops are not on any chain.
+
+Hand-off views
+--------------
+
+``make signoff`` writes the GDS, the LEF abstract, the Liberty views of each functional mode at the slow, typical and fast corners, the final netlist, the SPEF of each corner and the constraints of each mode (constraints/). Every exception in the constraints has its reason beside it.
