@@ -61,13 +61,11 @@ TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5
 endef
 
 # $(call route_reports,flow,results,stage,report folder,block lefs) times a stage after the
-# clock tree, with propagated clocks, and draws it.
+# clock tree, with propagated clocks, and draws its cell density.
 define route_reports
 $(1) REPORT_DB=$(2)/$(3).odb REPORT_SDC=$(2)/$(3).sdc REPORT_DIR=$(4) \
   RUN_SCRIPT=$(COMMON)/report_route.tcl RUN_LOG_NAME_STEM=$(3)_report run
-TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5)' PICTURE_DEF=$(2)/$(3).def \
-  PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
-  $(VIEW_EXE) -exit -no_splash $(COMMON)/picture.tcl > $(4)/picture.log 2>&1
+$(PYTHON) $(COMMON)/congestion_png.py --def $(2)/$(3).def --lef $(word 2,$(STD_LEFS)) $(5) --output $(4)/density.png
 endef
 
 # $(call finish,flow,results) writes the final database, DEF and netlist, and the merged GDS
@@ -160,7 +158,7 @@ grt-lane: $(LANE_RESULTS)/5_1_grt.odb
 route-lane: $(LANE_RESULTS)/5_route.odb
 gds-lane: $(LANE_RESULTS)/6_final.gds
 views-lane: $(LANE_FINAL_VIEWS)/ec_lane_slow.lib
-report-lane-route: $(LANE_WORK)/route_reports/6_final/layout.png
+report-lane-route: $(LANE_WORK)/route_reports/6_final/density.png
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_ROUTE_STAMP)
 	$(LANE_FLOW) do-cts
@@ -177,7 +175,7 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(LANE_FINISH_STAMP)
 $(LANE_FINAL_VIEWS)/ec_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS_STAMP)
 	$(call lane_views,6_final,$(LANE_FINAL_VIEWS))
 
-$(LANE_WORK)/route_reports/6_final/layout.png: $(LANE_RESULTS)/6_final.gds $(LANE_REPORT_STAMP)
+$(LANE_WORK)/route_reports/6_final/density.png: $(LANE_RESULTS)/6_final.gds $(LANE_REPORT_STAMP)
 	$(call route_reports,$(LANE_FLOW),$(LANE_RESULTS),6_final,$(dir $@),$(SRAM_DIR)/lef/$(BANK).lef)
 
 # TOP
@@ -185,11 +183,15 @@ TOP_VARIANT ?= l$(LANES)$(if $(filter final,$(LANE_VIEWS_FROM)),_final)
 TOP_WORK = $(FLOW_BUILD)/sentosa_ec/$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sentosa_ec/base
 # Each lane is one segment of a top-level chain, as long as the lane's own chain.
+TOP_SHIFT_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_shift.sdc
 TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) LANE_VIEWS=$(LANE_VIEWS) LANES=$(LANES) \
+  SHIFT_SDC=$(TOP_SHIFT_SDC) \
   SCAN_SEGMENT_LENGTH=$(shell grep -c ' sg13g2_sdfrbp' $(LANE_RESULTS)/3_place.def 2>/dev/null) \
   $(if $(filter final,$(LANE_VIEWS_FROM)),LANE_GDS=$(LANE_RESULTS)/6_final.gds)
 TOP_SDC_FILES = $(wildcard $(dir $(TOP_SDC))sentosa_ec_*.sdc)
-TOP_OWN = $(wildcard $(FLOW_ROOT)/flow/sentosa_ec/*)
+# The hooks from the clock tree on are left out of the placement's stamp.
+TOP_ROUTE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/sentosa_ec/,clock_tree.tcl post_cts.tcl lane_antennas.tcl)
+TOP_OWN = $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard $(FLOW_ROOT)/flow/sentosa_ec/*))
 TOP_SYNTH_LIBS = $(STD_SLOW_LIB) $(wildcard $(LANE_VIEWS)/ec_lane_slow.lib) \
   $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib
 TOP_SYNTH_LEFS = $(STD_LEFS) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
@@ -202,7 +204,7 @@ TOP_PLACE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-place,$(TOP_OWN) $(FLO
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
 TOP_CHECK_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-checks,$(COMMON)/checks.tcl $(TOP_SDC_FILES),sdc=$(TOP_SDC))
 TOP_REPORT_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-report,$(REPORT_SCRIPTS))
-TOP_ROUTE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-route,$(TOP_OWN) $(ROUTE_SCRIPTS) $(TOP_SDC_FILES) \
+TOP_ROUTE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-route,$(TOP_OWN) $(TOP_ROUTE_HOOKS) $(ROUTE_SCRIPTS) $(TOP_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
 TOP_FINISH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-finish,$(COMMON)/gds_pins.py $(COMMON)/report_route.tcl)
 
@@ -251,7 +253,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_RESULTS)/6_final.gds
-report-top-route: $(TOP_WORK)/route_reports/6_final/layout.png
+report-top-route: $(TOP_WORK)/route_reports/6_final/density.png
 else
 cts-top grt-top route-top gds-top report-top-route:
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) LANE_VIEWS_FROM=final $@
@@ -269,7 +271,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds $(TOP_FINISH_STAMP)
 	$(call finish,$(TOP_FLOW),$(TOP_RESULTS))
 
-$(TOP_WORK)/route_reports/6_final/layout.png: $(TOP_RESULTS)/6_final.gds $(TOP_REPORT_STAMP)
+$(TOP_WORK)/route_reports/6_final/density.png: $(TOP_RESULTS)/6_final.gds $(TOP_REPORT_STAMP)
 	$(call route_reports,$(TOP_FLOW),$(TOP_RESULTS),6_final,$(dir $@),$(TOP_BLOCK_LEFS))
 
 # The continuous-integration target: both levels through their placement checks.

@@ -35,7 +35,8 @@ def read_sizes(lef_paths):
             body = text.read()
         for macro in re.finditer(r"MACRO (\S+)(.*?)END \1", body, re.S):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
-            if size:
+            # Fill cells are left out, so that a routed layout shows its logic.
+            if size and not re.search(r"CLASS CORE SPACER", macro.group(2)):
                 block = re.search(r"CLASS BLOCK", macro.group(2)) is not None
                 sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)), block)
     return sizes
@@ -44,7 +45,7 @@ def read_sizes(lef_paths):
 def read_congestion(path):
     """Return (overflow, box) of each congested gcell; the router writes no report without any."""
     boxes = []
-    if not os.path.exists(path):
+    if path is None or not os.path.exists(path):
         return boxes
     with open(path) as text:
         body = text.read()
@@ -71,7 +72,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report", help="the global router's congestion report, if any")
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=400)
     args = parser.parse_args()

@@ -29,13 +29,13 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters keep to 8 sinks. The
-# timing repair that the tree step would run is moved into POST_CTS_TCL, after the constraints
-# are read again. The margin pads hold into the SRAMs, whose fast-corner hold the estimate reads low.
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters keep to 8 sinks. A level
+# may bound the distance between tree buffers by CTS_BUF_DISTANCE. The timing repair that the
+# tree step would run is moved into POST_CTS_TCL, after the constraints are read again. The
+# margin pads hold into the SRAMs, whose fast-corner hold the estimate reads low.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) $(PNR_CTS_OPTIONS)
+  $(if $(CTS_BUF_DISTANCE),-distance_between_buffers $(CTS_BUF_DISTANCE)) $(PNR_CTS_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

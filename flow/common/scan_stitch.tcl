@@ -125,6 +125,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # LINKS
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
 set first_stage {(^|/)stage1(\[\d+\])?\$|(^|/)u_\w*reset\w*/stage\[0\]\$}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -164,8 +166,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_input connect $net
     set net [output_net $block $scan_output "[plain_name [$member getName]]_scan"]
   }
+  # The chain reaches its scan_out port through a buffer beside the port, as every port that
+  # switches must, because the flow's port buffering ran before the chains existed.
   set sink_port [lindex $outputs $chain]
   release $block $sink_port
-  $sink_port connect $net
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm X] connect $port_net
+  $sink_port connect $port_net
+  set pin_box [[lindex [$sink_port getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yMin]))}]
+  $buffer setPlacementStatus PLACED
   utl::info FLW 942 "scan chain $chain: [llength $members] members from [$source_port getName] to [$sink_port getName]"
 }
+global_connect

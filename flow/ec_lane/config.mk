@@ -23,3 +23,8 @@ export PDN_LANE_OFFSET = 18.9
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# Tree buffers at most 100 um apart (the router takes 151 um, its least). Without the bound the
+# lane's insertion was 0.1 ns lower; the top, where it cost 0.9 ns, leaves it out.
+export CTS_BUF_DISTANCE = 100

@@ -3,22 +3,33 @@
 # the tree was not built on. One buffer on each port net gives it a tree of its own, next to
 # the port.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach port {clk_a clk_b scan_clk pclk} {
-  set net [[$block findBTerm $port] getNet]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name ${port}_root -net_name ${port}_root \
-    -location [list $x $y]
-  utl::info FLW 963 "$port: buffer at its port for $loads loads"
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_8 -buffer_name ${port}_root \
+    -net_name ${port}_root -location [list $x $y]
 }
 detailed_placement
 
+# FUNCTIONAL REPAIR
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+
+# SHIFT HOLD
+# The flow times func_a alone, where scan_en is held low. In shift the scan ports, scan_en and
+# the links between the APB and core chains are timed on scan_clk, whose tree reaches the APB
+# flops about 1.4 ns before the core flops, so their hold is repaired in a mode of its own.
+# Switching to that mode drops the func_a constraints, which are read again after it.
+set_mode shift
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+set_mode func_a
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
