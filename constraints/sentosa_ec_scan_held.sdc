@@ -1,12 +1,16 @@
+# SCAN PATHS
+# The timer ignores the scan enable condition of the SCD checks, so with scan_en held low it
+# would still time every chain hop, and a hop between the core and the APB domain, or from
+# scan_in, between two unrelated clocks. The chains carry data only in shift mode, which times
+# them on scan_clk, so the SCD checks are switched off here.
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
+
 # SCAN PORTS
-# The timer ignores the scan enable condition on SCD checks, so with scan_en held low it would
-# still time scan_in and scan_out against whatever domain a chain starts or ends in. The ports get
-# a delay on the core clock, so that neither counts as unconstrained, and are then cut.
+# Given a delay on the core clock so that neither counts as unconstrained.
 set_input_delay -clock $core_clock -max [expr {0.5 * $period($core_clock)}] [get_ports scan_in*]
 set_input_delay -clock $core_clock -min 0.0 [get_ports scan_in*]
 set_output_delay -clock $core_clock -max [expr {0.5 * $period($core_clock)}] [get_ports scan_out*]
 set_output_delay -clock $core_clock -min 0.0 [get_ports scan_out*]
 
-# Shift data only, which shift mode times with scan_en free.
-set_false_path -from [get_ports scan_in*]
+# The last register of each chain drives scan_out, which carries shift data only.
 set_false_path -to [get_ports scan_out*]

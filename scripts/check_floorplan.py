@@ -6,6 +6,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -739,7 +740,6 @@ def sources_toml(points):
 def check_power(level, report):
     if level.name != "sentosa_ec":
         return
-    import tomllib
     wanted = feed_points(level)
     given = tomllib.loads(SIGNOFF_CONFIG.read_text()).get("power", {}).get("sources", {})
     for net, points in wanted.items():

@@ -106,154 +106,141 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [power]
 mode = "func_a"
 sources.VDD = [
-  ["TopMetal1", 21.54, 37.8], ["TopMetal1", 21.54, 189], ["TopMetal1", 21.54, 340.2], ["TopMetal1", 21.54, 491.4],
-  ["TopMetal1", 21.54, 642.6], ["TopMetal1", 21.54, 793.8], ["TopMetal1", 21.54, 945], ["TopMetal1", 21.54, 1096.2],
-  ["TopMetal1", 21.54, 1247.4], ["TopMetal1", 21.54, 1398.6], ["TopMetal1", 21.54, 1549.8], ["TopMetal1", 21.54, 1701],
-  ["TopMetal1", 21.54, 1852.2], ["TopMetal1", 21.54, 2003.4], ["TopMetal1", 21.54, 2154.6], ["TopMetal1", 97.14, 37.8],
-  ["TopMetal1", 97.14, 189], ["TopMetal1", 97.14, 340.2], ["TopMetal1", 97.14, 491.4], ["TopMetal1", 97.14, 642.6],
-  ["TopMetal1", 97.14, 793.8], ["TopMetal1", 97.14, 945], ["TopMetal1", 97.14, 1096.2], ["TopMetal1", 97.14, 1247.4],
-  ["TopMetal1", 97.14, 1398.6], ["TopMetal1", 97.14, 1549.8], ["TopMetal1", 97.14, 1701], ["TopMetal1", 97.14, 1852.2],
-  ["TopMetal1", 97.14, 2003.4], ["TopMetal1", 97.14, 2154.6], ["TopMetal1", 172.74, 37.8], ["TopMetal1", 172.74, 189],
-  ["TopMetal1", 172.74, 340.2], ["TopMetal1", 172.74, 491.4], ["TopMetal1", 172.74, 642.6], ["TopMetal1", 172.74, 793.8],
-  ["TopMetal1", 172.74, 945], ["TopMetal1", 172.74, 1096.2], ["TopMetal1", 172.74, 1247.4], ["TopMetal1", 172.74, 1398.6],
-  ["TopMetal1", 172.74, 1549.8], ["TopMetal1", 172.74, 1701], ["TopMetal1", 172.74, 1852.2], ["TopMetal1", 172.74, 2003.4],
-  ["TopMetal1", 172.74, 2154.6], ["TopMetal1", 248.34, 37.8], ["TopMetal1", 248.34, 189], ["TopMetal1", 248.34, 340.2],
-  ["TopMetal1", 248.34, 491.4], ["TopMetal1", 248.34, 642.6], ["TopMetal1", 248.34, 793.8], ["TopMetal1", 248.34, 945],
-  ["TopMetal1", 248.34, 1096.2], ["TopMetal1", 248.34, 1247.4], ["TopMetal1", 248.34, 1398.6], ["TopMetal1", 248.34, 1549.8],
-  ["TopMetal1", 248.34, 1701], ["TopMetal1", 248.34, 1852.2], ["TopMetal1", 248.34, 2003.4], ["TopMetal1", 248.34, 2154.6],
-  ["TopMetal1", 323.94, 37.8], ["TopMetal1", 323.94, 189], ["TopMetal1", 323.94, 340.2], ["TopMetal1", 323.94, 491.4],
-  ["TopMetal1", 323.94, 642.6], ["TopMetal1", 323.94, 793.8], ["TopMetal1", 323.94, 945], ["TopMetal1", 323.94, 1096.2],
-  ["TopMetal1", 323.94, 1247.4], ["TopMetal1", 323.94, 1398.6], ["TopMetal1", 323.94, 1549.8], ["TopMetal1", 323.94, 1701],
-  ["TopMetal1", 323.94, 1852.2], ["TopMetal1", 323.94, 2003.4], ["TopMetal1", 323.94, 2154.6], ["TopMetal1", 399.54, 37.8],
-  ["TopMetal1", 399.54, 189], ["TopMetal1", 399.54, 340.2], ["TopMetal1", 399.54, 491.4], ["TopMetal1", 399.54, 642.6],
-  ["TopMetal1", 399.54, 793.8], ["TopMetal1", 399.54, 945], ["TopMetal1", 399.54, 1096.2], ["TopMetal1", 399.54, 1247.4],
-  ["TopMetal1", 399.54, 1398.6], ["TopMetal1", 399.54, 1549.8], ["TopMetal1", 399.54, 1701], ["TopMetal1", 399.54, 1852.2],
-  ["TopMetal1", 399.54, 2003.4], ["TopMetal1", 399.54, 2154.6], ["TopMetal1", 475.14, 37.8], ["TopMetal1", 475.14, 189],
-  ["TopMetal1", 475.14, 340.2], ["TopMetal1", 475.14, 491.4], ["TopMetal1", 475.14, 642.6], ["TopMetal1", 475.14, 793.8],
-  ["TopMetal1", 475.14, 945], ["TopMetal1", 475.14, 1096.2], ["TopMetal1", 475.14, 1247.4], ["TopMetal1", 475.14, 1398.6],
-  ["TopMetal1", 475.14, 1549.8], ["TopMetal1", 475.14, 1701], ["TopMetal1", 475.14, 1852.2], ["TopMetal1", 475.14, 2003.4],
-  ["TopMetal1", 475.14, 2154.6], ["TopMetal1", 550.74, 37.8], ["TopMetal1", 550.74, 189], ["TopMetal1", 550.74, 340.2],
-  ["TopMetal1", 550.74, 491.4], ["TopMetal1", 550.74, 642.6], ["TopMetal1", 550.74, 793.8], ["TopMetal1", 550.74, 945],
-  ["TopMetal1", 550.74, 1096.2], ["TopMetal1", 550.74, 1247.4], ["TopMetal1", 550.74, 1398.6], ["TopMetal1", 550.74, 1549.8],
-  ["TopMetal1", 550.74, 1701], ["TopMetal1", 550.74, 1852.2], ["TopMetal1", 550.74, 2003.4], ["TopMetal1", 550.74, 2154.6],
-  ["TopMetal1", 626.34, 37.8], ["TopMetal1", 626.34, 189], ["TopMetal1", 626.34, 340.2], ["TopMetal1", 626.34, 491.4],
-  ["TopMetal1", 626.34, 642.6], ["TopMetal1", 626.34, 793.8], ["TopMetal1", 626.34, 945], ["TopMetal1", 626.34, 1096.2],
-  ["TopMetal1", 626.34, 1247.4], ["TopMetal1", 626.34, 1398.6], ["TopMetal1", 626.34, 1549.8], ["TopMetal1", 626.34, 1701],
-  ["TopMetal1", 626.34, 1852.2], ["TopMetal1", 626.34, 2003.4], ["TopMetal1", 626.34, 2154.6], ["TopMetal1", 701.94, 37.8],
-  ["TopMetal1", 701.94, 189], ["TopMetal1", 701.94, 340.2], ["TopMetal1", 701.94, 491.4], ["TopMetal1", 701.94, 642.6],
-  ["TopMetal1", 701.94, 793.8], ["TopMetal1", 701.94, 945], ["TopMetal1", 701.94, 1096.2], ["TopMetal1", 701.94, 1247.4],
-  ["TopMetal1", 701.94, 1398.6], ["TopMetal1", 701.94, 1549.8], ["TopMetal1", 701.94, 1701], ["TopMetal1", 701.94, 1852.2],
-  ["TopMetal1", 701.94, 2003.4], ["TopMetal1", 701.94, 2154.6], ["TopMetal1", 777.54, 37.8], ["TopMetal1", 777.54, 189],
-  ["TopMetal1", 777.54, 340.2], ["TopMetal1", 777.54, 491.4], ["TopMetal1", 777.54, 642.6], ["TopMetal1", 777.54, 793.8],
-  ["TopMetal1", 777.54, 945], ["TopMetal1", 777.54, 1096.2], ["TopMetal1", 777.54, 1247.4], ["TopMetal1", 777.54, 1398.6],
-  ["TopMetal1", 777.54, 1549.8], ["TopMetal1", 777.54, 1701], ["TopMetal1", 777.54, 1852.2], ["TopMetal1", 777.54, 2003.4],
-  ["TopMetal1", 777.54, 2154.6], ["TopMetal1", 853.14, 37.8], ["TopMetal1", 853.14, 189], ["TopMetal1", 853.14, 340.2],
-  ["TopMetal1", 853.14, 491.4], ["TopMetal1", 853.14, 642.6], ["TopMetal1", 853.14, 793.8], ["TopMetal1", 853.14, 945],
-  ["TopMetal1", 853.14, 1096.2], ["TopMetal1", 853.14, 1247.4], ["TopMetal1", 853.14, 1398.6], ["TopMetal1", 853.14, 1549.8],
-  ["TopMetal1", 853.14, 1701], ["TopMetal1", 853.14, 1852.2], ["TopMetal1", 853.14, 2003.4], ["TopMetal1", 853.14, 2154.6],
-  ["TopMetal1", 928.74, 37.8], ["TopMetal1", 928.74, 189], ["TopMetal1", 928.74, 340.2], ["TopMetal1", 928.74, 491.4],
-  ["TopMetal1", 928.74, 642.6], ["TopMetal1", 928.74, 793.8], ["TopMetal1", 928.74, 945], ["TopMetal1", 928.74, 1096.2],
-  ["TopMetal1", 928.74, 1247.4], ["TopMetal1", 928.74, 1398.6], ["TopMetal1", 928.74, 1549.8], ["TopMetal1", 928.74, 1701],
-  ["TopMetal1", 928.74, 1852.2], ["TopMetal1", 928.74, 2003.4], ["TopMetal1", 928.74, 2154.6], ["TopMetal1", 1004.34, 37.8],
-  ["TopMetal1", 1004.34, 189], ["TopMetal1", 1004.34, 340.2], ["TopMetal1", 1004.34, 491.4], ["TopMetal1", 1004.34, 642.6],
-  ["TopMetal1", 1004.34, 793.8], ["TopMetal1", 1004.34, 945], ["TopMetal1", 1004.34, 1096.2], ["TopMetal1", 1004.34, 1247.4],
-  ["TopMetal1", 1004.34, 1398.6], ["TopMetal1", 1004.34, 1549.8], ["TopMetal1", 1004.34, 1701], ["TopMetal1", 1004.34, 1852.2],
-  ["TopMetal1", 1004.34, 2003.4], ["TopMetal1", 1004.34, 2154.6], ["TopMetal1", 1054.82, 2003.4], ["TopMetal1", 1054.82, 2154.6],
-  ["TopMetal1", 1079.94, 37.8], ["TopMetal1", 1079.94, 189], ["TopMetal1", 1079.94, 340.2], ["TopMetal1", 1079.94, 491.4],
-  ["TopMetal1", 1079.94, 642.6], ["TopMetal1", 1079.94, 793.8], ["TopMetal1", 1079.94, 945], ["TopMetal1", 1079.94, 1096.2],
-  ["TopMetal1", 1079.94, 1247.4], ["TopMetal1", 1079.94, 1398.6], ["TopMetal1", 1079.94, 1549.8], ["TopMetal1", 1079.94, 1701],
-  ["TopMetal1", 1079.94, 1852.2], ["TopMetal1", 1079.94, 2003.4], ["TopMetal1", 1079.94, 2154.6], ["TopMetal1", 1155.54, 37.8],
-  ["TopMetal1", 1155.54, 189], ["TopMetal1", 1155.54, 340.2], ["TopMetal1", 1155.54, 491.4], ["TopMetal1", 1155.54, 642.6],
-  ["TopMetal1", 1155.54, 793.8], ["TopMetal1", 1155.54, 945], ["TopMetal1", 1155.54, 1096.2], ["TopMetal1", 1155.54, 1247.4],
-  ["TopMetal1", 1155.54, 1398.6], ["TopMetal1", 1155.54, 1549.8], ["TopMetal1", 1155.54, 1701], ["TopMetal1", 1155.54, 1852.2],
-  ["TopMetal1", 1155.54, 2003.4], ["TopMetal1", 1155.54, 2154.6], ["TopMetal1", 1231.14, 37.8], ["TopMetal1", 1231.14, 189],
-  ["TopMetal1", 1231.14, 340.2], ["TopMetal1", 1231.14, 491.4], ["TopMetal1", 1231.14, 642.6], ["TopMetal1", 1231.14, 793.8],
-  ["TopMetal1", 1231.14, 945], ["TopMetal1", 1231.14, 1096.2], ["TopMetal1", 1231.14, 1247.4], ["TopMetal1", 1231.14, 1398.6],
-  ["TopMetal1", 1231.14, 1549.8], ["TopMetal1", 1231.14, 1701], ["TopMetal1", 1231.14, 1852.2], ["TopMetal1", 1231.14, 2003.4],
-  ["TopMetal1", 1231.14, 2154.6], ["TopMetal1", 1306.74, 37.8], ["TopMetal1", 1306.74, 189], ["TopMetal1", 1306.74, 340.2],
-  ["TopMetal1", 1306.74, 491.4], ["TopMetal1", 1306.74, 642.6], ["TopMetal1", 1306.74, 793.8], ["TopMetal1", 1306.74, 945],
-  ["TopMetal1", 1306.74, 1096.2], ["TopMetal1", 1306.74, 1247.4], ["TopMetal1", 1306.74, 1398.6], ["TopMetal1", 1306.74, 1549.8],
-  ["TopMetal1", 1306.74, 1701], ["TopMetal1", 1306.74, 1852.2], ["TopMetal1", 1306.74, 2003.4], ["TopMetal1", 1306.74, 2154.6],
-  ["TopMetal1", 1382.34, 37.8], ["TopMetal1", 1382.34, 189], ["TopMetal1", 1382.34, 340.2], ["TopMetal1", 1382.34, 491.4],
-  ["TopMetal1", 1382.34, 642.6], ["TopMetal1", 1382.34, 793.8], ["TopMetal1", 1382.34, 945], ["TopMetal1", 1382.34, 1096.2],
-  ["TopMetal1", 1382.34, 1247.4], ["TopMetal1", 1382.34, 1398.6], ["TopMetal1", 1382.34, 1549.8], ["TopMetal1", 1382.34, 1701],
-  ["TopMetal1", 1382.34, 1852.2], ["TopMetal1", 1382.34, 2003.4], ["TopMetal1", 1382.34, 2154.6], ["TopMetal1", 1457.94, 37.8],
-  ["TopMetal1", 1457.94, 189], ["TopMetal1", 1457.94, 340.2], ["TopMetal1", 1457.94, 491.4], ["TopMetal1", 1457.94, 642.6],
-  ["TopMetal1", 1457.94, 793.8], ["TopMetal1", 1457.94, 945], ["TopMetal1", 1457.94, 1096.2], ["TopMetal1", 1457.94, 1247.4],
-  ["TopMetal1", 1457.94, 1398.6], ["TopMetal1", 1457.94, 1549.8], ["TopMetal1", 1457.94, 1701], ["TopMetal1", 1457.94, 1852.2],
-  ["TopMetal1", 1457.94, 2003.4], ["TopMetal1", 1457.94, 2154.6],
+  ["TopMetal1", 84.18, 37.8], ["TopMetal1", 84.18, 189], ["TopMetal1", 84.18, 340.2], ["TopMetal1", 84.18, 491.4],
+  ["TopMetal1", 84.18, 642.6], ["TopMetal1", 84.18, 793.8], ["TopMetal1", 84.18, 945], ["TopMetal1", 84.18, 1096.2],
+  ["TopMetal1", 84.18, 1247.4], ["TopMetal1", 84.18, 1398.6], ["TopMetal1", 84.18, 1549.8], ["TopMetal1", 84.18, 1701],
+  ["TopMetal1", 84.18, 1852.2], ["TopMetal1", 84.18, 2003.4], ["TopMetal1", 84.18, 2154.6], ["TopMetal1", 159.78, 37.8],
+  ["TopMetal1", 159.78, 189], ["TopMetal1", 159.78, 340.2], ["TopMetal1", 159.78, 491.4], ["TopMetal1", 159.78, 642.6],
+  ["TopMetal1", 159.78, 793.8], ["TopMetal1", 159.78, 945], ["TopMetal1", 159.78, 1096.2], ["TopMetal1", 159.78, 1247.4],
+  ["TopMetal1", 159.78, 1398.6], ["TopMetal1", 159.78, 1549.8], ["TopMetal1", 159.78, 1701], ["TopMetal1", 159.78, 1852.2],
+  ["TopMetal1", 159.78, 2003.4], ["TopMetal1", 159.78, 2154.6], ["TopMetal1", 235.38, 37.8], ["TopMetal1", 235.38, 189],
+  ["TopMetal1", 235.38, 340.2], ["TopMetal1", 235.38, 491.4], ["TopMetal1", 235.38, 642.6], ["TopMetal1", 235.38, 793.8],
+  ["TopMetal1", 235.38, 945], ["TopMetal1", 235.38, 1096.2], ["TopMetal1", 235.38, 1247.4], ["TopMetal1", 235.38, 1398.6],
+  ["TopMetal1", 235.38, 1549.8], ["TopMetal1", 235.38, 1701], ["TopMetal1", 235.38, 1852.2], ["TopMetal1", 235.38, 2003.4],
+  ["TopMetal1", 235.38, 2154.6], ["TopMetal1", 310.98, 37.8], ["TopMetal1", 310.98, 189], ["TopMetal1", 310.98, 340.2],
+  ["TopMetal1", 310.98, 491.4], ["TopMetal1", 310.98, 642.6], ["TopMetal1", 310.98, 793.8], ["TopMetal1", 310.98, 945],
+  ["TopMetal1", 310.98, 1096.2], ["TopMetal1", 310.98, 1247.4], ["TopMetal1", 310.98, 1398.6], ["TopMetal1", 310.98, 1549.8],
+  ["TopMetal1", 310.98, 1701], ["TopMetal1", 310.98, 1852.2], ["TopMetal1", 310.98, 2003.4], ["TopMetal1", 310.98, 2154.6],
+  ["TopMetal1", 386.58, 37.8], ["TopMetal1", 386.58, 189], ["TopMetal1", 386.58, 340.2], ["TopMetal1", 386.58, 491.4],
+  ["TopMetal1", 386.58, 642.6], ["TopMetal1", 386.58, 793.8], ["TopMetal1", 386.58, 945], ["TopMetal1", 386.58, 1096.2],
+  ["TopMetal1", 386.58, 1247.4], ["TopMetal1", 386.58, 1398.6], ["TopMetal1", 386.58, 1549.8], ["TopMetal1", 386.58, 1701],
+  ["TopMetal1", 386.58, 1852.2], ["TopMetal1", 386.58, 2003.4], ["TopMetal1", 386.58, 2154.6], ["TopMetal1", 462.18, 37.8],
+  ["TopMetal1", 462.18, 189], ["TopMetal1", 462.18, 340.2], ["TopMetal1", 462.18, 491.4], ["TopMetal1", 462.18, 642.6],
+  ["TopMetal1", 462.18, 793.8], ["TopMetal1", 462.18, 945], ["TopMetal1", 462.18, 1096.2], ["TopMetal1", 462.18, 1247.4],
+  ["TopMetal1", 462.18, 1398.6], ["TopMetal1", 462.18, 1549.8], ["TopMetal1", 462.18, 1701], ["TopMetal1", 462.18, 1852.2],
+  ["TopMetal1", 462.18, 2003.4], ["TopMetal1", 462.18, 2154.6], ["TopMetal1", 537.78, 37.8], ["TopMetal1", 537.78, 189],
+  ["TopMetal1", 537.78, 340.2], ["TopMetal1", 537.78, 491.4], ["TopMetal1", 537.78, 642.6], ["TopMetal1", 537.78, 793.8],
+  ["TopMetal1", 537.78, 945], ["TopMetal1", 537.78, 1096.2], ["TopMetal1", 537.78, 1247.4], ["TopMetal1", 537.78, 1398.6],
+  ["TopMetal1", 537.78, 1549.8], ["TopMetal1", 537.78, 1701], ["TopMetal1", 537.78, 1852.2], ["TopMetal1", 537.78, 2003.4],
+  ["TopMetal1", 537.78, 2154.6], ["TopMetal1", 613.38, 37.8], ["TopMetal1", 613.38, 189], ["TopMetal1", 613.38, 340.2],
+  ["TopMetal1", 613.38, 491.4], ["TopMetal1", 613.38, 642.6], ["TopMetal1", 613.38, 793.8], ["TopMetal1", 613.38, 945],
+  ["TopMetal1", 613.38, 1096.2], ["TopMetal1", 613.38, 1247.4], ["TopMetal1", 613.38, 1398.6], ["TopMetal1", 613.38, 1549.8],
+  ["TopMetal1", 613.38, 1701], ["TopMetal1", 613.38, 1852.2], ["TopMetal1", 613.38, 2003.4], ["TopMetal1", 613.38, 2154.6],
+  ["TopMetal1", 688.98, 37.8], ["TopMetal1", 688.98, 189], ["TopMetal1", 688.98, 340.2], ["TopMetal1", 688.98, 491.4],
+  ["TopMetal1", 688.98, 642.6], ["TopMetal1", 688.98, 793.8], ["TopMetal1", 688.98, 945], ["TopMetal1", 688.98, 1096.2],
+  ["TopMetal1", 688.98, 1247.4], ["TopMetal1", 688.98, 1398.6], ["TopMetal1", 688.98, 1549.8], ["TopMetal1", 688.98, 1701],
+  ["TopMetal1", 688.98, 1852.2], ["TopMetal1", 688.98, 2003.4], ["TopMetal1", 688.98, 2154.6], ["TopMetal1", 764.58, 37.8],
+  ["TopMetal1", 764.58, 189], ["TopMetal1", 764.58, 340.2], ["TopMetal1", 764.58, 491.4], ["TopMetal1", 764.58, 642.6],
+  ["TopMetal1", 764.58, 793.8], ["TopMetal1", 764.58, 945], ["TopMetal1", 764.58, 1096.2], ["TopMetal1", 764.58, 1247.4],
+  ["TopMetal1", 764.58, 1398.6], ["TopMetal1", 764.58, 1549.8], ["TopMetal1", 764.58, 1701], ["TopMetal1", 764.58, 1852.2],
+  ["TopMetal1", 764.58, 2003.4], ["TopMetal1", 764.58, 2154.6], ["TopMetal1", 840.18, 37.8], ["TopMetal1", 840.18, 189],
+  ["TopMetal1", 840.18, 340.2], ["TopMetal1", 840.18, 491.4], ["TopMetal1", 840.18, 642.6], ["TopMetal1", 840.18, 793.8],
+  ["TopMetal1", 840.18, 945], ["TopMetal1", 840.18, 1096.2], ["TopMetal1", 840.18, 1247.4], ["TopMetal1", 840.18, 1398.6],
+  ["TopMetal1", 840.18, 1549.8], ["TopMetal1", 840.18, 1701], ["TopMetal1", 840.18, 1852.2], ["TopMetal1", 840.18, 2003.4],
+  ["TopMetal1", 840.18, 2154.6], ["TopMetal1", 915.78, 37.8], ["TopMetal1", 915.78, 189], ["TopMetal1", 915.78, 340.2],
+  ["TopMetal1", 915.78, 491.4], ["TopMetal1", 915.78, 642.6], ["TopMetal1", 915.78, 793.8], ["TopMetal1", 915.78, 945],
+  ["TopMetal1", 915.78, 1096.2], ["TopMetal1", 915.78, 1247.4], ["TopMetal1", 915.78, 1398.6], ["TopMetal1", 915.78, 1549.8],
+  ["TopMetal1", 915.78, 1701], ["TopMetal1", 915.78, 1852.2], ["TopMetal1", 915.78, 2003.4], ["TopMetal1", 915.78, 2154.6],
+  ["TopMetal1", 991.38, 37.8], ["TopMetal1", 991.38, 189], ["TopMetal1", 991.38, 340.2], ["TopMetal1", 991.38, 491.4],
+  ["TopMetal1", 991.38, 642.6], ["TopMetal1", 991.38, 793.8], ["TopMetal1", 991.38, 945], ["TopMetal1", 991.38, 1096.2],
+  ["TopMetal1", 991.38, 1247.4], ["TopMetal1", 991.38, 1398.6], ["TopMetal1", 991.38, 1549.8], ["TopMetal1", 991.38, 1701],
+  ["TopMetal1", 991.38, 1852.2], ["TopMetal1", 991.38, 2003.4], ["TopMetal1", 991.38, 2154.6], ["TopMetal1", 1041.14, 2003.4],
+  ["TopMetal1", 1041.14, 2154.6], ["TopMetal1", 1066.98, 37.8], ["TopMetal1", 1066.98, 189], ["TopMetal1", 1066.98, 340.2],
+  ["TopMetal1", 1066.98, 491.4], ["TopMetal1", 1066.98, 642.6], ["TopMetal1", 1066.98, 793.8], ["TopMetal1", 1066.98, 945],
+  ["TopMetal1", 1066.98, 1096.2], ["TopMetal1", 1066.98, 1247.4], ["TopMetal1", 1066.98, 1398.6], ["TopMetal1", 1066.98, 1549.8],
+  ["TopMetal1", 1066.98, 1701], ["TopMetal1", 1066.98, 1852.2], ["TopMetal1", 1066.98, 2003.4], ["TopMetal1", 1066.98, 2154.6],
+  ["TopMetal1", 1142.58, 37.8], ["TopMetal1", 1142.58, 189], ["TopMetal1", 1142.58, 340.2], ["TopMetal1", 1142.58, 491.4],
+  ["TopMetal1", 1142.58, 642.6], ["TopMetal1", 1142.58, 793.8], ["TopMetal1", 1142.58, 945], ["TopMetal1", 1142.58, 1096.2],
+  ["TopMetal1", 1142.58, 1247.4], ["TopMetal1", 1142.58, 1398.6], ["TopMetal1", 1142.58, 1549.8], ["TopMetal1", 1142.58, 1701],
+  ["TopMetal1", 1142.58, 1852.2], ["TopMetal1", 1142.58, 2003.4], ["TopMetal1", 1142.58, 2154.6], ["TopMetal1", 1218.18, 37.8],
+  ["TopMetal1", 1218.18, 189], ["TopMetal1", 1218.18, 340.2], ["TopMetal1", 1218.18, 491.4], ["TopMetal1", 1218.18, 642.6],
+  ["TopMetal1", 1218.18, 793.8], ["TopMetal1", 1218.18, 945], ["TopMetal1", 1218.18, 1096.2], ["TopMetal1", 1218.18, 1247.4],
+  ["TopMetal1", 1218.18, 1398.6], ["TopMetal1", 1218.18, 1549.8], ["TopMetal1", 1218.18, 1701], ["TopMetal1", 1218.18, 1852.2],
+  ["TopMetal1", 1218.18, 2003.4], ["TopMetal1", 1218.18, 2154.6], ["TopMetal1", 1293.78, 37.8], ["TopMetal1", 1293.78, 189],
+  ["TopMetal1", 1293.78, 340.2], ["TopMetal1", 1293.78, 491.4], ["TopMetal1", 1293.78, 642.6], ["TopMetal1", 1293.78, 793.8],
+  ["TopMetal1", 1293.78, 945], ["TopMetal1", 1293.78, 1096.2], ["TopMetal1", 1293.78, 1247.4], ["TopMetal1", 1293.78, 1398.6],
+  ["TopMetal1", 1293.78, 1549.8], ["TopMetal1", 1293.78, 1701], ["TopMetal1", 1293.78, 1852.2], ["TopMetal1", 1293.78, 2003.4],
+  ["TopMetal1", 1293.78, 2154.6], ["TopMetal1", 1369.38, 37.8], ["TopMetal1", 1369.38, 189], ["TopMetal1", 1369.38, 340.2],
+  ["TopMetal1", 1369.38, 491.4], ["TopMetal1", 1369.38, 642.6], ["TopMetal1", 1369.38, 793.8], ["TopMetal1", 1369.38, 945],
+  ["TopMetal1", 1369.38, 1096.2], ["TopMetal1", 1369.38, 1247.4], ["TopMetal1", 1369.38, 1398.6], ["TopMetal1", 1369.38, 1549.8],
+  ["TopMetal1", 1369.38, 1701], ["TopMetal1", 1369.38, 1852.2], ["TopMetal1", 1369.38, 2003.4], ["TopMetal1", 1369.38, 2154.6],
+  ["TopMetal1", 1444.98, 37.8], ["TopMetal1", 1444.98, 189], ["TopMetal1", 1444.98, 340.2], ["TopMetal1", 1444.98, 491.4],
+  ["TopMetal1", 1444.98, 642.6], ["TopMetal1", 1444.98, 793.8], ["TopMetal1", 1444.98, 945], ["TopMetal1", 1444.98, 1096.2],
+  ["TopMetal1", 1444.98, 1247.4], ["TopMetal1", 1444.98, 1398.6], ["TopMetal1", 1444.98, 1549.8], ["TopMetal1", 1444.98, 1701],
+  ["TopMetal1", 1444.98, 1852.2], ["TopMetal1", 1444.98, 2003.4], ["TopMetal1", 1444.98, 2154.6],
 ]
 sources.VSS = [
-  ["TopMetal1", 59.34, 113.4], ["TopMetal1", 59.34, 264.6], ["TopMetal1", 59.34, 415.8], ["TopMetal1", 59.34, 567],
-  ["TopMetal1", 59.34, 718.2], ["TopMetal1", 59.34, 869.4], ["TopMetal1", 59.34, 1020.6], ["TopMetal1", 59.34, 1171.8],
-  ["TopMetal1", 59.34, 1323], ["TopMetal1", 59.34, 1474.2], ["TopMetal1", 59.34, 1625.4], ["TopMetal1", 59.34, 1776.6],
-  ["TopMetal1", 59.34, 1927.8], ["TopMetal1", 59.34, 2079], ["TopMetal1", 59.34, 2230.2], ["TopMetal1", 134.94, 113.4],
-  ["TopMetal1", 134.94, 264.6], ["TopMetal1", 134.94, 415.8], ["TopMetal1", 134.94, 567], ["TopMetal1", 134.94, 718.2],
-  ["TopMetal1", 134.94, 869.4], ["TopMetal1", 134.94, 1020.6], ["TopMetal1", 134.94, 1171.8], ["TopMetal1", 134.94, 1323],
-  ["TopMetal1", 134.94, 1474.2], ["TopMetal1", 134.94, 1625.4], ["TopMetal1", 134.94, 1776.6], ["TopMetal1", 134.94, 1927.8],
-  ["TopMetal1", 134.94, 2079], ["TopMetal1", 134.94, 2230.2], ["TopMetal1", 210.54, 113.4], ["TopMetal1", 210.54, 264.6],
-  ["TopMetal1", 210.54, 415.8], ["TopMetal1", 210.54, 567], ["TopMetal1", 210.54, 718.2], ["TopMetal1", 210.54, 869.4],
-  ["TopMetal1", 210.54, 1020.6], ["TopMetal1", 210.54, 1171.8], ["TopMetal1", 210.54, 1323], ["TopMetal1", 210.54, 1474.2],
-  ["TopMetal1", 210.54, 1625.4], ["TopMetal1", 210.54, 1776.6], ["TopMetal1", 210.54, 1927.8], ["TopMetal1", 210.54, 2079],
-  ["TopMetal1", 210.54, 2230.2], ["TopMetal1", 286.14, 113.4], ["TopMetal1", 286.14, 264.6], ["TopMetal1", 286.14, 415.8],
-  ["TopMetal1", 286.14, 567], ["TopMetal1", 286.14, 718.2], ["TopMetal1", 286.14, 869.4], ["TopMetal1", 286.14, 1020.6],
-  ["TopMetal1", 286.14, 1171.8], ["TopMetal1", 286.14, 1323], ["TopMetal1", 286.14, 1474.2], ["TopMetal1", 286.14, 1625.4],
-  ["TopMetal1", 286.14, 1776.6], ["TopMetal1", 286.14, 1927.8], ["TopMetal1", 286.14, 2079], ["TopMetal1", 286.14, 2230.2],
-  ["TopMetal1", 361.74, 113.4], ["TopMetal1", 361.74, 264.6], ["TopMetal1", 361.74, 415.8], ["TopMetal1", 361.74, 567],
-  ["TopMetal1", 361.74, 718.2], ["TopMetal1", 361.74, 869.4], ["TopMetal1", 361.74, 1020.6], ["TopMetal1", 361.74, 1171.8],
-  ["TopMetal1", 361.74, 1323], ["TopMetal1", 361.74, 1474.2], ["TopMetal1", 361.74, 1625.4], ["TopMetal1", 361.74, 1776.6],
-  ["TopMetal1", 361.74, 1927.8], ["TopMetal1", 361.74, 2079], ["TopMetal1", 361.74, 2230.2], ["TopMetal1", 437.34, 113.4],
-  ["TopMetal1", 437.34, 264.6], ["TopMetal1", 437.34, 415.8], ["TopMetal1", 437.34, 567], ["TopMetal1", 437.34, 718.2],
-  ["TopMetal1", 437.34, 869.4], ["TopMetal1", 437.34, 1020.6], ["TopMetal1", 437.34, 1171.8], ["TopMetal1", 437.34, 1323],
-  ["TopMetal1", 437.34, 1474.2], ["TopMetal1", 437.34, 1625.4], ["TopMetal1", 437.34, 1776.6], ["TopMetal1", 437.34, 1927.8],
-  ["TopMetal1", 437.34, 2079], ["TopMetal1", 437.34, 2230.2], ["TopMetal1", 512.94, 113.4], ["TopMetal1", 512.94, 264.6],
-  ["TopMetal1", 512.94, 415.8], ["TopMetal1", 512.94, 567], ["TopMetal1", 512.94, 718.2], ["TopMetal1", 512.94, 869.4],
-  ["TopMetal1", 512.94, 1020.6], ["TopMetal1", 512.94, 1171.8], ["TopMetal1", 512.94, 1323], ["TopMetal1", 512.94, 1474.2],
-  ["TopMetal1", 512.94, 1625.4], ["TopMetal1", 512.94, 1776.6], ["TopMetal1", 512.94, 1927.8], ["TopMetal1", 512.94, 2079],
-  ["TopMetal1", 512.94, 2230.2], ["TopMetal1", 588.54, 113.4], ["TopMetal1", 588.54, 264.6], ["TopMetal1", 588.54, 415.8],
-  ["TopMetal1", 588.54, 567], ["TopMetal1", 588.54, 718.2], ["TopMetal1", 588.54, 869.4], ["TopMetal1", 588.54, 1020.6],
-  ["TopMetal1", 588.54, 1171.8], ["TopMetal1", 588.54, 1323], ["TopMetal1", 588.54, 1474.2], ["TopMetal1", 588.54, 1625.4],
-  ["TopMetal1", 588.54, 1776.6], ["TopMetal1", 588.54, 1927.8], ["TopMetal1", 588.54, 2079], ["TopMetal1", 588.54, 2230.2],
-  ["TopMetal1", 664.14, 113.4], ["TopMetal1", 664.14, 264.6], ["TopMetal1", 664.14, 415.8], ["TopMetal1", 664.14, 567],
-  ["TopMetal1", 664.14, 718.2], ["TopMetal1", 664.14, 869.4], ["TopMetal1", 664.14, 1020.6], ["TopMetal1", 664.14, 1171.8],
-  ["TopMetal1", 664.14, 1323], ["TopMetal1", 664.14, 1474.2], ["TopMetal1", 664.14, 1625.4], ["TopMetal1", 664.14, 1776.6],
-  ["TopMetal1", 664.14, 1927.8], ["TopMetal1", 664.14, 2079], ["TopMetal1", 664.14, 2230.2], ["TopMetal1", 739.74, 113.4],
-  ["TopMetal1", 739.74, 264.6], ["TopMetal1", 739.74, 415.8], ["TopMetal1", 739.74, 567], ["TopMetal1", 739.74, 718.2],
-  ["TopMetal1", 739.74, 869.4], ["TopMetal1", 739.74, 1020.6], ["TopMetal1", 739.74, 1171.8], ["TopMetal1", 739.74, 1323],
-  ["TopMetal1", 739.74, 1474.2], ["TopMetal1", 739.74, 1625.4], ["TopMetal1", 739.74, 1776.6], ["TopMetal1", 739.74, 1927.8],
-  ["TopMetal1", 739.74, 2079], ["TopMetal1", 739.74, 2230.2], ["TopMetal1", 815.34, 113.4], ["TopMetal1", 815.34, 264.6],
-  ["TopMetal1", 815.34, 415.8], ["TopMetal1", 815.34, 567], ["TopMetal1", 815.34, 718.2], ["TopMetal1", 815.34, 869.4],
-  ["TopMetal1", 815.34, 1020.6], ["TopMetal1", 815.34, 1171.8], ["TopMetal1", 815.34, 1323], ["TopMetal1", 815.34, 1474.2],
-  ["TopMetal1", 815.34, 1625.4], ["TopMetal1", 815.34, 1776.6], ["TopMetal1", 815.34, 1927.8], ["TopMetal1", 815.34, 2079],
-  ["TopMetal1", 815.34, 2230.2], ["TopMetal1", 890.94, 113.4], ["TopMetal1", 890.94, 264.6], ["TopMetal1", 890.94, 415.8],
-  ["TopMetal1", 890.94, 567], ["TopMetal1", 890.94, 718.2], ["TopMetal1", 890.94, 869.4], ["TopMetal1", 890.94, 1020.6],
-  ["TopMetal1", 890.94, 1171.8], ["TopMetal1", 890.94, 1323], ["TopMetal1", 890.94, 1474.2], ["TopMetal1", 890.94, 1625.4],
-  ["TopMetal1", 890.94, 1776.6], ["TopMetal1", 890.94, 1927.8], ["TopMetal1", 890.94, 2079], ["TopMetal1", 890.94, 2230.2],
-  ["TopMetal1", 966.54, 113.4], ["TopMetal1", 966.54, 264.6], ["TopMetal1", 966.54, 415.8], ["TopMetal1", 966.54, 567],
-  ["TopMetal1", 966.54, 718.2], ["TopMetal1", 966.54, 869.4], ["TopMetal1", 966.54, 1020.6], ["TopMetal1", 966.54, 1171.8],
-  ["TopMetal1", 966.54, 1323], ["TopMetal1", 966.54, 1474.2], ["TopMetal1", 966.54, 1625.4], ["TopMetal1", 966.54, 1776.6],
-  ["TopMetal1", 966.54, 1927.8], ["TopMetal1", 966.54, 2079], ["TopMetal1", 966.54, 2230.2], ["TopMetal1", 1042.14, 113.4],
-  ["TopMetal1", 1042.14, 264.6], ["TopMetal1", 1042.14, 415.8], ["TopMetal1", 1042.14, 567], ["TopMetal1", 1042.14, 718.2],
-  ["TopMetal1", 1042.14, 869.4], ["TopMetal1", 1042.14, 1020.6], ["TopMetal1", 1042.14, 1171.8], ["TopMetal1", 1042.14, 1323],
-  ["TopMetal1", 1042.14, 1474.2], ["TopMetal1", 1042.14, 1625.4], ["TopMetal1", 1042.14, 1776.6], ["TopMetal1", 1042.14, 1927.8],
-  ["TopMetal1", 1042.14, 2079], ["TopMetal1", 1042.14, 2230.2], ["TopMetal1", 1117.74, 113.4], ["TopMetal1", 1117.74, 264.6],
-  ["TopMetal1", 1117.74, 415.8], ["TopMetal1", 1117.74, 567], ["TopMetal1", 1117.74, 718.2], ["TopMetal1", 1117.74, 869.4],
-  ["TopMetal1", 1117.74, 1020.6], ["TopMetal1", 1117.74, 1171.8], ["TopMetal1", 1117.74, 1323], ["TopMetal1", 1117.74, 1474.2],
-  ["TopMetal1", 1117.74, 1625.4], ["TopMetal1", 1117.74, 1776.6], ["TopMetal1", 1117.74, 1927.8], ["TopMetal1", 1117.74, 2079],
-  ["TopMetal1", 1117.74, 2230.2], ["TopMetal1", 1193.34, 113.4], ["TopMetal1", 1193.34, 264.6], ["TopMetal1", 1193.34, 415.8],
-  ["TopMetal1", 1193.34, 567], ["TopMetal1", 1193.34, 718.2], ["TopMetal1", 1193.34, 869.4], ["TopMetal1", 1193.34, 1020.6],
-  ["TopMetal1", 1193.34, 1171.8], ["TopMetal1", 1193.34, 1323], ["TopMetal1", 1193.34, 1474.2], ["TopMetal1", 1193.34, 1625.4],
-  ["TopMetal1", 1193.34, 1776.6], ["TopMetal1", 1193.34, 1927.8], ["TopMetal1", 1193.34, 2079], ["TopMetal1", 1193.34, 2230.2],
-  ["TopMetal1", 1268.94, 113.4], ["TopMetal1", 1268.94, 264.6], ["TopMetal1", 1268.94, 415.8], ["TopMetal1", 1268.94, 567],
-  ["TopMetal1", 1268.94, 718.2], ["TopMetal1", 1268.94, 869.4], ["TopMetal1", 1268.94, 1020.6], ["TopMetal1", 1268.94, 1171.8],
-  ["TopMetal1", 1268.94, 1323], ["TopMetal1", 1268.94, 1474.2], ["TopMetal1", 1268.94, 1625.4], ["TopMetal1", 1268.94, 1776.6],
-  ["TopMetal1", 1268.94, 1927.8], ["TopMetal1", 1268.94, 2079], ["TopMetal1", 1268.94, 2230.2], ["TopMetal1", 1344.54, 113.4],
-  ["TopMetal1", 1344.54, 264.6], ["TopMetal1", 1344.54, 415.8], ["TopMetal1", 1344.54, 567], ["TopMetal1", 1344.54, 718.2],
-  ["TopMetal1", 1344.54, 869.4], ["TopMetal1", 1344.54, 1020.6], ["TopMetal1", 1344.54, 1171.8], ["TopMetal1", 1344.54, 1323],
-  ["TopMetal1", 1344.54, 1474.2], ["TopMetal1", 1344.54, 1625.4], ["TopMetal1", 1344.54, 1776.6], ["TopMetal1", 1344.54, 1927.8],
-  ["TopMetal1", 1344.54, 2079], ["TopMetal1", 1344.54, 2230.2], ["TopMetal1", 1420.14, 113.4], ["TopMetal1", 1420.14, 264.6],
-  ["TopMetal1", 1420.14, 415.8], ["TopMetal1", 1420.14, 567], ["TopMetal1", 1420.14, 718.2], ["TopMetal1", 1420.14, 869.4],
-  ["TopMetal1", 1420.14, 1020.6], ["TopMetal1", 1420.14, 1171.8], ["TopMetal1", 1420.14, 1323], ["TopMetal1", 1420.14, 1474.2],
-  ["TopMetal1", 1420.14, 1625.4], ["TopMetal1", 1420.14, 1776.6], ["TopMetal1", 1420.14, 1927.8], ["TopMetal1", 1420.14, 2079],
-  ["TopMetal1", 1420.14, 2230.2],
+  ["TopMetal1", 121.98, 113.4], ["TopMetal1", 121.98, 264.6], ["TopMetal1", 121.98, 415.8], ["TopMetal1", 121.98, 567],
+  ["TopMetal1", 121.98, 718.2], ["TopMetal1", 121.98, 869.4], ["TopMetal1", 121.98, 1020.6], ["TopMetal1", 121.98, 1171.8],
+  ["TopMetal1", 121.98, 1323], ["TopMetal1", 121.98, 1474.2], ["TopMetal1", 121.98, 1625.4], ["TopMetal1", 121.98, 1776.6],
+  ["TopMetal1", 121.98, 1927.8], ["TopMetal1", 121.98, 2079], ["TopMetal1", 197.58, 113.4], ["TopMetal1", 197.58, 264.6],
+  ["TopMetal1", 197.58, 415.8], ["TopMetal1", 197.58, 567], ["TopMetal1", 197.58, 718.2], ["TopMetal1", 197.58, 869.4],
+  ["TopMetal1", 197.58, 1020.6], ["TopMetal1", 197.58, 1171.8], ["TopMetal1", 197.58, 1323], ["TopMetal1", 197.58, 1474.2],
+  ["TopMetal1", 197.58, 1625.4], ["TopMetal1", 197.58, 1776.6], ["TopMetal1", 197.58, 1927.8], ["TopMetal1", 197.58, 2079],
+  ["TopMetal1", 273.18, 113.4], ["TopMetal1", 273.18, 264.6], ["TopMetal1", 273.18, 415.8], ["TopMetal1", 273.18, 567],
+  ["TopMetal1", 273.18, 718.2], ["TopMetal1", 273.18, 869.4], ["TopMetal1", 273.18, 1020.6], ["TopMetal1", 273.18, 1171.8],
+  ["TopMetal1", 273.18, 1323], ["TopMetal1", 273.18, 1474.2], ["TopMetal1", 273.18, 1625.4], ["TopMetal1", 273.18, 1776.6],
+  ["TopMetal1", 273.18, 1927.8], ["TopMetal1", 273.18, 2079], ["TopMetal1", 348.78, 113.4], ["TopMetal1", 348.78, 264.6],
+  ["TopMetal1", 348.78, 415.8], ["TopMetal1", 348.78, 567], ["TopMetal1", 348.78, 718.2], ["TopMetal1", 348.78, 869.4],
+  ["TopMetal1", 348.78, 1020.6], ["TopMetal1", 348.78, 1171.8], ["TopMetal1", 348.78, 1323], ["TopMetal1", 348.78, 1474.2],
+  ["TopMetal1", 348.78, 1625.4], ["TopMetal1", 348.78, 1776.6], ["TopMetal1", 348.78, 1927.8], ["TopMetal1", 348.78, 2079],
+  ["TopMetal1", 424.38, 113.4], ["TopMetal1", 424.38, 264.6], ["TopMetal1", 424.38, 415.8], ["TopMetal1", 424.38, 567],
+  ["TopMetal1", 424.38, 718.2], ["TopMetal1", 424.38, 869.4], ["TopMetal1", 424.38, 1020.6], ["TopMetal1", 424.38, 1171.8],
+  ["TopMetal1", 424.38, 1323], ["TopMetal1", 424.38, 1474.2], ["TopMetal1", 424.38, 1625.4], ["TopMetal1", 424.38, 1776.6],
+  ["TopMetal1", 424.38, 1927.8], ["TopMetal1", 424.38, 2079], ["TopMetal1", 499.98, 113.4], ["TopMetal1", 499.98, 264.6],
+  ["TopMetal1", 499.98, 415.8], ["TopMetal1", 499.98, 567], ["TopMetal1", 499.98, 718.2], ["TopMetal1", 499.98, 869.4],
+  ["TopMetal1", 499.98, 1020.6], ["TopMetal1", 499.98, 1171.8], ["TopMetal1", 499.98, 1323], ["TopMetal1", 499.98, 1474.2],
+  ["TopMetal1", 499.98, 1625.4], ["TopMetal1", 499.98, 1776.6], ["TopMetal1", 499.98, 1927.8], ["TopMetal1", 499.98, 2079],
+  ["TopMetal1", 575.58, 113.4], ["TopMetal1", 575.58, 264.6], ["TopMetal1", 575.58, 415.8], ["TopMetal1", 575.58, 567],
+  ["TopMetal1", 575.58, 718.2], ["TopMetal1", 575.58, 869.4], ["TopMetal1", 575.58, 1020.6], ["TopMetal1", 575.58, 1171.8],
+  ["TopMetal1", 575.58, 1323], ["TopMetal1", 575.58, 1474.2], ["TopMetal1", 575.58, 1625.4], ["TopMetal1", 575.58, 1776.6],
+  ["TopMetal1", 575.58, 1927.8], ["TopMetal1", 575.58, 2079], ["TopMetal1", 651.18, 113.4], ["TopMetal1", 651.18, 264.6],
+  ["TopMetal1", 651.18, 415.8], ["TopMetal1", 651.18, 567], ["TopMetal1", 651.18, 718.2], ["TopMetal1", 651.18, 869.4],
+  ["TopMetal1", 651.18, 1020.6], ["TopMetal1", 651.18, 1171.8], ["TopMetal1", 651.18, 1323], ["TopMetal1", 651.18, 1474.2],
+  ["TopMetal1", 651.18, 1625.4], ["TopMetal1", 651.18, 1776.6], ["TopMetal1", 651.18, 1927.8], ["TopMetal1", 651.18, 2079],
+  ["TopMetal1", 726.78, 113.4], ["TopMetal1", 726.78, 264.6], ["TopMetal1", 726.78, 415.8], ["TopMetal1", 726.78, 567],
+  ["TopMetal1", 726.78, 718.2], ["TopMetal1", 726.78, 869.4], ["TopMetal1", 726.78, 1020.6], ["TopMetal1", 726.78, 1171.8],
+  ["TopMetal1", 726.78, 1323], ["TopMetal1", 726.78, 1474.2], ["TopMetal1", 726.78, 1625.4], ["TopMetal1", 726.78, 1776.6],
+  ["TopMetal1", 726.78, 1927.8], ["TopMetal1", 726.78, 2079], ["TopMetal1", 802.38, 113.4], ["TopMetal1", 802.38, 264.6],
+  ["TopMetal1", 802.38, 415.8], ["TopMetal1", 802.38, 567], ["TopMetal1", 802.38, 718.2], ["TopMetal1", 802.38, 869.4],
+  ["TopMetal1", 802.38, 1020.6], ["TopMetal1", 802.38, 1171.8], ["TopMetal1", 802.38, 1323], ["TopMetal1", 802.38, 1474.2],
+  ["TopMetal1", 802.38, 1625.4], ["TopMetal1", 802.38, 1776.6], ["TopMetal1", 802.38, 1927.8], ["TopMetal1", 802.38, 2079],
+  ["TopMetal1", 877.98, 113.4], ["TopMetal1", 877.98, 264.6], ["TopMetal1", 877.98, 415.8], ["TopMetal1", 877.98, 567],
+  ["TopMetal1", 877.98, 718.2], ["TopMetal1", 877.98, 869.4], ["TopMetal1", 877.98, 1020.6], ["TopMetal1", 877.98, 1171.8],
+  ["TopMetal1", 877.98, 1323], ["TopMetal1", 877.98, 1474.2], ["TopMetal1", 877.98, 1625.4], ["TopMetal1", 877.98, 1776.6],
+  ["TopMetal1", 877.98, 1927.8], ["TopMetal1", 877.98, 2079], ["TopMetal1", 953.58, 113.4], ["TopMetal1", 953.58, 264.6],
+  ["TopMetal1", 953.58, 415.8], ["TopMetal1", 953.58, 567], ["TopMetal1", 953.58, 718.2], ["TopMetal1", 953.58, 869.4],
+  ["TopMetal1", 953.58, 1020.6], ["TopMetal1", 953.58, 1171.8], ["TopMetal1", 953.58, 1323], ["TopMetal1", 953.58, 1474.2],
+  ["TopMetal1", 953.58, 1625.4], ["TopMetal1", 953.58, 1776.6], ["TopMetal1", 953.58, 1927.8], ["TopMetal1", 953.58, 2079],
+  ["TopMetal1", 1029.18, 113.4], ["TopMetal1", 1029.18, 264.6], ["TopMetal1", 1029.18, 415.8], ["TopMetal1", 1029.18, 567],
+  ["TopMetal1", 1029.18, 718.2], ["TopMetal1", 1029.18, 869.4], ["TopMetal1", 1029.18, 1020.6], ["TopMetal1", 1029.18, 1171.8],
+  ["TopMetal1", 1029.18, 1323], ["TopMetal1", 1029.18, 1474.2], ["TopMetal1", 1029.18, 1625.4], ["TopMetal1", 1029.18, 1776.6],
+  ["TopMetal1", 1029.18, 1927.8], ["TopMetal1", 1029.18, 2079], ["TopMetal1", 1104.78, 113.4], ["TopMetal1", 1104.78, 264.6],
+  ["TopMetal1", 1104.78, 415.8], ["TopMetal1", 1104.78, 567], ["TopMetal1", 1104.78, 718.2], ["TopMetal1", 1104.78, 869.4],
+  ["TopMetal1", 1104.78, 1020.6], ["TopMetal1", 1104.78, 1171.8], ["TopMetal1", 1104.78, 1323], ["TopMetal1", 1104.78, 1474.2],
+  ["TopMetal1", 1104.78, 1625.4], ["TopMetal1", 1104.78, 1776.6], ["TopMetal1", 1104.78, 1927.8], ["TopMetal1", 1104.78, 2079],
+  ["TopMetal1", 1180.38, 113.4], ["TopMetal1", 1180.38, 264.6], ["TopMetal1", 1180.38, 415.8], ["TopMetal1", 1180.38, 567],
+  ["TopMetal1", 1180.38, 718.2], ["TopMetal1", 1180.38, 869.4], ["TopMetal1", 1180.38, 1020.6], ["TopMetal1", 1180.38, 1171.8],
+  ["TopMetal1", 1180.38, 1323], ["TopMetal1", 1180.38, 1474.2], ["TopMetal1", 1180.38, 1625.4], ["TopMetal1", 1180.38, 1776.6],
+  ["TopMetal1", 1180.38, 1927.8], ["TopMetal1", 1180.38, 2079], ["TopMetal1", 1255.98, 113.4], ["TopMetal1", 1255.98, 264.6],
+  ["TopMetal1", 1255.98, 415.8], ["TopMetal1", 1255.98, 567], ["TopMetal1", 1255.98, 718.2], ["TopMetal1", 1255.98, 869.4],
+  ["TopMetal1", 1255.98, 1020.6], ["TopMetal1", 1255.98, 1171.8], ["TopMetal1", 1255.98, 1323], ["TopMetal1", 1255.98, 1474.2],
+  ["TopMetal1", 1255.98, 1625.4], ["TopMetal1", 1255.98, 1776.6], ["TopMetal1", 1255.98, 1927.8], ["TopMetal1", 1255.98, 2079],
+  ["TopMetal1", 1331.58, 113.4], ["TopMetal1", 1331.58, 264.6], ["TopMetal1", 1331.58, 415.8], ["TopMetal1", 1331.58, 567],
+  ["TopMetal1", 1331.58, 718.2], ["TopMetal1", 1331.58, 869.4], ["TopMetal1", 1331.58, 1020.6], ["TopMetal1", 1331.58, 1171.8],
+  ["TopMetal1", 1331.58, 1323], ["TopMetal1", 1331.58, 1474.2], ["TopMetal1", 1331.58, 1625.4], ["TopMetal1", 1331.58, 1776.6],
+  ["TopMetal1", 1331.58, 1927.8], ["TopMetal1", 1331.58, 2079], ["TopMetal1", 1407.18, 113.4], ["TopMetal1", 1407.18, 264.6],
+  ["TopMetal1", 1407.18, 415.8], ["TopMetal1", 1407.18, 567], ["TopMetal1", 1407.18, 718.2], ["TopMetal1", 1407.18, 869.4],
+  ["TopMetal1", 1407.18, 1020.6], ["TopMetal1", 1407.18, 1171.8], ["TopMetal1", 1407.18, 1323], ["TopMetal1", 1407.18, 1474.2],
+  ["TopMetal1", 1407.18, 1625.4], ["TopMetal1", 1407.18, 1776.6], ["TopMetal1", 1407.18, 1927.8], ["TopMetal1", 1407.18, 2079],
 ]
