@@ -73,7 +73,7 @@ endef
 define finish
 $(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 $(1) do-gds
-$(PYTHON) $(COMMON)/gds_pins.py $(2)/6_final.gds
+$(PYTHON) $(COMMON)/gds_pins.py $(2)/6_final.gds || { rm -f $(2)/6_final.gds; exit 1; }
 endef
 
 # LANE
@@ -220,11 +220,14 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_STAMP) $(LANE_VIEWS)/ec_lane_slow.lib
 	  $(TOP_SDC),$@,$(TOP_WORK)/synth)
 	echo 'source $(TOP_SDC)' > $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(TOP_WORK)/outline.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v $(TOP_PLACE_STAMP)
+# The top's outline is fixed in flow/sentosa_ec/outline.mk; this derives it afresh from the
+# present synthesis, for comparison.
+.PHONY: outline-top
+outline-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v
 	$(PYTHON) $(COMMON)/outline.py top --lanes $(LANES) --cells $(TOP_WORK)/synth/synth_cells_flat.txt \
-	  --lane-cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $@
+	  --lane-cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $(TOP_WORK)/outline_derived.mk
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/outline.mk $(TOP_PLACE_STAMP) \
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_STAMP) \
   $(LANE_VIEWS)/ec_lane_slow.lib $(LANE_RESULTS)/3_place.def
 	$(TOP_FLOW) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 

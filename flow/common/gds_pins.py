@@ -19,25 +19,27 @@ def main():
     layout.read(args.gds)
     top = layout.top_cell()
 
-    # Pin shapes that the merge left on the pin datatype alone are drawn as metal too, so that
-    # the design rule check and the top's wires see them.
+    # The design's own pin shapes, in its top cell, that the merge left on the pin datatype alone
+    # are drawn as metal too, so that the design rule check and a parent's wires see them. The
+    # cells' layouts come from the kit and from the blocks' own GDS, and are left as they are.
     pins = 0
     added = 0
     for layer_number in METALS:
         pin_layer = layout.find_layer(layer_number, args.pin_datatype)
         if pin_layer is None:
             continue
-        pin_region = db.Region(top.begin_shapes_rec(pin_layer)).merged()
+        pin_region = db.Region(top.shapes(pin_layer)).merged()
         pins += pin_region.count()
         drawing_layer = layout.layer(layer_number, args.drawing_datatype)
-        missing = pin_region - db.Region(top.begin_shapes_rec(drawing_layer))
+        missing = pin_region - db.Region(top.shapes(drawing_layer))
         if not missing.is_empty():
             top.shapes(drawing_layer).insert(missing)
             added += missing.count()
 
     if pins == 0:
         sys.exit(f"gds_pins: no pin shapes on datatype {args.pin_datatype} in {args.gds}")
-    layout.write(args.gds)
+    if added:
+        layout.write(args.gds)
     print(f"gds_pins: {pins} pin shapes, {added} added on datatype {args.drawing_datatype}")
 
 

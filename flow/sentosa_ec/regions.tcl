@@ -82,8 +82,11 @@ proc floorplan_geometry {} {
   set strip [expr {[dict get $geometry boundary] - [dict get $geometry xmin]}]
   set live_height [expr {max(100.0, $live_area / (0.6 * $strip))}]
   dict set geometry live_area $live_area
+  # Across, the placer spreads the live path over the strip's whole height, on both sides of the
+  # delay line, so the converter group is centred on the core. Centred on a compact live path
+  # under the delay line, it stood 270 um above the placed live path's centre.
   if {$::env(DELAY_PLACEMENT) eq "across"} {
-    dict set geometry live_centre [expr {[dict get $geometry delay_bottom] - 20.0 - $live_height / 2}]
+    dict set geometry live_centre [expr {([dict get $geometry ymin] + [dict get $geometry ymax]) / 2}]
   } else {
     dict set geometry live_centre [expr {([dict get $geometry delay_bottom] + [dict get $geometry delay_top]) / 2}]
   }
