@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT = build/ci
 
-.PHONY: all ci cases bench-top bench-lane early-top early-lane floorplan-check equiv signoff
+.PHONY: all ci ci-steps cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad equiv signoff
 
 all: place-top
 
@@ -31,7 +31,8 @@ early-lane: place-lane
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_place.def --out $(CI_OUT)/ec_lane.early
 
 early-top: place-top
-	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_3_place_gp.def --out $(CI_OUT)/sentosa_ec.early
+	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_3_place_gp.def \
+	  -D lane_views=$(patsubst $(ROOT)/%,%,$(LANE_VIEWS)) --out $(CI_OUT)/sentosa_ec.early
 
 floorplan-check: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py \
@@ -39,9 +40,19 @@ floorplan-check: place-lane place-top
 	  --top $(TOP_RESULTS)/3_3_place_gp.def --top-config flow/sentosa_ec/config.mk \
 	  --lef $(LANE_VIEWS)/ec_lane.lef
 
+# The check must fail on a DEF with two converter pins swapped.
+floorplan-bad:
+	mkdir -p $(CI_OUT)
+	! $(PYTHON) scripts/check_floorplan.py --top tests/cases/floorplan_swapped_pin.def --only pins > $(CI_OUT)/floorplan_bad.log 2>&1
+	grep -q '^FAIL  floorplan/sentosa_ec/pins/order' $(CI_OUT)/floorplan_bad.log
+
 equiv: equiv-lane equiv-top
 
-ci: bench-top bench-lane check-flow equiv early-lane early-top floorplan-check xcheck
+# The function runs and the flow go side by side, with 4 to 8 threads each.
+ci:
+	$(MAKE) -j 3 ci-steps
+
+ci-steps: bench-top bench-lane check-flow equiv early-lane early-top floorplan-check floorplan-bad xcheck
 
 # SIGN-OFF
 # Every level to GDS, then the whole sign-off of the lane and of the top, one at a time.
