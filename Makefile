@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT = build/ci
 
-.PHONY: all ci ci-steps cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad equiv signoff
 
 all: place-top
 
@@ -48,11 +48,20 @@ floorplan-bad:
 
 equiv: equiv-lane equiv-top
 
-# The function runs and the flow go side by side, with 4 to 8 threads each.
+# The function runs and the flow go side by side in two makes, because the stock flow's
+# stage goals must run one after another and would not under a parallel make.
 ci:
-	$(MAKE) -j 3 ci-steps
+	mkdir -p $(CI_OUT)
+	$(MAKE) ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-layout; layout=$$?; \
+	wait $$function; function=$$?; \
+	cat $(CI_OUT)/function.log; \
+	echo "ci: function exit $$function, layout exit $$layout"; \
+	test $$function = 0 && test $$layout = 0
 
-ci-steps: bench-top bench-lane check-flow equiv early-lane early-top floorplan-check floorplan-bad xcheck
+ci-function: bench-top bench-lane xcheck floorplan-bad
+
+ci-layout: check-flow equiv early-lane early-top floorplan-check
 
 # SIGN-OFF
 # Every level to GDS, then the whole sign-off of the lane and of the top, one at a time.
