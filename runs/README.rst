@@ -58,6 +58,14 @@ its outline at the top.
      - 232
      - not routed
      - 2,332,022
+   * - `lane r2 <lane_r2.rst>`_, routed, sign-off
+     - GDS, sign-off FAIL on the record alone
+     - 0 (+0.858)
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 210,618
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
@@ -67,7 +75,9 @@ its outline at the top.
      - not routed
      -
 
-The figure in brackets is the worst setup slack where it is positive. Top r1 with the delay line
+The figure in brackets is the worst setup slack where it is positive. Routed runs are timed by
+sign-off on extracted parasitics with propagated clocks; their area is that of the cells without
+fill, and the macros. Top r1 with the delay line
 beside and stitched chains is the flow's present setting; its placement checks fail on ten
 unconstrained endpoints, and its one failing path is a scan link that the functional modes should
 not time.
