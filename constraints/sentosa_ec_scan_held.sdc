@@ -3,7 +3,9 @@
 # would still time every chain hop, and a hop between the core and the APB domain, or from
 # scan_in, between two unrelated clocks. The chains carry data only in shift mode, which times
 # them on scan_clk, so the SCD checks are switched off here.
-set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
+# The arcs are switched off on the instances, because with several corners loaded a library
+# cell of a corner that the instances are not linked to would take the command in vain.
+set_disable_timing -from CLK -to SCD [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
 
 # SCAN PORTS
 # Given a delay on the core clock so that neither counts as unconstrained.

@@ -55,3 +55,8 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 # leaves on Metal2 and Metal3 at these lower adjustments.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/lane_antennas.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
+
+# CHECKS
+# Inputs that the constraints bound by set_max_delay as asynchronous: an end whose fan-in
+# starts only at these is not counted as unconstrained.
+export CHECK_ASYNC_INPUTS = rst_n presetn
