@@ -14,5 +14,3 @@ set_input_delay -clock $core_clock -min 0.0 [get_ports scan_in*]
 set_output_delay -clock $core_clock -max [expr {0.5 * $period($core_clock)}] [get_ports scan_out*]
 set_output_delay -clock $core_clock -min 0.0 [get_ports scan_out*]
 
-# The last register of each chain drives scan_out, which carries shift data only.
-set_false_path -to [get_ports scan_out*]
