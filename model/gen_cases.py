@@ -36,10 +36,12 @@ OP_EXPECT_NEAR = 0x0A
 OP_LOOP = 0x0B
 OP_LOOP_TAIL = 0x0C
 OP_IRQ = 0x0D
+OP_WAIT_STREAM = 0x0E
 
 STREAM_FREE = 0
 STREAM_ALIGNED = 1
 STREAM_WATCH = 16
+STREAM_BACKGROUND = 32
 
 FIGURE_IDENT_CYCLES = 1
 FIGURE_LANES = 2
@@ -126,6 +128,8 @@ class Builder:
         self.stimulus = []
         self.expected = []
         self.notes = {}
+        self.background = None
+        self.background_index = 0
 
     def op(self, code, address=0, a=0, b=0, c=0, note=""):
         self.ops.append((code, address & 0xFFF, a & MASK32, b & MASK32, c & MASK32, note))
@@ -134,7 +138,12 @@ class Builder:
         return self.model.step(*unpack(word))
 
     def idle_model(self, cycles):
-        self.model.idle(cycles)
+        if self.background is None:
+            self.model.idle(cycles)
+            return
+        for _ in range(cycles):
+            self.step(self.background[self.background_index % len(self.background)])
+            self.background_index += 1
 
     # register accesses, placed inside a gap by the timing
 
@@ -200,10 +209,14 @@ class Builder:
         while self.model.live.rotation != 0:
             self.idle_model(1)
 
-    def run_words(self, words, watch=None):
+    def run_words(self, words, watch=None, positions=None):
+        """Steps the model through the words. positions, a dict keyed by
+        sample index, gets the centre-tap lag D - LAG_OFFSET - b there."""
         outputs = []
         last_s = self.model.live.s
-        for word in words:
+        for index, word in enumerate(words):
+            if positions is not None and index in positions:
+                positions[index] = self.model.live.s + self.model.live.mu / 65536
             o = self.step(word)
             if o.out_valid:
                 outputs.append((o.out_i, o.out_q))
@@ -236,13 +249,13 @@ class Builder:
             self.op(OP_WATCH_CHECK, 0, steps["up"], steps["down"], note="window steps")
         return outputs, steps
 
-    def loop_tail(self, period_words, samples, tail, aligned=False, note=""):
+    def loop_tail(self, period_words, samples, tail, aligned=False, positions=None, note=""):
         """Plays the period of words as a loop for the given number of
         samples and expects the last tail outputs."""
         if aligned:
             self.align()
         words = [period_words[t % len(period_words)] for t in range(samples)]
-        outputs = self.run_words(words)
+        outputs = self.run_words(words, positions=positions)
         compared = outputs[len(outputs) - tail:]
         mode = (STREAM_ALIGNED if aligned else STREAM_FREE) | (len(outputs) - tail) << 8
         self.stimulus += period_words
@@ -297,6 +310,27 @@ class Builder:
         self.expected += [output_word(*o) for o in pre + post]
         self.op(OP_LOOP, 0, samples, period, STREAM_FREE, note=note)
         return outputs
+
+    def window_readback(self, memory, addresses, note=""):
+        self.write(ec.WIN_CTRL, memory << 12, note=f"{note} window target {memory}")
+        for address in addresses:
+            self.write(ec.WIN_CTRL, memory << 12 | address)
+            self.expect(ec.WIN_DATA0, note=f"{note} word {address}")
+            if memory >= 2:
+                self.expect(ec.WIN_DATA1, note=f"{note} word {address}, high half")
+
+    def background_loop(self, period_words, samples, note=""):
+        """Starts a loop of the period under the following accesses, with
+        no output compared. The model takes it as valid samples for as long
+        as the accesses that follow need."""
+        self.stimulus += period_words
+        self.background = period_words
+        self.background_index = 0
+        self.op(OP_LOOP, 0, samples, len(period_words), STREAM_BACKGROUND, note=note)
+
+    def wait_stream(self, note=""):
+        self.background = None
+        self.op(OP_WAIT_STREAM, note=note)
 
     # files
 
@@ -394,6 +428,18 @@ def case_live(timing, seed=11):
         for index in range(8):
             b.expect(ec.tap_address(index), note=f"tap {index} after the LMS")
 
+    # LMS and tracker enabled with the canceller off: nothing may move
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0))
+    b.write_taps(tap_parts([3000, w_i[1], -9000, 500], [-2000, w_q[1], 7000, 0]), note="unbalanced kernel")
+    b.write(ec.BULK, 33 - LAG_OFFSET - 2 | 2 << 8)
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0, lms=1, track=1, lms_shift=0, track_shift=0), note="canceller off")
+    b.idle(FLUSH)
+    b.stream(stream_words(ch.generate(echo, 300, seed + 7), rng=rng), note="LMS and tracker with the canceller off")
+    b.idle(64)
+    b.expect(ec.MU, note="mu unmoved")
+    for index in range(8):
+        b.expect(ec.tap_address(index), note=f"tap {index} unmoved")
+
     # LMS and tracker, started with balanced outer taps so that the tracker
     # makes no step in the gap
     frac = ch.Channel(echoes=[ch.Echo(delay=33.4, gain=gain)], band=0.5, noise_dbfs=-80.0)
@@ -439,6 +485,24 @@ def case_ident(timing, seed=21):
     if erle < limit:
         raise RuntimeError(f"ident: model ERLE {erle:.1f} dB below {limit:.1f} dB")
     b.window_check(np.mean(np.abs(rx) ** 2), limit, 8191, note="ERLE after the commit")
+
+    # every bank word of the identification and a sample of the captured block
+    for lane, words in enumerate(result["banks"]):
+        b.window_readback(2 + lane, sorted(words), note=f"bank {lane}")
+    for memory in (0, 1):
+        b.window_readback(memory, sorted(int(a) for a in rng.choice(1024, 12, replace=False)), note="capture")
+
+    # an identification under continuous traffic takes the scheduled cycles
+    sweeps = 3
+    b.write(ec.SWEEPS, sweeps, note="three sweeps")
+    b.write(ec.IRQ_STATUS, 7)
+    b.background_loop(stream_words(ch.generate(channel, 1024, seed + 2, periodic=True), rng=rng),
+                      ident.cycles(3, sweeps) + 4000, note="traffic under a second identification")
+    b.write(ec.CMD, ec.CMD_START, note="START under traffic")
+    b.poll(ec.IRQ_STATUS, ec.IRQ_COMMIT, ec.IRQ_COMMIT, 20000, note="commit")
+    if b.expect(ec.IDENT_CYCLES, note="cycles from START to commit") != ident.cycles(3, sweeps):
+        raise RuntimeError("ident: the model's count differs from the schedule")
+    b.wait_stream()
     return b
 
 
@@ -456,7 +520,7 @@ def case_lag_edges(timing, seed=31):
     shortest = ch.Channel(echoes=[ch.Echo(delay=float(D_MIN), gain=0.5 * np.exp(0.3j))], band=0.9375,
                           noise_dbfs=-90.0)
     capture = ch.generate(shortest, 1024, seed)
-    result = ident_program(b, stream_words(capture, rng=rng), note="echo at D_MIN")
+    result = ident_program(b, stream_words(capture, rng=rng), sweeps=1, note="echo at D_MIN, one sweep")
     if result["found_delay"] != D_MIN or result["b"] != 1:
         raise RuntimeError(f"lag_edges: D_MIN echo found at {result['found_delay']}")
     b.idle(FLUSH)
@@ -467,7 +531,19 @@ def case_lag_edges(timing, seed=31):
                                  ch.Echo(delay=float(D_MIN - 6), gain=0.6 * np.exp(2.0j))],
                          band=0.9375, noise_dbfs=-90.0)
     capture = ch.generate(longest, 1024, seed + 2)
-    result = ident_program(b, stream_words(capture, rng=rng), note="echo at D_MIN + 127 and a leak")
+
+    # an identification aborted in its solve phase leaves nothing behind
+    b.write(ec.SWEEPS, 32)
+    b.idle(FLUSH)
+    b.write(ec.CMD, ec.CMD_START, note="START, to be aborted")
+    b.poll(ec.CORE_STATUS, ec.PHASE_CAPTURE << 1, 0xE, 50, note="capture")
+    b.stream(stream_words(ch.generate(shortest, 1024, seed + 5), rng=rng), note="capture block")
+    b.poll(ec.CORE_STATUS, ec.PHASE_SOLVE << 1, 0xE, 20000, note="solve")
+    b.write(ec.CMD, ec.CMD_ABORT, note="ABORT in the solve phase")
+    b.expect(ec.CORE_STATUS, 0xF, note="idle")
+
+    result = ident_program(b, stream_words(capture, rng=rng), sweeps=5,
+                           note="echo at D_MIN + 127 and a leak, five sweeps")
     if result["found_delay"] != D_MIN + 127 or result["b"] != 128:
         raise RuntimeError(f"lag_edges: D_MIN + 127 echo found at {result['found_delay']}")
     b.idle(FLUSH)
@@ -509,15 +585,21 @@ def case_track(timing, seed=41):
 
     # fixed fractional delays settle
     for frac in (0.3, 0.7):
-        channel = ch.Channel(echoes=[ch.Echo(delay=40.0 + frac, gain=gain)], band=0.5, noise_dbfs=-75.0)
+        channel = ch.Channel(echoes=[ch.Echo(delay=40.0 + frac, gain=gain)], band=0.75, noise_dbfs=-75.0)
         period = ch.generate(channel, 1024, seed, periodic=True)
         b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0))
         b.write_taps(kernel, note="centre tap only")
         b.write(ec.BULK, 40 - LAG_OFFSET - 2 | 2 << 8)
-        b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1, lms=1, track=1, lms_shift=4, track_shift=3), note=f"delay {frac}")
+        b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1, lms=1, track=1, lms_shift=3, track_shift=3), note=f"delay {frac}")
         b.idle(FLUSH)
-        b.loop_tail(stream_words(period, rng=rng), SETTLE_SAMPLES, 1024, aligned=True, note=f"delay 40 + {frac}")
+        positions = {index: None for index in range(0, SETTLE_SAMPLES, SETTLE_SAMPLES // 8)}
+        b.loop_tail(stream_words(period, rng=rng), SETTLE_SAMPLES, 1024, aligned=True, positions=positions,
+                    note=f"delay 40 + {frac}")
         live = b.model.live
+        offsets = [round(value - 2, 3) for value in positions.values()] + [round(live.s - 2 + live.mu / 65536, 3)]
+        b.notes[f"offsets {frac}"] = offsets
+        if abs(offsets[-1] - offsets[6]) > SETTLE_TOLERANCE:
+            raise RuntimeError(f"track: the tracker has not settled at a delay of {frac}: {offsets}")
         step = abs(live.step_size) + abs(live.imbalance >> live.track_shift)
         tolerance = (step * GAP_CYCLES_MAX >> 8) + 2
         b.notes[f"mu {frac}"] = (live.mu / 65536, live.s, tolerance)
@@ -526,10 +608,28 @@ def case_track(timing, seed=41):
         b.expect(ec.BULK, 0x7FF, note="window offset unchanged")
         for index in range(8):
             b.expect(ec.tap_address(index), note=f"tap {index} settled")
+
+    # the tracker at the top of the window asks for a window step twice
+    b.write(ec.CORE_CTRL, ec.core_ctrl(ec=0))
+    b.write_taps(tap_parts([0, 20000, 40000, 0], [0, 0, 0, 0]), note="w2 alone outside the centre")
+    b.write(ec.IRQ_STATUS, 7)
+    b.write(ec.IRQ_ENABLE, ec.IRQ_TRACK_LIMIT, note="irq on the tracker limit")
+    for attempt in range(2):
+        b.write(ec.BULK, 40 - LAG_OFFSET - 4 | 4 << 8, note="window offset 4")
+        if attempt == 0:
+            b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1, track=1, track_shift=0), note="tracker on")
+        b.poll(ec.IRQ_STATUS, ec.IRQ_TRACK_LIMIT, ec.IRQ_TRACK_LIMIT, 200, note=f"limit {attempt}")
+        b.expect_irq(1, note="irq on the limit")
+        b.expect(ec.BULK, 0x7FF, note="offset held at 4")
+        b.expect(ec.MU, note="mu held at the end of its range")
+        b.write(ec.IRQ_STATUS, ec.IRQ_TRACK_LIMIT, note="clear the limit")
+        b.idle(200)
+        b.expect(ec.IRQ_STATUS, 7, note="no further limit while held")
     return b
 
 
-SETTLE_SAMPLES = 16384
+SETTLE_SAMPLES = 20000
+SETTLE_TOLERANCE = 0.02     # samples of lag change allowed over the last quarter of a settling stream
 
 
 def burst_limit(received, residual, start, window=64):

@@ -139,6 +139,7 @@ class SentosaEc:
         self.lanes = lanes
         self.live = LiveModel()
         self.ident = Identification(lanes)
+        self.reset_memories()
         self.reset()
 
     def reset(self):
@@ -151,8 +152,12 @@ class SentosaEc:
         self.window_address = 0
         self.window_target = 0
         self.window_high = 0
-        self.window_fetch = 0
         self.set_core_ctrl(CORE_CTRL_RESET)
+
+    def reset_memories(self):
+        """Memory contents are unknown after power-up: only words written
+        through the window or by an identification are modelled."""
+        self.memories = [dict() for _ in range(2 + self.lanes)]
 
     def copy(self):
         return copy.deepcopy(self)
@@ -176,7 +181,7 @@ class SentosaEc:
             if (data & 1) != self.clk_sel:
                 self.clk_sel = data & 1
                 self.live.mode_change()
-                self.ident.abort()
+                self.abort()
                 self.ident.committed = 0
         elif address == IRQ_STATUS:
             self.irq_status &= ~data & 7
@@ -186,7 +191,7 @@ class SentosaEc:
             self.set_core_ctrl(data)
         elif address == CMD:
             if data & CMD_ABORT:
-                self.ident.abort()
+                self.abort()
             elif data & CMD_START:
                 self.ident.start()
         elif address == SWEEPS:
@@ -202,8 +207,21 @@ class SentosaEc:
             self.window_target = (data >> 12) & 7
         elif address == WIN_DATA1:
             self.window_high = data
+        elif address == WIN_DATA0:
+            memory = self.window_memory()
+            if memory < 2:
+                self.memories[memory][self.window_address] = data
+            else:
+                self.memories[memory][self.window_address & 0xFF] = (self.window_high << 32) | data
         else:
             raise ValueError(f"no model of a write to 0x{address:03x}")
+
+    def abort(self):
+        """An aborted run leaves partial results in the capture RAMs and
+        banks, which are then not modelled."""
+        if self.ident.busy:
+            self.reset_memories()
+        self.ident.abort()
 
     def read(self, address):
         live = self.live
@@ -232,7 +250,23 @@ class SentosaEc:
             return self.ident.ident_cycles
         if W0_I <= address < W0_I + 32 and address % 4 == 0:
             return signed(live.taps[(address - W0_I) // 4], 18) & 0xFFFF_FFFF
+        if address == WIN_CTRL:
+            return self.window_address | self.window_target << 12
+        if address == WIN_DATA1:
+            return self.window_high
+        if address == WIN_DATA0:
+            memory = self.window_memory()
+            if memory < 2:
+                return self.memories[memory][self.window_address]
+            word = self.memories[memory][self.window_address & 0xFF]
+            self.window_high = word >> 32
+            return word & 0xFFFF_FFFF
         raise ValueError(f"no model of a read of 0x{address:03x}")
+
+    def window_memory(self):
+        if self.ident.busy or self.window_target >= 2 + self.lanes:
+            raise ValueError("a refused window access ends with pslverr")
+        return self.window_target
 
     @property
     def irq(self):
@@ -246,6 +280,10 @@ class SentosaEc:
         if result is not None:
             self.live.commit(result["b"], result["w_i"], result["w_q"])
             self.irq_status |= IRQ_COMMIT
+            self.memories[0] = dict(enumerate(result["capture_ref"]))
+            self.memories[1] = dict(enumerate(result["capture_rx"]))
+            for lane, words in enumerate(result["banks"]):
+                self.memories[2 + lane].update(words)
         outputs = self.live.step(ref_i, ref_q, ref_valid, rx_i, rx_q, rx_valid)
         if outputs.track_limit:
             self.irq_status |= IRQ_TRACK_LIMIT
