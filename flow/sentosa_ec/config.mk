@@ -49,6 +49,7 @@ export PLACE_DENSITY = 0.62
 # CLOCK TREE
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
+export SHIFT_HOLD_MARGIN = 0.3
 
 # ROUTING
 # The top is denser in wires than the lane, and the router clears what the global router

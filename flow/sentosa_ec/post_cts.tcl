@@ -21,12 +21,15 @@ source [file join [file dirname [info script]] .. common post_cts.tcl]
 # The flow times func_a alone, where scan_en is held low. In shift the scan ports, scan_en and
 # the links between the APB and core chains are timed on scan_clk, whose tree reaches the APB
 # flops about 1.4 ns before the core flops, so their hold is repaired in a mode of its own.
-# Switching to that mode drops the func_a constraints, which are read again after it.
+# Switching to that mode drops the func_a constraints, which are read again after it. The
+# margin is wider than func_a's, because later steps repair func_a alone: at 0.1 ns the link
+# from the APB chain into the core chain missed hold by 53 ps once routed and extracted, and
+# shift has over 15 ns of setup slack to give.
 set_mode shift
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
