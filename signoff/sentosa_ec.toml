@@ -106,141 +106,141 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [power]
 mode = "func_a"
 sources.VDD = [
-  ["TopMetal1", 84.18, 37.8], ["TopMetal1", 84.18, 189], ["TopMetal1", 84.18, 340.2], ["TopMetal1", 84.18, 491.4],
-  ["TopMetal1", 84.18, 642.6], ["TopMetal1", 84.18, 793.8], ["TopMetal1", 84.18, 945], ["TopMetal1", 84.18, 1096.2],
-  ["TopMetal1", 84.18, 1247.4], ["TopMetal1", 84.18, 1398.6], ["TopMetal1", 84.18, 1549.8], ["TopMetal1", 84.18, 1701],
-  ["TopMetal1", 84.18, 1852.2], ["TopMetal1", 84.18, 2003.4], ["TopMetal1", 84.18, 2154.6], ["TopMetal1", 159.78, 37.8],
-  ["TopMetal1", 159.78, 189], ["TopMetal1", 159.78, 340.2], ["TopMetal1", 159.78, 491.4], ["TopMetal1", 159.78, 642.6],
-  ["TopMetal1", 159.78, 793.8], ["TopMetal1", 159.78, 945], ["TopMetal1", 159.78, 1096.2], ["TopMetal1", 159.78, 1247.4],
-  ["TopMetal1", 159.78, 1398.6], ["TopMetal1", 159.78, 1549.8], ["TopMetal1", 159.78, 1701], ["TopMetal1", 159.78, 1852.2],
-  ["TopMetal1", 159.78, 2003.4], ["TopMetal1", 159.78, 2154.6], ["TopMetal1", 235.38, 37.8], ["TopMetal1", 235.38, 189],
-  ["TopMetal1", 235.38, 340.2], ["TopMetal1", 235.38, 491.4], ["TopMetal1", 235.38, 642.6], ["TopMetal1", 235.38, 793.8],
-  ["TopMetal1", 235.38, 945], ["TopMetal1", 235.38, 1096.2], ["TopMetal1", 235.38, 1247.4], ["TopMetal1", 235.38, 1398.6],
-  ["TopMetal1", 235.38, 1549.8], ["TopMetal1", 235.38, 1701], ["TopMetal1", 235.38, 1852.2], ["TopMetal1", 235.38, 2003.4],
-  ["TopMetal1", 235.38, 2154.6], ["TopMetal1", 310.98, 37.8], ["TopMetal1", 310.98, 189], ["TopMetal1", 310.98, 340.2],
-  ["TopMetal1", 310.98, 491.4], ["TopMetal1", 310.98, 642.6], ["TopMetal1", 310.98, 793.8], ["TopMetal1", 310.98, 945],
-  ["TopMetal1", 310.98, 1096.2], ["TopMetal1", 310.98, 1247.4], ["TopMetal1", 310.98, 1398.6], ["TopMetal1", 310.98, 1549.8],
-  ["TopMetal1", 310.98, 1701], ["TopMetal1", 310.98, 1852.2], ["TopMetal1", 310.98, 2003.4], ["TopMetal1", 310.98, 2154.6],
-  ["TopMetal1", 386.58, 37.8], ["TopMetal1", 386.58, 189], ["TopMetal1", 386.58, 340.2], ["TopMetal1", 386.58, 491.4],
-  ["TopMetal1", 386.58, 642.6], ["TopMetal1", 386.58, 793.8], ["TopMetal1", 386.58, 945], ["TopMetal1", 386.58, 1096.2],
-  ["TopMetal1", 386.58, 1247.4], ["TopMetal1", 386.58, 1398.6], ["TopMetal1", 386.58, 1549.8], ["TopMetal1", 386.58, 1701],
-  ["TopMetal1", 386.58, 1852.2], ["TopMetal1", 386.58, 2003.4], ["TopMetal1", 386.58, 2154.6], ["TopMetal1", 462.18, 37.8],
-  ["TopMetal1", 462.18, 189], ["TopMetal1", 462.18, 340.2], ["TopMetal1", 462.18, 491.4], ["TopMetal1", 462.18, 642.6],
-  ["TopMetal1", 462.18, 793.8], ["TopMetal1", 462.18, 945], ["TopMetal1", 462.18, 1096.2], ["TopMetal1", 462.18, 1247.4],
-  ["TopMetal1", 462.18, 1398.6], ["TopMetal1", 462.18, 1549.8], ["TopMetal1", 462.18, 1701], ["TopMetal1", 462.18, 1852.2],
-  ["TopMetal1", 462.18, 2003.4], ["TopMetal1", 462.18, 2154.6], ["TopMetal1", 537.78, 37.8], ["TopMetal1", 537.78, 189],
-  ["TopMetal1", 537.78, 340.2], ["TopMetal1", 537.78, 491.4], ["TopMetal1", 537.78, 642.6], ["TopMetal1", 537.78, 793.8],
-  ["TopMetal1", 537.78, 945], ["TopMetal1", 537.78, 1096.2], ["TopMetal1", 537.78, 1247.4], ["TopMetal1", 537.78, 1398.6],
-  ["TopMetal1", 537.78, 1549.8], ["TopMetal1", 537.78, 1701], ["TopMetal1", 537.78, 1852.2], ["TopMetal1", 537.78, 2003.4],
-  ["TopMetal1", 537.78, 2154.6], ["TopMetal1", 613.38, 37.8], ["TopMetal1", 613.38, 189], ["TopMetal1", 613.38, 340.2],
-  ["TopMetal1", 613.38, 491.4], ["TopMetal1", 613.38, 642.6], ["TopMetal1", 613.38, 793.8], ["TopMetal1", 613.38, 945],
-  ["TopMetal1", 613.38, 1096.2], ["TopMetal1", 613.38, 1247.4], ["TopMetal1", 613.38, 1398.6], ["TopMetal1", 613.38, 1549.8],
-  ["TopMetal1", 613.38, 1701], ["TopMetal1", 613.38, 1852.2], ["TopMetal1", 613.38, 2003.4], ["TopMetal1", 613.38, 2154.6],
-  ["TopMetal1", 688.98, 37.8], ["TopMetal1", 688.98, 189], ["TopMetal1", 688.98, 340.2], ["TopMetal1", 688.98, 491.4],
-  ["TopMetal1", 688.98, 642.6], ["TopMetal1", 688.98, 793.8], ["TopMetal1", 688.98, 945], ["TopMetal1", 688.98, 1096.2],
-  ["TopMetal1", 688.98, 1247.4], ["TopMetal1", 688.98, 1398.6], ["TopMetal1", 688.98, 1549.8], ["TopMetal1", 688.98, 1701],
-  ["TopMetal1", 688.98, 1852.2], ["TopMetal1", 688.98, 2003.4], ["TopMetal1", 688.98, 2154.6], ["TopMetal1", 764.58, 37.8],
-  ["TopMetal1", 764.58, 189], ["TopMetal1", 764.58, 340.2], ["TopMetal1", 764.58, 491.4], ["TopMetal1", 764.58, 642.6],
-  ["TopMetal1", 764.58, 793.8], ["TopMetal1", 764.58, 945], ["TopMetal1", 764.58, 1096.2], ["TopMetal1", 764.58, 1247.4],
-  ["TopMetal1", 764.58, 1398.6], ["TopMetal1", 764.58, 1549.8], ["TopMetal1", 764.58, 1701], ["TopMetal1", 764.58, 1852.2],
-  ["TopMetal1", 764.58, 2003.4], ["TopMetal1", 764.58, 2154.6], ["TopMetal1", 840.18, 37.8], ["TopMetal1", 840.18, 189],
-  ["TopMetal1", 840.18, 340.2], ["TopMetal1", 840.18, 491.4], ["TopMetal1", 840.18, 642.6], ["TopMetal1", 840.18, 793.8],
-  ["TopMetal1", 840.18, 945], ["TopMetal1", 840.18, 1096.2], ["TopMetal1", 840.18, 1247.4], ["TopMetal1", 840.18, 1398.6],
-  ["TopMetal1", 840.18, 1549.8], ["TopMetal1", 840.18, 1701], ["TopMetal1", 840.18, 1852.2], ["TopMetal1", 840.18, 2003.4],
-  ["TopMetal1", 840.18, 2154.6], ["TopMetal1", 915.78, 37.8], ["TopMetal1", 915.78, 189], ["TopMetal1", 915.78, 340.2],
-  ["TopMetal1", 915.78, 491.4], ["TopMetal1", 915.78, 642.6], ["TopMetal1", 915.78, 793.8], ["TopMetal1", 915.78, 945],
-  ["TopMetal1", 915.78, 1096.2], ["TopMetal1", 915.78, 1247.4], ["TopMetal1", 915.78, 1398.6], ["TopMetal1", 915.78, 1549.8],
-  ["TopMetal1", 915.78, 1701], ["TopMetal1", 915.78, 1852.2], ["TopMetal1", 915.78, 2003.4], ["TopMetal1", 915.78, 2154.6],
-  ["TopMetal1", 991.38, 37.8], ["TopMetal1", 991.38, 189], ["TopMetal1", 991.38, 340.2], ["TopMetal1", 991.38, 491.4],
-  ["TopMetal1", 991.38, 642.6], ["TopMetal1", 991.38, 793.8], ["TopMetal1", 991.38, 945], ["TopMetal1", 991.38, 1096.2],
-  ["TopMetal1", 991.38, 1247.4], ["TopMetal1", 991.38, 1398.6], ["TopMetal1", 991.38, 1549.8], ["TopMetal1", 991.38, 1701],
-  ["TopMetal1", 991.38, 1852.2], ["TopMetal1", 991.38, 2003.4], ["TopMetal1", 991.38, 2154.6], ["TopMetal1", 1041.14, 2003.4],
-  ["TopMetal1", 1041.14, 2154.6], ["TopMetal1", 1066.98, 37.8], ["TopMetal1", 1066.98, 189], ["TopMetal1", 1066.98, 340.2],
-  ["TopMetal1", 1066.98, 491.4], ["TopMetal1", 1066.98, 642.6], ["TopMetal1", 1066.98, 793.8], ["TopMetal1", 1066.98, 945],
-  ["TopMetal1", 1066.98, 1096.2], ["TopMetal1", 1066.98, 1247.4], ["TopMetal1", 1066.98, 1398.6], ["TopMetal1", 1066.98, 1549.8],
-  ["TopMetal1", 1066.98, 1701], ["TopMetal1", 1066.98, 1852.2], ["TopMetal1", 1066.98, 2003.4], ["TopMetal1", 1066.98, 2154.6],
-  ["TopMetal1", 1142.58, 37.8], ["TopMetal1", 1142.58, 189], ["TopMetal1", 1142.58, 340.2], ["TopMetal1", 1142.58, 491.4],
-  ["TopMetal1", 1142.58, 642.6], ["TopMetal1", 1142.58, 793.8], ["TopMetal1", 1142.58, 945], ["TopMetal1", 1142.58, 1096.2],
-  ["TopMetal1", 1142.58, 1247.4], ["TopMetal1", 1142.58, 1398.6], ["TopMetal1", 1142.58, 1549.8], ["TopMetal1", 1142.58, 1701],
-  ["TopMetal1", 1142.58, 1852.2], ["TopMetal1", 1142.58, 2003.4], ["TopMetal1", 1142.58, 2154.6], ["TopMetal1", 1218.18, 37.8],
-  ["TopMetal1", 1218.18, 189], ["TopMetal1", 1218.18, 340.2], ["TopMetal1", 1218.18, 491.4], ["TopMetal1", 1218.18, 642.6],
-  ["TopMetal1", 1218.18, 793.8], ["TopMetal1", 1218.18, 945], ["TopMetal1", 1218.18, 1096.2], ["TopMetal1", 1218.18, 1247.4],
-  ["TopMetal1", 1218.18, 1398.6], ["TopMetal1", 1218.18, 1549.8], ["TopMetal1", 1218.18, 1701], ["TopMetal1", 1218.18, 1852.2],
-  ["TopMetal1", 1218.18, 2003.4], ["TopMetal1", 1218.18, 2154.6], ["TopMetal1", 1293.78, 37.8], ["TopMetal1", 1293.78, 189],
-  ["TopMetal1", 1293.78, 340.2], ["TopMetal1", 1293.78, 491.4], ["TopMetal1", 1293.78, 642.6], ["TopMetal1", 1293.78, 793.8],
-  ["TopMetal1", 1293.78, 945], ["TopMetal1", 1293.78, 1096.2], ["TopMetal1", 1293.78, 1247.4], ["TopMetal1", 1293.78, 1398.6],
-  ["TopMetal1", 1293.78, 1549.8], ["TopMetal1", 1293.78, 1701], ["TopMetal1", 1293.78, 1852.2], ["TopMetal1", 1293.78, 2003.4],
-  ["TopMetal1", 1293.78, 2154.6], ["TopMetal1", 1369.38, 37.8], ["TopMetal1", 1369.38, 189], ["TopMetal1", 1369.38, 340.2],
-  ["TopMetal1", 1369.38, 491.4], ["TopMetal1", 1369.38, 642.6], ["TopMetal1", 1369.38, 793.8], ["TopMetal1", 1369.38, 945],
-  ["TopMetal1", 1369.38, 1096.2], ["TopMetal1", 1369.38, 1247.4], ["TopMetal1", 1369.38, 1398.6], ["TopMetal1", 1369.38, 1549.8],
-  ["TopMetal1", 1369.38, 1701], ["TopMetal1", 1369.38, 1852.2], ["TopMetal1", 1369.38, 2003.4], ["TopMetal1", 1369.38, 2154.6],
-  ["TopMetal1", 1444.98, 37.8], ["TopMetal1", 1444.98, 189], ["TopMetal1", 1444.98, 340.2], ["TopMetal1", 1444.98, 491.4],
-  ["TopMetal1", 1444.98, 642.6], ["TopMetal1", 1444.98, 793.8], ["TopMetal1", 1444.98, 945], ["TopMetal1", 1444.98, 1096.2],
-  ["TopMetal1", 1444.98, 1247.4], ["TopMetal1", 1444.98, 1398.6], ["TopMetal1", 1444.98, 1549.8], ["TopMetal1", 1444.98, 1701],
-  ["TopMetal1", 1444.98, 1852.2], ["TopMetal1", 1444.98, 2003.4], ["TopMetal1", 1444.98, 2154.6],
+  ["TopMetal1", 83.7, 37.8], ["TopMetal1", 83.7, 189], ["TopMetal1", 83.7, 340.2], ["TopMetal1", 83.7, 491.4],
+  ["TopMetal1", 83.7, 642.6], ["TopMetal1", 83.7, 793.8], ["TopMetal1", 83.7, 945], ["TopMetal1", 83.7, 1096.2],
+  ["TopMetal1", 83.7, 1247.4], ["TopMetal1", 83.7, 1398.6], ["TopMetal1", 83.7, 1549.8], ["TopMetal1", 83.7, 1701],
+  ["TopMetal1", 83.7, 1852.2], ["TopMetal1", 83.7, 2003.4], ["TopMetal1", 83.7, 2154.6], ["TopMetal1", 159.3, 37.8],
+  ["TopMetal1", 159.3, 189], ["TopMetal1", 159.3, 340.2], ["TopMetal1", 159.3, 491.4], ["TopMetal1", 159.3, 642.6],
+  ["TopMetal1", 159.3, 793.8], ["TopMetal1", 159.3, 945], ["TopMetal1", 159.3, 1096.2], ["TopMetal1", 159.3, 1247.4],
+  ["TopMetal1", 159.3, 1398.6], ["TopMetal1", 159.3, 1549.8], ["TopMetal1", 159.3, 1701], ["TopMetal1", 159.3, 1852.2],
+  ["TopMetal1", 159.3, 2003.4], ["TopMetal1", 159.3, 2154.6], ["TopMetal1", 234.9, 37.8], ["TopMetal1", 234.9, 189],
+  ["TopMetal1", 234.9, 340.2], ["TopMetal1", 234.9, 491.4], ["TopMetal1", 234.9, 642.6], ["TopMetal1", 234.9, 793.8],
+  ["TopMetal1", 234.9, 945], ["TopMetal1", 234.9, 1096.2], ["TopMetal1", 234.9, 1247.4], ["TopMetal1", 234.9, 1398.6],
+  ["TopMetal1", 234.9, 1549.8], ["TopMetal1", 234.9, 1701], ["TopMetal1", 234.9, 1852.2], ["TopMetal1", 234.9, 2003.4],
+  ["TopMetal1", 234.9, 2154.6], ["TopMetal1", 310.5, 37.8], ["TopMetal1", 310.5, 189], ["TopMetal1", 310.5, 340.2],
+  ["TopMetal1", 310.5, 491.4], ["TopMetal1", 310.5, 642.6], ["TopMetal1", 310.5, 793.8], ["TopMetal1", 310.5, 945],
+  ["TopMetal1", 310.5, 1096.2], ["TopMetal1", 310.5, 1247.4], ["TopMetal1", 310.5, 1398.6], ["TopMetal1", 310.5, 1549.8],
+  ["TopMetal1", 310.5, 1701], ["TopMetal1", 310.5, 1852.2], ["TopMetal1", 310.5, 2003.4], ["TopMetal1", 310.5, 2154.6],
+  ["TopMetal1", 386.1, 37.8], ["TopMetal1", 386.1, 189], ["TopMetal1", 386.1, 340.2], ["TopMetal1", 386.1, 491.4],
+  ["TopMetal1", 386.1, 642.6], ["TopMetal1", 386.1, 793.8], ["TopMetal1", 386.1, 945], ["TopMetal1", 386.1, 1096.2],
+  ["TopMetal1", 386.1, 1247.4], ["TopMetal1", 386.1, 1398.6], ["TopMetal1", 386.1, 1549.8], ["TopMetal1", 386.1, 1701],
+  ["TopMetal1", 386.1, 1852.2], ["TopMetal1", 386.1, 2003.4], ["TopMetal1", 386.1, 2154.6], ["TopMetal1", 461.7, 37.8],
+  ["TopMetal1", 461.7, 189], ["TopMetal1", 461.7, 340.2], ["TopMetal1", 461.7, 491.4], ["TopMetal1", 461.7, 642.6],
+  ["TopMetal1", 461.7, 793.8], ["TopMetal1", 461.7, 945], ["TopMetal1", 461.7, 1096.2], ["TopMetal1", 461.7, 1247.4],
+  ["TopMetal1", 461.7, 1398.6], ["TopMetal1", 461.7, 1549.8], ["TopMetal1", 461.7, 1701], ["TopMetal1", 461.7, 1852.2],
+  ["TopMetal1", 461.7, 2003.4], ["TopMetal1", 461.7, 2154.6], ["TopMetal1", 537.3, 37.8], ["TopMetal1", 537.3, 189],
+  ["TopMetal1", 537.3, 340.2], ["TopMetal1", 537.3, 491.4], ["TopMetal1", 537.3, 642.6], ["TopMetal1", 537.3, 793.8],
+  ["TopMetal1", 537.3, 945], ["TopMetal1", 537.3, 1096.2], ["TopMetal1", 537.3, 1247.4], ["TopMetal1", 537.3, 1398.6],
+  ["TopMetal1", 537.3, 1549.8], ["TopMetal1", 537.3, 1701], ["TopMetal1", 537.3, 1852.2], ["TopMetal1", 537.3, 2003.4],
+  ["TopMetal1", 537.3, 2154.6], ["TopMetal1", 612.9, 37.8], ["TopMetal1", 612.9, 189], ["TopMetal1", 612.9, 340.2],
+  ["TopMetal1", 612.9, 491.4], ["TopMetal1", 612.9, 642.6], ["TopMetal1", 612.9, 793.8], ["TopMetal1", 612.9, 945],
+  ["TopMetal1", 612.9, 1096.2], ["TopMetal1", 612.9, 1247.4], ["TopMetal1", 612.9, 1398.6], ["TopMetal1", 612.9, 1549.8],
+  ["TopMetal1", 612.9, 1701], ["TopMetal1", 612.9, 1852.2], ["TopMetal1", 612.9, 2003.4], ["TopMetal1", 612.9, 2154.6],
+  ["TopMetal1", 688.5, 37.8], ["TopMetal1", 688.5, 189], ["TopMetal1", 688.5, 340.2], ["TopMetal1", 688.5, 491.4],
+  ["TopMetal1", 688.5, 642.6], ["TopMetal1", 688.5, 793.8], ["TopMetal1", 688.5, 945], ["TopMetal1", 688.5, 1096.2],
+  ["TopMetal1", 688.5, 1247.4], ["TopMetal1", 688.5, 1398.6], ["TopMetal1", 688.5, 1549.8], ["TopMetal1", 688.5, 1701],
+  ["TopMetal1", 688.5, 1852.2], ["TopMetal1", 688.5, 2003.4], ["TopMetal1", 688.5, 2154.6], ["TopMetal1", 764.1, 37.8],
+  ["TopMetal1", 764.1, 189], ["TopMetal1", 764.1, 340.2], ["TopMetal1", 764.1, 491.4], ["TopMetal1", 764.1, 642.6],
+  ["TopMetal1", 764.1, 793.8], ["TopMetal1", 764.1, 945], ["TopMetal1", 764.1, 1096.2], ["TopMetal1", 764.1, 1247.4],
+  ["TopMetal1", 764.1, 1398.6], ["TopMetal1", 764.1, 1549.8], ["TopMetal1", 764.1, 1701], ["TopMetal1", 764.1, 1852.2],
+  ["TopMetal1", 764.1, 2003.4], ["TopMetal1", 764.1, 2154.6], ["TopMetal1", 839.7, 37.8], ["TopMetal1", 839.7, 189],
+  ["TopMetal1", 839.7, 340.2], ["TopMetal1", 839.7, 491.4], ["TopMetal1", 839.7, 642.6], ["TopMetal1", 839.7, 793.8],
+  ["TopMetal1", 839.7, 945], ["TopMetal1", 839.7, 1096.2], ["TopMetal1", 839.7, 1247.4], ["TopMetal1", 839.7, 1398.6],
+  ["TopMetal1", 839.7, 1549.8], ["TopMetal1", 839.7, 1701], ["TopMetal1", 839.7, 1852.2], ["TopMetal1", 839.7, 2003.4],
+  ["TopMetal1", 839.7, 2154.6], ["TopMetal1", 915.3, 37.8], ["TopMetal1", 915.3, 189], ["TopMetal1", 915.3, 340.2],
+  ["TopMetal1", 915.3, 491.4], ["TopMetal1", 915.3, 642.6], ["TopMetal1", 915.3, 793.8], ["TopMetal1", 915.3, 945],
+  ["TopMetal1", 915.3, 1096.2], ["TopMetal1", 915.3, 1247.4], ["TopMetal1", 915.3, 1398.6], ["TopMetal1", 915.3, 1549.8],
+  ["TopMetal1", 915.3, 1701], ["TopMetal1", 915.3, 1852.2], ["TopMetal1", 915.3, 2003.4], ["TopMetal1", 915.3, 2154.6],
+  ["TopMetal1", 990.9, 37.8], ["TopMetal1", 990.9, 189], ["TopMetal1", 990.9, 340.2], ["TopMetal1", 990.9, 491.4],
+  ["TopMetal1", 990.9, 642.6], ["TopMetal1", 990.9, 793.8], ["TopMetal1", 990.9, 945], ["TopMetal1", 990.9, 1096.2],
+  ["TopMetal1", 990.9, 1247.4], ["TopMetal1", 990.9, 1398.6], ["TopMetal1", 990.9, 1549.8], ["TopMetal1", 990.9, 1701],
+  ["TopMetal1", 990.9, 1852.2], ["TopMetal1", 990.9, 2003.4], ["TopMetal1", 990.9, 2154.6], ["TopMetal1", 1041.14, 2003.4],
+  ["TopMetal1", 1041.14, 2154.6], ["TopMetal1", 1066.5, 37.8], ["TopMetal1", 1066.5, 189], ["TopMetal1", 1066.5, 340.2],
+  ["TopMetal1", 1066.5, 491.4], ["TopMetal1", 1066.5, 642.6], ["TopMetal1", 1066.5, 793.8], ["TopMetal1", 1066.5, 945],
+  ["TopMetal1", 1066.5, 1096.2], ["TopMetal1", 1066.5, 1247.4], ["TopMetal1", 1066.5, 1398.6], ["TopMetal1", 1066.5, 1549.8],
+  ["TopMetal1", 1066.5, 1701], ["TopMetal1", 1066.5, 1852.2], ["TopMetal1", 1066.5, 2003.4], ["TopMetal1", 1066.5, 2154.6],
+  ["TopMetal1", 1142.1, 37.8], ["TopMetal1", 1142.1, 189], ["TopMetal1", 1142.1, 340.2], ["TopMetal1", 1142.1, 491.4],
+  ["TopMetal1", 1142.1, 642.6], ["TopMetal1", 1142.1, 793.8], ["TopMetal1", 1142.1, 945], ["TopMetal1", 1142.1, 1096.2],
+  ["TopMetal1", 1142.1, 1247.4], ["TopMetal1", 1142.1, 1398.6], ["TopMetal1", 1142.1, 1549.8], ["TopMetal1", 1142.1, 1701],
+  ["TopMetal1", 1142.1, 1852.2], ["TopMetal1", 1142.1, 2003.4], ["TopMetal1", 1142.1, 2154.6], ["TopMetal1", 1217.7, 37.8],
+  ["TopMetal1", 1217.7, 189], ["TopMetal1", 1217.7, 340.2], ["TopMetal1", 1217.7, 491.4], ["TopMetal1", 1217.7, 642.6],
+  ["TopMetal1", 1217.7, 793.8], ["TopMetal1", 1217.7, 945], ["TopMetal1", 1217.7, 1096.2], ["TopMetal1", 1217.7, 1247.4],
+  ["TopMetal1", 1217.7, 1398.6], ["TopMetal1", 1217.7, 1549.8], ["TopMetal1", 1217.7, 1701], ["TopMetal1", 1217.7, 1852.2],
+  ["TopMetal1", 1217.7, 2003.4], ["TopMetal1", 1217.7, 2154.6], ["TopMetal1", 1293.3, 37.8], ["TopMetal1", 1293.3, 189],
+  ["TopMetal1", 1293.3, 340.2], ["TopMetal1", 1293.3, 491.4], ["TopMetal1", 1293.3, 642.6], ["TopMetal1", 1293.3, 793.8],
+  ["TopMetal1", 1293.3, 945], ["TopMetal1", 1293.3, 1096.2], ["TopMetal1", 1293.3, 1247.4], ["TopMetal1", 1293.3, 1398.6],
+  ["TopMetal1", 1293.3, 1549.8], ["TopMetal1", 1293.3, 1701], ["TopMetal1", 1293.3, 1852.2], ["TopMetal1", 1293.3, 2003.4],
+  ["TopMetal1", 1293.3, 2154.6], ["TopMetal1", 1368.9, 37.8], ["TopMetal1", 1368.9, 189], ["TopMetal1", 1368.9, 340.2],
+  ["TopMetal1", 1368.9, 491.4], ["TopMetal1", 1368.9, 642.6], ["TopMetal1", 1368.9, 793.8], ["TopMetal1", 1368.9, 945],
+  ["TopMetal1", 1368.9, 1096.2], ["TopMetal1", 1368.9, 1247.4], ["TopMetal1", 1368.9, 1398.6], ["TopMetal1", 1368.9, 1549.8],
+  ["TopMetal1", 1368.9, 1701], ["TopMetal1", 1368.9, 1852.2], ["TopMetal1", 1368.9, 2003.4], ["TopMetal1", 1368.9, 2154.6],
+  ["TopMetal1", 1444.5, 37.8], ["TopMetal1", 1444.5, 189], ["TopMetal1", 1444.5, 340.2], ["TopMetal1", 1444.5, 491.4],
+  ["TopMetal1", 1444.5, 642.6], ["TopMetal1", 1444.5, 793.8], ["TopMetal1", 1444.5, 945], ["TopMetal1", 1444.5, 1096.2],
+  ["TopMetal1", 1444.5, 1247.4], ["TopMetal1", 1444.5, 1398.6], ["TopMetal1", 1444.5, 1549.8], ["TopMetal1", 1444.5, 1701],
+  ["TopMetal1", 1444.5, 1852.2], ["TopMetal1", 1444.5, 2003.4], ["TopMetal1", 1444.5, 2154.6],
 ]
 sources.VSS = [
-  ["TopMetal1", 121.98, 113.4], ["TopMetal1", 121.98, 264.6], ["TopMetal1", 121.98, 415.8], ["TopMetal1", 121.98, 567],
-  ["TopMetal1", 121.98, 718.2], ["TopMetal1", 121.98, 869.4], ["TopMetal1", 121.98, 1020.6], ["TopMetal1", 121.98, 1171.8],
-  ["TopMetal1", 121.98, 1323], ["TopMetal1", 121.98, 1474.2], ["TopMetal1", 121.98, 1625.4], ["TopMetal1", 121.98, 1776.6],
-  ["TopMetal1", 121.98, 1927.8], ["TopMetal1", 121.98, 2079], ["TopMetal1", 197.58, 113.4], ["TopMetal1", 197.58, 264.6],
-  ["TopMetal1", 197.58, 415.8], ["TopMetal1", 197.58, 567], ["TopMetal1", 197.58, 718.2], ["TopMetal1", 197.58, 869.4],
-  ["TopMetal1", 197.58, 1020.6], ["TopMetal1", 197.58, 1171.8], ["TopMetal1", 197.58, 1323], ["TopMetal1", 197.58, 1474.2],
-  ["TopMetal1", 197.58, 1625.4], ["TopMetal1", 197.58, 1776.6], ["TopMetal1", 197.58, 1927.8], ["TopMetal1", 197.58, 2079],
-  ["TopMetal1", 273.18, 113.4], ["TopMetal1", 273.18, 264.6], ["TopMetal1", 273.18, 415.8], ["TopMetal1", 273.18, 567],
-  ["TopMetal1", 273.18, 718.2], ["TopMetal1", 273.18, 869.4], ["TopMetal1", 273.18, 1020.6], ["TopMetal1", 273.18, 1171.8],
-  ["TopMetal1", 273.18, 1323], ["TopMetal1", 273.18, 1474.2], ["TopMetal1", 273.18, 1625.4], ["TopMetal1", 273.18, 1776.6],
-  ["TopMetal1", 273.18, 1927.8], ["TopMetal1", 273.18, 2079], ["TopMetal1", 348.78, 113.4], ["TopMetal1", 348.78, 264.6],
-  ["TopMetal1", 348.78, 415.8], ["TopMetal1", 348.78, 567], ["TopMetal1", 348.78, 718.2], ["TopMetal1", 348.78, 869.4],
-  ["TopMetal1", 348.78, 1020.6], ["TopMetal1", 348.78, 1171.8], ["TopMetal1", 348.78, 1323], ["TopMetal1", 348.78, 1474.2],
-  ["TopMetal1", 348.78, 1625.4], ["TopMetal1", 348.78, 1776.6], ["TopMetal1", 348.78, 1927.8], ["TopMetal1", 348.78, 2079],
-  ["TopMetal1", 424.38, 113.4], ["TopMetal1", 424.38, 264.6], ["TopMetal1", 424.38, 415.8], ["TopMetal1", 424.38, 567],
-  ["TopMetal1", 424.38, 718.2], ["TopMetal1", 424.38, 869.4], ["TopMetal1", 424.38, 1020.6], ["TopMetal1", 424.38, 1171.8],
-  ["TopMetal1", 424.38, 1323], ["TopMetal1", 424.38, 1474.2], ["TopMetal1", 424.38, 1625.4], ["TopMetal1", 424.38, 1776.6],
-  ["TopMetal1", 424.38, 1927.8], ["TopMetal1", 424.38, 2079], ["TopMetal1", 499.98, 113.4], ["TopMetal1", 499.98, 264.6],
-  ["TopMetal1", 499.98, 415.8], ["TopMetal1", 499.98, 567], ["TopMetal1", 499.98, 718.2], ["TopMetal1", 499.98, 869.4],
-  ["TopMetal1", 499.98, 1020.6], ["TopMetal1", 499.98, 1171.8], ["TopMetal1", 499.98, 1323], ["TopMetal1", 499.98, 1474.2],
-  ["TopMetal1", 499.98, 1625.4], ["TopMetal1", 499.98, 1776.6], ["TopMetal1", 499.98, 1927.8], ["TopMetal1", 499.98, 2079],
-  ["TopMetal1", 575.58, 113.4], ["TopMetal1", 575.58, 264.6], ["TopMetal1", 575.58, 415.8], ["TopMetal1", 575.58, 567],
-  ["TopMetal1", 575.58, 718.2], ["TopMetal1", 575.58, 869.4], ["TopMetal1", 575.58, 1020.6], ["TopMetal1", 575.58, 1171.8],
-  ["TopMetal1", 575.58, 1323], ["TopMetal1", 575.58, 1474.2], ["TopMetal1", 575.58, 1625.4], ["TopMetal1", 575.58, 1776.6],
-  ["TopMetal1", 575.58, 1927.8], ["TopMetal1", 575.58, 2079], ["TopMetal1", 651.18, 113.4], ["TopMetal1", 651.18, 264.6],
-  ["TopMetal1", 651.18, 415.8], ["TopMetal1", 651.18, 567], ["TopMetal1", 651.18, 718.2], ["TopMetal1", 651.18, 869.4],
-  ["TopMetal1", 651.18, 1020.6], ["TopMetal1", 651.18, 1171.8], ["TopMetal1", 651.18, 1323], ["TopMetal1", 651.18, 1474.2],
-  ["TopMetal1", 651.18, 1625.4], ["TopMetal1", 651.18, 1776.6], ["TopMetal1", 651.18, 1927.8], ["TopMetal1", 651.18, 2079],
-  ["TopMetal1", 726.78, 113.4], ["TopMetal1", 726.78, 264.6], ["TopMetal1", 726.78, 415.8], ["TopMetal1", 726.78, 567],
-  ["TopMetal1", 726.78, 718.2], ["TopMetal1", 726.78, 869.4], ["TopMetal1", 726.78, 1020.6], ["TopMetal1", 726.78, 1171.8],
-  ["TopMetal1", 726.78, 1323], ["TopMetal1", 726.78, 1474.2], ["TopMetal1", 726.78, 1625.4], ["TopMetal1", 726.78, 1776.6],
-  ["TopMetal1", 726.78, 1927.8], ["TopMetal1", 726.78, 2079], ["TopMetal1", 802.38, 113.4], ["TopMetal1", 802.38, 264.6],
-  ["TopMetal1", 802.38, 415.8], ["TopMetal1", 802.38, 567], ["TopMetal1", 802.38, 718.2], ["TopMetal1", 802.38, 869.4],
-  ["TopMetal1", 802.38, 1020.6], ["TopMetal1", 802.38, 1171.8], ["TopMetal1", 802.38, 1323], ["TopMetal1", 802.38, 1474.2],
-  ["TopMetal1", 802.38, 1625.4], ["TopMetal1", 802.38, 1776.6], ["TopMetal1", 802.38, 1927.8], ["TopMetal1", 802.38, 2079],
-  ["TopMetal1", 877.98, 113.4], ["TopMetal1", 877.98, 264.6], ["TopMetal1", 877.98, 415.8], ["TopMetal1", 877.98, 567],
-  ["TopMetal1", 877.98, 718.2], ["TopMetal1", 877.98, 869.4], ["TopMetal1", 877.98, 1020.6], ["TopMetal1", 877.98, 1171.8],
-  ["TopMetal1", 877.98, 1323], ["TopMetal1", 877.98, 1474.2], ["TopMetal1", 877.98, 1625.4], ["TopMetal1", 877.98, 1776.6],
-  ["TopMetal1", 877.98, 1927.8], ["TopMetal1", 877.98, 2079], ["TopMetal1", 953.58, 113.4], ["TopMetal1", 953.58, 264.6],
-  ["TopMetal1", 953.58, 415.8], ["TopMetal1", 953.58, 567], ["TopMetal1", 953.58, 718.2], ["TopMetal1", 953.58, 869.4],
-  ["TopMetal1", 953.58, 1020.6], ["TopMetal1", 953.58, 1171.8], ["TopMetal1", 953.58, 1323], ["TopMetal1", 953.58, 1474.2],
-  ["TopMetal1", 953.58, 1625.4], ["TopMetal1", 953.58, 1776.6], ["TopMetal1", 953.58, 1927.8], ["TopMetal1", 953.58, 2079],
-  ["TopMetal1", 1029.18, 113.4], ["TopMetal1", 1029.18, 264.6], ["TopMetal1", 1029.18, 415.8], ["TopMetal1", 1029.18, 567],
-  ["TopMetal1", 1029.18, 718.2], ["TopMetal1", 1029.18, 869.4], ["TopMetal1", 1029.18, 1020.6], ["TopMetal1", 1029.18, 1171.8],
-  ["TopMetal1", 1029.18, 1323], ["TopMetal1", 1029.18, 1474.2], ["TopMetal1", 1029.18, 1625.4], ["TopMetal1", 1029.18, 1776.6],
-  ["TopMetal1", 1029.18, 1927.8], ["TopMetal1", 1029.18, 2079], ["TopMetal1", 1104.78, 113.4], ["TopMetal1", 1104.78, 264.6],
-  ["TopMetal1", 1104.78, 415.8], ["TopMetal1", 1104.78, 567], ["TopMetal1", 1104.78, 718.2], ["TopMetal1", 1104.78, 869.4],
-  ["TopMetal1", 1104.78, 1020.6], ["TopMetal1", 1104.78, 1171.8], ["TopMetal1", 1104.78, 1323], ["TopMetal1", 1104.78, 1474.2],
-  ["TopMetal1", 1104.78, 1625.4], ["TopMetal1", 1104.78, 1776.6], ["TopMetal1", 1104.78, 1927.8], ["TopMetal1", 1104.78, 2079],
-  ["TopMetal1", 1180.38, 113.4], ["TopMetal1", 1180.38, 264.6], ["TopMetal1", 1180.38, 415.8], ["TopMetal1", 1180.38, 567],
-  ["TopMetal1", 1180.38, 718.2], ["TopMetal1", 1180.38, 869.4], ["TopMetal1", 1180.38, 1020.6], ["TopMetal1", 1180.38, 1171.8],
-  ["TopMetal1", 1180.38, 1323], ["TopMetal1", 1180.38, 1474.2], ["TopMetal1", 1180.38, 1625.4], ["TopMetal1", 1180.38, 1776.6],
-  ["TopMetal1", 1180.38, 1927.8], ["TopMetal1", 1180.38, 2079], ["TopMetal1", 1255.98, 113.4], ["TopMetal1", 1255.98, 264.6],
-  ["TopMetal1", 1255.98, 415.8], ["TopMetal1", 1255.98, 567], ["TopMetal1", 1255.98, 718.2], ["TopMetal1", 1255.98, 869.4],
-  ["TopMetal1", 1255.98, 1020.6], ["TopMetal1", 1255.98, 1171.8], ["TopMetal1", 1255.98, 1323], ["TopMetal1", 1255.98, 1474.2],
-  ["TopMetal1", 1255.98, 1625.4], ["TopMetal1", 1255.98, 1776.6], ["TopMetal1", 1255.98, 1927.8], ["TopMetal1", 1255.98, 2079],
-  ["TopMetal1", 1331.58, 113.4], ["TopMetal1", 1331.58, 264.6], ["TopMetal1", 1331.58, 415.8], ["TopMetal1", 1331.58, 567],
-  ["TopMetal1", 1331.58, 718.2], ["TopMetal1", 1331.58, 869.4], ["TopMetal1", 1331.58, 1020.6], ["TopMetal1", 1331.58, 1171.8],
-  ["TopMetal1", 1331.58, 1323], ["TopMetal1", 1331.58, 1474.2], ["TopMetal1", 1331.58, 1625.4], ["TopMetal1", 1331.58, 1776.6],
-  ["TopMetal1", 1331.58, 1927.8], ["TopMetal1", 1331.58, 2079], ["TopMetal1", 1407.18, 113.4], ["TopMetal1", 1407.18, 264.6],
-  ["TopMetal1", 1407.18, 415.8], ["TopMetal1", 1407.18, 567], ["TopMetal1", 1407.18, 718.2], ["TopMetal1", 1407.18, 869.4],
-  ["TopMetal1", 1407.18, 1020.6], ["TopMetal1", 1407.18, 1171.8], ["TopMetal1", 1407.18, 1323], ["TopMetal1", 1407.18, 1474.2],
-  ["TopMetal1", 1407.18, 1625.4], ["TopMetal1", 1407.18, 1776.6], ["TopMetal1", 1407.18, 1927.8], ["TopMetal1", 1407.18, 2079],
+  ["TopMetal1", 121.5, 113.4], ["TopMetal1", 121.5, 264.6], ["TopMetal1", 121.5, 415.8], ["TopMetal1", 121.5, 567],
+  ["TopMetal1", 121.5, 718.2], ["TopMetal1", 121.5, 869.4], ["TopMetal1", 121.5, 1020.6], ["TopMetal1", 121.5, 1171.8],
+  ["TopMetal1", 121.5, 1323], ["TopMetal1", 121.5, 1474.2], ["TopMetal1", 121.5, 1625.4], ["TopMetal1", 121.5, 1776.6],
+  ["TopMetal1", 121.5, 1927.8], ["TopMetal1", 121.5, 2079], ["TopMetal1", 197.1, 113.4], ["TopMetal1", 197.1, 264.6],
+  ["TopMetal1", 197.1, 415.8], ["TopMetal1", 197.1, 567], ["TopMetal1", 197.1, 718.2], ["TopMetal1", 197.1, 869.4],
+  ["TopMetal1", 197.1, 1020.6], ["TopMetal1", 197.1, 1171.8], ["TopMetal1", 197.1, 1323], ["TopMetal1", 197.1, 1474.2],
+  ["TopMetal1", 197.1, 1625.4], ["TopMetal1", 197.1, 1776.6], ["TopMetal1", 197.1, 1927.8], ["TopMetal1", 197.1, 2079],
+  ["TopMetal1", 272.7, 113.4], ["TopMetal1", 272.7, 264.6], ["TopMetal1", 272.7, 415.8], ["TopMetal1", 272.7, 567],
+  ["TopMetal1", 272.7, 718.2], ["TopMetal1", 272.7, 869.4], ["TopMetal1", 272.7, 1020.6], ["TopMetal1", 272.7, 1171.8],
+  ["TopMetal1", 272.7, 1323], ["TopMetal1", 272.7, 1474.2], ["TopMetal1", 272.7, 1625.4], ["TopMetal1", 272.7, 1776.6],
+  ["TopMetal1", 272.7, 1927.8], ["TopMetal1", 272.7, 2079], ["TopMetal1", 348.3, 113.4], ["TopMetal1", 348.3, 264.6],
+  ["TopMetal1", 348.3, 415.8], ["TopMetal1", 348.3, 567], ["TopMetal1", 348.3, 718.2], ["TopMetal1", 348.3, 869.4],
+  ["TopMetal1", 348.3, 1020.6], ["TopMetal1", 348.3, 1171.8], ["TopMetal1", 348.3, 1323], ["TopMetal1", 348.3, 1474.2],
+  ["TopMetal1", 348.3, 1625.4], ["TopMetal1", 348.3, 1776.6], ["TopMetal1", 348.3, 1927.8], ["TopMetal1", 348.3, 2079],
+  ["TopMetal1", 423.9, 113.4], ["TopMetal1", 423.9, 264.6], ["TopMetal1", 423.9, 415.8], ["TopMetal1", 423.9, 567],
+  ["TopMetal1", 423.9, 718.2], ["TopMetal1", 423.9, 869.4], ["TopMetal1", 423.9, 1020.6], ["TopMetal1", 423.9, 1171.8],
+  ["TopMetal1", 423.9, 1323], ["TopMetal1", 423.9, 1474.2], ["TopMetal1", 423.9, 1625.4], ["TopMetal1", 423.9, 1776.6],
+  ["TopMetal1", 423.9, 1927.8], ["TopMetal1", 423.9, 2079], ["TopMetal1", 499.5, 113.4], ["TopMetal1", 499.5, 264.6],
+  ["TopMetal1", 499.5, 415.8], ["TopMetal1", 499.5, 567], ["TopMetal1", 499.5, 718.2], ["TopMetal1", 499.5, 869.4],
+  ["TopMetal1", 499.5, 1020.6], ["TopMetal1", 499.5, 1171.8], ["TopMetal1", 499.5, 1323], ["TopMetal1", 499.5, 1474.2],
+  ["TopMetal1", 499.5, 1625.4], ["TopMetal1", 499.5, 1776.6], ["TopMetal1", 499.5, 1927.8], ["TopMetal1", 499.5, 2079],
+  ["TopMetal1", 575.1, 113.4], ["TopMetal1", 575.1, 264.6], ["TopMetal1", 575.1, 415.8], ["TopMetal1", 575.1, 567],
+  ["TopMetal1", 575.1, 718.2], ["TopMetal1", 575.1, 869.4], ["TopMetal1", 575.1, 1020.6], ["TopMetal1", 575.1, 1171.8],
+  ["TopMetal1", 575.1, 1323], ["TopMetal1", 575.1, 1474.2], ["TopMetal1", 575.1, 1625.4], ["TopMetal1", 575.1, 1776.6],
+  ["TopMetal1", 575.1, 1927.8], ["TopMetal1", 575.1, 2079], ["TopMetal1", 650.7, 113.4], ["TopMetal1", 650.7, 264.6],
+  ["TopMetal1", 650.7, 415.8], ["TopMetal1", 650.7, 567], ["TopMetal1", 650.7, 718.2], ["TopMetal1", 650.7, 869.4],
+  ["TopMetal1", 650.7, 1020.6], ["TopMetal1", 650.7, 1171.8], ["TopMetal1", 650.7, 1323], ["TopMetal1", 650.7, 1474.2],
+  ["TopMetal1", 650.7, 1625.4], ["TopMetal1", 650.7, 1776.6], ["TopMetal1", 650.7, 1927.8], ["TopMetal1", 650.7, 2079],
+  ["TopMetal1", 726.3, 113.4], ["TopMetal1", 726.3, 264.6], ["TopMetal1", 726.3, 415.8], ["TopMetal1", 726.3, 567],
+  ["TopMetal1", 726.3, 718.2], ["TopMetal1", 726.3, 869.4], ["TopMetal1", 726.3, 1020.6], ["TopMetal1", 726.3, 1171.8],
+  ["TopMetal1", 726.3, 1323], ["TopMetal1", 726.3, 1474.2], ["TopMetal1", 726.3, 1625.4], ["TopMetal1", 726.3, 1776.6],
+  ["TopMetal1", 726.3, 1927.8], ["TopMetal1", 726.3, 2079], ["TopMetal1", 801.9, 113.4], ["TopMetal1", 801.9, 264.6],
+  ["TopMetal1", 801.9, 415.8], ["TopMetal1", 801.9, 567], ["TopMetal1", 801.9, 718.2], ["TopMetal1", 801.9, 869.4],
+  ["TopMetal1", 801.9, 1020.6], ["TopMetal1", 801.9, 1171.8], ["TopMetal1", 801.9, 1323], ["TopMetal1", 801.9, 1474.2],
+  ["TopMetal1", 801.9, 1625.4], ["TopMetal1", 801.9, 1776.6], ["TopMetal1", 801.9, 1927.8], ["TopMetal1", 801.9, 2079],
+  ["TopMetal1", 877.5, 113.4], ["TopMetal1", 877.5, 264.6], ["TopMetal1", 877.5, 415.8], ["TopMetal1", 877.5, 567],
+  ["TopMetal1", 877.5, 718.2], ["TopMetal1", 877.5, 869.4], ["TopMetal1", 877.5, 1020.6], ["TopMetal1", 877.5, 1171.8],
+  ["TopMetal1", 877.5, 1323], ["TopMetal1", 877.5, 1474.2], ["TopMetal1", 877.5, 1625.4], ["TopMetal1", 877.5, 1776.6],
+  ["TopMetal1", 877.5, 1927.8], ["TopMetal1", 877.5, 2079], ["TopMetal1", 953.1, 113.4], ["TopMetal1", 953.1, 264.6],
+  ["TopMetal1", 953.1, 415.8], ["TopMetal1", 953.1, 567], ["TopMetal1", 953.1, 718.2], ["TopMetal1", 953.1, 869.4],
+  ["TopMetal1", 953.1, 1020.6], ["TopMetal1", 953.1, 1171.8], ["TopMetal1", 953.1, 1323], ["TopMetal1", 953.1, 1474.2],
+  ["TopMetal1", 953.1, 1625.4], ["TopMetal1", 953.1, 1776.6], ["TopMetal1", 953.1, 1927.8], ["TopMetal1", 953.1, 2079],
+  ["TopMetal1", 1028.7, 113.4], ["TopMetal1", 1028.7, 264.6], ["TopMetal1", 1028.7, 415.8], ["TopMetal1", 1028.7, 567],
+  ["TopMetal1", 1028.7, 718.2], ["TopMetal1", 1028.7, 869.4], ["TopMetal1", 1028.7, 1020.6], ["TopMetal1", 1028.7, 1171.8],
+  ["TopMetal1", 1028.7, 1323], ["TopMetal1", 1028.7, 1474.2], ["TopMetal1", 1028.7, 1625.4], ["TopMetal1", 1028.7, 1776.6],
+  ["TopMetal1", 1028.7, 1927.8], ["TopMetal1", 1028.7, 2079], ["TopMetal1", 1104.3, 113.4], ["TopMetal1", 1104.3, 264.6],
+  ["TopMetal1", 1104.3, 415.8], ["TopMetal1", 1104.3, 567], ["TopMetal1", 1104.3, 718.2], ["TopMetal1", 1104.3, 869.4],
+  ["TopMetal1", 1104.3, 1020.6], ["TopMetal1", 1104.3, 1171.8], ["TopMetal1", 1104.3, 1323], ["TopMetal1", 1104.3, 1474.2],
+  ["TopMetal1", 1104.3, 1625.4], ["TopMetal1", 1104.3, 1776.6], ["TopMetal1", 1104.3, 1927.8], ["TopMetal1", 1104.3, 2079],
+  ["TopMetal1", 1179.9, 113.4], ["TopMetal1", 1179.9, 264.6], ["TopMetal1", 1179.9, 415.8], ["TopMetal1", 1179.9, 567],
+  ["TopMetal1", 1179.9, 718.2], ["TopMetal1", 1179.9, 869.4], ["TopMetal1", 1179.9, 1020.6], ["TopMetal1", 1179.9, 1171.8],
+  ["TopMetal1", 1179.9, 1323], ["TopMetal1", 1179.9, 1474.2], ["TopMetal1", 1179.9, 1625.4], ["TopMetal1", 1179.9, 1776.6],
+  ["TopMetal1", 1179.9, 1927.8], ["TopMetal1", 1179.9, 2079], ["TopMetal1", 1255.5, 113.4], ["TopMetal1", 1255.5, 264.6],
+  ["TopMetal1", 1255.5, 415.8], ["TopMetal1", 1255.5, 567], ["TopMetal1", 1255.5, 718.2], ["TopMetal1", 1255.5, 869.4],
+  ["TopMetal1", 1255.5, 1020.6], ["TopMetal1", 1255.5, 1171.8], ["TopMetal1", 1255.5, 1323], ["TopMetal1", 1255.5, 1474.2],
+  ["TopMetal1", 1255.5, 1625.4], ["TopMetal1", 1255.5, 1776.6], ["TopMetal1", 1255.5, 1927.8], ["TopMetal1", 1255.5, 2079],
+  ["TopMetal1", 1331.1, 113.4], ["TopMetal1", 1331.1, 264.6], ["TopMetal1", 1331.1, 415.8], ["TopMetal1", 1331.1, 567],
+  ["TopMetal1", 1331.1, 718.2], ["TopMetal1", 1331.1, 869.4], ["TopMetal1", 1331.1, 1020.6], ["TopMetal1", 1331.1, 1171.8],
+  ["TopMetal1", 1331.1, 1323], ["TopMetal1", 1331.1, 1474.2], ["TopMetal1", 1331.1, 1625.4], ["TopMetal1", 1331.1, 1776.6],
+  ["TopMetal1", 1331.1, 1927.8], ["TopMetal1", 1331.1, 2079], ["TopMetal1", 1406.7, 113.4], ["TopMetal1", 1406.7, 264.6],
+  ["TopMetal1", 1406.7, 415.8], ["TopMetal1", 1406.7, 567], ["TopMetal1", 1406.7, 718.2], ["TopMetal1", 1406.7, 869.4],
+  ["TopMetal1", 1406.7, 1020.6], ["TopMetal1", 1406.7, 1171.8], ["TopMetal1", 1406.7, 1323], ["TopMetal1", 1406.7, 1474.2],
+  ["TopMetal1", 1406.7, 1625.4], ["TopMetal1", 1406.7, 1776.6], ["TopMetal1", 1406.7, 1927.8], ["TopMetal1", 1406.7, 2079],
 ]
