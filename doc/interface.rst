@@ -208,7 +208,7 @@ The block leaves reset in this order once rst_n rises:
    * - STATUS.CORE_RESET reads 0
      - two or three pclk edges later, within 210 ns of rst_n rising with either source
 
-An access that starts in the first cycle after rst_n rises meets the pclk registers still in reset for up to two pclk edges and the core still in reset for longer. The outcome of a core access there is free between two answers, and software must accept either: pslverr with no effect (CORE_RESET was still set when the access was decoded), or a normal completion that reads reset values or whose write takes effect on the core's reset values. A pclk register access there completes normally with reset values, or waits until the pclk copy of rst_n has released.
+An access that starts in the first cycle after rst_n rises meets the pclk registers still in reset for up to two pclk edges and the core still in reset for longer. The outcome of a core access there is free between two answers, and software must accept either: pslverr with no effect (CORE_RESET was still set when the access was decoded), or a normal completion that reads reset values or whose write takes effect on the core's reset values. A pclk register access there completes normally, but a write made while the pclk copy of rst_n is still low is lost, and a read then gives reset values.
 
 presetn acts from the second pclk edge after it falls and ends at the second pclk edge after it rises. A transfer whose setup phase ends in the synchronizer's delay after presetn rises is taken in its access phase, one cycle later than usual.
 
