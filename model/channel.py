@@ -98,6 +98,21 @@ def generate(channel, count, seed, quiet_history=False, periodic=False):
     return Stream(ref_i, ref_q, rx_i, rx_q, echo)
 
 
+def quarter_tone(count, amplitude, jitter, delay, gain, seed):
+    """A reference tone at a quarter of the sample rate, with a little uniform
+    noise on both parts, and its echo at a whole delay. amplitude and jitter
+    are fractions of full scale."""
+    rng = np.random.default_rng(seed)
+    total = PAD + count
+    signal = amplitude * 1j ** (np.arange(total) % 4)
+    signal = signal + rng.uniform(-jitter, jitter, total) + 1j * rng.uniform(-jitter, jitter, total)
+    pins_i, pins_q = quantize(signal)
+    pins = (pins_i + 1j * pins_q) / FULL_SCALE
+    echo = gain * pins[PAD - delay:PAD - delay + count]
+    rx_i, rx_q = quantize(echo)
+    return Stream(pins_i[PAD:], pins_q[PAD:], rx_i, rx_q, echo)
+
+
 def triangle_drift(count, legs, hold=0):
     """Delay offset that stays at 0 for hold samples and then moves linearly
     through the corner values in legs (samples), equal time per leg."""

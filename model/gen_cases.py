@@ -352,7 +352,7 @@ class Builder:
 
 # CASE CONTENT
 
-def ident_program(b, capture, sweeps=None, note=""):
+def ident_program(b, capture, sweeps=None, note="", taps=True):
     """START with both valids low, stream the capture block once the engine
     is in capture, wait for the commit and read back its results."""
     if sweeps is not None:
@@ -372,8 +372,9 @@ def ident_program(b, capture, sweeps=None, note=""):
     b.expect(ec.BULK, 0x7FF, note="b and s of the commit")
     b.expect(ec.MU, note="mu")
     b.expect(ec.PEAK, note="peak")
-    for index in range(8):
-        b.expect(ec.tap_address(index), note=f"committed tap {index}")
+    if taps:
+        for index in range(8):
+            b.expect(ec.tap_address(index), note=f"committed tap {index}")
     return result
 
 
@@ -491,6 +492,22 @@ def case_ident(timing, seed=21):
         b.window_readback(2 + lane, sorted(words), note=f"bank {lane}")
     for memory in (0, 1):
         b.window_readback(memory, sorted(int(a) for a in rng.choice(1024, 12, replace=False)), note="capture")
+
+    # A loud tone drives the cubic Gram entries into saturation, and it starts
+    # after a window write, so the write flag held in the core registers must
+    # not turn the stream's capture RAM reads into writes. Its taps are not
+    # compared, because the model's solver ends a few LSB away from the RTL's
+    # on this nearly singular system. Delay, peak, mu and every Gram word are.
+    b.write(ec.WIN_CTRL, 1000, note="reference capture RAM, word 1000")
+    b.write(ec.WIN_DATA0, 0x0123_0456, note="window write before START")
+    loud = ch.quarter_tone(1024, 1000 / 2048, 40 / 2048, 40, 0.5, seed + 3)
+    result = ident_program(b, stream_words(loud, rng=rng), sweeps=8, note="loud tone", taps=False)
+    saturated = [e for e, value in enumerate(result["gram_values"]) if 0x7FFF_FFFF in value or -(1 << 31) in value]
+    if not saturated:
+        raise RuntimeError("ident: the loud tone saturates no Gram entry")
+    b.notes["saturated_entries"] = saturated
+    for lane, words in enumerate(result["banks"]):
+        b.window_readback(2 + lane, sorted(a for a in words if a >= ident.GRAM_BASE), note=f"loud bank {lane}")
 
     # an identification under continuous traffic takes the scheduled cycles
     sweeps = 3
