@@ -211,6 +211,25 @@ module ec_solver
     end
   end
 
+  // The mirrored entry of a row below the diagonal is the conjugate, and its
+  // length must come from the negated imaginary part. A power of two changes
+  // length under negation, and a stored -2^31 becomes 2^31 with 32 bits.
+  logic signed [32:0] mirror_im;
+  logic [32:0]        mirror_magnitude;
+  logic [5:0]         mirror_length;
+
+  assign mirror_im        = -33'(value_im);
+  assign mirror_magnitude = {1'b0, value_re[31] ? ~value_re : value_re} | (mirror_im[32] ? ~mirror_im : mirror_im);
+
+  always_comb begin
+    mirror_length = 6'd0;
+    for (int b = 0; b < 33; b++) begin
+      if (mirror_magnitude[b]) begin
+        mirror_length = 6'(b + 1);
+      end
+    end
+  end
+
   assign entry_now = arrival_scan ? 4'(arrival) : entry_of(arrival_row, arrival_column);
   assign cubic_now = entry_cubic(int'(entry_now));
 
@@ -234,7 +253,7 @@ module ec_solver
   assign scan_row    = entry_row(int'(arrival));
   assign scan_column = entry_column(int'(arrival));
   assign scan_first  = 8'(length) + exponent_of(cubic_now, scan_column, k);
-  assign scan_second = 8'(length) + exponent_of(cubic_now, scan_row, k);
+  assign scan_second = 8'(mirror_length) + exponent_of(cubic_now, scan_row, k);
   assign scan_mirror = scan_column != 3'd4 && scan_column != scan_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -245,12 +264,13 @@ module ec_solver
       end
     end else if (start) begin
       row_seen <= '0;
-    end else if (arrival_scan && length != 6'd0) begin
+    end else if (arrival_scan) begin
       for (int r = 0; r < 4; r++) begin
-        if (3'(r) == scan_row && (!row_seen[r] || scan_first > row_length[r])) begin
+        if (3'(r) == scan_row && length != 6'd0 && (!row_seen[r] || scan_first > row_length[r])) begin
           row_seen[r]   <= 1'b1;
           row_length[r] <= scan_first;
-        end else if (scan_mirror && 3'(r) == scan_column && (!row_seen[r] || scan_second > row_length[r])) begin
+        end else if (scan_mirror && 3'(r) == scan_column && mirror_length != 6'd0
+                     && (!row_seen[r] || scan_second > row_length[r])) begin
           row_seen[r]   <= 1'b1;
           row_length[r] <= scan_second;
         end
