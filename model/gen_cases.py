@@ -495,13 +495,11 @@ def case_ident(timing, seed=21):
 
     # A loud tone drives the cubic Gram entries into saturation, and it starts
     # after a window write, so the write flag held in the core registers must
-    # not turn the stream's capture RAM reads into writes. Its taps are not
-    # compared, because the model's solver ends a few LSB away from the RTL's
-    # on this nearly singular system. Delay, peak, mu and every Gram word are.
+    # not turn the stream's capture RAM reads into writes.
     b.write(ec.WIN_CTRL, 1000, note="reference capture RAM, word 1000")
     b.write(ec.WIN_DATA0, 0x0123_0456, note="window write before START")
     loud = ch.quarter_tone(1024, 1000 / 2048, 40 / 2048, 40, 0.5, seed + 3)
-    result = ident_program(b, stream_words(loud, rng=rng), sweeps=8, note="loud tone", taps=False)
+    result = ident_program(b, stream_words(loud, rng=rng), sweeps=8, note="loud tone")
     saturated = [e for e, value in enumerate(result["gram_values"]) if 0x7FFF_FFFF in value or -(1 << 31) in value]
     if not saturated:
         raise RuntimeError("ident: the loud tone saturates no Gram entry")
