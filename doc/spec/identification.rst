@@ -225,7 +225,9 @@ The solver runs Gauss-Seidel sweeps on the system in the tap variables, with M r
 
 The exponent d_ij is 6 for an entry without the cubic term and 0 for one with it, and column 3 has k subtracted, because the solver's w3 is the plain cubic tap in the tap format. q[i] has 6 for i < 3 and 0 for i = 3.
 
-Row scaling. Each row, q[i] included, is scaled by its own power of two, 2^-g_i, so that its largest part has exactly 17 magnitude bits. With bitlen(mag(re) or mag(im)) + d for every nonzero entry of the row, g_i is the largest of these minus 17 (0 for a row without a nonzero entry). Every entry then becomes an 18-bit operand: the 32-bit part is shifted right by g_i - d_ij bits with round-half-up, or left if the count is negative, and saturated to 18 bits.
+Row scaling. Each row, q[i] included, is scaled by its own power of two, 2^-g_i, so that its largest part has exactly 17 magnitude bits. With bitlen(mag(re) or mag(im)) + d for every entry of the row whose bitlen is not zero, g_i is the largest of these minus 17 (0 for a row without such an entry). Every entry then becomes an 18-bit operand: the part is shifted right by g_i - d_ij bits with round-half-up, or left if the count is negative, and saturated to 18 bits.
+
+An entry below the diagonal is the conjugate of its bank word, and both its bit length and its operand are taken after the imaginary part is negated. The length can then differ by one from that of the stored word, because a stored -2^n gains a bit as 2^n and a stored 2^n loses one. The cubic entries reach -2^31 when they saturate, which becomes 2^31 with 32 bits. Measuring the stored word would give such a row a scale one bit too small and saturate the operand.
 
 Reciprocals. For each diagonal operand a = A[i][i] (real, imaginary part zero) the solver forms y = 17 - bitlen(a) and the mantissa m_i = floor((2^33 - 1) / (a 2^y)), which lies in [2^16, 2^17). A serial divider takes 17 cycles for each of the four. A diagonal of zero or less gives m_i = 0 and y = 0, and the tap stays zero.
 
