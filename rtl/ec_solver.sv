@@ -246,15 +246,39 @@ module ec_solver
   logic [3:0]        row_seen;
   logic [2:0]        scan_row;
   logic [2:0]        scan_column;
-  logic signed [7:0] scan_first;     // for row scan_row, column scan_column
-  logic signed [7:0] scan_second;    // for row scan_column, column scan_row
-  logic              scan_mirror;
+  logic              scan_valid;
+  logic [2:0]        held_row;
+  logic [2:0]        held_column;
+  logic signed [7:0] held_first;     // for row held_row, column held_column
+  logic signed [7:0] held_second;    // for row held_column, column held_row
+  logic              held_first_live;
+  logic              held_second_live;
 
   assign scan_row    = entry_row(int'(arrival));
   assign scan_column = entry_column(int'(arrival));
-  assign scan_first  = 8'(length) + exponent_of(cubic_now, scan_column, k);
-  assign scan_second = 8'(mirror_length) + exponent_of(cubic_now, scan_row, k);
-  assign scan_mirror = scan_column != 3'd4 && scan_column != scan_row;
+
+  // The lengths are registered before they meet the row maxima, so a scan
+  // arrival counts two cycles later. q1 is the last entry scanned and touches
+  // only row 1, whose diagonal arrives two cycles after it, so every row scale
+  // is complete when its diagonal is normalized.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_valid <= 1'b0;
+    end else begin
+      scan_valid <= arrival_scan && !flush && !start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_scan) begin
+      held_row         <= scan_row;
+      held_column      <= scan_column;
+      held_first       <= 8'(length) + exponent_of(cubic_now, scan_column, k);
+      held_second      <= 8'(mirror_length) + exponent_of(cubic_now, scan_row, k);
+      held_first_live  <= length != 6'd0;
+      held_second_live <= mirror_length != 6'd0 && scan_column != 3'd4 && scan_column != scan_row;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,15 +288,14 @@ module ec_solver
       end
     end else if (start) begin
       row_seen <= '0;
-    end else if (arrival_scan) begin
+    end else if (scan_valid) begin
       for (int r = 0; r < 4; r++) begin
-        if (3'(r) == scan_row && length != 6'd0 && (!row_seen[r] || scan_first > row_length[r])) begin
+        if (3'(r) == held_row && held_first_live && (!row_seen[r] || held_first > row_length[r])) begin
           row_seen[r]   <= 1'b1;
-          row_length[r] <= scan_first;
-        end else if (scan_mirror && 3'(r) == scan_column && mirror_length != 6'd0
-                     && (!row_seen[r] || scan_second > row_length[r])) begin
+          row_length[r] <= held_first;
+        end else if (3'(r) == held_column && held_second_live && (!row_seen[r] || held_second > row_length[r])) begin
           row_seen[r]   <= 1'b1;
-          row_length[r] <= scan_second;
+          row_length[r] <= held_second;
         end
       end
     end
