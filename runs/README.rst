@@ -66,6 +66,22 @@ its outline at the top.
      - 0
      - 0
      - 210,618
+   * - `top r2 <top_r2.rst>`_, routed on lane r2, sign-off
+     - GDS, sign-off FAIL
+     - 0 (+0.566)
+     - 0
+     - -0.053 (shift)
+     - 1
+     - 0
+     - 2,368,043
+   * - `top r3 <top_r2.rst>`_, shift hold margin 0.3 ns, timing checks only
+     - GDS
+     - 0 (+0.628)
+     - 0
+     - +0.130 (shift)
+     - 6
+     - 0
+     - r2 and 4,163 hold buffers
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
