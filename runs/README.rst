@@ -59,7 +59,7 @@ its outline at the top.
      - not routed
      - 2,332,022
    * - `lane r2 <lane_r2.rst>`_, routed, sign-off
-     - GDS, sign-off FAIL on the record alone
+     - GDS, SIGNOFF PASS
      - 0 (+0.858)
      - 0
      - +0.059

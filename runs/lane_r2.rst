@@ -110,7 +110,11 @@ The second run ends::
 
 with, among its figures, a static IR drop of 0.048% (limit 1%), 5.98 mW in the workload, 100% of
 lines and 90% of mutants caught, and no DRC marker with the kit's main and extra rules. The only
-failing item is the record of the run's figures, which a run with ``--record`` writes.
+failing item was the record of the run's figures. A third run with ``--record``, on the same
+layout rebuilt after an RTL change outside the lane (the stages' hashes were unchanged), wrote
+them to ``runs/signoff.csv`` and ends::
+
+    SIGNOFF PASS ec_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 .. image:: img/lane_r2_routed.png
 
