@@ -236,7 +236,7 @@ Sweeps. Every sweep updates w0, w1, w2 and w3 in turn, starting from zero taps, 
 1. Lane 0 forms the numerator q[i] 2^16 - sum over j != i of A[i][j] w_j, exactly, in its accumulator, and returns N = sat32(acc >> 6).
 2. The solver shifts N by 11 - y to an 18-bit operand (round-half-up, saturated), lane 1 multiplies it by m_i and returns Y = sat32(acc >> 6), and the new tap is w_i = sat18((Y + 2^9) >> 10).
 
-The tap operands have the contract's format, 18 bits with the LSB 2^-16, and the constant 2^16 is the operand 1.0. The result of step 2 is the quotient of the numerator by the diagonal to within about one LSB.
+The tap operands have the live path's tap format, 18 bits with the LSB 2^-16, and the constant 2^16 is the operand 1.0. The result of step 2 is the quotient of the numerator by the diagonal to within about one LSB.
 
 Back-translation. After the last sweep lane 1 forms w1 2^16 - mu w3 and the solver rounds it like a tap, which gives the w1 of the plain basis. w0, w2 and w3 are taken as they are.
 
