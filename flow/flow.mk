@@ -182,6 +182,8 @@ $(LANE_WORK)/route_reports/6_final/density.png: $(LANE_RESULTS)/6_final.gds $(LA
 TOP_VARIANT ?= l$(LANES)$(if $(filter final,$(LANE_VIEWS_FROM)),_final)
 TOP_WORK = $(FLOW_BUILD)/sentosa_ec/$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sentosa_ec/base
+# The routed top, whatever variant this call places
+TOP_FINAL_RESULTS = $(FLOW_BUILD)/sentosa_ec/l$(LANES)_final/results/ihp-sg13g2/sentosa_ec/base
 # Each lane is one segment of a top-level chain, as long as the lane's own chain.
 TOP_SHIFT_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_shift.sdc
 TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) LANE_VIEWS=$(LANE_VIEWS) LANES=$(LANES) \
