@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-layout cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
@@ -46,6 +46,14 @@ floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --top tests/cases/floorplan_swapped_pin.def --only pins > $(CI_OUT)/floorplan_bad.log 2>&1
 	grep -q '^FAIL  floorplan/sentosa_ec/pins/order' $(CI_OUT)/floorplan_bad.log
 
+# The start utilization must fail on a copy of the placed lane whose rows are twice as long.
+utilization-bad: place-lane
+	mkdir -p $(CI_OUT)
+	perl -pe 's/^(ROW \S+ \S+ \d+ \d+ \S+ DO )(\d+)/$$1 . 2 * $$2/e' $(LANE_RESULTS)/3_place.def > $(CI_OUT)/lane_wide_rows.def
+	! $(PYTHON) scripts/check_floorplan.py --lane $(CI_OUT)/lane_wide_rows.def --lane-config flow/ec_lane/config.mk \
+	  --only utilization > $(CI_OUT)/utilization_bad.log 2>&1
+	grep '^FAIL  floorplan/ec_lane/utilization' $(CI_OUT)/utilization_bad.log
+
 equiv: equiv-lane equiv-top
 
 # The function runs and the flow go side by side in two makes, because the stock flow's
@@ -61,7 +69,7 @@ ci:
 
 ci-function: bench-top bench-lane xcheck floorplan-bad
 
-ci-layout: check-flow equiv early-lane early-top floorplan-check
+ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
 # SIGN-OFF
 # Every level to GDS, then the whole sign-off of the lane and of the top, one at a time.
