@@ -53,9 +53,19 @@ define switch_inputs
 done
 endef
 
+# $(call switch_fresh,spef,netlist) fails on parasitics older than their
+# netlist, which come from an earlier layout and would time the wrong wires.
+define switch_fresh
+@if [ "$(1)" -ot "$(2)" ]; then \
+  echo "switch: $(1) is older than $(2), extract the routed layout again"; exit 1; \
+fi
+endef
+
 # $(call switch_sdf,folder,libraries,top spef,lane spef,top netlist)
 define switch_sdf
 $(call switch_inputs,$(2) $(3) $(4) $(5) $(SWITCH_LANE_NETLIST))
+$(call switch_fresh,$(3),$(5))
+$(call switch_fresh,$(4),$(SWITCH_LANE_NETLIST))
 mkdir -p $(1)
 rm -f $(1)/sentosa_ec.sdf
 SWITCH_LIBS='$(2)' SWITCH_TOP_NETLIST=$(5) SWITCH_LANE_NETLIST=$(SWITCH_LANE_NETLIST) \
