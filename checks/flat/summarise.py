@@ -216,11 +216,14 @@ def main():
             continue
         read_liberty(path, registers, clock_pins, constant_cells, drivers)
     modules = {}
+    sources = {}
     for path in arguments.netlists:
         if not path.is_file():
             failures.append(f"FAIL netlist {path} is missing")
             continue
+        before = set(modules)
         unread = read_netlist(path, modules)
+        sources.update({module: path for module in set(modules) - before})
         if unread:
             failures.append(f"FAIL netlist {path}: {len(unread)} statements not understood "
                             f"(first: {' '.join(unread[0].split())[:120]})")
@@ -245,6 +248,8 @@ def main():
         if module not in modules or not Path(path).is_file():
             failures.append(f"FAIL parasitics {path}: the file or module {module} is missing")
             continue
+        if Path(path).stat().st_mtime < sources[module].stat().st_mtime:
+            print(f"note: {path} is older than {sources[module]}")
         instances = {name.lstrip("\\").strip() for _, name, _ in modules[module][0]}
         strangers = spef_strangers(path, instances)
         passive = {cell: count for cell, count in strangers.items() if cell not in drivers}
