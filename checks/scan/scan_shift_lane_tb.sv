@@ -1,0 +1,40 @@
+// Scan shift through the lane's own chain on its routed netlist.
+`timescale 1ns / 1ps
+
+module scan_shift_lane_tb;
+
+  logic scan_clk;
+  logic scan_in;
+  logic scan_out;
+
+  ec_lane dut (
+    .clk          (scan_clk),
+    .rst_n        (1'b1),
+    .scan_en      (1'b1),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .command      ('0),
+    .operand_bus  ('0),
+    .result       (),
+    .result_valid ()
+  );
+
+  // CLOCK-TO-Q DELAYS
+  initial begin
+    string delay_file;
+    if (!$value$plusargs("flop_delays=%s", delay_file)) begin
+      $fatal(1, "no +flop_delays=FILE with the flops' clock-to-Q delays");
+    end
+    $sdf_annotate(delay_file, dut);
+  end
+
+  scan_shift_checker #(
+    .CHAINS (1),
+    .CYCLES (1024)
+  ) u_checker (
+    .scan_clk (scan_clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+endmodule
