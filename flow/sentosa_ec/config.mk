@@ -56,7 +56,6 @@ export SHIFT_HOLD_MARGIN = 0.3
 # leaves on Metal2 and Metal3 at these lower adjustments.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/lane_antennas.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
-export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/shift_hold.tcl
 
 # CHECKS
 # Inputs that the constraints bound by set_max_delay as asynchronous: an end whose fan-in

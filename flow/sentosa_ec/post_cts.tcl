@@ -22,14 +22,29 @@ source [file join [file dirname [info script]] .. common post_cts.tcl]
 # the links between the APB and core chains are timed on scan_clk, whose tree reaches the APB
 # flops about 1.4 ns before the core flops, so their hold is repaired in a mode of its own.
 # Switching to that mode drops the func_a constraints, which are read again after it. The
-# margin is wider than func_a's, because later steps repair func_a alone: at 0.1 ns the link
-# from the APB chain into the core chain missed hold by 53 ps once routed and extracted, and
-# shift has over 15 ns of setup slack to give.
+# margin is wider than func_a's, and shift has over 15 ns of setup slack to give.
 set_mode shift
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set earlier [dict create]
+foreach inst [$block getInsts] {
+  dict set earlier [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+
+# The repair at global routing sees func_a alone and rebuffers long nets, which took these
+# delay cells off a scan link (r4: 57 ps short once extracted) and off converter inputs. They
+# are kept from later repairs.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![dict exists $earlier [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Shift hold cells kept from later repairs: $kept"
 detailed_placement
 check_placement -verbose
 
