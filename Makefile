@@ -5,6 +5,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 include $(ROOT)/flow/flow.mk
 -include $(ROOT)/tools/equiv.mk
 -include $(ROOT)/tools/xcheck.mk
+-include $(ROOT)/tools/scan.mk
+-include $(ROOT)/tools/flat.mk
+-include $(ROOT)/tools/switch.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -72,7 +75,22 @@ ci-function: bench-top bench-lane xcheck floorplan-bad
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
 # SIGN-OFF
-# Every level to GDS, then the whole sign-off of the lane and of the top, one at a time.
+# Every level to GDS, then the whole sign-off of the lane and of the top, one at a time, then
+# the project's own checks on the routed netlists and on sign-off's extraction. A failure
+# stops nothing that follows it, and fails the target at the end.
 signoff: gds-lane views-lane gds-top
-	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/ec_lane
-	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --out build/signoff/sentosa_ec
+	status=0; \
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/ec_lane || status=1; \
+	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --out build/signoff/sentosa_ec || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# Each check runs on the routed netlists, and each is also run once on a broken copy, which
+# it must fail.
+.PHONY: own-checks xcheck-final
+own-checks: scan-check scan-check-bad flat-check flat-check-bad switch-check switch-check-bad xcheck-final
+
+xcheck-final:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v \
+	  XCHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v XCHECK_BUILD=$(ROOT)/build/xcheck/final
