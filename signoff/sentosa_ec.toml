@@ -93,10 +93,10 @@ reason = "the core-in-reset level into STATUS.CORE_RESET and the bus timeout"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in"]
+hold = { scan_en = 0, "u_lane*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into 8 chains after global placement, which also rewires each lane's scan_in from its tie-off to the chain"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 8 chains after global placement, which also rewires each lane's scan_in from its tie-off to the chain, so that pin is held at its tied value for the comparison; the lane reads it only with scan_en high"
 
 # POWER
 # The grid is fed where the chip's TopMetal2 straps cross the top's TopMetal1 straps. The chip's
