@@ -192,7 +192,7 @@ TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) L
   $(if $(filter final,$(LANE_VIEWS_FROM)),LANE_GDS=$(LANE_RESULTS)/6_final.gds)
 TOP_SDC_FILES = $(wildcard $(dir $(TOP_SDC))sentosa_ec_*.sdc)
 # The hooks from the clock tree on are left out of the placement's stamp.
-TOP_ROUTE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/sentosa_ec/,clock_tree.tcl post_cts.tcl lane_antennas.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/sentosa_ec/,clock_tree.tcl post_cts.tcl lane_antennas.tcl eco.tcl)
 TOP_OWN = $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard $(FLOW_ROOT)/flow/sentosa_ec/*))
 TOP_SYNTH_LIBS = $(STD_SLOW_LIB) $(wildcard $(LANE_VIEWS)/ec_lane_slow.lib) \
   $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib
@@ -270,8 +270,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_STAMP)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-5_1_grt
 
+# A scripted ECO on the routed database repairs shift hold on extracted wires.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) RUN_SCRIPT=$(FLOW_ROOT)/flow/sentosa_ec/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds $(TOP_FINISH_STAMP)
 	$(call finish,$(TOP_FLOW),$(TOP_RESULTS))

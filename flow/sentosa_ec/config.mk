@@ -51,6 +51,11 @@ export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 export SHIFT_HOLD_MARGIN = 0.3
 
+# ECO
+# Hold margin of the scan links on the routed database, for the difference between the
+# router's extraction and sign-off's.
+export ECO_HOLD_MARGIN = 0.1
+
 # ROUTING
 # The top is denser in wires than the lane, and the router clears what the global router
 # leaves on Metal2 and Metal3 at these lower adjustments.

@@ -34,9 +34,8 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 
-# The repair at global routing sees func_a alone and rebuffers long nets, which took these
-# delay cells off a scan link (r4: 57 ps short once extracted) and off converter inputs. They
-# are kept from later repairs.
+# The repair at global routing sees func_a alone and rebuffers nets, which could take these
+# delay cells out again. They are kept from later repairs.
 set kept 0
 foreach inst [$block getInsts] {
   if {![dict exists $earlier [$inst getName]]} {
