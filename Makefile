@@ -11,6 +11,8 @@ include $(ROOT)/flow/flow.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# --record, once a layout's figures are to be kept in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
 .PHONY: all ci ci-function ci-layout cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
@@ -80,8 +82,8 @@ ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 # stops nothing that follows it, and fails the target at the end.
 signoff: gds-lane views-lane gds-top
 	status=0; \
-	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/ec_lane || status=1; \
-	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --out build/signoff/sentosa_ec || status=1; \
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/ec_lane || status=1; \
+	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sentosa_ec || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
