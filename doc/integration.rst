@@ -16,7 +16,7 @@ The block is a rectangle with a 1.5:1 aspect, its long side on the west. The die
      - layer and pitch
    * - west
      - clk_a, clk_b and the converter buses, in the converter macro's order
-     - Metal3, 3.36 um, centred on the core's height
+     - Metal3, 3.36 um, centred at y = 1331 um, 0.6 of the core's height above its south edge
    * - north
      - pclk, presetn, rst_n and the APB bus, irq
      - Metal2, 3.84 um

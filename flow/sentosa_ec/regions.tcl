@@ -82,11 +82,13 @@ proc floorplan_geometry {} {
   set strip [expr {[dict get $geometry boundary] - [dict get $geometry xmin]}]
   set live_height [expr {max(100.0, $live_area / (0.6 * $strip))}]
   dict set geometry live_area $live_area
-  # Across, the placer spreads the live path over the strip's whole height, on both sides of the
-  # delay line, so the converter group is centred on the core. Centred on a compact live path
-  # under the delay line, it stood 270 um above the placed live path's centre.
+  # Across, the placer spreads the live path over the strip's whole height, and the delay line
+  # and the capture RAMs draw its centre to about 0.6 of the core's height: with the converter
+  # group centred on the core, the live path's placed centre stood 236 um above the group, and
+  # centred on a compact live path under the delay line, 270 um below it. The group is centred
+  # at 0.6 of the height.
   if {$::env(DELAY_PLACEMENT) eq "across"} {
-    dict set geometry live_centre [expr {([dict get $geometry ymin] + [dict get $geometry ymax]) / 2}]
+    dict set geometry live_centre [expr {[dict get $geometry ymin] + 0.6 * ([dict get $geometry ymax] - [dict get $geometry ymin])}]
   } else {
     dict set geometry live_centre [expr {([dict get $geometry delay_bottom] + [dict get $geometry delay_top]) / 2}]
   }
