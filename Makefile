@@ -80,7 +80,7 @@ ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 # Every level to GDS, then the whole sign-off of the lane and of the top, one at a time, then
 # the project's own checks on the routed netlists and on sign-off's extraction. A failure
 # stops nothing that follows it, and fails the target at the end.
-signoff: gds-lane views-lane gds-top
+signoff: gds-lane views-lane gds-top views-top
 	status=0; \
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/ec_lane || status=1; \
 	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sentosa_ec || status=1; \

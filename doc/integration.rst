@@ -50,4 +50,22 @@ With scan_mode high the core and the APB registers run on scan_clk, and scan_en 
 Hand-off views
 --------------
 
-``make signoff`` writes the GDS, the LEF abstract, the Liberty views of each functional mode at the slow, typical and fast corners, the final netlist, the SPEF of each corner and the constraints of each mode (constraints/). Every exception in the constraints has its reason beside it.
+``make signoff`` writes these views of the routed top under ``build/flow/sentosa_ec/l3_final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout, with the lanes merged in
+     - ``results/ihp-sg13g2/sentosa_ec/base/6_final.gds``
+   * - netlist and DEF
+     - ``results/ihp-sg13g2/sentosa_ec/base/6_final.v``, ``6_final.def``
+   * - LEF abstract
+     - ``views_final/sentosa_ec.lef``
+   * - timing views of func_a at the slow, typical and fast corners
+     - ``views_final/sentosa_ec_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - parasitics of each corner, as sign-off extracts them
+     - ``build/signoff/sentosa_ec/parasitics/*.spef``
+
+The constraints of each mode are in ``constraints/``, and every exception there has its reason beside it. The lane's netlist, GDS and views are under ``build/flow/ec_lane/base`` in the same layout. The timing views carry func_a only: a chip that runs in mode B times the block with the func_b constraints on the netlist and SPEF.

@@ -252,15 +252,16 @@ $(TOP_WORK)/place_reports/3_place/layout.png: $(TOP_RESULTS)/3_place.def $(TOP_R
 
 # TOP, CLOCK TREE TO GDS
 # The top is routed on the routed lane's views, in a variant of its own, from synthesis on.
-.PHONY: cts-top grt-top route-top gds-top report-top-route
+.PHONY: cts-top grt-top route-top gds-top views-top report-top-route
 ifeq ($(LANE_VIEWS_FROM),final)
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_RESULTS)/6_final.gds
+views-top: $(TOP_WORK)/views_final/sentosa_ec_slow.lib
 report-top-route: $(TOP_WORK)/route_reports/6_final/density.png
 else
-cts-top grt-top route-top gds-top report-top-route:
+cts-top grt-top route-top gds-top views-top report-top-route:
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) LANE_VIEWS_FROM=final $@
 endif
 
@@ -277,6 +278,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds $(TOP_FINISH_STAMP)
 	$(call finish,$(TOP_FLOW),$(TOP_RESULTS))
+
+# The hand-off views of the routed top, func_a at each corner, one corner a session as for the lane.
+TOP_VIEWS_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-views,$(COMMON)/abstract.tcl $(TOP_SDC_FILES))
+top_view = $(TOP_FLOW) CORNERS=$(1) VIEWS_STAGE=6_final VIEWS_DIR=$(TOP_WORK)/views_final RUN_SCRIPT=$(COMMON)/abstract.tcl \
+  RUN_LOG_NAME_STEM=6_final_abstract_$(1) run
+
+$(TOP_WORK)/views_final/sentosa_ec_slow.lib: $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS_STAMP)
+	mkdir -p $(TOP_WORK)/views_final
+	$(call top_view,fast)
+	$(call top_view,typ)
+	$(call top_view,slow)
 
 $(TOP_WORK)/route_reports/6_final/density.png: $(TOP_RESULTS)/6_final.gds $(TOP_REPORT_STAMP)
 	$(call route_reports,$(TOP_FLOW),$(TOP_RESULTS),6_final,$(dir $@),$(TOP_BLOCK_LEFS))
