@@ -95,13 +95,14 @@ endef
 
 flat-check-bad: flat-bad-wire flat-bad-open flat-bad-slack
 
-# The lane's clock port net with twenty times its capacitance delays every lane register.
+# The lane's clock port net with sixty times its capacitance delays every lane register. At
+# twenty times it stayed inside both limits on top r7 (2.679 ns insertion, 0.382 ns skew).
 flat-bad-wire:
 	@$(call flat_inputs,$(FLAT_INPUTS))
 	rm -rf $(FLAT_BUILD)/bad/wire
 	mkdir -p $(FLAT_BUILD)/bad/wire/parasitics
 	$(FLAT_PYTHON) $(FLAT_SCRIPTS)/bad_copy.py spef $(FLAT_LANE_PARASITICS)/$(FLAT_BAD_CORNER).spef \
-	  $(FLAT_BUILD)/bad/wire/parasitics/$(FLAT_BAD_CORNER).spef --net clk --factor 20
+	  $(FLAT_BUILD)/bad/wire/parasitics/$(FLAT_BAD_CORNER).spef --net clk --factor 60
 	$(call flat_bad,wire,$(FLAT_LANE_NETLIST),$(FLAT_BUILD)/bad/wire/parasitics,^FAIL clock (insertion|skew) func_a)
 
 # A lane without its first leaf clock buffer leaves the registers behind it unclocked.
