@@ -82,6 +82,30 @@ its outline at the top.
      - 6
      - 0
      - r2 and 4,163 hold buffers
+   * - `top r4 <top_r4.rst>`_, present RTL, sign-off timing checks
+     - GDS
+     - 0 (+0.635)
+     - 0
+     - -0.057 (shift, one scan link)
+     - not read
+     - not run
+     - about r3's
+   * - `top r6 <top_r4.rst>`_, shift hold cells kept, sign-off stopped after timing
+     - GDS
+     - 0 (+0.65, router)
+     - 0
+     - -0.019 (shift, one scan link)
+     - not read
+     - not run
+     - about r3's
+   * - `top r7 <top_r4.rst>`_, scan link ECO, pins at 0.6 of the height, whole sign-off
+     - GDS, SIGNOFF PASS
+     - 0 (+0.557)
+     - 0
+     - +0.183 (shift)
+     - 15, cleared by the router
+     - 0
+     - 2,435,146
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
