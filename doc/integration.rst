@@ -42,6 +42,52 @@ clk_a (102.4 MHz) and clk_b (76.8 MHz) come from the converter's synthesizers, o
 
 rst_n must stay low for at least four pclk cycles with pclk running, and presetn for at least two. scan_mode holds both inactive. The block switches its core clock only on a CTRL.CLK_SEL write.
 
+Clock switch
+------------
+
+The switch was simulated on the routed top (run top r7) with delays from its layout at the slow and fast corners, six times in each direction, while converter samples flowed and the output ran (``make switch-check``). The sources are ideal 50% clocks. The limit for a phase is the shortest phase of clk_a at the same point before the first switch, since the rise and fall delays of the mux path differ by up to 68 ps. The switch time counts cycles of clk_b from the pclk edge that ends the CTRL write to the first rising edge of the new source at the measured point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - point
+     - shortest high (ns)
+     - shortest low (ns)
+     - limit (ns)
+     - switch, A to B (cycles)
+     - switch, B to A (cycles)
+   * - slow
+     - mux output
+     - 4.914
+     - 4.852
+     - 4.852
+     - 3.80
+     - 4.05
+   * - slow
+     - clk_core
+     - 4.947
+     - 4.819
+     - 4.819
+     - 3.81
+     - 4.07
+   * - fast
+     - mux output
+     - 4.894
+     - 4.872
+     - 4.872
+     - 3.86
+     - 4.01
+   * - fast
+     - clk_core
+     - 4.908
+     - 4.858
+     - 4.858
+     - 3.86
+     - 4.02
+
+No phase around a switch was shorter than the source's own, and every switch completed within 4.07 cycles of clk_b, against 8.
+
 Test
 ----
 

@@ -106,6 +106,14 @@ its outline at the top.
      - 15, cleared by the router
      - 0
      - 2,435,146
+   * - `own checks <own_checks.rst>`_ on top r7 and lane r2
+     - routed netlists
+     - +0.488 (flat)
+     - 0
+     - +0.059 (flat, inside a lane)
+     -
+     -
+     -
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
