@@ -136,18 +136,30 @@ $(LANE_WORK)/checks.ok: $(LANE_RESULTS)/3_place.odb $(LANE_CHECK_STAMP)
 
 # Each corner's timing view is written in a session of its own, since a session that holds
 # several corners writes the slow clock-to-output into every view.
+# The views are written beside the folder and replace it only when one of them differs, so
+# that a lane stage redone with the same result leaves their dates, and the top, as they were.
 # $(call lane_views,stage,folder)
 lane_view = $(LANE_FLOW) CORNERS=$(3) VIEWS_STAGE=$(1) VIEWS_DIR=$(2) RUN_SCRIPT=$(COMMON)/abstract.tcl \
   RUN_LOG_NAME_STEM=$(1)_abstract_$(3) run
 define lane_views
-mkdir -p $(2)
-$(call lane_view,$(1),$(2),fast)
-$(call lane_view,$(1),$(2),typ)
-$(call lane_view,$(1),$(2),slow)
+rm -rf $(2).new
+mkdir -p $(2).new $(2)
+$(call lane_view,$(1),$(2).new,fast)
+$(call lane_view,$(1),$(2).new,typ)
+$(call lane_view,$(1),$(2).new,slow)
+if diff -rq -x views.ok $(2).new $(2) > /dev/null; then \
+  echo "views: $(notdir $(2)) unchanged, dates kept"; \
+else \
+  find $(2) -mindepth 1 -maxdepth 1 ! -name views.ok -exec rm -rf {} + && cp -r $(2).new/. $(2)/; \
+fi
+rm -rf $(2).new
+touch $(2)/views.ok
 endef
 
-$(LANE_PLACED_VIEWS)/ec_lane_slow.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS_STAMP)
+$(LANE_PLACED_VIEWS)/views.ok: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS_STAMP)
 	$(call lane_views,3_place,$(LANE_PLACED_VIEWS))
+
+$(LANE_PLACED_VIEWS)/ec_lane_slow.lib: $(LANE_PLACED_VIEWS)/views.ok ;
 
 # LANE, CLOCK TREE TO GDS
 # Each stage keeps its database, so a run can be judged and stopped at the tree or at
@@ -172,8 +184,10 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(LANE_FINISH_STAMP)
 	$(call finish,$(LANE_FLOW),$(LANE_RESULTS))
 
-$(LANE_FINAL_VIEWS)/ec_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS_STAMP)
+$(LANE_FINAL_VIEWS)/views.ok: $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS_STAMP)
 	$(call lane_views,6_final,$(LANE_FINAL_VIEWS))
+
+$(LANE_FINAL_VIEWS)/ec_lane_slow.lib: $(LANE_FINAL_VIEWS)/views.ok ;
 
 $(LANE_WORK)/route_reports/6_final/density.png: $(LANE_RESULTS)/6_final.gds $(LANE_REPORT_STAMP)
 	$(call route_reports,$(LANE_FLOW),$(LANE_RESULTS),6_final,$(dir $@),$(SRAM_DIR)/lef/$(BANK).lef)

@@ -38,8 +38,11 @@ def main():
 
     if pins == 0:
         sys.exit(f"gds_pins: no pin shapes on datatype {args.pin_datatype} in {args.gds}")
-    if added:
-        layout.write(args.gds)
+    # The file is written again in any case, without the writer's timestamps, so that two
+    # builds of one commit give the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds, options)
     print(f"gds_pins: {pins} pin shapes, {added} added on datatype {args.drawing_datatype}")
 
 
