@@ -32,8 +32,8 @@ flat_libs = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
 FLAT_LEFS = $(FLAT_PLATFORM)/lef/sg13g2_tech.lef $(FLAT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(FLAT_MACROS),$(FLAT_SRAM)/lef/$(macro).lef)
 
-# $(call flat_session,folder,mode,corner,lane netlist,lane parasitics folder) times one mode
-# at one corner in a router session of its own, and writes folder/MODE_CORNER.rpt.
+# $(call flat_session,folder,mode,corner,lane netlist,lane parasitics folder[,script]) times one
+# mode at one corner in a router session of its own, and writes folder/MODE_CORNER.rpt.
 define flat_session
 echo "flat: $(2) at $(3)"; \
 FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(1)/$(2)_$(3).rpt \
@@ -41,7 +41,7 @@ FLAT_LIBS='$(call flat_libs,$(3))' FLAT_LEFS='$(FLAT_LEFS)' \
 FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(4) \
 FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(3).spef FLAT_LANE_SPEF=$(5)/$(3).spef \
 FLAT_SDC=$(FLAT_ROOT)/constraints/sentosa_ec_$(2).sdc \
-$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(FLAT_SCRIPTS)/flat.tcl > $(1)/$(2)_$(3).log 2>&1 \
+$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(FLAT_SCRIPTS)/$(or $(6),flat.tcl) > $(1)/$(2)_$(3).log 2>&1 \
   || { tail -20 $(1)/$(2)_$(3).log; echo "flat: the session for $(2) at $(3) failed, see $(1)/$(2)_$(3).log"; exit 1; };
 endef
 
@@ -122,3 +122,13 @@ flat-bad-slack:
 	$(FLAT_PYTHON) $(FLAT_SCRIPTS)/bad_copy.py spef $(FLAT_LANE_PARASITICS)/$(FLAT_BAD_CORNER).spef \
 	  $(FLAT_BUILD)/bad/slack/parasitics/$(FLAT_BAD_CORNER).spef --factor 1.5
 	$(call flat_bad,slack,$(FLAT_LANE_NETLIST),$(FLAT_BUILD)/bad/slack/parasitics,^FAIL timing setup func_a)
+
+# HOLD PADDING OF THE CONVERTER INPUTS
+# Not a check: a table for the run record of what the shift hold repair costs func_a setup.
+.PHONY: port-padding
+port-padding:
+	@$(call flat_inputs,$(FLAT_INPUTS))
+	rm -rf $(FLAT_BUILD)/padding
+	mkdir -p $(FLAT_BUILD)/padding
+	@$(call flat_session,$(FLAT_BUILD)/padding,func_a,slow_1p08V_125C,$(FLAT_LANE_NETLIST),$(FLAT_LANE_PARASITICS),port_padding.tcl)
+	column -t $(FLAT_BUILD)/padding/func_a_slow_1p08V_125C.rpt
