@@ -307,6 +307,15 @@ $(TOP_WORK)/views_final/sentosa_ec_slow.lib: $(TOP_RESULTS)/6_final.gds $(TOP_VI
 $(TOP_WORK)/route_reports/6_final/density.png: $(TOP_RESULTS)/6_final.gds $(TOP_REPORT_STAMP)
 	$(call route_reports,$(TOP_FLOW),$(TOP_RESULTS),6_final,$(dir $@),$(TOP_BLOCK_LEFS))
 
+# The routed top's wires with the macros outlined, the README's picture
+.PHONY: picture-top
+picture-top:
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) LANE_VIEWS_FROM=final $(FLOW_BUILD)/sentosa_ec/l$(LANES)_final/route_reports/6_final/routed.png
+
+$(TOP_WORK)/route_reports/6_final/routed.png: $(TOP_RESULTS)/6_final.gds $(COMMON)/routed_picture.py
+	mkdir -p $(dir $@)
+	$(PYTHON) $(COMMON)/routed_picture.py $< $@ --width 480
+
 # The continuous-integration target: both levels through their placement checks.
 .PHONY: check-flow
 check-flow: check-lane check-top
