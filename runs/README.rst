@@ -106,6 +106,14 @@ its outline at the top.
      - 15, cleared by the router
      - 0
      - 2,435,146
+   * - `repeat builds A and B <repeat.rst>`_, two empty builds of one commit
+     - GDS and views
+     - equal to r7
+     -
+     -
+     -
+     -
+     - equal to r7
    * - `own checks <own_checks.rst>`_ on top r7 and lane r2
      - routed netlists
      - +0.488 (flat)
