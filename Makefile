@@ -26,10 +26,10 @@ cases:
 
 # FUNCTION
 bench-top:
-	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/sentosa_ec.bench
+	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sentosa_ec.bench
 
 bench-lane:
-	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/ec_lane.bench
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/ec_lane.bench
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early-lane: place-lane
