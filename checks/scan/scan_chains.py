@@ -201,6 +201,24 @@ class Tracer:
         return net, inversions % 2
 
 
+def segments(module, members, block_lengths):
+    """Splits a whole chain, scan_in first, into runs of own flops and blocks, with their positions."""
+    result = []
+    position = 1
+    for member in members:
+        name = "\\" + member if "\\" + member in module.instances else member
+        cell = module.instances[name][0]
+        length = block_lengths.get(cell, 1)
+        if cell in block_lengths:
+            result.append({"segment": member, "first": position, "length": length})
+        elif result and result[-1]["segment"] == "own":
+            result[-1]["length"] += 1
+        else:
+            result.append({"segment": "own", "first": position, "length": 1})
+        position += length
+    return result
+
+
 def port_bits(module, base):
     if base not in module.ports:
         return []
@@ -235,6 +253,7 @@ def trace_module(modules, name, block_lengths, unscanned_allowed):
         chains.append({"chain": index, "scan_in": source, "scan_out": sink,
                        "length": None if fault else length,
                        "flops": len(members) - len(blocks), "blocks": blocks,
+                       "segments": None if fault else segments(module, members, block_lengths),
                        "inversions": inversions, "fault": fault})
 
     # Every scan flop must sit on exactly one chain, and every scan flop and block takes scan_en.
@@ -311,6 +330,16 @@ def main():
         length = "broken" if chain["length"] is None else f"{chain['length']} flops"
         blocks = f", {chain['flops']} own and {' '.join(chain['blocks'])}" if chain["blocks"] else ""
         print(f"netlist {args.top} chain {chain['chain']}: {length}{blocks}")
+
+    # Chain order from scan_in, as positions 1 to length
+    print("chain  length  segments from scan_in (first to last position)")
+    for chain in top["chains"]:
+        if chain["segments"] is None:
+            print(f"{chain['chain']:<5}  broken")
+            continue
+        parts = [f"{'own flops' if part['segment'] == 'own' else part['segment']} "
+                 f"{part['first']}-{part['first'] + part['length'] - 1}" for part in chain["segments"]]
+        print(f"{chain['chain']:<5}  {chain['length']:<6}  {', '.join(parts)}")
     print(f"netlist {args.top}: {top['scan_flops']} scan flops, {top['unscanned_flops']} flops off the chains")
     for fault in faults[:20]:
         print(f"FAULT {fault}")

@@ -2,9 +2,8 @@
 `timescale 1ns / 1ps
 
 module scan_shift_checker #(
-  parameter int      CHAINS = 1,
-  parameter int      CYCLES = 1024,
-  parameter realtime PERIOD = 50.0      // scan_clk, 20 MHz
+  parameter int CHAINS = 1,
+  parameter int CYCLES = 1024
 ) (
   output logic              scan_clk,
   output logic [CHAINS-1:0] scan_in,
@@ -57,9 +56,9 @@ module scan_shift_checker #(
   end
 
   // CLOCK-TO-Q CHECK
-  // The testbench puts 1 ns on every flop's clock-to-Q path (flop_delay.sdf), because at zero delay
-  // a flop behind a deeper clock tree can take its neighbour's new value, so a bit skips a flop. An
-  // output that changes in the time step of the clock edge shows that the delay is missing.
+  // At zero delay a flop behind a deeper clock tree can take its neighbour's new value, so a bit
+  // skips a flop. An output that changes in the time step of the clock edge shows that the
+  // layout's delays were not annotated.
   realtime rising_edge = -1.0;
   int      early_changes = 0;
 
@@ -76,19 +75,25 @@ module scan_shift_checker #(
   // SHIFT
   // scan_in changes and scan_out is sampled a quarter period before each rising edge, far from
   // any edge, so a bit driven before edge t returns at the sample before edge t + length.
+  realtime period;
+
   initial begin
+    if (!$value$plusargs("scan_period=%f", period) || period <= 0.0) begin
+      $fatal(1, "no +scan_period=NS with the shift mode's scan_clk period");
+    end
+    $display("scan_clk period %0.3f ns, %0d cycles", period, CYCLES);
     scan_clk = 1'b0;
     scan_in = '0;
-    #(PERIOD);
+    #(period);
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      #(PERIOD / 4.0);
+      #(period / 4.0);
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed[chain][cycle] = scan_out[chain];
         scan_in[chain] = pattern[chain][cycle];
       end
-      #(PERIOD / 4.0);
+      #(period / 4.0);
       scan_clk = 1'b1;
-      #(PERIOD / 2.0);
+      #(period / 2.0);
       scan_clk = 1'b0;
     end
 

@@ -19,15 +19,6 @@ module scan_shift_lane_tb;
     .result_valid ()
   );
 
-  // CLOCK-TO-Q DELAYS
-  initial begin
-    string delay_file;
-    if (!$value$plusargs("flop_delays=%s", delay_file)) begin
-      $fatal(1, "no +flop_delays=FILE with the flops' clock-to-Q delays");
-    end
-    $sdf_annotate(delay_file, dut);
-  end
-
   scan_shift_checker #(
     .CHAINS (1),
     .CYCLES (1024)

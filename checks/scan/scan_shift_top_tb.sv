@@ -6,6 +6,15 @@ module scan_shift_top_tb;
   logic       scan_clk;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic       resets_n;
+
+  // RESETS
+  // With +resets_held, rst_n and presetn stay low through the whole shift, so every chain shifts
+  // only if scan_mode overrides both.
+  initial begin
+    resets_n = $test$plusargs("resets_held") ? 1'b0 : 1'b1;
+    $display("rst_n and presetn %s", resets_n ? "high" : "held low");
+  end
 
   // The functional clocks stay low, so only scan_clk reaches the registers through the test muxes.
   sentosa_ec dut (
@@ -21,8 +30,8 @@ module scan_shift_top_tb;
     .cv_out_q     (),
     .cv_out_valid (),
     .pclk         (1'b0),
-    .presetn      (1'b1),
-    .rst_n        (1'b1),
+    .presetn      (resets_n),
+    .rst_n        (resets_n),
     .paddr        ('0),
     .psel         (1'b0),
     .penable      (1'b0),
@@ -38,15 +47,6 @@ module scan_shift_top_tb;
     .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
-
-  // CLOCK-TO-Q DELAYS
-  initial begin
-    string delay_file;
-    if (!$value$plusargs("flop_delays=%s", delay_file)) begin
-      $fatal(1, "no +flop_delays=FILE with the flops' clock-to-Q delays");
-    end
-    $sdf_annotate(delay_file, dut);
-  end
 
   scan_shift_checker #(
     .CHAINS (8),
