@@ -8,6 +8,8 @@ include $(ROOT)/flow/flow.mk
 -include $(ROOT)/tools/scan.mk
 -include $(ROOT)/tools/flat.mk
 -include $(ROOT)/tools/switch.mk
+-include $(ROOT)/checks/antenna/antenna.mk
+-include $(ROOT)/flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

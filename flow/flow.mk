@@ -293,7 +293,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds $(TOP_FINISH_STAMP)
 	$(call finish,$(TOP_FLOW),$(TOP_RESULTS))
 
-# The hand-off views of the routed top, func_a at each corner, one corner a session as for the lane.
+# Views of the routed top as its flow sees it, func_a at each corner, one corner a session as for the
+# lane. The views that integration receives come from make handoff.
 TOP_VIEWS_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-views,$(COMMON)/abstract.tcl $(TOP_SDC_FILES))
 top_view = $(TOP_FLOW) CORNERS=$(1) VIEWS_STAGE=6_final VIEWS_DIR=$(TOP_WORK)/views_final RUN_SCRIPT=$(COMMON)/abstract.tcl \
   RUN_LOG_NAME_STEM=6_final_abstract_$(1) run

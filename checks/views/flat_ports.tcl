@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] ports.tcl]
+
+# LIBRARIES
+foreach file $env(VIEWS_LIBS) { read_liberty $file }
+foreach file $env(VIEWS_LEFS) { read_lef $file }
+
+# NETLISTS
+read_verilog $env(VIEWS_LANE_NETLIST)
+read_verilog $env(VIEWS_TOP_NETLIST)
+link_design -hier sentosa_ec
+
+# PARASITICS
+# The extracted files also name the antenna diodes, which the netlists leave out, so the
+# warnings for their pins are silenced.
+suppress_message STA 1647
+suppress_message STA 1654
+read_spef $env(VIEWS_TOP_SPEF)
+set lanes [get_cells -quiet -filter "is_hierarchical==1" *]
+if {![llength $lanes]} { error "views: no lane instance found in sentosa_ec" }
+foreach lane $lanes { read_spef -path [get_full_name $lane] $env(VIEWS_LANE_SPEF) }
+
+# A driver without parasitics is tolerated only where nothing loads it.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+    incr unannotated
+  }
+}
+
+# CONSTRAINTS
+read_sdc $env(VIEWS_MODE_SDC)
+set_propagated_clock [all_clocks]
+
+# The port constraints as timed here, for the session on the timing view
+write_sdc -no_timestamp -digits 6 $env(VIEWS_WRITTEN_SDC)
+
+# TIMING
+write_port_report $env(VIEWS_REPORT) flat $env(VIEWS_MODE) $env(VIEWS_CORNER) "unannotated $unannotated"

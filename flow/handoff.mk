@@ -1,0 +1,295 @@
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HANDOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
+include $(HANDOFF_ROOT)/tools/views.mk
+
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_JOBS ?= 3
+HANDOFF_PYTHON ?= $(or $(PYTHON),python3)
+HANDOFF_CHECK = $(HANDOFF_ROOT)/checks/views
+VIEWS_SCRIPT ?= $(HANDOFF_ROOT)/flow/common/abstract.tcl
+
+# INPUTS
+# The routed databases and sign-off's extraction of them are read where they lie and never
+# rebuilt from here, so a missing one fails. The run names go into the manifest.
+HANDOFF_TOP_RUN ?= top r8
+HANDOFF_LANE_RUN ?= lane r2
+HANDOFF_TOP_PARASITICS ?= $(HANDOFF_ROOT)/build/signoff/sentosa_ec/parasitics
+HANDOFF_LANE_PARASITICS ?= $(HANDOFF_ROOT)/build/signoff/ec_lane/parasitics
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func_a func_b
+HANDOFF_SDC_MODES = func_a func_b shift
+handoff_extraction_slow = slow_1p08V_125C
+handoff_extraction_typ = typ_1p20V_25C
+handoff_extraction_fast = fast_1p32V_m40C
+
+# LIBRARIES
+# The SRAMs have no -40 C view, so their -55 C one stands in at the fast corner, as in sign-off.
+handoff_sram_corner_slow = slow_1p08V_125C
+handoff_sram_corner_typ = typ_1p20V_25C
+handoff_sram_corner_fast = fast_1p32V_m55C
+handoff_cells = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_extraction_$(1)).lib
+handoff_sram = $(SRAM_DIR)/lib/$(1)_$(handoff_sram_corner_$(2)).lib
+handoff_top_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(CAPTURE_RAM),$(1)) \
+  $(call handoff_sram,$(DELAY_RAM),$(1)) $(LANE_FINAL_VIEWS)/ec_lane_$(1).lib
+handoff_lane_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(BANK),$(1))
+handoff_flat_libs = $(call handoff_cells,$(1)) $(foreach ram,$(CAPTURE_RAM) $(DELAY_RAM) $(BANK),$(call handoff_sram,$(ram),$(1)))
+HANDOFF_FLAT_LEFS = $(STD_LEFS) $(foreach ram,$(CAPTURE_RAM) $(DELAY_RAM) $(BANK),$(SRAM_DIR)/lef/$(ram).lef)
+handoff_library_key_slow = SLOW_LIB_FILES
+handoff_library_key_typ = TYP_LIB_FILES
+handoff_library_key_fast = FAST_LIB_FILES
+
+HANDOFF_INPUTS = $(foreach suffix,odb def v gds sdc,$(TOP_FINAL_RESULTS)/6_final.$(suffix) $(LANE_RESULTS)/6_final.$(suffix)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_FINAL_VIEWS)/ec_lane_$(corner).lib \
+    $(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(corner)).spef \
+    $(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$(corner)).spef)
+
+# FILES
+HANDOFF_TOP_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/sentosa_ec_$(mode)_$(corner).lib))
+HANDOFF_LANE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/ec_lane_$(corner).lib)
+HANDOFF_FILES = $(HANDOFF_DIR)/gds/sentosa_ec.gds $(HANDOFF_DIR)/gds/ec_lane.gds \
+  $(HANDOFF_DIR)/lef/sentosa_ec.lef $(HANDOFF_DIR)/lef/ec_lane.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_LANE_LIBS) \
+  $(HANDOFF_DIR)/netlist/sentosa_ec.v $(HANDOFF_DIR)/netlist/ec_lane.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/sentosa_ec_$(handoff_extraction_$(corner)).spef \
+    $(HANDOFF_DIR)/spef/ec_lane_$(handoff_extraction_$(corner)).spef) \
+  $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/sdc/sentosa_ec_$(mode).sdc)
+
+# $(call handoff_note,file,made from,run) records a file's origin for the manifest.
+handoff_note = mkdir -p $(HANDOFF_WORK)/manifest && echo '$(patsubst $(HANDOFF_DIR)/%,%,$(1))|$(2)|$(3)' \
+  > $(HANDOFF_WORK)/manifest/$(notdir $(1)).txt
+
+# $(call handoff_copy,from,to,run)
+define handoff_copy
+mkdir -p $(dir $(2))
+cp $(1) $(2)
+$(call handoff_note,$(2),$(patsubst $(HANDOFF_ROOT)/%,%,$(1)),$(3))
+endef
+
+.PHONY: handoff handoff-files handoff-manifest views-check views-timing views-layout handoff-bad
+
+# The folder is built afresh each time, so the manifest lists exactly what one run made.
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  if [ ! -f "$$file" ]; then echo "handoff: $$file is missing; route both levels and run sign-off first"; exit 1; fi; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) -j $(HANDOFF_JOBS) handoff-files
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) -j $(HANDOFF_JOBS) views-check; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "views check: PASS" > $(HANDOFF_WORK)/check.status; \
+	  else echo "views check: FAIL" > $(HANDOFF_WORK)/check.status; fi; \
+	  $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-manifest && exit $$status
+
+handoff-files: $(HANDOFF_FILES)
+
+# LAYOUT AND NETLISTS
+$(HANDOFF_DIR)/gds/sentosa_ec.gds:
+	$(call handoff_copy,$(TOP_FINAL_RESULTS)/6_final.gds,$@,$(HANDOFF_TOP_RUN))
+
+$(HANDOFF_DIR)/gds/ec_lane.gds:
+	$(call handoff_copy,$(LANE_RESULTS)/6_final.gds,$@,$(HANDOFF_LANE_RUN))
+
+$(HANDOFF_DIR)/netlist/sentosa_ec.v:
+	$(call handoff_copy,$(TOP_FINAL_RESULTS)/6_final.v,$@,$(HANDOFF_TOP_RUN))
+
+$(HANDOFF_DIR)/netlist/ec_lane.v:
+	$(call handoff_copy,$(LANE_RESULTS)/6_final.v,$@,$(HANDOFF_LANE_RUN))
+
+# PARASITICS
+$(HANDOFF_DIR)/spef/sentosa_ec_%.spef:
+	$(call handoff_copy,$(HANDOFF_TOP_PARASITICS)/$*.spef,$@,$(HANDOFF_TOP_RUN))
+
+$(HANDOFF_DIR)/spef/ec_lane_%.spef:
+	$(call handoff_copy,$(HANDOFF_LANE_PARASITICS)/$*.spef,$@,$(HANDOFF_LANE_RUN))
+
+# CONSTRAINTS
+# Each mode's file sources its neighbours. Integration gets them as one file a mode, with the
+# reasons beside the exceptions, and the timing views are written from the same file.
+$(HANDOFF_DIR)/sdc/sentosa_ec_%.sdc: $(HANDOFF_ROOT)/constraints/sentosa_ec_%.sdc
+	mkdir -p $(dir $@)
+	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/flatten_sdc.py $< $@
+	$(call handoff_note,$@,$(patsubst $(HANDOFF_ROOT)/%,%,$<) and the files it sources,commit)
+
+# TIMING VIEWS AND ABSTRACTS
+# One corner a session, since a session that holds several writes the slow clock-to-output
+# into every view. The driving cells are taken out of the mode's whole constraint set.
+# $(call handoff_view,design,results,constraints,corner,view name,libraries,parasitics,lef)
+define handoff_view
+mkdir -p $(HANDOFF_WORK)/views
+SCRIPTS_DIR=$(FLOW_HOME)/scripts PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(HANDOFF_WORK)/views \
+DESIGN_NAME=$(1) RESULTS_DIR=$(2) VIEWS_STAGE=6_final $(if $(3),VIEWS_SDC=$(3)) CORNERS=$(4) VIEWS_NAME=$(5) \
+$(handoff_library_key_$(4))='$(6)' VIEWS_SPEF=$(7) VIEWS_LEF=$(8) VIEWS_OPEN_LAYERS= VIEWS_DIR=$(HANDOFF_WORK)/views \
+$(VIEWS_RUN) $(VIEWS_SCRIPT) > $(HANDOFF_WORK)/views/$(5).log 2>&1 \
+  || { tail -20 $(HANDOFF_WORK)/views/$(5).log; echo "handoff: the session for $(5) failed"; exit 1; }
+endef
+
+# The top's views link the lane's own views, with which the top was routed.
+# $(call handoff_top_view,mode,corner)
+define handoff_top_view
+$(call handoff_view,sentosa_ec,$(TOP_FINAL_RESULTS),$(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc,$(2),sentosa_ec_$(1)_$(2),$(call handoff_top_libs,$(2)),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(2)).spef,)
+mkdir -p $(HANDOFF_DIR)/lib
+cp $(HANDOFF_WORK)/views/sentosa_ec_$(1)_$(2).lib $(HANDOFF_DIR)/lib/
+$(call handoff_note,$(HANDOFF_DIR)/lib/sentosa_ec_$(1)_$(2).lib,routed database; sdc/sentosa_ec_$(1).sdc without driving cells; sign-off extraction $(handoff_extraction_$(2)),$(HANDOFF_TOP_RUN))
+endef
+
+$(HANDOFF_DIR)/lib/sentosa_ec_func_a_%.lib: $(HANDOFF_DIR)/sdc/sentosa_ec_func_a.sdc
+	$(call handoff_top_view,func_a,$*)
+
+$(HANDOFF_DIR)/lib/sentosa_ec_func_b_%.lib: $(HANDOFF_DIR)/sdc/sentosa_ec_func_b.sdc
+	$(call handoff_top_view,func_b,$*)
+
+# The lane's views come from the constraint set that its flow wrote, which is already flat.
+$(HANDOFF_DIR)/lib/ec_lane_%.lib:
+	$(call handoff_view,ec_lane,$(LANE_RESULTS),,$*,ec_lane_$*,$(call handoff_lane_libs,$*),$(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$*).spef,)
+	mkdir -p $(dir $@)
+	cp $(HANDOFF_WORK)/views/ec_lane_$*.lib $@
+	$(call handoff_note,$@,routed database; func constraints as the lane flow wrote them without driving cells; sign-off extraction $(handoff_extraction_$*),$(HANDOFF_LANE_RUN))
+
+# Each abstract keeps TopMetal1 obstructed for the chip, so it differs from the lane's own
+# abstract, on which the top is routed.
+$(HANDOFF_DIR)/lef/sentosa_ec.lef: $(HANDOFF_DIR)/sdc/sentosa_ec_func_a.sdc
+	mkdir -p $(dir $@)
+	$(call handoff_view,sentosa_ec,$(TOP_FINAL_RESULTS),$<,slow,sentosa_ec_abstract,$(call handoff_top_libs,slow),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_slow).spef,$@)
+	$(call handoff_note,$@,routed database,$(HANDOFF_TOP_RUN))
+
+$(HANDOFF_DIR)/lef/ec_lane.lef:
+	mkdir -p $(dir $@)
+	$(call handoff_view,ec_lane,$(LANE_RESULTS),,slow,ec_lane_abstract,$(call handoff_lane_libs,slow),$(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_slow).spef,$@)
+	$(call handoff_note,$@,routed database,$(HANDOFF_LANE_RUN))
+
+# MANIFEST
+handoff-manifest:
+	@{ \
+	  echo "sentosa-ec hand-off views"; \
+	  echo; \
+	  echo "commit: $$(git -C $(HANDOFF_ROOT) rev-parse HEAD)"; \
+	  changed=$$(git -C $(HANDOFF_ROOT) status --porcelain | wc -l); \
+	  if [ $$changed -eq 0 ]; then echo "working tree: clean"; \
+	  else echo "working tree: dirty, $$changed files changed or new:"; \
+	    git -C $(HANDOFF_ROOT) status --porcelain | sed 's/^/  /'; fi; \
+	  echo "layouts: $(HANDOFF_TOP_RUN) from $(TOP_FINAL_RESULTS), $(HANDOFF_LANE_RUN) from $(LANE_RESULTS)"; \
+	  echo "parasitics: $(HANDOFF_TOP_PARASITICS), $(HANDOFF_LANE_PARASITICS)"; \
+	  echo "lane views linked by the top's views: $(LANE_FINAL_VIEWS)"; \
+	  echo "$$(cat $(HANDOFF_WORK)/check.status 2>/dev/null || echo 'views check: not run'), reports in work/check"; \
+	  echo; \
+	  printf '%-40s %12s  %-16s  %-8s  %s\n' file bytes sha256 run "made from"; \
+	  cat $(HANDOFF_WORK)/manifest/*.txt | sort | while IFS='|' read -r file origin run; do \
+	    printf '%-40s %12s  %-16s  %-8s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
+	      $$(sha256sum $(HANDOFF_DIR)/$$file | cut -c1-16) "$$run" "$$origin"; \
+	  done; \
+	} > $(HANDOFF_DIR)/MANIFEST.txt
+	@missing=0; for file in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)); do \
+	  grep -q "^$$file " $(HANDOFF_DIR)/MANIFEST.txt || { echo "handoff: $$file is not in the manifest"; missing=1; }; \
+	done; exit $$missing
+	@echo "handoff: $(HANDOFF_DIR)/MANIFEST.txt"
+
+# VIEWS CHECK
+# Each top view is timed at its ports inside a wrapper, on the port constraints of the flat
+# session, and held to flat timing of both routed netlists on sign-off's extraction.
+HANDOFF_CHECK_CORNERS ?= slow typ fast
+HANDOFF_CHECK_DIR = $(HANDOFF_WORK)/check
+HANDOFF_CHECK_STEMS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mode)_$(corner)))
+
+# The stem of a check's session is MODE_CORNER.
+handoff_corner_of = $(lastword $(subst _, ,$(1)))
+handoff_mode_of = $(patsubst %_$(call handoff_corner_of,$(1)),%,$(1))
+
+# $(call views_flat,folder,stem) times the flat design in the stem's mode and corner.
+define views_flat
+mkdir -p $(1)
+VIEWS_MODE=$(call handoff_mode_of,$(2)) VIEWS_CORNER=$(call handoff_corner_of,$(2)) VIEWS_REPORT=$(1)/$(2).flat.rpt \
+VIEWS_WRITTEN_SDC=$(1)/$(2).written.sdc VIEWS_LIBS='$(call handoff_flat_libs,$(call handoff_corner_of,$(2)))' \
+VIEWS_LEFS='$(HANDOFF_FLAT_LEFS)' VIEWS_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v VIEWS_LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
+VIEWS_TOP_SPEF=$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(call handoff_corner_of,$(2))).spef \
+VIEWS_LANE_SPEF=$(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$(call handoff_corner_of,$(2))).spef \
+VIEWS_MODE_SDC=$(HANDOFF_ROOT)/constraints/sentosa_ec_$(call handoff_mode_of,$(2)).sdc \
+$(VIEWS_RUN) $(HANDOFF_CHECK)/flat_ports.tcl > $(1)/$(2).flat.log 2>&1 \
+  || { tail -20 $(1)/$(2).flat.log; echo "views: the flat session for $(2) failed"; exit 1; }
+endef
+
+# $(call views_model,folder,stem,view) times a view at its ports in the stem's mode and corner.
+define views_model
+VIEWS_MODE=$(call handoff_mode_of,$(2)) VIEWS_CORNER=$(call handoff_corner_of,$(2)) VIEWS_REPORT=$(1)/$(2).model.rpt \
+VIEWS_LIBS='$(call handoff_cells,$(call handoff_corner_of,$(2))) $(3)' VIEWS_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v \
+VIEWS_PORT_SDC=$(1)/$(2).ports.sdc \
+$(VIEWS_RUN) $(HANDOFF_CHECK)/model_ports.tcl > $(1)/$(2).model.log 2>&1 \
+  || { tail -20 $(1)/$(2).model.log; echo "views: the session on the view for $(2) failed"; exit 1; }
+endef
+
+.PRECIOUS: $(HANDOFF_CHECK_DIR)/%.flat.rpt $(HANDOFF_CHECK_DIR)/%.ports.sdc
+
+$(HANDOFF_CHECK_DIR)/%.flat.rpt:
+	$(call views_flat,$(HANDOFF_CHECK_DIR),$*)
+
+$(HANDOFF_CHECK_DIR)/%.ports.sdc: $(HANDOFF_CHECK_DIR)/%.flat.rpt
+	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py ports --sdc $(HANDOFF_CHECK_DIR)/$*.written.sdc --output $@
+
+$(HANDOFF_CHECK_DIR)/wrapper.v:
+	mkdir -p $(dir $@)
+	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py wrapper --netlist $(TOP_FINAL_RESULTS)/6_final.v \
+	  --module sentosa_ec --output $@
+
+$(HANDOFF_CHECK_DIR)/%.model.rpt: $(HANDOFF_CHECK_DIR)/%.ports.sdc $(HANDOFF_CHECK_DIR)/wrapper.v $(HANDOFF_DIR)/lib/sentosa_ec_%.lib
+	$(call views_model,$(HANDOFF_CHECK_DIR),$*,$(HANDOFF_DIR)/lib/sentosa_ec_$*.lib)
+
+views-timing: $(foreach stem,$(HANDOFF_CHECK_STEMS),$(HANDOFF_CHECK_DIR)/$(stem).model.rpt)
+	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py timing --reports $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CHECK_CORNERS) > $(HANDOFF_CHECK_DIR)/timing.txt; status=$$?; cat $(HANDOFF_CHECK_DIR)/timing.txt; exit $$status
+
+# Both abstracts must block every layer up to TopMetal1 and leave TopMetal2 to the chip.
+HANDOFF_OBSTRUCTED = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+views-layout: $(HANDOFF_DIR)/lef/sentosa_ec.lef $(HANDOFF_DIR)/lef/ec_lane.lef
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(HANDOFF_DIR)/lef/sentosa_ec.lef \
+	  --def $(TOP_FINAL_RESULTS)/6_final.def --macro sentosa_ec --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
+	  > $(HANDOFF_CHECK_DIR)/layout_sentosa_ec.txt || status=1; \
+	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(HANDOFF_DIR)/lef/ec_lane.lef \
+	  --def $(LANE_RESULTS)/6_final.def --macro ec_lane --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
+	  > $(HANDOFF_CHECK_DIR)/layout_ec_lane.txt || status=1; \
+	cat $(HANDOFF_CHECK_DIR)/layout_sentosa_ec.txt $(HANDOFF_CHECK_DIR)/layout_ec_lane.txt; exit $$status
+
+views-check:
+	status=0; \
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) views-timing || status=1; \
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) views-layout || status=1; \
+	exit $$status
+
+# BROKEN COPIES
+# Each must fail the check for its own reason. The func_b views held to func_a flat timing at
+# the slow corner time the converter ports against clk_b. An abstract of the top with
+# clk_a moved one pin pitch north no longer matches the routed DEF, and the lane's own abstract,
+# on which the top is routed, leaves TopMetal1 open.
+HANDOFF_BAD_DIR = $(HANDOFF_WORK)/bad
+
+# $(call views_bad,name,expected line) runs one broken copy, whose check has written
+# $(HANDOFF_BAD_DIR)/name.txt and returned status in the shell variable status.
+define views_bad
+if [ $$status -eq 0 ]; then echo "views: the $(1) copy passed, see $(HANDOFF_BAD_DIR)/$(1).txt"; exit 1; fi; \
+if grep -qE '$(2)' $(HANDOFF_BAD_DIR)/$(1).txt; then grep -E '$(2)' $(HANDOFF_BAD_DIR)/$(1).txt | head -3; \
+  echo "views: the $(1) copy failed, as it must"; \
+else grep '^FAIL' $(HANDOFF_BAD_DIR)/$(1).txt | head -3; \
+  echo "views: the $(1) copy failed for another reason, see $(HANDOFF_BAD_DIR)/$(1).txt"; exit 1; fi
+endef
+
+handoff-bad: $(HANDOFF_CHECK_DIR)/func_a_slow.flat.rpt $(HANDOFF_CHECK_DIR)/func_a_slow.ports.sdc $(HANDOFF_CHECK_DIR)/wrapper.v \
+  $(HANDOFF_DIR)/lib/sentosa_ec_func_b_slow.lib $(HANDOFF_DIR)/lef/sentosa_ec.lef
+	rm -rf $(HANDOFF_BAD_DIR)
+	mkdir -p $(HANDOFF_BAD_DIR)/mode
+	cp $(HANDOFF_CHECK_DIR)/func_a_slow.flat.rpt $(HANDOFF_CHECK_DIR)/func_a_slow.written.sdc \
+	  $(HANDOFF_CHECK_DIR)/func_a_slow.ports.sdc $(HANDOFF_BAD_DIR)/mode
+	$(call views_model,$(HANDOFF_BAD_DIR)/mode,func_a_slow,$(HANDOFF_DIR)/lib/sentosa_ec_func_b_slow.lib)
+	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py timing --reports $(HANDOFF_BAD_DIR)/mode --modes func_a \
+	  --corners slow > $(HANDOFF_BAD_DIR)/mode.txt; status=$$?; \
+	  $(call views_bad,mode,^FAIL func_a slow converter .* is timed from clk_. to clk_b in the view)
+	perl -0pe 's/(PIN clk_a\n.*?RECT +\S+ +)(\S+)( +\S+ +)(\S+)/$$1 . ($$2 + 3.36) . $$3 . ($$4 + 3.36)/se' $(HANDOFF_DIR)/lef/sentosa_ec.lef \
+	  > $(HANDOFF_BAD_DIR)/sentosa_ec_moved_pin.lef
+	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(HANDOFF_BAD_DIR)/sentosa_ec_moved_pin.lef \
+	  --def $(TOP_FINAL_RESULTS)/6_final.def --macro sentosa_ec --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
+	  > $(HANDOFF_BAD_DIR)/pin.txt; status=$$?; \
+	  $(call views_bad,pin,^FAIL layout sentosa_ec: pin clk_a differs)
+	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(LANE_FINAL_VIEWS)/ec_lane.lef \
+	  --def $(LANE_RESULTS)/6_final.def --macro ec_lane --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
+	  > $(HANDOFF_BAD_DIR)/open.txt; status=$$?; \
+	  $(call views_bad,open,^FAIL layout ec_lane: TopMetal1 is not obstructed)
