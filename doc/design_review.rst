@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, its severity, the fix taken into the specification (or the reason for none) and the test or run that covers it. Later findings against the specification follow in the second table. A finding whose test or run does not exist yet says so in its last column.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, its severity, the fix taken into the specification (or the reason for none) and the test or run that covers it. Later findings against the specification follow in the second table. The last column names the test or run that covers each finding on the reference layout (top r7 on lane r2), and says so where a part of the failing case is not covered.
 
 Plan review
 -----------
@@ -19,67 +19,67 @@ Plan review
      - A lane grid of Metal1 rails and Metal5 straps feeds only the rails under the straps, because both layers are horizontal. About 4 of 38 rails are fed and the rest float, so grid, LVS and IR drop fail.
      - high
      - The lane grid has TopMetal1 vertical straps over its rows with via stacks down to Metal1, and Metal5 over the bank only. Its pins are on TopMetal1 at the top's strap pitch and offset. Metal4 straps were not taken, because the grid is limited to Metal5 and TopMetal1.
-     - Lane floorplan and grid (flow, lane level); sign-off grid and ir at 1% (not run yet).
+     - Lane sign-off grid, ir and lvs on lane r2: every rail connected, static IR drop 0.048% against 1%. The floorplan check in CI holds each level's grid to Metal1, Metal5 and TopMetal1.
    * - R2
      - A lane outline of 810 x 260 um holds 4,500 cells at about 85% density beside its bank, and the top then starts near 56%.
      - high
      - Each lane is sized from its own cell area at the block's density. The top outline is derived from its own cells, SRAMs and the lanes (see S3 for how the lanes are counted).
-     - Trial synthesis areas in runs/; scripts/check_floorplan.py (start utilization of each level).
+     - Trial synthesis areas (trial synthesis record). The floorplan check in CI gives 53.6% starting utilization at both levels of the r7 build, within 2 points of 52%, and fails on a lane whose rows are twice as long (``utilization-bad``).
    * - R3
      - Stepping the bulk delay when mu wraps needs two delay-line reads in one cycle (down) or repeats one (up). The 4-sample window holds wrong samples for 2 to 3 outputs, a residual burst about the size of the echo, and the LMS adapts on it.
      - high
      - The read distance is fixed between commits. An 8-sample window with a 4-of-8 select offset steps by one sample on a wrap, mu travels with its samples, the wrap has hysteresis, and the tracker asks for a new identification when the offset reaches its end.
-     - Testbench run with a drifting echo that wraps several times each way, against the model.
+     - Testbench run ``test=track``: the echo delay drifts through at least four window steps each way, the output is compared with the model, and the residual's peak is held to the larger of the model's own and half the received peak. Passes on the RTL and the netlists in sign-off (top r7).
    * - R4
      - A Gram basis of x[n-D], x[n-D-1], x[n-D-2] puts the echo peak on an outer tap, so the drift tracker sees full imbalance and walks away from an exact fit.
      - high
      - The basis is centred on the peak (x[n-D+1], x[n-D], x[n-D-1]) and the cubic term uses the centre sample, in the identification and in the live path.
-     - Model and testbench: a pure echo identifies onto w1, and the tracker settles at fractional delays of 0.3 and 0.7.
+     - Testbench runs ``test=ident`` (an echo at 40 samples is found at 40 and the committed taps match the model) and ``test=track`` (the tracker settles at fractional delays of 0.3 and 0.7, with mu and the taps compared with the model), in sign-off (top r7). The tracker settles where w0 and w2 balance, not at the best fit, which stays a known weakness.
    * - R5
      - A latch clock gate in the mux cannot be reset. A source that stops high with its gate open holds the mux output high, so no switch and no release of the core reset can follow.
      - high
      - Each mux side is an AND2 of its clock and a falling-edge enable flop that rst_n clears asynchronously.
-     - Switch simulation with a source stopped high and stopped low, and recovery by rst_n.
+     - Testbench run ``test=stop``: clk_a stopped high and clk_b stopped low, each recovered by rst_n, and clk_a stopped low and restarted (sign-off, top r7). clk_b stopped high is not run. The switch check (``make switch-check``, top r7) covers switches with both sources running.
    * - R6
      - Modes that leave out clk_a, clk_b or pclk leave the mux's synchronizers and enable flops unclocked, so check_setup is not clean in any mode.
      - high
      - Every mode creates all four clocks. The mode is set by case analysis on the mux enables, the test muxes and scan_mode.
-     - Sign-off constrained and exceptions checks in each mode, and the early sign-off run in CI.
+     - Sign-off constrained, sdc, crossings and exceptions in func_a, func_b and shift (top r7): no unclocked register and no unconstrained endpoint in any mode. The early sign-off in CI runs sdc, constrained and exceptions on the placed top in every mode.
    * - R7
      - presetn during an APB write clears the held address and data after the request has crossed, so the core writes 0 to the register at address 0. A write that has reached the core cannot be dropped whole.
      - high
      - The held data and both handshake halves are reset by rst_n only. presetn resets the transfer state machine. A write that reached the core takes effect and a read is discarded. A new transfer waits for an idle handshake.
-     - Testbench: presetn asserted in each cycle of a write and of a read, then an access in the first cycle after.
+     - Testbench run ``test=resets``: presetn asserted in each of the first 8 cycles of writes and reads, at two phases of pclk, then an access in the first cycle after. ``test=stop`` asserts presetn while a write waits for a stopped clock. Both pass in sign-off (top r7).
    * - R8
      - The lag search covers lags 0 to 127, but the live path places no echo shorter than D_min. A stronger leak below D_min wins the peak, and the shortest-echo figure counted the minimum bulk delay twice.
      - medium
      - The search covers 128 lags from D_min upward. The specification derives D_min and the lag of each tap from the pipeline.
-     - Testbench: echoes at D_min and D_min + 127, and a stronger leak below D_min that is ignored.
+     - Testbench run ``test=lag_edges``: echoes at D_MIN and D_MIN + 127, the second with a stronger leak below D_MIN that the search does not find (sign-off, top r7).
    * - R9
      - After a clock switch the kernel identified at one sample rate is applied at the other (a 390 ns echo is 40 samples at A and 30 at B), which about doubles the echo power at the output. A capture across the switch mixes both rates.
      - medium
      - A CLK_SEL write aborts capture and identification, forces the estimate to zero, and freezes the LMS and the tracker until the next commit.
-     - Testbench: a switch in each direction under live traffic with an identification running.
+     - Testbench run ``test=switch``: a switch in each direction under live traffic with an identification running, which is aborted with IDENT_ERROR and leaves FROZEN set until the next commit (sign-off, top r7).
    * - R10
      - irq is raised in the core, but no core-to-pclk crossing carries it or the core-in-reset state. The crossings check fails, and an access just after rst_n waits instead of ending with pslverr.
      - medium
      - Toggle synchronizers carry the commit and error events into sticky write-one-to-clear bits that drive irq. A level synchronizer carries core-in-reset, and pslverr is returned at once while it is set.
-     - Sign-off crossings; testbench access in the first cycle after each reset ends.
+     - Sign-off crossings in every mode (top r7: 97 crossings, none unlisted). Testbench run ``test=resets``, with an access in the first cycle after each reset ends.
    * - R11
      - If the selected source stops, a core access never completes, pready stays low and CLK_SEL cannot be rewritten, so the bus locks.
      - medium
      - A core access ends with pslverr after 32 pclk cycles. STATUS shows each mux side's enable, and rst_n is the recovery.
-     - Testbench: stop the selected clock, access a core register, read STATUS, recover.
+     - Testbench run ``test=stop``: with the selected clock stopped a core access ends with pslverr after 32 pclk cycles, STATUS is read and rst_n recovers (sign-off, top r7).
    * - R12
      - The live path needs 28 multipliers and 2 squarers every cycle. With the cubic-basis unit the top is about 26,000 cells, not 20,000, and the block about 41,000 at L = 3.
      - medium
      - The multiplier inventory is in the specification, the cell ceilings follow from it, and trial synthesis sets the planned size. L = 4 is taken only if it comes nearer the requirement.
-     - Trial synthesis cell counts per level in runs/.
+     - Trial synthesis cell counts per level (trial synthesis record), and sign-off size: 55,270 logic cells at the top (top r7) and 8,184 in each lane (lane r2). The requirement's 32,000 cells is still missed, as the README states.
    * - R13
      - The regions do not hold their macros. The capture RAMs side by side (833 um) exceed an 810 um column, u_delay (703 um) exceeds a 500 um strip, and about 700 lane nets would climb through the live path.
      - medium
      - The east column is at least 870 um wide, u_delay is placed across the strip boundary, a lane port column sits beside the lanes, and the lanes share one operand bus with one 64-bit result port each.
-     - scripts/check_floorplan.py in CI; global-route congestion map in the placement run record.
+     - The floorplan check in CI (macro keep-outs, channels and facing). Global-route congestion in the records of top r1 and top r2, and top r7 routed with no router violation and no DRC marker.
 
 Specification review
 --------------------
@@ -97,24 +97,24 @@ Specification review
      - presetn and rst_n were asserted asynchronously into pclk logic that they do not reset. If presetn falls just before a pclk edge during a write, the write enables collapse inside the setup window of CLK_SEL and of the held request, address and data. CLK_SEL can change, or a request can leave with a partly captured address. RTL simulation shows clean values.
      - high
      - Every pclk-domain register is reset synchronously, from two-stage pclk-synchronized copies of presetn and rst_n. The core domain and the clock mux keep asynchronous assertion. The synchronizer delay is counted in the minimum reset lengths.
-     - Testbench: presetn and rst_n asserted in each cycle of a transfer, CLK_SEL and the next access checked.
+     - Sign-off crossings (top r7) find rst_n and presetn reaching only their synchronizers. Testbench run ``test=resets`` asserts each reset in each of the first 8 cycles of a transfer and checks the registers and the next access. The original race lies in a setup window, which no simulation reproduces, so the structure is what covers it.
    * - S2
      - A fixed sum range of 897 samples suits lags 0 to 127. With the search starting at D_min, the longest lag reads reference samples from before the captured block (at lag D_min + 127 the first index is negative and wraps to the end of the RAM), so about 14 products pair rx with unrelated samples. The Gram build at the longest lag needs one more. The committed taps come out about 1.6% low.
      - medium
      - Every lag-search and Gram sum runs from n = D_min + 128 to 1,023.
-     - Testbench: identification with the echo at D_min + 127, taps compared with the model and with the least-squares solution.
+     - Testbench run ``test=lag_edges``: identification with the echo at D_MIN + 127, with the found delay and the committed taps compared with the model (sign-off, top r7). No test compares the taps with an independent least-squares solution.
    * - S3
      - The lane outlines were counted as occupied at the top while each lane was itself sized at 52%, so the lanes' area was derated twice and the flat starting utilization came out near 38%.
      - medium
      - The top's 52% counts the lanes' cells and banks, not their outlines. The core size, the west strip and the east column are derived again from the trial synthesis areas.
-     - scripts/check_floorplan.py (flat starting utilization); floorplan derivation in the specification.
+     - The floorplan check in CI counts each lane by its cells and bank (53.6% at the top of the r7 build). The derivation is in the specification's floorplan.
    * - S4
      - A core write that ends with pslverr after the 32-cycle time-out, with the core clock stopped, can still take effect when the clock returns, because the request and its data are still held. A late acknowledge could also complete a later access.
      - medium
      - A timed-out write may take effect once, when the core clock returns. Its request and data stay held until acknowledged, and later core accesses end with pslverr until the handshake is idle again or rst_n clears it.
-     - Testbench: write with the selected clock stopped, restart the clock, check the register and the next access.
+     - Testbench run ``test=stop``: a write with clk_a stopped times out, the read behind it ends with pslverr, and the write takes effect once the clock returns (sign-off, top r7).
    * - S5
      - With rst_n held for two pclk cycles, CTRL.CLK_SEL (reset through the pclk copy of rst_n) can clear after both mux sides have left their own resets. If the block was running on clk_b, side A can leave reset seeing the new select while side B still sees the old one, both sides being off, and both turn on together while the core reset is being released. The four-state reset check showed the mux enables unknown after such a reset.
      - high
      - The minimum low time of rst_n is four pclk cycles (160 ns) with pclk running, derived from the latest CLK_SEL clear (120 ns) plus two edges of the slower source in the select synchronizers.
-     - make xcheck (four-state reset check at the minimum length); testbench reset runs at the minimum length.
+     - The four-state reset check with rst_n at its 160 ns minimum, on the RTL in CI (``make xcheck``) and on the routed netlists of top r7 and lane r2 (``make xcheck-final``). The testbench's reset runs use the same minimum lengths.

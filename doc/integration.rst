@@ -1,49 +1,257 @@
 Integration notes
 =================
 
-These notes are for placing sentosa-ec on the amplifier die. The ports, registers and reset rules are in the interface specification, and the floorplan, power grid and clock tree are derived in the specification.
+sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The reference layout is top r7, built on lane r2.
 
-Outline and pins
-----------------
+Outline
+-------
 
-The block is a rectangle with a 1.5:1 aspect, its long side on the west. The die and core figures of the present floorplan are in the run record of the top placement (runs/top_l3.rst).
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - origin
+     - (0, 0) at the die's lower-left corner, orientation N
+   * - die
+     - 1484.16 x 2226.24 um (3.304 mm2), height over width 1.500, long side west
+   * - core
+     - (9.60, 11.34) to (1474.56, 2211.30), 1464.96 x 2199.96 um
+   * - signal routing inside the block
+     - Metal1 to Metal5
+   * - supply straps and supply pins
+     - TopMetal1
+   * - free for the chip over the block
+     - TopMetal2
+
+Pins
+----
+
+Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r7.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
-     - layer and pitch
-   * - west
-     - clk_a, clk_b and the converter buses, in the converter macro's order
-     - Metal3, 3.36 um, centred at y = 1331 um, 0.6 of the core's height above its south edge
-   * - north
-     - pclk, presetn, rst_n and the APB bus, irq
-     - Metal2, 3.84 um
-   * - south
-     - scan_clk, scan_mode, scan_en, scan_in, scan_out
-     - Metal2, 3.84 um
+     - first centre
+     - pitch
+     - last centre
+     - order, from the first
+   * - west (x = 0)
+     - Metal3
+     - 81
+     - y = 1196.58 um
+     - 3.36 um
+     - y = 1465.38 um
+     - converter macro order, south to north (below)
+   * - north (y = 2226.24)
+     - Metal2
+     - 85
+     - x = 29.28 um
+     - 3.84 um
+     - x = 351.84 um
+     - pclk, presetn, rst_n, paddr[0] to paddr[11], psel, penable, pwrite, pwdata[0] to pwdata[31], prdata[0] to prdata[31], pready, pslverr, irq, west to east
+   * - south (y = 0)
+     - Metal2
+     - 19
+     - x = 272.16 um
+     - 3.84 um
+     - x = 341.28 um
+     - scan_clk, scan_mode, scan_en, scan_in[0] to scan_in[7], scan_out[0] to scan_out[7], west to east
 
-The converter pin order is inherited from the converter macro and must not be changed at the chip level: from south to north, for k = 0 to 13, cv_ref_i[k], cv_rx_i[k] and cv_out_i[k] (the inputs only for k < 12), then cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a and clk_b, then the Q bits in the same pattern.
+The west group is centred at y = 1330.98 um, 0.6 of the core's height above its south edge, near the placed live path. The order is inherited from the converter macro and must not change at the chip level. From south to north it is:
 
-Signals use Metal1 to Metal5 inside the block. TopMetal1 carries the block's supply straps and pins. TopMetal2 is free for the chip.
+1. for k = 0 to 13: cv_ref_i[k], cv_rx_i[k], cv_out_i[k], with the two inputs only for k < 12,
+2. cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a, clk_b,
+3. the Q bits in the pattern of step 1.
+
+Pin n from the south (n = 0 to 80) therefore lies at y = 1196.58 + 3.36 n um. For example cv_out_i[13] is pin 37 (y = 1320.90), clk_a pin 41 (y = 1334.34), clk_b pin 42 (y = 1337.70) and cv_ref_q[0] pin 43 (y = 1341.06).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins are the TopMetal1 straps, 2.2 um wide, alternating VDD and VSS at a pitch of 75.6 um per net pair (VDD and VSS 37.8 um apart). The chip must feed them from horizontal TopMetal2 straps with vias at each crossing. Sign-off assumes TopMetal2 straps every 151.2 um for each net, VDD at y = 37.8 um plus multiples of 151.2 um and VSS at y = 113.4 um plus multiples of 151.2 um, measured from the die's lower edge, and takes every crossing as a feed point. The block's share of the 3% static IR drop is 2% at the top level and 1% inside each lane, so the chip's own drop to the TopMetal2 straps is not part of it.
+The block takes one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the slow corner). The SRAMs' array supply joins VDD inside the block. The supply pins are vertical TopMetal1 straps:
 
-The SRAMs' array supply (VDDARRAY) joins VDD inside the block.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - net
+     - width
+     - centres (x)
+     - count
+   * - VDD
+     - 2.2 um
+     - 83.7 um + 75.6 k um, up to 1444.5 um
+     - 19
+   * - VSS
+     - 2.2 um
+     - 121.5 um + 75.6 k um, up to 1406.7 um
+     - 18
 
-clk_a (102.4 MHz) and clk_b (76.8 MHz) come from the converter's synthesizers, on the west edge beside the converter buses. The converter buses are timed at the pins against the source clock's edge at the pin, in the mode that the clock belongs to. pclk (25 MHz) comes from the housekeeping controller and is asynchronous to both. scan_clk (20 MHz) comes from the test controller and is used only with scan_mode high.
+VDD and VSS alternate 37.8 um apart. A short VDD strap at x = 1041.14 um (y = 1859.13 to 2211.52 um) runs between the two capture RAMs. West of the lanes (x below 664.8 um) each strap runs the full height of the die. The three lanes occupy x = 664.8 to 1474.56 um and y = 11.34 to 483.84, 523.74 to 996.24 and 1036.14 to 1508.64 um. Over them the straps continue as the block's own wires on the lanes' TopMetal1 pins, but the block's supply pins there cover only the channels between the lanes (y = 487.12 to 520.46 and 999.52 to 1032.86 um) and the part north of y = 1511.92 um.
 
-rst_n must stay low for at least four pclk cycles with pclk running, and presetn for at least two. scan_mode holds both inactive. The block switches its core clock only on a CTRL.CLK_SEL write.
+The chip feeds the grid from horizontal TopMetal2 straps with a via at each crossing. Sign-off assumed one TopMetal2 strap of each net every 151.2 um, which is two TopMetal1 pitches:
 
-Clock switch
-------------
+- VDD at y = 37.8 um + 151.2 k um (15 straps, up to 2154.6 um),
+- VSS at y = 113.4 um + 151.2 k um (14 straps, up to 2079.0 um).
+
+It took each crossing as an ideal supply, 287 for VDD and 252 for VSS. Of these, 99 VDD and 90 VSS crossings lie over the lanes, where the TopMetal1 straps are drawn in the GDS and DEF but are not pins. A chip that feeds only at the block's pins feeds 188 and 162 points, which sign-off has not analysed.
+
+The requirement allows 3% static IR drop per rail. The block shares it out as 2% at the top level and 1% inside each lane, because the drops of the two levels add. The chip's own drop down to its TopMetal2 straps is outside this share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD drop
+     - VSS drop
+     - run
+   * - top
+     - 2%
+     - 1.27 mV (0.106%)
+     - 1.79 mV (0.149%)
+     - top r7
+   * - lane
+     - 1%
+     - 0.46 mV (0.038%)
+     - 0.57 mV (0.048%)
+     - lane r2
+
+The drops are static, at the typical corner, for 79.7 mW in the sustained workload (test=workload, func_a). The worst top-level points lie at the west edge (x = 12 um) among the converter pins, where the Metal1 rails run 72 um (VDD) and 109 um (VSS) to their first strap.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - clk_a
+     - converter synthesizer A
+     - 102.4 MHz
+     - 9.765625 ns
+     - 0.293 ns (3%)
+     - 0.05 ns
+   * - clk_b
+     - converter synthesizer B
+     - 76.8 MHz
+     - 13.0208333 ns
+     - 0.391 ns (3%)
+     - 0.05 ns
+   * - pclk
+     - housekeeping controller
+     - 25 MHz
+     - 40 ns
+     - 1.2 ns (3%)
+     - 0.05 ns
+   * - scan_clk
+     - test controller
+     - 20 MHz
+     - 50 ns
+     - 1.5 ns (3%)
+     - 0.05 ns
+
+The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. Their half-cycle paths keep 4.06 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.51 ns high at a lane's clock pin) keeps 4.43 ns (sign-off, top r7). Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
+
+The converter buses are timed at the block's pins, against the edge of the selected clock at the block's own clk_a or clk_b pin. Any skew between the converter macro's clock and that pin is the chip's to close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - mode A (clk_a)
+     - mode B (clk_b)
+   * - converter inputs, valid after the clock edge
+     - 0.5 to 3.906 ns
+     - 0.5 to 5.208 ns
+   * - converter outputs, required before the next edge
+     - 4.395 ns
+     - 5.859 ns
+
+APB inputs and outputs take 20 ns of pclk, and the scan ports 25 ns of scan_clk. Inputs are driven by an sg13g2_buf_4 in the constraints, and each output is loaded with 20 fF.
+
+Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (top r7, 5,895 clock pins, late arrival with the 5% derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - insertion (ns)
+     - skew (ns)
+   * - func_a, from clk_a
+     - slow
+     - 2.275 to 2.491
+     - 0.216
+   * - func_a, from clk_a
+     - fast
+     - 0.969 to 1.114
+     - 0.145
+   * - func_b, from clk_b
+     - slow
+     - 2.286 to 2.502
+     - 0.216
+   * - func_b, from clk_b
+     - fast
+     - 0.978 to 1.123
+     - 0.145
+
+The limits are 2.7 ns of insertion and 0.6 ns of skew, mux included.
+
+Selecting the core clock
+------------------------
+
+After rst_n both mux sides are off and CTRL.CLK_SEL is 0, so clk_a is selected and its side turns on within 3.5 of its periods once it runs. Software switches by writing CTRL.CLK_SEL:
+
+1. The CTRL write changes CLK_SEL at the end of its setup phase.
+2. The old side turns its gate off at a falling edge of the old source, and the new side turns on at a falling edge of the new one, each after two-stage synchronizers. clk_core stays low in between.
+3. The switch completes within 86.3 ns (6.6 cycles of clk_b) by analysis. Software polls STATUS until only the new side's bit is set.
+
+The block holds a CTRL write that would change CLK_SEL again within 8 pclk cycles with wait states, so changes cannot come closer than the interlock needs. A change of CLK_SEL aborts a capture or identification, forces the estimate to zero (the output is then sat14(4 rx)) and freezes the LMS and the drift tracker until the next commit. Samples presented while clk_core is stopped are not taken.
+
+Both sources must run for the whole switch. A side whose source has stopped cannot turn off, the switch then never finishes, and core accesses end with pslverr after 32 pclk cycles. rst_n is the recovery, after which CLK_SEL may select whichever source runs.
+
+Resets
+------
+
+rst_n resets the whole block and presetn only the APB transfer state machine. Both are asynchronous and active low. They enter only reset synchronizers, so the chip's reset distribution needs no timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - condition
+   * - rst_n
+     - 4 pclk cycles (160 ns)
+     - pclk running
+   * - presetn
+     - 2 pclk cycles (80 ns)
+     - pclk running
+
+The rst_n length covers the latest clear of CLK_SEL through the pclk reset copy (120 ns) and two edges of the slower source in the mux's select synchronizers. While rst_n is low both mux sides are off and clk_core does not run. scan_mode holds both resets inactive.
+
+What the chip must guarantee
+----------------------------
+
+- clk_a and clk_b no faster than 102.4 MHz and 76.8 MHz, at 50% duty, with their jitter inside the setup uncertainty.
+- Both sample clocks running from a CLK_SEL write until STATUS shows the new side on.
+- rst_n low for at least 4 pclk cycles and presetn for at least 2, with pclk running.
+- scan_mode and scan_en low in functional operation. Both functional modes are timed with them held at 0.
+- scan_clk running only while scan_mode is high, and scan_mode static for the whole of a test. rst_n is asserted after a test, because every scanned register then holds shift data.
+- TopMetal2 supply straps at the pitch and offsets above, with a via at each crossing of a TopMetal1 strap.
+- TopMetal2 is the only layer the chip routes over the block.
+
+Clock switch results
+--------------------
 
 The switch was simulated on the routed top (run top r7) with delays from its layout at the slow and fast corners, six times in each direction, while converter samples flowed and the output ran (``make switch-check``). The sources are ideal 50% clocks. The limit for a phase is the shortest phase of clk_a at the same point before the first switch, since the rise and fall delays of the mux path differ by up to 68 ps. The switch time counts cycles of clk_b from the pclk edge that ends the CTRL write to the first rising edge of the new source at the measured point.
 
@@ -86,32 +294,160 @@ The switch was simulated on the routed top (run top r7) with delays from its lay
      - 3.86
      - 4.02
 
-No phase around a switch was shorter than the source's own, and every switch completed within 4.07 cycles of clk_b, against 8.
+No phase around a switch was shorter than the source's own, and every switch completed within 4.07 cycles of clk_b, against 8. The testbench's switch run, with 18 switches at random phases, gave at most 5 cycles of the slower clock (sign-off, top r7).
 
-Test
+Timing exceptions
+-----------------
+
+The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the three modes, each with a reason and each matching paths, and 406 excepted endpoints (top r7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - modes
+     - exception
+     - paths
+     - reason
+     - covered by
+   * - func_a, func_b
+     - ``set_case_analysis 0`` on scan_mode and scan_en
+     - every path through the test muxes, the scan flops' SCE and the clock gates' test enable
+     - functional operation has both held low by the chip
+     - chip requirement; every testbench run holds both low
+   * - func_a
+     - ``set_case_analysis`` 1 on ``u_clk_mux/u_gate_a/B``, 0 on ``u_clk_mux/u_gate_b/B``
+     - clk_b's path through the mux to clk_core
+     - the mux's steady state with clk_a selected
+     - the switch check and the testbench's switch run cover the change between the two steady states
+   * - func_b
+     - ``set_case_analysis`` 0 on ``u_gate_a/B``, 1 on ``u_gate_b/B``
+     - clk_a's path through the mux to clk_core
+     - the mux's steady state with clk_b selected
+     - as for func_a
+   * - shift
+     - ``set_case_analysis 1`` on scan_mode
+     - the functional clocks' paths through the test muxes
+     - scan mode hands clk_core and clk_apb to scan_clk
+     - scan check (top r7)
+   * - func_a, func_b
+     - ``set_disable_timing -from CLK -to SCD`` on every scan flop
+     - every chain hop, inside clk_a (or clk_b), inside pclk and between them
+     - the timer ignores scan_en in the SCD check, and with scan_en held low no hop carries data
+     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, top r7). Every hop is timed in shift (+3.580 ns setup, +0.183 ns hold, top r7) and shifted by the scan check
+   * - all
+     - bound on paths from rst_n and presetn
+     - the ports into the reset synchronizers
+     - asynchronous inputs whose release is bounded, not clocked
+     - sign-off crossings (reset scheme in func_a and func_b); testbench resets and stop runs
+   * - all
+     - bound to ``u_clk_mux/u_select_?/stage1*/D``
+     - CTRL.CLK_SEL (APB clock) into each mux side (clk_a, clk_b)
+     - two-stage select synchronizer
+     - sign-off crossings; switch check
+   * - all
+     - bound to ``u_clk_mux/u_feedback_?/stage1*/D``
+     - each side's enable into the other side (clk_a to clk_b and back)
+     - two-stage feedback synchronizer
+     - sign-off crossings; switch check
+   * - all
+     - bound to ``u_sync_clk_a_on/stage1*/D``, ``u_sync_clk_b_on/stage1*/D``
+     - the mux enables into the APB clock for STATUS
+     - two-stage synchronizers
+     - sign-off crossings; testbench stop run
+   * - func_a, func_b
+     - bound to ``u_sync_clk_sel/stage1*/D``
+     - CLK_SEL (pclk) into the core clock, for the mode change
+     - two-stage synchronizer
+     - sign-off crossings; testbench switch run
+   * - func_a, func_b
+     - bound to ``u_handshake_core/u_req/stage1*/D``
+     - the request, pclk to the core clock
+     - two-stage synchronizer of the four-phase handshake
+     - sign-off crossings; every testbench run that reaches a core register
+   * - func_a, func_b
+     - bound from ``u_handshake_pclk/req_write*``, ``req_addr*``, ``req_wdata*`` to the core clock
+     - held address, data and direction
+     - held from the request until the next start, and taken only on the synchronized request
+     - sign-off crossings (qualified); testbench resets and apb_errors runs
+   * - func_a, func_b
+     - bound to ``u_handshake_pclk/u_ack/stage1*/D``
+     - the acknowledge, core clock to pclk
+     - two-stage synchronizer
+     - sign-off crossings
+   * - func_a, func_b
+     - bound from ``u_handshake_core/ack_rdata*``, ``ack_error*`` to pclk
+     - held read data and error flag
+     - held with the acknowledge until the request falls
+     - sign-off crossings (qualified); testbench register reads
+   * - func_a, func_b
+     - bound to the ``stage1`` of ``u_event_commit``, ``u_event_track_limit`` and ``u_event_ident_error``
+     - event toggles, core clock to pclk
+     - toggle synchronizers, each level held 16 core cycles
+     - sign-off crossings; testbench ident and track runs (interrupts)
+   * - func_a, func_b
+     - bound to ``u_sync_core_reset/stage1*/D``
+     - core-in-reset level into pclk
+     - two-stage synchronizer for STATUS.CORE_RESET and the bus timeout
+     - sign-off crossings; testbench resets run
+
+Apart from the case analysis that sets each mode and the scan arcs, every exception lies between two clocks, or between an asynchronous port and a clock. In shift, where the core and the APB registers share scan_clk, the handshake and event paths are timed as ordinary paths with no exception. The lane's func mode holds only its scan_en at 0 by case analysis, and its shift mode has no exception.
+
+Scan
 ----
 
-With scan_mode high the core and the APB registers run on scan_clk, and scan_en selects shift. The block has 8 chains between scan_in[k] and scan_out[k]. The clock mux's own synchronizers and enable flops are not on any chain.
+With scan_mode high the core and the APB registers run on scan_clk, and scan_en selects shift. The block has 8 chains, chain k from scan_in[k] to scan_out[k], each ending in a buffer beside its scan_out pin. Each lane's 512 flops form one segment that ends one of the last three chains. The 14 flops of the clock mux run on clk_a and clk_b and are on no chain, and no chain ends on a synchronizer's first stage. The flops are ordered by the clock that reaches them in func_a, the 154 APB-domain flops first, so the chains cross between the two domains at one link only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - own flops
+     - lane segment, at the end
+     - length
+   * - 0 to 4
+     - 755 each
+     -
+     - 755
+   * - 5
+     - 243
+     - u_lane0 (512)
+     - 755
+   * - 6
+     - 243
+     - u_lane1 (512)
+     - 755
+   * - 7
+     - 245
+     - u_lane2 (512)
+     - 757
+
+These are the figures of the scan check on top r7 (``make scan-check``), in which every chain returned its pattern exactly, 4,506 scan flops in all. Each chain has an even number of inverting links, so data leaves a chain as it entered.
+
+scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.580 ns of setup (slow) and +0.183 ns of hold (fast) in sign-off of top r7.
 
 Hand-off views
 --------------
 
-``make signoff`` writes these views of the routed top under ``build/flow/sentosa_ec/l3_final``:
+``make handoff`` builds the hand-off into ``build/handoff/`` from the routed databases of both levels and sign-off's extraction of them, and writes ``MANIFEST.txt`` beside the files. The manifest names the commit, the runs the layouts come from, and each file's size, checksum and origin.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout, with the lanes merged in
-     - ``results/ihp-sg13g2/sentosa_ec/base/6_final.gds``
-   * - netlist and DEF
-     - ``results/ihp-sg13g2/sentosa_ec/base/6_final.v``, ``6_final.def``
-   * - LEF abstract
-     - ``views_final/sentosa_ec.lef``
-   * - timing views of func_a at the slow, typical and fast corners
-     - ``views_final/sentosa_ec_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - parasitics of each corner, as sign-off extracts them
-     - ``build/signoff/sentosa_ec/parasitics/*.spef``
+     - files
+   * - GDS of the top with the lanes merged, and of the lane
+     - ``gds/sentosa_ec.gds``, ``gds/ec_lane.gds``
+   * - LEF abstracts, with every layer up to TopMetal1 obstructed and TopMetal2 left free
+     - ``lef/sentosa_ec.lef``, ``lef/ec_lane.lef``
+   * - Liberty of the top for func_a and func_b at the slow, typical and fast corners, and of the lane
+     - ``lib/sentosa_ec_func_a_slow.lib`` and so on for ``func_b`` and ``typ`` and ``fast``; ``lib/ec_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - final netlists
+     - ``netlist/sentosa_ec.v``, ``netlist/ec_lane.v``
+   * - SPEF per corner, as sign-off extracts it
+     - ``spef/sentosa_ec_slow_1p08V_125C.spef``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``, and the same for ``ec_lane``
+   * - constraints of func_a, func_b and shift, each as one file with its reasons
+     - ``sdc/sentosa_ec_func_a.sdc``, ``sdc/sentosa_ec_func_b.sdc``, ``sdc/sentosa_ec_shift.sdc``
 
-The constraints of each mode are in ``constraints/``, and every exception there has its reason beside it. The lane's netlist, GDS and views are under ``build/flow/ec_lane/base`` in the same layout. The timing views carry func_a only: a chip that runs in mode B times the block with the func_b constraints on the netlist and SPEF.
+Each Liberty view is written from the routed database in a session of its own, one corner a session, from the mode's constraints without the clock ports' driving cell. The top's views link the lane's own views, with which the top was routed. The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner, as in sign-off.
+
+A views check runs with the hand-off. It times each Liberty view of the top at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. It also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict.

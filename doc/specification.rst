@@ -93,33 +93,133 @@ The capture RAMs bound the cycle. With 9.766 ns, 0.293 ns of uncertainty, 5% OCV
 Floorplan
 ---------
 
-The outline is a rectangle with a 1.5:1 aspect, long side west, at 52% starting utilization. All converter buses and both sample clocks sit on the west edge in the converter macro's pin order, APB on the north edge and scan on the south edge.
+The outline is a rectangle with a 1.5:1 aspect, long side west, at 52% starting utilization. All converter buses and both sample clocks sit on the west edge in the converter macro's pin order, APB on the north edge and scan on the south edge. The figures below are those of the reference layout, top r7 on lane r2. Coordinates are in um from the lower-left corner of each level's die.
+
+Outline
+~~~~~~~
 
 Starting utilization counts placed standard cells and macros over the core area, the same way at each level. At the top, each lane is counted by its own cells and bank, not by its outline, because the lane's outline is itself sized at the block's density and would otherwise be derated twice. The top core area is therefore
 
    A_core = (A_top_cells + A_sram_top + L x (A_lane_cells + A_bank)) / 0.52
 
-and the lane outline is (A_lane_cells + A_bank) / 0.52 with the bank along its north edge. The measured areas, the resulting core and die, and the strip and column widths derived from them are in the trial-synthesis and floorplan run records in runs/.
+and the lane's core is (A_lane_cells + A_bank) / 0.52.
 
-The regions follow the data flow:
+The lane comes first, because the top counts it:
 
-- West strip: the live path, with its input and output registers along the converter pin group and the clock mux at the clk_a and clk_b pins.
-- u_delay across the strip's east boundary, north of the live path, pins facing south into the window registers.
-- East column: the lanes stacked against the east edge in the south with 40 um channels, u_cap_ref and u_cap_rx side by side against the north edge with pins facing south, and the sequencer, cubic-basis unit, peak search and solver between them.
-- Lane port column against the lanes' west edges: operand bus drivers, command and result registers and the bank mux, with room for the lane buses so that they do not cross the live path.
-- North-west: the APB register file and the pclk half of the handshake, under the APB pins.
+- Its width is set by the bank, 784.48 um plus a 7.68 um row halo on each side, which rounds up to 800.16 um (1,667 sites of 0.48 um).
+- Its cells (8,464, 99,983 um2, trial synthesis) and bank (93,181 um2) need 371,469 um2 at 52%, which is 464.2 um of height, or 123 rows of 3.78 um (464.94 um).
+- 4.80 um (10 sites) on each side and one row (3.78 um) above and below give the die, 809.76 x 472.50 um.
 
-The converter pin order interleaves the three sample buses bit by bit (south to north: for k = 0 to 13, cv_ref_i[k], cv_rx_i[k], cv_out_i[k], the inputs only for k < 12, then cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a, clk_b, then the Q bits in the same pattern). Every live datapath therefore starts and ends on the west edge, and only the live path has a fixed latency. Capture writes and reads, lane operands and results are pipelined across the die.
+The top is then sized from its own synthesis on the lane's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - top cells (57,145 as synthesized)
+     - 719,388
+   * - u_cap_ref, u_cap_rx (416.64 x 336.46 each) and u_delay (702.83 x 136.97)
+     - 376,632
+   * - three lanes, cells and bank
+     - 3 x 193,164 = 579,492
+   * - counted area
+     - 1,675,512
+   * - core at 52%
+     - 3,222,138
+
+At 1.5:1 that core is 1465.6 x 2198.5 um. On the site and row grid it becomes 1464.96 x 2199.96 um (3,052 sites by 582 rows, 52.0%), placed at (9.60, 11.34). The die adds 9.60 um (20 sites) on the east and west and 11.34 um (3 rows) below, and its height is 1.5 times its width, 1484.16 x 2226.24 um, which leaves 14.94 um above the core.
+
+The outline is held fixed in the flow, because a few cells more or less would move the east edge, and with it the lanes and every TopMetal1 strap, by a site. The frozen RTL starts at 53.6% at both levels (floorplan check on the placed top and lane of the r7 build). The specification's limit on die area is what 52% gives for the frozen RTL, 3,405,000 um2 at the top and 394,400 um2 in the lane, and the present outline is inside both.
+
+Regions
+~~~~~~~
+
+The regions follow the data flow. No placement region is fenced: the macros, the pins and timing-driven placement at a target density of 0.62 draw each group of cells to its place.
+
+- East column: max(870, 2 x 416.64 + 36, 809.76) = 870 um wide, from x = 604.56 to the core's east edge at 1474.56. The plan's 870 um minimum sets it, just above the 869.28 um that the two capture RAMs need side by side with a 36 um gap, and it holds a lane (809.76 um).
+- West strip: the remaining 594.96 um, from x = 9.60 to 604.56, holding the live path with its input and output registers along the converter pin group and the clock mux at the clk_a and clk_b pins. The live path's centre lies at y = 1240 um in the routed top r7, 91 um below the converter group's centre (1330.98 um).
+- Lanes: stacked in R0 against the east edge from the south, at x = 664.80 and y = 11.34, 523.74 and 1036.14, so the stack ends at y = 1508.64. The 40 um channels come out 39.90 um on the 0.42 um grid. Their ports face west.
+- Lane port column: the 60.24 um of the column west of the lanes and the east side of the strip, for the operand bus drivers, the command and result registers and the bank mux. The lane buses then do not cross the live path.
+- Capture RAMs: u_cap_ref at x = 604.32 (the strip boundary on the 0.48 um grid) and u_cap_rx against the east edge at x = 1057.92, 36.96 um apart, both at y = 1874.46 in R0 with their pins facing south.
+- Delay line: u_delay in R0 across the strip's boundary, 35% of its width west of it, from (358.56, 1618.68) to (1061.39, 1755.65), with its pins facing south into the window registers. The channel under it is 110.04 um, because its pins east of the boundary face the lane stack, which closes that channel to the east. Centred on the boundary over a 40 um channel, global routing overflowed by 4,808 tracks (top r2). 118.81 um remain between it and the capture RAMs.
+- Identification band: x = 1061.39 to 1474.56 between the lanes and the capture RAMs, for the sequencer, cubic-basis unit, peak search and solver.
+- North-west: the APB register file and the pclk half of the handshake, under the APB pins, which start about 20 um east of the core's west edge.
+
+Every macro has a keep-out of 7.68 um (16 sites) east and west and 7.56 um (2 rows) north and south, and rows are cut by the same amounts. A 40 um channel therefore keeps 24.8 um of rows between two keep-outs. The lane has the same keep-outs around its bank, which lies at (12.48, 349.94) in R0 against the north edge of its core, so 89 rows remain below it.
+
+The converter pin order interleaves the three sample buses bit by bit (south to north: for k = 0 to 13, cv_ref_i[k], cv_rx_i[k], cv_out_i[k], the inputs only for k < 12, then cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a, clk_b, then the Q bits in the same pattern). Every live datapath therefore starts and ends on the west edge, and only the live path has a fixed latency. Capture writes and reads, lane operands and results are pipelined across the die. The pins' positions are given in the integration notes.
 
 Power grid
 ----------
 
-There is one supply pair, VDD and VSS. The grid is Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical straps, with the pins on TopMetal1. TopMetal2 belongs to the chip. Metal1 and Metal5 run the same way, so the rails are fed from the TopMetal1 straps through via stacks, and the Metal5 straps serve the SRAMs by crossing their vertical Metal4 supply pins. Each lane has the same layers (Metal1 rails, TopMetal1 straps over its rows, Metal5 over its bank), with its pins on TopMetal1 at the top's strap pitch and offset, so the top's straps run on over the lane's pins. The static IR-drop limit of 3% per rail is shared out as 2% at the top and 1% in the lane, because the drops of the two levels add. The chip feeds the grid where its TopMetal2 straps cross the TopMetal1 pins, at the pitch given in the integration notes.
+There is one supply pair, VDD and VSS. The grid is Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical straps, with the pins on TopMetal1. TopMetal2 belongs to the chip. Metal1 and Metal5 run the same way, so the rails are fed from the TopMetal1 straps through via stacks, and the Metal5 straps serve the SRAMs by crossing their vertical Metal4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - Metal1
+     - follow-pin rails on every row
+     - 0.44 um
+     - 3.78 um (row)
+   * - Metal5
+     - over each SRAM, with a 2 um halo, joined to its Metal4 supply pins and to TopMetal1
+     - 2.0 um
+     - 10 um, first strap 3 um in
+   * - TopMetal1
+     - vertical straps over the whole core, the supply pins
+     - 2.2 um
+     - 75.6 um per net, VDD and VSS 37.8 um apart
+
+Each lane has the same layers (Metal1 rails, TopMetal1 straps over its rows, Metal5 over its bank). The lane's first VDD strap lies 18.9 um from its core edge, so at the lanes' position its straps fall on the top's pitch. The top takes its strap offset from the first lane's VDD pin, which puts VDD at x = 83.7 + 75.6 k um. Its straps stop short of each lane, and a strap of the top's own net runs over each lane pin and 5 um past the lane's north and south edges, where it meets the top's straps.
+
+The static IR-drop limit of 3% per rail is shared out as 2% at the top and 1% in the lane, because the drops of the two levels add. The chip feeds the grid where its TopMetal2 straps cross the TopMetal1 straps, one strap of each net every 151.2 um (two TopMetal1 pitches). The drop along the wires follows from the current and the kit's sheet resistances (Metal1 0.135 ohm/sq, TopMetal1 0.021 ohm/sq, from its technology LEF):
+
+- Current: 79.7 mW in the sustained workload at the typical corner (top r7) is 66.4 mA, or 20.6 mA/mm2 over the core on average.
+- Metal1 rail: 0.307 ohm/um, carrying one row's current, 0.078 uA/um. Between two straps of its net 75.6 um apart it drops 0.017 mV at the middle. West of the first straps it runs 74 um (VDD) and 112 um (VSS) to the core's edge and drops up to 0.15 mV there.
+- TopMetal1 strap: 9.5 mohm/um, carrying a 75.6 um band, 1.56 uA/um. With a feed every 151.2 um it drops 0.043 mV midway, and each feed point supplies 0.24 mA.
+
+The wires thus drop about 0.2 mV against the top's 24 mV share. Sign-off measures 1.27 mV on VDD and 1.79 mV on VSS at the top (0.149%, top r7), and 0.57 mV in the lane (0.048%, lane r2), with the worst points at the top's west edge. We put the rest down to the via stacks from Metal1 to TopMetal1 and to the density of the converter port cells, since sign-off does not split the figure. The share therefore does not bind the pitch or the width. The pitch is 20 rows, the lanes' pins lie on it, and the chip's TopMetal2 pitch is twice it. The width of 2.2 um is above the layer's 1.64 um minimum.
 
 Clock tree
 ----------
 
-clk_core has one tree from the test mux, rooted at the centre of its sinks, and serves func_a and func_b on the same layout. Each lane's clock pin is driven early by the amount of the lane's own insertion. The budget from the clk_a or clk_b pin is about 0.8 ns for the mux and test mux, up to 1.5 ns for the top tree, and up to 0.7 ns for the lane tree in parallel. Insertion is at most 2.7 ns and skew at most 0.6 ns over every register and macro clock pin of every level, in both functional modes. The IHP fanout limit of 8 applies to the tree. Clock gates are sg13g2_slgcp_1 with scan_en on the test enable.
+clk_core has one tree, built from the output of the core test mux (``u_test_mux_core/u_mux/X``), and serves func_a and func_b on the same layout. The APB domain has a tree of its own from ``u_test_mux_apb/u_mux/X``. Each clock port drives its few loads (the mux's own flops and gate, or the test muxes) through one sg13g2_buf_8 placed beside the port. Built from the clock ports instead, the tree builder padded the clk_b and scan_clk nets to the core tree's insertion, and that padding lay ahead of the core in func_b and shift.
+
+Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 holds on clock nets too. The top tree has no bound on the distance between buffers, because with buffers bounded to 151 um the core registers came 3.9 ns after the clk_a pin (top r2). The lane's tree bounds it to 100 um, which the tree builder raises to its least distance of 151.2 um. The lane's timing view carries its insertion, so the top tree drives each lane's clock pin that much earlier than its own registers. Clock gates are sg13g2_slgcp_1 with scan_en on the test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, from the clk_a pin, slow corner
+     - budget (ns)
+     - as built (ns)
+   * - port buffer, mux and test mux
+     - 0.8
+     - 0.55 to 0.61
+   * - top tree, to the top's registers and SRAMs
+     - 1.5
+     - about 1.7 (sign-off mean arrival 2.268)
+   * - top tree, to the lanes' clock pins
+     -
+     - 1.43
+   * - lane tree, from the lane's pin
+     - 0.7
+     - 0.75 to 0.99
+   * - insertion, every register and macro clock pin of both levels
+     - 2.7
+     - 2.275 to 2.491
+   * - skew over the same pins
+     - 0.6
+     - 0.216
+
+The mux figures are the early and late arrivals at the test mux output, and the mean arrival is sign-off's, both from top r7. The lane tree is lane r2's. Insertion and skew are the flat clock check's over 5,895 pins of top r7 with lane r2, at the late derate. The top tree runs about 0.2 ns over its share and the lane tree 0.29 ns over its own, and the mux's spare and the lanes' early clock pins take both up. From clk_b the flat figures are 2.286 to 2.502 ns with the same skew. At the fast corner insertion is at most 1.123 ns and skew 0.145 ns.
+
+The core tree has 674 buffers and inverters in 11 levels from the test mux to the leaves, and the APB tree 25. The lane's tree has 160 buffers in up to 10 levels, with a skew of 0.052 ns inside the lane. The 84 registers at the converter ports lie within 0.033 ns of their mean arrival (sign-off port skew, top r7).
 
 Test
 ----
