@@ -90,14 +90,14 @@ The block takes one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the sl
      - 121.5 um + 75.6 k um, up to 1406.7 um
      - 18
 
-VDD and VSS alternate 37.8 um apart. A short VDD strap at x = 1041.14 um (y = 1859.13 to 2211.52 um) runs between the two capture RAMs. West of the lanes (x below 664.8 um) each strap runs the full height of the die. The three lanes occupy x = 664.8 to 1474.56 um and y = 11.34 to 483.84, 523.74 to 996.24 and 1036.14 to 1508.64 um. Over them the straps continue as the block's own wires on the lanes' TopMetal1 pins, but the block's supply pins there cover only the channels between the lanes (y = 487.12 to 520.46 and 999.52 to 1032.86 um) and the part north of y = 1511.92 um.
+VDD and VSS alternate 37.8 um apart. A short VDD strap at x = 1041.14 um (y = 1859.13 to 2211.52 um) runs between the two capture RAMs. West of the lanes (x below 664.8 um) each strap runs the full height of the die. The three lanes occupy x = 664.8 to 1474.56 um and y = 11.34 to 483.84, 523.74 to 996.24 and 1036.14 to 1508.64 um. Over them the straps continue as the block's own wires on the lanes' TopMetal1 pins, and these wires are supply pins of the block too, so every strap is a pin over the full height of the die.
 
 The chip feeds the grid from horizontal TopMetal2 straps with a via at each crossing. Sign-off assumed one TopMetal2 strap of each net every 151.2 um, which is two TopMetal1 pitches:
 
 - VDD at y = 37.8 um + 151.2 k um (15 straps, up to 2154.6 um),
 - VSS at y = 113.4 um + 151.2 k um (14 straps, up to 2079.0 um).
 
-It took each crossing as an ideal supply, 287 for VDD and 252 for VSS. Of these, 99 VDD and 90 VSS crossings lie over the lanes, where the TopMetal1 straps are drawn in the GDS and DEF but are not pins. A chip that feeds only at the block's pins feeds 188 and 162 points, which sign-off has not analysed.
+It took each crossing as an ideal supply, 287 for VDD and 252 for VSS, of which 99 and 90 lie over the lanes. Up to top r7 the straps over the lanes were drawn but were not pins, so a chip that fed only at the pins would have reached 188 and 162 of these points. From top r8 on they are pins (the layout is otherwise equal to r7's), and every crossing that sign-off takes as a feed lies on a pin.
 
 The requirement allows 3% static IR drop per rail. The block shares it out as 2% at the top level and 1% inside each lane, because the drops of the two levels add. The chip's own drop down to its TopMetal2 straps is outside this share.
 
