@@ -226,6 +226,41 @@ Test
 
 Every flop except the clock mux's own synchronizers is a scan flop on one of 8 chains of about equal length. Each lane's flops form one segment inside one chain. Shift runs at 20 MHz on scan_clk with scan_mode high, which also holds every reset inactive. No chain ends on a synchronizer's first stage.
 
+Size
+----
+
+The requirements estimate about 32,000 cells as placed over all levels. The plan's multiplier inventory put the top near 26,000 cells and each lane near 5,000. Trial synthesis at L = 3 gave about 57,300 at the top and 8,500 a lane, and we took those as the planned size. The estimate missed the live path: its 28 multipliers and 2 squarers run every cycle at full width, and with their adder trees they take about 38,000 cells of the live path's 41,000 in SG13G2. The identification, control and lanes came out close to the plan. Neither was the function cut nor logic added for the count, so the requirement's estimate is not met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - requirement
+     - planned (trial synthesis)
+     - synthesized (frozen RTL)
+     - placed, logic cells
+     - placed, with tree, repair buffers and taps
+   * - top
+     - about 32,000 over all levels
+     - about 57,600
+     - 57,630
+     - 55,270
+     - 68,264
+   * - one lane
+     -
+     - about 8,500
+     - 8,464
+     - 8,184
+     - 9,732
+   * - all levels, L = 3
+     - about 32,000
+     - about 83,000
+     - 83,022
+     - 79,822
+     - 97,460
+
+The synthesized figures are sign-off's size check and the placed ones its placement check (top r7, lane r2). The locked ceilings (52,000 at the top and 10,000 a lane, each to be met within a factor of 1.5 as synthesized) hold.
+
 Budgets
 -------
 
@@ -235,7 +270,7 @@ Budgets
    * - budget
      - figure
    * - cells
-     - about 32,000 as placed in the requirements. The multiplier inventory gives about 26,000 at the top and 5,000 per lane, so trial synthesis sets the planned size (ceilings 52,000 at the top and 10,000 per lane).
+     - about 32,000 as placed over all levels in the requirements; planned size from trial synthesis about 57,600 at the top and 8,500 a lane as synthesized (see Size)
    * - multipliers
      - live path 28 (Horner 6, linear taps 12, q 2, w3 q 4, LMS 4) and 2 squarers; cubic-basis unit 4 (12x12); lanes 4 each (18x18)
    * - starting utilization
