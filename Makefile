@@ -80,20 +80,47 @@ ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
 # SIGN-OFF
 # Every level to GDS, then the whole sign-off of the lane and of the top, one at a time, then
-# the project's own checks on the routed netlists and on sign-off's extraction. A failure
-# stops nothing that follows it, and fails the target at the end.
-signoff: gds-lane views-lane gds-top views-top
+# the project's own checks on the routed netlists and on sign-off's extraction. The stricter
+# antenna deck and its broken copy read only the GDS, so they run beside the top's sign-off,
+# on two threads each. A failure stops nothing that follows it, and fails the target at the end.
+# The release run is make signoff SIGNOFF_FLAGS=--release, then make handoff.
+SIGNOFF_LOGS = build/signoff/logs
+signoff: gds-lane views-lane gds-top picture-top
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/ec_lane || status=1; \
+	$(MAKE) --no-print-directory antenna-check > $(SIGNOFF_LOGS)/antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory antenna-check-bad > $(SIGNOFF_LOGS)/antenna_bad.log 2>&1 & antenna_bad=$$!; \
 	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sentosa_ec || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	wait $$antenna || status=1; \
+	wait $$antenna_bad || status=1; \
+	grep -h '^antenna' $(SIGNOFF_LOGS)/antenna.log $(SIGNOFF_LOGS)/antenna_bad.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS
 # Each check runs on the routed netlists, and each is also run once on a broken copy, which
-# it must fail.
-.PHONY: own-checks xcheck-final
-own-checks: scan-check scan-check-bad flat-check flat-check-bad switch-check switch-check-bad xcheck-final
+# it must fail. The three groups have build folders of their own and run side by side, each
+# keeping its log; a group goes on past a failure.
+OWN_CHECK_GROUPS = scan flat switch
+own_checks_scan = scan-check scan-check-bad
+own_checks_flat = flat-check flat-check-bad xcheck-final port-padding
+own_checks_switch = switch-check switch-check-bad
+.PHONY: own-checks $(addprefix own-checks-,$(OWN_CHECK_GROUPS))
+own-checks:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	for group in $(OWN_CHECK_GROUPS); do \
+	  $(MAKE) --no-print-directory -k own-checks-$$group > $(SIGNOFF_LOGS)/own_$$group.log 2>&1 & \
+	  eval pid_$$group=$$!; \
+	done; \
+	for group in $(OWN_CHECK_GROUPS); do \
+	  eval wait \$$pid_$$group && echo "own checks: $$group passed" || { echo "own checks: $$group failed, see $(SIGNOFF_LOGS)/own_$$group.log"; status=1; }; \
+	done; \
+	exit $$status
+
+$(addprefix own-checks-,$(OWN_CHECK_GROUPS)): own-checks-%:
+	$(MAKE) --no-print-directory -k $(own_checks_$*)
 
 xcheck-final:
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v \
