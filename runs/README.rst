@@ -122,6 +122,30 @@ its outline at the top.
      -
      -
      -
+   * - `scan check with layout delays <scan_check.rst>`_ on top r7 and lane r2
+     - routed netlists
+     - 8 of 8 chains exact, slow and fast
+     -
+     - 0 timing-check violations
+     -
+     -
+     -
+   * - `hold padding of the converter inputs <port_padding.rst>`_ on top r7
+     - routed netlists
+     - +0.584 (cv_ref_valid)
+     -
+     -
+     -
+     -
+     -
+   * - `hand-off views <handoff.rst>`_ of top r7 and lane r2
+     - views
+     - within 12 ps of flat
+     -
+     - within 12 ps of flat
+     -
+     -
+     -
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
