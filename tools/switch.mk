@@ -4,9 +4,11 @@ SWITCH_CHECKS = $(SWITCH_ROOT)/checks/switch
 SWITCH_SIM ?= $(or $(SIM_EXE),poppy)
 SWITCH_PNR ?= $(or $(PNR_EXE),/usr/local/bin/laypnr)
 SWITCH_PYTHON ?= $(or $(PYTHON),python3)
-SWITCH_THREADS ?= 4
+# Simulations run one thread each, this many at once.
+SWITCH_THREADS ?= 3
 SWITCH_SEED ?= 1
-SWITCH_PAIRS ?= 6
+SWITCH_SWEEP ?= 16
+SWITCH_DUTIES ?= 50 45 55
 SWITCH_LANES ?= $(or $(LANES),3)
 SWITCH_PDK ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 SWITCH_PLATFORM_LIB ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
@@ -40,8 +42,8 @@ SWITCH_MODELS = $(SWITCH_PDK)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Timing checks report without setting notifiers, so a violation is listed
 # and judged but never turns a register into X. The cells' 10 ps precision
 # would round the delays, so every module runs at 1 ps.
-SWITCH_SIM_OPTIONS = --top switch_tb --seed $(SWITCH_SEED) --threads $(SWITCH_THREADS) \
-  --timescale-override 1ns/1ps +no_notifier -tchk_report tchk.rpt +pairs=$(SWITCH_PAIRS)
+SWITCH_SIM_OPTIONS = --top switch_tb --seed $(SWITCH_SEED) --threads 1 \
+  --timescale-override 1ns/1ps +no_notifier -tchk_report tchk.rpt
 
 # Arcs that timing leaves out (set and reset to Q) get real values too.
 SWITCH_SDF_OPTIONS = -compute_unused_arcs
@@ -61,67 +63,105 @@ define switch_fresh
 fi
 endef
 
-# $(call switch_sdf,folder,libraries,top spef,lane spef,top netlist)
+# $(call switch_sdf,folder,libraries,top spef,lane spef,top netlist) also
+# lists the core clock pins and writes the testbench's probes on them.
 define switch_sdf
 $(call switch_inputs,$(2) $(3) $(4) $(5) $(SWITCH_LANE_NETLIST))
 $(call switch_fresh,$(3),$(5))
 $(call switch_fresh,$(4),$(SWITCH_LANE_NETLIST))
 mkdir -p $(1)
-rm -f $(1)/sentosa_ec.sdf
+rm -f $(1)/sentosa_ec.sdf $(1)/clock_pins.txt $(1)/probe_pins.txt $(1)/switch_probes.sv
 SWITCH_LIBS='$(2)' SWITCH_TOP_NETLIST=$(5) SWITCH_LANE_NETLIST=$(SWITCH_LANE_NETLIST) \
 SWITCH_TOP_SPEF=$(3) SWITCH_LANE_SPEF=$(4) SWITCH_LANE_INSTANCES='$(SWITCH_LANE_INSTANCES)' \
-SWITCH_SDF=$(1)/sentosa_ec.sdf SWITCH_SDF_OPTIONS='$(SWITCH_SDF_OPTIONS)' \
+SWITCH_SDF=$(1)/sentosa_ec.sdf SWITCH_SDF_OPTIONS='$(SWITCH_SDF_OPTIONS)' SWITCH_CLOCK_PINS=$(1)/clock_pins.txt \
   $(SWITCH_PNR) -exit -no_splash -threads $(SWITCH_THREADS) $(SWITCH_CHECKS)/write_sdf.tcl > $(1)/sdf.log 2>&1 \
   || { tail -20 $(1)/sdf.log; exit 1; }
 test -s $(1)/sentosa_ec.sdf
-grep -E '^Found .* unannotated' $(1)/sdf.log | sed 's/^/switch: $(notdir $(1)): /'
+test -s $(1)/clock_pins.txt
+grep -E '^Found .* unannotated|^switch: ' $(1)/sdf.log | sed 's/^\(switch: \)\{0,1\}/switch: $(notdir $(1)): /'
+$(SWITCH_PYTHON) $(SWITCH_CHECKS)/probes.py --netlist $(5) --pins $(1)/clock_pins.txt \
+  --lanes $(SWITCH_LANE_INSTANCES) --output $(1)/switch_probes.sv --list $(1)/probe_pins.txt
 endef
 
-# $(call switch_sim,folder,top netlist,sdf) runs the testbench with the delays
-# annotated and keeps its log, exit code and timing-check report in folder.
-# Every cell instance must take its delays, or the run proves nothing.
+# $(call switch_sim,folder,top netlist,sdf,duties,sweep) runs the testbench
+# once for each duty cycle, in folder/dutyNN, with the delays annotated, and
+# keeps its log, exit code and timing-check report there. Every cell instance
+# must take its delays, or the run proves nothing.
 define switch_sim
-$(call switch_inputs,$(2) $(3))
-rm -f $(1)/sim.log $(1)/sim.status $(1)/tchk.rpt
-printf '%s\n' $(SWITCH_MODELS) $(SWITCH_LANE_NETLIST) $(2) $(SWITCH_CHECKS)/switch_tb.sv > $(1)/files.f
-cd $(1) && $(SWITCH_SIM) sim $(SWITCH_SIM_OPTIONS) -f files.f -sdf max:switch_tb.dut=$(3) > sim.log 2>&1; \
-  echo $$? > $(1)/sim.status
-@grep -m 1 '^\[sdf\]' $(1)/sim.log | sed 's/^/switch: $(notdir $(1)): /' || { echo "switch: no SDF was annotated in $(1)"; exit 1; }
-@grep -m 1 '^\[sdf\]' $(1)/sim.log | grep -Eq 'cells ([0-9]+)/\1 matched .*parse errors 0' \
-  || { echo "switch: the SDF did not annotate every cell in $(1)"; exit 1; }
+$(call switch_inputs,$(2) $(3) $(1)/switch_probes.sv)
+for duty in $(4); do \
+  rm -rf $(1)/duty$$duty && mkdir -p $(1)/duty$$duty && \
+  printf '%s\n' $(SWITCH_MODELS) $(SWITCH_LANE_NETLIST) $(2) $(1)/switch_probes.sv \
+    $(SWITCH_CHECKS)/switch_source.sv $(SWITCH_CHECKS)/switch_tb.sv > $(1)/duty$$duty/files.f; \
+done
+printf '%s\n' $(4) | xargs -P $(SWITCH_THREADS) -I '{}' sh -c 'cd $(1)/duty{} && \
+  $(SWITCH_SIM) sim $(SWITCH_SIM_OPTIONS) +duty={} +sweep=$(5) -f files.f -sdf max:switch_tb.dut=$(3) \
+  > sim.log 2>&1; echo $$? > sim.status'
+@for duty in $(4); do \
+  log=$(1)/duty$$duty/sim.log; \
+  grep -m 1 '^\[sdf\]' $$log | sed "s/^/switch: $(notdir $(1)) duty $$duty: /" \
+    || { echo "switch: no SDF was annotated in $(1)/duty$$duty"; exit 1; }; \
+  grep -m 1 '^\[sdf\]' $$log | grep -Eq 'cells ([0-9]+)/\1 matched .*parse errors 0' \
+    || { echo "switch: the SDF did not annotate every cell in $(1)/duty$$duty"; exit 1; }; \
+done
 endef
+
+switch_runs = $(foreach corner,$(1),$(foreach duty,$(SWITCH_DUTIES),--run $(corner)=$(SWITCH_BUILD)/$(corner)/duty$(duty)))
 
 .PHONY: switch-check switch-check-bad switch-run-slow switch-run-fast
 
 # BOTH CORNERS
-switch-check: switch-run-slow switch-run-fast
-	$(SWITCH_PYTHON) $(SWITCH_CHECKS)/measure.py --run slow=$(SWITCH_BUILD)/slow --run fast=$(SWITCH_BUILD)/fast \
-	  --table $(SWITCH_BUILD)/switch_table.txt
+# The corners run one after the other to keep to the thread count.
+switch-check:
+	$(MAKE) --no-print-directory switch-run-slow
+	$(MAKE) --no-print-directory switch-run-fast
+	cmp -s $(SWITCH_BUILD)/slow/probe_pins.txt $(SWITCH_BUILD)/fast/probe_pins.txt \
+	  || { echo "switch: the corners probed different pins"; exit 1; }
+	$(SWITCH_PYTHON) $(SWITCH_CHECKS)/measure.py $(call switch_runs,slow fast) \
+	  --pins $(SWITCH_BUILD)/slow/probe_pins.txt --table $(SWITCH_BUILD)/switch_table.txt
 
 switch-run-slow:
 	$(call switch_sdf,$(SWITCH_BUILD)/slow,$(SWITCH_SLOW_LIBS),$(SWITCH_TOP_PARASITICS)/$(SWITCH_SLOW_SPEF),$(SWITCH_LANE_PARASITICS)/$(SWITCH_SLOW_SPEF),$(SWITCH_TOP_NETLIST))
-	$(call switch_sim,$(SWITCH_BUILD)/slow,$(SWITCH_TOP_NETLIST),$(SWITCH_BUILD)/slow/sentosa_ec.sdf)
+	$(call switch_sim,$(SWITCH_BUILD)/slow,$(SWITCH_TOP_NETLIST),$(SWITCH_BUILD)/slow/sentosa_ec.sdf,$(SWITCH_DUTIES),$(SWITCH_SWEEP))
 
 switch-run-fast:
 	$(call switch_sdf,$(SWITCH_BUILD)/fast,$(SWITCH_FAST_LIBS),$(SWITCH_TOP_PARASITICS)/$(SWITCH_FAST_SPEF),$(SWITCH_LANE_PARASITICS)/$(SWITCH_FAST_SPEF),$(SWITCH_TOP_NETLIST))
-	$(call switch_sim,$(SWITCH_BUILD)/fast,$(SWITCH_TOP_NETLIST),$(SWITCH_BUILD)/fast/sentosa_ec.sdf)
+	$(call switch_sim,$(SWITCH_BUILD)/fast,$(SWITCH_TOP_NETLIST),$(SWITCH_BUILD)/fast/sentosa_ec.sdf,$(SWITCH_DUTIES),$(SWITCH_SWEEP))
 
-# BAD INPUT
-# A copy of the top whose u_gate_b takes the select ahead of its synchronizer
-# must fail on a short phase at the mux output. The copy keeps the routed
-# delays of the real netlist at the slow corner.
+# BAD INPUTS
+# Two broken copies of the top, with the routed delays of the real netlist at
+# the slow corner and a short sweep, must each fail on their own fault:
+#   glitch   u_gate_b takes the select ahead of its synchronizer, so short
+#            phases reach the mux output and the register clock pins
+#   no_reset the enable of side A ignores rst_n, so a stopped clk_a that is
+#            selected is never cleared and the recovery fails
 switch-check-bad:
 	rm -rf $(SWITCH_BUILD)/bad
 	$(call switch_inputs,$(SWITCH_TOP_NETLIST))
-	$(SWITCH_PYTHON) $(SWITCH_CHECKS)/break_mux.py $(SWITCH_TOP_NETLIST) $(SWITCH_BUILD)/bad/sentosa_ec_bad.v
 	$(call switch_sdf,$(SWITCH_BUILD)/bad,$(SWITCH_SLOW_LIBS),$(SWITCH_TOP_PARASITICS)/$(SWITCH_SLOW_SPEF),$(SWITCH_LANE_PARASITICS)/$(SWITCH_SLOW_SPEF),$(SWITCH_TOP_NETLIST))
-	$(call switch_sim,$(SWITCH_BUILD)/bad,$(SWITCH_BUILD)/bad/sentosa_ec_bad.v,$(SWITCH_BUILD)/bad/sentosa_ec.sdf)
-	@if $(SWITCH_PYTHON) $(SWITCH_CHECKS)/measure.py --run slow=$(SWITCH_BUILD)/bad > $(SWITCH_BUILD)/bad/measure.log 2>&1; then \
-	  cat $(SWITCH_BUILD)/bad/measure.log; echo "switch: the glitching mux was not caught"; exit 1; \
-	elif grep -Eq '^MISS slow: mux_out A_to_B: (high|low) phase of .* shorter than' $(SWITCH_BUILD)/bad/measure.log; then \
-	  grep -E '^(corner|slow) ' $(SWITCH_BUILD)/bad/measure.log; \
-	  grep -m 3 -E '^MISS slow: mux_out A_to_B: (high|low) phase' $(SWITCH_BUILD)/bad/measure.log; \
-	  echo "switch: the glitching mux failed on a short phase at the mux output, as it must"; \
-	else \
-	  cat $(SWITCH_BUILD)/bad/measure.log; echo "switch: the glitching mux failed, but not on a short phase"; exit 1; \
-	fi
+	for fault in glitch no_reset; do \
+	  $(SWITCH_PYTHON) $(SWITCH_CHECKS)/break_mux.py --fault $$fault $(SWITCH_TOP_NETLIST) \
+	    $(SWITCH_BUILD)/bad/$$fault/sentosa_ec_bad.v || exit 1; \
+	  cp $(SWITCH_BUILD)/bad/switch_probes.sv $(SWITCH_BUILD)/bad/$$fault/; \
+	done
+	$(call switch_sim,$(SWITCH_BUILD)/bad/glitch,$(SWITCH_BUILD)/bad/glitch/sentosa_ec_bad.v,$(SWITCH_BUILD)/bad/sentosa_ec.sdf,50,2)
+	$(call switch_sim,$(SWITCH_BUILD)/bad/no_reset,$(SWITCH_BUILD)/bad/no_reset/sentosa_ec_bad.v,$(SWITCH_BUILD)/bad/sentosa_ec.sdf,50,2)
+	@for fault in glitch no_reset; do \
+	  log=$(SWITCH_BUILD)/bad/$$fault/measure.log; \
+	  case $$fault in \
+	    glitch) expected='^MISS slow 50/50: (mux_out A_to_B: (high|low) phase of .* shorter than|clk_core A_to_B: a phase .* below its pin)' ;; \
+	    no_reset) expected='^MISS slow( 50/50)?: .*clk_a stopped high: enables 1 0 and mux output 1 with rst_n low' ;; \
+	  esac; \
+	  if $(SWITCH_PYTHON) $(SWITCH_CHECKS)/measure.py --run slow=$(SWITCH_BUILD)/bad/$$fault/duty50 \
+	      --pins $(SWITCH_BUILD)/bad/probe_pins.txt > $$log 2>&1; then \
+	    cat $$log; echo "switch: the $$fault copy was not caught"; exit 1; \
+	  elif [ $$fault = glitch ] && ! { grep -Eq '^MISS slow 50/50: mux_out A_to_B: (high|low) phase' $$log && \
+	      grep -Eq '^MISS slow 50/50: clk_core A_to_B: a phase' $$log; }; then \
+	    cat $$log; echo "switch: the glitch copy failed, but not on a short phase at both points"; exit 1; \
+	  elif ! grep -Eq "$$expected" $$log; then \
+	    cat $$log; echo "switch: the $$fault copy failed, but not on its own fault"; exit 1; \
+	  else \
+	    grep -m 4 -E "$$expected" $$log | cut -c 1-240; \
+	    echo "switch: the $$fault copy failed on its own fault, as it must"; \
+	  fi; \
+	done
