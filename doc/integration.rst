@@ -253,48 +253,62 @@ What the chip must guarantee
 Clock switch results
 --------------------
 
-The switch was simulated on the routed top (run top r7) with delays from its layout at the slow and fast corners, six times in each direction, while converter samples flowed and the output ran (``make switch-check``). The sources are ideal 50% clocks. The limit for a phase is the shortest phase of clk_a at the same point before the first switch, since the rise and fall delays of the mux path differ by up to 68 ps. The switch time counts cycles of clk_b from the pclk edge that ends the CTRL write to the first rising edge of the new source at the measured point.
+The switch was swept on the routed top (top r7, lanes r2) with delays from sign-off's extraction at the slow and fast corners, while converter samples flowed and the output was checked (``make switch-check``). clk_a and clk_b run at their constrained periods, whose edges repeat every 39.0625 ns. Each run places 21 switches in each direction across that beat, 16 of them evenly and 4 within 50 ps of a synchronizer clock edge, with both sources at 50/50, 45/55 and 55/45 duty. The limit for a phase is the shortest phase of clk_a alone at the same point, which is the shorter source's own phase after the rise and fall delays of the path. clk_core is measured at one register clock pin of each of the 934 clock nets behind the tree and at the three lane clock gates. A switch is counted in cycles of clk_b from the pclk edge of the write to the first rising edge of the new source.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - point
-     - shortest high (ns)
-     - shortest low (ns)
-     - limit (ns)
-     - switch, A to B (cycles)
-     - switch, B to A (cycles)
+     - duty
+     - shortest high, mux / clk_core (ns)
+     - shortest low, mux / clk_core (ns)
+     - limit, mux / clk_core (ns)
+     - longest switch A to B, mux / clk_core (cycles)
+     - longest switch B to A, mux / clk_core (cycles)
    * - slow
-     - mux output
-     - 4.914
-     - 4.852
-     - 4.852
-     - 3.80
-     - 4.05
+     - 50/50
+     - 4.913 / 4.890
+     - 4.851 / 4.804
+     - 4.851 / 4.804
+     - 4.85 / 5.00
+     - 4.69 / 4.85
    * - slow
-     - clk_core
-     - 4.947
-     - 4.819
-     - 4.819
-     - 3.81
-     - 4.07
+     - 45/55
+     - 4.425 / 4.402
+     - 5.340 / 5.293
+     - 4.425 / 4.402
+     - 4.85 / 5.00
+     - 4.69 / 4.85
+   * - slow
+     - 55/45
+     - 5.402 / 5.379
+     - 4.363 / 4.316
+     - 4.363 / 4.316
+     - 4.85 / 5.00
+     - 4.69 / 4.85
    * - fast
-     - mux output
-     - 4.894
-     - 4.872
-     - 4.872
-     - 3.86
-     - 4.01
+     - 50/50
+     - 4.893 / 4.880
+     - 4.871 / 4.845
+     - 4.871 / 4.845
+     - 4.79 / 4.86
+     - 4.64 / 4.71
    * - fast
-     - clk_core
-     - 4.908
-     - 4.858
-     - 4.858
-     - 3.86
-     - 4.02
+     - 45/55
+     - 4.405 / 4.391
+     - 5.360 / 5.334
+     - 4.405 / 4.391
+     - 4.79 / 4.86
+     - 4.64 / 4.71
+   * - fast
+     - 55/45
+     - 5.382 / 5.368
+     - 4.383 / 4.357
+     - 4.383 / 4.357
+     - 4.79 / 4.86
+     - 4.64 / 4.71
 
-No phase around a switch was shorter than the source's own, and every switch completed within 4.07 cycles of clk_b, against 8. The testbench's switch run, with 18 switches at random phases, gave at most 5 cycles of the slower clock (sign-off, top r7).
+No phase was shorter than its limit, and the longest switch took 5.00 cycles of clk_b against 8. A switch towards a source that is not running leaves both sides off and core accesses end with pslverr, and it completes 2.01 cycles of clk_b after that source's first edge, with the held write then taking effect. A selected source that stops, high or low, keeps its side on, core accesses end with pslverr and a switch away never finishes. While rst_n is low both enables and the mux output are 0, after rst_n CLK_SEL reads 0, and a write of CLK_SEL then brings up the running source. The sources keep one start offset to each other, and metastability is not modelled.
 
 Timing exceptions
 -----------------

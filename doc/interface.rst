@@ -540,7 +540,7 @@ A write to a read-only core register ends with pslverr and has no effect. So doe
 Clock switching
 ---------------
 
-A CTRL write that changes CLK_SEL starts a switch. The switch is counted from the pclk edge at the end of the write's setup phase, where CLK_SEL changes, to the first rising edge of clk_core from the new source. It completes within 86.3 ns (6.6 periods of clk_b) in either direction. clk_core stays low from a falling edge of the old source to a rising edge of the new one, and no high or low phase of clk_core is shorter than half a clk_a period. Only rst_n can cut a phase short, when it clears the enable of a running side, and every register on clk_core is then being reset. STATUS shows the old side off and then the new side on. Software can poll STATUS until only the new side's bit is set.
+A CTRL write that changes CLK_SEL starts a switch. The switch is counted from the pclk edge at the end of the write's setup phase, where CLK_SEL changes, to the first rising edge of clk_core from the new source. It completes within 86.3 ns (6.6 periods of clk_b) in either direction. clk_core stays low from a falling edge of the old source to a rising edge of the new one, and no high or low phase of clk_core is shorter than the shorter source's own phase at the same point (about half a clk_a period at 50% duty, less the difference between the rise and fall delays of the clock path). Only rst_n can cut a phase short, when it clears the enable of a running side, and every register on clk_core is then being reset. STATUS shows the old side off and then the new side on. Software can poll STATUS until only the new side's bit is set.
 
 In the core the change arrives through a synchronizer as a mode change. It aborts a capture or identification, forces the estimate to zero and freezes the LMS and the tracker until the next commit, because a kernel identified at one sample rate does not fit the other.
 
