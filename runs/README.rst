@@ -146,6 +146,14 @@ its outline at the top.
      -
      -
      -
+   * - `clock switch sweep <switch_sweep.rst>`_ on top r7 and lane r2
+     - routed netlists
+     - longest switch 5.00 cycles of clk_b
+     -
+     - no phase below its limit
+     -
+     -
+     -
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
