@@ -62,6 +62,11 @@ export ECO_HOLD_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/lane_antennas.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 
+# ANTENNAS
+# Diodes at the lanes' edges ahead of global routing. Only the broken copy that the antenna
+# check must fail is built with 0.
+export LANE_ANTENNA_CELLS ?= 1
+
 # CHECKS
 # Inputs that the constraints bound by set_max_delay as asynchronous: an end whose fan-in
 # starts only at these is not counted as unconstrained.

@@ -1,10 +1,15 @@
 source [file join [file dirname [info script]] .. common global_route.tcl]
 
 # LANE ANTENNA CELLS
-# The lane's abstract carries no antenna figures, so a net that crosses its edge can break the
-# antenna rule in the GDS while the router's own check passes. A diode goes beside each lane
-# input pin and beside each gate input that a lane drives, and detailed placement then makes
-# room for them.
+# The router judges a net that crosses a lane's edge only by the antenna figures in the lane's
+# abstract, not by the lane's drawn wires. A diode goes beside each lane input pin and beside
+# each gate input that a lane drives, and detailed placement then makes room for them.
+# LANE_ANTENNA_CELLS = 0 leaves them out, only for the antenna check's broken copy.
+if {!$::env(LANE_ANTENNA_CELLS)} {
+  utl::warn FLW 952 "lane antennas: left out, as LANE_ANTENNA_CELLS is 0"
+  return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
