@@ -58,9 +58,13 @@ def binding(path, side):
     total = sum(delay for _, _, delay in rows) or 1e-9
     padding = sum(delay for pin, _, delay in rows if pin.startswith("hold") or "_hold" in pin)
     cells = [row for row in rows if "/" in row[0]]
-    macro = any(cell.startswith("RM_IHPSG13") for _, cell, _ in rows)
+    macro_start = bool(rows) and rows[0][1].startswith("RM_IHPSG13")
+    macro_end = bool(rows) and rows[-1][1].startswith("RM_IHPSG13")
+    macro = macro_start
     lane = any(pin.startswith("u_lane") and pin.count("/") == 1 for pin, _, _ in rows)
     if side == "hold":
+        if macro_end:
+            return f"SRAM input hold time, met with {padding:.2f} ns of padding"
         if padding / total > 0.3:
             return f"hold padding ({padding:.2f} of {total:.2f} ns)"
         if macro:
