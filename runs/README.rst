@@ -154,6 +154,14 @@ its outline at the top.
      -
      -
      -
+   * - `strict antenna deck <antenna.rst>`_ on top r7, the rebuilt top and lane r2
+     - GDS
+     -
+     -
+     -
+     -
+     - 0 gates over 200
+     -
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
