@@ -106,6 +106,14 @@ its outline at the top.
      - 15, cleared by the router
      - 0
      - 2,435,146
+   * - `top r8 <top_r8.rst>`_, release 1.0, supply pins over the lanes, from an empty build folder
+     - GDS, SIGNOFF PASS at both levels (release bars)
+     - 0 (+0.557)
+     - 0
+     - +0.183 (shift)
+     - as r7
+     - 0
+     - 2,435,146
    * - `repeat builds A and B <repeat.rst>`_, two empty builds of one commit
      - GDS and views
      - equal to r7
