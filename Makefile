@@ -24,7 +24,7 @@ all: place-top
 # TEST VECTORS
 # The committed vectors in tests/cases are written by the reference model.
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py
 
 # FUNCTION
 bench-top:

@@ -12,14 +12,9 @@ set apb_clock scan_clk
 source [file join $sdc_dir sentosa_ec_electrical.sdc]
 
 # CONVERTER PORTS
-# In scan mode the converter registers run on scan_clk, so the buses take half of its period.
-set converter_inputs [get_ports {cv_ref_i* cv_ref_q* cv_ref_valid cv_rx_i* cv_rx_q* cv_rx_valid}]
-set converter_outputs [get_ports {cv_out_i* cv_out_q* cv_out_valid}]
-
-set_input_delay -clock scan_clk -max [expr {0.5 * $period(scan_clk)}] $converter_inputs
-set_input_delay -clock scan_clk -min 0.0 $converter_inputs
-set_output_delay -clock scan_clk -max [expr {0.5 * $period(scan_clk)}] $converter_outputs
-set_output_delay -clock scan_clk -min 0.0 $converter_outputs
+# In scan mode scan_clk is the source of the converter buses, so they take the converter rule
+# against its period.
+source [file join $sdc_dir sentosa_ec_converter.sdc]
 
 source [file join $sdc_dir sentosa_ec_apb.sdc]
 source [file join $sdc_dir sentosa_ec_scan.sdc]

@@ -18,6 +18,12 @@ S_COMMIT = 2
 MU_ONE = 1 << 24            # tracker position, 24 fraction bits
 TAP_BITS = 18
 
+# ARITHMETIC STAGES
+# Each stage of the error budget can run at release 1.0's widths or at its trimmed widths.
+# Values between stages keep 1.0's formats, so any mix of the two is a valid model.
+STAGES = ("farrow", "taps", "cubic", "lms")
+TRIMMED = frozenset()
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -58,7 +64,10 @@ class LiveModel:
     and the request methods raise their pulse for that same edge.
     """
 
-    def __init__(self):
+    def __init__(self, trimmed=None):
+        self.trimmed = TRIMMED if trimmed is None else frozenset(trimmed)
+        unknown = self.trimmed - set(STAGES)
+        assert not unknown, unknown
         self.ec_enable = 0
         self.lms_enable = 0
         self.track_enable = 0
@@ -236,13 +245,24 @@ class LiveModel:
 
         # stages 6 to 8, Horner steps
         coeffs, mu = self.st5
-        mu_sixth = ((((mu + (mu << 2)) * 17 * 257) << 1) + mu) >> 16
-        st6_next = ([(fits((d3 * mu + (d2 << 16) + (1 << 13)) >> 14, 18), d1, c0) for d3, d2, d1, c0 in coeffs],
-                    mu, mu_sixth)
-        parts, mu, mu_sixth = self.st6
-        st7_next = ([(fits((v2 * mu + (d1 << 18) + (1 << 15)) >> 16, 18), c0) for v2, d1, c0 in parts], mu_sixth)
-        parts, mu_sixth = self.st7
-        y0_next = tuple(fits((v1 * mu_sixth + (c0 << 20) + (1 << 16)) >> 17, 16) for v1, c0 in parts)
+        if "farrow" in self.trimmed:
+            # mu to 10 bits, v2 and v1 at 2^-8, y at 2^-11 and handed on at 2^-14
+            mu = mu >> 6
+            mu_sixth = ((((mu + (mu << 2)) * 17 * 257) << 1) + mu) >> 16
+            st6_next = ([(fits((d3 * mu + (d2 << 10) + (1 << 12)) >> 13, 13), d1, c0) for d3, d2, d1, c0 in coeffs],
+                        mu, mu_sixth)
+            parts, mu, mu_sixth = self.st6
+            st7_next = ([(fits((v2 * mu + (d1 << 7) + (1 << 9)) >> 10, 13), c0) for v2, d1, c0 in parts], mu_sixth)
+            parts, mu_sixth = self.st7
+            y0_next = tuple(fits((v1 * mu_sixth + (c0 << 9) + (1 << 8)) >> 9, 13) << 3 for v1, c0 in parts)
+        else:
+            mu_sixth = ((((mu + (mu << 2)) * 17 * 257) << 1) + mu) >> 16
+            st6_next = ([(fits((d3 * mu + (d2 << 16) + (1 << 13)) >> 14, 18), d1, c0) for d3, d2, d1, c0 in coeffs],
+                        mu, mu_sixth)
+            parts, mu, mu_sixth = self.st6
+            st7_next = ([(fits((v2 * mu + (d1 << 18) + (1 << 15)) >> 16, 18), c0) for v2, d1, c0 in parts], mu_sixth)
+            parts, mu_sixth = self.st7
+            y0_next = tuple(fits((v1 * mu_sixth + (c0 << 20) + (1 << 16)) >> 17, 16) for v1, c0 in parts)
         y_next = [y0_next] + self.y[:4]
 
         # stage 9, linear tap products and power of the centre sample
@@ -251,21 +271,44 @@ class LiveModel:
         for k in range(3):
             wr, wi = w[2 * k], w[2 * k + 1]
             yr, yi = self.y[k]
-            lin_products_next += [fits(v >> 10, 23) for v in (wr * yr, wi * yi, wr * yi, wi * yr)]
+            if "taps" in self.trimmed:
+                # taps at 2^-12, samples at 2^-11, each complex product floored to 2^-17
+                wr, wi, yr, yi = wr >> 4, wi >> 4, yr >> 3, yi >> 3
+                lin_products_next += [fits((wr * yr - wi * yi) >> 6, 21), fits((wr * yi + wi * yr) >> 6, 21)]
+            else:
+                lin_products_next += [fits(v >> 10, 23) for v in (wr * yr, wi * yi, wr * yi, wi * yr)]
         yr, yi = self.y[1]
-        power_next = fits((yr * yr + yi * yi) >> 14, 17)
-        centre_next = self.y[1]
+        if "cubic" in self.trimmed:
+            # centre sample and power at 2^-4
+            yr, yi = yr >> 10, yi >> 10
+            power_next = fits((yr * yr + yi * yi) >> 4, 7)
+            centre_next = (yr, yi)
+        else:
+            power_next = fits((yr * yr + yi * yi) >> 14, 17)
+            centre_next = self.y[1]
 
         # stage 10, linear sum and cubic regressor
         lp = self.lin_products
-        lin_next = (fits(sum(lp[4 * k] - lp[4 * k + 1] for k in range(3)), 25),
-                    fits(sum(lp[4 * k + 2] + lp[4 * k + 3] for k in range(3)), 25))
-        q_next = (fits((self.power * self.centre[0]) >> 15, 16), fits((self.power * self.centre[1]) >> 15, 16))
+        if "taps" in self.trimmed:
+            lin_next = (fits(sum(lp[0::2]), 22) << 3, fits(sum(lp[1::2]), 22) << 3)
+        else:
+            lin_next = (fits(sum(lp[4 * k] - lp[4 * k + 1] for k in range(3)), 25),
+                        fits(sum(lp[4 * k + 2] + lp[4 * k + 3] for k in range(3)), 25))
+        if "cubic" in self.trimmed:
+            # q at 2^-6, handed on at 2^-13
+            q_next = (fits((self.power * self.centre[0]) >> 2, 9) << 7, fits((self.power * self.centre[1]) >> 2, 9) << 7)
+        else:
+            q_next = (fits((self.power * self.centre[0]) >> 15, 16), fits((self.power * self.centre[1]) >> 15, 16))
 
         # stage 11, cubic products
         w3r, w3i = w[6], w[7]
         qr, qi = self.q
-        cubic_next = [fits(v >> 9, 24) for v in (w3r * qr, w3i * qi, w3r * qi, w3i * qr)]
+        if "cubic" in self.trimmed:
+            # w3 at 2^-11 and q at 2^-6 give the complex product exactly at 2^-17, handed on at 2^-20
+            w3r, w3i, qr, qi = w3r >> 5, w3i >> 5, qr >> 7, qi >> 7
+            cubic_next = [fits(w3r * qr - w3i * qi, 22) << 3, 0, fits(w3r * qi + w3i * qr, 22) << 3, 0]
+        else:
+            cubic_next = [fits(v >> 9, 24) for v in (w3r * qr, w3i * qi, w3r * qi, w3i * qr)]
         lin_late_next = self.lin
 
         # stage 12, estimate
@@ -285,16 +328,24 @@ class LiveModel:
 
         # LMS regressor, aligned with its error
         rotation_next = (self.rotation + 1) % 4
+        lms_trimmed = "lms" in self.trimmed
         chosen = (self.y[2], self.y[3], self.y[4], self.q)[self.rotation]
+        if lms_trimmed:
+            # every regressor at 2^-4
+            shift = 9 if self.rotation == 3 else 10
+            chosen = (chosen[0] >> shift, chosen[1] >> shift)
         regressor_next = [(chosen, self.rotation)] + self.regressor[:2]
         (sr, si), tap = self.regressor[2]
         er, ei = self.out
         prod_r = er * sr + ei * si
         prod_i = ei * sr - er * si
-        if tap == 3:
-            prod_r <<= 1
-            prod_i <<= 1
-        product_next = (fits(prod_r, 31), fits(prod_i, 31))
+        if lms_trimmed:
+            product_next = (fits(prod_r, 21), fits(prod_i, 21))
+        else:
+            if tap == 3:
+                prod_r <<= 1
+                prod_i <<= 1
+            product_next = (fits(prod_r, 31), fits(prod_i, 31))
         product_tap_next = tap
         product_valid_next = 1 if (self.out_valid and self.out_active) else 0
 
@@ -306,7 +357,7 @@ class LiveModel:
             lms_go = False
         if lms_go:
             k = self.product_tap
-            shift = 10 + (self.lms_shift & 15)
+            shift = (0 if lms_trimmed else 10) + (self.lms_shift & 15)
             for part in range(2):
                 delta = ((self.product[part] >> shift) + 1) >> 1
                 taps_next[2 * k + part] = sat(self.taps[2 * k + part] + delta, TAP_BITS)
@@ -500,13 +551,13 @@ def solve_taps(ref_i, ref_q, rx_i, rx_q, lag, block=1024):
     return w_i, w_q
 
 
-def run_erle(channel, count=240000, seed=1, track_hyst=16, window=40000):
+def run_erle(channel, count=240000, seed=1, track_hyst=16, window=40000, trimmed=None):
     import numpy as np
     ref_i, ref_q, rx_i, rx_q = make_stream(channel, count, seed)
     lag = int(round(channel.delay))
     w_i, w_q = solve_taps(ref_i, ref_q, rx_i, rx_q, lag)
 
-    live = LiveModel()
+    live = LiveModel(trimmed)
     live.ec_enable = 1
     live.lms_enable = 1
     live.track_enable = channel.track_enable
@@ -538,12 +589,44 @@ def run_erle(channel, count=240000, seed=1, track_hyst=16, window=40000):
             "limit": live.limit_held}
 
 
+# ERROR BUDGET
+# Each stage trimmed alone, the rest at 1.0's widths, then all stages trimmed together.
+BUDGET_CASES = [("1.0", ())] + [(stage, (stage,)) for stage in STAGES] + [("all", STAGES)]
+
+
+def budget_run(job):
+    label, trimmed, channel, count, seed = job
+    return label, run_erle(channel, count=count, seed=seed, trimmed=trimmed)
+
+
+def budget(count, seed, jobs):
+    from multiprocessing import Pool
+    channels = CHANNELS[:3]
+    work = [(label, trimmed, channel, count, seed) for label, trimmed in BUDGET_CASES for channel in channels]
+    with Pool(jobs) as pool:
+        results = pool.map(budget_run, work)
+    table = {}
+    for label, r in results:
+        table.setdefault(label, []).append(r)
+    base = table["1.0"]
+    print(f"{'trimmed':8s}" + "".join(f" {c.name.split()[0] + ' first':>9s} {c.name.split()[0] + ' end':>7s}" for c in channels)
+          + "   loss (dB, first/end)")
+    for label, _ in BUDGET_CASES:
+        row = table[label]
+        loss = " ".join(f"{b['first'] - r['first']:+.2f}/{b['last'] - r['last']:+.2f}" for b, r in zip(base, row))
+        print(f"{label:8s}" + "".join(f" {r['first']:9.2f} {r['last']:7.2f}" for r in row) + "   " + loss, flush=True)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["erle"])
+    parser.add_argument("command", choices=["erle", "budget"])
     parser.add_argument("--count", type=int, default=240000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args(argv)
+    if args.command == "budget":
+        budget(args.count, args.seed, args.jobs)
+        return
     print(f"{'channel':20s} {'first 4096':>10s} {'last 40000':>10s} {'lag':>8s} {'true':>8s} steps limit")
     for channel in CHANNELS:
         r = run_erle(channel, count=args.count, seed=args.seed)
