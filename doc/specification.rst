@@ -61,6 +61,8 @@ The number of lanes is the top's parameter ``LANES``. It is 3, chosen from trial
 
 .. include:: spec/identification.rst
 
+.. include:: spec/error_budget.rst
+
 .. include:: spec/control.rst
 
 Memories

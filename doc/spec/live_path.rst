@@ -157,7 +157,7 @@ A positive mu moves the interpolated point towards the older sample p2 and adds 
 Number formats
 ~~~~~~~~~~~~~~
 
-Every quantity is an integer times its LSB. floor() is the arithmetic shift right, and "round" adds half an LSB of the result before that shift, so ties go towards plus infinity. sat_k() limits to the range of a k-bit signed value. Only the estimate, the output, the taps and the tracker position saturate or wrap. Every other width holds its full range for any input, which the model checks on every cycle.
+Every quantity is an integer times its LSB. floor() is the arithmetic shift right, and "round" adds half an LSB of the result before that shift, so ties go towards plus infinity. sat_k() limits to the range of a k-bit signed value. Only the estimate, the output, the taps and the tracker position saturate or wrap. Every other width holds its full range for any input, which the model checks on every cycle. The widths of the products and their rounding points follow the error budget (see `Error budget`_), and the taps are stored at full width for the LMS but enter the products at the width that the budget gives.
 
 .. list-table::
    :header-rows: 1
@@ -187,46 +187,66 @@ Every quantity is an integer times its LSB. floor() is the arithmetic shift righ
      - 2^-16 sample
      - [0, 1)
      - from the tracker
+   * - mu in the interpolator
+     - 10 u
+     - 2^-10 sample
+     - [0, 1)
+     - floor, taken with the samples at stage 5
    * - mu/6
-     - 16 u
-     - 2^-18 sample
+     - 10 u
+     - 2^-12 sample
      - [0, 1/6)
      - floor(43691 mu / 2^16), by shifts and adds
    * - v2, v1
-     - 18 s
-     - 2^-13
+     - 13 s
+     - 2^-8
      - 13.5 full scale
      - rounded Horner steps
    * - y (interpolated sample)
-     - 16 s
-     - 2^-14
+     - 13 s
+     - 2^-11
      - [-1.25, 1.25]
      - rounded Horner step
-   * - linear products
-     - 23 s
-     - 2^-20
-     - [-2.5, 2.5]
+   * - taps w0 to w2 in the products
+     - 15 s
+     - 2^-13
+     - [-2, 2)
      - floor
+   * - linear products, each complex part
+     - 21 s
+     - 2^-17
+     - [-5, 5]
+     - floor of the exact complex product
    * - linear sum
-     - 25 s
-     - 2^-20
+     - 22 s
+     - 2^-17
      - [-15, 15]
      - exact
+   * - centre sample in the kernel
+     - 6 s
+     - 2^-4
+     - [-1.25, 1.25]
+     - floor
    * - abs(y1)^2
-     - 16 u
-     - 2^-14
+     - 6 u
+     - 2^-4
      - [0, 3.125]
      - floor
    * - q
-     - 16 s
-     - 2^-13
+     - 9 s
+     - 2^-6
      - [-3.91, 3.91]
      - floor
-   * - w3 q products
-     - 24 s
-     - 2^-20
-     - [-7.8, 7.8]
+   * - w3 in the product
+     - 13 s
+     - 2^-11
+     - [-2, 2)
      - floor
+   * - w3 q, each complex part
+     - 22 s
+     - 2^-17
+     - [-15.6, 15.6]
+     - exact
    * - estimate
      - 16 s
      - 2^-13
@@ -242,11 +262,16 @@ Every quantity is an integer times its LSB. floor() is the arithmetic shift righ
      - 2^-16
      - [-2, 2)
      - commit, register write, LMS with sat_18
+   * - LMS regressor
+     - 6 s (y), 7 s (q)
+     - 2^-4
+     - [-1.25, 1.25], [-3.91, 3.91]
+     - floor, where it is chosen
    * - LMS gradient
-     - 31 s
-     - 2^-27
-     - exact
-     - e conj(phi)
+     - 21 s
+     - 2^-17
+     -
+     - e conj(phi), exact
    * - tracker imbalance
      - 20 s
      - 2^-16
@@ -263,27 +288,31 @@ Every quantity is an integer times its LSB. floor() is the arithmetic shift righ
      - [-0.3, 1.3]
      - wraps by one sample at a window step
 
-In integers (P in input LSBs, M = mu, M6 = mu/6, W a tap part, Y an interpolated part), the arithmetic of every cycle is:
+In integers (P in input LSBs, MU the tracker's mu, W a tap part, Y an interpolated part), the arithmetic of every cycle is:
 
 .. code-block:: text
 
    D3 = -P0 + 3 P1 - 3 P2 + P3
    D2 = 3 P0 - 6 P1 + 3 P2
    D1 = -2 P0 - 3 P1 + 6 P2 - P3
+   M  = floor(MU / 2^6)
    M6 = floor(43691 M / 2^16)
-   V2 = floor((D3 M + 2^16 D2 + 2^13) / 2^14)
-   V1 = floor((V2 M + 2^18 D1 + 2^15) / 2^16)
-   Y  = floor((V1 M6 + 2^20 P1 + 2^16) / 2^17)
-   L  = floor(W Y / 2^10)                 for each real product of w0 y0, w1 y1, w2 y2
-   LIN_I = sum(L_rr - L_ii),  LIN_Q = sum(L_ri + L_ir)
-   PW = floor((Y1_I^2 + Y1_Q^2) / 2^14)
-   Q  = floor(PW Y1 / 2^15)               for each part
-   C  = floor(W3 Q / 2^9)                 for each real product of w3 q
-   E_I = sat16(floor((LIN_I + C_rr - C_ii + 64) / 2^7))
-   E_Q = sat16(floor((LIN_Q + C_ri + C_ir + 64) / 2^7))
-   OUT = sat14(4 RX - E)                  for each part
+   V2 = floor((D3 M + 2^10 D2 + 2^12) / 2^13)
+   V1 = floor((V2 M + 2^7 D1 + 2^9) / 2^10)
+   Y  = floor((V1 M6 + 2^9 P1 + 2^8) / 2^9)
+   WT = floor(W / 2^3)                            for each part of w0 to w2
+   L_I = floor((WT_I Y_I - WT_Q Y_Q) / 2^7)       for each tap and its sample
+   L_Q = floor((WT_I Y_Q + WT_Q Y_I) / 2^7)
+   LIN = sum of L over the three taps
+   YC = floor(Y1 / 2^7)                           for each part
+   PW = floor((YC_I^2 + YC_Q^2) / 2^4)
+   Q  = floor(PW YC / 2^2)                        for each part
+   W3T = floor(W3 / 2^5)                          for each part
+   C_I = W3T_I Q_I - W3T_Q Q_Q,  C_Q = W3T_I Q_Q + W3T_Q Q_I
+   E  = sat16(floor((LIN + C + 8) / 2^4))         for each part
+   OUT = sat14(4 RX - E)                          for each part
 
-The interpolator is exact at mu = 0 (y = p1). The factor 43691 is (2^17 + 1)/3, so M6 is mu/6 with an error below one LSB.
+The interpolator is exact at mu = 0 (y = p1). The factor 43691 is (2^17 + 1)/3, so M6 is mu/6 with an error below one LSB. The kernel takes q from the centre sample one cycle later than its power, as in the pipeline table, and C is exact, since the two 2^-11 factors W3T and Q (at 2^-6) meet at 2^-17.
 
 Delay line
 ~~~~~~~~~~
@@ -327,9 +356,9 @@ The taps are updated one per cycle, in the order w0, w1, w2, w3:
 
 The error e is the output register, and phi(k) is the sample that tap k multiplied in that same output (y0, y1 or y2 for w0 to w2, q for w3). The regressor of the tap in turn is chosen at edge v - 4, two edges before its error reaches the output register at edge v - 2, and only that one value is delayed to meet it. The product is registered at edge v - 1 and the tap is written at edge v. Counting edge 1 as the first edge after reset, the update at edge v acts on tap (v - 5) mod 4.
 
-The gradient G = e conj(phi) is exact, in units of 2^-27 (the w3 gradient is doubled because q has an LSB of 2^-13). The step is
+Each regressor is floored to 2^-4 where it is chosen (floor(Y / 2^7) for y0 to y2, floor(Q / 2^2) for q), so that every tap's gradient has the same scale. The gradient G = e conj(phi) is exact, in units of 2^-17. The step is
 
-  delta = floor((floor(G / 2^(10 + LMS_SHIFT)) + 1) / 2),   w = sat_18(w + delta)
+  delta = floor((floor(G / 2^LMS_SHIFT) + 1) / 2),   w = sat_18(w + delta)
 
 which is the product scaled by 2^-LMS_SHIFT and rounded to the tap LSB. An update at edge v is made only when all of these hold:
 
@@ -416,32 +445,39 @@ Multipliers
 
    * - use
      - count
-     - operands
+     - operands, release 1.1
+     - operands, release 1.0
    * - Horner steps
      - 6
-     - 15 x 16, 18 x 16, 18 x 16 (mu unsigned)
+     - 15 x 10, 13 x 10, 13 x 10 (mu unsigned)
+     - 15 x 16, 18 x 16, 18 x 16
    * - linear taps
      - 12
+     - 15 x 13
      - 18 x 16
+   * - abs(y1)^2
+     - 2 squarers
+     - 6 x 6
+     - 16 x 16
    * - q
      - 2
-     - 16 x 16 (power unsigned)
+     - 6 x 6 (power unsigned)
+     - 16 x 16
    * - w3 q
      - 4
+     - 13 x 9
      - 18 x 16
    * - LMS gradient
      - 4
+     - 14 x 6 (14 x 7 for w3)
      - 14 x 16
-   * - abs(y1)^2
-     - 2 squarers
-     - 16 x 16
 
-mu/6 is built from four shift-and-add steps on the carried mu and is not a multiplier.
+mu/6 is built from four shift-and-add steps on the carried mu and is not a multiplier, and the Farrow coefficients are sums of shifted samples.
 
 Cancellation
 ~~~~~~~~~~~~
 
-We measured the echo return loss enhancement of the bit-exact model, ERLE = 10 log10(P(rx) / P(out)), on three synthetic channels with ``python3 model/live.py erle`` (about two minutes). The reference is complex noise, flat over the stated fraction of the sample rate, at -12 dBFS, quantized to 12 bits. The echo is the reference through a windowed-sinc fractional delay, times a complex gain, plus a third-order term on abs(x)^2 x, plus white noise, quantized to 12 bits. The taps are the floating-point least-squares fit on the first 1,024 samples with the identification's basis (mu = 0, centre on the nearest whole lag), committed at the start. The LMS and tracker then run with LMS_SHIFT = 7 and TRACK_HYST = 16 for 240,000 samples, and the ERLE is taken over the first 4,096 samples after the commit and over the last 40,000.
+We measured the echo return loss enhancement of the bit-exact model, ERLE = 10 log10(P(rx) / P(out)), on three synthetic channels with ``python3 model/live.py erle`` (about two minutes), for release 1.1's arithmetic and, in brackets, for 1.0's. The reference is complex noise, flat over the stated fraction of the sample rate, at -12 dBFS, quantized to 12 bits. The echo is the reference through a windowed-sinc fractional delay, times a complex gain, plus a third-order term on abs(x)^2 x, plus white noise, quantized to 12 bits. The taps are the floating-point least-squares fit on the first 1,024 samples with the identification's basis (mu = 0, centre on the nearest whole lag), committed at the start. The LMS and tracker then run with LMS_SHIFT = 7 and TRACK_HYST = 16 for 240,000 samples, and the ERLE is taken over the first 4,096 samples after the commit and over the last 40,000.
 
 .. list-table::
    :header-rows: 1
@@ -451,37 +487,37 @@ We measured the echo return loss enhancement of the bit-exact model, ERLE = 10 l
      - echo
      - noise
      - TRACK_SHIFT
-     - ERLE at commit
-     - ERLE at end
+     - ERLE at commit, 1.1 (1.0)
+     - ERLE at end, 1.1 (1.0)
    * - A, integer delay
      - 94 %
      - 40 samples, gain 0.5, linear
      - none
      - 9
-     - 54.8 dB
-     - 54.7 dB
+     - 54.7 dB (54.8)
+     - 54.6 dB (54.7)
    * - B, fractional delay
      - 83 %
      - 57.3 samples, gain 0.35, cubic 0.04
      - -65 dBFS
      - 9
-     - 15.8 dB
-     - 15.7 dB
+     - 15.8 dB (15.8)
+     - 15.7 dB (15.7)
    * - C, drifting delay
      - 60 %
      - 77.7 samples rising by 1e-5 per sample, gain 0.4, cubic 0.03
      - -65 dBFS
      - 5
-     - 23.3 dB
-     - 20.6 dB
+     - 23.2 dB (23.3)
+     - 20.6 dB (20.6)
    * - C with the tracker off
      - 60 %
      - as C
      - -65 dBFS
      -
-     - 24.9 dB
-     - 5.1 dB
+     - 24.9 dB (24.9)
+     - 5.1 dB (5.1)
 
 Channel A is limited by the 12-bit quantization of the received input. On channel C the tracker followed 2.4 samples of drift with three window steps and ended 0.45 sample behind the true delay, while without it the cancellation is lost within the run.
 
-Fractional delays are the weak case of this structure. The channel fills 94 % of the sample rate in mode A and 83 % in mode B, and near the band edge a cubic interpolator followed by three taps cannot represent a fractional delay well. In floating point, with the same interpolator, taps and cubic term fitted at each fixed mu, channel B reaches 15.9 dB at mu = 0 and at best 19.3 dB (mu = 0.4). The model's 15.8 dB at commit shows that the number formats cost nothing here. The tracker settles where w0 and w2 balance (mu near 0.08 on channel B), which is not where the fit is best, so the 3.5 dB between the two is lost as well.
+Fractional delays are the weak case of this structure. The channel fills 94 % of the sample rate in mode A and 83 % in mode B, and near the band edge a cubic interpolator followed by three taps cannot represent a fractional delay well. In floating point, with the same interpolator, taps and cubic term fitted at each fixed mu, channel B reaches 15.9 dB at mu = 0 and at best 19.3 dB (mu = 0.4). The model's 15.8 dB at commit shows that the number formats cost nothing here, in either release. The tracker settles where w0 and w2 balance (mu near 0.08 on channel B), which is not where the fit is best, so the 3.5 dB between the two is lost as well.
