@@ -58,12 +58,17 @@ proc floorplan_geometry {} {
   set delay_height [microns [[$delay getMaster] getHeight]]
   dict set geometry delay_placement $::env(DELAY_PLACEMENT)
   # Across, DELAY_WEST_SHARE of its width lies west of the boundary, and DELAY_CHANNEL um stay
-  # free below it, over the lane stack, for the wires from its pins.
+  # free below it, over the lane stack, for the wires from its pins. Where the column is too short
+  # for that and one channel up to the capture RAMs, whose pins face it too, the channel below
+  # gives way first, down to one channel.
   if {$::env(DELAY_PLACEMENT) eq "across"} {
     dict set geometry delay_orient R0
     dict set geometry delay_x [expr {max([dict get $geometry xmin] + [dict get $geometry channel], \
       [dict get $geometry boundary] - $delay_width * $::env(DELAY_WEST_SHARE))}]
-    dict set geometry delay_bottom [expr {[dict get $geometry lanes_top] + $::env(DELAY_CHANNEL)}]
+    set room [expr {[dict get $geometry capture_bottom] - [dict get $geometry lanes_top] - $delay_height \
+      - [dict get $geometry channel]}]
+    dict set geometry delay_channel [expr {min($::env(DELAY_CHANNEL), $room)}]
+    dict set geometry delay_bottom [expr {[dict get $geometry lanes_top] + [dict get $geometry delay_channel]}]
     dict set geometry delay_top [expr {[dict get $geometry delay_bottom] + $delay_height}]
   } else {
     dict set geometry delay_orient R270
@@ -72,16 +77,6 @@ proc floorplan_geometry {} {
     dict set geometry delay_bottom [expr {[dict get $geometry delay_top] - $delay_width}]
   }
 
-  set live_area 0.0
-  foreach inst [$block getInsts] {
-    if {[string match u_live/* [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
-      set master [$inst getMaster]
-      set live_area [expr {$live_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-  }
-  set strip [expr {[dict get $geometry boundary] - [dict get $geometry xmin]}]
-  set live_height [expr {max(100.0, $live_area / (0.6 * $strip))}]
-  dict set geometry live_area $live_area
   # Across, the placer spreads the live path over the strip's whole height, and the delay line
   # and the capture RAMs draw its centre to about 0.6 of the core's height: with the converter
   # group centred on the core, the live path's placed centre stood 236 um above the group, and
