@@ -116,7 +116,8 @@ $(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_STAMP)
 	echo 'source $(LANE_SDC)' > $(LANE_RESULTS)/1_2_yosys.sdc
 
 $(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_2_yosys.v $(LANE_PLACE_STAMP)
-	$(PYTHON) $(COMMON)/outline.py lane --cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $@
+	$(PYTHON) $(COMMON)/outline.py lane --cells $(LANE_WORK)/synth/synth_cells_flat.txt \
+	  --bank-lef $(SRAM_DIR)/lef/$(BANK).lef --output $@
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/outline.mk $(LANE_PLACE_STAMP)
 	$(LANE_FLOW) do-1_synth do-floorplan do-place
@@ -237,11 +238,14 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_STAMP) $(LANE_VIEWS)/ec_lane_slow.lib
 	echo 'source $(TOP_SDC)' > $(TOP_RESULTS)/1_2_yosys.sdc
 
 # The top's outline is fixed in flow/sentosa_ec/outline.mk; this derives it afresh from the
-# present synthesis, for comparison.
+# present synthesis, for comparison, and checks that the east column holds the lanes, the delay
+# line and the capture RAMs.
 .PHONY: outline-top
-outline-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v
+outline-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/outline.mk
 	$(PYTHON) $(COMMON)/outline.py top --lanes $(LANES) --cells $(TOP_WORK)/synth/synth_cells_flat.txt \
-	  --lane-cells $(LANE_WORK)/synth/synth_cells_flat.txt --output $(TOP_WORK)/outline_derived.mk
+	  --lane-cells $(LANE_WORK)/synth/synth_cells_flat.txt --lane-outline $(LANE_WORK)/outline.mk \
+	  --capture-lef $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef --delay-lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
+	  --output $(TOP_WORK)/outline_derived.mk
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_STAMP) \
   $(LANE_VIEWS)/ec_lane_slow.lib $(LANE_RESULTS)/3_place.def

@@ -41,6 +41,23 @@ def split_areas(cells):
     return std_count, std_area, macro_area, lane_count
 
 
+def macro_size(path):
+    """Width and height of the one macro in a LEF file."""
+    with open(path) as lef:
+        match = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.M)
+    if not match:
+        sys.exit(f"outline: no SIZE in {path}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def die_height(path):
+    with open(path) as outline:
+        match = re.search(r"^export DIE_AREA = (\S+) (\S+) (\S+) (\S+)", outline.read(), re.M)
+    if not match:
+        sys.exit(f"outline: no DIE_AREA in {path}")
+    return float(match.group(4)) - float(match.group(2))
+
+
 def write_outline(path, die, core, notes):
     with open(path, "w") as out:
         for note in notes:
@@ -51,7 +68,7 @@ def write_outline(path, die, core, notes):
 
 def lane_outline(args):
     count, std_area, bank_area, _ = split_areas(read_cell_report(args.cells))
-    core_width = snap_up(args.bank_width + 2 * args.bank_side, SITE_WIDTH)
+    core_width = snap_up(macro_size(args.bank_lef)[0] + 2 * args.bank_side, SITE_WIDTH)
     core_area = (std_area + bank_area) / args.utilization
     core_height = snap_up(core_area / core_width, ROW_HEIGHT)
     margin_x = 10 * SITE_WIDTH
@@ -82,15 +99,27 @@ def top_outline(args):
     width = (5 * margin + math.sqrt(25 * margin ** 2 - 6 * (4 * margin ** 2 - core_area))) / 3
     width = snap_up(width - 2 * margin, SITE_WIDTH) + 2 * margin
 
+    # The east column stacks the lanes from the south edge and the capture RAMs against the north
+    # edge, with the delay line between them, one channel apart at least.
+    column = None
+    if args.lane_outline and args.capture_lef and args.delay_lef:
+        lane_height = die_height(args.lane_outline)
+        capture_height = macro_size(args.capture_lef)[1]
+        delay_height = macro_size(args.delay_lef)[1]
+        column = lanes * lane_height + (lanes + 1) * args.channel + delay_height + capture_height
+
     # Rows start on a whole number of rows from the die's edge, as the floorplan snaps them,
-    # so the width grows a site at a time until the rows hold the counted area.
+    # so the width grows a site at a time until the rows hold the counted area and the column.
     margin_y = snap_up(margin, ROW_HEIGHT)
+    area_width = None
     while True:
         height = round(1.5 * width / GRID) * GRID
         core_width = width - 2 * margin
         core_height = snap_down(height - 2 * margin_y, ROW_HEIGHT)
         if core_width * core_height >= core_area:
-            break
+            area_width = area_width or width
+            if column is None or core_height >= column + ROW_HEIGHT:
+                break
         width += SITE_WIDTH
     die = (0.0, 0.0, width, height)
     core = (margin, margin_y, margin + core_width, margin_y + core_height)
@@ -104,6 +133,11 @@ def top_outline(args):
         f"at {100 * utilization:.1f}% starting utilization",
         f"all cells as placed {count + lanes * lane_count_cells}",
     ]
+    if column is not None:
+        binds = "the cell area sets the die" if width == area_width else \
+            f"the column sets the die, {width - area_width:.2f} um wider than the cell area needs"
+        notes.append(f"east column {column:.1f} um high with {args.channel:g} um channels, {lanes} lanes of "
+                     f"{lane_height:.2f} um: {core_height - column:.1f} um to spare around the delay line, {binds}")
     write_outline(args.output, die, core, notes)
     print("\n".join(notes))
 
@@ -115,12 +149,18 @@ def main():
     parser.add_argument("--lane-cells", help="flat cell report of the lane")
     parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("--utilization", type=float, default=0.52)
-    parser.add_argument("--bank-width", type=float, default=784.48)
+    parser.add_argument("--bank-lef", help="the bank's LEF, for the lane's width")
+    parser.add_argument("--lane-outline", help="the lane's outline, for the east column")
+    parser.add_argument("--capture-lef", help="a capture RAM's LEF, for the east column")
+    parser.add_argument("--delay-lef", help="the delay line's LEF, for the east column")
+    parser.add_argument("--channel", type=float, default=40.0, help="least channel between macros in the column")
     parser.add_argument("--bank-side", type=float, default=7.68)
     parser.add_argument("--margin", type=float, default=9.6)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     if args.level == "lane":
+        if not args.bank_lef:
+            parser.error("lane needs --bank-lef")
         lane_outline(args)
     else:
         if not args.lane_cells:
