@@ -55,9 +55,15 @@ $(1) REPORT_DB=$(2)/$(3).odb REPORT_SDC=$(2)/2_floorplan.sdc REPORT_DIR=$(4) \
   RUN_SCRIPT=$(COMMON)/report_place.tcl RUN_LOG_NAME_STEM=$(3)_report run
 $(PYTHON) $(COMMON)/congestion_png.py --def $(2)/$(3).def --lef $(word 2,$(STD_LEFS)) $(5) \
   --report $(4)/congestion.rpt --output $(4)/congestion.png
-TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(5)' PICTURE_DEF=$(2)/$(3).def \
-  PICTURE_FILE=$(4)/layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
-  $(VIEW_EXE) -exit -no_splash $(COMMON)/picture.tcl > $(4)/picture.log 2>&1
+$(call picture,$(2)/$(3).def,$(4),$(5))
+endef
+
+# $(call picture,def,report folder,block lefs) draws the macros and the grid of a layout.
+define picture
+mkdir -p $(2)
+TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) ADDITIONAL_LEFS='$(3)' PICTURE_DEF=$(1) \
+  PICTURE_FILE=$(2)/layout.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+  $(VIEW_EXE) -exit -no_splash $(COMMON)/picture.tcl > $(2)/picture.log 2>&1
 endef
 
 # $(call route_reports,flow,results,stage,report folder,block lefs) times a stage after the
@@ -201,8 +207,11 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sentosa_ec/base
 TOP_FINAL_RESULTS = $(FLOW_BUILD)/sentosa_ec/l$(LANES)_final/results/ihp-sg13g2/sentosa_ec/base
 # Each lane is one segment of a top-level chain, as long as the lane's own chain.
 TOP_SHIFT_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_shift.sdc
+# The committed outline, or another outline file for a trial (TOP_OUTLINE), such as the one that
+# make outline-top derives, in a variant of its own (TOP_VARIANT).
+TOP_OUTLINE ?= $(FLOW_ROOT)/flow/sentosa_ec/outline.mk
 TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) LANE_VIEWS=$(LANE_VIEWS) LANES=$(LANES) \
-  SHIFT_SDC=$(TOP_SHIFT_SDC) \
+  SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_OUTLINE=$(TOP_OUTLINE) \
   SCAN_SEGMENT_LENGTH=$(shell grep -c ' sg13g2_sdfrbp' $(LANE_RESULTS)/3_place.def 2>/dev/null) \
   $(if $(filter final,$(LANE_VIEWS_FROM)),LANE_GDS=$(LANE_RESULTS)/6_final.gds)
 TOP_SDC_FILES = $(wildcard $(dir $(TOP_SDC))sentosa_ec_*.sdc)
@@ -217,7 +226,7 @@ TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM)
 
 TOP_SYNTH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-synth,$(RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
   $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(TOP_SDC) lanes=$(LANES))
-TOP_PLACE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-place,$(TOP_OWN) $(FLOW_SCRIPTS) $(TOP_SDC_FILES) \
+TOP_PLACE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-place,$(TOP_OWN) $(TOP_OUTLINE) $(FLOW_SCRIPTS) $(TOP_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
 TOP_CHECK_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-checks,$(COMMON)/checks.tcl $(TOP_SDC_FILES),sdc=$(TOP_SDC))
 TOP_REPORT_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-report,$(REPORT_SCRIPTS))
@@ -225,8 +234,9 @@ TOP_ROUTE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-route,$(TOP_OWN) $(TOP
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
 TOP_FINISH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-finish,$(COMMON)/gds_pins.py $(COMMON)/report_route.tcl)
 
-.PHONY: synth-top place-top check-top report-top legalize-top
+.PHONY: synth-top floorplan-top place-top check-top report-top legalize-top
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
+floorplan-top: $(TOP_WORK)/floorplan_reports/layout.png
 place-top: $(TOP_RESULTS)/3_3_place_gp.def
 check-top: $(TOP_WORK)/checks.ok
 report-top: $(TOP_WORK)/place_reports/3_3_place_gp/layout.png
@@ -247,12 +257,21 @@ outline-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)
 	  --capture-lef $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef --delay-lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
 	  --output $(TOP_WORK)/outline_derived.mk
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_STAMP) \
+# Floorplan: outline, macros, pins and the power grid, and a picture of them
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_STAMP) \
   $(LANE_VIEWS)/ec_lane_slow.lib $(LANE_RESULTS)/3_place.def
-	$(TOP_FLOW) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_FLOW) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb
+$(TOP_RESULTS)/2_floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),2_floorplan)
+
+$(TOP_WORK)/floorplan_reports/layout.png: $(TOP_RESULTS)/2_floorplan.def $(TOP_REPORT_STAMP)
+	$(call picture,$<,$(dir $@),$(TOP_BLOCK_LEFS))
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_3_place_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.def
 	$(call write_def,$(TOP_FLOW),$(TOP_RESULTS),3_3_place_gp)
 
 $(TOP_WORK)/place_reports/3_3_place_gp/layout.png: $(TOP_RESULTS)/3_3_place_gp.def $(TOP_REPORT_STAMP)

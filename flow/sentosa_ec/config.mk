@@ -19,7 +19,8 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CAPTURE_RAM)_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/$(DELAY_RAM)_typ_1p20V_25C.lib
 
 # FLOORPLAN
-include $(TOP_SCRIPTS)/outline.mk
+TOP_OUTLINE ?= $(TOP_SCRIPTS)/outline.mk
+include $(TOP_OUTLINE)
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/pins.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
