@@ -537,10 +537,10 @@ def keepout(level, name, settings):
 
 
 def legalized(level):
-    """Whether every standard cell stands on a row, as after detailed placement."""
+    """Whether every standard cell is placed and stands on a row, as after detailed placement."""
     rows = {round(row["y"], 3) for row in level.layout.rows}
-    return all(round(entry["placed"][1], 3) in rows for name, entry in level.layout.components.items()
-               if level.master(name).kind.startswith("CORE") and entry["placed"])
+    return all(entry["placed"] and round(entry["placed"][1], 3) in rows for name, entry in level.layout.components.items()
+               if level.master(name).kind.startswith("CORE"))
 
 
 def check_keepouts(level, report, settings):
@@ -607,7 +607,8 @@ def check_pins(level, report):
         report.item("pins/order", first is None and len(order) == len(TOP_SIDES["W"]),
                     f"{len(order)} west pins in the converter order" if first is None
                     else f"west pin {first} from the south is {order[first]}, where {expected[first]} belongs")
-        live = [centre(level.box(name))[1] for name in layout.components if name.startswith("u_live") and level.counted(name)]
+        live = [centre(level.box(name))[1] for name, entry in layout.components.items()
+                if name.startswith("u_live") and entry["placed"] and level.counted(name)]
         if live and order:
             group = (centre(layout.pin_box(order[0]))[1] + centre(layout.pin_box(order[-1]))[1]) / 2
             middle = sum(live) / len(live)
@@ -638,7 +639,7 @@ def check_orientation(level, report, settings):
         side = turn(level.pin_side(name), orient)
         box = level.box(name)
         middle = centre(box)
-        cells = [centre(level.box(cell)) for cell in level.neighbours(name)]
+        cells = [centre(level.box(cell)) for cell in level.neighbours(name) if level.layout.components[cell]["placed"]]
         if not cells:
             report.item(f"orientation/{name}", False, f"pins face {side} ({orient}); no connected cell was found")
             continue
