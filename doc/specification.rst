@@ -146,6 +146,8 @@ The regions follow the data flow. No placement region is fenced: the macros, the
 - Identification band: x = 1061.39 to 1474.56 between the lanes and the capture RAMs, for the sequencer, cubic-basis unit, peak search and solver.
 - North-west: the APB register file and the pclk half of the handshake, under the APB pins, which start about 20 um east of the core's west edge.
 
+The east column holds the lane stack, the delay line and the capture RAMs one above another, so its height binds the outline as well as the cell area does. With 40 um channels on both sides of the delay line it needs 3 x 472.50 + 4 x 40 + 136.97 + 336.46 = 2,050.93 um, and the present core leaves 149 um more, which the delay line's two channels share. An outline that leaves less than 110 um under the delay line and 40 um above it cuts the channel under it first, down to 40 um, because the capture RAMs' registers must stay at their pins. Below that the macro placement stops with the shortfall. make outline-top derives the column with the outline, widens the die where the column is too short, and states whether the column or the cell area sets the die.
+
 Every macro has a keep-out of 7.68 um (16 sites) east and west and 7.56 um (2 rows) north and south, and rows are cut by the same amounts. A 40 um channel therefore keeps 24.8 um of rows between two keep-outs. The lane has the same keep-outs around its bank, which lies at (12.48, 349.94) in R0 against the north edge of its core, so 89 rows remain below it.
 
 The converter pin order interleaves the three sample buses bit by bit (south to north: for k = 0 to 13, cv_ref_i[k], cv_rx_i[k], cv_out_i[k], the inputs only for k < 12, then cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a, clk_b, then the Q bits in the same pattern). Every live datapath therefore starts and ends on the west edge, and only the live path has a fixed latency. Capture writes and reads, lane operands and results are pipelined across the die. The pins' positions are given in the integration notes.
