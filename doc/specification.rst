@@ -233,7 +233,7 @@ Every flop except the clock mux's own synchronizers is a scan flop on one of 8 c
 Size
 ----
 
-The requirements estimate about 32,000 cells as placed over all levels. The plan's multiplier inventory put the top near 26,000 cells and each lane near 5,000. Trial synthesis at L = 3 gave about 57,300 at the top and 8,500 a lane, and we took those as the planned size. The estimate missed the live path: its 28 multipliers and 2 squarers run every cycle at full width, and with their adder trees they take about 38,000 cells of the live path's 41,000 in SG13G2. The identification, control and lanes came out close to the plan. Neither was the function cut nor logic added for the count, so the requirement's estimate is not met.
+The requirements estimate about 32,000 cells as placed over all levels. The plan's multiplier inventory put the top near 26,000 cells and each lane near 5,000. Trial synthesis at L = 3 gave about 57,300 at the top and 8,500 a lane, and we took those as the planned size. The estimate missed the live path: in release 1.0 its 28 multipliers and 2 squarers ran every cycle at the full width of their inputs, and with their adder trees they took about 38,000 cells of the live path's 41,000 in SG13G2. Release 1.1 narrows them to the error budget, and the table below is 1.0's until 1.1 is synthesized. The identification, control and lanes came out close to the plan. Neither was the function cut nor logic added for the count, so the requirement's estimate is not met.
 
 .. list-table::
    :header-rows: 1

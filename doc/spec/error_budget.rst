@@ -115,7 +115,7 @@ Each width against the setting one bit narrower, with the stage trimmed alone:
      - 15 bits, 2^-13
      - 14 bits, 2^-12
      - A 0.27 dB, inside the share on this run, held (see below)
-   * - samples in the linear products
+   * - samples in the linear products (the taps stage alone floors 1.0's y to this width)
      - 13 bits, 2^-11
      - 12 bits, 2^-10
      - A 3.38 dB
@@ -139,9 +139,9 @@ Each width against the setting one bit narrower, with the stage trimmed alone:
 Two widths are held one bit above what the channels allow:
 
 - v2 and v1 stay at 2^-8. Channel A runs at mu = 0, where the Horner steps add nothing to y, so the channels never measure the interpolator's own noise at a high cancellation. At 2^-8 the rounding of v2 and v1, scaled by mu^2/6 and mu/6, adds about as much noise as y's own rounding (with channel A's taps both come near -80 dBFS). At 2^-7 it would add four times as much, which we estimate at about 1.5 dB more loss on a channel like A at a fractional delay.
-- The taps enter the linear products at 2^-13. A floor at 2^-12 costs on average (2^-12)^2/3 per tap part, which over three taps at -12 dBFS adds about 14% to channel A's residual, 0.58 dB, above the stage's share. On the budget's run it cost 0.27 dB, because channel A's committed taps happen to fall where the floor loses little, and on a 60,000-sample draw of the same channel it cost 0.82 dB. At 2^-13 the expected cost is 0.15 dB.
+- The taps enter the linear products at 2^-13. A floor from 2^-16 to 2^-12 drops four bits, whose mean-square error is 0.303 (2^-12)^2 per tap part. Over three taps at -12 dBFS that adds about 13% to channel A's residual (-72.8 dBFS), 0.53 dB, above the stage's share. On the budget's run it cost 0.27 dB, because channel A's committed taps happen to fall where the floor loses little, and on a 60,000-sample draw of the same channel it cost 0.82 dB. At 2^-13 the expected cost is 0.13 dB.
 
-Every product's rounding point follows from its inputs: the linear products and w3 q meet at 2^-17, four bits below the estimate's LSB, so that the six linear terms and the cubic term together keep the estimate's rounding as the last one. w3 q is exact at 2^-17, and each complex linear product is floored once. The squarers and q keep 6 bits of the centre sample, because the third-order term is at most a few percent of the echo and its error enters scaled by w3.
+Every product's rounding point follows from its inputs: the linear products and w3 q meet at 2^-17, four bits below the estimate's LSB (their sum before the estimate's rounding needs 23 bits), so that the six linear terms and the cubic term together keep the estimate's rounding as the last one. w3 q is exact at 2^-17, and each complex linear product is floored once. The squarers and q keep 6 bits of the centre sample, because the third-order term is at most a few percent of the echo and its error enters scaled by w3.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -151,7 +151,7 @@ The lanes' operands stay at 18 bits and the cubic-basis unit's products at 12 x 
 Structure of the arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Neither latency leaves a stage to spare (the received path takes 2 of its 4 cycles, the reference path 13 of its 14), so the arithmetic is restructured within the existing stages:
+The reference path takes 13 of its 14 cycles and keeps the last one in reserve, and the received path takes 2 of its 4, so the arithmetic is restructured within the existing stages:
 
 - Constant multiplications are shifts and adds: the Farrow coefficients and mu/6.
 - Each complex product in the live path is floored once as a whole, so that it can be built from three real multipliers where the pre-adders fit the cycle.

@@ -196,7 +196,7 @@ Every quantity is an integer times its LSB. floor() is the arithmetic shift righ
      - 10 u
      - 2^-12 sample
      - [0, 1/6)
-     - floor(43691 mu / 2^16), by shifts and adds
+     - floor(43691 M / 2^16) of the 10-bit mu M, by shifts and adds
    * - v2, v1
      - 13 s
      - 2^-8
@@ -246,6 +246,11 @@ Every quantity is an integer times its LSB. floor() is the arithmetic shift righ
      - 22 s
      - 2^-17
      - [-15.6, 15.6]
+     - exact
+   * - linear sum and w3 q together, with the rounding half
+     - 23 s
+     - 2^-17
+     - [-30.7, 30.7]
      - exact
    * - estimate
      - 16 s
@@ -312,7 +317,7 @@ In integers (P in input LSBs, MU the tracker's mu, W a tap part, Y an interpolat
    E  = sat16(floor((LIN + C + 8) / 2^4))         for each part
    OUT = sat14(4 RX - E)                          for each part
 
-The interpolator is exact at mu = 0 (y = p1). The factor 43691 is (2^17 + 1)/3, so M6 is mu/6 with an error below one LSB. The kernel takes q from the centre sample one cycle later than its power, as in the pipeline table, and C is exact, since the two 2^-11 factors W3T and Q (at 2^-6) meet at 2^-17.
+The interpolator is exact at mu = 0 (y = p1). The factor 43691 is (2^17 + 1)/3, so M6 is mu/6 with an error below one LSB. The kernel takes q from the centre sample one cycle later than its power, as in the pipeline table, and C is exact, since W3T at 2^-11 and Q at 2^-6 meet at 2^-17.
 
 Delay line
 ~~~~~~~~~~
@@ -382,7 +387,7 @@ The tracker keeps a position P (26 bits, LSB 2^-24 sample) within the current wi
    - if P' < -H, s steps down by one and P = P' + 2^24,
    - otherwise P = P'.
 
-mu is 0 while P is negative, 65535 while P is at least 2^24, and floor(P / 2^8) in between. Inside the band mu therefore stays at the end of its range, and the window offset steps only when P leaves the band. The new s and mu are registered at the same edge and taken by the same stage-5 sample, so no sample is lost or repeated. Note that the interpolated point moves by about H at that step, because mu was held at the end of its range. The default of TRACK_HYST = 16 keeps this to 1/64 sample.
+mu is 0 while P is negative, 65535 while P is at least 2^24, and floor(P / 2^8) in between. Inside the band mu therefore stays at the end of its range, and the window offset steps only when P leaves the band. The new s and mu are registered at the same edge and taken by the same stage-5 sample, so no sample is lost or repeated. Note that the interpolated point moves at that step, because mu was held at the end of its range: the interpolator's 10-bit mu goes from 1023 to at least TRACK_HYST, a jump of at least (1 + TRACK_HYST)/1024 sample. The default of TRACK_HYST = 16 keeps this near 1/60 sample.
 
 The tracker runs at an edge only when ``track_enable`` and ``ec_enable`` are high, ``frozen`` is clear, ``mode_change`` is low, no commit or bulk load is made, the settling count is zero and no limit is held. If a step would take s above 4 or below 0, P and s stay as they are, ``track_limit`` pulses for one cycle, and the tracker holds until the next commit or bulk load so that software can start a new identification. The LMS carries on meanwhile.
 
@@ -469,7 +474,7 @@ Multipliers
      - 18 x 16
    * - LMS gradient
      - 4
-     - 14 x 6 (14 x 7 for w3)
+     - 14 x 7 (shared by the four taps in turn; the samples use 6 bits of it)
      - 14 x 16
 
 mu/6 is built from four shift-and-add steps on the carried mu and is not a multiplier, and the Farrow coefficients are sums of shifted samples.
