@@ -118,3 +118,68 @@ Specification review
      - high
      - The minimum low time of rst_n is four pclk cycles (160 ns) with pclk running, derived from the latest CLK_SEL clear (120 ns) plus two edges of the slower source in the select synchronizers.
      - The four-state reset check with rst_n at its 160 ns minimum, on the RTL in CI (``make xcheck``) and on the routed netlists of top r7 and lane r2 (``make xcheck-final``). The testbench's reset runs use the same minimum lengths.
+
+Review of release 1.1's arithmetic
+----------------------------------
+
+Release 1.1 narrows the live path's products to an error budget, so the changed specification was reviewed again before its RTL landed, by working a full-scale echo, the strongest cubic term, taps at their limits, the tracker at its window's end and a mode change through the stated integer arithmetic. Every stated width held its range for any input (for example y reaches -2560 at p = 2045, -2048, -2048, 2045 and MU = 32448, and w3 q reaches 15.62 of full scale), and mu = 0 still gives y = p1 exactly. The findings were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The specification allowed each complex product to be built from three real multipliers, while the multiplier table and the budgets counted four. A three-multiplier linear product needs 16 x 13 and 15 x 14 multipliers, so which form is built could not be checked.
+     - medium
+     - The multiplier table names the form of each product, with its count and operand widths, pre-adders included.
+     - The testbench on the RTL in CI (bit-exact against the model, which forms each complex product whole before its floor).
+   * - T2
+     - The error budget pointed to a description of the lanes' products that did not exist, and the budgets still listed four 18 x 18 multipliers a lane.
+     - medium
+     - The lane's product and its width are given in the error budget's identification part and in the budgets.
+     - The lane's and the top's testbenches in CI; the identification's comparison with floating-point least squares in the model.
+   * - T3
+     - The expected cost of flooring a tap assumed a continuous error (mean square (2^-12)^2/3). Only four bits of a 2^-16 tap are dropped, so the mean square is 0.303 (2^-12)^2: 0.53 dB instead of 0.58 at 2^-12, and 0.13 dB instead of 0.15 at 2^-13.
+     - medium
+     - The figures are corrected. The choice of 2^-13 stands, since 0.53 dB is over the stage's share of 0.5.
+     - The budget run of the model (``python3 model/live.py budget``).
+   * - T4
+     - The Size section still gave 1.0's cost of full-width multipliers as the reason for the size.
+     - medium
+     - The Size section gives 1.1's synthesized and placed figures per unit, with 1.0's beside them.
+     - Sign-off size and placement checks of the closing run.
+   * - T5
+     - At a window step the interpolator's 10-bit mu goes from 1023 to at least TRACK_HYST, a jump of (1 + TRACK_HYST)/1024 sample (17/1024 at the default), not 1/64. At TRACK_HYST = 0 it is 2^-10, where 1.0 gave 2^-16.
+     - low
+     - The tracker section states the jump.
+     - Testbench run ``test=track`` (window steps both ways, bit-exact against the model, with the model's burst limit at each step).
+   * - T6
+     - The sum of the linear terms, the cubic term and the rounding half reaches 4,013,778 at 2^-17, which needs 23 bits, and no width was stated for it.
+     - low
+     - A row of the number formats gives it.
+     - The model checks every width on every cycle of every vector run.
+   * - T7
+     - The format table gave mu/6 as floor(43691 mu / 2^16) of the 16-bit mu, which reaches 43,690, not 10 bits.
+     - low
+     - The formula names the 10-bit mu.
+     - As T6.
+   * - T8
+     - The note on w3 q called both of its factors 2^-11.
+     - low
+     - Reworded: W3T at 2^-11 and Q at 2^-6 meet at 2^-17.
+     - None needed (wording).
+   * - T9
+     - The LMS multipliers were listed as 14 x 6 (14 x 7 for w3), but they serve the four taps in turn, so each must be 14 x 7.
+     - low
+     - Listed as 14 x 7.
+     - As T1.
+   * - T10
+     - The structure notes said neither latency leaves a stage to spare, while the pipeline keeps one in reserve. The budget table listed the samples in the linear products apart from y, with no separate width.
+     - low
+     - The reserve stage is stated, and the row says that the taps stage alone floors 1.0's y to that width.
+     - None needed (wording).
