@@ -61,16 +61,15 @@ module ec_lane
   assign b_now_im = slot_im[cmd.sel_b];
 
   // STAGE 0, INPUT REGISTERS
-  // conj(B) is formed here by negating the imaginary part into 19 bits, so that
-  // stage 1 is one plain complex product whatever the command.
   logic signed [OPERAND_BITS-1:0] a0_re;
   logic signed [OPERAND_BITS-1:0] a0_im;
   logic signed [OPERAND_BITS-1:0] b0_re;
-  logic signed [OPERAND_BITS:0]   b0_im;
+  logic signed [OPERAND_BITS-1:0] b0_im;
   logic signed [OPERAND_BITS-1:0] b_pick_re;
   logic signed [OPERAND_BITS-1:0] b_pick_im;
   logic       s0_mac;
   logic       s0_write;
+  logic       s0_conj;
   logic       s0_pre;
   logic       s0_clear;
   logic       s0_subtract;
@@ -106,23 +105,41 @@ module ec_lane
       b_held_im <= b_now_im;
     end
     if (is_mac) begin
-      a0_re <= slot_re[cmd.sel_a];
-      a0_im <= slot_im[cmd.sel_a];
-      b0_re <= b_pick_re;
-      b0_im <= cmd.conj ? -19'(b_pick_im) : 19'(b_pick_im);
+      a0_re   <= slot_re[cmd.sel_a];
+      a0_im   <= slot_im[cmd.sel_a];
+      b0_re   <= b_pick_re;
+      b0_im   <= b_pick_im;
+      s0_conj <= cmd.conj;
     end
   end
 
   // STAGE 1, PRODUCT
+  // Three real products instead of four: with A = a + jb and B = c + jd
+  // (d = -B_im under conj), re = c (a + b) - b (c + d) and
+  // im = c (a + b) + a (d - c), so conj swaps the two pre-sums of B. The
+  // pre-adders sit after the registers, which then hold four operands, not six.
+  logic signed [OPERAND_BITS:0] a_sum;
+  logic signed [OPERAND_BITS:0] b_sum;
+  logic signed [OPERAND_BITS:0] b_difference;
+  logic signed [OPERAND_BITS:0] b_for_re;   // c + d
+  logic signed [OPERAND_BITS:0] b_for_im;   // -(d - c)
+  logic signed [36:0]           shared_product;   // c (a + b)
+  logic signed [36:0]           sum_re;
+  logic signed [36:0]           sum_im;
+  logic signed [36:0]           round_term;
+
+  assign a_sum        = 19'(a0_re) + 19'(a0_im);
+  assign b_sum        = 19'(b0_re) + 19'(b0_im);
+  assign b_difference = 19'(b0_re) - 19'(b0_im);
+  assign b_for_re     = s0_conj ? b_difference : b_sum;
+  assign b_for_im     = s0_conj ? b_sum : b_difference;
+
   // Each part is one sum of two products, with the rounding constant in the
   // same adder tree.
-  logic signed [36:0] sum_re;
-  logic signed [36:0] sum_im;
-  logic signed [36:0] round_term;
-
-  assign round_term = s0_pre ? 37'sd32 : 37'sd0;
-  assign sum_re     = a0_re * b0_re - a0_im * b0_im + round_term;
-  assign sum_im     = a0_im * b0_re + a0_re * b0_im + round_term;
+  assign shared_product = b0_re * a_sum;
+  assign round_term     = s0_pre ? 37'sd32 : 37'sd0;
+  assign sum_re         = shared_product - a0_im * b_for_re + round_term;
+  assign sum_im         = shared_product - a0_re * b_for_im + round_term;
 
   logic signed [36:0] p_re;
   logic signed [36:0] p_im;
