@@ -61,6 +61,8 @@ module ec_lane
   assign b_now_im = slot_im[cmd.sel_b];
 
   // STAGE 0, INPUT REGISTERS
+  // The operand and product registers load on every cycle without an enable,
+  // because only a MAC reads them in the next stage.
   logic signed [OPERAND_BITS-1:0] a0_re;
   logic signed [OPERAND_BITS-1:0] a0_im;
   logic signed [OPERAND_BITS-1:0] b0_re;
@@ -97,19 +99,17 @@ module ec_lane
     s0_emit     <= cmd.emit;
     s0_scale    <= cmd.scale;
     s0_address  <= cmd.address;
+    s0_conj     <= cmd.conj;
+    a0_re       <= slot_re[cmd.sel_a];
+    a0_im       <= slot_im[cmd.sel_a];
+    b0_re       <= b_pick_re;
+    b0_im       <= b_pick_im;
   end
 
   always_ff @(posedge gclk) begin
     if (is_mac || is_load) begin
       b_held_re <= b_now_re;
       b_held_im <= b_now_im;
-    end
-    if (is_mac) begin
-      a0_re   <= slot_re[cmd.sel_a];
-      a0_im   <= slot_im[cmd.sel_a];
-      b0_re   <= b_pick_re;
-      b0_im   <= b_pick_im;
-      s0_conj <= cmd.conj;
     end
   end
 
@@ -167,10 +167,8 @@ module ec_lane
     s1_emit     <= s0_emit;
     s1_scale    <= s0_scale;
     s1_address  <= s0_address;
-    if (s0_mac) begin
-      p_re <= s0_pre ? sum_re >>> 6 : sum_re;
-      p_im <= s0_pre ? sum_im >>> 6 : sum_im;
-    end
+    p_re        <= s0_pre ? sum_re >>> 6 : sum_re;
+    p_im        <= s0_pre ? sum_im >>> 6 : sum_im;
   end
 
   // STAGE 2, ACCUMULATE
