@@ -61,17 +61,18 @@ module ec_lane
   assign b_now_im = slot_im[cmd.sel_b];
 
   // STAGE 0, INPUT REGISTERS
-  // The operand and product registers load on every cycle without an enable,
-  // because only a MAC reads them in the next stage.
+  // conj(B) is formed here by negating the imaginary part into 19 bits, so that
+  // stage 1 is one plain complex product whatever the command. The operand and
+  // product registers load on every cycle without an enable, because only a MAC
+  // reads them in the next stage.
   logic signed [OPERAND_BITS-1:0] a0_re;
   logic signed [OPERAND_BITS-1:0] a0_im;
   logic signed [OPERAND_BITS-1:0] b0_re;
-  logic signed [OPERAND_BITS-1:0] b0_im;
+  logic signed [OPERAND_BITS:0]   b0_im;
   logic signed [OPERAND_BITS-1:0] b_pick_re;
   logic signed [OPERAND_BITS-1:0] b_pick_im;
   logic       s0_mac;
   logic       s0_write;
-  logic       s0_conj;
   logic       s0_pre;
   logic       s0_clear;
   logic       s0_subtract;
@@ -99,11 +100,10 @@ module ec_lane
     s0_emit     <= cmd.emit;
     s0_scale    <= cmd.scale;
     s0_address  <= cmd.address;
-    s0_conj     <= cmd.conj;
     a0_re       <= slot_re[cmd.sel_a];
     a0_im       <= slot_im[cmd.sel_a];
     b0_re       <= b_pick_re;
-    b0_im       <= b_pick_im;
+    b0_im       <= cmd.conj ? -19'(b_pick_im) : 19'(b_pick_im);
   end
 
   always_ff @(posedge gclk) begin
@@ -114,32 +114,26 @@ module ec_lane
   end
 
   // STAGE 1, PRODUCT
-  // Three real products instead of four: with A = a + jb and B = c + jd
-  // (d = -B_im under conj), re = c (a + b) - b (c + d) and
-  // im = c (a + b) + a (d - c), so conj swaps the two pre-sums of B. The
-  // pre-adders sit after the registers, which then hold four operands, not six.
+  // Three real multipliers instead of four: with A = a + jb and B = c + jd,
+  // re = c (a + b) - b (c + d) and im = c (a + b) - a (c - d).
   logic signed [OPERAND_BITS:0] a_sum;
-  logic signed [OPERAND_BITS:0] b_sum;
-  logic signed [OPERAND_BITS:0] b_difference;
-  logic signed [OPERAND_BITS:0] b_for_re;   // c + d
-  logic signed [OPERAND_BITS:0] b_for_im;   // -(d - c)
-  logic signed [36:0]           shared_product;   // c (a + b)
+  logic signed [OPERAND_BITS:0] b_sum;          // c + d
+  logic signed [OPERAND_BITS:0] b_difference;   // c - d
+  logic signed [36:0]           shared_product; // c (a + b)
   logic signed [36:0]           sum_re;
   logic signed [36:0]           sum_im;
   logic signed [36:0]           round_term;
 
   assign a_sum        = 19'(a0_re) + 19'(a0_im);
-  assign b_sum        = 19'(b0_re) + 19'(b0_im);
-  assign b_difference = 19'(b0_re) - 19'(b0_im);
-  assign b_for_re     = s0_conj ? b_difference : b_sum;
-  assign b_for_im     = s0_conj ? b_sum : b_difference;
+  assign b_sum        = 19'(b0_re) + b0_im;
+  assign b_difference = 19'(b0_re) - b0_im;
 
   // Each part is one sum of two products, with the rounding constant in the
   // same adder tree.
   assign shared_product = b0_re * a_sum;
   assign round_term     = s0_pre ? 37'sd32 : 37'sd0;
-  assign sum_re         = shared_product - a0_im * b_for_re + round_term;
-  assign sum_im         = shared_product - a0_re * b_for_im + round_term;
+  assign sum_re         = shared_product - a0_im * b_sum + round_term;
+  assign sum_im         = shared_product - a0_re * b_difference + round_term;
 
   logic signed [36:0] p_re;
   logic signed [36:0] p_im;
