@@ -62,7 +62,9 @@ module ec_lane
 
   // STAGE 0, INPUT REGISTERS
   // conj(B) is formed here by negating the imaginary part into 19 bits, so that
-  // stage 1 is one plain complex product whatever the command.
+  // stage 1 is one plain complex product whatever the command. The operand and
+  // product registers load on every cycle without an enable, because only a MAC
+  // reads them in the next stage.
   logic signed [OPERAND_BITS-1:0] a0_re;
   logic signed [OPERAND_BITS-1:0] a0_im;
   logic signed [OPERAND_BITS-1:0] b0_re;
@@ -98,6 +100,10 @@ module ec_lane
     s0_emit     <= cmd.emit;
     s0_scale    <= cmd.scale;
     s0_address  <= cmd.address;
+    a0_re       <= slot_re[cmd.sel_a];
+    a0_im       <= slot_im[cmd.sel_a];
+    b0_re       <= b_pick_re;
+    b0_im       <= cmd.conj ? -19'(b_pick_im) : 19'(b_pick_im);
   end
 
   always_ff @(posedge gclk) begin
@@ -105,24 +111,29 @@ module ec_lane
       b_held_re <= b_now_re;
       b_held_im <= b_now_im;
     end
-    if (is_mac) begin
-      a0_re <= slot_re[cmd.sel_a];
-      a0_im <= slot_im[cmd.sel_a];
-      b0_re <= b_pick_re;
-      b0_im <= cmd.conj ? -19'(b_pick_im) : 19'(b_pick_im);
-    end
   end
 
   // STAGE 1, PRODUCT
+  // Three real multipliers instead of four: with A = a + jb and B = c + jd,
+  // re = c (a + b) - b (c + d) and im = c (a + b) - a (c - d).
+  logic signed [OPERAND_BITS:0] a_sum;
+  logic signed [OPERAND_BITS:0] b_sum;          // c + d
+  logic signed [OPERAND_BITS:0] b_difference;   // c - d
+  logic signed [36:0]           shared_product; // c (a + b)
+  logic signed [36:0]           sum_re;
+  logic signed [36:0]           sum_im;
+  logic signed [36:0]           round_term;
+
+  assign a_sum        = 19'(a0_re) + 19'(a0_im);
+  assign b_sum        = 19'(b0_re) + b0_im;
+  assign b_difference = 19'(b0_re) - b0_im;
+
   // Each part is one sum of two products, with the rounding constant in the
   // same adder tree.
-  logic signed [36:0] sum_re;
-  logic signed [36:0] sum_im;
-  logic signed [36:0] round_term;
-
-  assign round_term = s0_pre ? 37'sd32 : 37'sd0;
-  assign sum_re     = a0_re * b0_re - a0_im * b0_im + round_term;
-  assign sum_im     = a0_im * b0_re + a0_re * b0_im + round_term;
+  assign shared_product = b0_re * a_sum;
+  assign round_term     = s0_pre ? 37'sd32 : 37'sd0;
+  assign sum_re         = shared_product - a0_im * b_sum + round_term;
+  assign sum_im         = shared_product - a0_re * b_difference + round_term;
 
   logic signed [36:0] p_re;
   logic signed [36:0] p_im;
@@ -150,10 +161,8 @@ module ec_lane
     s1_emit     <= s0_emit;
     s1_scale    <= s0_scale;
     s1_address  <= s0_address;
-    if (s0_mac) begin
-      p_re <= s0_pre ? sum_re >>> 6 : sum_re;
-      p_im <= s0_pre ? sum_im >>> 6 : sum_im;
-    end
+    p_re        <= s0_pre ? sum_re >>> 6 : sum_re;
+    p_im        <= s0_pre ? sum_im >>> 6 : sum_im;
   end
 
   // STAGE 2, ACCUMULATE
