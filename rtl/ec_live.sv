@@ -150,7 +150,8 @@ module ec_live (
   logic [24:0]       lin_q;
   logic [15:0]       q_i;
   logic [15:0]       q_q;
-  logic [3:0][23:0]  cubic;
+  logic [21:0]       cubic_i;
+  logic [21:0]       cubic_q;
 
   ec_taps u_taps (
     .clk     (clk),
@@ -170,11 +171,14 @@ module ec_live (
     .rst_n    (rst_n),
     .centre_i (older_i[1]),
     .centre_q (older_q[1]),
+    .late_i   (older_i[2]),
+    .late_q   (older_q[2]),
     .w3_i     (tap_i[71:54]),
     .w3_q     (tap_q[71:54]),
     .q_i      (q_i),
     .q_q      (q_q),
-    .cubic    (cubic)
+    .cubic_i  (cubic_i),
+    .cubic_q  (cubic_q)
   );
 
   // SUBTRACTOR
@@ -185,7 +189,8 @@ module ec_live (
     .rst_n      (rst_n),
     .lin_i      (lin_i),
     .lin_q      (lin_q),
-    .cubic      (cubic),
+    .cubic_i    (cubic_i),
+    .cubic_q    (cubic_q),
     .active     (active),
     .rx_i       (smp_rx_i),
     .rx_q       (smp_rx_q),

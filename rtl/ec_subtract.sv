@@ -4,7 +4,8 @@ module ec_subtract (
   input  logic              rst_n,
   input  logic [24:0]       lin_i,        // 2^-20
   input  logic [24:0]       lin_q,
-  input  logic [3:0][23:0]  cubic,        // 2^-20
+  input  logic [21:0]       cubic_i,      // 2^-17
+  input  logic [21:0]       cubic_q,
   input  logic              active,       // estimate in use this cycle
   input  logic [11:0]       rx_i,
   input  logic [11:0]       rx_q,
@@ -16,36 +17,38 @@ module ec_subtract (
 );
 
   // STAGE 11, LINEAR SUM WAITS FOR THE CUBIC TERM
-  logic signed [24:0] lin_late_i;
-  logic signed [24:0] lin_late_q;
+  // The linear sum is floored to 2^-17, because neither the cubic term nor the
+  // rounding constant has a bit below it, so no carry can come from there.
+  logic signed [21:0] lin_late_i;     // 2^-17
+  logic signed [21:0] lin_late_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lin_late_i <= '0;
       lin_late_q <= '0;
     end else begin
-      lin_late_i <= $signed(lin_i);
-      lin_late_q <= $signed(lin_q);
+      lin_late_i <= $signed(lin_i[24:3]);
+      lin_late_q <= $signed(lin_q[24:3]);
     end
   end
 
   // STAGE 12, ESTIMATE ROUNDED TO 2^-13 AND 16 BITS
-  logic signed [25:0] total_i;
-  logic signed [25:0] total_q;
-  logic signed [18:0] scaled_i;
-  logic signed [18:0] scaled_q;
+  logic signed [23:0] total_i;
+  logic signed [23:0] total_q;
+  logic signed [19:0] scaled_i;
+  logic signed [19:0] scaled_q;
   logic signed [15:0] limited_i;
   logic signed [15:0] limited_q;
   logic signed [15:0] estimate_i;
   logic signed [15:0] estimate_q;
   logic               estimate_active;
 
-  assign total_i = 26'(lin_late_i) + 26'($signed(cubic[0])) - 26'($signed(cubic[1])) + 26'sd64;
-  assign total_q = 26'(lin_late_q) + 26'($signed(cubic[2])) + 26'($signed(cubic[3])) + 26'sd64;
-  assign scaled_i = total_i[25:7];
-  assign scaled_q = total_q[25:7];
-  assign limited_i = (scaled_i > 19'sd32767) ? 16'sh7FFF : (scaled_i < -19'sd32768) ? 16'sh8000 : scaled_i[15:0];
-  assign limited_q = (scaled_q > 19'sd32767) ? 16'sh7FFF : (scaled_q < -19'sd32768) ? 16'sh8000 : scaled_q[15:0];
+  assign total_i = 24'(lin_late_i) + 24'($signed(cubic_i)) + 24'sd8;
+  assign total_q = 24'(lin_late_q) + 24'($signed(cubic_q)) + 24'sd8;
+  assign scaled_i = total_i[23:4];
+  assign scaled_q = total_q[23:4];
+  assign limited_i = (scaled_i > 20'sd32767) ? 16'sh7FFF : (scaled_i < -20'sd32768) ? 16'sh8000 : scaled_i[15:0];
+  assign limited_q = (scaled_q > 20'sd32767) ? 16'sh7FFF : (scaled_q < -20'sd32768) ? 16'sh8000 : scaled_q[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
