@@ -22,7 +22,7 @@ TAP_BITS = 18
 # Each stage of the error budget can run at release 1.0's widths or at its trimmed widths.
 # Values between stages keep 1.0's formats, so any mix of the two is a valid model.
 STAGES = ("farrow", "taps", "cubic", "lms")
-TRIMMED = frozenset()
+TRIMMED = frozenset({"lms"})
 
 
 def signed(value, bits):

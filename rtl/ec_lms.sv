@@ -2,9 +2,9 @@
 module ec_lms (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [4:2][15:0]  older_i,      // interpolated samples 2 to 4 cycles old, 2^-14
+  input  logic [4:2][15:0]  older_i,      // interpolated samples 2 to 4 cycles old, 2^-14, used from 2^-4
   input  logic [4:2][15:0]  older_q,
-  input  logic [15:0]       q_i,          // cubic regressor, 2^-13
+  input  logic [15:0]       q_i,          // cubic regressor, 2^-13, used from 2^-4
   input  logic [15:0]       q_q,
   input  logic [13:0]       error_i,      // output register
   input  logic [13:0]       error_q,
@@ -25,26 +25,26 @@ module ec_lms (
 
   // REGRESSOR SELECT AND ALIGNMENT
   // The regressor of the tap in turn is picked where its error is three
-  // cycles away, and only that one is delayed to meet the output register.
-  logic [1:0]        rotation;
-  logic [2:0][15:0]  chain_i;
-  logic [2:0][15:0]  chain_q;
-  logic [2:0][1:0]   chain_tap;
-  logic [15:0]       chosen_i;
-  logic [15:0]       chosen_q;
+  // cycles away, cut to 2^-4, and only that one is delayed to meet the
+  // output register.
+  logic [1:0]       rotation;
+  logic [2:0][6:0]  chain_i;
+  logic [2:0][6:0]  chain_q;
+  logic [6:0]       chosen_i;
+  logic [6:0]       chosen_q;
 
   always_comb begin
     case (rotation)
-      2'd0: chosen_i = older_i[2];
-      2'd1: chosen_i = older_i[3];
-      2'd2: chosen_i = older_i[4];
-      default: chosen_i = q_i;
+      2'd0: chosen_i = {older_i[2][15], older_i[2][15:10]};
+      2'd1: chosen_i = {older_i[3][15], older_i[3][15:10]};
+      2'd2: chosen_i = {older_i[4][15], older_i[4][15:10]};
+      default: chosen_i = q_i[15:9];
     endcase
     case (rotation)
-      2'd0: chosen_q = older_q[2];
-      2'd1: chosen_q = older_q[3];
-      2'd2: chosen_q = older_q[4];
-      default: chosen_q = q_q;
+      2'd0: chosen_q = {older_q[2][15], older_q[2][15:10]};
+      2'd1: chosen_q = {older_q[3][15], older_q[3][15:10]};
+      2'd2: chosen_q = {older_q[4][15], older_q[4][15:10]};
+      default: chosen_q = q_q[15:9];
     endcase
   end
 
@@ -53,78 +53,88 @@ module ec_lms (
       rotation <= 2'd0;
       chain_i <= '0;
       chain_q <= '0;
-      chain_tap <= '0;
     end else begin
       rotation <= rotation + 2'd1;
       chain_i <= {chain_i[1:0], chosen_i};
       chain_q <= {chain_q[1:0], chosen_q};
-      chain_tap <= {chain_tap[1:0], rotation};
     end
   end
 
   // GRADIENT, E * CONJ(PHI)
   logic signed [13:0] er;
   logic signed [13:0] ei;
-  logic signed [15:0] sr;
-  logic signed [15:0] si;
-  logic signed [30:0] grad_r;
-  logic signed [30:0] grad_i;
-  logic signed [30:0] product_r;
-  logic signed [30:0] product_i;
-  logic [1:0]         product_tap;
+  logic signed [6:0]  sr;
+  logic signed [6:0]  si;
+  logic signed [14:0] error_sum;
+  logic signed [7:0]  phi_sum;
+  logic signed [7:0]  phi_difference;
+  logic signed [20:0] common;
+  logic signed [20:0] grad_r;
+  logic signed [20:0] grad_i;
+  logic signed [20:0] product_r;
+  logic signed [20:0] product_i;
   logic               product_valid;
 
   assign er = $signed(error_i);
   assign ei = $signed(error_q);
   assign sr = $signed(chain_i[2]);
   assign si = $signed(chain_q[2]);
-  assign grad_r = er * sr + ei * si;
-  assign grad_i = ei * sr - er * si;
 
-  // The cubic regressor has one bit less of fraction, so its gradient is
-  // doubled to keep every product in units of 2^-27.
+  // three products
+  // The common product can reach 2^20 and wraps at 21 bits, which is
+  // harmless because both differences fit.
+  assign error_sum = er + ei;
+  assign phi_sum = sr + si;
+  assign phi_difference = sr - si;
+  assign common = sr * error_sum;
+  assign grad_r = common - ei * phi_difference;
+  assign grad_i = common - er * phi_sum;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_r <= '0;
       product_i <= '0;
-      product_tap <= 2'd0;
       product_valid <= 1'b0;
     end else begin
-      product_r <= (chain_tap[2] == 2'd3) ? grad_r <<< 1 : grad_r;
-      product_i <= (chain_tap[2] == 2'd3) ? grad_i <<< 1 : grad_i;
-      product_tap <= chain_tap[2];
+      product_r <= grad_r;
+      product_i <= grad_i;
       product_valid <= error_valid & error_active;
     end
   end
 
   // STEP, ROUNDED AT 2^-16
+  // The round bit goes in as the carry of the tap adder.
   logic signed [20:0] coarse_r;
   logic signed [20:0] coarse_i;
-  logic signed [20:0] delta_r;
-  logic signed [20:0] delta_i;
-  assign coarse_r = 21'(product_r >>> (5'd10 + 5'(lms_shift)));
-  assign coarse_i = 21'(product_i >>> (5'd10 + 5'(lms_shift)));
-  assign delta_r = (coarse_r + 21'sd1) >>> 1;
-  assign delta_i = (coarse_i + 21'sd1) >>> 1;
+  logic signed [19:0] half_r;
+  logic signed [19:0] half_i;
+  assign coarse_r = product_r >>> lms_shift;
+  assign coarse_i = product_i >>> lms_shift;
+  assign half_r = coarse_r[20:1];
+  assign half_i = coarse_i[20:1];
 
   // TAP UPDATE
+  // The product register holds the gradient of the regressor picked four
+  // edges earlier, so the rotation names its tap. It names another one in
+  // the first four edges after reset, when the chain still holds zeros and
+  // every step is zero.
   logic [7:0][17:0]   tap;
   logic signed [17:0] current_r;
   logic signed [17:0] current_i;
-  logic signed [21:0] moved_r;
-  logic signed [21:0] moved_i;
+  logic signed [20:0] moved_r;
+  logic signed [20:0] moved_i;
   logic signed [17:0] next_r;
   logic signed [17:0] next_i;
   logic               tap_clash;
   logic               lms_go;
 
-  assign current_r = $signed(tap[{product_tap, 1'b0}]);
-  assign current_i = $signed(tap[{product_tap, 1'b1}]);
-  assign moved_r = 22'(current_r) + 22'(delta_r);
-  assign moved_i = 22'(current_i) + 22'(delta_i);
-  assign next_r = (moved_r > 22'sd131071) ? 18'sh1FFFF : (moved_r < -22'sd131072) ? 18'sh20000 : moved_r[17:0];
-  assign next_i = (moved_i > 22'sd131071) ? 18'sh1FFFF : (moved_i < -22'sd131072) ? 18'sh20000 : moved_i[17:0];
-  assign tap_clash = tap_wr && tap_wr_index[2:1] == product_tap;
+  assign current_r = $signed(tap[{rotation, 1'b0}]);
+  assign current_i = $signed(tap[{rotation, 1'b1}]);
+  assign moved_r = 21'(current_r) + 21'(half_r) + 21'(coarse_r[0]);
+  assign moved_i = 21'(current_i) + 21'(half_i) + 21'(coarse_i[0]);
+  assign next_r = (moved_r > 21'sd131071) ? 18'sh1FFFF : (moved_r < -21'sd131072) ? 18'sh20000 : moved_r[17:0];
+  assign next_i = (moved_i > 21'sd131071) ? 18'sh1FFFF : (moved_i < -21'sd131072) ? 18'sh20000 : moved_i[17:0];
+  assign tap_clash = tap_wr && tap_wr_index[2:1] == rotation;
   assign lms_go = product_valid && lms_enable && !quiet && !tap_clash;
 
   // Priority: commit, then a register write, then the LMS.
@@ -137,7 +147,7 @@ module ec_lms (
           tap[j] <= (j % 2 == 0) ? commit_w_i[18*(j/2) +: 18] : commit_w_q[18*(j/2) +: 18];
         end else if (tap_wr && tap_wr_index == 3'(j)) begin
           tap[j] <= tap_wr_data;
-        end else if (lms_go && product_tap == 2'(j / 2)) begin
+        end else if (lms_go && rotation == 2'(j / 2)) begin
           tap[j] <= (j % 2 == 0) ? next_r : next_i;
         end
       end
