@@ -22,7 +22,7 @@ TAP_BITS = 18
 # Each stage of the error budget can run at release 1.0's widths or at its trimmed widths.
 # Values between stages keep 1.0's formats, so any mix of the two is a valid model.
 STAGES = ("farrow", "taps", "cubic", "lms")
-TRIMMED = frozenset()
+TRIMMED = frozenset({"taps"})
 
 
 def signed(value, bits):
@@ -272,9 +272,9 @@ class LiveModel:
             wr, wi = w[2 * k], w[2 * k + 1]
             yr, yi = self.y[k]
             if "taps" in self.trimmed:
-                # taps at 2^-12, samples at 2^-11, each complex product floored to 2^-17
-                wr, wi, yr, yi = wr >> 4, wi >> 4, yr >> 3, yi >> 3
-                lin_products_next += [fits((wr * yr - wi * yi) >> 6, 21), fits((wr * yi + wi * yr) >> 6, 21)]
+                # taps at 2^-13, samples at 2^-11, each complex product floored to 2^-17
+                wr, wi, yr, yi = wr >> 3, wi >> 3, yr >> 3, yi >> 3
+                lin_products_next += [fits((wr * yr - wi * yi) >> 7, 21), fits((wr * yi + wi * yr) >> 7, 21)]
             else:
                 lin_products_next += [fits(v >> 10, 23) for v in (wr * yr, wi * yi, wr * yi, wi * yr)]
         yr, yi = self.y[1]

@@ -2,24 +2,39 @@
 module ec_taps (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [15:0]       y_i,          // newest interpolated sample, 2^-14
+  input  logic [15:0]       y_i,          // newest interpolated sample, 2^-14, used at 2^-11
   input  logic [15:0]       y_q,
-  input  logic [2:0][17:0]  w_i,          // w0 to w2, 2^-16
+  input  logic [2:0][17:0]  w_i,          // w0 to w2, 2^-16, used at 2^-13
   input  logic [2:0][17:0]  w_q,
   output logic [4:1][15:0]  older_i,      // interpolated samples 1 to 4 cycles old
   output logic [4:1][15:0]  older_q,
-  output logic [24:0]       lin_i,        // 2^-20 of full scale
+  output logic [24:0]       lin_i,        // 2^-20 of full scale, low 3 bits zero
   output logic [24:0]       lin_q
 );
 
-  logic [2:0][15:0] sample_i;
-  logic [2:0][15:0] sample_q;
+  // SAMPLE PRE-ADDS
+  logic signed [12:0] y0_r;
+  logic signed [12:0] y0_i;
+  logic signed [13:0] y0_sum;
+  logic signed [13:0] y0_diff;
+
+  assign y0_r = $signed(y_i[15:3]);
+  assign y0_i = $signed(y_q[15:3]);
+  assign y0_sum = 14'(y0_r) + 14'(y0_i);
+  assign y0_diff = 14'(y0_i) - 14'(y0_r);
 
   // SAMPLE HISTORY
+  // The pre-adds of y1 and y2 are registered beside the history to keep adders off the
+  // product paths, which are the tightest of the live path.
+  logic [2:1][13:0] older_sum;
+  logic [2:1][13:0] older_diff;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       older_i <= '0;
       older_q <= '0;
+      older_sum <= '0;
+      older_diff <= '0;
     end else begin
       older_i[1] <= y_i;
       older_q[1] <= y_q;
@@ -27,64 +42,81 @@ module ec_taps (
         older_i[k] <= older_i[k-1];
         older_q[k] <= older_q[k-1];
       end
+      older_sum[1] <= y0_sum;
+      older_diff[1] <= y0_diff;
+      older_sum[2] <= older_sum[1];
+      older_diff[2] <= older_diff[1];
     end
   end
 
+  logic [2:0][15:0] sample_i;
+  logic [2:0][13:0] sample_sum;
+  logic [2:0][13:0] sample_diff;
+
   assign sample_i = {older_i[2:1], y_i};
-  assign sample_q = {older_q[2:1], y_q};
+  assign sample_sum = {older_sum, y0_sum};
+  assign sample_diff = {older_diff, y0_diff};
 
   // STAGE 9, PRODUCTS
-  logic signed [22:0] rr [3];
-  logic signed [22:0] ii [3];
-  logic signed [22:0] ri [3];
-  logic signed [22:0] ir [3];
+  // Each tap takes three multipliers. The product yr (wr + wi) serves both parts, wi (yr + yi)
+  // is taken off it for the real part and wr (yi - yr) is added to it for the imaginary part.
+  // Bits 27 to 7 hold each part floored to 2^-17.
+  logic signed [20:0] re [3];
+  logic signed [20:0] im [3];
 
   for (genvar k = 0; k < 3; k++) begin : g_product
-    logic signed [17:0] wr;
-    logic signed [17:0] wi;
-    logic signed [15:0] yr;
-    logic signed [15:0] yi;
-    logic signed [33:0] prod_rr;
-    logic signed [33:0] prod_ii;
-    logic signed [33:0] prod_ri;
-    logic signed [33:0] prod_ir;
-    assign wr = $signed(w_i[k]);
-    assign wi = $signed(w_q[k]);
-    assign yr = $signed(sample_i[k]);
-    assign yi = $signed(sample_q[k]);
-    assign prod_rr = wr * yr;
-    assign prod_ii = wi * yi;
-    assign prod_ri = wr * yi;
-    assign prod_ir = wi * yr;
+    logic signed [14:0] wr;
+    logic signed [14:0] wi;
+    logic signed [15:0] w_sum;
+    logic signed [12:0] yr;
+    logic signed [13:0] y_sum;
+    logic signed [13:0] y_diff;
+    logic signed [28:0] shared;
+    logic signed [28:0] prod_re;
+    logic signed [28:0] prod_im;
+    logic signed [28:0] full_re;
+    logic signed [28:0] full_im;
+    assign wr = $signed(w_i[k][17:3]);
+    assign wi = $signed(w_q[k][17:3]);
+    assign w_sum = 16'(wr) + 16'(wi);
+    assign yr = $signed(sample_i[k][15:3]);
+    assign y_sum = $signed(sample_sum[k]);
+    assign y_diff = $signed(sample_diff[k]);
+    assign shared = yr * w_sum;
+    assign prod_re = wi * y_sum;
+    assign prod_im = wr * y_diff;
+    assign full_re = shared - prod_re;
+    assign full_im = shared + prod_im;
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        rr[k] <= '0;
-        ii[k] <= '0;
-        ri[k] <= '0;
-        ir[k] <= '0;
+        re[k] <= '0;
+        im[k] <= '0;
       end else begin
-        rr[k] <= prod_rr[32:10];
-        ii[k] <= prod_ii[32:10];
-        ri[k] <= prod_ri[32:10];
-        ir[k] <= prod_ir[32:10];
+        re[k] <= full_re[27:7];
+        im[k] <= full_im[27:7];
       end
     end
   end
 
   // STAGE 10, LINEAR SUM
-  logic signed [24:0] sum_i;
-  logic signed [24:0] sum_q;
-  assign sum_i = 25'(rr[0]) - 25'(ii[0]) + 25'(rr[1]) - 25'(ii[1]) + 25'(rr[2]) - 25'(ii[2]);
-  assign sum_q = 25'(ri[0]) + 25'(ir[0]) + 25'(ri[1]) + 25'(ir[1]) + 25'(ri[2]) + 25'(ir[2]);
+  logic signed [21:0] sum_i;
+  logic signed [21:0] sum_q;
+  logic signed [21:0] lin_sum_i;
+  logic signed [21:0] lin_sum_q;
+  assign sum_i = 22'(re[0]) + 22'(re[1]) + 22'(re[2]);
+  assign sum_q = 22'(im[0]) + 22'(im[1]) + 22'(im[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lin_i <= '0;
-      lin_q <= '0;
+      lin_sum_i <= '0;
+      lin_sum_q <= '0;
     end else begin
-      lin_i <= sum_i;
-      lin_q <= sum_q;
+      lin_sum_i <= sum_i;
+      lin_sum_q <= sum_q;
     end
   end
+
+  assign lin_i = {lin_sum_i, 3'b000};
+  assign lin_q = {lin_sum_q, 3'b000};
 
 endmodule
