@@ -279,9 +279,9 @@ class LiveModel:
                 lin_products_next += [fits(v >> 10, 23) for v in (wr * yr, wi * yi, wr * yi, wi * yr)]
         yr, yi = self.y[1]
         if "cubic" in self.trimmed:
-            # centre sample and power at 2^-4
-            yr, yi = yr >> 10, yi >> 10
-            power_next = fits((yr * yr + yi * yi) >> 4, 7)
+            # centre sample and power at 2^-8
+            yr, yi = yr >> 6, yi >> 6
+            power_next = fits((yr * yr + yi * yi) >> 8, 11)
             centre_next = (yr, yi)
         else:
             power_next = fits((yr * yr + yi * yi) >> 14, 17)
@@ -295,8 +295,8 @@ class LiveModel:
             lin_next = (fits(sum(lp[4 * k] - lp[4 * k + 1] for k in range(3)), 25),
                         fits(sum(lp[4 * k + 2] + lp[4 * k + 3] for k in range(3)), 25))
         if "cubic" in self.trimmed:
-            # q at 2^-6, handed on at 2^-13
-            q_next = (fits((self.power * self.centre[0]) >> 2, 9) << 7, fits((self.power * self.centre[1]) >> 2, 9) << 7)
+            # q at 2^-9, handed on at 2^-13
+            q_next = (fits((self.power * self.centre[0]) >> 7, 12) << 4, fits((self.power * self.centre[1]) >> 7, 12) << 4)
         else:
             q_next = (fits((self.power * self.centre[0]) >> 15, 16), fits((self.power * self.centre[1]) >> 15, 16))
 
@@ -304,9 +304,9 @@ class LiveModel:
         w3r, w3i = w[6], w[7]
         qr, qi = self.q
         if "cubic" in self.trimmed:
-            # w3 at 2^-11 and q at 2^-6 give the complex product exactly at 2^-17, handed on at 2^-20
-            w3r, w3i, qr, qi = w3r >> 5, w3i >> 5, qr >> 7, qi >> 7
-            cubic_next = [fits(w3r * qr - w3i * qi, 22) << 3, 0, fits(w3r * qi + w3i * qr, 22) << 3, 0]
+            # w3 at 2^-11 and q at 2^-9, the complex product floored to 2^-17 and handed on at 2^-20
+            w3r, w3i, qr, qi = w3r >> 5, w3i >> 5, qr >> 4, qi >> 4
+            cubic_next = [fits((w3r * qr - w3i * qi) >> 3, 22) << 3, 0, fits((w3r * qi + w3i * qr) >> 3, 22) << 3, 0]
         else:
             cubic_next = [fits(v >> 9, 24) for v in (w3r * qr, w3i * qi, w3r * qi, w3i * qr)]
         lin_late_next = self.lin
@@ -490,6 +490,8 @@ CHANNELS = [
             cubic=0.04 * complex(0.5, 0.87), noise_dbfs=-65.0, band=64.0 / 76.8),
     Channel("C drifting delay", delay=77.7, drift=1e-5, gain=0.4 * complex(-0.6, 0.8),
             cubic=0.03, noise_dbfs=-65.0, band=0.6, track_shift=5),
+    Channel("D integer delay, cubic", delay=57.0, gain=0.35 * complex(0.36, -0.93),
+            cubic=0.04 * complex(0.5, 0.87), noise_dbfs=-65.0, band=64.0 / 76.8),
     Channel("C, tracker off", delay=77.7, drift=1e-5, gain=0.4 * complex(-0.6, 0.8),
             cubic=0.03, noise_dbfs=-65.0, band=0.6, track_shift=5, track_enable=0),
 ]
@@ -601,7 +603,7 @@ def budget_run(job):
 
 def budget(count, seed, jobs):
     from multiprocessing import Pool
-    channels = CHANNELS[:3]
+    channels = CHANNELS[:4]
     work = [(label, trimmed, channel, count, seed) for label, trimmed in BUDGET_CASES for channel in channels]
     with Pool(jobs) as pool:
         results = pool.map(budget_run, work)
