@@ -276,7 +276,7 @@ Budgets
    * - cells
      - about 32,000 as placed over all levels in the requirements; planned size from trial synthesis about 57,600 at the top and 8,500 a lane as synthesized (see Size)
    * - multipliers
-     - live path 28 (Horner 6, linear taps 12, q 2, w3 q 4, LMS 4) and 2 squarers; cubic-basis unit 4 (12x12); lanes 4 each (18x18)
+     - live path 23 (Horner 6, linear taps 9, q 2, w3 q 3, LMS 3) and 2 squarers, at the widths of the error budget; cubic-basis unit 4 (12x12); lanes 3 each (18x19), 1.0 had 28 in the live path and 4 a lane
    * - starting utilization
      - 52% at each level, lanes counted by their cells and banks
    * - capture RAM read

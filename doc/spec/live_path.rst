@@ -223,18 +223,18 @@ Every quantity is an integer times its LSB. floor() is the arithmetic shift righ
      - [-15, 15]
      - exact
    * - centre sample in the kernel
-     - 6 s
-     - 2^-4
+     - 10 s
+     - 2^-8
      - [-1.25, 1.25]
      - floor
    * - abs(y1)^2
-     - 6 u
-     - 2^-4
+     - 10 u
+     - 2^-8
      - [0, 3.125]
      - floor
    * - q
-     - 9 s
-     - 2^-6
+     - 12 s
+     - 2^-9
      - [-3.91, 3.91]
      - floor
    * - w3 in the product
@@ -246,7 +246,7 @@ Every quantity is an integer times its LSB. floor() is the arithmetic shift righ
      - 22 s
      - 2^-17
      - [-15.6, 15.6]
-     - exact
+     - floor of the exact complex product
    * - linear sum and w3 q together, with the rounding half
      - 23 s
      - 2^-17
@@ -309,15 +309,16 @@ In integers (P in input LSBs, MU the tracker's mu, W a tap part, Y an interpolat
    L_I = floor((WT_I Y_I - WT_Q Y_Q) / 2^7)       for each tap and its sample
    L_Q = floor((WT_I Y_Q + WT_Q Y_I) / 2^7)
    LIN = sum of L over the three taps
-   YC = floor(Y1 / 2^7)                           for each part
-   PW = floor((YC_I^2 + YC_Q^2) / 2^4)
-   Q  = floor(PW YC / 2^2)                        for each part
+   YC = floor(Y1 / 2^3)                           for each part
+   PW = floor((YC_I^2 + YC_Q^2) / 2^8)
+   Q  = floor(PW YC / 2^7)                        for each part
    W3T = floor(W3 / 2^5)                          for each part
-   C_I = W3T_I Q_I - W3T_Q Q_Q,  C_Q = W3T_I Q_Q + W3T_Q Q_I
+   C_I = floor((W3T_I Q_I - W3T_Q Q_Q) / 2^3)
+   C_Q = floor((W3T_I Q_Q + W3T_Q Q_I) / 2^3)
    E  = sat16(floor((LIN + C + 8) / 2^4))         for each part
    OUT = sat14(4 RX - E)                          for each part
 
-The interpolator is exact at mu = 0 (y = p1). The factor 43691 is (2^17 + 1)/3, so M6 is mu/6 with an error below one LSB. The kernel takes q from the centre sample one cycle later than its power, as in the pipeline table, and C is exact, since W3T at 2^-11 and Q at 2^-6 meet at 2^-17.
+The interpolator is exact at mu = 0 (y = p1). The factor 43691 is (2^17 + 1)/3, so M6 is mu/6 with an error below one LSB. The kernel takes q from the centre sample one cycle later than its power, as in the pipeline table, and C, formed at 2^-20 from W3T at 2^-11 and Q at 2^-9, is floored once to 2^-17.
 
 Delay line
 ~~~~~~~~~~
@@ -361,7 +362,7 @@ The taps are updated one per cycle, in the order w0, w1, w2, w3:
 
 The error e is the output register, and phi(k) is the sample that tap k multiplied in that same output (y0, y1 or y2 for w0 to w2, q for w3). The regressor of the tap in turn is chosen at edge v - 4, two edges before its error reaches the output register at edge v - 2, and only that one value is delayed to meet it. The product is registered at edge v - 1 and the tap is written at edge v. Counting edge 1 as the first edge after reset, the update at edge v acts on tap (v - 5) mod 4.
 
-Each regressor is floored to 2^-4 where it is chosen (floor(Y / 2^7) for y0 to y2, floor(Q / 2^2) for q), so that every tap's gradient has the same scale. The gradient G = e conj(phi) is exact, in units of 2^-17. The step is
+Each regressor is floored to 2^-4 where it is chosen (floor(Y / 2^7) for y0 to y2, floor(Q / 2^5) for q), so that every tap's gradient has the same scale. The gradient G = e conj(phi) is exact, in units of 2^-17. The step is
 
   delta = floor((floor(G / 2^LMS_SHIFT) + 1) / 2),   w = sat_18(w + delta)
 
@@ -449,40 +450,33 @@ Multipliers
    :header-rows: 1
 
    * - use
-     - count
-     - operands, release 1.1
-     - operands, release 1.0
+     - release 1.1, count and operands
+     - release 1.0
    * - Horner steps
-     - 6
-     - 15 x 10, 13 x 10, 13 x 10 (mu unsigned)
-     - 15 x 16, 18 x 16, 18 x 16
+     - 6: 15 x 10, 13 x 10, 13 x 10 (mu unsigned)
+     - 6: 15 x 16, 18 x 16, 18 x 16
    * - linear taps
-     - 12
-     - 15 x 13
-     - 18 x 16
+     - 9: three per tap, yr (wr + wi) at 13 x 16, wi (yr + yi) and wr (yi - yr) at 15 x 14
+     - 12: 18 x 16
    * - abs(y1)^2
-     - 2 squarers
-     - 6 x 6
-     - 16 x 16
+     - 2 squarers: 10 x 10
+     - 2 squarers: 16 x 16
    * - q
-     - 2
-     - 6 x 6 (power unsigned)
-     - 16 x 16
+     - 2: 10 x 10 (power unsigned)
+     - 2: 16 x 16
    * - w3 q
-     - 4
-     - 13 x 9
-     - 18 x 16
-   * - LMS gradient
-     - 4
-     - 14 x 7 (shared by the four taps in turn; the samples use 6 bits of it)
-     - 14 x 16
+     - 3: qr (wr + wi) at 12 x 14, wr (qi - qr) and wi (qr + qi) at 13 x 13
+     - 4: 18 x 16
+   * - LMS gradient, shared by the four taps in turn
+     - 3: phi_r (er + ei) at 7 x 15, ei (phi_r - phi_i) and er (phi_r + phi_i) at 14 x 8
+     - 4: 14 x 16
 
-mu/6 is built from four shift-and-add steps on the carried mu and is not a multiplier, and the Farrow coefficients are sums of shifted samples.
+mu/6 is built from shift-and-add steps on the carried mu and is not a multiplier, and the Farrow coefficients are sums of shifted samples. The three-multiplier forms are described in `Structure of the arithmetic`_.
 
 Cancellation
 ~~~~~~~~~~~~
 
-We measured the echo return loss enhancement of the bit-exact model, ERLE = 10 log10(P(rx) / P(out)), on three synthetic channels with ``python3 model/live.py erle`` (about two minutes), for release 1.1's arithmetic and, in brackets, for 1.0's. The reference is complex noise, flat over the stated fraction of the sample rate, at -12 dBFS, quantized to 12 bits. The echo is the reference through a windowed-sinc fractional delay, times a complex gain, plus a third-order term on abs(x)^2 x, plus white noise, quantized to 12 bits. The taps are the floating-point least-squares fit on the first 1,024 samples with the identification's basis (mu = 0, centre on the nearest whole lag), committed at the start. The LMS and tracker then run with LMS_SHIFT = 7 and TRACK_HYST = 16 for 240,000 samples, and the ERLE is taken over the first 4,096 samples after the commit and over the last 40,000.
+We measured the echo return loss enhancement of the bit-exact model, ERLE = 10 log10(P(rx) / P(out)), on four synthetic channels with ``python3 model/live.py erle`` (about two minutes), for release 1.1's arithmetic and, in brackets, for 1.0's. The reference is complex noise, flat over the stated fraction of the sample rate, at -12 dBFS, quantized to 12 bits. The echo is the reference through a windowed-sinc fractional delay, times a complex gain, plus a third-order term on abs(x)^2 x, plus white noise, quantized to 12 bits. The taps are the floating-point least-squares fit on the first 1,024 samples with the identification's basis (mu = 0, centre on the nearest whole lag), committed at the start. The LMS and tracker then run with LMS_SHIFT = 7 and TRACK_HYST = 16 for 240,000 samples, and the ERLE is taken over the first 4,096 samples after the commit and over the last 40,000.
 
 .. list-table::
    :header-rows: 1
@@ -506,15 +500,22 @@ We measured the echo return loss enhancement of the bit-exact model, ERLE = 10 l
      - 57.3 samples, gain 0.35, cubic 0.04
      - -65 dBFS
      - 9
-     - 15.8 dB (15.8)
+     - 15.9 dB (15.8)
      - 15.7 dB (15.7)
    * - C, drifting delay
      - 60 %
      - 77.7 samples rising by 1e-5 per sample, gain 0.4, cubic 0.03
      - -65 dBFS
      - 5
-     - 23.2 dB (23.3)
-     - 20.6 dB (20.6)
+     - 23.3 dB (23.3)
+     - 20.5 dB (20.6)
+   * - D, integer delay with a third-order term
+     - 83 %
+     - 57 samples, gain 0.35, cubic 0.04
+     - -65 dBFS
+     - 9
+     - 43.1 dB (43.2)
+     - 43.1 dB (43.2)
    * - C with the tracker off
      - 60 %
      - as C
@@ -523,6 +524,6 @@ We measured the echo return loss enhancement of the bit-exact model, ERLE = 10 l
      - 24.9 dB (24.9)
      - 5.1 dB (5.1)
 
-Channel A is limited by the 12-bit quantization of the received input. On channel C the tracker followed 2.4 samples of drift with three window steps and ended 0.45 sample behind the true delay, while without it the cancellation is lost within the run.
+Channel A is limited by the 12-bit quantization of the received input. Channel D is the sustained workload's channel: its delay is whole, so it measures the third-order term, which the other channels cannot. On channel C the tracker followed 2.4 samples of drift with three window steps and ended 0.45 sample behind the true delay, while without it the cancellation is lost within the run.
 
-Fractional delays are the weak case of this structure. The channel fills 94 % of the sample rate in mode A and 83 % in mode B, and near the band edge a cubic interpolator followed by three taps cannot represent a fractional delay well. In floating point, with the same interpolator, taps and cubic term fitted at each fixed mu, channel B reaches 15.9 dB at mu = 0 and at best 19.3 dB (mu = 0.4). The model's 15.8 dB at commit shows that the number formats cost nothing here, in either release. The tracker settles where w0 and w2 balance (mu near 0.08 on channel B), which is not where the fit is best, so the 3.5 dB between the two is lost as well.
+Fractional delays are the weak case of this structure. The channel fills 94 % of the sample rate in mode A and 83 % in mode B, and near the band edge a cubic interpolator followed by three taps cannot represent a fractional delay well. In floating point, with the same interpolator, taps and cubic term fitted at each fixed mu, channel B reaches 15.9 dB at mu = 0 and at best 19.3 dB (mu = 0.4). The model's 15.8 and 15.9 dB at commit show that the number formats cost nothing here, in either release. The tracker settles where w0 and w2 balance (mu near 0.08 on channel B), which is not where the fit is best, so the 3.5 dB between the two is lost as well.
