@@ -2,14 +2,14 @@
 module ec_cubic_kernel (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [15:0] centre_i,       // interpolated sample one cycle old, 2^-14
-  input  logic [15:0] centre_q,
-  input  logic [15:0] late_i,         // the same sample one cycle later
-  input  logic [15:0] late_q,
+  input  logic [9:0]  centre_i,       // interpolated sample one cycle old, 2^-8
+  input  logic [9:0]  centre_q,
+  input  logic [9:0]  late_i,         // the same sample one cycle later
+  input  logic [9:0]  late_q,
   input  logic [17:0] w3_i,           // 2^-16
   input  logic [17:0] w3_q,
-  output logic [15:0] q_i,            // |y|^2 y, 2^-13 of full scale
-  output logic [15:0] q_q,
+  output logic [11:0] q_i,            // |y|^2 y, 2^-9 of full scale
+  output logic [11:0] q_q,
   output logic [21:0] cubic_i,        // w3 * q, 2^-17
   output logic [21:0] cubic_q
 );
@@ -24,8 +24,8 @@ module ec_cubic_kernel (
   logic        [17:0] power_sum;
   logic        [9:0]  power;
 
-  assign yr = $signed(centre_i[15:6]);
-  assign yi = $signed(centre_q[15:6]);
+  assign yr = $signed(centre_i);
+  assign yi = $signed(centre_q);
   assign square_r = yr * yr;
   assign square_i = yi * yi;
   assign power_sum = square_r[17:0] + square_i[17:0];
@@ -49,8 +49,8 @@ module ec_cubic_kernel (
   logic signed [11:0] qi;
 
   assign power_s = $signed({1'b0, power});
-  assign cr = $signed(late_i[15:6]);
-  assign ci = $signed(late_q[15:6]);
+  assign cr = $signed(late_i);
+  assign ci = $signed(late_q);
   assign cube_r = power_s * cr;
   assign cube_i = power_s * ci;
 
@@ -64,8 +64,8 @@ module ec_cubic_kernel (
     end
   end
 
-  assign q_i = {qr, 4'd0};
-  assign q_q = {qi, 4'd0};
+  assign q_i = qr;
+  assign q_q = qi;
 
   // STAGE 11, W3 * Q AT 2^-17
   // Three products with pre-added operands. Each exact part fits 25 bits, so the

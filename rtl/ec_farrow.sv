@@ -5,8 +5,8 @@ module ec_farrow (
   input  logic [3:0][11:0]  pick_i,
   input  logic [3:0][11:0]  pick_q,
   input  logic [15:0]       mu,       // 2^-16, top ten bits used
-  output logic [15:0]       y_i,      // 2^-14 of full scale, three low bits zero
-  output logic [15:0]       y_q
+  output logic [12:0]       y_i,      // 2^-11 of full scale
+  output logic [12:0]       y_q
 );
 
   // STAGE 5, COEFFICIENTS TIMES SIX
@@ -149,7 +149,7 @@ module ec_farrow (
     end
   end
 
-  assign y_i = {y[0], 3'd0};
-  assign y_q = {y[1], 3'd0};
+  assign y_i = y[0];
+  assign y_q = y[1];
 
 endmodule

@@ -130,8 +130,8 @@ module ec_live (
   );
 
   // INTERPOLATOR
-  logic [15:0] y_i;
-  logic [15:0] y_q;
+  logic [12:0] y_i;
+  logic [12:0] y_q;
 
   ec_farrow u_farrow (
     .clk    (clk),
@@ -144,12 +144,12 @@ module ec_live (
   );
 
   // ESTIMATE
-  logic [4:1][15:0]  older_i;
-  logic [4:1][15:0]  older_q;
-  logic [24:0]       lin_i;
-  logic [24:0]       lin_q;
-  logic [15:0]       q_i;
-  logic [15:0]       q_q;
+  logic [2:1][12:0]  older_i;
+  logic [2:1][9:0]   older_q;
+  logic [21:0]       lin_i;
+  logic [21:0]       lin_q;
+  logic [11:0]       q_i;
+  logic [11:0]       q_q;
   logic [21:0]       cubic_i;
   logic [21:0]       cubic_q;
 
@@ -169,9 +169,9 @@ module ec_live (
   ec_cubic_kernel u_cubic (
     .clk      (clk),
     .rst_n    (rst_n),
-    .centre_i (older_i[1]),
+    .centre_i (older_i[1][12:3]),
     .centre_q (older_q[1]),
-    .late_i   (older_i[2]),
+    .late_i   (older_i[2][12:3]),
     .late_q   (older_q[2]),
     .w3_i     (tap_i[71:54]),
     .w3_q     (tap_q[71:54]),
@@ -205,8 +205,8 @@ module ec_live (
   ec_lms u_lms (
     .clk          (clk),
     .rst_n        (rst_n),
-    .older_i      (older_i[4:2]),
-    .older_q      (older_q[4:2]),
+    .older_i      (older_i[2][12:3]),
+    .older_q      (older_q[2]),
     .q_i          (q_i),
     .q_q          (q_q),
     .error_i      (cv_out_i),

@@ -2,10 +2,10 @@
 module ec_lms (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [4:2][15:0]  older_i,      // interpolated samples 2 to 4 cycles old, 2^-14, used from 2^-4
-  input  logic [4:2][15:0]  older_q,
-  input  logic [15:0]       q_i,          // cubic regressor, 2^-13, used from 2^-4
-  input  logic [15:0]       q_q,
+  input  logic [9:0]        older_i,      // interpolated sample 2 cycles old, 2^-8, used from 2^-4
+  input  logic [9:0]        older_q,
+  input  logic [11:0]       q_i,          // cubic regressor, 2^-9, used from 2^-4
+  input  logic [11:0]       q_q,
   input  logic [13:0]       error_i,      // output register
   input  logic [13:0]       error_q,
   input  logic              error_valid,
@@ -23,6 +23,24 @@ module ec_lms (
   output logic [71:0]       tap_q
 );
 
+  // REGRESSOR HISTORY
+  // The samples 3 and 4 cycles old are kept only to the six bits that the
+  // regressor takes from them.
+  logic [4:3][5:0]  history_i;
+  logic [4:3][5:0]  history_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_i <= '0;
+      history_q <= '0;
+    end else begin
+      history_i[3] <= older_i[9:4];
+      history_q[3] <= older_q[9:4];
+      history_i[4] <= history_i[3];
+      history_q[4] <= history_q[3];
+    end
+  end
+
   // REGRESSOR SELECT AND ALIGNMENT
   // The regressor of the tap in turn is picked where its error is three
   // cycles away, cut to 2^-4, and only that one is delayed to meet the
@@ -35,16 +53,16 @@ module ec_lms (
 
   always_comb begin
     case (rotation)
-      2'd0: chosen_i = {older_i[2][15], older_i[2][15:10]};
-      2'd1: chosen_i = {older_i[3][15], older_i[3][15:10]};
-      2'd2: chosen_i = {older_i[4][15], older_i[4][15:10]};
-      default: chosen_i = q_i[15:9];
+      2'd0: chosen_i = {older_i[9], older_i[9:4]};
+      2'd1: chosen_i = {history_i[3][5], history_i[3]};
+      2'd2: chosen_i = {history_i[4][5], history_i[4]};
+      default: chosen_i = q_i[11:5];
     endcase
     case (rotation)
-      2'd0: chosen_q = {older_q[2][15], older_q[2][15:10]};
-      2'd1: chosen_q = {older_q[3][15], older_q[3][15:10]};
-      2'd2: chosen_q = {older_q[4][15], older_q[4][15:10]};
-      default: chosen_q = q_q[15:9];
+      2'd0: chosen_q = {older_q[9], older_q[9:4]};
+      2'd1: chosen_q = {history_q[3][5], history_q[3]};
+      2'd2: chosen_q = {history_q[4][5], history_q[4]};
+      default: chosen_q = q_q[11:5];
     endcase
   end
 

@@ -2,8 +2,8 @@
 module ec_subtract (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [24:0]       lin_i,        // 2^-20
-  input  logic [24:0]       lin_q,
+  input  logic [21:0]       lin_i,        // 2^-17
+  input  logic [21:0]       lin_q,
   input  logic [21:0]       cubic_i,      // 2^-17
   input  logic [21:0]       cubic_q,
   input  logic              active,       // estimate in use this cycle
@@ -17,8 +17,6 @@ module ec_subtract (
 );
 
   // STAGE 11, LINEAR SUM WAITS FOR THE CUBIC TERM
-  // The linear sum is floored to 2^-17, because neither the cubic term nor the
-  // rounding constant has a bit below it, so no carry can come from there.
   logic signed [21:0] lin_late_i;     // 2^-17
   logic signed [21:0] lin_late_q;
 
@@ -27,8 +25,8 @@ module ec_subtract (
       lin_late_i <= '0;
       lin_late_q <= '0;
     end else begin
-      lin_late_i <= $signed(lin_i[24:3]);
-      lin_late_q <= $signed(lin_q[24:3]);
+      lin_late_i <= lin_i;
+      lin_late_q <= lin_q;
     end
   end
 

@@ -2,14 +2,14 @@
 module ec_taps (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [15:0]       y_i,          // newest interpolated sample, 2^-14, used at 2^-11
-  input  logic [15:0]       y_q,
+  input  logic [12:0]       y_i,          // newest interpolated sample, 2^-11
+  input  logic [12:0]       y_q,
   input  logic [2:0][17:0]  w_i,          // w0 to w2, 2^-16, used at 2^-13
   input  logic [2:0][17:0]  w_q,
-  output logic [4:1][15:0]  older_i,      // interpolated samples 1 to 4 cycles old
-  output logic [4:1][15:0]  older_q,
-  output logic [24:0]       lin_i,        // 2^-20 of full scale, low 3 bits zero
-  output logic [24:0]       lin_q
+  output logic [2:1][12:0]  older_i,      // real parts of the samples 1 and 2 cycles old, 2^-11
+  output logic [2:1][9:0]   older_q,      // their imaginary parts, 2^-8
+  output logic [21:0]       lin_i,        // 2^-17 of full scale
+  output logic [21:0]       lin_q
 );
 
   // SAMPLE PRE-ADDS
@@ -18,16 +18,18 @@ module ec_taps (
   logic signed [13:0] y0_sum;
   logic signed [13:0] y0_diff;
 
-  assign y0_r = $signed(y_i[15:3]);
-  assign y0_i = $signed(y_q[15:3]);
+  assign y0_r = $signed(y_i);
+  assign y0_i = $signed(y_q);
   assign y0_sum = 14'(y0_r) + 14'(y0_i);
   assign y0_diff = 14'(y0_i) - 14'(y0_r);
 
   // SAMPLE HISTORY
   // The pre-adds of y1 and y2 are registered beside the history to keep adders off the
-  // product paths, which are the tightest of the live path.
+  // product paths, which are the tightest of the live path. The imaginary parts reach the
+  // products only through the pre-adds, so their history keeps just the kernel's ten bits.
+  // A sum and a difference of the same parts share their low bit, which is registered once.
   logic [2:1][13:0] older_sum;
-  logic [2:1][13:0] older_diff;
+  logic [2:1][13:1] older_diff;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -37,25 +39,23 @@ module ec_taps (
       older_diff <= '0;
     end else begin
       older_i[1] <= y_i;
-      older_q[1] <= y_q;
-      for (int k = 2; k <= 4; k++) begin
-        older_i[k] <= older_i[k-1];
-        older_q[k] <= older_q[k-1];
-      end
+      older_q[1] <= y_q[12:3];
+      older_i[2] <= older_i[1];
+      older_q[2] <= older_q[1];
       older_sum[1] <= y0_sum;
-      older_diff[1] <= y0_diff;
+      older_diff[1] <= y0_diff[13:1];
       older_sum[2] <= older_sum[1];
       older_diff[2] <= older_diff[1];
     end
   end
 
-  logic [2:0][15:0] sample_i;
+  logic [2:0][12:0] sample_i;
   logic [2:0][13:0] sample_sum;
   logic [2:0][13:0] sample_diff;
 
   assign sample_i = {older_i[2:1], y_i};
   assign sample_sum = {older_sum, y0_sum};
-  assign sample_diff = {older_diff, y0_diff};
+  assign sample_diff = {older_diff[2], older_sum[2][0], older_diff[1], older_sum[1][0], y0_diff};
 
   // STAGE 9, PRODUCTS
   // Each tap takes three multipliers. The product yr (wr + wi) serves both parts, wi (yr + yi)
@@ -79,7 +79,7 @@ module ec_taps (
     assign wr = $signed(w_i[k][17:3]);
     assign wi = $signed(w_q[k][17:3]);
     assign w_sum = 16'(wr) + 16'(wi);
-    assign yr = $signed(sample_i[k][15:3]);
+    assign yr = $signed(sample_i[k]);
     assign y_sum = $signed(sample_sum[k]);
     assign y_diff = $signed(sample_diff[k]);
     assign shared = yr * w_sum;
@@ -101,22 +101,17 @@ module ec_taps (
   // STAGE 10, LINEAR SUM
   logic signed [21:0] sum_i;
   logic signed [21:0] sum_q;
-  logic signed [21:0] lin_sum_i;
-  logic signed [21:0] lin_sum_q;
   assign sum_i = 22'(re[0]) + 22'(re[1]) + 22'(re[2]);
   assign sum_q = 22'(im[0]) + 22'(im[1]) + 22'(im[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lin_sum_i <= '0;
-      lin_sum_q <= '0;
+      lin_i <= '0;
+      lin_q <= '0;
     end else begin
-      lin_sum_i <= sum_i;
-      lin_sum_q <= sum_q;
+      lin_i <= sum_i;
+      lin_q <= sum_q;
     end
   end
-
-  assign lin_i = {lin_sum_i, 3'b000};
-  assign lin_q = {lin_sum_q, 3'b000};
 
 endmodule
