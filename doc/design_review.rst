@@ -141,8 +141,8 @@ Release 1.1 narrows the live path's products to an error budget, so the changed 
    * - T2
      - The error budget pointed to a description of the lanes' products that did not exist, and the budgets still listed four 18 x 18 multipliers a lane.
      - medium
-     - The lane's product and its width are given in the error budget's identification part and in the budgets.
-     - The lane's and the top's testbenches in CI; the identification's comparison with floating-point least squares in the model.
+     - The lane's product (three multipliers at 18 x 19, pre-sums after the operand registers) and its width are given in the error budget's identification part and in the budgets.
+     - The lane's and the top's testbenches in CI, unchanged vectors, since the exact product is unchanged; the lane's equivalence with its RTL in CI. The operand width rests on the comparison with floating-point least squares, run on a copy of the model with the operands rounded, which is not in the repository.
    * - T3
      - The expected cost of flooring a tap assumed a continuous error (mean square (2^-12)^2/3). Only four bits of a 2^-16 tap are dropped, so the mean square is 0.303 (2^-12)^2: 0.53 dB instead of 0.58 at 2^-12, and 0.13 dB instead of 0.15 at 2^-13.
      - medium
@@ -183,3 +183,8 @@ Release 1.1 narrows the live path's products to an error budget, so the changed 
      - low
      - The reserve stage is stated, and the row says that the taps stage alone floors 1.0's y to that width.
      - None needed (wording).
+   * - T11
+     - Found after the review, when the vectors were regenerated: channels A to C have no whole-delay echo with a third-order term, so none measures the cubic kernel. The sustained workload's channel (delay 57 samples, cubic 0.04, noise -65 dBFS) lost 2.8 dB of its 43.2 dB with the centre sample at 6 bits and q at 9.
+     - high
+     - That channel is the budget's fourth (D), held to 0.2 dB, and the kernel is widened to a 10-bit centre sample and power and a 12-bit q, where D loses 0.08 dB.
+     - The budget run of the model, and testbench run ``test=workload``, whose ERLE window is set from the model (43.4 dB after the commit).
