@@ -106,141 +106,130 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [power]
 mode = "func_a"
 sources.VDD = [
-  ["TopMetal1", 83.7, 37.8], ["TopMetal1", 83.7, 189], ["TopMetal1", 83.7, 340.2], ["TopMetal1", 83.7, 491.4],
-  ["TopMetal1", 83.7, 642.6], ["TopMetal1", 83.7, 793.8], ["TopMetal1", 83.7, 945], ["TopMetal1", 83.7, 1096.2],
-  ["TopMetal1", 83.7, 1247.4], ["TopMetal1", 83.7, 1398.6], ["TopMetal1", 83.7, 1549.8], ["TopMetal1", 83.7, 1701],
-  ["TopMetal1", 83.7, 1852.2], ["TopMetal1", 83.7, 2003.4], ["TopMetal1", 83.7, 2154.6], ["TopMetal1", 159.3, 37.8],
-  ["TopMetal1", 159.3, 189], ["TopMetal1", 159.3, 340.2], ["TopMetal1", 159.3, 491.4], ["TopMetal1", 159.3, 642.6],
-  ["TopMetal1", 159.3, 793.8], ["TopMetal1", 159.3, 945], ["TopMetal1", 159.3, 1096.2], ["TopMetal1", 159.3, 1247.4],
-  ["TopMetal1", 159.3, 1398.6], ["TopMetal1", 159.3, 1549.8], ["TopMetal1", 159.3, 1701], ["TopMetal1", 159.3, 1852.2],
-  ["TopMetal1", 159.3, 2003.4], ["TopMetal1", 159.3, 2154.6], ["TopMetal1", 234.9, 37.8], ["TopMetal1", 234.9, 189],
-  ["TopMetal1", 234.9, 340.2], ["TopMetal1", 234.9, 491.4], ["TopMetal1", 234.9, 642.6], ["TopMetal1", 234.9, 793.8],
-  ["TopMetal1", 234.9, 945], ["TopMetal1", 234.9, 1096.2], ["TopMetal1", 234.9, 1247.4], ["TopMetal1", 234.9, 1398.6],
-  ["TopMetal1", 234.9, 1549.8], ["TopMetal1", 234.9, 1701], ["TopMetal1", 234.9, 1852.2], ["TopMetal1", 234.9, 2003.4],
-  ["TopMetal1", 234.9, 2154.6], ["TopMetal1", 310.5, 37.8], ["TopMetal1", 310.5, 189], ["TopMetal1", 310.5, 340.2],
-  ["TopMetal1", 310.5, 491.4], ["TopMetal1", 310.5, 642.6], ["TopMetal1", 310.5, 793.8], ["TopMetal1", 310.5, 945],
-  ["TopMetal1", 310.5, 1096.2], ["TopMetal1", 310.5, 1247.4], ["TopMetal1", 310.5, 1398.6], ["TopMetal1", 310.5, 1549.8],
-  ["TopMetal1", 310.5, 1701], ["TopMetal1", 310.5, 1852.2], ["TopMetal1", 310.5, 2003.4], ["TopMetal1", 310.5, 2154.6],
-  ["TopMetal1", 386.1, 37.8], ["TopMetal1", 386.1, 189], ["TopMetal1", 386.1, 340.2], ["TopMetal1", 386.1, 491.4],
-  ["TopMetal1", 386.1, 642.6], ["TopMetal1", 386.1, 793.8], ["TopMetal1", 386.1, 945], ["TopMetal1", 386.1, 1096.2],
-  ["TopMetal1", 386.1, 1247.4], ["TopMetal1", 386.1, 1398.6], ["TopMetal1", 386.1, 1549.8], ["TopMetal1", 386.1, 1701],
-  ["TopMetal1", 386.1, 1852.2], ["TopMetal1", 386.1, 2003.4], ["TopMetal1", 386.1, 2154.6], ["TopMetal1", 461.7, 37.8],
-  ["TopMetal1", 461.7, 189], ["TopMetal1", 461.7, 340.2], ["TopMetal1", 461.7, 491.4], ["TopMetal1", 461.7, 642.6],
-  ["TopMetal1", 461.7, 793.8], ["TopMetal1", 461.7, 945], ["TopMetal1", 461.7, 1096.2], ["TopMetal1", 461.7, 1247.4],
-  ["TopMetal1", 461.7, 1398.6], ["TopMetal1", 461.7, 1549.8], ["TopMetal1", 461.7, 1701], ["TopMetal1", 461.7, 1852.2],
-  ["TopMetal1", 461.7, 2003.4], ["TopMetal1", 461.7, 2154.6], ["TopMetal1", 537.3, 37.8], ["TopMetal1", 537.3, 189],
-  ["TopMetal1", 537.3, 340.2], ["TopMetal1", 537.3, 491.4], ["TopMetal1", 537.3, 642.6], ["TopMetal1", 537.3, 793.8],
-  ["TopMetal1", 537.3, 945], ["TopMetal1", 537.3, 1096.2], ["TopMetal1", 537.3, 1247.4], ["TopMetal1", 537.3, 1398.6],
-  ["TopMetal1", 537.3, 1549.8], ["TopMetal1", 537.3, 1701], ["TopMetal1", 537.3, 1852.2], ["TopMetal1", 537.3, 2003.4],
-  ["TopMetal1", 537.3, 2154.6], ["TopMetal1", 612.9, 37.8], ["TopMetal1", 612.9, 189], ["TopMetal1", 612.9, 340.2],
-  ["TopMetal1", 612.9, 491.4], ["TopMetal1", 612.9, 642.6], ["TopMetal1", 612.9, 793.8], ["TopMetal1", 612.9, 945],
-  ["TopMetal1", 612.9, 1096.2], ["TopMetal1", 612.9, 1247.4], ["TopMetal1", 612.9, 1398.6], ["TopMetal1", 612.9, 1549.8],
-  ["TopMetal1", 612.9, 1701], ["TopMetal1", 612.9, 1852.2], ["TopMetal1", 612.9, 2003.4], ["TopMetal1", 612.9, 2154.6],
-  ["TopMetal1", 688.5, 37.8], ["TopMetal1", 688.5, 189], ["TopMetal1", 688.5, 340.2], ["TopMetal1", 688.5, 491.4],
-  ["TopMetal1", 688.5, 642.6], ["TopMetal1", 688.5, 793.8], ["TopMetal1", 688.5, 945], ["TopMetal1", 688.5, 1096.2],
-  ["TopMetal1", 688.5, 1247.4], ["TopMetal1", 688.5, 1398.6], ["TopMetal1", 688.5, 1549.8], ["TopMetal1", 688.5, 1701],
-  ["TopMetal1", 688.5, 1852.2], ["TopMetal1", 688.5, 2003.4], ["TopMetal1", 688.5, 2154.6], ["TopMetal1", 764.1, 37.8],
-  ["TopMetal1", 764.1, 189], ["TopMetal1", 764.1, 340.2], ["TopMetal1", 764.1, 491.4], ["TopMetal1", 764.1, 642.6],
-  ["TopMetal1", 764.1, 793.8], ["TopMetal1", 764.1, 945], ["TopMetal1", 764.1, 1096.2], ["TopMetal1", 764.1, 1247.4],
-  ["TopMetal1", 764.1, 1398.6], ["TopMetal1", 764.1, 1549.8], ["TopMetal1", 764.1, 1701], ["TopMetal1", 764.1, 1852.2],
-  ["TopMetal1", 764.1, 2003.4], ["TopMetal1", 764.1, 2154.6], ["TopMetal1", 839.7, 37.8], ["TopMetal1", 839.7, 189],
-  ["TopMetal1", 839.7, 340.2], ["TopMetal1", 839.7, 491.4], ["TopMetal1", 839.7, 642.6], ["TopMetal1", 839.7, 793.8],
-  ["TopMetal1", 839.7, 945], ["TopMetal1", 839.7, 1096.2], ["TopMetal1", 839.7, 1247.4], ["TopMetal1", 839.7, 1398.6],
-  ["TopMetal1", 839.7, 1549.8], ["TopMetal1", 839.7, 1701], ["TopMetal1", 839.7, 1852.2], ["TopMetal1", 839.7, 2003.4],
-  ["TopMetal1", 839.7, 2154.6], ["TopMetal1", 915.3, 37.8], ["TopMetal1", 915.3, 189], ["TopMetal1", 915.3, 340.2],
-  ["TopMetal1", 915.3, 491.4], ["TopMetal1", 915.3, 642.6], ["TopMetal1", 915.3, 793.8], ["TopMetal1", 915.3, 945],
-  ["TopMetal1", 915.3, 1096.2], ["TopMetal1", 915.3, 1247.4], ["TopMetal1", 915.3, 1398.6], ["TopMetal1", 915.3, 1549.8],
-  ["TopMetal1", 915.3, 1701], ["TopMetal1", 915.3, 1852.2], ["TopMetal1", 915.3, 2003.4], ["TopMetal1", 915.3, 2154.6],
-  ["TopMetal1", 990.9, 37.8], ["TopMetal1", 990.9, 189], ["TopMetal1", 990.9, 340.2], ["TopMetal1", 990.9, 491.4],
-  ["TopMetal1", 990.9, 642.6], ["TopMetal1", 990.9, 793.8], ["TopMetal1", 990.9, 945], ["TopMetal1", 990.9, 1096.2],
-  ["TopMetal1", 990.9, 1247.4], ["TopMetal1", 990.9, 1398.6], ["TopMetal1", 990.9, 1549.8], ["TopMetal1", 990.9, 1701],
-  ["TopMetal1", 990.9, 1852.2], ["TopMetal1", 990.9, 2003.4], ["TopMetal1", 990.9, 2154.6], ["TopMetal1", 1041.14, 2003.4],
-  ["TopMetal1", 1041.14, 2154.6], ["TopMetal1", 1066.5, 37.8], ["TopMetal1", 1066.5, 189], ["TopMetal1", 1066.5, 340.2],
-  ["TopMetal1", 1066.5, 491.4], ["TopMetal1", 1066.5, 642.6], ["TopMetal1", 1066.5, 793.8], ["TopMetal1", 1066.5, 945],
-  ["TopMetal1", 1066.5, 1096.2], ["TopMetal1", 1066.5, 1247.4], ["TopMetal1", 1066.5, 1398.6], ["TopMetal1", 1066.5, 1549.8],
-  ["TopMetal1", 1066.5, 1701], ["TopMetal1", 1066.5, 1852.2], ["TopMetal1", 1066.5, 2003.4], ["TopMetal1", 1066.5, 2154.6],
-  ["TopMetal1", 1142.1, 37.8], ["TopMetal1", 1142.1, 189], ["TopMetal1", 1142.1, 340.2], ["TopMetal1", 1142.1, 491.4],
-  ["TopMetal1", 1142.1, 642.6], ["TopMetal1", 1142.1, 793.8], ["TopMetal1", 1142.1, 945], ["TopMetal1", 1142.1, 1096.2],
-  ["TopMetal1", 1142.1, 1247.4], ["TopMetal1", 1142.1, 1398.6], ["TopMetal1", 1142.1, 1549.8], ["TopMetal1", 1142.1, 1701],
-  ["TopMetal1", 1142.1, 1852.2], ["TopMetal1", 1142.1, 2003.4], ["TopMetal1", 1142.1, 2154.6], ["TopMetal1", 1217.7, 37.8],
-  ["TopMetal1", 1217.7, 189], ["TopMetal1", 1217.7, 340.2], ["TopMetal1", 1217.7, 491.4], ["TopMetal1", 1217.7, 642.6],
-  ["TopMetal1", 1217.7, 793.8], ["TopMetal1", 1217.7, 945], ["TopMetal1", 1217.7, 1096.2], ["TopMetal1", 1217.7, 1247.4],
-  ["TopMetal1", 1217.7, 1398.6], ["TopMetal1", 1217.7, 1549.8], ["TopMetal1", 1217.7, 1701], ["TopMetal1", 1217.7, 1852.2],
-  ["TopMetal1", 1217.7, 2003.4], ["TopMetal1", 1217.7, 2154.6], ["TopMetal1", 1293.3, 37.8], ["TopMetal1", 1293.3, 189],
-  ["TopMetal1", 1293.3, 340.2], ["TopMetal1", 1293.3, 491.4], ["TopMetal1", 1293.3, 642.6], ["TopMetal1", 1293.3, 793.8],
-  ["TopMetal1", 1293.3, 945], ["TopMetal1", 1293.3, 1096.2], ["TopMetal1", 1293.3, 1247.4], ["TopMetal1", 1293.3, 1398.6],
-  ["TopMetal1", 1293.3, 1549.8], ["TopMetal1", 1293.3, 1701], ["TopMetal1", 1293.3, 1852.2], ["TopMetal1", 1293.3, 2003.4],
-  ["TopMetal1", 1293.3, 2154.6], ["TopMetal1", 1368.9, 37.8], ["TopMetal1", 1368.9, 189], ["TopMetal1", 1368.9, 340.2],
-  ["TopMetal1", 1368.9, 491.4], ["TopMetal1", 1368.9, 642.6], ["TopMetal1", 1368.9, 793.8], ["TopMetal1", 1368.9, 945],
-  ["TopMetal1", 1368.9, 1096.2], ["TopMetal1", 1368.9, 1247.4], ["TopMetal1", 1368.9, 1398.6], ["TopMetal1", 1368.9, 1549.8],
-  ["TopMetal1", 1368.9, 1701], ["TopMetal1", 1368.9, 1852.2], ["TopMetal1", 1368.9, 2003.4], ["TopMetal1", 1368.9, 2154.6],
-  ["TopMetal1", 1444.5, 37.8], ["TopMetal1", 1444.5, 189], ["TopMetal1", 1444.5, 340.2], ["TopMetal1", 1444.5, 491.4],
-  ["TopMetal1", 1444.5, 642.6], ["TopMetal1", 1444.5, 793.8], ["TopMetal1", 1444.5, 945], ["TopMetal1", 1444.5, 1096.2],
-  ["TopMetal1", 1444.5, 1247.4], ["TopMetal1", 1444.5, 1398.6], ["TopMetal1", 1444.5, 1549.8], ["TopMetal1", 1444.5, 1701],
-  ["TopMetal1", 1444.5, 1852.2], ["TopMetal1", 1444.5, 2003.4], ["TopMetal1", 1444.5, 2154.6],
+  ["TopMetal1", 81.54, 37.8], ["TopMetal1", 81.54, 189], ["TopMetal1", 81.54, 340.2], ["TopMetal1", 81.54, 491.4],
+  ["TopMetal1", 81.54, 642.6], ["TopMetal1", 81.54, 793.8], ["TopMetal1", 81.54, 945], ["TopMetal1", 81.54, 1096.2],
+  ["TopMetal1", 81.54, 1247.4], ["TopMetal1", 81.54, 1398.6], ["TopMetal1", 81.54, 1549.8], ["TopMetal1", 81.54, 1701],
+  ["TopMetal1", 81.54, 1852.2], ["TopMetal1", 81.54, 2003.4], ["TopMetal1", 157.14, 37.8], ["TopMetal1", 157.14, 189],
+  ["TopMetal1", 157.14, 340.2], ["TopMetal1", 157.14, 491.4], ["TopMetal1", 157.14, 642.6], ["TopMetal1", 157.14, 793.8],
+  ["TopMetal1", 157.14, 945], ["TopMetal1", 157.14, 1096.2], ["TopMetal1", 157.14, 1247.4], ["TopMetal1", 157.14, 1398.6],
+  ["TopMetal1", 157.14, 1549.8], ["TopMetal1", 157.14, 1701], ["TopMetal1", 157.14, 1852.2], ["TopMetal1", 157.14, 2003.4],
+  ["TopMetal1", 232.74, 37.8], ["TopMetal1", 232.74, 189], ["TopMetal1", 232.74, 340.2], ["TopMetal1", 232.74, 491.4],
+  ["TopMetal1", 232.74, 642.6], ["TopMetal1", 232.74, 793.8], ["TopMetal1", 232.74, 945], ["TopMetal1", 232.74, 1096.2],
+  ["TopMetal1", 232.74, 1247.4], ["TopMetal1", 232.74, 1398.6], ["TopMetal1", 232.74, 1549.8], ["TopMetal1", 232.74, 1701],
+  ["TopMetal1", 232.74, 1852.2], ["TopMetal1", 232.74, 2003.4], ["TopMetal1", 308.34, 37.8], ["TopMetal1", 308.34, 189],
+  ["TopMetal1", 308.34, 340.2], ["TopMetal1", 308.34, 491.4], ["TopMetal1", 308.34, 642.6], ["TopMetal1", 308.34, 793.8],
+  ["TopMetal1", 308.34, 945], ["TopMetal1", 308.34, 1096.2], ["TopMetal1", 308.34, 1247.4], ["TopMetal1", 308.34, 1398.6],
+  ["TopMetal1", 308.34, 1549.8], ["TopMetal1", 308.34, 1701], ["TopMetal1", 308.34, 1852.2], ["TopMetal1", 308.34, 2003.4],
+  ["TopMetal1", 383.94, 37.8], ["TopMetal1", 383.94, 189], ["TopMetal1", 383.94, 340.2], ["TopMetal1", 383.94, 491.4],
+  ["TopMetal1", 383.94, 642.6], ["TopMetal1", 383.94, 793.8], ["TopMetal1", 383.94, 945], ["TopMetal1", 383.94, 1096.2],
+  ["TopMetal1", 383.94, 1247.4], ["TopMetal1", 383.94, 1398.6], ["TopMetal1", 383.94, 1549.8], ["TopMetal1", 383.94, 1701],
+  ["TopMetal1", 383.94, 1852.2], ["TopMetal1", 383.94, 2003.4], ["TopMetal1", 459.54, 37.8], ["TopMetal1", 459.54, 189],
+  ["TopMetal1", 459.54, 340.2], ["TopMetal1", 459.54, 491.4], ["TopMetal1", 459.54, 642.6], ["TopMetal1", 459.54, 793.8],
+  ["TopMetal1", 459.54, 945], ["TopMetal1", 459.54, 1096.2], ["TopMetal1", 459.54, 1247.4], ["TopMetal1", 459.54, 1398.6],
+  ["TopMetal1", 459.54, 1549.8], ["TopMetal1", 459.54, 1701], ["TopMetal1", 459.54, 1852.2], ["TopMetal1", 459.54, 2003.4],
+  ["TopMetal1", 535.14, 37.8], ["TopMetal1", 535.14, 189], ["TopMetal1", 535.14, 340.2], ["TopMetal1", 535.14, 491.4],
+  ["TopMetal1", 535.14, 642.6], ["TopMetal1", 535.14, 793.8], ["TopMetal1", 535.14, 945], ["TopMetal1", 535.14, 1096.2],
+  ["TopMetal1", 535.14, 1247.4], ["TopMetal1", 535.14, 1398.6], ["TopMetal1", 535.14, 1549.8], ["TopMetal1", 535.14, 1701],
+  ["TopMetal1", 535.14, 1852.2], ["TopMetal1", 535.14, 2003.4], ["TopMetal1", 610.74, 37.8], ["TopMetal1", 610.74, 189],
+  ["TopMetal1", 610.74, 340.2], ["TopMetal1", 610.74, 491.4], ["TopMetal1", 610.74, 642.6], ["TopMetal1", 610.74, 793.8],
+  ["TopMetal1", 610.74, 945], ["TopMetal1", 610.74, 1096.2], ["TopMetal1", 610.74, 1247.4], ["TopMetal1", 610.74, 1398.6],
+  ["TopMetal1", 610.74, 1549.8], ["TopMetal1", 610.74, 1701], ["TopMetal1", 610.74, 1852.2], ["TopMetal1", 610.74, 2003.4],
+  ["TopMetal1", 686.34, 37.8], ["TopMetal1", 686.34, 189], ["TopMetal1", 686.34, 340.2], ["TopMetal1", 686.34, 491.4],
+  ["TopMetal1", 686.34, 642.6], ["TopMetal1", 686.34, 793.8], ["TopMetal1", 686.34, 945], ["TopMetal1", 686.34, 1096.2],
+  ["TopMetal1", 686.34, 1247.4], ["TopMetal1", 686.34, 1398.6], ["TopMetal1", 686.34, 1549.8], ["TopMetal1", 686.34, 1701],
+  ["TopMetal1", 686.34, 1852.2], ["TopMetal1", 686.34, 2003.4], ["TopMetal1", 761.94, 37.8], ["TopMetal1", 761.94, 189],
+  ["TopMetal1", 761.94, 340.2], ["TopMetal1", 761.94, 491.4], ["TopMetal1", 761.94, 642.6], ["TopMetal1", 761.94, 793.8],
+  ["TopMetal1", 761.94, 945], ["TopMetal1", 761.94, 1096.2], ["TopMetal1", 761.94, 1247.4], ["TopMetal1", 761.94, 1398.6],
+  ["TopMetal1", 761.94, 1549.8], ["TopMetal1", 761.94, 1701], ["TopMetal1", 761.94, 1852.2], ["TopMetal1", 761.94, 2003.4],
+  ["TopMetal1", 837.54, 37.8], ["TopMetal1", 837.54, 189], ["TopMetal1", 837.54, 340.2], ["TopMetal1", 837.54, 491.4],
+  ["TopMetal1", 837.54, 642.6], ["TopMetal1", 837.54, 793.8], ["TopMetal1", 837.54, 945], ["TopMetal1", 837.54, 1096.2],
+  ["TopMetal1", 837.54, 1247.4], ["TopMetal1", 837.54, 1398.6], ["TopMetal1", 837.54, 1549.8], ["TopMetal1", 837.54, 1701],
+  ["TopMetal1", 837.54, 1852.2], ["TopMetal1", 837.54, 2003.4], ["TopMetal1", 913.14, 37.8], ["TopMetal1", 913.14, 189],
+  ["TopMetal1", 913.14, 340.2], ["TopMetal1", 913.14, 491.4], ["TopMetal1", 913.14, 642.6], ["TopMetal1", 913.14, 793.8],
+  ["TopMetal1", 913.14, 945], ["TopMetal1", 913.14, 1096.2], ["TopMetal1", 913.14, 1247.4], ["TopMetal1", 913.14, 1398.6],
+  ["TopMetal1", 913.14, 1549.8], ["TopMetal1", 913.14, 1701], ["TopMetal1", 913.14, 1852.2], ["TopMetal1", 913.14, 2003.4],
+  ["TopMetal1", 963.62, 1852.2], ["TopMetal1", 963.62, 2003.4], ["TopMetal1", 988.74, 37.8], ["TopMetal1", 988.74, 189],
+  ["TopMetal1", 988.74, 340.2], ["TopMetal1", 988.74, 491.4], ["TopMetal1", 988.74, 642.6], ["TopMetal1", 988.74, 793.8],
+  ["TopMetal1", 988.74, 945], ["TopMetal1", 988.74, 1096.2], ["TopMetal1", 988.74, 1247.4], ["TopMetal1", 988.74, 1398.6],
+  ["TopMetal1", 988.74, 1549.8], ["TopMetal1", 988.74, 1701], ["TopMetal1", 988.74, 1852.2], ["TopMetal1", 988.74, 2003.4],
+  ["TopMetal1", 1064.34, 37.8], ["TopMetal1", 1064.34, 189], ["TopMetal1", 1064.34, 340.2], ["TopMetal1", 1064.34, 491.4],
+  ["TopMetal1", 1064.34, 642.6], ["TopMetal1", 1064.34, 793.8], ["TopMetal1", 1064.34, 945], ["TopMetal1", 1064.34, 1096.2],
+  ["TopMetal1", 1064.34, 1247.4], ["TopMetal1", 1064.34, 1398.6], ["TopMetal1", 1064.34, 1549.8], ["TopMetal1", 1064.34, 1701],
+  ["TopMetal1", 1064.34, 1852.2], ["TopMetal1", 1064.34, 2003.4], ["TopMetal1", 1139.94, 37.8], ["TopMetal1", 1139.94, 189],
+  ["TopMetal1", 1139.94, 340.2], ["TopMetal1", 1139.94, 491.4], ["TopMetal1", 1139.94, 642.6], ["TopMetal1", 1139.94, 793.8],
+  ["TopMetal1", 1139.94, 945], ["TopMetal1", 1139.94, 1096.2], ["TopMetal1", 1139.94, 1247.4], ["TopMetal1", 1139.94, 1398.6],
+  ["TopMetal1", 1139.94, 1549.8], ["TopMetal1", 1139.94, 1701], ["TopMetal1", 1139.94, 1852.2], ["TopMetal1", 1139.94, 2003.4],
+  ["TopMetal1", 1215.54, 37.8], ["TopMetal1", 1215.54, 189], ["TopMetal1", 1215.54, 340.2], ["TopMetal1", 1215.54, 491.4],
+  ["TopMetal1", 1215.54, 642.6], ["TopMetal1", 1215.54, 793.8], ["TopMetal1", 1215.54, 945], ["TopMetal1", 1215.54, 1096.2],
+  ["TopMetal1", 1215.54, 1247.4], ["TopMetal1", 1215.54, 1398.6], ["TopMetal1", 1215.54, 1549.8], ["TopMetal1", 1215.54, 1701],
+  ["TopMetal1", 1215.54, 1852.2], ["TopMetal1", 1215.54, 2003.4], ["TopMetal1", 1291.14, 37.8], ["TopMetal1", 1291.14, 189],
+  ["TopMetal1", 1291.14, 340.2], ["TopMetal1", 1291.14, 491.4], ["TopMetal1", 1291.14, 642.6], ["TopMetal1", 1291.14, 793.8],
+  ["TopMetal1", 1291.14, 945], ["TopMetal1", 1291.14, 1096.2], ["TopMetal1", 1291.14, 1247.4], ["TopMetal1", 1291.14, 1398.6],
+  ["TopMetal1", 1291.14, 1549.8], ["TopMetal1", 1291.14, 1701], ["TopMetal1", 1291.14, 1852.2], ["TopMetal1", 1291.14, 2003.4],
+  ["TopMetal1", 1366.74, 37.8], ["TopMetal1", 1366.74, 189], ["TopMetal1", 1366.74, 340.2], ["TopMetal1", 1366.74, 491.4],
+  ["TopMetal1", 1366.74, 642.6], ["TopMetal1", 1366.74, 793.8], ["TopMetal1", 1366.74, 945], ["TopMetal1", 1366.74, 1096.2],
+  ["TopMetal1", 1366.74, 1247.4], ["TopMetal1", 1366.74, 1398.6], ["TopMetal1", 1366.74, 1549.8], ["TopMetal1", 1366.74, 1701],
+  ["TopMetal1", 1366.74, 1852.2], ["TopMetal1", 1366.74, 2003.4],
 ]
 sources.VSS = [
-  ["TopMetal1", 121.5, 113.4], ["TopMetal1", 121.5, 264.6], ["TopMetal1", 121.5, 415.8], ["TopMetal1", 121.5, 567],
-  ["TopMetal1", 121.5, 718.2], ["TopMetal1", 121.5, 869.4], ["TopMetal1", 121.5, 1020.6], ["TopMetal1", 121.5, 1171.8],
-  ["TopMetal1", 121.5, 1323], ["TopMetal1", 121.5, 1474.2], ["TopMetal1", 121.5, 1625.4], ["TopMetal1", 121.5, 1776.6],
-  ["TopMetal1", 121.5, 1927.8], ["TopMetal1", 121.5, 2079], ["TopMetal1", 197.1, 113.4], ["TopMetal1", 197.1, 264.6],
-  ["TopMetal1", 197.1, 415.8], ["TopMetal1", 197.1, 567], ["TopMetal1", 197.1, 718.2], ["TopMetal1", 197.1, 869.4],
-  ["TopMetal1", 197.1, 1020.6], ["TopMetal1", 197.1, 1171.8], ["TopMetal1", 197.1, 1323], ["TopMetal1", 197.1, 1474.2],
-  ["TopMetal1", 197.1, 1625.4], ["TopMetal1", 197.1, 1776.6], ["TopMetal1", 197.1, 1927.8], ["TopMetal1", 197.1, 2079],
-  ["TopMetal1", 272.7, 113.4], ["TopMetal1", 272.7, 264.6], ["TopMetal1", 272.7, 415.8], ["TopMetal1", 272.7, 567],
-  ["TopMetal1", 272.7, 718.2], ["TopMetal1", 272.7, 869.4], ["TopMetal1", 272.7, 1020.6], ["TopMetal1", 272.7, 1171.8],
-  ["TopMetal1", 272.7, 1323], ["TopMetal1", 272.7, 1474.2], ["TopMetal1", 272.7, 1625.4], ["TopMetal1", 272.7, 1776.6],
-  ["TopMetal1", 272.7, 1927.8], ["TopMetal1", 272.7, 2079], ["TopMetal1", 348.3, 113.4], ["TopMetal1", 348.3, 264.6],
-  ["TopMetal1", 348.3, 415.8], ["TopMetal1", 348.3, 567], ["TopMetal1", 348.3, 718.2], ["TopMetal1", 348.3, 869.4],
-  ["TopMetal1", 348.3, 1020.6], ["TopMetal1", 348.3, 1171.8], ["TopMetal1", 348.3, 1323], ["TopMetal1", 348.3, 1474.2],
-  ["TopMetal1", 348.3, 1625.4], ["TopMetal1", 348.3, 1776.6], ["TopMetal1", 348.3, 1927.8], ["TopMetal1", 348.3, 2079],
-  ["TopMetal1", 423.9, 113.4], ["TopMetal1", 423.9, 264.6], ["TopMetal1", 423.9, 415.8], ["TopMetal1", 423.9, 567],
-  ["TopMetal1", 423.9, 718.2], ["TopMetal1", 423.9, 869.4], ["TopMetal1", 423.9, 1020.6], ["TopMetal1", 423.9, 1171.8],
-  ["TopMetal1", 423.9, 1323], ["TopMetal1", 423.9, 1474.2], ["TopMetal1", 423.9, 1625.4], ["TopMetal1", 423.9, 1776.6],
-  ["TopMetal1", 423.9, 1927.8], ["TopMetal1", 423.9, 2079], ["TopMetal1", 499.5, 113.4], ["TopMetal1", 499.5, 264.6],
-  ["TopMetal1", 499.5, 415.8], ["TopMetal1", 499.5, 567], ["TopMetal1", 499.5, 718.2], ["TopMetal1", 499.5, 869.4],
-  ["TopMetal1", 499.5, 1020.6], ["TopMetal1", 499.5, 1171.8], ["TopMetal1", 499.5, 1323], ["TopMetal1", 499.5, 1474.2],
-  ["TopMetal1", 499.5, 1625.4], ["TopMetal1", 499.5, 1776.6], ["TopMetal1", 499.5, 1927.8], ["TopMetal1", 499.5, 2079],
-  ["TopMetal1", 575.1, 113.4], ["TopMetal1", 575.1, 264.6], ["TopMetal1", 575.1, 415.8], ["TopMetal1", 575.1, 567],
-  ["TopMetal1", 575.1, 718.2], ["TopMetal1", 575.1, 869.4], ["TopMetal1", 575.1, 1020.6], ["TopMetal1", 575.1, 1171.8],
-  ["TopMetal1", 575.1, 1323], ["TopMetal1", 575.1, 1474.2], ["TopMetal1", 575.1, 1625.4], ["TopMetal1", 575.1, 1776.6],
-  ["TopMetal1", 575.1, 1927.8], ["TopMetal1", 575.1, 2079], ["TopMetal1", 650.7, 113.4], ["TopMetal1", 650.7, 264.6],
-  ["TopMetal1", 650.7, 415.8], ["TopMetal1", 650.7, 567], ["TopMetal1", 650.7, 718.2], ["TopMetal1", 650.7, 869.4],
-  ["TopMetal1", 650.7, 1020.6], ["TopMetal1", 650.7, 1171.8], ["TopMetal1", 650.7, 1323], ["TopMetal1", 650.7, 1474.2],
-  ["TopMetal1", 650.7, 1625.4], ["TopMetal1", 650.7, 1776.6], ["TopMetal1", 650.7, 1927.8], ["TopMetal1", 650.7, 2079],
-  ["TopMetal1", 726.3, 113.4], ["TopMetal1", 726.3, 264.6], ["TopMetal1", 726.3, 415.8], ["TopMetal1", 726.3, 567],
-  ["TopMetal1", 726.3, 718.2], ["TopMetal1", 726.3, 869.4], ["TopMetal1", 726.3, 1020.6], ["TopMetal1", 726.3, 1171.8],
-  ["TopMetal1", 726.3, 1323], ["TopMetal1", 726.3, 1474.2], ["TopMetal1", 726.3, 1625.4], ["TopMetal1", 726.3, 1776.6],
-  ["TopMetal1", 726.3, 1927.8], ["TopMetal1", 726.3, 2079], ["TopMetal1", 801.9, 113.4], ["TopMetal1", 801.9, 264.6],
-  ["TopMetal1", 801.9, 415.8], ["TopMetal1", 801.9, 567], ["TopMetal1", 801.9, 718.2], ["TopMetal1", 801.9, 869.4],
-  ["TopMetal1", 801.9, 1020.6], ["TopMetal1", 801.9, 1171.8], ["TopMetal1", 801.9, 1323], ["TopMetal1", 801.9, 1474.2],
-  ["TopMetal1", 801.9, 1625.4], ["TopMetal1", 801.9, 1776.6], ["TopMetal1", 801.9, 1927.8], ["TopMetal1", 801.9, 2079],
-  ["TopMetal1", 877.5, 113.4], ["TopMetal1", 877.5, 264.6], ["TopMetal1", 877.5, 415.8], ["TopMetal1", 877.5, 567],
-  ["TopMetal1", 877.5, 718.2], ["TopMetal1", 877.5, 869.4], ["TopMetal1", 877.5, 1020.6], ["TopMetal1", 877.5, 1171.8],
-  ["TopMetal1", 877.5, 1323], ["TopMetal1", 877.5, 1474.2], ["TopMetal1", 877.5, 1625.4], ["TopMetal1", 877.5, 1776.6],
-  ["TopMetal1", 877.5, 1927.8], ["TopMetal1", 877.5, 2079], ["TopMetal1", 953.1, 113.4], ["TopMetal1", 953.1, 264.6],
-  ["TopMetal1", 953.1, 415.8], ["TopMetal1", 953.1, 567], ["TopMetal1", 953.1, 718.2], ["TopMetal1", 953.1, 869.4],
-  ["TopMetal1", 953.1, 1020.6], ["TopMetal1", 953.1, 1171.8], ["TopMetal1", 953.1, 1323], ["TopMetal1", 953.1, 1474.2],
-  ["TopMetal1", 953.1, 1625.4], ["TopMetal1", 953.1, 1776.6], ["TopMetal1", 953.1, 1927.8], ["TopMetal1", 953.1, 2079],
-  ["TopMetal1", 1028.7, 113.4], ["TopMetal1", 1028.7, 264.6], ["TopMetal1", 1028.7, 415.8], ["TopMetal1", 1028.7, 567],
-  ["TopMetal1", 1028.7, 718.2], ["TopMetal1", 1028.7, 869.4], ["TopMetal1", 1028.7, 1020.6], ["TopMetal1", 1028.7, 1171.8],
-  ["TopMetal1", 1028.7, 1323], ["TopMetal1", 1028.7, 1474.2], ["TopMetal1", 1028.7, 1625.4], ["TopMetal1", 1028.7, 1776.6],
-  ["TopMetal1", 1028.7, 1927.8], ["TopMetal1", 1028.7, 2079], ["TopMetal1", 1104.3, 113.4], ["TopMetal1", 1104.3, 264.6],
-  ["TopMetal1", 1104.3, 415.8], ["TopMetal1", 1104.3, 567], ["TopMetal1", 1104.3, 718.2], ["TopMetal1", 1104.3, 869.4],
-  ["TopMetal1", 1104.3, 1020.6], ["TopMetal1", 1104.3, 1171.8], ["TopMetal1", 1104.3, 1323], ["TopMetal1", 1104.3, 1474.2],
-  ["TopMetal1", 1104.3, 1625.4], ["TopMetal1", 1104.3, 1776.6], ["TopMetal1", 1104.3, 1927.8], ["TopMetal1", 1104.3, 2079],
-  ["TopMetal1", 1179.9, 113.4], ["TopMetal1", 1179.9, 264.6], ["TopMetal1", 1179.9, 415.8], ["TopMetal1", 1179.9, 567],
-  ["TopMetal1", 1179.9, 718.2], ["TopMetal1", 1179.9, 869.4], ["TopMetal1", 1179.9, 1020.6], ["TopMetal1", 1179.9, 1171.8],
-  ["TopMetal1", 1179.9, 1323], ["TopMetal1", 1179.9, 1474.2], ["TopMetal1", 1179.9, 1625.4], ["TopMetal1", 1179.9, 1776.6],
-  ["TopMetal1", 1179.9, 1927.8], ["TopMetal1", 1179.9, 2079], ["TopMetal1", 1255.5, 113.4], ["TopMetal1", 1255.5, 264.6],
-  ["TopMetal1", 1255.5, 415.8], ["TopMetal1", 1255.5, 567], ["TopMetal1", 1255.5, 718.2], ["TopMetal1", 1255.5, 869.4],
-  ["TopMetal1", 1255.5, 1020.6], ["TopMetal1", 1255.5, 1171.8], ["TopMetal1", 1255.5, 1323], ["TopMetal1", 1255.5, 1474.2],
-  ["TopMetal1", 1255.5, 1625.4], ["TopMetal1", 1255.5, 1776.6], ["TopMetal1", 1255.5, 1927.8], ["TopMetal1", 1255.5, 2079],
-  ["TopMetal1", 1331.1, 113.4], ["TopMetal1", 1331.1, 264.6], ["TopMetal1", 1331.1, 415.8], ["TopMetal1", 1331.1, 567],
-  ["TopMetal1", 1331.1, 718.2], ["TopMetal1", 1331.1, 869.4], ["TopMetal1", 1331.1, 1020.6], ["TopMetal1", 1331.1, 1171.8],
-  ["TopMetal1", 1331.1, 1323], ["TopMetal1", 1331.1, 1474.2], ["TopMetal1", 1331.1, 1625.4], ["TopMetal1", 1331.1, 1776.6],
-  ["TopMetal1", 1331.1, 1927.8], ["TopMetal1", 1331.1, 2079], ["TopMetal1", 1406.7, 113.4], ["TopMetal1", 1406.7, 264.6],
-  ["TopMetal1", 1406.7, 415.8], ["TopMetal1", 1406.7, 567], ["TopMetal1", 1406.7, 718.2], ["TopMetal1", 1406.7, 869.4],
-  ["TopMetal1", 1406.7, 1020.6], ["TopMetal1", 1406.7, 1171.8], ["TopMetal1", 1406.7, 1323], ["TopMetal1", 1406.7, 1474.2],
-  ["TopMetal1", 1406.7, 1625.4], ["TopMetal1", 1406.7, 1776.6], ["TopMetal1", 1406.7, 1927.8], ["TopMetal1", 1406.7, 2079],
+  ["TopMetal1", 119.34, 113.4], ["TopMetal1", 119.34, 264.6], ["TopMetal1", 119.34, 415.8], ["TopMetal1", 119.34, 567],
+  ["TopMetal1", 119.34, 718.2], ["TopMetal1", 119.34, 869.4], ["TopMetal1", 119.34, 1020.6], ["TopMetal1", 119.34, 1171.8],
+  ["TopMetal1", 119.34, 1323], ["TopMetal1", 119.34, 1474.2], ["TopMetal1", 119.34, 1625.4], ["TopMetal1", 119.34, 1776.6],
+  ["TopMetal1", 119.34, 1927.8], ["TopMetal1", 119.34, 2079], ["TopMetal1", 194.94, 113.4], ["TopMetal1", 194.94, 264.6],
+  ["TopMetal1", 194.94, 415.8], ["TopMetal1", 194.94, 567], ["TopMetal1", 194.94, 718.2], ["TopMetal1", 194.94, 869.4],
+  ["TopMetal1", 194.94, 1020.6], ["TopMetal1", 194.94, 1171.8], ["TopMetal1", 194.94, 1323], ["TopMetal1", 194.94, 1474.2],
+  ["TopMetal1", 194.94, 1625.4], ["TopMetal1", 194.94, 1776.6], ["TopMetal1", 194.94, 1927.8], ["TopMetal1", 194.94, 2079],
+  ["TopMetal1", 270.54, 113.4], ["TopMetal1", 270.54, 264.6], ["TopMetal1", 270.54, 415.8], ["TopMetal1", 270.54, 567],
+  ["TopMetal1", 270.54, 718.2], ["TopMetal1", 270.54, 869.4], ["TopMetal1", 270.54, 1020.6], ["TopMetal1", 270.54, 1171.8],
+  ["TopMetal1", 270.54, 1323], ["TopMetal1", 270.54, 1474.2], ["TopMetal1", 270.54, 1625.4], ["TopMetal1", 270.54, 1776.6],
+  ["TopMetal1", 270.54, 1927.8], ["TopMetal1", 270.54, 2079], ["TopMetal1", 346.14, 113.4], ["TopMetal1", 346.14, 264.6],
+  ["TopMetal1", 346.14, 415.8], ["TopMetal1", 346.14, 567], ["TopMetal1", 346.14, 718.2], ["TopMetal1", 346.14, 869.4],
+  ["TopMetal1", 346.14, 1020.6], ["TopMetal1", 346.14, 1171.8], ["TopMetal1", 346.14, 1323], ["TopMetal1", 346.14, 1474.2],
+  ["TopMetal1", 346.14, 1625.4], ["TopMetal1", 346.14, 1776.6], ["TopMetal1", 346.14, 1927.8], ["TopMetal1", 346.14, 2079],
+  ["TopMetal1", 421.74, 113.4], ["TopMetal1", 421.74, 264.6], ["TopMetal1", 421.74, 415.8], ["TopMetal1", 421.74, 567],
+  ["TopMetal1", 421.74, 718.2], ["TopMetal1", 421.74, 869.4], ["TopMetal1", 421.74, 1020.6], ["TopMetal1", 421.74, 1171.8],
+  ["TopMetal1", 421.74, 1323], ["TopMetal1", 421.74, 1474.2], ["TopMetal1", 421.74, 1625.4], ["TopMetal1", 421.74, 1776.6],
+  ["TopMetal1", 421.74, 1927.8], ["TopMetal1", 421.74, 2079], ["TopMetal1", 497.34, 113.4], ["TopMetal1", 497.34, 264.6],
+  ["TopMetal1", 497.34, 415.8], ["TopMetal1", 497.34, 567], ["TopMetal1", 497.34, 718.2], ["TopMetal1", 497.34, 869.4],
+  ["TopMetal1", 497.34, 1020.6], ["TopMetal1", 497.34, 1171.8], ["TopMetal1", 497.34, 1323], ["TopMetal1", 497.34, 1474.2],
+  ["TopMetal1", 497.34, 1625.4], ["TopMetal1", 497.34, 1776.6], ["TopMetal1", 497.34, 1927.8], ["TopMetal1", 497.34, 2079],
+  ["TopMetal1", 572.94, 113.4], ["TopMetal1", 572.94, 264.6], ["TopMetal1", 572.94, 415.8], ["TopMetal1", 572.94, 567],
+  ["TopMetal1", 572.94, 718.2], ["TopMetal1", 572.94, 869.4], ["TopMetal1", 572.94, 1020.6], ["TopMetal1", 572.94, 1171.8],
+  ["TopMetal1", 572.94, 1323], ["TopMetal1", 572.94, 1474.2], ["TopMetal1", 572.94, 1625.4], ["TopMetal1", 572.94, 1776.6],
+  ["TopMetal1", 572.94, 1927.8], ["TopMetal1", 572.94, 2079], ["TopMetal1", 648.54, 113.4], ["TopMetal1", 648.54, 264.6],
+  ["TopMetal1", 648.54, 415.8], ["TopMetal1", 648.54, 567], ["TopMetal1", 648.54, 718.2], ["TopMetal1", 648.54, 869.4],
+  ["TopMetal1", 648.54, 1020.6], ["TopMetal1", 648.54, 1171.8], ["TopMetal1", 648.54, 1323], ["TopMetal1", 648.54, 1474.2],
+  ["TopMetal1", 648.54, 1625.4], ["TopMetal1", 648.54, 1776.6], ["TopMetal1", 648.54, 1927.8], ["TopMetal1", 648.54, 2079],
+  ["TopMetal1", 724.14, 113.4], ["TopMetal1", 724.14, 264.6], ["TopMetal1", 724.14, 415.8], ["TopMetal1", 724.14, 567],
+  ["TopMetal1", 724.14, 718.2], ["TopMetal1", 724.14, 869.4], ["TopMetal1", 724.14, 1020.6], ["TopMetal1", 724.14, 1171.8],
+  ["TopMetal1", 724.14, 1323], ["TopMetal1", 724.14, 1474.2], ["TopMetal1", 724.14, 1625.4], ["TopMetal1", 724.14, 1776.6],
+  ["TopMetal1", 724.14, 1927.8], ["TopMetal1", 724.14, 2079], ["TopMetal1", 799.74, 113.4], ["TopMetal1", 799.74, 264.6],
+  ["TopMetal1", 799.74, 415.8], ["TopMetal1", 799.74, 567], ["TopMetal1", 799.74, 718.2], ["TopMetal1", 799.74, 869.4],
+  ["TopMetal1", 799.74, 1020.6], ["TopMetal1", 799.74, 1171.8], ["TopMetal1", 799.74, 1323], ["TopMetal1", 799.74, 1474.2],
+  ["TopMetal1", 799.74, 1625.4], ["TopMetal1", 799.74, 1776.6], ["TopMetal1", 799.74, 1927.8], ["TopMetal1", 799.74, 2079],
+  ["TopMetal1", 875.34, 113.4], ["TopMetal1", 875.34, 264.6], ["TopMetal1", 875.34, 415.8], ["TopMetal1", 875.34, 567],
+  ["TopMetal1", 875.34, 718.2], ["TopMetal1", 875.34, 869.4], ["TopMetal1", 875.34, 1020.6], ["TopMetal1", 875.34, 1171.8],
+  ["TopMetal1", 875.34, 1323], ["TopMetal1", 875.34, 1474.2], ["TopMetal1", 875.34, 1625.4], ["TopMetal1", 875.34, 1776.6],
+  ["TopMetal1", 875.34, 1927.8], ["TopMetal1", 875.34, 2079], ["TopMetal1", 950.94, 113.4], ["TopMetal1", 950.94, 264.6],
+  ["TopMetal1", 950.94, 415.8], ["TopMetal1", 950.94, 567], ["TopMetal1", 950.94, 718.2], ["TopMetal1", 950.94, 869.4],
+  ["TopMetal1", 950.94, 1020.6], ["TopMetal1", 950.94, 1171.8], ["TopMetal1", 950.94, 1323], ["TopMetal1", 950.94, 1474.2],
+  ["TopMetal1", 950.94, 1625.4], ["TopMetal1", 950.94, 1776.6], ["TopMetal1", 950.94, 1927.8], ["TopMetal1", 950.94, 2079],
+  ["TopMetal1", 1026.54, 113.4], ["TopMetal1", 1026.54, 264.6], ["TopMetal1", 1026.54, 415.8], ["TopMetal1", 1026.54, 567],
+  ["TopMetal1", 1026.54, 718.2], ["TopMetal1", 1026.54, 869.4], ["TopMetal1", 1026.54, 1020.6], ["TopMetal1", 1026.54, 1171.8],
+  ["TopMetal1", 1026.54, 1323], ["TopMetal1", 1026.54, 1474.2], ["TopMetal1", 1026.54, 1625.4], ["TopMetal1", 1026.54, 1776.6],
+  ["TopMetal1", 1026.54, 1927.8], ["TopMetal1", 1026.54, 2079], ["TopMetal1", 1102.14, 113.4], ["TopMetal1", 1102.14, 264.6],
+  ["TopMetal1", 1102.14, 415.8], ["TopMetal1", 1102.14, 567], ["TopMetal1", 1102.14, 718.2], ["TopMetal1", 1102.14, 869.4],
+  ["TopMetal1", 1102.14, 1020.6], ["TopMetal1", 1102.14, 1171.8], ["TopMetal1", 1102.14, 1323], ["TopMetal1", 1102.14, 1474.2],
+  ["TopMetal1", 1102.14, 1625.4], ["TopMetal1", 1102.14, 1776.6], ["TopMetal1", 1102.14, 1927.8], ["TopMetal1", 1102.14, 2079],
+  ["TopMetal1", 1177.74, 113.4], ["TopMetal1", 1177.74, 264.6], ["TopMetal1", 1177.74, 415.8], ["TopMetal1", 1177.74, 567],
+  ["TopMetal1", 1177.74, 718.2], ["TopMetal1", 1177.74, 869.4], ["TopMetal1", 1177.74, 1020.6], ["TopMetal1", 1177.74, 1171.8],
+  ["TopMetal1", 1177.74, 1323], ["TopMetal1", 1177.74, 1474.2], ["TopMetal1", 1177.74, 1625.4], ["TopMetal1", 1177.74, 1776.6],
+  ["TopMetal1", 1177.74, 1927.8], ["TopMetal1", 1177.74, 2079], ["TopMetal1", 1253.34, 113.4], ["TopMetal1", 1253.34, 264.6],
+  ["TopMetal1", 1253.34, 415.8], ["TopMetal1", 1253.34, 567], ["TopMetal1", 1253.34, 718.2], ["TopMetal1", 1253.34, 869.4],
+  ["TopMetal1", 1253.34, 1020.6], ["TopMetal1", 1253.34, 1171.8], ["TopMetal1", 1253.34, 1323], ["TopMetal1", 1253.34, 1474.2],
+  ["TopMetal1", 1253.34, 1625.4], ["TopMetal1", 1253.34, 1776.6], ["TopMetal1", 1253.34, 1927.8], ["TopMetal1", 1253.34, 2079],
+  ["TopMetal1", 1328.94, 113.4], ["TopMetal1", 1328.94, 264.6], ["TopMetal1", 1328.94, 415.8], ["TopMetal1", 1328.94, 567],
+  ["TopMetal1", 1328.94, 718.2], ["TopMetal1", 1328.94, 869.4], ["TopMetal1", 1328.94, 1020.6], ["TopMetal1", 1328.94, 1171.8],
+  ["TopMetal1", 1328.94, 1323], ["TopMetal1", 1328.94, 1474.2], ["TopMetal1", 1328.94, 1625.4], ["TopMetal1", 1328.94, 1776.6],
+  ["TopMetal1", 1328.94, 1927.8], ["TopMetal1", 1328.94, 2079],
 ]

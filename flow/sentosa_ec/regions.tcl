@@ -77,13 +77,13 @@ proc floorplan_geometry {} {
     dict set geometry delay_bottom [expr {[dict get $geometry delay_top] - $delay_width}]
   }
 
-  # Across, the placer spreads the live path over the strip's whole height, and the delay line
-  # and the capture RAMs draw its centre to about 0.6 of the core's height: with the converter
-  # group centred on the core, the live path's placed centre stood 236 um above the group, and
-  # centred on a compact live path under the delay line, 270 um below it. The group is centred
-  # at 0.6 of the height.
+  # Across, the placer spreads the live path over the strip, and the delay line and the capture
+  # RAMs draw its centre north of the core's middle. The 41,000-cell live path of release 1.0
+  # settled near 0.6 of the core's height; the 26,000-cell live path of 1.1 is drawn closer to the
+  # delay line, and with the group at 0.6 its placed centre stood at 0.73, 272 um above the group.
+  # The group is centred at 0.7 of the height.
   if {$::env(DELAY_PLACEMENT) eq "across"} {
-    dict set geometry live_centre [expr {[dict get $geometry ymin] + 0.6 * ([dict get $geometry ymax] - [dict get $geometry ymin])}]
+    dict set geometry live_centre [expr {[dict get $geometry ymin] + 0.7 * ([dict get $geometry ymax] - [dict get $geometry ymin])}]
   } else {
     dict set geometry live_centre [expr {([dict get $geometry delay_bottom] + [dict get $geometry delay_top]) / 2}]
   }
