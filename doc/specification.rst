@@ -95,7 +95,7 @@ The capture RAMs bound the cycle. With 9.766 ns, 0.293 ns of uncertainty, 5% OCV
 Floorplan
 ---------
 
-The outline is a rectangle with a 1.5:1 aspect, long side west, at 52% starting utilization. All converter buses and both sample clocks sit on the west edge in the converter macro's pin order, APB on the north edge and scan on the south edge. The figures below are those of the reference layout, top r7 on lane r2. Coordinates are in um from the lower-left corner of each level's die.
+The outline is a rectangle with a 1.5:1 aspect, long side west, at 52% starting utilization. All converter buses and both sample clocks sit on the west edge in the converter macro's pin order, APB on the north edge and scan on the south edge. The figures below are those of release 1.1's layout, top r9 on lane r3, with 1.0's (top r7 on lane r2) where they changed. Coordinates are in um from the lower-left corner of each level's die.
 
 Outline
 ~~~~~~~
@@ -109,8 +109,8 @@ and the lane's core is (A_lane_cells + A_bank) / 0.52.
 The lane comes first, because the top counts it:
 
 - Its width is set by the bank, 784.48 um plus a 7.68 um row halo on each side, which rounds up to 800.16 um (1,667 sites of 0.48 um).
-- Its cells (8,464, 99,983 um2, trial synthesis) and bank (93,181 um2) need 371,469 um2 at 52%, which is 464.2 um of height, or 123 rows of 3.78 um (464.94 um).
-- 4.80 um (10 sites) on each side and one row (3.78 um) above and below give the die, 809.76 x 472.50 um.
+- Its cells (7,644, 92,499 um2, synthesis of the frozen release 1.1 RTL) and bank (93,181 um2) need 357,077 um2 at 52%, which is 446.3 um of height, or 119 rows of 3.78 um (449.82 um).
+- 4.80 um (10 sites) on each side and one row (3.78 um) above and below give the die, 809.76 x 457.38 um.
 
 The top is then sized from its own synthesis on the lane's views:
 
@@ -118,39 +118,47 @@ The top is then sized from its own synthesis on the lane's views:
    :header-rows: 1
 
    * - item
-     - area (um2)
-   * - top cells (57,145 as synthesized)
+     - area (um2), release 1.1
+     - release 1.0
+   * - top cells (43,147 as synthesized; 1.0: 57,145)
+     - 568,698
      - 719,388
    * - u_cap_ref, u_cap_rx (416.64 x 336.46 each) and u_delay (702.83 x 136.97)
      - 376,632
+     - 376,632
    * - three lanes, cells and bank
+     - 3 x 185,680 = 557,039
      - 3 x 193,164 = 579,492
    * - counted area
+     - 1,502,368
      - 1,675,512
    * - core at 52%
+     - 2,889,170
      - 3,222,138
 
-At 1.5:1 that core is 1465.6 x 2198.5 um. On the site and row grid it becomes 1464.96 x 2199.96 um (3,052 sites by 582 rows, 52.0%), placed at (9.60, 11.34). The die adds 9.60 um (20 sites) on the east and west and 11.34 um (3 rows) below, and its height is 1.5 times its width, 1484.16 x 2226.24 um, which leaves 14.94 um above the core.
+At 1.5:1 that core is 1388 x 2082 um. On the site and row grid it becomes 1387.20 x 2086.56 um (2,890 sites by 552 rows, 51.9%), placed at (9.60, 11.34). The die adds 9.60 um (20 sites) on the east and west and 11.34 um (3 rows) below, and its height is 1.5 times its width, 1406.40 x 2109.60 um, which leaves 11.70 um above the core. Release 1.0's die was 1484.16 x 2226.24 um.
 
-The outline is held fixed in the flow, because a few cells more or less would move the east edge, and with it the lanes and every TopMetal1 strap, by a site. The frozen RTL starts at 53.6% at both levels (floorplan check on the placed top and lane of the r7 build). The specification's limit on die area is what 52% gives for the frozen RTL, 3,405,000 um2 at the top and 394,400 um2 in the lane, and the present outline is inside both.
+The outline is held fixed in the flow, because a few cells more or less would move the east edge, and with it the lanes and every TopMetal1 strap, by a site. The frozen RTL starts at 53.5% at the top and 53.1% in the lane, counting the scan flops' area as synthesized before the scan swap (floorplan check on the placed top and lane). The specification's limit on die area, 3,405,000 um2 at the top and 394,400 um2 in the lane, was set by 1.0's frozen RTL, and 1.1's outline (2,966,900 and 370,368 um2) is inside both.
 
 Regions
 ~~~~~~~
 
-The regions follow the data flow. No placement region is fenced: the macros, the pins and timing-driven placement at a target density of 0.62 draw each group of cells to its place.
+The regions follow the data flow. No placement region is fenced: the macros, the pins and timing-driven placement at a target density of 0.62 draw each group of cells to its place. The figures are those of release 1.1's layout (top r9 on lane r3).
 
-- East column: max(870, 2 x 416.64 + 36, 809.76) = 870 um wide, from x = 604.56 to the core's east edge at 1474.56. The plan's 870 um minimum sets it, just above the 869.28 um that the two capture RAMs need side by side with a 36 um gap, and it holds a lane (809.76 um).
-- West strip: the remaining 594.96 um, from x = 9.60 to 604.56, holding the live path with its input and output registers along the converter pin group and the clock mux at the clk_a and clk_b pins. The live path's centre lies at y = 1240 um in the routed top r7, 91 um below the converter group's centre (1330.98 um).
-- Lanes: stacked in R0 against the east edge from the south, at x = 664.80 and y = 11.34, 523.74 and 1036.14, so the stack ends at y = 1508.64. The 40 um channels come out 39.90 um on the 0.42 um grid. Their ports face west.
+- East column: max(870, 2 x 416.64 + 36, 809.76) = 870 um wide, from x = 526.80 to the core's east edge at 1396.80. The plan's 870 um minimum sets it, just above the 869.28 um that the two capture RAMs need side by side with a 36 um gap, and it holds a lane (809.76 um).
+- West strip: the remaining 517.20 um, from x = 9.60 to 526.80, holding the live path with its input and output registers along the converter pin group and the clock mux at the clk_a and clk_b pins.
+- Lanes: stacked in R0 against the east edge from the south, at x = 587.04 and y = 11.34, 508.62 and 1005.90, so the stack ends at y = 1463.28. The 40 um channels come out 39.90 um on the 0.42 um grid. Their ports face west.
 - Lane port column: the 60.24 um of the column west of the lanes and the east side of the strip, for the operand bus drivers, the command and result registers and the bank mux. The lane buses then do not cross the live path.
-- Capture RAMs: u_cap_ref at x = 604.32 (the strip boundary on the 0.48 um grid) and u_cap_rx against the east edge at x = 1057.92, 36.96 um apart, both at y = 1874.46 in R0 with their pins facing south.
-- Delay line: u_delay in R0 across the strip's boundary, 35% of its width west of it, from (358.56, 1618.68) to (1061.39, 1755.65), with its pins facing south into the window registers. The channel under it is 110.04 um, because its pins east of the boundary face the lane stack, which closes that channel to the east. Centred on the boundary over a 40 um channel, global routing overflowed by 4,808 tracks (top r2). 118.81 um remain between it and the capture RAMs.
-- Identification band: x = 1061.39 to 1474.56 between the lanes and the capture RAMs, for the sequencer, cubic-basis unit, peak search and solver.
+- Capture RAMs: u_cap_ref at x = 526.56 (the strip boundary on the 0.48 um grid) and u_cap_rx against the east edge at x = 980.16, 36.96 um apart, both at y = 1761.06 in R0 with their pins facing south.
+- Delay line: u_delay in R0 across the strip's boundary, 35% of its width west of it, from (280.80, 1573.32) to (983.63, 1710.29), with its pins facing south into the window registers. The channel under it is 110.04 um, because its pins east of the boundary face the lane stack, which closes that channel to the east. Centred on the boundary over a 40 um channel, global routing overflowed by 4,808 tracks (top r2). 50.77 um remain between it and the capture RAMs.
+- Identification band: x = 983.63 to 1396.80 between the lanes and the capture RAMs, for the sequencer, cubic-basis unit, peak search and solver.
 - North-west: the APB register file and the pclk half of the handshake, under the APB pins, which start about 20 um east of the core's west edge.
 
-The east column holds the lane stack, the delay line and the capture RAMs one above another, so its height binds the outline as well as the cell area does. With 40 um channels on both sides of the delay line it needs 3 x 472.50 + 4 x 40 + 136.97 + 336.46 = 2,050.93 um, and the present core leaves 149 um more, which the delay line's two channels share. An outline that leaves less than 110 um under the delay line and 40 um above it cuts the channel under it first, down to 40 um, because the capture RAMs' registers must stay at their pins. Below that the macro placement stops with the shortfall. make outline-top derives the column with the outline, widens the die where the column is too short, and states whether the column or the cell area sets the die.
+The east column holds the lane stack, the delay line and the capture RAMs one above another, so its height binds the outline as well as the cell area does. With 40 um channels on both sides of the delay line it needs 3 x 457.38 + 4 x 40 + 136.97 + 336.46 = 2,005.57 um, and the core leaves 81 um more, which the delay line's two channels share. An outline that leaves less than 110 um under the delay line and 40 um above it cuts the channel under it first, down to 40 um, because the capture RAMs' registers must stay at their pins. Below that the macro placement stops with the shortfall. make outline-top derives the column with the outline, widens the die where the column is too short, and states whether the column or the cell area sets the die.
 
-Every macro has a keep-out of 7.68 um (16 sites) east and west and 7.56 um (2 rows) north and south, and rows are cut by the same amounts. A 40 um channel therefore keeps 24.8 um of rows between two keep-outs. The lane has the same keep-outs around its bank, which lies at (12.48, 349.94) in R0 against the north edge of its core, so 89 rows remain below it.
+The converter pin group is centred at 0.7 of the core's height (y = 1471.9 um). The placer draws the live path towards the delay line and the capture RAMs, and 1.1's live path, at about 26,000 cells, settles closer to them than 1.0's: with the group at 0.6 its placed centre stood 272 um above the group, and at 0.7 it stands at y = 1504 um, 32 um above (floorplan check, top r9 placement). Release 1.0 centred the group at 0.6.
+
+Every macro has a keep-out of 7.68 um (16 sites) east and west and 7.56 um (2 rows) north and south, and rows are cut by the same amounts. A 40 um channel therefore keeps 24.8 um of rows between two keep-outs. The lane has the same keep-outs around its bank, which lies at (12.48, 334.82) in R0 against the north edge of its core, so 85 rows remain below it.
 
 The converter pin order interleaves the three sample buses bit by bit (south to north: for k = 0 to 13, cv_ref_i[k], cv_rx_i[k], cv_out_i[k], the inputs only for k < 12, then cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a, clk_b, then the Q bits in the same pattern). Every live datapath therefore starts and ends on the west edge, and only the live path has a fixed latency. Capture writes and reads, lane operands and results are pipelined across the die. The pins' positions are given in the integration notes.
 
