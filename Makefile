@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-layout cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases lane-cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
@@ -25,6 +25,9 @@ all: place-top
 # The committed vectors in tests/cases are written by the reference model.
 cases:
 	$(PYTHON) model/gen_cases.py
+
+lane-cases:
+	$(PYTHON) model/gen_lane_cases.py
 
 # FUNCTION
 bench-top:
