@@ -7,11 +7,11 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "sentosa_ec_tb",
-    "files": ["rtl/ec_ident_pkg.sv", "rtl/ec_apb.sv", "rtl/ec_apb_regs.sv", "rtl/ec_bank_mux.sv", "rtl/ec_capture.sv", "rtl/ec_clk_mux.sv", "rtl/ec_clk_test_mux.sv", "rtl/ec_core_regs.sv", "rtl/ec_cubic_basis.sv", "rtl/ec_cubic_kernel.sv", "rtl/ec_delay_line.sv", "rtl/ec_farrow.sv", "rtl/ec_handshake_core.sv", "rtl/ec_handshake_pclk.sv", "rtl/ec_ident.sv", "rtl/ec_ident_port.sv", "rtl/ec_ident_round_shift.sv", "rtl/ec_ident_stream.sv", "rtl/ec_ident_window.sv", "rtl/ec_live.sv", "rtl/ec_live_control.sv", "rtl/ec_lms.sv", "rtl/ec_peak_search.sv", "rtl/ec_reset_sync.sv", "rtl/ec_sequencer.sv", "rtl/ec_solver.sv", "rtl/ec_sram_1p_1024x32.sv", "rtl/ec_sram_2p_256x32.sv", "rtl/ec_subtract.sv", "rtl/ec_sync.sv", "rtl/ec_sync_toggle.sv", "rtl/ec_taps.sv", "rtl/ec_tracker.sv", "rtl/ec_window.sv", "rtl/sentosa_ec.sv", "tb/ec_tb_pkg.sv", "tb/ec_tb_apb_master.sv", "tb/ec_tb_clock.sv", "tb/ec_tb_converter.sv", "tb/ec_tb_edge_checker.sv", "tb/ec_tb_output_monitor.sv", "tb/ec_tb_watchdog.sv", "tb/sentosa_ec_tb.sv"],
+    "top": "ec_lane_tb",
+    "files": ["tests/lane/ec_lane_tb.sv"],
     "inc": [],
-    "instance": "dut.u_lane0",
-    "plusargs": ["+test=live", "+test=ident", "+test=track", "+test=lag_edges", "+test=workload", "+test=switch", "+test=stop", "+test=apb_errors", "+test=latency", "+test=resets"]
+    "data": ["tests/cases"],
+    "plusargs": ["+test=mac", "+test=delay", "+test=bank", "+test=traffic", "+test=reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sentosa_ec.py",
