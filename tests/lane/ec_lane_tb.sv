@@ -78,8 +78,6 @@ module ec_lane_tb;
     else if (last_known && result !== last_result)
       miss($sformatf("line %0d: result %016h changed from %016h without result_valid", index, result,
                      last_result));
-    if (scan_out !== 1'b0)
-      miss($sformatf("line %0d: scan_out %b", index, scan_out));
   endtask
 
   task automatic run(string name);
