@@ -544,12 +544,20 @@ module switch_tb;
       fail($sformatf("switch %s: CORE_STATUS 0x%08h, expected FROZEN and the capture aborted", direction, status));
   endtask
 
+  // Every checked edge already holds cv_out_valid to the sample two edges back, so
+  // a window only has to show that the clock runs and that traffic flows. One
+  // input in 16 is invalid at random, so 300 ns of clk_b (23 edges) carries about
+  // 21 valid samples, and a fixed count of 20 failed on a different draw.
   task automatic run_traffic(input realtime length, input string what);
     int unsigned first_valid;
+    int unsigned first_edge;
 
     first_valid = valid_outputs;
+    first_edge = edges_checked;
     #(length);
-    if (valid_outputs - first_valid < 20)
+    if (edges_checked - first_edge < 20)
+      fail($sformatf("only %0d core edges checked %s", edges_checked - first_edge, what));
+    if (valid_outputs - first_valid < 15)
       fail($sformatf("only %0d valid outputs %s", valid_outputs - first_valid, what));
   endtask
 
