@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The reference layout is top r8, the layout of release 1.0, built on lane r2. It equals top r7 but for the supply pins over the lanes, and its sign-off, own checks and hand-off gave the same figures, so figures quoted from r7 hold for it.
+sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The reference layout is top r9, the layout of release 1.1, built on lane r3. Release 1.0's layout was top r8 on lane r2.
 
 Outline
 -------
@@ -14,9 +14,9 @@ Outline
    * - origin
      - (0, 0) at the die's lower-left corner, orientation N
    * - die
-     - 1484.16 x 2226.24 um (3.304 mm2), height over width 1.500, long side west
+     - 1406.40 x 2109.60 um (2.967 mm2), height over width 1.500, long side west
    * - core
-     - (9.60, 11.34) to (1474.56, 2211.30), 1464.96 x 2199.96 um
+     - (9.60, 11.34) to (1396.80, 2097.90), 1387.20 x 2086.56 um
    * - signal routing inside the block
      - Metal1 to Metal5
    * - supply straps and supply pins
@@ -24,10 +24,12 @@ Outline
    * - free for the chip over the block
      - TopMetal2
 
+Release 1.0's block was 1484.16 x 2226.24 um with its core from (9.60, 11.34) to (1474.56, 2211.30), so a chip floorplan that placed 1.0 must be redone for the new outline, pins and straps.
+
 Pins
 ----
 
-Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r7.
+Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r9.
 
 .. list-table::
    :header-rows: 1
@@ -42,11 +44,11 @@ Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die f
    * - west (x = 0)
      - Metal3
      - 81
-     - y = 1196.58 um
+     - y = 1337.28 um
      - 3.36 um
-     - y = 1465.38 um
+     - y = 1606.08 um
      - converter macro order, south to north (below)
-   * - north (y = 2226.24)
+   * - north (y = 2109.60)
      - Metal2
      - 85
      - x = 29.28 um
@@ -56,18 +58,18 @@ Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die f
    * - south (y = 0)
      - Metal2
      - 19
-     - x = 272.16 um
+     - x = 233.28 um
      - 3.84 um
-     - x = 341.28 um
+     - x = 302.40 um
      - scan_clk, scan_mode, scan_en, scan_in[0] to scan_in[7], scan_out[0] to scan_out[7], west to east
 
-The west group is centred at y = 1330.98 um, 0.6 of the core's height above its south edge, near the placed live path. The order is inherited from the converter macro and must not change at the chip level. From south to north it is:
+The west group is centred at y = 1471.68 um, 0.7 of the core's height above its south edge, near the placed live path (release 1.0 centred it at 0.6). The order is inherited from the converter macro and must not change at the chip level. From south to north it is:
 
 1. for k = 0 to 13: cv_ref_i[k], cv_rx_i[k], cv_out_i[k], with the two inputs only for k < 12,
 2. cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a, clk_b,
 3. the Q bits in the pattern of step 1.
 
-Pin n from the south (n = 0 to 80) therefore lies at y = 1196.58 + 3.36 n um. For example cv_out_i[13] is pin 37 (y = 1320.90), clk_a pin 41 (y = 1334.34), clk_b pin 42 (y = 1337.70) and cv_ref_q[0] pin 43 (y = 1341.06).
+Pin n from the south (n = 0 to 80) therefore lies at y = 1337.28 + 3.36 n um. For example cv_out_i[13] is pin 37 (y = 1461.60), clk_a pin 41 (y = 1475.04), clk_b pin 42 (y = 1478.40) and cv_ref_q[0] pin 43 (y = 1481.76).
 
 Power
 -----
@@ -83,21 +85,21 @@ The block takes one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the sl
      - count
    * - VDD
      - 2.2 um
-     - 83.7 um + 75.6 k um, up to 1444.5 um
-     - 19
+     - 81.54 um + 75.6 k um, up to 1366.74 um
+     - 18
    * - VSS
      - 2.2 um
-     - 121.5 um + 75.6 k um, up to 1406.7 um
-     - 18
+     - 119.34 um + 75.6 k um, up to 1328.94 um
+     - 17
 
-VDD and VSS alternate 37.8 um apart. A short VDD strap at x = 1041.14 um (y = 1859.13 to 2211.52 um) runs between the two capture RAMs. West of the lanes (x below 664.8 um) each strap runs the full height of the die. The three lanes occupy x = 664.8 to 1474.56 um and y = 11.34 to 483.84, 523.74 to 996.24 and 1036.14 to 1508.64 um. Over them the straps continue as the block's own wires on the lanes' TopMetal1 pins, and these wires are supply pins of the block too, so every strap is a pin over the full height of the die.
+VDD and VSS alternate 37.8 um apart. A short VDD strap at x = 963.62 um (y = 1745.73 to 2098.12 um) runs between the two capture RAMs. West of the lanes (x below 587.04 um) each strap runs the full height of the die. The three lanes occupy x = 587.04 to 1396.80 um and y = 11.34 to 468.72, 508.62 to 966.00 and 1005.90 to 1463.28 um. Over them the straps continue as the block's own wires on the lanes' TopMetal1 pins, and these wires are supply pins of the block too. Note that a strap over the lanes is a pin from y = 6.34 um, 5 um below the first lane, to the north edge, and does not reach the south edge.
 
 The chip feeds the grid from horizontal TopMetal2 straps with a via at each crossing. Sign-off assumed one TopMetal2 strap of each net every 151.2 um, which is two TopMetal1 pitches:
 
-- VDD at y = 37.8 um + 151.2 k um (15 straps, up to 2154.6 um),
+- VDD at y = 37.8 um + 151.2 k um (14 straps, up to 2003.4 um),
 - VSS at y = 113.4 um + 151.2 k um (14 straps, up to 2079.0 um).
 
-It took each crossing as an ideal supply, 287 for VDD and 252 for VSS, of which 99 and 90 lie over the lanes. Up to top r7 the straps over the lanes were drawn but were not pins, so a chip that fed only at the pins would have reached 188 and 162 of these points. From top r8 on they are pins (the layout is otherwise equal to r7's), and every crossing that sign-off takes as a feed lies on a pin.
+It took each crossing as an ideal supply, 254 for VDD (two of them on the short strap) and 238 for VSS, of which 99 and 90 lie over the lanes. The straps over the lanes have been pins since top r8, and in top r9 every crossing that sign-off takes as a feed lies on a pin.
 
 The requirement allows 3% static IR drop per rail. The block shares it out as 2% at the top level and 1% inside each lane, because the drops of the two levels add. The chip's own drop down to its TopMetal2 straps is outside this share.
 
@@ -111,16 +113,16 @@ The requirement allows 3% static IR drop per rail. The block shares it out as 2%
      - run
    * - top
      - 2%
-     - 1.27 mV (0.106%)
-     - 1.79 mV (0.149%)
-     - top r7
+     - 1.47 mV (0.122%)
+     - 2.99 mV (0.249%)
+     - top r9
    * - lane
      - 1%
-     - 0.46 mV (0.038%)
-     - 0.57 mV (0.048%)
-     - lane r2
+     - 0.51 mV (0.043%)
+     - 0.69 mV (0.058%)
+     - lane r3
 
-The drops are static, at the typical corner, for 79.7 mW in the sustained workload (test=workload, func_a). The worst top-level points lie at the west edge (x = 12 um) among the converter pins, where the Metal1 rails run 72 um (VDD) and 109 um (VSS) to their first strap.
+The drops are static, at the typical corner, for 71.8 mW in the sustained workload (test=workload, func_a), in which each lane counts with the 6.1 mW of its own run. The worst top-level points lie within 16 um of the west edge among the converter pins (y = 1474 um for VDD, 1591 um for VSS), where the Metal1 rails run about 70 um (VDD) and 107 um (VSS) to their first strap.
 
 Clocks
 ------
@@ -159,7 +161,7 @@ Clocks
      - 1.5 ns (3%)
      - 0.05 ns
 
-The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. Their half-cycle paths keep 4.06 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.51 ns high at a lane's clock pin) keeps 4.43 ns (sign-off, top r7). Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
+The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. Their half-cycle paths keep 4.08 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.50 ns high at a lane's clock pin) keeps 4.44 ns (sign-off, top r9). Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
 
 The converter buses are timed at the block's pins, against the edge of the selected clock at the block's own clk_a or clk_b pin. Any skew between the converter macro's clock and that pin is the chip's to close.
 
@@ -178,7 +180,7 @@ The converter buses are timed at the block's pins, against the edge of the selec
 
 APB inputs and outputs take 20 ns of pclk, and the scan ports 25 ns of scan_clk. Inputs are driven by an sg13g2_buf_4 in the constraints, and each output is loaded with 20 fF.
 
-Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (top r7, 5,895 clock pins, late arrival with the 5% derate):
+Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (top r9 with lane r3, 5,504 clock pins, late arrival with the 5% derate):
 
 .. list-table::
    :header-rows: 1
@@ -189,20 +191,20 @@ Inside the block, clk_a and clk_b reach every core register and SRAM clock pin o
      - skew (ns)
    * - func_a, from clk_a
      - slow
-     - 2.275 to 2.491
-     - 0.216
+     - 2.093 to 2.351
+     - 0.258
    * - func_a, from clk_a
      - fast
-     - 0.969 to 1.114
-     - 0.145
+     - 0.915 to 1.068
+     - 0.153
    * - func_b, from clk_b
      - slow
-     - 2.286 to 2.502
-     - 0.216
+     - 2.076 to 2.334
+     - 0.258
    * - func_b, from clk_b
      - fast
-     - 0.978 to 1.123
-     - 0.145
+     - 0.907 to 1.060
+     - 0.153
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew, mux included.
 
@@ -253,7 +255,7 @@ What the chip must guarantee
 Clock switch results
 --------------------
 
-The switch was swept on the routed top (top r7, lanes r2) with delays from sign-off's extraction at the slow and fast corners, while converter samples flowed and the output was checked (``make switch-check``). clk_a and clk_b run at their constrained periods, whose edges repeat every 39.0625 ns. Each run places 21 switches in each direction across that beat, 16 of them evenly and 4 within 50 ps of a synchronizer clock edge, with both sources at 50/50, 45/55 and 55/45 duty. The limit for a phase is the shortest phase of clk_a alone at the same point, which is the shorter source's own phase after the rise and fall delays of the path. clk_core is measured at one register clock pin of each of the 934 clock nets behind the tree and at the three lane clock gates. A switch is counted in cycles of clk_b from the pclk edge of the write to the first rising edge of the new source.
+The switch was swept on the routed top (top r9, lanes r3) with delays from sign-off's extraction at the slow and fast corners, while converter samples flowed and the output was checked (``make switch-check``). clk_a and clk_b run at their constrained periods, whose edges repeat every 39.0625 ns. Each run places 21 switches in each direction across that beat, 16 of them evenly and 4 within 50 ps of a synchronizer clock edge, with both sources at 50/50, 45/55 and 55/45 duty. The limit for a phase is the shortest phase of clk_a alone at the same point, which is the shorter source's own phase after the rise and fall delays of the path. clk_core is measured at one register clock pin of each of the 972 clock nets behind the tree, the lanes' nets included. A switch is counted in cycles of clk_b from the pclk edge of the write to the first rising edge of the new source.
 
 .. list-table::
    :header-rows: 1
@@ -267,53 +269,53 @@ The switch was swept on the routed top (top r7, lanes r2) with delays from sign-
      - longest switch B to A, mux / clk_core (cycles)
    * - slow
      - 50/50
-     - 4.913 / 4.890
-     - 4.851 / 4.804
-     - 4.851 / 4.804
-     - 4.85 / 5.00
-     - 4.69 / 4.85
+     - 4.915 / 4.842
+     - 4.849 / 4.804
+     - 4.849 / 4.804
+     - 4.87 / 5.01
+     - 4.71 / 4.86
    * - slow
      - 45/55
-     - 4.425 / 4.402
-     - 5.340 / 5.293
-     - 4.425 / 4.402
-     - 4.85 / 5.00
-     - 4.69 / 4.85
+     - 4.427 / 4.354
+     - 5.338 / 5.293
+     - 4.427 / 4.354
+     - 4.87 / 5.01
+     - 4.71 / 4.86
    * - slow
      - 55/45
-     - 5.402 / 5.379
-     - 4.363 / 4.316
-     - 4.363 / 4.316
-     - 4.85 / 5.00
-     - 4.69 / 4.85
+     - 5.404 / 5.331
+     - 4.361 / 4.316
+     - 4.361 / 4.316
+     - 4.87 / 5.01
+     - 4.71 / 4.86
    * - fast
      - 50/50
-     - 4.893 / 4.880
-     - 4.871 / 4.845
-     - 4.871 / 4.845
-     - 4.79 / 4.86
+     - 4.894 / 4.866
+     - 4.870 / 4.847
+     - 4.870 / 4.847
+     - 4.80 / 4.86
      - 4.64 / 4.71
    * - fast
      - 45/55
-     - 4.405 / 4.391
-     - 5.360 / 5.334
-     - 4.405 / 4.391
-     - 4.79 / 4.86
+     - 4.406 / 4.378
+     - 5.359 / 5.336
+     - 4.406 / 4.378
+     - 4.80 / 4.86
      - 4.64 / 4.71
    * - fast
      - 55/45
-     - 5.382 / 5.368
-     - 4.383 / 4.357
-     - 4.383 / 4.357
-     - 4.79 / 4.86
+     - 5.383 / 5.355
+     - 4.382 / 4.359
+     - 4.382 / 4.359
+     - 4.80 / 4.86
      - 4.64 / 4.71
 
-No phase was shorter than its limit, and the longest switch took 5.00 cycles of clk_b against 8. A switch towards a source that is not running leaves both sides off and core accesses end with pslverr, and it completes 2.01 cycles of clk_b after that source's first edge, with the held write then taking effect. A selected source that stops, high or low, keeps its side on, core accesses end with pslverr and a switch away never finishes. While rst_n is low both enables and the mux output are 0, after rst_n CLK_SEL reads 0, and a write of CLK_SEL then brings up the running source. The sources keep one start offset to each other, and metastability is not modelled.
+No phase was shorter than its limit, and the longest switch took 5.01 cycles of clk_b against 8. A switch towards a source that is not running leaves both sides off and core accesses end with pslverr, and it completes 2.01 cycles of clk_b after that source's first edge, with the held write then taking effect. A selected source that stops, high or low, keeps its side on, core accesses end with pslverr and a switch away never finishes. While rst_n is low both enables and the mux output are 0, after rst_n CLK_SEL reads 0, and a write of CLK_SEL then brings up the running source. The sources keep one start offset to each other, and metastability is not modelled.
 
 Timing exceptions
 -----------------
 
-The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the three modes, each with a reason and each matching paths, and 406 excepted endpoints (top r7).
+The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the three modes, each with a reason and each matching paths, and 406 excepted endpoints (top r9).
 
 .. list-table::
    :header-rows: 1
@@ -342,12 +344,12 @@ The constraints of each mode are in ``constraints/``, arranged by clock and inte
      - ``set_case_analysis 1`` on scan_mode
      - the functional clocks' paths through the test muxes
      - scan mode hands clk_core and clk_apb to scan_clk
-     - scan check (top r7)
+     - scan check (top r9)
    * - func_a, func_b
      - ``set_disable_timing -from CLK -to SCD`` on every scan flop
      - every chain hop, inside clk_a (or clk_b), inside pclk and between them
      - the timer ignores scan_en in the SCD check, and with scan_en held low no hop carries data
-     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, top r7). Every hop is timed in shift (+3.580 ns setup, +0.183 ns hold, top r7) and shifted by the scan check
+     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, in sign-off of top r7, release 1.0, since the record of top r9 holds no equivalence verdict). Every hop is timed in shift (+3.571 ns setup, +0.210 ns hold, top r9) and shifted by the scan check
    * - all
      - bound on paths from rst_n and presetn
      - the ports into the reset synchronizers
@@ -419,25 +421,25 @@ With scan_mode high the core and the APB registers run on scan_clk, and scan_en 
      - lane segment, at the end
      - length
    * - 0 to 4
-     - 755 each
+     - 706 each
      -
-     - 755
+     - 706
    * - 5
-     - 243
+     - 194
      - u_lane0 (512)
-     - 755
+     - 706
    * - 6
-     - 243
+     - 194
      - u_lane1 (512)
-     - 755
+     - 706
    * - 7
-     - 245
+     - 197
      - u_lane2 (512)
-     - 757
+     - 709
 
-These are the figures of the scan check on top r7 (``make scan-check``), in which every chain returned its pattern exactly, 4,506 scan flops in all. Each chain has an even number of inverting links, so data leaves a chain as it entered.
+These are the figures of the scan check on top r9 with lane r3 (``make scan-check``), in which every chain returned its pattern exactly at the slow and the fast corner. The top's own chain segments hold 4,115 scan flops and the lanes 1,536. Each chain has an even number of inverting links, so data leaves a chain as it entered.
 
-scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.580 ns of setup (slow) and +0.183 ns of hold (fast) in sign-off of top r7.
+scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.571 ns of setup (slow) and +0.210 ns of hold (fast) in sign-off of top r9.
 
 Hand-off views
 --------------
