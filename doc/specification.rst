@@ -241,37 +241,62 @@ Every flop except the clock mux's own synchronizers is a scan flop on one of 8 c
 Size
 ----
 
-The requirements estimate about 32,000 cells as placed over all levels. The plan's multiplier inventory put the top near 26,000 cells and each lane near 5,000. Trial synthesis at L = 3 gave about 57,300 at the top and 8,500 a lane, and we took those as the planned size. The estimate missed the live path: in release 1.0 its 28 multipliers and 2 squarers ran every cycle at the full width of their inputs, and with their adder trees they took about 38,000 cells of the live path's 41,000 in SG13G2. Release 1.1 narrows them to the error budget, and the table below is 1.0's until 1.1 is synthesized. The identification, control and lanes came out close to the plan. Neither was the function cut nor logic added for the count, so the requirement's estimate is not met.
+The requirements estimate about 32,000 cells as placed over all levels. The plan's multiplier inventory put the top near 26,000 cells and each lane near 5,000, and trial synthesis at L = 3 gave about 57,300 at the top and 8,500 a lane. Release 1.0 carried every product at the full width of its inputs, and its live path took about 41,000 cells. Release 1.1 sets every product's width by the error budget and builds complex products from three real multipliers, which takes 13,700 cells out of the live path and 820 out of each lane. Neither release cut any function or added logic for the count.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - requirement
-     - planned (trial synthesis)
-     - synthesized (frozen RTL)
-     - placed, logic cells
-     - placed, with tree, repair buffers and taps
+     - synthesized, 1.1 (1.0)
+     - placed, logic cells, 1.1 (1.0)
+     - placed, with tree, repair buffers and taps, 1.1 (1.0)
    * - top
-     - about 32,000 over all levels
-     - about 57,600
-     - 57,630
-     - 55,270
-     - 68,264
+     - 43,239 (57,630)
+     - 41,915 (55,270)
+     - 52,664 (68,264)
    * - one lane
-     -
-     - about 8,500
-     - 8,464
-     - 8,184
-     - 9,732
+     - 7,644 (8,464)
+     - 7,418 (8,184)
+     - 8,840 (9,732)
    * - all levels, L = 3
-     - about 32,000
-     - about 83,000
-     - 83,022
-     - 79,822
-     - 97,460
+     - 66,171 (83,022)
+     - 64,169 (79,822)
+     - 79,184 (97,460)
 
-The synthesized figures are sign-off's size check and the placed ones its placement check (top r7, lane r2). The locked ceilings (52,000 at the top and 10,000 a lane, each to be met within a factor of 1.5 as synthesized) hold.
+The synthesized figures are sign-off's size check and the placed ones its placement check (1.1: top r9, lane r3; 1.0: top r7, lane r2). Release 1.1 misses the estimate by about 32,000 placed logic cells, twice the estimate. The units, counted in a synthesis that keeps every module (commit cd916d3), and what sets each one's size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, 1.1 (1.0)
+     - what sets its size
+   * - linear taps
+     - 11,939 (15,581)
+     - nine multipliers of 15 x 14 and 13 x 16 at one sample per clock, set by channel A's cancellation, and the sample history
+   * - Farrow interpolator
+     - 5,262 (8,939)
+     - six Horner multipliers at 13 to 15 x 10 at one sample per clock, and the coefficient pipeline
+   * - cubic kernel
+     - 4,325 (7,864)
+     - the 10-bit power and q and three w3 q multipliers, set by channel D
+   * - LMS
+     - 3,156 (5,656)
+     - the four 18-bit taps with their update adders and saturation, and three 14 x 8 gradient multipliers
+   * - rest of the live path
+     - 2,691 (3,002)
+     - subtractor, tracker, window and delay-line control
+   * - identification
+     - 16,720 (16,143)
+     - the solver, six rounding shifters, peak search and cubic-basis unit, unchanged by the budget; their widths follow the 18-bit tap format
+   * - control
+     - 2,009 (2,009)
+     - APB, registers, handshake, synchronizers and clock muxes
+   * - three lanes
+     - 3 x 7,644 (3 x 8,464)
+     - three 18 x 19 multipliers, 40-bit accumulators and the bank port, the operand width set by the identification's accuracy
+
+The identification, control and lanes alone need about 41,700 cells, more than the estimate, so it cannot be met at L = 3 with the 18-bit tap format that the solver's accuracy needs, whatever the live path takes. The locked ceilings (52,000 at the top and 10,000 a lane, each to be met within a factor of 1.5 as synthesized) hold.
 
 Budgets
 -------
@@ -282,7 +307,7 @@ Budgets
    * - budget
      - figure
    * - cells
-     - about 32,000 as placed over all levels in the requirements; planned size from trial synthesis about 57,600 at the top and 8,500 a lane as synthesized (see Size)
+     - about 32,000 as placed over all levels in the requirements; release 1.1 synthesizes 43,239 at the top and 7,644 a lane (see Size)
    * - multipliers
      - live path 23 (Horner 6, linear taps 9, q 2, w3 q 3, LMS 3) and 2 squarers, at the widths of the error budget; cubic-basis unit 4 (12x12); lanes 3 each (18x19), 1.0 had 28 in the live path and 4 a lane
    * - starting utilization

@@ -114,6 +114,30 @@ its outline at the top.
      - as r7
      - 0
      - 2,435,146
+   * - trial11, top placed on the outline derived before the ports were narrowed (`top r9 <top_r9.rst>`_)
+     - global placement
+     - -7.43 (two unstitched scan links across clocks; functional paths +0.320)
+     - -10.73
+     - not read
+     - 557 congestion markers at placement, around the delay line's channel
+     - not run
+     - 2,146,133
+   * - `top r9 <top_r9.rst>`_ on lane r3, release 1.1's trimmed arithmetic, outline derived at 52%
+     - GDS, every sign-off check passed but DRC and LVS, which the release run judges
+     - 0 (+0.004)
+     - 0
+     - +0.210 (func_a)
+     - 13, cleared by the router
+     - 0 (router)
+     - 2,221,150
+   * - lane r3, three-multiplier product, its own bench
+     - GDS, every sign-off check passed
+     - 0 (+0.472)
+     - 0
+     - +0.074
+     - not read
+     - 0
+     - 202,355
    * - `repeat builds A and B <repeat.rst>`_, two empty builds of one commit
      - GDS and views
      - equal to r7

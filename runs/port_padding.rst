@@ -64,3 +64,33 @@ What would lower it: a minimum input delay in shift that the chip can guarantee 
 converter macro (its clock-to-output), in place of 0, or sampling the converter inputs on
 registers that scan_clk reaches early. Both need a change of the port limit or of the RTL, so
 neither was made. Not measured: the padding on the APB and scan inputs.
+
+Release 1.1 (top r9)
+--------------------
+
+From release 1.1 on, shift times the converter buses by the same rule as the functional modes,
+against scan_clk: inputs valid 0.5 to 20 ns after its edge, outputs required 22.5 ns before the
+next. The minimum input delay rose from 0 to 0.5 ns, so the padding the repair adds fell by
+about that much at the fast corner. Run on top r9 (lane r3) with ``make port-padding``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r7 (release 1.0)
+     - top r9 (release 1.1)
+   * - padding on the converter inputs at the slow corner
+     - 3.0 to 6.2 ns
+     - 2.4 to 5.4 ns
+   * - hold cells in the converter inputs' fan-out
+     - 498
+     - 422
+   * - cv_ref_valid, padding and func_a setup slack at the slow corner
+     - 6.24 ns, +0.584 ns
+     - 5.42 ns, +0.004 ns
+
+cv_ref_valid is now the top's worst func_a path. It lost less padding than the others, because
+its 119 hold cells form a tree that serves the 24 reference sample registers and the repair
+pads the stem for the branch that needs most, and the smaller layout took the rest of its
+margin. It meets; taking padding off the stem where every branch keeps its hold margin is the
+next step.

@@ -165,8 +165,8 @@ Two widths are held one bit above what the channels allow:
 
 Every product's rounding point follows from its inputs: the linear products and w3 q meet at 2^-17, four bits below the estimate's LSB (their sum before the estimate's rounding needs 23 bits), so that the six linear terms and the cubic term together keep the estimate's rounding as the last one. Each complex product is floored once as a whole.
 
-Identification
-~~~~~~~~~~~~~~
+Lanes and the solver
+~~~~~~~~~~~~~~~~~~~~
 
 The lanes' products are held to the identification's comparison with floating-point least squares (`Identification`_, Accuracy), whose linear taps stay within about 1.5 LSB of the 18-bit tap format. The samples of the lag search and the Gram build are 12 bits wide and are exact at any operand width of 12 or more, so what sets the width is the solver, whose Gauss-Seidel sweeps carry taps, numerators and normalized matrix rows at the tap format's resolution through the lanes. With every lane operand rounded to W bits where it enters the lane and nothing else changed (a copy of the model, 40 channels per row, largest difference in LSB of the tap format):
 
