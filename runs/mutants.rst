@@ -45,3 +45,19 @@ before conjugation in the RTL (row 3 scaled by 14 where the specification gives 
 1 to 5 LSB). The RTL was corrected (commit 065fee8) and the taps of that case are compared
 exactly. The last mutant run after that fix passed both bars, with survivors 7, 9 and 22 in the
 general draw and 95 and 109 in the control draw.
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 changed the draw. The top's run in the release (top r9's RTL, commit
+cd916d3) caught 26 of 30 and 18 of 20. The survivors are 7, 9 and 109 as above, 21 and 94,
+which are 1.0's 22 and 95 at their new numbers, and one new one:
+
+- 10, bit 7 of the stage-6 sum in the Farrow interpolator stuck at 0. The other addends are zero
+  below bit 10 and the sum is taken from bit 13 up, so the bit never reaches a used bit; a
+  200,000-sample random run of the interpolator showed no difference.
+
+The lane is now checked by a bench of its own ports (tests/lane), which catches 30 of 30 and 20
+of 20. Through the top's bench alone its control draw had caught 13 of 20: three survivors in
+the held B operand that only a fourth lane reads, two that make every MAC emit, and two stage
+flags without a reset, none of which reaches the top's ports.
