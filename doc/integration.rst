@@ -349,7 +349,7 @@ The constraints of each mode are in ``constraints/``, arranged by clock and inte
      - ``set_disable_timing -from CLK -to SCD`` on every scan flop
      - every chain hop, inside clk_a (or clk_b), inside pclk and between them
      - the timer ignores scan_en in the SCD check, and with scan_en held low no hop carries data
-     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, in sign-off of top r7, release 1.0, since the record of top r9 holds no equivalence verdict). Every hop is timed in shift (+3.571 ns setup, +0.210 ns hold, top r9) and shifted by the scan check
+     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, in the release run of top r9's layout). Every hop is timed in shift (+3.571 ns setup, +0.210 ns hold, top r9) and shifted by the scan check
    * - all
      - bound on paths from rst_n and presetn
      - the ports into the reset synchronizers

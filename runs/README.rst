@@ -138,6 +138,14 @@ its outline at the top.
      - not read
      - 0
      - 202,355
+   * - top r10 (`top r9 <top_r9.rst>`_), release 1.1 from an empty build folder
+     - GDS, SIGNOFF PASS at both levels (release bars), hand-off views timing FAIL on two inputs
+     - 0 (+0.004)
+     - 0
+     - +0.210 (func_a)
+     - as r9
+     - 0
+     - 2,221,150
    * - `repeat builds A and B <repeat.rst>`_, two empty builds of one commit
      - GDS and views
      - equal to r7

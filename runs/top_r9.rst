@@ -295,3 +295,47 @@ The top's full sign-off run of r9 was stopped in DRC after 97 minutes on a loade
 every other check had passed (its LVS then failed only because the lane's report it reads still
 held the gate simulation fixed later). DRC, LVS and the strict antenna deck of this layout are
 judged by the release run.
+
+Release run (top r10)
+---------------------
+
+A clean checkout of commit e33ba70 with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make handoff handoff-bad``. The flow rebuilt both levels to
+GDS, and sign-off repeated every recorded figure of r9 (record 14 of 14 in the lane, 24 of 24 at
+the top), so r10's layout and figures are r9's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - sign-off of the lane, release bars
+     - SIGNOFF PASS, 30 checks passed, none open
+     -
+   * - sign-off of the top, release bars, in make signoff
+     - 30 checks passed, DRC stopped: one of its KLayout runs was ended by a SIGTERM from outside
+       the run (``SignalException: SIGTERM in Executable::execute``), so the run ended SIGNOFF FAIL
+       on that check alone
+     -
+   * - sign-off of the top, release bars, run again in the same checkout and build folder
+     - SIGNOFF PASS, 31 checks passed, none open (DRC and LVS included)
+     - 35 min
+   * - stricter antenna deck, beside the top's sign-off
+     - lane and top: 0 gates over 200; the long-wire lane copy failed, as it must; the top without
+       lane-edge cells was not caught, the listed miss
+     - 28 min on the top
+   * - own checks, three groups side by side
+     - scan, flat timing and clock tree, switch sweep, four-state reset check: all passed, every
+       broken copy failed as it must
+     -
+   * - ``make handoff``
+     - views layout PASS at both levels; views timing FAIL: cv_ref_i[5] and cv_ref_i[7] differ from
+       flat timing by 38 to 120 ps in every mode and corner (limit 20 ps or 2%), every other port
+       within it; manifest on e33ba70, tree clean. handoff-bad did not run after the failure
+     - 94 s
+
+``make signoff`` took 65 minutes on 8 cores. The two failing inputs were not traced: 1.0's views
+read within 12 ps on every port, and the padding trees of the converter inputs changed with the
+layout, so the view's port-to-register arcs of those two inputs are the first place to look. The
+item stands in signoff/pending.
