@@ -66,7 +66,7 @@ cp $(1) $(2)
 $(call handoff_note,$(2),$(patsubst $(HANDOFF_ROOT)/%,%,$(1)),$(3))
 endef
 
-.PHONY: handoff handoff-files handoff-manifest views-check views-timing views-layout handoff-bad
+.PHONY: handoff handoff-files handoff-manifest views-check views-timing views-layout views-trace handoff-bad
 
 # The folder is built afresh each time, so the manifest lists exactly what one run made.
 handoff:
@@ -204,6 +204,7 @@ VIEWS_LEFS='$(HANDOFF_FLAT_LEFS)' VIEWS_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final
 VIEWS_TOP_SPEF=$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(call handoff_corner_of,$(2))).spef \
 VIEWS_LANE_SPEF=$(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$(call handoff_corner_of,$(2))).spef \
 VIEWS_MODE_SDC=$(HANDOFF_ROOT)/constraints/sentosa_ec_$(call handoff_mode_of,$(2)).sdc \
+$(if $(VIEWS_TRACE_PORTS),VIEWS_TRACE_PORTS='$(VIEWS_TRACE_PORTS)' VIEWS_TRACE_REPORT=$(1)/$(2).flat.trace) \
 $(VIEWS_RUN) $(HANDOFF_CHECK)/flat_ports.tcl > $(1)/$(2).flat.log 2>&1 \
   || { tail -20 $(1)/$(2).flat.log; echo "views: the flat session for $(2) failed"; exit 1; }
 endef
@@ -213,6 +214,7 @@ define views_model
 VIEWS_MODE=$(call handoff_mode_of,$(2)) VIEWS_CORNER=$(call handoff_corner_of,$(2)) VIEWS_REPORT=$(1)/$(2).model.rpt \
 VIEWS_LIBS='$(call handoff_cells,$(call handoff_corner_of,$(2))) $(3)' VIEWS_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v \
 VIEWS_PORT_SDC=$(1)/$(2).ports.sdc \
+$(if $(VIEWS_TRACE_PORTS),VIEWS_TRACE_PORTS='$(VIEWS_TRACE_PORTS)' VIEWS_TRACE_REPORT=$(1)/$(2).model.trace) \
 $(VIEWS_RUN) $(HANDOFF_CHECK)/model_ports.tcl > $(1)/$(2).model.log 2>&1 \
   || { tail -20 $(1)/$(2).model.log; echo "views: the session on the view for $(2) failed"; exit 1; }
 endef
@@ -236,6 +238,21 @@ $(HANDOFF_CHECK_DIR)/%.model.rpt: $(HANDOFF_CHECK_DIR)/%.ports.sdc $(HANDOFF_CHE
 views-timing: $(foreach stem,$(HANDOFF_CHECK_STEMS),$(HANDOFF_CHECK_DIR)/$(stem).model.rpt)
 	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py timing --reports $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_MODES) \
 	  --corners $(HANDOFF_CHECK_CORNERS) > $(HANDOFF_CHECK_DIR)/timing.txt; status=$$?; cat $(HANDOFF_CHECK_DIR)/timing.txt; exit $$status
+
+# TRACE
+# make views-trace VIEWS_TRACE_PORTS='cv_ref_i[5] psel' VIEWS_TRACE_STEMS=func_b_slow writes, for
+# each port, the setup and hold paths of both sessions with loads and slews, after make handoff.
+VIEWS_TRACE_STEMS ?= func_a_slow
+HANDOFF_TRACE_DIR = $(HANDOFF_WORK)/trace
+views-trace:
+	@test -n "$(VIEWS_TRACE_PORTS)" || { echo "views: name the ports in VIEWS_TRACE_PORTS"; exit 1; }
+	rm -rf $(HANDOFF_TRACE_DIR)
+	mkdir -p $(HANDOFF_TRACE_DIR)
+	for stem in $(VIEWS_TRACE_STEMS); do \
+	  $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) HANDOFF_CHECK_DIR=$(HANDOFF_TRACE_DIR) \
+	    $(HANDOFF_TRACE_DIR)/$$stem.model.rpt || exit 1; \
+	done
+	@ls $(HANDOFF_TRACE_DIR)/*.trace
 
 # Both abstracts must block every layer up to TopMetal1 and leave TopMetal2 to the chip.
 HANDOFF_OBSTRUCTED = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1

@@ -39,3 +39,8 @@ write_sdc -no_timestamp -digits 6 $env(VIEWS_WRITTEN_SDC)
 
 # TIMING
 write_port_report $env(VIEWS_REPORT) flat $env(VIEWS_MODE) $env(VIEWS_CORNER) "unannotated $unannotated"
+
+# TRACE
+if {[info exists env(VIEWS_TRACE_PORTS)]} {
+  write_port_trace $env(VIEWS_TRACE_REPORT) $env(VIEWS_TRACE_PORTS)
+}

@@ -17,3 +17,8 @@ set_propagated_clock [all_clocks]
 
 # TIMING
 write_port_report $env(VIEWS_REPORT) model $env(VIEWS_MODE) $env(VIEWS_CORNER) "unannotated 0"
+
+# TRACE
+if {[info exists env(VIEWS_TRACE_PORTS)]} {
+  write_port_trace $env(VIEWS_TRACE_REPORT) $env(VIEWS_TRACE_PORTS)
+}

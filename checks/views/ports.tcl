@@ -33,3 +33,29 @@ proc write_port_report {path kind mode corner parasitics} {
   puts $out "end"
   close $out
 }
+
+# PORT TRACE
+# The paths that set a port's setup and hold figures, with loads and slews, for tracing a
+# difference between the two sessions.
+proc write_port_trace {path ports} {
+  set out [open $path w]
+  foreach name $ports {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} { error "views: no port $name to trace" }
+    set end [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      puts $out "=== $name $side"
+      with_output_to_variable text {
+        report_checks $end $port -path_delay $side -format full_clock_expanded \
+          -fields {cap slew input_pins} -digits 4
+      }
+      puts $out $text
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne ""} {
+      with_output_to_variable text { report_net -digits 4 $net }
+      puts $out $text
+    }
+  }
+  close $out
+}
