@@ -216,7 +216,8 @@ TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) L
   $(if $(filter final,$(LANE_VIEWS_FROM)),LANE_GDS=$(LANE_RESULTS)/6_final.gds)
 TOP_SDC_FILES = $(wildcard $(dir $(TOP_SDC))sentosa_ec_*.sdc)
 # The hooks from the clock tree on are left out of the placement's stamp.
-TOP_ROUTE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/sentosa_ec/,clock_tree.tcl post_cts.tcl lane_antennas.tcl eco.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/sentosa_ec/,clock_tree.tcl post_cts.tcl lane_antennas.tcl \
+  pre_global_route.tcl post_global_route.tcl eco.tcl)
 TOP_OWN = $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard $(FLOW_ROOT)/flow/sentosa_ec/*))
 TOP_SYNTH_LIBS = $(STD_SLOW_LIB) $(wildcard $(LANE_VIEWS)/ec_lane_slow.lib) \
   $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib

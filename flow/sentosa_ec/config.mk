@@ -46,6 +46,8 @@ export SCAN_EXCLUDE = u_clk_mux/*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Every signal port's buffer at its pin, with the port net closed to the repairs.
+export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/port_cells.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_tree.tcl
@@ -60,7 +62,8 @@ export ECO_HOLD_MARGIN = 0.1
 # ROUTING
 # The top is denser in wires than the lane, and the router clears what the global router
 # leaves on Metal2 and Metal3 at these lower adjustments.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/lane_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/post_global_route.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 
 # ANTENNAS

@@ -27,6 +27,15 @@ set_mode shift
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The converter inputs are timed by the same rule at their pins in func_a and in shift, and
+# their registers hang on the same tree below the test mux, so they are left to the functional
+# repair. On the placement estimate scan_clk's source net, about 900 um from its south pin to
+# the test muxes by the clk_a pin, reaches the core 0.45 to 0.54 ns later at the fast corner
+# than extracted (327 fF and 0.6 to 1.3 ns of slew at the mux, against 168 fF and 0.1 to 0.3 ns,
+# top r9), and a repair here padded each input by that much and by the wider margin. On
+# extracted wires scan_clk reaches their registers 0.02 ns after clk_a. The APB inputs stay in,
+# since the APB flops see scan_clk 0.14 ns later than pclk.
+set_false_path -hold -from [get_ports -filter "direction==input" {cv_*}]
 set block [ord::get_db_block]
 set earlier [dict create]
 foreach inst [$block getInsts] {
