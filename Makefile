@@ -17,7 +17,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-layout cases lane-cases bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases lane-cases model-check bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
@@ -28,6 +28,11 @@ cases:
 
 lane-cases:
 	$(PYTHON) model/gen_lane_cases.py
+
+# The model's studies are options that are off by default: at its defaults it must still
+# write exactly the committed vectors.
+model-check:
+	$(PYTHON) model/check_default.py
 
 # FUNCTION
 bench-top:
@@ -77,7 +82,7 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-ci-function: bench-top bench-lane xcheck floorplan-bad
+ci-function: bench-top bench-lane xcheck floorplan-bad model-check
 
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 

@@ -25,6 +25,12 @@ SHIFT_X = 8                        # lag values and Gram entries without the cub
 SHIFT_C = 2                        # Gram entries with the cubic term
 SHIFT_SOLVE = 6
 
+# LANE OPERANDS
+# Every operand enters a lane as 18 bits. A narrower lane is modelled by rounding
+# one kind of operand, or all of them, to its top bits at the lane's input.
+OPERAND_BITS = 18
+OPERAND_KINDS = ("sample", "cubic", "matrix", "tap", "numerator", "reciprocal", "constant")
+
 # SOLVER
 ONE = 1 << 16
 RECIP_DIVIDEND = (1 << 33) - 1
@@ -103,6 +109,18 @@ def bank_word(re, im):
 
 # LANE ARITHMETIC
 
+def entering(value, kind, widths):
+    """An operand as the lane sees it: rounded half up to widths[kind] bits and saturated."""
+    bits = widths.get(kind, OPERAND_BITS) if widths else OPERAND_BITS
+    if bits >= OPERAND_BITS:
+        return value
+    drop = OPERAND_BITS - bits
+    top = (1 << (bits - 1)) - 1
+    if isinstance(value, np.ndarray):
+        return np.clip((value + (1 << (drop - 1))) >> drop, -top - 1, top) << drop
+    return max(-top - 1, min(top, (value + (1 << (drop - 1))) >> drop)) << drop
+
+
 def lane_sum(a_re, a_im, b_re, b_im, conj=True, pre=True):
     """Sum over samples of a * conj(b) (or a * b), each product pre-shifted as in a lane."""
     a_re = np.asarray(a_re, dtype=np.int64)
@@ -164,15 +182,15 @@ def square_metric(re, im):
 
 # LAG SEARCH
 
-def lag_search(ref_i, ref_q, rx_i, rx_q, lanes):
+def lag_search(ref_i, ref_q, rx_i, rx_q, lanes, widths=None):
     n = np.arange(FIRST, BLOCK_LEN)
-    rx_re = np.asarray(rx_i, dtype=np.int64)[n] << 6
-    rx_im = np.asarray(rx_q, dtype=np.int64)[n] << 6
+    rx_re = entering(np.asarray(rx_i, dtype=np.int64)[n] << 6, "sample", widths)
+    rx_im = entering(np.asarray(rx_q, dtype=np.int64)[n] << 6, "sample", widths)
     values = []
     for index in range(LAG_COUNT):
         d = D_MIN + index
-        ref_re = np.asarray(ref_i, dtype=np.int64)[n - d] << 6
-        ref_im = np.asarray(ref_q, dtype=np.int64)[n - d] << 6
+        ref_re = entering(np.asarray(ref_i, dtype=np.int64)[n - d] << 6, "sample", widths)
+        ref_im = entering(np.asarray(ref_q, dtype=np.int64)[n - d] << 6, "sample", widths)
         acc = lane_sum(rx_re, rx_im, ref_re, ref_im)
         values.append(lane_scale(acc, SHIFT_X))
 
@@ -191,7 +209,7 @@ def lag_search(ref_i, ref_q, rx_i, rx_q, lanes):
 
 # GRAM BUILD
 
-def gram(ref_i, ref_q, rx_i, rx_q, delay):
+def gram(ref_i, ref_q, rx_i, rx_q, delay, widths=None):
     n = np.arange(FIRST, BLOCK_LEN)
     ref_i = np.asarray(ref_i, dtype=np.int64)
     ref_q = np.asarray(ref_q, dtype=np.int64)
@@ -201,10 +219,12 @@ def gram(ref_i, ref_q, rx_i, rx_q, delay):
         "x2": (ref_i[n - delay - 1] << 6, ref_q[n - delay - 1] << 6),
         "r": (np.asarray(rx_i, dtype=np.int64)[n] << 6, np.asarray(rx_q, dtype=np.int64)[n] << 6),
     }
+    sources = {name: tuple(entering(part, "sample", widths) for part in parts) for name, parts in sources.items()}
     values = [None] * ENTRY_COUNT
     values[0] = lane_scale(lane_sum(*sources["x0"], *sources["x0"]), SHIFT_X)
     mu, k = cubic_setup(values[0][0])
-    sources["c"] = cubic_basis(ref_i[n - delay], ref_q[n - delay], mu, k)
+    basis = cubic_basis(ref_i[n - delay], ref_q[n - delay], mu, k)
+    sources["c"] = tuple(entering(part, "cubic", widths) for part in basis)
     for e, (_, _, _, a, b, cubic) in enumerate(ENTRIES):
         if values[e] is None:
             acc = lane_sum(*sources[a], *sources[b])
@@ -278,26 +298,31 @@ def round_tap(product):
     return sat((product + (1 << 9)) >> 10, 18)
 
 
-def solve(values, mu, k, sweeps):
+def solve(values, mu, k, sweeps, widths=None):
+    def lane(value, kind):
+        return tuple(entering(part, kind, widths) for part in value)
+
     rows = row_entries(values, k)
     operands, scales = normalize(rows)
     recips = [reciprocal(operands[i][i][0]) for i in range(4)]
+    one = lane((ONE, 0), "constant")
     taps = [(0, 0)] * 4
     for _ in range(sweeps):
         for i in range(4):
-            acc = complex_mac((0, 0), operands[i][4], (ONE, 0))
+            acc = complex_mac((0, 0), lane(operands[i][4], "matrix"), one)
             for j in range(4):
                 if j != i:
-                    acc = complex_mac(acc, operands[i][j], taps[j], subtract=True)
+                    acc = complex_mac(acc, lane(operands[i][j], "matrix"), lane(taps[j], "tap"), subtract=True)
             numerator = lane_scale(acc, SHIFT_SOLVE)
             mantissa, y = recips[i]
             num_op = (shift_round(numerator[0], 11 - y, 18), shift_round(numerator[1], 11 - y, 18))
-            product = lane_scale(complex_mac((0, 0), num_op, (mantissa, 0)), SHIFT_SOLVE)
+            product = lane_scale(complex_mac((0, 0), lane(num_op, "numerator"), lane((mantissa, 0), "reciprocal")),
+                                 SHIFT_SOLVE)
             taps[i] = (round_tap(product[0]), round_tap(product[1]))
 
     # back to the plain cubic basis: w1 -= mu w3
-    acc = complex_mac((0, 0), taps[1], (ONE, 0))
-    acc = complex_mac(acc, taps[3], (mu, 0), subtract=True)
+    acc = complex_mac((0, 0), lane(taps[1], "tap"), one)
+    acc = complex_mac(acc, lane(taps[3], "tap"), lane((mu, 0), "constant"), subtract=True)
     product = lane_scale(acc, SHIFT_SOLVE)
     out = list(taps)
     out[1] = (round_tap(product[0]), round_tap(product[1]))
@@ -345,11 +370,12 @@ def banks_image(lag_values, gram_values, lanes):
     return banks
 
 
-def identify(ref_i, ref_q, rx_i, rx_q, sweeps=32, lanes=3, capture_cycles=None):
-    """Identification of one captured block pair (1,024 signed 12-bit samples each)."""
-    lag_values, delay, peak, metric = lag_search(ref_i, ref_q, rx_i, rx_q, lanes)
-    gram_values, mu, k = gram(ref_i, ref_q, rx_i, rx_q, delay)
-    taps, solver = solve(gram_values, mu, k, sweeps)
+def identify(ref_i, ref_q, rx_i, rx_q, sweeps=32, lanes=3, capture_cycles=None, widths=None):
+    """Identification of one captured block pair (1,024 signed 12-bit samples each).
+    widths rounds each named kind of lane operand to that many bits."""
+    lag_values, delay, peak, metric = lag_search(ref_i, ref_q, rx_i, rx_q, lanes, widths)
+    gram_values, mu, k = gram(ref_i, ref_q, rx_i, rx_q, delay, widths)
+    taps, solver = solve(gram_values, mu, k, sweeps, widths)
     w_i = [t[0] for t in taps]
     w_q = [t[1] for t in taps]
     return {
@@ -414,7 +440,7 @@ def kernel_blocks(delay, taps, level_dbfs=-12.0, noise_dbfs=-60.0, band=96.0 / 1
     return ref_i, ref_q, rx_i, rx_q
 
 
-def accuracy(level_dbfs, trials=40, channel="kernel", seed=7):
+def accuracy(level_dbfs, trials=40, channel="kernel", seed=7, widths=None):
     """Largest difference per tap (LSB) between the model and the float solution."""
     rng = np.random.default_rng(seed)
     worst = np.zeros(4)
@@ -430,7 +456,7 @@ def accuracy(level_dbfs, trials=40, channel="kernel", seed=7):
             from live import Channel, make_stream
             blocks = make_stream(Channel("sinc", delay=delay + frac, gain=gain, cubic=cubic, noise_dbfs=-60.0),
                                  BLOCK_LEN, trial, level_dbfs=level_dbfs)
-        result = identify(*blocks)
+        result = identify(*blocks, widths=widths)
         reference = float_taps(*blocks, result["found_delay"])
         for t in range(4):
             error = max(abs(result["w_i"][t] - reference[t].real), abs(result["w_q"][t] - reference[t].imag))
@@ -438,15 +464,56 @@ def accuracy(level_dbfs, trials=40, channel="kernel", seed=7):
     return worst
 
 
+# OPERAND WIDTH STUDY
+
+LEVELS = (-9.0, -12.0, -15.0, -18.0)
+
+
+def accuracy_run(job):
+    label, bits, widths, channel, level, trials = job
+    return label, bits, channel, level, accuracy(level, trials, channel, widths=widths)
+
+
+def operand_widths(bit_counts, trials, jobs):
+    """Accuracy with every lane operand, then each kind alone, rounded to fewer bits."""
+    from multiprocessing import Pool
+    settings = [("every", bits, {kind: bits for kind in OPERAND_KINDS}) for bits in bit_counts]
+    settings += [(kind, bits, {kind: bits}) for kind in OPERAND_KINDS for bits in bit_counts if bits < OPERAND_BITS]
+    work = [(label, bits, widths, channel, level, trials)
+            for label, bits, widths in settings for channel in ("kernel", "sinc") for level in LEVELS]
+    with Pool(jobs) as pool:
+        results = pool.map(accuracy_run, work)
+    worst = {(label, bits, channel, level): errors for label, bits, channel, level, errors in results}
+
+    print(f"largest |error| over {trials} channels, LSB of the tap format; linear = worst of w0..w2 over "
+          + "/".join(f"{level:g}" for level in LEVELS) + " dBFS, w3 at each level")
+    print(f"{'rounded':10s} {'bits':>4s}  {'kernel linear':>13s}  {'kernel w3':>23s}  "
+          f"{'sinc linear':>11s}  {'sinc w3':>23s}")
+    for label, bits, _ in settings:
+        columns = []
+        for channel in ("kernel", "sinc"):
+            errors = [worst[label, bits, channel, level] for level in LEVELS]
+            columns.append(f"{max(max(e[:3]) for e in errors):.1f}")
+            columns.append(" / ".join(f"{e[3]:4.1f}" for e in errors))
+        print(f"{label:10s} {bits:4d}  {columns[0]:>13s}  {columns[1]:>23s}  {columns[2]:>11s}  {columns[3]:>23s}",
+              flush=True)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["accuracy", "cycles"])
+    parser.add_argument("command", choices=["accuracy", "cycles", "widths"])
     parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("--sweeps", type=int, default=32)
     parser.add_argument("--trials", type=int, default=40)
+    parser.add_argument("--bits", type=int, nargs="+", default=[18, 17, 16, 15],
+                        help="widths: operand widths to round to")
+    parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args(argv)
     if args.command == "cycles":
         print(f"ident_cycles {cycles(args.lanes, args.sweeps)}")
+        return 0
+    if args.command == "widths":
+        operand_widths(args.bits, args.trials, args.jobs)
         return 0
     for channel in ("kernel", "sinc"):
         for level in (-9.0, -12.0, -15.0, -18.0):

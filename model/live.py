@@ -24,6 +24,20 @@ TAP_BITS = 18
 STAGES = ("farrow", "taps", "cubic", "lms")
 TRIMMED = frozenset(STAGES)
 
+# Fraction bits of each trimmed width and the stage that owns it. One bit narrower
+# keeps the range and doubles the LSB.
+WIDTHS = {
+    "mu": ("farrow", 10),           # mu in the interpolator
+    "v": ("farrow", 8),             # v2 and v1
+    "y": ("farrow", 11),
+    "tap": ("taps", 13),            # taps in the linear products
+    "sample": ("taps", 11),         # samples in the linear products
+    "centre": ("cubic", 8),         # centre sample and power
+    "q": ("cubic", 9),
+    "w3": ("cubic", 11),            # w3 in the product
+    "regressor": ("lms", 4),
+}
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -64,10 +78,15 @@ class LiveModel:
     and the request methods raise their pulse for that same edge.
     """
 
-    def __init__(self, trimmed=None):
+    def __init__(self, trimmed=None, narrower=None):
         self.trimmed = TRIMMED if trimmed is None else frozenset(trimmed)
         unknown = self.trimmed - set(STAGES)
         assert not unknown, unknown
+        self.fraction = {name: bits for name, (_, bits) in WIDTHS.items()}
+        if narrower is not None:
+            stage, bits = WIDTHS[narrower]
+            assert stage in self.trimmed, (narrower, stage)
+            self.fraction[narrower] = bits - 1
         self.ec_enable = 0
         self.lms_enable = 0
         self.track_enable = 0
@@ -247,14 +266,21 @@ class LiveModel:
         coeffs, mu = self.st5
         if "farrow" in self.trimmed:
             # mu to 10 bits, v2 and v1 at 2^-8, y at 2^-11 and handed on at 2^-14
-            mu = mu >> 6
+            mu_bits = self.fraction["mu"]
+            v_bits = self.fraction["v"]
+            y_bits = self.fraction["y"]
+            mu = mu >> (16 - mu_bits)
             mu_sixth = ((((mu + (mu << 2)) * 17 * 257) << 1) + mu) >> 16
-            st6_next = ([(fits((d3 * mu + (d2 << 10) + (1 << 12)) >> 13, 13), d1, c0) for d3, d2, d1, c0 in coeffs],
-                        mu, mu_sixth)
+            shift = 11 + mu_bits - v_bits
+            st6_next = ([(fits((d3 * mu + (d2 << mu_bits) + (1 << (shift - 1))) >> shift, v_bits + 5), d1, c0)
+                         for d3, d2, d1, c0 in coeffs], mu, mu_sixth)
             parts, mu, mu_sixth = self.st6
-            st7_next = ([(fits((v2 * mu + (d1 << 7) + (1 << 9)) >> 10, 13), c0) for v2, d1, c0 in parts], mu_sixth)
+            st7_next = ([(fits((v2 * mu + (d1 << (mu_bits + v_bits - 11)) + (1 << (mu_bits - 1))) >> mu_bits,
+                               v_bits + 5), c0) for v2, d1, c0 in parts], mu_sixth)
             parts, mu_sixth = self.st7
-            y0_next = tuple(fits((v1 * mu_sixth + (c0 << 9) + (1 << 8)) >> 9, 13) << 3 for v1, c0 in parts)
+            shift = mu_bits + v_bits + 2 - y_bits
+            y0_next = tuple(fits((v1 * mu_sixth + (c0 << (mu_bits + v_bits - 9)) + (1 << (shift - 1))) >> shift,
+                                 y_bits + 2) << (14 - y_bits) for v1, c0 in parts)
         else:
             mu_sixth = ((((mu + (mu << 2)) * 17 * 257) << 1) + mu) >> 16
             st6_next = ([(fits((d3 * mu + (d2 << 16) + (1 << 13)) >> 14, 18), d1, c0) for d3, d2, d1, c0 in coeffs],
@@ -273,15 +299,21 @@ class LiveModel:
             yr, yi = self.y[k]
             if "taps" in self.trimmed:
                 # taps at 2^-13, samples at 2^-11, each complex product floored to 2^-17
-                wr, wi, yr, yi = wr >> 3, wi >> 3, yr >> 3, yi >> 3
-                lin_products_next += [fits((wr * yr - wi * yi) >> 7, 21), fits((wr * yi + wi * yr) >> 7, 21)]
+                tap_bits = self.fraction["tap"]
+                sample_bits = self.fraction["sample"]
+                wr, wi = wr >> (16 - tap_bits), wi >> (16 - tap_bits)
+                yr, yi = yr >> (14 - sample_bits), yi >> (14 - sample_bits)
+                shift = tap_bits + sample_bits - 17
+                lin_products_next += [fits((wr * yr - wi * yi) >> shift, 21), fits((wr * yi + wi * yr) >> shift, 21)]
             else:
                 lin_products_next += [fits(v >> 10, 23) for v in (wr * yr, wi * yi, wr * yi, wi * yr)]
         yr, yi = self.y[1]
+        centre_bits = self.fraction["centre"]
+        q_bits = self.fraction["q"]
         if "cubic" in self.trimmed:
             # centre sample and power at 2^-8
-            yr, yi = yr >> 6, yi >> 6
-            power_next = fits((yr * yr + yi * yi) >> 8, 11)
+            yr, yi = yr >> (14 - centre_bits), yi >> (14 - centre_bits)
+            power_next = fits((yr * yr + yi * yi) >> centre_bits, centre_bits + 3)
             centre_next = (yr, yi)
         else:
             power_next = fits((yr * yr + yi * yi) >> 14, 17)
@@ -296,7 +328,8 @@ class LiveModel:
                         fits(sum(lp[4 * k + 2] + lp[4 * k + 3] for k in range(3)), 25))
         if "cubic" in self.trimmed:
             # q at 2^-9, handed on at 2^-13
-            q_next = (fits((self.power * self.centre[0]) >> 7, 12) << 4, fits((self.power * self.centre[1]) >> 7, 12) << 4)
+            shift = 2 * centre_bits - q_bits
+            q_next = tuple(fits((self.power * part) >> shift, q_bits + 3) << (13 - q_bits) for part in self.centre)
         else:
             q_next = (fits((self.power * self.centre[0]) >> 15, 16), fits((self.power * self.centre[1]) >> 15, 16))
 
@@ -305,8 +338,12 @@ class LiveModel:
         qr, qi = self.q
         if "cubic" in self.trimmed:
             # w3 at 2^-11 and q at 2^-9, the complex product floored to 2^-17 and handed on at 2^-20
-            w3r, w3i, qr, qi = w3r >> 5, w3i >> 5, qr >> 4, qi >> 4
-            cubic_next = [fits((w3r * qr - w3i * qi) >> 3, 22) << 3, 0, fits((w3r * qi + w3i * qr) >> 3, 22) << 3, 0]
+            w3_bits = self.fraction["w3"]
+            w3r, w3i = w3r >> (16 - w3_bits), w3i >> (16 - w3_bits)
+            qr, qi = qr >> (13 - q_bits), qi >> (13 - q_bits)
+            shift = w3_bits + q_bits - 17
+            cubic_next = [fits((w3r * qr - w3i * qi) >> shift, 22) << 3, 0,
+                          fits((w3r * qi + w3i * qr) >> shift, 22) << 3, 0]
         else:
             cubic_next = [fits(v >> 9, 24) for v in (w3r * qr, w3i * qi, w3r * qi, w3i * qr)]
         lin_late_next = self.lin
@@ -329,10 +366,11 @@ class LiveModel:
         # LMS regressor, aligned with its error
         rotation_next = (self.rotation + 1) % 4
         lms_trimmed = "lms" in self.trimmed
+        regressor_bits = self.fraction["regressor"]
         chosen = (self.y[2], self.y[3], self.y[4], self.q)[self.rotation]
         if lms_trimmed:
             # every regressor at 2^-4
-            shift = 9 if self.rotation == 3 else 10
+            shift = (13 if self.rotation == 3 else 14) - regressor_bits
             chosen = (chosen[0] >> shift, chosen[1] >> shift)
         regressor_next = [(chosen, self.rotation)] + self.regressor[:2]
         (sr, si), tap = self.regressor[2]
@@ -340,6 +378,9 @@ class LiveModel:
         prod_r = er * sr + ei * si
         prod_i = ei * sr - er * si
         if lms_trimmed:
+            # the gradient stays at 2^-17 whatever the regressor's LSB
+            prod_r <<= 4 - regressor_bits
+            prod_i <<= 4 - regressor_bits
             product_next = (fits(prod_r, 21), fits(prod_i, 21))
         else:
             if tap == 3:
@@ -553,13 +594,13 @@ def solve_taps(ref_i, ref_q, rx_i, rx_q, lag, block=1024):
     return w_i, w_q
 
 
-def run_erle(channel, count=240000, seed=1, track_hyst=16, window=40000, trimmed=None):
+def run_erle(channel, count=240000, seed=1, track_hyst=16, window=40000, trimmed=None, narrower=None):
     import numpy as np
     ref_i, ref_q, rx_i, rx_q = make_stream(channel, count, seed)
     lag = int(round(channel.delay))
     w_i, w_q = solve_taps(ref_i, ref_q, rx_i, rx_q, lag)
 
-    live = LiveModel(trimmed)
+    live = LiveModel(trimmed, narrower)
     live.ec_enable = 1
     live.lms_enable = 1
     live.track_enable = channel.track_enable
@@ -593,30 +634,60 @@ def run_erle(channel, count=240000, seed=1, track_hyst=16, window=40000, trimmed
 
 # ERROR BUDGET
 # Each stage trimmed alone, the rest at 1.0's widths, then all stages trimmed together.
-BUDGET_CASES = [("1.0", ())] + [(stage, (stage,)) for stage in STAGES] + [("all", STAGES)]
+BUDGET_CASES = [("1.0", (), None)] + [(stage, (stage,), None) for stage in STAGES] + [("all", STAGES, None)]
+
+# Each stage's share of the allowed loss in dB, on channels A, B, C and D
+SHARES = {
+    "farrow": (0.1, 0.1, 0.1, 0.02),
+    "taps": (0.5, 0.03, 0.03, 0.05),
+    "cubic": (0.2, 0.03, 0.03, 0.1),
+    "lms": (0.1, 0.03, 0.03, 0.02),
+}
+
+
+def narrower_cases(names):
+    """1.0, then each named width one bit narrower with its stage trimmed alone."""
+    return [("1.0", (), None)] + [(name, (WIDTHS[name][0],), name) for name in names]
 
 
 def budget_run(job):
-    label, trimmed, channel, count, seed = job
-    return label, run_erle(channel, count=count, seed=seed, trimmed=trimmed)
+    label, trimmed, narrower, channel, count, seed = job
+    return label, run_erle(channel, count=count, seed=seed, trimmed=trimmed, narrower=narrower)
 
 
-def budget(count, seed, jobs):
+def budget(count, seed, jobs, cases=BUDGET_CASES):
     from multiprocessing import Pool
     channels = CHANNELS[:4]
-    work = [(label, trimmed, channel, count, seed) for label, trimmed in BUDGET_CASES for channel in channels]
+    letters = [c.name.split()[0] for c in channels]
+    work = [(label, trimmed, narrower, channel, count, seed)
+            for label, trimmed, narrower in cases for channel in channels]
     with Pool(jobs) as pool:
         results = pool.map(budget_run, work)
     table = {}
     for label, r in results:
         table.setdefault(label, []).append(r)
     base = table["1.0"]
-    print(f"{'trimmed':8s}" + "".join(f" {c.name.split()[0] + ' first':>9s} {c.name.split()[0] + ' end':>7s}" for c in channels)
+
+    print(f"{'trimmed':9s}" + "".join(f" {letter + ' first':>9s} {letter + ' end':>7s}" for letter in letters)
           + "   loss (dB, first/end)")
-    for label, _ in BUDGET_CASES:
+    for label, trimmed, narrower in cases:
         row = table[label]
         loss = " ".join(f"{b['first'] - r['first']:+.2f}/{b['last'] - r['last']:+.2f}" for b, r in zip(base, row))
-        print(f"{label:8s}" + "".join(f" {r['first']:9.2f} {r['last']:7.2f}" for r in row) + "   " + loss, flush=True)
+        print(f"{label:9s}" + "".join(f" {r['first']:9.2f} {r['last']:7.2f}" for r in row) + "   " + loss, flush=True)
+
+    # figure that takes the largest part of its stage's share
+    narrowed = [(label, trimmed[0]) for label, trimmed, narrower in cases if narrower is not None]
+    if narrowed:
+        print(f"\n{'narrower':9s} {'stage':7s} {'lsb':>5s}  largest part of the share")
+    for label, stage in narrowed:
+        figures = []
+        for letter, share, b, r in zip(letters, SHARES[stage], base, table[label]):
+            figures.append(((b["first"] - r["first"]) / share, letter + " first", b["first"] - r["first"], share))
+            figures.append(((b["last"] - r["last"]) / share, letter + " end", b["last"] - r["last"], share))
+        used, figure, loss, share = max(figures)
+        verdict = "over" if used > 1 else "inside"
+        lsb = f"2^-{WIDTHS[label][1] - 1}"
+        print(f"{label:9s} {stage:7s} {lsb:>5s}  {figure} {loss:.2f} dB, {verdict} the share of {share}", flush=True)
 
 
 def main(argv=None):
@@ -625,9 +696,17 @@ def main(argv=None):
     parser.add_argument("--count", type=int, default=240000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--narrower", nargs="*", choices=list(WIDTHS), metavar="WIDTH",
+                        help="budget: each width one bit narrower, every width if none is named "
+                             f"({', '.join(WIDTHS)})")
     args = parser.parse_args(argv)
+    if args.narrower is not None and args.command != "budget":
+        parser.error("--narrower applies to budget only")
     if args.command == "budget":
-        budget(args.count, args.seed, args.jobs)
+        if args.narrower is None:
+            budget(args.count, args.seed, args.jobs)
+        else:
+            budget(args.count, args.seed, args.jobs, narrower_cases(args.narrower or list(WIDTHS)))
         return
     print(f"{'channel':20s} {'first 4096':>10s} {'last 40000':>10s} {'lag':>8s} {'true':>8s} steps limit")
     for channel in CHANNELS:

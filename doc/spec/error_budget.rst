@@ -46,7 +46,7 @@ Each stage of the arithmetic gets a share of the loss:
      - 0.01
      - 0.01
 
-``python3 model/live.py budget`` runs the four channels for 240,000 samples with one stage trimmed and the others at 1.0's widths, and then with every stage trimmed (about two minutes on 12 processes). A width is the narrowest at which its stage, trimmed alone, stays inside its share in all eight figures. For every width, the setting one bit narrower was run the same way on a copy of the model with that one width changed, and it leaves the share, unless a reason below holds the width. The subtractor, the estimate's rounding and the tracker are unchanged, since they are already set by the output's width.
+``python3 model/live.py budget`` runs the four channels for 240,000 samples with one stage trimmed and the others at 1.0's widths, and then with every stage trimmed (under two minutes on six processes). A width is the narrowest at which its stage, trimmed alone, stays inside its share in all eight figures. With ``--narrower`` the same command runs every width in turn one bit narrower, keeping its range, with its stage trimmed alone. Each such setting leaves the share, unless a reason below holds the width. The subtractor, the estimate's rounding and the tracker are unchanged, since they are already set by the output's width.
 
 Loss of each stage trimmed alone, and of all together, in dB (release 1.1's model):
 
@@ -110,7 +110,7 @@ Loss of each stage trimmed alone, and of all together, in dB (release 1.1's mode
 
 With every stage trimmed the model gives 54.7 and 54.6 dB on channel A, 15.9 and 15.7 dB on B, 23.3 and 20.5 dB on C and 43.1 and 43.1 dB on D (`Cancellation`_). The losses of the stages nearly add, and the total stays well inside the 1 dB and 0.2 dB.
 
-Each width against the setting one bit narrower, with the stage trimmed alone:
+Each width against the setting one bit narrower, with the stage trimmed alone (``python3 model/live.py budget --narrower``, under four minutes on six processes). The loss is against 1.0's model, and the figure given is the one that takes the largest part of its share:
 
 .. list-table::
    :header-rows: 1
@@ -130,45 +130,42 @@ Each width against the setting one bit narrower, with the stage trimmed alone:
    * - y
      - 13 bits, 2^-11
      - 12 bits, 2^-10
-     - A 3.26 dB
+     - A at commit 3.26 dB, over the share of 0.1
    * - taps in the linear products
      - 15 bits, 2^-13
      - 14 bits, 2^-12
-     - A 0.27 dB, inside the share on this run, held (see below)
+     - D at commit 0.10 dB, over the share of 0.05 (A at commit 0.27 dB, inside its share)
    * - samples in the linear products (the taps stage alone floors 1.0's y to this width)
      - 13 bits, 2^-11
      - 12 bits, 2^-10
-     - A 3.38 dB
+     - D at commit 0.39 dB, over the share of 0.05 (A at commit 3.38 dB)
    * - centre sample and power in the kernel
      - 10 bits, 2^-8
      - 9 bits, 2^-7
-     - D 0.13 dB, over the share of 0.1
+     - D at commit 0.13 dB, over the share of 0.1
    * - q
      - 12 bits, 2^-9
      - 11 bits, 2^-8
-     - D 0.23 dB, over the share of 0.1
+     - D at the end 0.23 dB, over the share of 0.1
    * - w3 in the product
      - 13 bits, 2^-11
      - 12 bits, 2^-10
-     - A 0.25 dB, over the share of 0.2
+     - A at commit 0.25 dB, over the share of 0.2
    * - LMS regressor
      - 6 bits (7 for q), 2^-4
      - 5 bits, 2^-3
      - C at the end 0.09 dB, over the share of 0.03
 
-The Farrow, taps and LMS rows were run on channels A to C before D joined the budget. On D, the Farrow and LMS stages trimmed alone cost nothing, and the taps 0.03 dB.
+One width is held one bit above what the channels allow. v2 and v1 stay at 2^-8, because channel A runs at mu = 0, where the Horner steps add nothing to y, so the channels never measure the interpolator's own noise at a high cancellation. At 2^-8 the rounding of v2 and v1, scaled by mu^2/6 and mu/6, adds about as much noise as y's own rounding (with channel A's taps both come near -80 dBFS). At 2^-7 it would add four times as much, which we estimate at about 1.5 dB more loss on a channel like A at a fractional delay.
 
-Two widths are held one bit above what the channels allow:
-
-- v2 and v1 stay at 2^-8. Channel A runs at mu = 0, where the Horner steps add nothing to y, so the channels never measure the interpolator's own noise at a high cancellation. At 2^-8 the rounding of v2 and v1, scaled by mu^2/6 and mu/6, adds about as much noise as y's own rounding (with channel A's taps both come near -80 dBFS). At 2^-7 it would add four times as much, which we estimate at about 1.5 dB more loss on a channel like A at a fractional delay.
-- The taps enter the linear products at 2^-13. A floor from 2^-16 to 2^-12 drops four bits, whose mean-square error is 0.303 (2^-12)^2 per tap part. Over three taps at -12 dBFS that adds about 13% to channel A's residual (-72.8 dBFS), 0.53 dB, above the stage's share. On the budget's run it cost 0.27 dB, because channel A's committed taps happen to fall where the floor loses little, and on a 60,000-sample draw of the same channel it cost 0.82 dB. At 2^-13 the expected cost is 0.13 dB.
+Channel D sets the taps' width in the linear products, and channel A would set the same width on a less favourable draw. A floor from 2^-16 to 2^-12 drops four bits, whose mean-square error is 0.303 (2^-12)^2 per tap part. Over three taps at -12 dBFS that adds about 13% to channel A's residual (-72.8 dBFS), 0.53 dB, above the stage's share. On the budget's run it cost 0.27 dB, because channel A's committed taps happen to fall where the floor loses little. On a 60,000-sample draw (``python3 model/live.py budget --narrower tap --count 60000``) it cost A 0.82 dB at commit and 0.86 dB at the end. At 2^-13 the expected cost is 0.13 dB.
 
 Every product's rounding point follows from its inputs: the linear products and w3 q meet at 2^-17, four bits below the estimate's LSB (their sum before the estimate's rounding needs 23 bits), so that the six linear terms and the cubic term together keep the estimate's rounding as the last one. Each complex product is floored once as a whole.
 
 Lanes and the solver
 ~~~~~~~~~~~~~~~~~~~~
 
-The lanes' products are held to the identification's comparison with floating-point least squares (`Identification`_, Accuracy), whose linear taps stay within about 1.5 LSB of the 18-bit tap format. The samples of the lag search and the Gram build are 12 bits wide and are exact at any operand width of 12 or more, so what sets the width is the solver, whose Gauss-Seidel sweeps carry taps, numerators and normalized matrix rows at the tap format's resolution through the lanes. With every lane operand rounded to W bits where it enters the lane and nothing else changed (a copy of the model, 40 channels per row, largest difference in LSB of the tap format):
+The lanes' products are held to the identification's comparison with floating-point least squares (`Identification`_, Accuracy), whose linear taps stay within 1.6 LSB of the 18-bit tap format. The samples of the lag search and the Gram build are 12 bits wide and are exact at any operand width of 12 or more, so what sets the width is the cubic basis and the solver, whose Gauss-Seidel sweeps carry taps, numerators and normalized matrix rows at the tap format's resolution through the lanes. With every lane operand rounded half up to W bits where it enters the lane and saturated, and nothing else changed (``python3 model/ident.py widths``, under a minute on six processes, 40 channels per row, largest difference in LSB of the tap format):
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +196,45 @@ The lanes' products are held to the identification's comparison with floating-po
      - 11.8
      - 11.0 / 16.5 / 36.9 / 94.6
 
-The error about doubles with each bit taken off. Rounded one kind at a time, the numerator operand of the Gauss-Seidel quotient binds first (2.9 LSB on the linear taps at 17 bits), then the taps used as operands and the normalized matrix entries (2.2 to 3.0 LSB), while the reciprocal's mantissa and the constants cost nothing down to 16 bits. One bit less already more than doubles the linear taps' error, so the lanes keep 18-bit operands. A narrower lane would need the solver to split each operand over two lane passes, or a narrower tap format, which the live path's budget does not allow.
+The linear taps' error grows 1.5 to 2.4 times with each bit taken off. The same command rounds one kind of operand at a time, which gives these errors on the linear taps (kernel channels / fractional-delay channels, against 1.6 / 1.6 at 18 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - operand rounded alone
+     - 17 bits
+     - 16 bits
+     - 15 bits
+   * - samples of the lag search and the Gram build
+     - 1.6 / 1.6
+     - 1.6 / 1.6
+     - 1.6 / 1.6
+   * - cubic basis
+     - 1.6 / 1.6
+     - 1.6 / 2.5
+     - 1.5 / 2.9
+   * - normalized matrix entries, q included
+     - 2.2 / 2.5
+     - 2.6 / 3.6
+     - 4.1 / 5.1
+   * - taps
+     - 2.2 / 3.0
+     - 3.6 / 3.6
+     - 6.1 / 5.6
+   * - numerator of the Gauss-Seidel quotient
+     - 2.9 / 2.6
+     - 4.7 / 4.0
+     - 6.1 / 7.0
+   * - reciprocal's mantissa
+     - 1.8 / 1.6
+     - 2.0 / 1.9
+     - 3.1 / 2.9
+   * - constants (1 and mu)
+     - 1.6 / 1.6
+     - 1.6 / 1.6
+     - 2.3 / 1.7
+
+At 17 bits the numerator, the taps and the matrix entries each take the linear taps to 2.2 to 3.0 LSB, and at 16 bits the numerator binds. The reciprocal's mantissa adds at most 0.4 LSB down to 16 bits, and the samples and constants cost nothing there. The cubic basis leaves the linear taps at 1.6 LSB at 17 bits but raises w3's error on the fractional-delay channels at low level (8.5 and 25.2 LSB at -15 and -18 dBFS, against 3.6 and 16.1). One bit less on every operand already more than doubles the linear taps' error, so the lanes keep 18-bit operands. A narrower lane would need the solver to split each operand over two lane passes, or a narrower tap format, which the live path's budget does not allow.
 
 The cubic-basis unit's four 12 x 12 multipliers square and scale 12-bit samples exactly, with a floating mantissa of 12 bits (`Identification`_), and keep their width for the same comparison.
 
