@@ -142,7 +142,7 @@ Release 1.1 narrows the live path's products to an error budget, so the changed 
      - The error budget pointed to a description of the lanes' products that did not exist, and the budgets still listed four 18 x 18 multipliers a lane.
      - medium
      - The lane's product (three multipliers at 18 x 19, pre-sums after the operand registers) and its width are given in the error budget's part on the lanes and the solver, and in the budgets.
-     - The lane's and the top's testbenches in CI, unchanged vectors, since the exact product is unchanged; the lane's equivalence with its RTL in CI. The operand width rests on the comparison with floating-point least squares, run on a copy of the model with the operands rounded, which is not in the repository.
+     - The lane's and the top's testbenches in CI, unchanged vectors, since the exact product is unchanged; the lane's equivalence with its RTL in CI. The operand width rests on the comparison with floating-point least squares, with the operands rounded by the model's own option (``python3 model/ident.py widths``).
    * - T3
      - The expected cost of flooring a tap assumed a continuous error (mean square (2^-12)^2/3). Only four bits of a 2^-16 tap are dropped, so the mean square is 0.303 (2^-12)^2: 0.53 dB instead of 0.58 at 2^-12, and 0.13 dB instead of 0.15 at 2^-13.
      - medium

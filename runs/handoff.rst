@@ -216,3 +216,95 @@ Not covered
   or starts at a converter or APB port.
 - The run names in the manifest are make variables (``HANDOFF_TOP_RUN``, ``HANDOFF_LANE_RUN``),
   set to top r7 and lane r2. They must follow the next routed run.
+
+Release 1.2: the two converter inputs traced
+--------------------------------------------
+
+Release 1.1's ``make handoff`` failed its views check at cv_ref_i[5] and cv_ref_i[7] in every
+mode and corner, by 38 to 120 ps against 20 ps or 2%. We traced both on 1.1's own layout (top
+r9 on lane r3, sign-off's extraction of the release run) with ``make views-trace``, which
+writes each port's setup and hold paths from both sessions with loads and slews::
+
+    make views-trace VIEWS_TRACE_PORTS='cv_ref_i[5] cv_ref_i[7] cv_ref_i[4] psel' \
+      VIEWS_TRACE_STEMS='func_b_slow func_a_fast'
+
+func_b at the slow corner, where the difference is largest (times in ns, loads in pF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cv_ref_i[7] setup
+     - cv_ref_i[7] hold
+     - cv_ref_i[5] setup
+     - cv_ref_i[5] hold
+   * - port load, flat (wire of the port net)
+     - 0.2731 (0.2716)
+     - 0.2730
+     - 0.2363
+     - 0.2363
+   * - pin capacitance in the view
+     - 0.2742
+     - 0.2741
+     - 0.2375
+     - 0.2374
+   * - driver's delay at the port, flat
+     - 0.1675
+     - 0.1970
+     - 0.1703
+     - 0.1939
+   * - driver's delay at the port, view
+     - 0.2868
+     - 0.3002
+     - 0.2509
+     - 0.2622
+   * - slew at the port, flat and view
+     - 0.355, 0.360
+     - 0.432, 0.445
+     - 0.318, 0.314
+     - 0.383, 0.388
+   * - wire delay and slew at the first cell, flat
+     - 0.181, 0.485
+     - 0.160, 0.542
+     - 0.123, 0.388
+     - 0.109, 0.442
+   * - view's setup or hold table at the pin's slew
+     - 1.8043
+     - -1.0623
+     - 1.6602
+     - -0.9300
+   * - endpoint, flat, and its clock arrival
+     - smp_ref_i[7], 2.0305 after the edge
+     - smp_ref_i[7], 2.2442
+     - smp_ref_i[5], 2.0295 after the edge
+     - smp_ref_i[5], 2.2431
+   * - view minus flat, as the check reads it
+     - +119.5 ps
+     - -99.7 ps
+     - +88.4 ps
+     - -72.1 ps
+
+Both sessions end at the same register and see the same load and nearly the same slew at the
+port. They part at the port's driver. The view gives the input one lumped capacitance, the
+whole 0.27 pF of the net, and the parent's driver (sg13g2_buf_4) drives it as a lump. Flat
+timing drives the extracted RC network, whose far end lies behind about 1 mm of wire, and the
+driver sees an effective capacitance well under the total, so its delay is 0.10 to 0.12 ns
+shorter. The view's tables are indexed by the slew at the pin and carry the wire's own delay,
+so they add only a few ps of their own. The difference has the view late in setup and early in
+hold, at every mode and corner, in proportion to the driver's delay.
+
+The long nets came from the hold repair. In top r9 the shift repair put its delay cells on the
+port nets themselves (hold10200 on cv_ref_i[5], hold10203 on cv_ref_i[7]), ahead of the port
+buffers, and placement took those cells and the port buffers (input2987, input2989) to the
+reference sample registers about 960 um into the core. Every other converter input kept its
+port buffer within 20 um of the pin. The same cause, in a milder form, gives 1.0's systematic
+difference: psel's port net in top r7 ran 65 fF of wire to a delay cell (hold13142), and the
+view's driver delay was 0.0905 ns against 0.0830 ns flat, 7.5 ps of the 11.9 ps that the check
+read there, with the rest from the table read at the pin's slew. The inputs whose net was
+short read alike in both sessions (cv_ref_i[4] on r9, 6 fF: 0.0074 ns in both).
+
+The fix is in the layout. Each signal port now meets one buffer, placed at its pin before the
+placement repair, and the net between them is closed to every later repair, so hold padding
+goes behind the port buffer and no port net leaves the pin's neighbourhood (top r13: every port
+net is under 20 um, against up to 830 um in r9). The check and its tolerance are unchanged, and
+the views are made as before.
