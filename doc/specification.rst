@@ -233,6 +233,43 @@ The mux figures are the early and late arrivals at the test mux output, and the 
 
 The core tree has 674 buffers and inverters in 11 levels from the test mux to the leaves, and the APB tree 25. The lane's tree has 160 buffers in up to 10 levels, with a skew of 0.052 ns inside the lane. The 84 registers at the converter ports lie within 0.033 ns of their mean arrival (sign-off port skew, top r7).
 
+Converter input hold
+--------------------
+
+Each converter input reaches its first register (the sample registers ``smp_ref_*`` and ``smp_rx_*`` of the live path) through its port buffer and, for the reference bus, the sample enable. Hold binds at the fast corner, where the core tree reaches these registers 1.06 ns (func_b), 1.07 ns (func_a) and 1.09 ns (shift) after the clock pin (flat timing of top r13 on sign-off's extraction, at the late derate). The data must then arrive no earlier than
+
+   t_clock + t_uncertainty + t_hold = 1.07 + 0.05 - 0.10 = 1.02 ns
+
+after the edge at the pin (func_a; sg13g2_sdfrbpq_1 asks -0.097 ns at these slews). It leaves the pin at the minimum input delay of 0.5 ns, so the path from pin to register needs 0.525 ns at the early derate (func_b 0.514 ns, shift 0.546 ns). Shift has had the same 0.5 ns at the pin since release 1.1, and scan_clk reaches the registers within 0.02 ns of clk_a, so the at-pin budget sets nearly the same need in all three modes.
+
+What the path has without padding differs by bus. A received input passes only its port buffer (0.04 ns at the fast corner). A reference input also passes the sample enable gate, and its port buffer drives the wire from the pin to the gate (0.16 to 0.27 ns), as does cv_ref_valid's buffer with the enable gates behind it (0.16 ns). The rest is padding, plus the repair's margin of 0.1 ns. The repair pads with sg13g2_dlygate4sd3_1, which takes 0.23 to 0.26 ns at the fast corner and 0.63 to 0.68 ns at the slow one, about 2.7 times as long, so each nanosecond of need at the fast corner costs about 2.7 ns of func_a setup at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - padding needed, fast corner (ns)
+     - the same at the slow corner, without and with the margin (ns)
+     - padding as built, slow corner (ns)
+     - func_a setup slack, slow corner (ns)
+   * - cv_ref_i, cv_ref_q
+     - 0.26 to 0.37
+     - 0.7 to 1.0, 1.0 to 1.3
+     - 1.25 to 2.04 (2 or 3 cells)
+     - +4.00 to +5.04
+   * - cv_ref_valid
+     - 0.37
+     - 1.0, 1.3
+     - 1.88 (3 cells)
+     - +2.83
+   * - cv_rx_i, cv_rx_q, cv_rx_valid
+     - 0.49
+     - 1.3, 1.6
+     - 2.13 to 2.55 (4 cells)
+     - +4.70 to +5.05
+
+The padding and slack are top r13's, from ``make port-padding`` on sign-off's extraction, and the need is figured for func_a. The padding runs up to 0.9 ns over the need with its margin at the slow corner. Two things explain it: the repair runs on the placement estimate, where the tree reaches these registers about 0.2 ns later at the fast corner than on extracted wires (0.54 ns at the slow corner), and it pads in whole cells of about 0.65 ns at the slow corner. cv_ref_valid drives the enables of the 24 reference sample registers, and its padding sits behind the enable gates, where each register's cells serve its data input and the valid alike.
+
 Test
 ----
 

@@ -94,3 +94,80 @@ its 119 hold cells form a tree that serves the 24 reference sample registers and
 pads the stem for the branch that needs most, and the smaller layout took the rest of its
 margin. It meets; taking padding off the stem where every branch keeps its hold margin is the
 next step.
+
+Release 1.2 (top r13)
+---------------------
+
+Tracing cv_ref_valid's 5.42 ns on top r9 showed three repairs stacked on one path: the
+functional repair after the clock tree put three delay cells behind each enable gate, the shift
+repair put three more on the valid's stem ahead of its fan-out, and the repair after global
+routing two more behind the gate. The data inputs carried the same two layers. The functional
+repair alone left the inputs at +0.22 to +0.45 ns of hold on the placement estimate, which is
+what the need and whole cells explain (specification, Converter input hold). The rest came from
+two causes in the flow:
+
+- The shift repair saw scan_clk reach the core 0.45 to 0.54 ns later at the fast corner than
+  extraction does. scan_clk's pin is on the south edge and its source net runs about 900 um to
+  the test muxes beside the clk_a pin. The placement estimate gives that net 327 fF and 0.6 to
+  1.3 ns of slew at the mux, where the routed net, on Metal4 and Metal5, has 168 fF and 0.1 to
+  0.3 ns. With its wider margin of 0.3 ns, the repair then padded every converter input, and
+  cv_ref_valid on its stem, by about 0.7 ns at the fast corner, or 1.9 ns at the slow one.
+- The repair after global routing padded inputs that already met, in one step. When it alone
+  repaired the converter inputs (top r12), every input ended at 0.9 ns or more of hold at the
+  fast corner where 0.1 ns was asked, and cv_ref_valid kept only +0.43 ns of setup on the
+  router's extraction.
+
+The flow now leaves the converter inputs out of both of those repairs (flow/sentosa_ec,
+post_cts.tcl and pre_global_route.tcl). On extracted wires scan_clk reaches the converter
+registers 0.02 ns after clk_a, so the functional repair's padding also meets shift, which
+sign-off checks at both corners. The APB inputs stay in the shift repair, since their flops see
+scan_clk 0.14 ns later than pclk. cv_ref_valid needed no change in the RTL: once the shift
+repair no longer padded its stem, its padding sits behind the enable gates, shared with the data
+inputs, and serves each register once. Neither margin changed. The functional margin of 0.1 ns
+stays, because the placement estimate already reads these inputs' hold about 0.2 ns worse than
+extraction (the tree reaches their registers 1.09 ns after the pin on the estimate and 0.89 ns
+extracted, top r11), and a margin set from that difference would be negative.
+
+Run with ``make port-padding`` on top r13 (lane r3) and sign-off's extraction; hold slack is
+the flat session's on the same extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r9 (release 1.1)
+     - top r13 (release 1.2)
+   * - padding at the slow corner, reference data inputs
+     - 2.41 to 3.66 ns (4 to 6 cells)
+     - 1.25 to 2.04 ns (2 or 3 cells)
+   * - padding at the slow corner, cv_ref_valid
+     - 5.42 ns (10 cells)
+     - 1.88 ns (3 cells)
+   * - padding at the slow corner, received inputs and cv_rx_valid
+     - 3.55 to 3.80 ns (6 or 7 cells)
+     - 2.13 to 2.55 ns (4 cells)
+   * - hold cells in the converter inputs' fan-out, summed over the inputs (distinct cells)
+     - 422 (307)
+     - 225 (163)
+   * - cv_ref_valid, func_a setup slack at the slow corner
+     - +0.004 ns
+     - +2.827 ns
+   * - worst converter input, func_a setup at the slow corner
+     - +0.004 ns (cv_ref_valid)
+     - +2.827 ns (cv_ref_valid); the data inputs +4.00 ns or more
+   * - worst converter input, func_b setup at the slow corner
+     - +1.844 ns (cv_ref_valid)
+     - +4.664 ns (cv_ref_valid)
+   * - worst converter input hold, fast corner: func_a, func_b, shift
+     - +0.780, +0.787, +0.757 ns
+     - +0.282, +0.293, +0.261 ns
+   * - worst converter input hold, slow corner: func_a, func_b
+     - +1.547, +1.564 ns
+     - +0.352, +0.373 ns
+
+No converter input is among the top's worst paths any more: the worst func_a setup path at the
+slow corner is now elsewhere (see the record of top r13). The received inputs carry one cell more
+than the reference inputs because they have no enable gate ahead of the padding. Not changed:
+the APB and scan inputs are still padded against the late scan_clk estimate in shift (psel +0.85
+ns of shift hold at the fast corner on the router's extraction), which costs them setup they have
+to spare.
