@@ -308,3 +308,65 @@ placement repair, and the net between them is closed to every later repair, so h
 goes behind the port buffer and no port net leaves the pin's neighbourhood (top r13: every port
 net is under 20 um, against up to 830 um in r9). The check and its tolerance are unchanged, and
 the views are made as before.
+
+With the fix, on top r13 (lane r3) and sign-off's extraction, ``make handoff`` passes its views
+check at every port, and the worst differences, view minus flat, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+     - clock-to-output max (ps)
+     - clock-to-output min (ps)
+   * - func_a
+     - slow
+     - +0.4 (paddr[0])
+     - +0.3 (cv_rx_i[3])
+     - +0.9 (prdata[3])
+     - +0.4 (cv_out_i[12])
+   * - func_a
+     - typ
+     - +1.1 (paddr[0])
+     - +0.3 (cv_ref_i[4])
+     - +0.6 (cv_out_i[3])
+     - +0.3 (cv_out_i[12])
+   * - func_a
+     - fast
+     - +2.2 (paddr[0])
+     - +0.2 (paddr[0])
+     - +0.7 (cv_out_i[0])
+     - +0.3 (cv_out_i[11])
+   * - func_b
+     - slow
+     - +0.4 (paddr[0])
+     - +0.4 (cv_rx_i[7])
+     - +1.0 (cv_out_i[9])
+     - +0.4 (cv_out_i[0])
+   * - func_b
+     - typ
+     - +1.1 (paddr[0])
+     - +0.3 (cv_rx_q[10])
+     - +0.6 (cv_out_i[9])
+     - +0.3 (cv_out_i[10])
+   * - func_b
+     - fast
+     - +2.2 (paddr[0])
+     - +0.2 (paddr[0])
+     - +0.7 (cv_out_i[0])
+     - +0.3 (cv_out_i[7])
+
+cv_ref_i[5] and cv_ref_i[7] now read within 0.3 ps, and 1.0's systematic 12 ps at psel is gone
+with its long port net. ``make handoff-bad`` still fails each broken copy for its own reason::
+
+    FAIL func_a slow converter setup: cv_ref_i[0] is timed from clk_a to clk_b in the view, from clk_a to clk_a flat
+    views: the mode copy failed, as it must
+    FAIL layout sentosa_ec: pin clk_a differs, LEF only [('Metal3', (0.0, 1478.3, 0.72, 1478.5))], DEF only [('Metal3', (0.0, 1474.94, 0.72, 1475.14))]
+    views: the pin copy failed, as it must
+    FAIL layout ec_lane: TopMetal1 is not obstructed
+    views: the open copy failed, as it must
+
+Note that a view cannot carry a resistive port net, so the check stays sensitive to any repair
+that lengthens a port net again. The port nets are closed to the repairs for that reason.

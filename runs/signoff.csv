@@ -19,17 +19,17 @@ sentosa_ec,bench_rx_latency_cycles,2
 sentosa_ec,bench_switch_cycles,5
 sentosa_ec,bench_workload_end_ns,503901
 sentosa_ec,bench_workload_start_ns,4223
-sentosa_ec,cell_area_um2,733415
+sentosa_ec,cell_area_um2,729726
 sentosa_ec,core_area_um2,2.89448e+06
 sentosa_ec,die_area_um2,2.96694e+06
 sentosa_ec,excepted_endpoints,406
 sentosa_ec,exceptions,32
-sentosa_ec,hold_slack_ns,0.209903
+sentosa_ec,hold_slack_ns,0.213895
 sentosa_ec,ident_work,135618
 sentosa_ec,max_delays_ns,9.76562
 sentosa_ec,period_ns,9.76562
-sentosa_ec,power_mw,71.8424
-sentosa_ec,setup_slack_ns,0.003545
+sentosa_ec,power_mw,70.5437
+sentosa_ec,setup_slack_ns,0.376243
 sentosa_ec,synth_cells,43239
 sentosa_ec,timed_endpoints,27898
-sentosa_ec,wire_length_um,2.85575e+06
+sentosa_ec,wire_length_um,2.85064e+06
