@@ -146,6 +146,30 @@ its outline at the top.
      - as r9
      - 0
      - 2,221,150
+   * - top r11 (`top r13 <top_r13.rst>`_), port cells at the pins, converter and APB inputs out of the shift repair
+     - GDS, router's extraction only
+     - 0 (+0.527)
+     - 0
+     - +0.169 (func_a)
+     - cleared by the router
+     - 0 (router)
+     - not read
+   * - top r12 (`top r13 <top_r13.rst>`_), converter inputs' hold left to the repair after global routing
+     - GDS, router's extraction only
+     - 0 (+0.426)
+     - 0
+     - +0.236 (func_a)
+     - cleared by the router
+     - 0 (router)
+     - not read
+   * - `top r13 <top_r13.rst>`_ on lane r3, release 1.2's layout
+     - GDS, every sign-off check passed, record renewed; hand-off views check passed
+     - 0 (+0.376)
+     - 0
+     - +0.214 (shift), +0.221 (func_a)
+     - 11, cleared by the router
+     - 0
+     - 2,217,462
    * - `repeat builds A and B <repeat.rst>`_, two empty builds of one commit
      - GDS and views
      - equal to r7
