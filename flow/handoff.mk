@@ -12,7 +12,7 @@ VIEWS_SCRIPT ?= $(HANDOFF_ROOT)/flow/common/abstract.tcl
 # INPUTS
 # The routed databases and sign-off's extraction of them are read where they lie and never
 # rebuilt from here, so a missing one fails. The run names go into the manifest.
-HANDOFF_TOP_RUN ?= top r9
+HANDOFF_TOP_RUN ?= top r13
 HANDOFF_LANE_RUN ?= lane r3
 HANDOFF_TOP_PARASITICS ?= $(HANDOFF_ROOT)/build/signoff/sentosa_ec/parasitics
 HANDOFF_LANE_PARASITICS ?= $(HANDOFF_ROOT)/build/signoff/ec_lane/parasitics
