@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The reference layout is top r9, the layout of release 1.1, built on lane r3. Release 1.0's layout was top r8 on lane r2.
+sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The reference layout is top r13, the layout of release 1.2, built on lane r3. It keeps release 1.1's outline, pins and grid (top r9). Release 1.0's layout was top r8 on lane r2.
 
 Outline
 -------
@@ -29,7 +29,7 @@ Release 1.0's block was 1484.16 x 2226.24 um with its core from (9.60, 11.34) to
 Pins
 ----
 
-Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r9.
+Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r13, where they are the same as in top r9.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,8 @@ The west group is centred at y = 1471.68 um, 0.7 of the core's height above its 
 3. the Q bits in the pattern of step 1.
 
 Pin n from the south (n = 0 to 80) therefore lies at y = 1337.28 + 3.36 n um. For example cv_out_i[13] is pin 37 (y = 1461.60), clk_a pin 41 (y = 1475.04), clk_b pin 42 (y = 1478.40) and cv_ref_q[0] pin 43 (y = 1481.76).
+
+Each signal pin meets one buffer placed at the pin, and the net between them carries no other cell. An input therefore loads the chip's driver with one buffer input and a few microns of wire, 3.2 to 9.8 fF in the timing views, and an output is driven by a buffer beside its pin (top r13). In release 1.1 placement and the hold repair had left long wires on some input nets: cv_ref_i[0], cv_ref_i[5], cv_ref_i[7] and seven scan inputs loaded their drivers with 0.11 to 0.30 pF, running up to 1 mm into the block.
 
 Power
 -----
@@ -113,16 +115,16 @@ The requirement allows 3% static IR drop per rail. The block shares it out as 2%
      - run
    * - top
      - 2%
-     - 1.47 mV (0.122%)
-     - 2.99 mV (0.249%)
-     - top r9
+     - 1.33 mV (0.111%)
+     - 1.94 mV (0.161%)
+     - top r13 (top r9: 1.47 and 2.99 mV)
    * - lane
      - 1%
      - 0.51 mV (0.043%)
      - 0.69 mV (0.058%)
      - lane r3
 
-The drops are static, at the typical corner, for 71.8 mW in the sustained workload (test=workload, func_a), in which each lane counts with the 6.1 mW of its own run. The worst top-level points lie within 16 um of the west edge among the converter pins (y = 1474 um for VDD, 1591 um for VSS), where the Metal1 rails run about 70 um (VDD) and 107 um (VSS) to their first strap.
+The drops are static, at the typical corner, for 70.5 mW in the sustained workload (test=workload, func_a), in which each lane counts with the 6.1 mW of its own run. The worst top-level points lie within 16 um of the west edge among the converter pins (y = 1474 um for VDD, 1591 um for VSS), where the Metal1 rails run about 70 um (VDD) and 107 um (VSS) to their first strap.
 
 Clocks
 ------
@@ -161,7 +163,7 @@ Clocks
      - 1.5 ns (3%)
      - 0.05 ns
 
-The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. Their half-cycle paths keep 4.08 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.50 ns high at a lane's clock pin) keeps 4.44 ns (sign-off, top r9). Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
+The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. Their half-cycle paths keep 4.08 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.50 ns high at a lane's clock pin) keeps 4.45 ns (sign-off, top r13). Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
 
 The converter buses are timed at the block's pins, against the edge of the selected clock at the block's own clk_a or clk_b pin. Any skew between the converter macro's clock and that pin is the chip's to close.
 
@@ -180,7 +182,7 @@ The converter buses are timed at the block's pins, against the edge of the selec
 
 APB inputs and outputs take 20 ns of pclk, and the scan ports 25 ns of scan_clk. Inputs are driven by an sg13g2_buf_4 in the constraints, and each output is loaded with 20 fF.
 
-Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (top r9 with lane r3, 5,504 clock pins, late arrival with the 5% derate):
+Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (top r13 with lane r3, 5,504 clock pins, late arrival with the 5% derate; top r9 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -191,20 +193,20 @@ Inside the block, clk_a and clk_b reach every core register and SRAM clock pin o
      - skew (ns)
    * - func_a, from clk_a
      - slow
-     - 2.093 to 2.351
-     - 0.258
+     - 2.163 to 2.449 (2.093 to 2.351)
+     - 0.286 (0.258)
    * - func_a, from clk_a
      - fast
-     - 0.915 to 1.068
-     - 0.153
+     - 0.948 to 1.112 (0.915 to 1.068)
+     - 0.164 (0.153)
    * - func_b, from clk_b
      - slow
-     - 2.076 to 2.334
-     - 0.258
+     - 2.142 to 2.428 (2.076 to 2.334)
+     - 0.286 (0.258)
    * - func_b, from clk_b
      - fast
-     - 0.907 to 1.060
-     - 0.153
+     - 0.938 to 1.101 (0.907 to 1.060)
+     - 0.164 (0.153)
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew, mux included.
 
@@ -315,7 +317,7 @@ No phase was shorter than its limit, and the longest switch took 5.01 cycles of 
 Timing exceptions
 -----------------
 
-The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the three modes, each with a reason and each matching paths, and 406 excepted endpoints (top r9).
+The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the three modes, each with a reason and each matching paths, and 406 excepted endpoints (top r13, as in top r9).
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +351,7 @@ The constraints of each mode are in ``constraints/``, arranged by clock and inte
      - ``set_disable_timing -from CLK -to SCD`` on every scan flop
      - every chain hop, inside clk_a (or clk_b), inside pclk and between them
      - the timer ignores scan_en in the SCD check, and with scan_en held low no hop carries data
-     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, in the release run of top r9's layout). Every hop is timed in shift (+3.571 ns setup, +0.210 ns hold, top r9) and shifted by the scan check
+     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, in the release run of top r9's layout). Every hop is timed in shift (+3.560 ns setup, +0.214 ns hold, top r13) and shifted by the scan check
    * - all
      - bound on paths from rst_n and presetn
      - the ports into the reset synchronizers
@@ -439,7 +441,7 @@ With scan_mode high the core and the APB registers run on scan_clk, and scan_en 
 
 These are the figures of the scan check on top r9 with lane r3 (``make scan-check``), in which every chain returned its pattern exactly at the slow and the fast corner. The top's own chain segments hold 4,115 scan flops and the lanes 1,536. Each chain has an even number of inverting links, so data leaves a chain as it entered.
 
-scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.571 ns of setup (slow) and +0.210 ns of hold (fast) in sign-off of top r9.
+scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.560 ns of setup (slow) and +0.214 ns of hold (fast) in sign-off of top r13 (top r9: +3.571 and +0.210 ns).
 
 Hand-off views
 --------------
