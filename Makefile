@@ -5,10 +5,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 include $(ROOT)/flow/flow.mk
 -include $(ROOT)/tools/equiv.mk
 -include $(ROOT)/tools/xcheck.mk
+-include $(ROOT)/tools/lane_write.mk
+-include $(ROOT)/tools/mutants.mk
 -include $(ROOT)/tools/scan.mk
 -include $(ROOT)/tools/flat.mk
 -include $(ROOT)/tools/switch.mk
 -include $(ROOT)/checks/antenna/antenna.mk
+-include $(ROOT)/checks/mutants/mutants.mk
 -include $(ROOT)/flow/handoff.mk
 
 SIGNOFF ?= signoff
@@ -82,7 +85,7 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-ci-function: bench-top bench-lane xcheck floorplan-bad model-check
+ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check
 
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 

@@ -586,3 +586,15 @@ Requests that meet
      - the transfer ends; a launched write takes effect, a read is dropped
    * - rst_n during a core read
      - pslverr, or read data of no defined value if the acknowledge was already on its way
+
+Lane partition
+--------------
+
+Each lane (ec_lane) is a hard partition inside the block, handed off with views of its own, and
+its command port and operations are given in the specification (Identification, Lanes). For a
+WRITE, counted from the edge that samples the command at the lane's command port (edge 0), the
+bank's select, write enable, address and data are at the SRAM's pins from edge 3, and the SRAM
+writes the word at edge 4. A READ sampled 4 or more edges after the WRITE returns the new word
+and one sampled 1 or 2 edges after returns the old one. A READ or STORE sampled exactly 3 edges
+after meets the WRITE at the bank and is dropped, which the sequencer never lets happen. The
+lane's own bench checks these distances at its ports (tests/lane, ``test=distance``).

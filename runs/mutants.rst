@@ -61,3 +61,79 @@ The lane is now checked by a bench of its own ports (tests/lane), which catches 
 of 20. Through the top's bench alone its control draw had caught 13 of 20: three survivors in
 the held B operand that only a fourth lane reads, two that make every MAC emit, and two stage
 flags without a reset, none of which reaches the top's ports.
+
+Mutants 7, 9 and 109
+--------------------
+
+We decided each of the three survivors of release 1.1's draw from the RTL and took it to the
+equivalence checker, on a copy of the RTL with the mutant written in (one patch for each in
+tests/cases). The checker takes no RTL as the candidate, so ``make mutant-proof-N`` proves three
+netlists against RTL, each from the reset (rst_n and presetn low with scan_mode low): the
+original's netlist against the original's RTL, the original's netlist against the mutant's RTL,
+and the mutant's netlist against the original's RTL. Each proof shows that every run of the
+netlist from the reset is a run of the RTL, for every input sequence, with registers paired by
+behaviour and not by name. The RTL's registers that no reset sets may power up as the proof
+needs, glitches on clocks and resets are left to timing, and the SRAMs are compared at their
+pins, as are the lanes where the mutant is outside them. Each proof is one way, so the two
+directions together show equality as long as no output after the reset depends on how the
+unreset registers power up. ``make mutant-proof-bad`` runs the same proof on mutant 104
+(pready inverted), which the testbench catches in ``test=stop``, and must end with a
+difference, which it finds at pready. The checker's verdict lines are kept in tools/logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+     - command and result
+     - time
+   * - 7
+     - equal, proved
+     - ``make mutant-proof-7``: all three proofs exit 0
+     - 18 s a proof, 109 s for the call with its syntheses
+   * - 109
+     - equal, proved through an invariant
+     - ``make mutant-proof-109``: no answer either way (exit 2); ``make mutant-invariant``:
+       the invariant passes
+     - 559 s and 540 s to the budget; invariant 101 s
+   * - 9
+     - undecided, stays a survivor
+     - ``make mutant-proof-9``, lanes flattened: no answer either way (exit 2)
+     - 574 s and 597 s to the budget
+   * - 104 (caught)
+     - differs
+     - ``make mutant-proof-bad``: exit 1 at pready
+     - 22 s
+
+Mutant 7 inverts bit 2 of ``arrival_row`` in the row test of entry 0 inside the lookup that
+gives ``entry_now``, so that test matches row 4 in place of row 0. Row 0 with column 0 then
+finds no entry and takes the default, which is entry 0 too, and row 4 with column 0 takes the
+mirrored branch, which never reads that test. ``entry_now`` is therefore unchanged for every
+input, and the proofs pair every register.
+
+Mutant 109 leaves ``running`` set from the first edge after a reset or flush, where the
+original sets it at start and clears it at done. ``running`` is read only where it qualifies
+``numerator_valid`` and ``quotient_valid``, and the mutant's copy is set whenever the
+original's is. If neither valid is ever high while the original's ``running`` is clear, the two
+designs hold the same state and outputs in every cycle. The checker found no relation for the
+one register that differs within its 600 s budget, in either direction. We proved that
+invariant instead with SBY and ABC's pdr, on ec_ident with all its inputs free, so the lanes'
+results and the capture RAMs' data may take any value in any cycle: after a reset in the first
+cycle, ``numerator_valid`` or ``quotient_valid`` implies ``running`` in every cycle
+(checks/mutants/solver_running.sv). ``make mutant-invariant-bad`` runs it on a copy whose
+window tags its bank reads as numerators, which fails at step 9. The step from the invariant to
+equality is the argument above, and it was not checked by a tool.
+
+Mutant 9 makes every MAC of lane 0 return a result. By our reading it is equal at the top's
+ports. An extra result follows a MAC without emit, whose tag is none, so the bank mux drops it,
+and a MAC and a READ both take four cycles, so it never lands on another result. The copy of
+the result that the bank mux keeps then differs until the next real result, and it reaches the
+operand bus through the solver's slot 2, which only lane 1 reads, and only for the quotient
+that follows a numerator, when the copy holds that numerator. The lane's clock gate also stays
+open for up to two more edges, in which registers without an enable load values that no later
+command reads, among them the bank's address and data with the bank deselected. The checker,
+with the lanes flattened and the banks compared at their pins, found no relation between the
+registers and no run in which the designs part at a port. Against the original's netlist, the
+mutant's RTL had paired registers come apart with no port showing it, which is the lane's own
+state above. A proof would need the invariants of this paragraph, each proved as for 109, and
+none was written, so 9 stays a survivor. The lane's own bench catches it.

@@ -47,3 +47,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the lane's flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# BENCHES
+# A WRITE against READ and STORE at every distance, checked at the lane's ports
+[[extra_bench]]
+top = "ec_lane_write_tb"
+files = ["tests/lane/ec_lane_write_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=distance", "+test=traffic +seed=1", "+test=traffic +seed=2"]

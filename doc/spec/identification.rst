@@ -115,6 +115,30 @@ The operations are:
 
 Every result leaves the lane exactly 4 edges after the edge that put its command into the lane port column's register, whether it comes from READ, from WRITE or from a MAC with emit. A WRITE reads the accumulator as left by the command before it. The lane gates its own clock (``u_clock_gate``, ec_clock_gate with scan_en on the test enable) whenever no command is in flight. The sequencer never gives one lane two results for the same edge and never lets a READ or STORE reach the bank in the cycle that a WRITE does.
 
+The bank is reached at the edges below, counted from the edge that samples the command at the lane's command port (edge 0, one edge after the lane port column's register takes it). The bank's select, write enable, address and data are registered, so they are at the macro pins from the edge given until the next one, at which the macro acts on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - bank pins driven from
+     - bank acts at
+     - result and result_valid from
+   * - WRITE
+     - edge 3
+     - edge 4, writes the word
+     - edge 3, the word written
+   * - READ
+     - edge 0
+     - edge 1, reads
+     - edge 3
+   * - STORE
+     - edge 0
+     - edge 1, writes
+     - no result
+
+A READ sampled 1 or 2 edges after a WRITE returns the old word, and one sampled 4 or more edges after it returns the new word. A READ or STORE sampled exactly 3 edges after a WRITE meets it at the bank, at the WRITE's edge 4. The WRITE's word is written and the READ or STORE is dropped, so that READ gives no result. A STORE to the same address sampled 1 or 2 edges after a WRITE is overwritten by it. A MAC never reads the bank, and a WRITE leaves the accumulator as it is.
+
 The lane arithmetic is exact up to two roundings, both half-up:
 
 .. list-table::
