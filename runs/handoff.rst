@@ -370,3 +370,7 @@ with its long port net. ``make handoff-bad`` still fails each broken copy for it
 
 Note that a view cannot carry a resistive port net, so the check stays sensitive to any repair
 that lengthens a port net again. The port nets are closed to the repairs for that reason.
+
+The release run of 1.2 (commit 2c76523, clean checkout and empty build folder) repeated these
+figures exactly, with ``views check: PASS`` and a clean working tree in its manifest, and
+``make handoff-bad`` failed all three broken copies as above.
