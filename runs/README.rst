@@ -170,6 +170,14 @@ its outline at the top.
      - 11, cleared by the router
      - 0
      - 2,217,462
+   * - release 1.2 run (`top r13 <top_r13.rst>`_), commit 2c76523 from an empty build folder
+     - GDS, SIGNOFF PASS at both levels (release bars), own checks and hand-off views check passed
+     - 0 (+0.376)
+     - 0
+     - +0.214 (shift), +0.221 (func_a)
+     - as r13
+     - 0
+     - 2,217,462
    * - `repeat builds A and B <repeat.rst>`_, two empty builds of one commit
      - GDS and views
      - equal to r7

@@ -119,5 +119,7 @@ corner and 0.09 ns at the slow one with the tree built anew. The worst func_a se
 slow corner is in the identification's sequencer, and no converter input comes within 2.8 ns of
 it.
 
-Not covered here: the whole sign-off under the release bars and the own checks of the release
-run (see the README's section on release 1.2).
+The release run of 1.2 (commit 2c76523) rebuilt r13 and lane r3 from a clean checkout and an
+empty build folder and repeated every figure above exactly, with both levels SIGNOFF PASS under
+the release bars, the own checks and the strict antenna deck passing, and the hand-off's views
+check passing (README, Release 1.2).
