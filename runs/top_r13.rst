@@ -111,6 +111,199 @@ r13 on lane r3:
      - 0, 0
      - 0, 0
 
+Worst paths of every mode and corner, sign-off of the release run (top r13 and lane r3; the
+register names drop the synthesis suffixes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - check
+     - slack (ns)
+     - path
+   * - top
+     - func_a
+     - fast
+     - hold
+     - +0.221
+     - u_ident/u_capture/rx_wdata[25]/Q to u_ident/u_cap_rx/u_mem/A_DIN[25]
+   * - top
+     - func_a
+     - fast
+     - setup
+     - +4.378
+     - u_clk_mux/u_feedback_a/q/Q to u_clk_mux/enable_a/D
+   * - top
+     - func_a
+     - slow
+     - hold
+     - +0.351
+     - cv_rx_i[8] to u_live/smp_rx_i[8]/D
+   * - top
+     - func_a
+     - slow
+     - setup
+     - +0.376
+     - u_ident/u_sequencer/state[0]/Q to u_ident/u_sequencer/offset[3]/D
+   * - top
+     - func_a
+     - typ
+     - hold
+     - +0.300
+     - cv_ref_i[0] to u_live/smp_ref_i[0]/D
+   * - top
+     - func_a
+     - typ
+     - setup
+     - +3.909
+     - u_ident/u_sequencer/state[0]/Q to u_ident/u_sequencer/offset[3]/D
+   * - top
+     - func_b
+     - fast
+     - hold
+     - +0.221
+     - u_ident/u_capture/rx_wdata[25]/Q to u_ident/u_cap_rx/u_mem/A_DIN[25]
+   * - top
+     - func_b
+     - fast
+     - setup
+     - +4.378
+     - u_clk_mux/u_feedback_a/q/Q to u_clk_mux/enable_a/D
+   * - top
+     - func_b
+     - slow
+     - hold
+     - +0.372
+     - cv_rx_i[8] to u_live/smp_rx_i[8]/D
+   * - top
+     - func_b
+     - slow
+     - setup
+     - +3.534
+     - u_ident/u_sequencer/state[0]/Q to u_ident/u_sequencer/offset[3]/D
+   * - top
+     - func_b
+     - typ
+     - hold
+     - +0.314
+     - cv_ref_i[0] to u_live/smp_ref_i[0]/D
+   * - top
+     - func_b
+     - typ
+     - setup
+     - +4.272
+     - u_clk_mux/u_feedback_a/q/Q to u_clk_mux/enable_a/D
+   * - top
+     - shift
+     - fast
+     - hold
+     - +0.214
+     - u_ident/u_port/lane_operand_bus[81]/Q to u_ident/u_port/lane_operand_bus[88]/SCD
+   * - top
+     - shift
+     - fast
+     - setup
+     - +4.378
+     - u_clk_mux/u_feedback_a/q/Q to u_clk_mux/enable_a/D
+   * - top
+     - shift
+     - slow
+     - hold
+     - +0.372
+     - cv_rx_i[8] to u_live/smp_rx_i[8]/D
+   * - top
+     - shift
+     - slow
+     - setup
+     - +4.067
+     - u_clk_mux/u_feedback_a/q/Q to u_clk_mux/enable_a/D
+   * - top
+     - shift
+     - typ
+     - hold
+     - +0.297
+     - cv_ref_i[0] to u_live/smp_ref_i[0]/D
+   * - top
+     - shift
+     - typ
+     - setup
+     - +4.272
+     - u_clk_mux/u_feedback_a/q/Q to u_clk_mux/enable_a/D
+   * - lane
+     - func
+     - fast
+     - hold
+     - +0.074
+     - bank_wdata[24]/Q to u_bank/u_mem/A_DIN[24]
+   * - lane
+     - func
+     - fast
+     - setup
+     - +2.447
+     - command[5] to b0_im[17]/D
+   * - lane
+     - func
+     - slow
+     - hold
+     - +0.197
+     - bank_wdata[59]/Q to u_bank/u_mem/A_DIN[59]
+   * - lane
+     - func
+     - slow
+     - setup
+     - +0.472
+     - b0_re[1]/Q to p_re[29]/D
+   * - lane
+     - func
+     - typ
+     - hold
+     - +0.117
+     - bank_wdata[24]/Q to u_bank/u_mem/A_DIN[24]
+   * - lane
+     - func
+     - typ
+     - setup
+     - +1.822
+     - command[5] to b0_im[17]/D
+   * - lane
+     - shift
+     - fast
+     - hold
+     - +0.074
+     - bank_wdata[24]/Q to u_bank/u_mem/A_DIN[24]
+   * - lane
+     - shift
+     - fast
+     - setup
+     - +17.268
+     - scan_en to p_im[30]/SCE
+   * - lane
+     - shift
+     - slow
+     - hold
+     - +0.197
+     - bank_wdata[59]/Q to u_bank/u_mem/A_DIN[59]
+   * - lane
+     - shift
+     - slow
+     - setup
+     - +15.414
+     - scan_en to p_im[30]/SCE
+   * - lane
+     - shift
+     - typ
+     - hold
+     - +0.117
+     - bank_wdata[24]/Q to u_bank/u_mem/A_DIN[24]
+   * - lane
+     - shift
+     - typ
+     - setup
+     - +16.578
+     - scan_en to p_im[30]/SCE
+
 The hold figures at the slow and typical corners fell because the converter inputs now carry
 only what their need and whole cells explain, and they are the top's worst hold at those
 corners; at the fast corner, where hold binds, the worst paths are a capture RAM's data input
