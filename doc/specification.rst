@@ -195,7 +195,7 @@ The static IR-drop limit of 3% per rail is shared out as 2% at the top and 1% in
 - Metal1 rail: 0.307 ohm/um, carrying one row's current, 0.078 uA/um. Between two straps of its net 75.6 um apart it drops 0.017 mV at the middle. West of the first straps it runs 74 um (VDD) and 112 um (VSS) to the core's edge and drops up to 0.15 mV there.
 - TopMetal1 strap: 9.5 mohm/um, carrying a 75.6 um band, 1.56 uA/um. With a feed every 151.2 um it drops 0.043 mV midway, and each feed point supplies 0.24 mA.
 
-The wires thus drop about 0.2 mV against the top's 24 mV share. Sign-off measures 1.47 mV on VDD and 2.99 mV on VSS at the top (0.249%, top r9, at 71.8 mW), and 0.69 mV in the lane (0.058%, lane r3), with the worst points at the top's west edge among the converter pins. Release 1.0 read 1.27 and 1.79 mV (top r7) and 0.57 mV (lane r2). We put the rest down to the via stacks from Metal1 to TopMetal1 and to the density of the converter port cells, since sign-off does not split the figure. The share therefore does not bind the pitch or the width. The pitch is 20 rows, the lanes' pins lie on it, and the chip's TopMetal2 pitch is twice it. The width of 2.2 um is above the layer's 1.64 um minimum.
+The wires thus drop about 0.2 mV against the top's 24 mV share. Sign-off measures 1.33 mV on VDD and 1.94 mV on VSS at the top (0.161%, top r13, at 70.5 mW), and 0.69 mV in the lane (0.058%, lane r3), with the worst points at the top's west edge among the converter pins. Release 1.1 read 1.47 and 2.99 mV (top r9) and release 1.0 1.27 and 1.79 mV (top r7) and 0.57 mV (lane r2). We put the rest down to the via stacks from Metal1 to TopMetal1 and to the density of the converter port cells, since sign-off does not split the figure. The share therefore does not bind the pitch or the width. The pitch is 20 rows, the lanes' pins lie on it, and the chip's TopMetal2 pitch is twice it. The width of 2.2 um is above the layer's 1.64 um minimum.
 
 Clock tree
 ----------
@@ -224,12 +224,12 @@ Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 holds on
      - 0.75 to 0.99
    * - insertion, every register and macro clock pin of both levels
      - 2.7
-     - 2.093 to 2.351 (1.0: 2.275 to 2.491)
+     - 2.163 to 2.449 (1.1: 2.093 to 2.351; 1.0: 2.275 to 2.491)
    * - skew over the same pins
      - 0.6
-     - 0.258 (1.0: 0.216)
+     - 0.286 (1.1: 0.258; 1.0: 0.216)
 
-The mux figures are the early and late arrivals at the test mux output, and the mean arrival is sign-off's, both from top r7. The lane tree is lane r2's. Insertion and skew are the flat clock check's over 5,504 pins of top r9 with lane r3 (5,895 pins of top r7 with lane r2 in release 1.0), at the late derate; the segment figures above them are 1.0's. The top tree runs about 0.2 ns over its share and the lane tree 0.29 ns over its own, and the mux's spare and the lanes' early clock pins take both up. From clk_b the flat figures of top r9 are 2.076 to 2.334 ns with the same skew. At the fast corner insertion is at most 1.068 ns and skew 0.153 ns.
+The mux figures are the early and late arrivals at the test mux output, and the mean arrival is sign-off's, both from top r7. The lane tree is lane r2's. Insertion and skew are the flat clock check's over 5,504 pins of top r13 with lane r3 (release 1.2; top r9 in 1.1, 5,895 pins of top r7 in 1.0), at the late derate; the segment figures above them are 1.0's. The top tree runs about 0.2 ns over its share and the lane tree 0.29 ns over its own, and the mux's spare and the lanes' early clock pins take both up. From clk_b the flat figures of top r13 are 2.142 to 2.428 ns with the same skew. At the fast corner insertion is at most 1.112 ns and skew 0.164 ns.
 
 The core tree has 674 buffers and inverters in 11 levels from the test mux to the leaves, and the APB tree 25. The lane's tree has 160 buffers in up to 10 levels, with a skew of 0.052 ns inside the lane. The 84 registers at the converter ports lie within 0.033 ns of their mean arrival (sign-off port skew, top r7).
 
