@@ -20,7 +20,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-layout cases lane-cases model-check bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases lane-cases model-check model-check-bad bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
@@ -36,6 +36,15 @@ lane-cases:
 # write exactly the committed vectors.
 model-check:
 	$(PYTHON) model/check_default.py
+
+# The same check must fail on a copy of the vectors with one word changed.
+model-check-bad:
+	rm -rf $(CI_OUT)/bad_cases
+	mkdir -p $(CI_OUT)/bad_cases
+	cp tests/cases/*.hex $(CI_OUT)/bad_cases/
+	sed -i '2s/^0/1/' $(CI_OUT)/bad_cases/lane_mac.hex
+	! $(PYTHON) model/check_default.py --cases $(CI_OUT)/bad_cases > $(CI_OUT)/model_bad.log 2>&1
+	grep 'lane_mac.hex' $(CI_OUT)/model_bad.log
 
 # FUNCTION
 bench-top:
@@ -85,7 +94,7 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check
+ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check model-check-bad
 
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
