@@ -137,3 +137,8 @@ registers and no run in which the designs part at a port. Against the original's
 mutant's RTL had paired registers come apart with no port showing it, which is the lane's own
 state above. A proof would need the invariants of this paragraph, each proved as for 109, and
 none was written, so 9 stays a survivor. The lane's own bench catches it.
+
+Two longer runs of ``make mutant-proof-9`` with a budget of 2,700 s a proof also ended with no
+answer, after 1,128 s (the mutant's RTL against the original's netlist) and 1,194 s (the other
+way), and so did a run of the first direction that let the RTL's unset registers take their
+values after the reset, after 18 minutes. None of these is a pass.
