@@ -499,6 +499,20 @@ def operand_widths(bit_counts, trials, jobs):
               flush=True)
 
 
+ECHO_NAMES = {"kernel": "four-term kernel", "sinc": "windowed-sinc delay"}
+
+
+def accuracy_table(rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    cells = [["echo", "reference level", "w0", "w1", "w2", "w3"]]
+    for channel, level, worst in rows:
+        cells.append([ECHO_NAMES[channel], f"{level:g} dBFS"] + [f"{v:.1f}" for v in worst])
+    for row in cells:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("command", choices=["accuracy", "cycles", "widths"])
@@ -508,6 +522,7 @@ def main(argv=None):
     parser.add_argument("--bits", type=int, nargs="+", default=[18, 17, 16, 15],
                         help="widths: operand widths to round to")
     parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--rst", action="store_true", help="accuracy: print the table in reStructuredText")
     args = parser.parse_args(argv)
     if args.command == "cycles":
         print(f"ident_cycles {cycles(args.lanes, args.sweeps)}")
@@ -515,11 +530,16 @@ def main(argv=None):
     if args.command == "widths":
         operand_widths(args.bits, args.trials, args.jobs)
         return 0
+    rows = []
     for channel in ("kernel", "sinc"):
         for level in (-9.0, -12.0, -15.0, -18.0):
             worst = accuracy(level, args.trials, channel)
-            print(f"{channel:6s} {level:6.1f} dBFS  worst |error| per tap (LSB): "
-                  + " ".join(f"{v:5.1f}" for v in worst))
+            rows.append((channel, level, worst))
+            if not args.rst:
+                print(f"{channel:6s} {level:6.1f} dBFS  worst |error| per tap (LSB): "
+                      + " ".join(f"{v:5.1f}" for v in worst))
+    if args.rst:
+        print(accuracy_table(rows))
     return 0
 
 
