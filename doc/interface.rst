@@ -598,3 +598,53 @@ writes the word at edge 4. A READ sampled 4 or more edges after the WRITE return
 and one sampled 1 or 2 edges after returns the old one. A READ or STORE sampled exactly 3 edges
 after meets the WRITE at the bank and is dropped, which the sequencer never lets happen. The
 lane's own bench checks these distances at its ports (tests/lane, ``test=distance``).
+
+Revision 2
+----------
+
+Revision 2 adds one interrupt, OUT_CLIP, and is made as a metal-only change of the base layout
+(specification, "Revision 2"). Every other port and register behaves exactly as in revision 1,
+and the received and reference latencies stay 2 and 13 clk_core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - field
+     - reset
+     - meaning
+   * - 0x000
+     - ID
+     - [15:8]
+     - VERSION
+     - 2
+     - revision 2
+   * - 0x00C
+     - IRQ_STATUS
+     - [3]
+     - OUT_CLIP
+     - 0
+     - a valid output sample was at full scale in I or Q (RW1C)
+   * - 0x010
+     - IRQ_ENABLE
+     - [3:0]
+     - same bits as IRQ_STATUS
+     - 0
+     - irq = OR of (IRQ_STATUS AND IRQ_ENABLE) over the four bits
+
+The event is defined on the output pins. A sample counts when cv_out_valid is high in its cycle
+and cv_out_i or cv_out_q equals +8191 (0x1FFF) or -8192 (0x2000). Samples with cv_out_valid low
+never count. The core raises the event one clk_core cycle after such a sample is at the pins, and
+from there it follows the rules of the other events: IRQ_STATUS[3] is set two to four pclk
+cycles later, irq follows one pclk cycle after that when IRQ_ENABLE[3] is set, events closer
+than 16 clk_core cycles may merge into one, an event in the same cycle as the write-one-to-clear
+of the bit sets it again, and events are taken only once STATUS.CORE_RESET has been clear for two
+pclk cycles.
+
+A mode change does not stop the detection. The estimate is then forced to zero, so the output is
+4 times the received sample, and a received sample of -2048 sets the bit. rst_n clears the
+event's state in the core together with the rest of the core, and an event that was on its way
+when the core entered reset is lost. presetn alone leaves IRQ_STATUS and IRQ_ENABLE as they were,
+as for the other bits.
