@@ -22,7 +22,8 @@ RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(FLOW_ROOT
 LANE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func.sdc
 TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a.sdc
 COMMON := $(FLOW_ROOT)/flow/common
-FLOW_SCRIPTS := $(addprefix $(COMMON)/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl scan_stitch.tcl outline.py)
+FLOW_SCRIPTS := $(addprefix $(COMMON)/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl scan_stitch.tcl \
+  global_place_done.tcl spares.tcl outline.py)
 ROUTE_SCRIPTS := $(addprefix $(COMMON)/,platform.mk post_cts.tcl global_route.tcl fill.tcl)
 REPORT_SCRIPTS := $(addprefix $(COMMON)/,report_place.tcl congestion_png.py picture.tcl)
 

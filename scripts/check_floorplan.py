@@ -34,7 +34,7 @@ CENTRING_PCT = 10.0                # converter pin group centre against the live
 # Register names of every synchronizer's first stage, and of the clock mux's own registers, which
 # stay off the chains. Each pattern must match a register, so that a rename can't empty the check.
 SYNC_FIRST_STAGES = {"sentosa_ec": [r"(^|/)stage1(\[\d+\])?\$", r"(^|/)u_\w*reset\w*/stage\[0\]\$"], "ec_lane": []}
-OFF_CHAIN = {"sentosa_ec": ["u_clk_mux/*"], "ec_lane": []}
+OFF_CHAIN = {"sentosa_ec": ["u_clk_mux/*", "spare_*"], "ec_lane": ["spare_*"]}
 
 # Side that each macro's pins must face, by instance. The delay line faces the window registers:
 # south when it lies across the strip's east boundary, west when it stands upright in the strip.
@@ -390,6 +390,18 @@ class Level:
                 area += (master if scanned else plain).width * master.height
         return area
 
+    def spare_area(self):
+        """The spare cells' share of logic_area, a block's spares counted in each copy."""
+        area = 0.0
+        for name, entry in self.layout.components.items():
+            master = self.master(name)
+            if self.lane and entry["master"] == self.lane.layout.design:
+                area += self.lane.spare_area()
+            elif name.startswith("spare_") and self.counted(name):
+                plain = self.masters.get(SCAN_TWINS.get(master.name, ""), master)
+                area += plain.width * master.height
+        return area
+
     def abstract(self):
         """This level as a block seen from above: its outline and pins."""
         master = Master(self.layout.design)
@@ -514,9 +526,11 @@ def check_utilization(level, report):
     used = 100.0 * level.logic_area() / area
     scanned = 100.0 * level.logic_area(scanned=True) / area
     lanes = sum(entry["master"] == level.lane.layout.design for entry in level.layout.components.values()) if level.lane else 0
-    words = f"{used:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core as synthesized, {scanned:.1f}% with scan flops"
+    words = f"{used:.2f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core as synthesized, {scanned:.2f}% with scan flops"
     if lanes:
         words += f", {lanes} lanes counted by their cells and bank"
+    spares = level.spare_area()
+    words += f", spares {spares:.0f} um2 ({100.0 * spares / area:.2f} points)"
     report.item("utilization", abs(used - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                 f"{words} (target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g})")
 
@@ -689,7 +703,7 @@ def check_scan(level, report):
     chained = {name for chain in chains for name in chain["registers"]}
     left = [name for name in registers - chained if not matches(OFF_CHAIN[level.name], name)]
     kept = len(registers) - len(chained)
-    report.item("scan/coverage", not left, f"{len(chained)} of {len(registers)} registers on chains" + (f", {kept} kept off in the clock mux" if kept else "")
+    report.item("scan/coverage", not left, f"{len(chained)} of {len(registers)} registers on chains" + (f", {kept} kept off in the clock mux and the spares" if kept else "")
                 if not left else f"{len(left)} registers on no chain: {some(left)}")
 
 

@@ -20,13 +20,22 @@ export PDN_STRAP_WIDTH = 2.2
 export PDN_STRAP_PITCH = 75.6
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export SCAN_COLUMN_WIDTH = 100
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_REPORT_METRICS = 1
+
+# SPARE CELLS
+# One cluster: the scan flop that every register behind the trees uses, two-input gates, an
+# inverter pair, a multiplexer, an exclusive-or, an AND-OR and an OR-AND inverter, a buffer and
+# a hold delay cell. A level sets the pitch. Sites within the keep-out of a macro's edge are
+# refused. The specification's section on spare cells derives the mix and the pitches.
+export SPARE_CELLS = sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_inv_1 2 sg13g2_mux2_1 1 \
+  sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1
+export SPARE_MACRO_KEEPOUT = 16
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters keep to 8 sinks. A level

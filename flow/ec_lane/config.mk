@@ -23,6 +23,8 @@ export PDN_LANE_OFFSET = 18.9
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Two spare clusters, side by side under the bank, since a lane's ECO changes all three copies.
+export SPARE_PITCH = 400
 
 # CLOCK TREE
 # Tree buffers at most 100 um apart (the router takes 151 um, its least). Without the bound the

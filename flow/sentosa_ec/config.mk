@@ -46,6 +46,8 @@ export SCAN_EXCLUDE = u_clk_mux/*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Spare clusters every 180 um, 31 of them clear of the macros.
+export SPARE_PITCH = 180
 # Every signal port's buffer at its pin, with the port net closed to the repairs.
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/port_cells.tcl
 
