@@ -270,6 +270,50 @@ What the path has without padding differs by bus. A received input passes only i
 
 The padding and slack are top r13's, from ``make port-padding`` on sign-off's extraction, and the need is figured for func_a. The padding runs up to 0.9 ns over the need with its margin at the slow corner. Two things explain it: the repair runs on the placement estimate, where the tree reaches these registers about 0.2 ns later at the fast corner than on extracted wires (0.54 ns at the slow corner), and it pads in whole cells of about 0.65 ns at the slow corner. cv_ref_valid drives the enables of the 24 reference sample registers, and its padding sits behind the enable gates, where each register's cells serve its data input and the valid alike.
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused cells, so that a functional change found after the base layers are made can be built in metal alone. The flow adds them after global placement and scan stitching (flow/common/spares.tcl) and the detailed placement that follows makes them legal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in one cluster
+     - count
+     - area (um2)
+   * - sg13g2_sdfrbpq_1, the flop of every register behind the trees
+     - 2
+     - 127.0
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 6 each
+     - 87.1
+   * - sg13g2_inv_1
+     - 2
+     - 10.9
+   * - sg13g2_mux2_1, sg13g2_xor2_1
+     - 1 each
+     - 32.7
+   * - sg13g2_a21oi_1 (AOI), sg13g2_o21ai_1 (OAI)
+     - 1 each
+     - 18.1
+   * - sg13g2_buf_2, sg13g2_dlygate4sd3_1 (hold)
+     - 1 each
+     - 25.4
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 1 each
+     - 14.5
+   * - the cluster
+     - 24
+     - 315.7
+
+The clock mux's own sg13g2_dfrbpq_1 registers run ahead of the trees, so the mix has no plain flop. The two-input gates come six of each, because a full-scale or address comparison is a tree of them, and an inverter can also be a NOR2 whose second input stays on the low tie.
+
+Pitch. A spare gate drives about 4.3 ns/pF at the slow corner (sg13g2_nand2_1, 0.1 ns input slew), and routed signal wire on Metal2 and Metal3 is about 0.21 fF/um. A cluster every 180 um leaves every point of the standard-cell area within 180 um of wire of one, and a spare that drives that much wire with two inputs adds about 0.2 ns to its stage over a short net. A change of eight such stages then spends under 4 ns of the 9.77 ns core period, and a change that reaches two clusters away still closes. The top has 31 clusters on that pitch over the core, where their sites clear the macros' keep-outs by 16 um, and the lane 2 on a 400 um pitch under its bank, because a lane change must be made in all three copies and the lane is 323 um tall below the bank.
+
+Cost. The floorplan check counts the spares (flops as their plain twins, as for all scan flops): 10,607 um2 over all levels with the lanes' 573 um2 counted three times, 0.37 points of the top's starting utilization, which is 53.82% against 53.45% without them and the check's 52 +- 2. The outline stays 1.1's.
+
+Ties and clocks. Each cluster has one low and one high tie cell. Every gate input and the flops' D, SCD and SCE are on the low tie, and the flops' RESET_B on the high tie, so no input floats and the flops never shift or reset. A spare flop's clock pin is on the clock net that the registers within one pitch of its cluster use, before the tree is built, so the tree builder takes it as a sink: where the core clock and pclk registers meet, the cluster's two flops take one each. A later change then touches no clock buffer, and the tree's fanout limit, insertion and skew hold as signed off. Gates, ties and tie nets are dont_touch. The flops are not, because a dont_touch sink stops the tree builder, and the base run's record shows that no repair changed them. No spare is on a scan chain.
+
 Test
 ----
 
