@@ -44,7 +44,16 @@ foreach sdc $::env(SYNTH_SDC) {
 }
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT)
+# A change made on a finished layout builds its operators and registers as the base's synthesis
+# did (SYNTH_LIKE, that run's choices), so that unchanged logic keeps its structure.
+set build_args [list -effort $::env(SYNTH_EFFORT)]
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  lappend build_args -like $::env(SYNTH_LIKE)
+}
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+  lappend build_args -borders $::env(SYNTH_BORDERS)
+}
+synthesize {*}$build_args
 
 # RESULTS
 set reports $::env(SYNTH_REPORTS)
@@ -55,4 +64,6 @@ report_cell_usage -flat > $reports/synth_cells_flat.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_memories > $reports/synth_memories.txt
 write_register_record $reports/synth_registers.tsv
+report_choices > $reports/synth_choices.txt
+report_borders > $reports/synth_borders.txt
 write_netlist $::env(SYNTH_OUT)

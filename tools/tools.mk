@@ -14,12 +14,14 @@ SYNTH_EFFORT  ?= medium
 SYNTH_DONT_USE ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 SYNTH_SDC_DIR ?= /opt/signoff
 SYNTH_KEEP ?=
+SYNTH_LIKE ?=
+SYNTH_BORDERS ?=
 
 define synthesize
 mkdir -p $(dir $(8)) $(9)
 SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_PARAMS='$(3)' SYNTH_BLACKBOXES='$(4)' \
 SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_SDC='$(7)' SYNTH_OUT='$(8)' SYNTH_REPORTS='$(9)' \
-SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_KEEP='$(SYNTH_KEEP)' SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_KEEP='$(SYNTH_KEEP)' SYNTH_LIKE='$(SYNTH_LIKE)' SYNTH_BORDERS='$(SYNTH_BORDERS)' SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
 $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(9)/synth.log 2>&1 || { tail -20 $(9)/synth.log; exit 1; }
 grep -E '^(cells|registers|area|worst slack)' $(9)/synth_results.txt
 endef
