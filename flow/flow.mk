@@ -226,8 +226,13 @@ TOP_SYNTH_LEFS = $(STD_LEFS) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/
   $(wildcard $(LANE_VIEWS)/ec_lane.lef)
 TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_VIEWS)/ec_lane.lef
 
+# The live path and the identification engine are each built apart, with their ports as
+# borders. A later change elsewhere in the top then leaves their netlists as they are, when its
+# synthesis is given this run's choices and borders, so that its equivalence with the layout
+# can be proved register by register.
+TOP_SYNTH_KEEP = -ports ec_live ec_ident
 TOP_SYNTH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-synth,$(RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
-  $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(TOP_SDC) lanes=$(LANES))
+  $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(TOP_SDC) lanes=$(LANES) top_keep=$(TOP_SYNTH_KEEP))
 TOP_PLACE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-place,$(TOP_OWN) $(TOP_OUTLINE) $(FLOW_SCRIPTS) $(TOP_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
 TOP_CHECK_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-checks,$(COMMON)/checks.tcl $(TOP_SDC_FILES),sdc=$(TOP_SDC))
@@ -244,6 +249,7 @@ check-top: $(TOP_WORK)/checks.ok
 report-top: $(TOP_WORK)/place_reports/3_3_place_gp/layout.png
 legalize-top: $(TOP_WORK)/place_reports/3_place/layout.png
 
+$(TOP_RESULTS)/1_2_yosys.v: SYNTH_KEEP = $(TOP_SYNTH_KEEP)
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_STAMP) $(LANE_VIEWS)/ec_lane_slow.lib
 	$(call synthesize,sentosa_ec,$(RTL_FILES),LANES=$(LANES),ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
 	  $(TOP_SDC),$@,$(TOP_WORK)/synth)
