@@ -3,6 +3,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include $(ROOT)/flow/flow.mk
+-include $(ROOT)/eco/rev2/flow.mk
 -include $(ROOT)/tools/equiv.mk
 -include $(ROOT)/tools/xcheck.mk
 -include $(ROOT)/tools/lane_write.mk

@@ -11,6 +11,31 @@ synth = "build/rev2/synth/sentosa_ec.v"
 def = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/rev2/6_final.def"
 gds = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/rev2/6_final.gds"
 
+# FROZEN BASE
+# Revision 2 is a metal-only change of the base's routed top: the cells, their places, the clock
+# tree with its sinks, the pins and the outline stay as the base left them.
+[frozen]
+start = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/base/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "revision 2 is built from the base's spare cells and rewired in Metal1 to Metal5 only"
+
+# No cell of the base is added, removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # MODES
 [[mode]]
 name = "func_a"
@@ -83,8 +108,15 @@ reason = "held with the acknowledge until the request falls; the APB side takes 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_event_commit/toggle$*", "u_event_track_limit/toggle$*", "u_event_ident_error/toggle$*", "u_event_out_clip/toggle$*"]
+from = ["u_event_commit/toggle$*", "u_event_track_limit/toggle$*", "u_event_ident_error/toggle$*"]
 reason = "core events as toggles, each level held 16 core cycles, into the sticky interrupt bits"
+
+# Revision 2's output clip event crosses the same way. Its toggle register is the spare flop that
+# the ECO's table (rev2_spares.txt) gives for u_event_out_clip/toggle.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_r10_c01_sdfrbpq_1_0"]
+reason = "output clip events as a toggle, each level held 16 core cycles, into IRQ_STATUS.OUT_CLIP"
 
 [[crossing]]
 scheme = "synchroniser"
