@@ -188,3 +188,47 @@ Release 1.1 narrows the live path's products to an error budget, so the changed 
      - high
      - That channel is the budget's fourth (D), held to 0.2 dB, and the kernel is widened to a 10-bit centre sample and power and a 12-bit q, where D loses 0.08 dB.
      - The budget run of the model, and testbench run ``test=workload``, whose ERLE window is set from the model (43.4 dB after the commit).
+
+Spare cells and revision 2
+--------------------------
+
+The job that adds spare cells to both levels and makes revision 2 as a metal-only ECO was reviewed by reading, in one round, against the requirements, the released design and the sign-off command's pages. A further finding (E6) came from the first ECO trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Changing rtl/ and tb/ in place makes the base's sign-off compare its netlist with revision 2's RTL and run revision 2's testbench on it, so the base could no longer be rebuilt and signed off.
+     - high
+     - Revision 2 is a set of patches in eco/rev2 that make applies to a copy, with its own configuration sentosa_ec_rev2 on a locked copy of the top's limits. rtl/ and tb/ stay as released.
+     - The release run's verdicts for ec_lane, sentosa_ec and sentosa_ec_rev2.
+   * - E2
+     - Spares at 2% of the cells take the top from 53.5% to about 54.2%, outside the floorplan check's 52 +- 2, and an outline derived again at 52% breaks the die-area goal.
+     - high
+     - Spares capped at the headroom on 1.1's outline: 10,607 um2 over all levels, 0.37 points (specification, "Spare cells").
+     - Floorplan check on the base (53.75%, top r14).
+   * - E3
+     - A spare flop hung on a full clock leaf in the ECO breaks the fanout limit of 8, and metal cannot add a buffer. A spare flop wired to an asynchronous reset where the RTL resets synchronously fails equivalence.
+     - high
+     - Spare flops are sinks of their region's tree in the base, and each new flop takes the reset type of the RTL register it carries.
+     - The ECO's electrical, frozen clock_tree and equivalence checks.
+   * - E4
+     - The new synchronizer's first stage, under a spare's name, is timed as a synchronous core-to-pclk path and fails setup by over 1 ns. The new APB paths start at ports, not flops.
+     - high
+     - Revision 2's constraints bound the first stage by the spare's name (and by its RTL name for synthesis). The APB side starts at the port buffers and takes the APB budget.
+     - The ECO's timing, exceptions and crossings checks, and the ECO stage's own stop when the names disagree.
+   * - E5
+     - The live run's saturating segments reach full scale, so a requirement that OUT_CLIP stay clear in the existing traffic would fail on correct RTL.
+     - medium
+     - The testbench checks the bit against the model's event.
+     - The patched testbench's live run on the RTL and the final netlist.
+   * - E6
+     - The first ECO trial rerouted a neighbouring net of the base that sat at 296 fF against a limit of 300 fF, to 301.5 fF, and a metal-only change cannot resize its driver. Its equivalence against a flat resynthesis of revision 2 left 167 registers of the cubic products undecided, because synthesis rebuilt 18 of 110 operators.
+     - high
+     - The base repairs nets to 90% of their capacitance limit. The top builds the live path and the identification engine as modules apart with port borders, and revision 2's synthesis takes the base's choices and borders, so the unchanged logic is built as in the base.
+     - The ECO's electrical and equivalence checks.

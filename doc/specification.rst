@@ -310,9 +310,9 @@ The clock mux's own sg13g2_dfrbpq_1 registers run ahead of the trees, so the mix
 
 Pitch. A spare gate drives about 4.3 ns/pF at the slow corner (sg13g2_nand2_1, 0.1 ns input slew), and routed signal wire on Metal2 and Metal3 is about 0.21 fF/um. A cluster every 180 um leaves every point of the standard-cell area within 180 um of wire of one, and a spare that drives that much wire with two inputs adds about 0.2 ns to its stage over a short net. A change of eight such stages then spends under 4 ns of the 9.77 ns core period, and a change that reaches two clusters away still closes. The top has 31 clusters on that pitch over the core, where their sites clear the macros' keep-outs by 16 um, and the lane 2 on a 400 um pitch under its bank, because a lane change must be made in all three copies and the lane is 323 um tall below the bank.
 
-Cost. The floorplan check counts the spares (flops as their plain twins, as for all scan flops): 10,607 um2 over all levels with the lanes' 573 um2 counted three times, 0.37 points of the top's starting utilization, which is 53.82% against 53.45% without them and the check's 52 +- 2. The outline stays 1.1's.
+Cost. The floorplan check counts the spares (flops as their plain twins, as for all scan flops): 10,607 um2 over all levels with the lanes' 573 um2 counted three times, 0.37 points of the top's starting utilization, which is 53.75% against 53.38% without them and the check's 52 +- 2 (base run, top r14 on lane r4). The outline stays 1.1's.
 
-Ties and clocks. Each cluster has one low and one high tie cell. Every gate input and the flops' D, SCD and SCE are on the low tie, and the flops' RESET_B on the high tie, so no input floats and the flops never shift or reset. A spare flop's clock pin is on the clock net that the registers within one pitch of its cluster use, before the tree is built, so the tree builder takes it as a sink: where the core clock and pclk registers meet, the cluster's two flops take one each. A later change then touches no clock buffer, and the tree's fanout limit, insertion and skew hold as signed off. Gates, ties and tie nets are dont_touch. The flops are not, because a dont_touch sink stops the tree builder, and the base run's record shows that no repair changed them. No spare is on a scan chain.
+Ties and clocks. Each cluster has one low and one high tie cell. Every gate input and the flops' D, SCD and SCE are on the low tie, and the flops' RESET_B on the high tie, so no input floats and the flops never shift or reset. A spare flop's clock pin is on the clock net that the registers within one pitch of its cluster use, before the tree is built, so the tree builder takes it as a sink: where the core clock and pclk registers meet, the cluster's two flops take one each. A later change then touches no clock buffer, and the tree's fanout limit, insertion and skew hold as signed off. Gates, ties and tie nets are dont_touch. The flops are not, because a dont_touch sink stops the tree builder, and the base run's record shows that no repair changed them. No spare is on a scan chain. In the base (top r14), 57 of the top's 62 spare flops are on the core clock's tree and 5 on pclk's, which revision 2 uses all of.
 
 Test
 ----
@@ -405,3 +405,16 @@ Budgets
      - about 150,000/L cycles
    * - clock switch
      - within 8 cycles of the slower clock, with no phase at the mux output shorter than the shorter source's
+
+Revision 2
+----------
+
+Revision 2 adds the OUT_CLIP interrupt (interface, "Revision 2") and is made as a metal-only ECO on the base layout, which carries the spare cells above. The base's RTL, testbench, constraints and flow stay as released, so that make still rebuilds the base. Revision 2 is a set of patches in eco/rev2 (RTL, model, testbench and constraints) that make applies to a copy under build/rev2/src, and the ECO is a script on the base's routed top (eco/rev2/eco.tcl) in a flow variant of its own.
+
+Logic. A core register ``out_clip`` takes the output register, so every new core path starts and ends at a flop: it is set in the cycle after a valid sample at full scale in I or Q, and feeds a fourth toggle synchronizer (``u_event_out_clip``) exactly like the other three events. In ec_apb_regs, IRQ_STATUS and IRQ_ENABLE grow to four bits and ID.VERSION reads 2. The pclk registers reset synchronously and the synchronizer's two stages have no reset, as in the RTL of the other events, and the new core registers reset asynchronously from the core's reset.
+
+Spare cells. eco/rev2/gates.py writes revision 2's logic as a table of gates in the kinds the clusters hold (eco/rev2/gates.tcl, committed with it): 57 NAND2, 50 NOR2, 34 inverters, 7 MUX2, 5 XOR2 and 12 flops, 7 on the core clock and 5 on pclk. The full-scale test is two 13-input AND trees of NAND2 and NOR2 for each of I and Q, one for all ones and one for all zeros, chosen by the sign bit in a MUX2. The APB side starts at the port buffers of paddr, psel, penable, pwrite and pwdata[3] and at the registers of the APB state machine, and it drives the D pins of irq and prdata[3], prdata[8] and prdata[9], whose old logic becomes one input of a new OR or AND. The ECO stage puts each gate on the nearest free spare of its kind (an inverter may also use a NOR2 whose second input stays on its low tie), improves the choice by moves and swaps that shorten the wire to the base cells and to its neighbours, and takes a base signal from whichever copy of it (behind buffers) has room under the fanout limit of 8. It then rewires the pins, routes the touched nets again in Metal1 to Metal5, and writes the table from each new register and gate to its spare (rev2_spares.txt in the variant's results).
+
+Constraints. The first stage of the new synchronizer is bounded like the other three stages (set_max_delay of one clk_a period, no hold check), by its RTL name for revision 2's synthesis and by the name of the spare that carries it for the layout. The ECO stage stops if the constraints do not name the spare that it chose, and the flow stops if the sign-off configuration's crossings do not name the spare that carries the toggle.
+
+Equivalence. Revision 2's RTL is synthesized for the equivalence check as the base was. The top keeps the live path and the identification engine as modules built apart with port borders, and revision 2's synthesis is given the base run's choices of operators and its borders, so that the unchanged logic, the multipliers among it, is built exactly as in the base. Without that, a flat resynthesis rebuilt 18 of 110 operators and left the next states of 167 registers of the cubic products undecided.

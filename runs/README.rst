@@ -234,6 +234,22 @@ its outline at the top.
      -
      - 0 gates over 200
      -
+   * - `lane r4 <top_r14.rst>`_, spare cells, sign-off
+     - GDS, SIGNOFF PASS
+     - 0 (+0.649)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 109,664
+   * - `top r14 <top_r14.rst>`_, base with spare cells, sign-off
+     - GDS, SIGNOFF PASS
+     - 0 (+0.520)
+     - 0
+     - +0.189 (shift)
+     - 0
+     - 0
+     - 738,914 cells, 1,487,740 macros
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -

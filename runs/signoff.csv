@@ -1,16 +1,16 @@
 name,figure,value
-ec_lane,cell_area_um2,109174
+ec_lane,cell_area_um2,109664
 ec_lane,core_area_um2,257091
 ec_lane,die_area_um2,370368
 ec_lane,excepted_endpoints,0
 ec_lane,exceptions,1
-ec_lane,hold_slack_ns,0.073734
+ec_lane,hold_slack_ns,0.082989
 ec_lane,period_ns,9.76562
-ec_lane,power_mw,6.09574
-ec_lane,setup_slack_ns,0.47163
+ec_lane,power_mw,6.31745
+ec_lane,setup_slack_ns,0.648799
 ec_lane,synth_cells,7644
 ec_lane,timed_endpoints,2997
-ec_lane,wire_length_um,347105
+ec_lane,wire_length_um,349243
 sentosa_ec,bench_cycles,51160
 sentosa_ec,bench_ident_cycles,45206
 sentosa_ec,bench_lanes,3
@@ -19,17 +19,17 @@ sentosa_ec,bench_rx_latency_cycles,2
 sentosa_ec,bench_switch_cycles,5
 sentosa_ec,bench_workload_end_ns,503901
 sentosa_ec,bench_workload_start_ns,4223
-sentosa_ec,cell_area_um2,729726
+sentosa_ec,cell_area_um2,738914
 sentosa_ec,core_area_um2,2.89448e+06
 sentosa_ec,die_area_um2,2.96694e+06
 sentosa_ec,excepted_endpoints,406
 sentosa_ec,exceptions,32
-sentosa_ec,hold_slack_ns,0.213895
+sentosa_ec,hold_slack_ns,0.189464
 sentosa_ec,ident_work,135618
 sentosa_ec,max_delays_ns,9.76562
 sentosa_ec,period_ns,9.76562
-sentosa_ec,power_mw,70.5437
-sentosa_ec,setup_slack_ns,0.376243
-sentosa_ec,synth_cells,43239
+sentosa_ec,power_mw,71.7131
+sentosa_ec,setup_slack_ns,0.520108
+sentosa_ec,synth_cells,43186
 sentosa_ec,timed_endpoints,27898
-sentosa_ec,wire_length_um,2.85064e+06
+sentosa_ec,wire_length_um,2.78106e+06
