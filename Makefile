@@ -100,15 +100,17 @@ ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorpl
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
 # SIGN-OFF
-# Every level to GDS, then the whole sign-off of the lane and of the top, one at a time, then
-# the project's own checks on the routed netlists and on sign-off's extraction. The stricter
-# antenna deck and its broken copies read only the GDS, so they run beside the top's sign-off.
-# A failure stops nothing that follows it, and fails the target at the end. The top built
-# without the lane-edge antenna cells passes the strict deck (runs/antenna.rst), so that copy is
-# run and its outcome printed, and the long wire at a lane pin is the copy that must fail.
+# Every level to GDS and revision 2's ECO on the base top, then the whole sign-off of the lane, of
+# the base top and of revision 2, one at a time, then the project's own checks on the routed
+# netlists and on sign-off's extraction, for the base and for revision 2 (whose group also runs
+# the strict antenna deck on its GDS). The base's strict antenna deck and its broken copies read
+# only the GDS, so they run beside the base top's sign-off. A failure stops nothing that follows
+# it, and fails the target at the end. The top built without the lane-edge antenna cells passes
+# the strict deck (runs/antenna.rst), so that copy is run and its outcome printed, and the long
+# wire at a lane pin is the copy that must fail.
 # The release run is make signoff SIGNOFF_FLAGS=--release, then make handoff.
 SIGNOFF_LOGS = build/signoff/logs
-signoff: gds-lane views-lane gds-top picture-top
+signoff: gds-lane views-lane gds-top picture-top rev2-sources rev2-layout rev2-synth
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/ec_lane || status=1; \
@@ -119,7 +121,10 @@ signoff: gds-lane views-lane gds-top picture-top
 	wait $$antenna || status=1; \
 	wait $$antenna_bad; \
 	grep -h '^antenna' $(SIGNOFF_LOGS)/antenna.log $(SIGNOFF_LOGS)/antenna_bad.log; \
+	$(SIGNOFF) run signoff/sentosa_ec_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sentosa_ec_rev2 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
+	$(MAKE) --no-print-directory rev2-paths rev2-spares rev2-pictures > $(SIGNOFF_LOGS)/rev2_record.log 2>&1 || status=1; \
 	exit $$status
 
 # OWN CHECKS

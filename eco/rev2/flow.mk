@@ -19,7 +19,7 @@ rev2-synth: $(REV2_SYNTH)/sentosa_ec.v
 $(REV2_SYNTH)/sentosa_ec.v: SYNTH_KEEP = $(TOP_SYNTH_KEEP)
 $(REV2_SYNTH)/sentosa_ec.v: SYNTH_LIKE = $(FLOW_BUILD)/sentosa_ec/l$(LANES)_final/synth/synth_choices.txt
 $(REV2_SYNTH)/sentosa_ec.v: SYNTH_BORDERS = $(FLOW_BUILD)/sentosa_ec/l$(LANES)_final/synth/synth_borders.txt
-$(REV2_SYNTH)/sentosa_ec.v: $(REV2_SRC)/sources.ok $(LANE_FINAL_VIEWS)/ec_lane_slow.lib $(REV2_BASE)/1_2_yosys.v
+$(REV2_SYNTH)/sentosa_ec.v: $(REV2_SRC)/sources.done $(LANE_FINAL_VIEWS)/ec_lane_slow.lib $(REV2_BASE)/1_2_yosys.v
 	$(call synthesize,sentosa_ec,$(REV2_RTL_FILES),LANES=$(LANES),ec_lane,$(STD_SLOW_LIB) $(LANE_FINAL_VIEWS)/ec_lane_slow.lib \
 	  $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib,\
 	  $(STD_LEFS) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_FINAL_VIEWS)/ec_lane.lef,\
@@ -37,7 +37,7 @@ rev2-layout:
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) LANE_VIEWS_FROM=final $@
 endif
 
-$(REV2_RESULTS)/6_1_fill.odb: $(REV2_BASE)/6_final.gds $(REV2_SRC)/sources.ok $(REV2_ECO_STAMP)
+$(REV2_RESULTS)/6_1_fill.odb: $(REV2_BASE)/6_final.gds $(REV2_SRC)/sources.done $(REV2_ECO_STAMP)
 	mkdir -p $(REV2_RESULTS)
 	$(REV2_FLOW) ECO_BASE_DB=$(REV2_BASE)/6_final.odb ECO_GATES=$(FLOW_ROOT)/eco/rev2/gates.tcl \
 	  RUN_SCRIPT=$(FLOW_ROOT)/eco/rev2/eco.tcl RUN_LOG_NAME_STEM=6_0_rev2_eco run
@@ -49,3 +49,41 @@ $(REV2_RESULTS)/6_final.gds: $(REV2_RESULTS)/6_1_fill.odb $(TOP_FINISH_STAMP)
 	$(REV2_FLOW) do-6_final.sdc do-6_report
 	$(REV2_FLOW) do-gds
 	$(PYTHON) $(COMMON)/gds_pins.py $@ || { rm -f $@; exit 1; }
+
+# The new paths' worst slack in every mode at both corners, on sign-off's extraction
+REV2_PATHS = $(FLOW_ROOT)/build/rev2/paths
+.PHONY: rev2-paths
+ifeq ($(LANE_VIEWS_FROM),final)
+rev2-paths:
+	mkdir -p $(REV2_PATHS)
+	for mode in func_a func_b shift; do \
+	  $(REV2_FLOW) PATHS_MODE=$$mode PATHS_SDC=$(REV2_SRC)/constraints/sentosa_ec_$$mode.sdc \
+	    PATHS_PARASITICS=$(FLOW_ROOT)/build/signoff/sentosa_ec_rev2/parasitics PATHS_OUT=$(REV2_PATHS)/$$mode.txt \
+	    RUN_SCRIPT=$(FLOW_ROOT)/eco/rev2/paths.tcl RUN_LOG_NAME_STEM=6_9_rev2_paths_$$mode run > $(REV2_PATHS)/$$mode.log 2>&1 \
+	    || { tail -20 $(REV2_PATHS)/$$mode.log; exit 1; }; \
+	done
+	cat $(REV2_PATHS)/func_a.txt $(REV2_PATHS)/func_b.txt $(REV2_PATHS)/shift.txt
+else
+rev2-paths:
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) LANE_VIEWS_FROM=final $@
+endif
+
+# PICTURES
+# Revision 2's routed top, and both tops with the spares marked (revision 2's used spares and new
+# wires in red).
+REV2_PICTURES = $(FLOW_ROOT)/build/rev2/pictures
+SPARE_PICTURE = QT_QPA_PLATFORM=offscreen $(PYTHON) $(FLOW_ROOT)/scripts/spare_picture.py --width 480 \
+  --lef $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_FINAL_VIEWS)/ec_lane.lef
+.PHONY: rev2-pictures
+rev2-pictures: rev2-layout
+	mkdir -p $(REV2_PICTURES)
+	QT_QPA_PLATFORM=offscreen $(PYTHON) $(COMMON)/routed_picture.py $(REV2_RESULTS)/6_final.gds $(REV2_PICTURES)/rev2_routed.png --width 480
+	$(SPARE_PICTURE) $(REV2_BASE)/6_final.def $(REV2_PICTURES)/base_spares.png
+	$(SPARE_PICTURE) $(REV2_RESULTS)/6_final.def $(REV2_PICTURES)/rev2_spares.png --used $(REV2_RESULTS)/rev2_spares.txt
+
+# The spares of each level and, for revision 2, used and left, with no spare changed from the base
+.PHONY: rev2-spares
+rev2-spares: rev2-layout
+	$(PYTHON) $(FLOW_ROOT)/scripts/spares.py $(LANE_RESULTS)/6_final.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/spares.py $(REV2_BASE)/6_final.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/spares.py $(REV2_RESULTS)/6_final.def --start $(REV2_BASE)/6_final.def
