@@ -187,6 +187,9 @@ foreach site $sites {
   lappend report "$prefix at [format %.1f [expr {double($x) / $dbu}]] [format %.1f [expr {double($y) / $dbu}]] um, clocks [lmap net $clocks {$net getName}]"
 }
 
+# The supply rules of the floorplan, applied to the new cells too.
+global_connect
+
 utl::info FLW 973 "spare cells: [llength $sites] clusters, $spare_count cells, pitch $::env(SPARE_PITCH) um"
 foreach line $report {
   puts "  $line"
