@@ -2,9 +2,11 @@ Top r14 on lane r4: the base with spare cells
 ==============================================
 
 R14 is the base layout for release 1.3: release 1.2's RTL (commit cd916d3) and outline, with
-spare cell clusters at both levels (specification, "Spare cells"). Its flow is that of commit
-b72d595, and from that commit on the base's RTL, testbench, constraints and flow scripts stay as
-they are. Both levels were built to GDS from one build folder at FLOW_CORES=8, and signed off
+spare cell clusters at both levels (specification, "Spare cells"). It was built and signed off
+from the flow of commit b72d595. Commit e878797 connects the spares to the supplies when they are
+placed, which the placement checks need, and a rebuild from it in an empty build folder gave
+byte-equal DEF and GDS at both levels, so r14 is also its layout. From commit e878797 on, the base's
+RTL, testbench, constraints and flow scripts stay as they are. Both levels were built to GDS from one build folder at FLOW_CORES=8, and signed off
 with --record (lane r4 and top r14 each SIGNOFF PASS, 29 and 30 checks, runs/signoff.csv
 renewed). Two rebuilds of the same commit gave byte-equal DEF and GDS at both levels.
 
