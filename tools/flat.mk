@@ -2,8 +2,9 @@ FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef PNR_EXE
 include $(FLAT_ROOT)/tools/tools.mk
 endif
+include $(FLAT_ROOT)/checks/variant.mk
 
-FLAT_BUILD ?= $(FLAT_ROOT)/build/flat
+FLAT_BUILD ?= $(FLAT_ROOT)/build/flat$(OWN_SUFFIX)
 FLAT_THREADS ?= 4
 FLAT_PYTHON ?= $(or $(PYTHON),python3)
 FLAT_SCRIPTS = $(FLAT_ROOT)/checks/flat
@@ -11,11 +12,12 @@ FLAT_SCRIPTS = $(FLAT_ROOT)/checks/flat
 # INPUTS
 # The routed netlists and the parasitics that sign-off extracted from them. They are read
 # where they lie and never rebuilt from here, so a missing one fails.
-FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-FLAT_TOP_PARASITICS ?= $(FLAT_ROOT)/build/signoff/sentosa_ec/parasitics
+FLAT_TOP_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
 FLAT_LANE_PARASITICS ?= $(FLAT_ROOT)/build/signoff/ec_lane/parasitics
-FLAT_SIGNOFF_REPORT ?= $(FLAT_ROOT)/build/signoff/sentosa_ec/report.json
+FLAT_SIGNOFF_REPORT ?= $(OWN_SIGNOFF)/report.json
+FLAT_CONSTRAINTS ?= $(OWN_CONSTRAINTS)
 
 FLAT_MODES ?= func_a func_b shift
 FLAT_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
@@ -40,7 +42,7 @@ FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(1)/$(2)_$(3).rpt \
 FLAT_LIBS='$(call flat_libs,$(3))' FLAT_LEFS='$(FLAT_LEFS)' \
 FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(4) \
 FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(3).spef FLAT_LANE_SPEF=$(5)/$(3).spef \
-FLAT_SDC=$(FLAT_ROOT)/constraints/sentosa_ec_$(2).sdc \
+FLAT_SDC=$(FLAT_CONSTRAINTS)/sentosa_ec_$(2).sdc \
 $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(FLAT_SCRIPTS)/$(or $(6),flat.tcl) > $(1)/$(2)_$(3).log 2>&1 \
   || { tail -20 $(1)/$(2)_$(3).log; echo "flat: the session for $(2) at $(3) failed, see $(1)/$(2)_$(3).log"; exit 1; };
 endef

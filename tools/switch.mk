@@ -1,5 +1,6 @@
 SWITCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SWITCH_BUILD ?= $(SWITCH_ROOT)/build/switch
+include $(SWITCH_ROOT)/checks/variant.mk
+SWITCH_BUILD ?= $(SWITCH_ROOT)/build/switch$(OWN_SUFFIX)
 SWITCH_CHECKS = $(SWITCH_ROOT)/checks/switch
 SWITCH_SIM ?= $(or $(SIM_EXE),poppy)
 SWITCH_PNR ?= $(or $(PNR_EXE),/usr/local/bin/laypnr)
@@ -15,9 +16,9 @@ SWITCH_PLATFORM_LIB ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/li
 
 # ROUTED INPUTS
 # Read where the flow and sign-off left them, never rebuilt from here.
-SWITCH_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+SWITCH_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
 SWITCH_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-SWITCH_TOP_PARASITICS ?= $(SWITCH_ROOT)/build/signoff/sentosa_ec/parasitics
+SWITCH_TOP_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
 SWITCH_LANE_PARASITICS ?= $(SWITCH_ROOT)/build/signoff/ec_lane/parasitics
 SWITCH_LANE_INSTANCES = $(wordlist 1,$(SWITCH_LANES),u_lane0 u_lane1 u_lane2 u_lane3)
 
