@@ -154,3 +154,28 @@ $(addprefix own-checks-,$(OWN_CHECK_GROUPS)): own-checks-%:
 xcheck-final:
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v \
 	  XCHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v XCHECK_BUILD=$(ROOT)/build/xcheck/final
+
+# Revision 2's ECO of the routed top, on its own constraints, extraction and build folders. The
+# strict antenna deck is a fourth group here, because make signoff runs it on the base alone.
+# The lane is the base's.
+OWN_REV2_GROUPS = scan flat switch antenna
+own_checks_rev2_scan = $(own_checks_scan)
+own_checks_rev2_flat = flat-check flat-check-bad xcheck-layout xcheck-registers-bad xcheck-bad port-padding
+own_checks_rev2_switch = $(own_checks_switch)
+own_checks_rev2_antenna = antenna-check antenna-check-bad-wire antenna-check-bad-top-wire
+.PHONY: own-checks-rev2 $(addprefix own-checks-rev2-,$(OWN_REV2_GROUPS))
+own-checks-rev2:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	for group in $(OWN_REV2_GROUPS); do \
+	  $(MAKE) --no-print-directory -k own-checks-rev2-$$group > $(SIGNOFF_LOGS)/own_rev2_$$group.log 2>&1 & \
+	  eval pid_$$group=$$!; \
+	done; \
+	for group in $(OWN_REV2_GROUPS); do \
+	  eval wait \$$pid_$$group && echo "own checks, revision 2: $$group passed" \
+	    || { echo "own checks, revision 2: $$group failed, see $(SIGNOFF_LOGS)/own_rev2_$$group.log"; status=1; }; \
+	done; \
+	exit $$status
+
+$(addprefix own-checks-rev2-,$(OWN_REV2_GROUPS)): own-checks-rev2-%:
+	$(MAKE) --no-print-directory -k OWN_VARIANT=rev2 $(own_checks_rev2_$*)

@@ -1,8 +1,25 @@
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 include $(HANDOFF_ROOT)/tools/views.mk
+include $(HANDOFF_ROOT)/checks/variant.mk
 
-HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
+# REVISION
+# The release hands off revision 2, the metal-only ECO of the base's routed top, with its own
+# constraints and extraction. HANDOFF_VARIANT=base builds the base's views into a folder of
+# their own. The lane is the same in both.
+HANDOFF_VARIANT ?= rev2
+ifeq ($(filter $(VARIANTS),$(HANDOFF_VARIANT)),)
+$(error HANDOFF_VARIANT is '$(HANDOFF_VARIANT)', but only $(VARIANTS) are laid out)
+endif
+handoff_revision_base = 1, the base layout
+handoff_revision_rev2 = 2, the OUT_CLIP interrupt and ID.VERSION 2 as a metal-only ECO of the base layout
+handoff_top_run_base = top r13
+handoff_top_run_rev2 = top rev2
+HANDOFF_REVISION = $(handoff_revision_$(HANDOFF_VARIANT))
+HANDOFF_TOP_RESULTS = $(variant_results_$(HANDOFF_VARIANT))
+HANDOFF_CONSTRAINTS = $(variant_constraints_$(HANDOFF_VARIANT))
+
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff$(if $(filter base,$(HANDOFF_VARIANT)),_base)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_JOBS ?= 3
 HANDOFF_PYTHON ?= $(or $(PYTHON),python3)
@@ -12,9 +29,9 @@ VIEWS_SCRIPT ?= $(HANDOFF_ROOT)/flow/common/abstract.tcl
 # INPUTS
 # The routed databases and sign-off's extraction of them are read where they lie and never
 # rebuilt from here, so a missing one fails. The run names go into the manifest.
-HANDOFF_TOP_RUN ?= top r13
+HANDOFF_TOP_RUN ?= $(handoff_top_run_$(HANDOFF_VARIANT))
 HANDOFF_LANE_RUN ?= lane r3
-HANDOFF_TOP_PARASITICS ?= $(HANDOFF_ROOT)/build/signoff/sentosa_ec/parasitics
+HANDOFF_TOP_PARASITICS ?= $(variant_signoff_$(HANDOFF_VARIANT))/parasitics
 HANDOFF_LANE_PARASITICS ?= $(HANDOFF_ROOT)/build/signoff/ec_lane/parasitics
 
 HANDOFF_CORNERS = slow typ fast
@@ -40,7 +57,7 @@ handoff_library_key_slow = SLOW_LIB_FILES
 handoff_library_key_typ = TYP_LIB_FILES
 handoff_library_key_fast = FAST_LIB_FILES
 
-HANDOFF_INPUTS = $(foreach suffix,odb def v gds sdc,$(TOP_FINAL_RESULTS)/6_final.$(suffix) $(LANE_RESULTS)/6_final.$(suffix)) \
+HANDOFF_INPUTS = $(foreach suffix,odb def v gds sdc,$(HANDOFF_TOP_RESULTS)/6_final.$(suffix) $(LANE_RESULTS)/6_final.$(suffix)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(LANE_FINAL_VIEWS)/ec_lane_$(corner).lib \
     $(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(corner)).spef \
     $(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$(corner)).spef)
@@ -73,6 +90,11 @@ handoff:
 	@for file in $(HANDOFF_INPUTS); do \
 	  if [ ! -f "$$file" ]; then echo "handoff: $$file is missing; route both levels and run sign-off first"; exit 1; fi; \
 	done
+	@for spef in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(corner)).spef); do \
+	  if [ "$$spef" -ot $(HANDOFF_TOP_RESULTS)/6_final.v ]; then \
+	    echo "handoff: $$spef is older than the routed netlist, run sign-off's extraction again"; exit 1; \
+	  fi; \
+	done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) -j $(HANDOFF_JOBS) handoff-files
@@ -85,13 +107,13 @@ handoff-files: $(HANDOFF_FILES)
 
 # LAYOUT AND NETLISTS
 $(HANDOFF_DIR)/gds/sentosa_ec.gds:
-	$(call handoff_copy,$(TOP_FINAL_RESULTS)/6_final.gds,$@,$(HANDOFF_TOP_RUN))
+	$(call handoff_copy,$(HANDOFF_TOP_RESULTS)/6_final.gds,$@,$(HANDOFF_TOP_RUN))
 
 $(HANDOFF_DIR)/gds/ec_lane.gds:
 	$(call handoff_copy,$(LANE_RESULTS)/6_final.gds,$@,$(HANDOFF_LANE_RUN))
 
 $(HANDOFF_DIR)/netlist/sentosa_ec.v:
-	$(call handoff_copy,$(TOP_FINAL_RESULTS)/6_final.v,$@,$(HANDOFF_TOP_RUN))
+	$(call handoff_copy,$(HANDOFF_TOP_RESULTS)/6_final.v,$@,$(HANDOFF_TOP_RUN))
 
 $(HANDOFF_DIR)/netlist/ec_lane.v:
 	$(call handoff_copy,$(LANE_RESULTS)/6_final.v,$@,$(HANDOFF_LANE_RUN))
@@ -106,7 +128,7 @@ $(HANDOFF_DIR)/spef/ec_lane_%.spef:
 # CONSTRAINTS
 # Each mode's file sources its neighbours. Integration gets them as one file a mode, with the
 # reasons beside the exceptions, and the timing views are written from the same file.
-$(HANDOFF_DIR)/sdc/sentosa_ec_%.sdc: $(HANDOFF_ROOT)/constraints/sentosa_ec_%.sdc
+$(HANDOFF_DIR)/sdc/sentosa_ec_%.sdc: $(HANDOFF_CONSTRAINTS)/sentosa_ec_%.sdc
 	mkdir -p $(dir $@)
 	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/flatten_sdc.py $< $@
 	$(call handoff_note,$@,$(patsubst $(HANDOFF_ROOT)/%,%,$<) and the files it sources,commit)
@@ -127,7 +149,7 @@ endef
 # The top's views link the lane's own views, with which the top was routed.
 # $(call handoff_top_view,mode,corner)
 define handoff_top_view
-$(call handoff_view,sentosa_ec,$(TOP_FINAL_RESULTS),$(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc,$(2),sentosa_ec_$(1)_$(2),$(call handoff_top_libs,$(2)),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(2)).spef,)
+$(call handoff_view,sentosa_ec,$(HANDOFF_TOP_RESULTS),$(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc,$(2),sentosa_ec_$(1)_$(2),$(call handoff_top_libs,$(2)),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(2)).spef,)
 mkdir -p $(HANDOFF_DIR)/lib
 cp $(HANDOFF_WORK)/views/sentosa_ec_$(1)_$(2).lib $(HANDOFF_DIR)/lib/
 $(call handoff_note,$(HANDOFF_DIR)/lib/sentosa_ec_$(1)_$(2).lib,routed database; sdc/sentosa_ec_$(1).sdc without driving cells; sign-off extraction $(handoff_extraction_$(2)),$(HANDOFF_TOP_RUN))
@@ -150,7 +172,7 @@ $(HANDOFF_DIR)/lib/ec_lane_%.lib:
 # abstract, on which the top is routed.
 $(HANDOFF_DIR)/lef/sentosa_ec.lef: $(HANDOFF_DIR)/sdc/sentosa_ec_func_a.sdc
 	mkdir -p $(dir $@)
-	$(call handoff_view,sentosa_ec,$(TOP_FINAL_RESULTS),$<,slow,sentosa_ec_abstract,$(call handoff_top_libs,slow),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_slow).spef,$@)
+	$(call handoff_view,sentosa_ec,$(HANDOFF_TOP_RESULTS),$<,slow,sentosa_ec_abstract,$(call handoff_top_libs,slow),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_slow).spef,$@)
 	$(call handoff_note,$@,routed database,$(HANDOFF_TOP_RUN))
 
 $(HANDOFF_DIR)/lef/ec_lane.lef:
@@ -168,7 +190,9 @@ handoff-manifest:
 	  if [ $$changed -eq 0 ]; then echo "working tree: clean"; \
 	  else echo "working tree: dirty, $$changed files changed or new:"; \
 	    git -C $(HANDOFF_ROOT) status --porcelain | sed 's/^/  /'; fi; \
-	  echo "layouts: $(HANDOFF_TOP_RUN) from $(TOP_FINAL_RESULTS), $(HANDOFF_LANE_RUN) from $(LANE_RESULTS)"; \
+	  echo "revision: $(HANDOFF_REVISION)"; \
+	  echo "layouts: $(HANDOFF_TOP_RUN) from $(HANDOFF_TOP_RESULTS), $(HANDOFF_LANE_RUN) from $(LANE_RESULTS)"; \
+	  echo "constraints: $(HANDOFF_CONSTRAINTS)"; \
 	  echo "parasitics: $(HANDOFF_TOP_PARASITICS), $(HANDOFF_LANE_PARASITICS)"; \
 	  echo "lane views linked by the top's views: $(LANE_FINAL_VIEWS)"; \
 	  echo "$$(cat $(HANDOFF_WORK)/check.status 2>/dev/null || echo 'views check: not run'), reports in work/check"; \
@@ -200,10 +224,10 @@ define views_flat
 mkdir -p $(1)
 VIEWS_MODE=$(call handoff_mode_of,$(2)) VIEWS_CORNER=$(call handoff_corner_of,$(2)) VIEWS_REPORT=$(1)/$(2).flat.rpt \
 VIEWS_WRITTEN_SDC=$(1)/$(2).written.sdc VIEWS_LIBS='$(call handoff_flat_libs,$(call handoff_corner_of,$(2)))' \
-VIEWS_LEFS='$(HANDOFF_FLAT_LEFS)' VIEWS_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v VIEWS_LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
+VIEWS_LEFS='$(HANDOFF_FLAT_LEFS)' VIEWS_TOP_NETLIST=$(HANDOFF_TOP_RESULTS)/6_final.v VIEWS_LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
 VIEWS_TOP_SPEF=$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(call handoff_corner_of,$(2))).spef \
 VIEWS_LANE_SPEF=$(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$(call handoff_corner_of,$(2))).spef \
-VIEWS_MODE_SDC=$(HANDOFF_ROOT)/constraints/sentosa_ec_$(call handoff_mode_of,$(2)).sdc \
+VIEWS_MODE_SDC=$(HANDOFF_CONSTRAINTS)/sentosa_ec_$(call handoff_mode_of,$(2)).sdc \
 $(if $(VIEWS_TRACE_PORTS),VIEWS_TRACE_PORTS='$(VIEWS_TRACE_PORTS)' VIEWS_TRACE_REPORT=$(1)/$(2).flat.trace) \
 $(VIEWS_RUN) $(HANDOFF_CHECK)/flat_ports.tcl > $(1)/$(2).flat.log 2>&1 \
   || { tail -20 $(1)/$(2).flat.log; echo "views: the flat session for $(2) failed"; exit 1; }
@@ -229,7 +253,7 @@ $(HANDOFF_CHECK_DIR)/%.ports.sdc: $(HANDOFF_CHECK_DIR)/%.flat.rpt
 
 $(HANDOFF_CHECK_DIR)/wrapper.v:
 	mkdir -p $(dir $@)
-	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py wrapper --netlist $(TOP_FINAL_RESULTS)/6_final.v \
+	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py wrapper --netlist $(HANDOFF_TOP_RESULTS)/6_final.v \
 	  --module sentosa_ec --output $@
 
 $(HANDOFF_CHECK_DIR)/%.model.rpt: $(HANDOFF_CHECK_DIR)/%.ports.sdc $(HANDOFF_CHECK_DIR)/wrapper.v $(HANDOFF_DIR)/lib/sentosa_ec_%.lib
@@ -260,7 +284,7 @@ views-layout: $(HANDOFF_DIR)/lef/sentosa_ec.lef $(HANDOFF_DIR)/lef/ec_lane.lef
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	status=0; \
 	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(HANDOFF_DIR)/lef/sentosa_ec.lef \
-	  --def $(TOP_FINAL_RESULTS)/6_final.def --macro sentosa_ec --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
+	  --def $(HANDOFF_TOP_RESULTS)/6_final.def --macro sentosa_ec --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
 	  > $(HANDOFF_CHECK_DIR)/layout_sentosa_ec.txt || status=1; \
 	$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(HANDOFF_DIR)/lef/ec_lane.lef \
 	  --def $(LANE_RESULTS)/6_final.def --macro ec_lane --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
@@ -303,7 +327,7 @@ handoff-bad: $(HANDOFF_CHECK_DIR)/func_a_slow.flat.rpt $(HANDOFF_CHECK_DIR)/func
 	perl -0pe 's/(PIN clk_a\n.*?RECT +\S+ +)(\S+)( +\S+ +)(\S+)/$$1 . ($$2 + 3.36) . $$3 . ($$4 + 3.36)/se' $(HANDOFF_DIR)/lef/sentosa_ec.lef \
 	  > $(HANDOFF_BAD_DIR)/sentosa_ec_moved_pin.lef
 	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(HANDOFF_BAD_DIR)/sentosa_ec_moved_pin.lef \
-	  --def $(TOP_FINAL_RESULTS)/6_final.def --macro sentosa_ec --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
+	  --def $(HANDOFF_TOP_RESULTS)/6_final.def --macro sentosa_ec --obstructed $(HANDOFF_OBSTRUCTED) --free TopMetal2 \
 	  > $(HANDOFF_BAD_DIR)/pin.txt; status=$$?; \
 	  $(call views_bad,pin,^FAIL layout sentosa_ec: pin clk_a differs)
 	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(LANE_FINAL_VIEWS)/ec_lane.lef \

@@ -1,5 +1,6 @@
 ANTENNA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-ANTENNA_BUILD ?= $(ANTENNA_ROOT)/build/antenna
+include $(ANTENNA_ROOT)/checks/variant.mk
+ANTENNA_BUILD ?= $(ANTENNA_ROOT)/build/antenna$(OWN_SUFFIX)
 ANTENNA_CHECKS = $(ANTENNA_ROOT)/checks/antenna
 ANTENNA_PYTHON ?= $(or $(PYTHON),python3)
 ANTENNA_KLAYOUT ?= klayout
@@ -16,8 +17,8 @@ ANTENNA_LANE_THREADS ?= 1
 
 # ROUTED INPUTS
 # Read where the flow left them, never rebuilt from here.
-ANTENNA_TOP_GDS ?= $(TOP_FINAL_RESULTS)/6_final.gds
-ANTENNA_TOP_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
+ANTENNA_TOP_GDS ?= $(OWN_TOP_RESULTS)/6_final.gds
+ANTENNA_TOP_DEF ?= $(OWN_TOP_RESULTS)/6_final.def
 ANTENNA_LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
 ANTENNA_LANE_DEF ?= $(LANE_RESULTS)/6_final.def
 ANTENNA_LEFS = $(word 2,$(STD_LEFS)) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
@@ -68,7 +69,8 @@ fi
 @echo "antenna: $(2) passed"
 endef
 
-.PHONY: antenna-check antenna-lane antenna-top antenna-check-bad antenna-bad-build antenna-check-bad-wire
+.PHONY: antenna-check antenna-lane antenna-top antenna-check-bad antenna-bad-build antenna-check-bad-wire \
+  antenna-check-bad-top-wire
 
 antenna-check: antenna-lane antenna-top
 
@@ -86,8 +88,15 @@ antenna-top: $(ANTENNA_DECK)
 # BAD INPUT
 # The top without the diodes at the lanes' edges must fail on ratios over the margin. A failed
 # KLayout run or an unread report is not a catch.
+# Revision 2 is an ECO of the base's layout and has no such build, so its broken copies are
+# the long wires below.
 antenna-bad-build:
+ifeq ($(OWN_VARIANT),base)
 	$(MAKE) --no-print-directory gds-top TOP_VARIANT=$(ANTENNA_BAD_VARIANT) LANE_ANTENNA_CELLS=0
+else
+	@echo "antenna: $(OWN_VARIANT) has no build without the lane antenna cells, see antenna-check-bad-wire and antenna-check-bad-top-wire"
+	@exit 1
+endif
 
 antenna-check-bad: antenna-bad-build $(ANTENNA_DECK)
 	$(call antenna_run,$(ANTENNA_BUILD)/bad_top,$(ANTENNA_BAD_RESULTS)/6_final.gds,sentosa_ec,$(ANTENNA_TOP_THREADS))
@@ -117,4 +126,23 @@ antenna-check-bad-wire: $(ANTENNA_DECK)
 	  echo "antenna: the lane with a long wire at $(ANTENNA_WIRE_PIN) failed, as it must"; \
 	else \
 	  echo "antenna: the lane with a long wire at $(ANTENNA_WIRE_PIN) was not caught, see $(ANTENNA_BUILD)/bad_wire"; exit 1; \
+	fi
+
+# The top with a long Metal3 wire drawn out west from one converter input pin, as the chip's
+# route could bring it, must fail in the same way at the port buffer that the pin drives.
+ANTENNA_TOP_WIRE_PIN ?= cv_rx_i[5]
+
+antenna-check-bad-top-wire: $(ANTENNA_DECK)
+	@if [ ! -f "$(ANTENNA_TOP_GDS)" ]; then echo "antenna: $(ANTENNA_TOP_GDS) is missing, route the design first"; exit 1; fi
+	mkdir -p $(ANTENNA_BUILD)
+	$(ANTENNA_PYTHON) $(ANTENNA_CHECKS)/long_pin_wire.py $(ANTENNA_TOP_GDS) $(ANTENNA_BUILD)/sentosa_ec_long_wire.gds \
+	  --pin '$(ANTENNA_TOP_WIRE_PIN)' --layer $(ANTENNA_WIRE_LAYER)
+	$(call antenna_run,$(ANTENNA_BUILD)/bad_top_wire,$(ANTENNA_BUILD)/sentosa_ec_long_wire.gds,sentosa_ec,$(ANTENNA_TOP_THREADS))
+	$(call antenna_judge,$(ANTENNA_BUILD)/bad_top_wire,sentosa_ec,$(ANTENNA_TOP_DEF),ec_lane=$(ANTENNA_LANE_DEF))
+	@if [ "$$(cat $(ANTENNA_BUILD)/bad_top_wire/klayout.status)" = 0 ] && [ "$$(cat $(ANTENNA_BUILD)/bad_top_wire/judge.status)" = 1 ] \
+	  && grep -q '^ANTENNA FAIL sentosa_ec' $(ANTENNA_BUILD)/bad_top_wire/summary.txt \
+	  && grep -q 'Ant.b_Metal3' $(ANTENNA_BUILD)/bad_top_wire/summary.txt; then \
+	  echo "antenna: the top with a long wire at $(ANTENNA_TOP_WIRE_PIN) failed, as it must"; \
+	else \
+	  echo "antenna: the top with a long wire at $(ANTENNA_TOP_WIRE_PIN) was not caught, see $(ANTENNA_BUILD)/bad_top_wire"; exit 1; \
 	fi

@@ -228,7 +228,19 @@ def port_bits(module, base):
     return [f"{base}[{bit}]" for bit in range(width)]
 
 
-def trace_module(modules, name, block_lengths, unscanned_allowed):
+def loaded_nets(modules, module):
+    """Nets that reach an input of a cell, a macro or a block."""
+    loaded = set()
+    for cell, pins in module.instances.values():
+        block = modules.get(cell)
+        for pin, nets in pins.items():
+            output = (block.ports.get(pin, ("",))[0] == "output") if block else pin in OUTPUT_PINS
+            if not output:
+                loaded.update(nets)
+    return loaded
+
+
+def trace_module(modules, name, block_lengths, unscanned_allowed, spares_allowed):
     module = modules[name]
     tracer = Tracer(modules, block_lengths)
     inputs = port_bits(module, "scan_in")
@@ -250,22 +262,35 @@ def trace_module(modules, name, block_lengths, unscanned_allowed):
                 faults.append(f"{name}: {member} is on chains {on_chain[member]} and {index}")
             on_chain[member] = index
         blocks = [member for member in members if member in tracer.block_names]
-        chains.append({"chain": index, "scan_in": source, "scan_out": sink,
+        chains.append({"chain": index, "scan_in": source, "scan_out": sink, "members": members,
                        "length": None if fault else length,
                        "flops": len(members) - len(blocks), "blocks": blocks,
                        "segments": None if fault else segments(module, members, block_lengths),
                        "inversions": inversions, "fault": fault})
 
     # Every scan flop must sit on exactly one chain, and every scan flop and block takes scan_en.
+    # A spare flop stays off the chains with SCE on a low tie, also once a change has put it to use.
     driver = tracer.drivers(module)
+    loaded = loaded_nets(modules, module)
     scan_flops = 0
     unscanned = []
+    spares = []
+    spares_in_use = []
     for instance, (cell, pins) in module.instances.items():
         if SCAN_FLOP.match(cell):
             scan_flops += 1
+            source, inverted = tracer.enable_source(module, driver, pins.get("SCE", ["undriven"])[0])
+            spare = any(re.match(pattern, plain(instance)) for pattern in spares_allowed)
+            if spare and plain(instance) not in on_chain:
+                if not source.startswith("sg13g2_tielo ") or inverted:
+                    faults.append(f"{name}: spare flop {plain(instance)} is off the chains but takes SCE from "
+                                  f"{'inverted ' if inverted else ''}{plain(source)}")
+                spares.append(plain(instance))
+                if any(net in loaded for net in pins.get("Q", [])):
+                    spares_in_use.append(plain(instance))
+                continue
             if plain(instance) not in on_chain:
                 faults.append(f"{name}: scan flop {plain(instance)} is on no chain")
-            source, inverted = tracer.enable_source(module, driver, pins.get("SCE", ["undriven"])[0])
             if source != "scan_en" or inverted:
                 polarity = "inverted " if inverted else ""
                 faults.append(f"{name}: scan flop {plain(instance)} takes SCE from {polarity}{plain(source)}")
@@ -280,7 +305,25 @@ def trace_module(modules, name, block_lengths, unscanned_allowed):
             faults.append(f"{name}: flop {instance} has no scan input")
 
     return {"module": name, "scan_flops": scan_flops, "unscanned_flops": len(unscanned),
-            "chains": chains, "faults": faults}
+            "spare_flops": spares, "spares_in_use": sorted(spares_in_use), "chains": chains, "faults": faults}
+
+
+def compare(name, chains, reference):
+    """Faults where a chain holds other flops, or the same in another order, than the reference."""
+    faults = []
+    if len(chains) != len(reference):
+        return [f"{name}: {len(chains)} chains against {len(reference)} in the reference"]
+    for chain, old in zip(chains, reference):
+        members, expected = chain["members"], old["members"]
+        if members == expected:
+            continue
+        position = next((index for index, (here, there) in enumerate(zip(members, expected)) if here != there),
+                        min(len(members), len(expected)))
+        here = members[position] if position < len(members) else "the end"
+        there = expected[position] if position < len(expected) else "the end"
+        faults.append(f"{name} chain {chain['chain']}: differs from the reference at position {position + 1} "
+                      f"from scan_in ({here} here, {there} there), {len(members)} members against {len(expected)}")
+    return faults
 
 
 def main():
@@ -292,6 +335,9 @@ def main():
                         help="module of a hardened block whose own chain is a segment of a top chain")
     parser.add_argument("--unscanned", action="append", default=[],
                         help="regular expression of flops that stay off the chains")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="regular expression of spare flops, which stay off the chains with SCE tied low")
+    parser.add_argument("--reference", help="chains.json of a layout whose chains these must equal")
     parser.add_argument("--json", required=True)
     parser.add_argument("--plusargs", required=True)
     args = parser.parse_args()
@@ -305,15 +351,21 @@ def main():
     block_lengths = {}
     faults = []
     for block in args.block:
-        result = trace_module(modules, block, {}, args.unscanned)
+        result = trace_module(modules, block, {}, args.unscanned, args.spare)
         report["blocks"][block] = result
         faults += result["faults"]
         if len(result["chains"]) != 1 or result["chains"][0]["length"] is None:
             raise SystemExit(f"scan chains: block {block} has no single whole chain\n" + "\n".join(faults))
         block_lengths[block] = result["chains"][0]["length"]
-    top = trace_module(modules, args.top, block_lengths, args.unscanned)
+    top = trace_module(modules, args.top, block_lengths, args.unscanned, args.spare)
     report["top"] = top
     faults += top["faults"]
+    if args.reference:
+        with open(args.reference) as handle:
+            reference = json.load(handle)
+        for block in args.block:
+            faults += compare(block, report["blocks"][block]["chains"], reference["blocks"][block]["chains"])
+        faults += compare(args.top, top["chains"], reference["top"]["chains"])
     report["faults"] = faults
 
     with open(args.json, "w") as handle:
@@ -340,7 +392,15 @@ def main():
         parts = [f"{'own flops' if part['segment'] == 'own' else part['segment']} "
                  f"{part['first']}-{part['first'] + part['length'] - 1}" for part in chain["segments"]]
         print(f"{chain['chain']:<5}  {chain['length']:<6}  {', '.join(parts)}")
+    for result in list(report["blocks"].values()) + [top]:
+        if result["spare_flops"]:
+            print(f"netlist {result['module']}: {len(result['spare_flops'])} spare flops off the chains, "
+                  f"{len(result['spares_in_use'])} of them in use")
+        if result["spares_in_use"]:
+            print(f"netlist {result['module']}: spares in use off the chains: {' '.join(result['spares_in_use'])}")
     print(f"netlist {args.top}: {top['scan_flops']} scan flops, {top['unscanned_flops']} flops off the chains")
+    if args.reference:
+        print(f"netlist {args.top}: chains compared with {args.reference}")
     for fault in faults[:20]:
         print(f"FAULT {fault}")
     if len(faults) > 20:

@@ -13,8 +13,10 @@ def instance_body(text, name):
 
 
 def rewire(text, name, pin, net):
+    # An escaped name ends at white space, so it keeps a space ahead of the parenthesis.
     body = instance_body(text, name)
-    pins, count = re.subn(r"\." + pin + r"\(([^()]*)\)", f".{pin}({net})", body.group(1))
+    connection = f".{pin}({net} )" if net.startswith("\\") else f".{pin}({net})"
+    pins, count = re.subn(r"\." + pin + r"\(([^()]*)\)", lambda match: connection, body.group(1))
     if count != 1:
         sys.exit(f"break_mux: no {pin} pin on {name}")
     return text[:body.start(1)] + pins + text[body.end(1):]
