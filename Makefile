@@ -14,6 +14,7 @@ include $(ROOT)/flow/flow.mk
 -include $(ROOT)/checks/antenna/antenna.mk
 -include $(ROOT)/checks/mutants/mutants.mk
 -include $(ROOT)/flow/handoff.mk
+-include $(ROOT)/eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -21,7 +22,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-layout cases lane-cases model-check model-check-bad bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases lane-cases model-check model-check-bad bench-top bench-lane bench-rev2 early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
@@ -53,6 +54,10 @@ bench-top:
 
 bench-lane:
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/ec_lane.bench
+
+# Revision 2 runs its patched testbench on its patched RTL, beside revision 1.
+bench-rev2: rev2-sources
+	$(SIGNOFF) run signoff/sentosa_ec_rev2.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sentosa_ec_rev2.bench
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early-lane: place-lane
@@ -95,7 +100,8 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check model-check-bad
+ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check model-check-bad \
+  bench-rev2 rev2-model-check rev2-model-check-bad
 
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
