@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The reference layout is top r13, the layout of release 1.2, built on lane r3. It keeps release 1.1's outline, pins and grid (top r9). Release 1.0's layout was top r8 on lane r2.
+sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The layout of release 1.2 is top r13, built on lane r3, and most figures below are its own. The layout on main, not yet released, is revision 2 (ECO e1) on the base top r14 and lane r4, which keep 1.2's outline, pins and grid and add spare cells; its own figures are given in the section on revision 2 and in runs/rev2_e1.rst. It keeps release 1.1's outline, pins and grid (top r9). Release 1.0's layout was top r8 on lane r2.
 
 Outline
 -------
@@ -443,10 +443,19 @@ These are the figures of the scan check on top r9 with lane r3 (``make scan-chec
 
 scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.560 ns of setup (slow) and +0.214 ns of hold (fast) in sign-off of top r13 (top r9: +3.571 and +0.210 ns).
 
+Revision 2 and spare cells
+--------------------------
+
+The block is handed off as revision 2. It differs from revision 1 at one register and one field (interface, "Revision 2"): IRQ_STATUS[3] OUT_CLIP is set when a valid output sample reaches full scale in I or Q, two to four pclk cycles after the core raises it, IRQ_ENABLE[3] gates it into irq like the other bits, and ID.VERSION reads 2. Every other port behaves as in revision 1, and the latencies stay 2 and 13 clk_core cycles. Revision 2 is a metal-only change of the base layout: its cells, their places, the clock tree, the pins and the outline are those of the base (top r14), so a chip that has the base's front-end layers takes revision 2 by its metal and via masks alone.
+
+The base carries 31 spare clusters at the top, one every 180 um over the standard-cell area, and 2 in each lane (specification, "Spare cells"). Revision 2 uses 165 of the top's 682 spare cells: 57 NAND2, 60 NOR2, 24 inverters, 7 MUX2, 5 XOR2 and 12 flops. The top keeps 517, among them 50 flops, all on the core clock's tree, so a later change that needs a new pclk register cannot be made in metal alone. The lanes' spares are unused. The table from each of revision 2's registers and gates to the spare that carries it is written beside the layout (``rev2_spares.txt``), and runs/rev2_e1.rst summarizes it.
+
+Revision 2 adds one exception: the first stage of the new output clip synchronizer, under the name of the spare that carries it (``spare_r10_c00_sdfrbpq_1_1``), takes ``set_max_delay 9.765625 -ignore_clock_latency`` and ``set_false_path -hold`` like the other three event synchronizers. Revision 2's constraints are the base's with that patch (eco/rev2), and the hand-off's SDC files are revision 2's.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off into ``build/handoff/`` from the routed databases of both levels and sign-off's extraction of them, and writes ``MANIFEST.txt`` beside the files. The manifest names the commit, the runs the layouts come from, and each file's size, checksum and origin.
+``make handoff`` builds revision 2's hand-off into ``build/handoff/`` from the routed databases of both levels (``HANDOFF_VARIANT=base`` builds the base's into ``build/handoff_base/``) and sign-off's extraction of them, and writes ``MANIFEST.txt`` beside the files. The manifest names the commit, the runs the layouts come from, and each file's size, checksum and origin.
 
 .. list-table::
    :header-rows: 1
