@@ -87,3 +87,13 @@ rev2-spares: rev2-layout
 	$(PYTHON) $(FLOW_ROOT)/scripts/spares.py $(LANE_RESULTS)/6_final.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/spares.py $(REV2_BASE)/6_final.def
 	$(PYTHON) $(FLOW_ROOT)/scripts/spares.py $(REV2_RESULTS)/6_final.def --start $(REV2_BASE)/6_final.def
+
+# The spare report must fail on a copy of revision 2's layout in which one spare is resized.
+.PHONY: rev2-spares-bad
+rev2-spares-bad:
+	mkdir -p $(FLOW_ROOT)/build/rev2
+	sed 's/- spare_r00_c00_nand2_1_0 sg13g2_nand2_1 /- spare_r00_c00_nand2_1_0 sg13g2_nand2_2 /' $(REV2_RESULTS)/6_final.def \
+	  > $(FLOW_ROOT)/build/rev2/resized_spare.def
+	! $(PYTHON) $(FLOW_ROOT)/scripts/spares.py $(FLOW_ROOT)/build/rev2/resized_spare.def --start $(REV2_BASE)/6_final.def \
+	  > $(FLOW_ROOT)/build/rev2/spares_bad.log 2>&1
+	grep '^FAIL  spare_r00_c00_nand2_1_0 is sg13g2_nand2_2' $(FLOW_ROOT)/build/rev2/spares_bad.log
