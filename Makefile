@@ -130,7 +130,7 @@ signoff: gds-lane views-lane gds-top picture-top rev2-sources rev2-layout rev2-s
 	$(SIGNOFF) run signoff/sentosa_ec_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sentosa_ec_rev2 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
-	$(MAKE) --no-print-directory rev2-paths rev2-spares rev2-spares-bad rev2-pictures > $(SIGNOFF_LOGS)/rev2_record.log 2>	$(MAKE) --no-print-directory rev2-paths rev2-spares rev2-pictures > $(SIGNOFF_LOGS)/rev2_record.log 2>&1 || status=1; \1 || status=1; \
+	$(MAKE) --no-print-directory rev2-paths rev2-spares rev2-spares-bad rev2-pictures > $(SIGNOFF_LOGS)/rev2_record.log 2>&1 || status=1; \
 	exit $$status
 
 # OWN CHECKS
