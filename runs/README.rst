@@ -250,6 +250,14 @@ its outline at the top.
      - 0
      - 0
      - 738,914 cells, 1,487,740 macros
+   * - `revision 2 e1 <rev2_e1.rst>`_, metal-only ECO on top r14, sign-off of sentosa_ec_rev2
+     - GDS, SIGNOFF PASS
+     - 0 (+0.518)
+     - 0
+     - +0.189 (shift)
+     - 0
+     - 0
+     - 738,914 cells (unchanged), 1,487,740 macros
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -

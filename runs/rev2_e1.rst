@@ -85,14 +85,17 @@ too. The table from each new register and gate to its spare is written beside th
 Sign-off and new paths
 ----------------------
 
-Sign-off of sentosa_ec_rev2, groups logic and timing (14 checks) and layout and decks, each
-with --only: frozen passed with no change to base_layers, placement, clock_tree, pins, pin_order
-or outline (cells added, removed, resized and moved all 0); equiv proved the layout equal to
-revision 2's resynthesized RTL in 238 s, and rtl passed against revision 2's RTL; crossings found
-the new synchronizer; slack, electrical, clocks, exceptions and sdc passed in every mode at every
-corner (top setup +0.518 ns, hold +0.189 ns); placement, grid, routing, antenna, macros and LVS
-passed. The whole configuration's run, with the function group and DRC, is listed as open in the
-README.
+Whole sign-off of sentosa_ec_rev2 in the development build, with --record (59 minutes at 8
+threads, most of it in DRC): SIGNOFF PASS, 31 checks passed, none open. frozen passed with no
+change to base_layers, placement, clock_tree, pins, pin_order or outline, and the goals on its
+figures (cells added, removed, resized and moved all 0, 313 nets rerouted); equiv proved the
+layout equal to revision 2's resynthesized RTL and rtl passed against revision 2's RTL; crossings
+found the new synchronizer; the patched testbench passed on the RTL (bench, 17 items) and on the
+final netlist (gatesim, 22 items), with coverage and the mutant bars held; slack, electrical,
+clocks, exceptions and sdc passed in every mode at every corner (top setup +0.518 ns, hold
++0.189 ns); power 71.8 mW, IR drop 0.121%; placement, grid, routing, antenna, macros, DRC and LVS
+passed. Its figures are now in runs/signoff.csv. Earlier runs of the groups one at a time with
+--only had given the same verdicts.
 
 The new paths' worst slack (make rev2-paths, sign-off's extraction, every path through a used
 spare):
