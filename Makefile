@@ -22,7 +22,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-layout cases lane-cases model-check model-check-bad bench-top bench-lane bench-rev2 early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
+.PHONY: all ci ci-function ci-function-base ci-function-rev2 ci-layout cases lane-cases model-check model-check-bad bench-top bench-lane bench-rev2 early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
@@ -100,8 +100,19 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check model-check-bad \
-  bench-rev2 rev2-model-check rev2-model-check-bad
+# Revision 2's bench runs beside revision 1's, in a make of its own.
+ci-function:
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory ci-function-rev2 > $(CI_OUT)/function_rev2.log 2>&1 & rev2=$$!; \
+	$(MAKE) --no-print-directory ci-function-base; base=$$?; \
+	wait $$rev2; rev2=$$?; \
+	cat $(CI_OUT)/function_rev2.log; \
+	echo "ci-function: revision 1 exit $$base, revision 2 exit $$rev2"; \
+	test $$base = 0 && test $$rev2 = 0
+
+ci-function-base: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check model-check-bad
+
+ci-function-rev2: bench-rev2 rev2-model-check rev2-model-check-bad
 
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
