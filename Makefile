@@ -194,5 +194,8 @@ own-checks-rev2:
 	done; \
 	exit $$status
 
+# The antenna group's two runs of the deck on the top take about half an hour each on one thread,
+# so that group runs two jobs at a time (three threads, see checks/antenna/antenna.mk).
+own_checks_rev2_jobs_antenna = -j2
 $(addprefix own-checks-rev2-,$(OWN_REV2_GROUPS)): own-checks-rev2-%:
-	$(MAKE) --no-print-directory -k OWN_VARIANT=rev2 $(own_checks_rev2_$*)
+	$(MAKE) --no-print-directory -k $(own_checks_rev2_jobs_$*) OWN_VARIANT=rev2 $(own_checks_rev2_$*)

@@ -72,14 +72,17 @@ endif
 # Revision 2's routed top, and both tops with the spares marked (revision 2's used spares and new
 # wires in red).
 REV2_PICTURES = $(FLOW_ROOT)/build/rev2/pictures
-SPARE_PICTURE = QT_QPA_PLATFORM=offscreen $(PYTHON) $(FLOW_ROOT)/scripts/spare_picture.py --width 480 \
+# The LEF list takes every word after --lef, so it comes after the layout and the picture's names.
+SPARE_PICTURE = QT_QPA_PLATFORM=offscreen $(PYTHON) $(FLOW_ROOT)/scripts/spare_picture.py
+SPARE_PICTURE_OPTIONS = --width 480 \
   --lef $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_FINAL_VIEWS)/ec_lane.lef
 .PHONY: rev2-pictures
 rev2-pictures: rev2-layout
 	mkdir -p $(REV2_PICTURES)
 	QT_QPA_PLATFORM=offscreen $(PYTHON) $(COMMON)/routed_picture.py $(REV2_RESULTS)/6_final.gds $(REV2_PICTURES)/rev2_routed.png --width 480
-	$(SPARE_PICTURE) $(REV2_BASE)/6_final.def $(REV2_PICTURES)/base_spares.png
-	$(SPARE_PICTURE) $(REV2_RESULTS)/6_final.def $(REV2_PICTURES)/rev2_spares.png --used $(REV2_RESULTS)/rev2_spares.txt
+	$(SPARE_PICTURE) $(REV2_BASE)/6_final.def $(REV2_PICTURES)/base_spares.png $(SPARE_PICTURE_OPTIONS)
+	$(SPARE_PICTURE) $(REV2_RESULTS)/6_final.def $(REV2_PICTURES)/rev2_spares.png --used $(REV2_RESULTS)/rev2_spares.txt \
+	  $(SPARE_PICTURE_OPTIONS)
 
 # The spares of each level and, for revision 2, used and left, with no spare changed from the base
 .PHONY: rev2-spares
