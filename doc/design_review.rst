@@ -206,7 +206,7 @@ The job that adds spare cells to both levels and makes revision 2 as a metal-onl
      - Changing rtl/ and tb/ in place makes the base's sign-off compare its netlist with revision 2's RTL and run revision 2's testbench on it, so the base could no longer be rebuilt and signed off.
      - high
      - Revision 2 is a set of patches in eco/rev2 that make applies to a copy, with its own configuration sentosa_ec_rev2 on a locked copy of the top's limits. rtl/ and tb/ stay as released.
-     - The release run's verdicts for ec_lane, sentosa_ec and sentosa_ec_rev2.
+     - Release 1.3's run (commit a8ab7d9, from an empty build folder): SIGNOFF PASS for ec_lane, sentosa_ec and sentosa_ec_rev2 under the release bars.
    * - E2
      - Spares at 2% of the cells take the top from 53.5% to about 54.2%, outside the floorplan check's 52 +- 2, and an outline derived again at 52% breaks the die-area goal.
      - high

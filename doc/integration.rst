@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The layout of release 1.2 is top r13, built on lane r3, and most figures below are its own. The layout on main, not yet released, is revision 2 (ECO e1) on the base top r14 and lane r4, which keep 1.2's outline, pins and grid and add spare cells; its own figures are given in the section on revision 2 and in runs/rev2_e1.rst. It keeps release 1.1's outline, pins and grid (top r9). Release 1.0's layout was top r8 on lane r2.
+sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it. The layout of release 1.3 is revision 2 (ECO e1) on the base top r14 and lane r4, which keep 1.2's outline, pins and grid and add spare cells; its own figures are given in the section on revision 2 and in runs/rev2_e1.rst. Where a figure below names top r13, it is release 1.2's layout, built on lane r3, whose outline, pins, grid and tree settings the base keeps. It keeps release 1.1's outline, pins and grid (top r9). Release 1.0's layout was top r8 on lane r2.
 
 Outline
 -------

@@ -258,6 +258,14 @@ its outline at the top.
      - 0
      - 0
      - 738,914 cells (unchanged), 1,487,740 macros
+   * - release 1.3 run (`revision 2 e1 <rev2_e1.rst>`_ on `top r14 <top_r14.rst>`_ and lane r4), commit a8ab7d9 from an empty build folder
+     - GDS, SIGNOFF PASS for ec_lane, sentosa_ec and sentosa_ec_rev2 (release bars), own checks and hand-off views check passed
+     - 0 (+0.520 base, +0.518 revision 2)
+     - 0
+     - +0.189 (shift)
+     - as r14
+     - 0
+     - 738,914 cells, 1,487,740 macros
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -

@@ -147,6 +147,18 @@ script for the escaped select net name):
 - every broken copy failed for its own reason, among them a new top with a long wire at
   cv_rx_i[5] (antenna ratio 679.0) and a netlist whose toggle register lost its reset.
 
+Release run
+-----------
+
+Release 1.3 rebuilt the lane, the base top and e1 from a clean checkout of commit a8ab7d9 and an
+empty build folder, in one run of make signoff SIGNOFF_FLAGS=--release (116 minutes) and
+make handoff. The DEF and GDS of all three are equal byte for byte to the development build's.
+SIGNOFF PASS for ec_lane (30 checks), sentosa_ec (31) and sentosa_ec_rev2 (32), each with every
+recorded figure repeated; the antenna decks, the own checks of both tops, the spare report and
+the hand-off views check passed with the figures above. A first release run of commit a10761b
+gave the same verdicts but failed in its last recipe, the spare pictures (their LEF list took
+the picture's names), and was made again whole after the fix.
+
 What metal could not do
 -----------------------
 
