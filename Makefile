@@ -3,7 +3,6 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include $(ROOT)/flow/flow.mk
--include $(ROOT)/eco/rev2/flow.mk
 -include $(ROOT)/tools/equiv.mk
 -include $(ROOT)/tools/xcheck.mk
 -include $(ROOT)/tools/lane_write.mk
@@ -14,7 +13,6 @@ include $(ROOT)/flow/flow.mk
 -include $(ROOT)/checks/antenna/antenna.mk
 -include $(ROOT)/checks/mutants/mutants.mk
 -include $(ROOT)/flow/handoff.mk
--include $(ROOT)/eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -22,7 +20,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-function-base ci-function-rev2 ci-layout cases lane-cases model-check model-check-bad bench-top bench-lane bench-rev2 early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases lane-cases bench-cases model-check model-check-bad bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
@@ -48,16 +46,22 @@ model-check-bad:
 	! $(PYTHON) model/check_default.py --cases $(CI_OUT)/bad_cases > $(CI_OUT)/model_bad.log 2>&1
 	grep 'lane_mac.hex' $(CI_OUT)/model_bad.log
 
+# The testbench reads its vectors from build/rev2/src/tests/cases, where revision 2's model first
+# wrote them; the committed vectors are copied there, and the copy is refreshed when they change.
+BENCH_CASES = build/rev2/src/tests/cases
+bench-cases: $(BENCH_CASES)/.copied
+$(BENCH_CASES)/.copied: $(wildcard tests/cases/*)
+	rm -rf $(BENCH_CASES)
+	mkdir -p $(BENCH_CASES)
+	cp tests/cases/* $(BENCH_CASES)/
+	touch $@
+
 # FUNCTION
-bench-top:
+bench-top: bench-cases
 	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sentosa_ec.bench
 
 bench-lane:
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/ec_lane.bench
-
-# Revision 2 runs its patched testbench on its patched RTL, beside revision 1.
-bench-rev2: rev2-sources
-	$(SIGNOFF) run signoff/sentosa_ec_rev2.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sentosa_ec_rev2.bench
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early-lane: place-lane
@@ -100,49 +104,58 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-# Revision 2's bench runs beside revision 1's, in a make of its own.
-ci-function:
-	mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory ci-function-rev2 > $(CI_OUT)/function_rev2.log 2>&1 & rev2=$$!; \
-	$(MAKE) --no-print-directory ci-function-base; base=$$?; \
-	wait $$rev2; rev2=$$?; \
-	cat $(CI_OUT)/function_rev2.log; \
-	echo "ci-function: revision 1 exit $$base, revision 2 exit $$rev2"; \
-	test $$base = 0 && test $$rev2 = 0
-
-ci-function-base: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check model-check-bad
-
-ci-function-rev2: bench-rev2 rev2-model-check rev2-model-check-bad
+ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check model-check-bad
 
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
 # SIGN-OFF
-# Every level to GDS and revision 2's ECO on the base top, then the whole sign-off of the lane, of
-# the base top and of revision 2, one at a time, then the project's own checks on the routed
-# netlists and on sign-off's extraction, for the base and for revision 2 (whose group also runs
-# the strict antenna deck on its GDS). The base's strict antenna deck and its broken copies read
-# only the GDS, so they run beside the base top's sign-off. A failure stops nothing that follows
-# it, and fails the target at the end. The top built without the lane-edge antenna cells passes
-# the strict deck (runs/antenna.rst), so that copy is run and its outcome printed, and the long
-# wire at a lane pin is the copy that must fail.
+# Both levels to GDS, then the whole sign-off of the lane and of the top, one at a time, then the
+# project's own checks on the routed netlists and on sign-off's extraction, and the spare report.
+# The strict antenna deck and its broken copies read only the GDS, so they run beside the top's
+# sign-off. A failure stops nothing that follows it, and fails the target at the end. The top
+# built without the lane-edge antenna cells passes the strict deck (runs/antenna.rst), so that
+# copy is run and its outcome printed, and the long wires at a lane pin and at a top pin are the
+# copies that must fail.
 # The release run is make signoff SIGNOFF_FLAGS=--release, then make handoff.
 SIGNOFF_LOGS = build/signoff/logs
-signoff: gds-lane views-lane gds-top picture-top rev2-sources rev2-layout rev2-synth
+signoff: gds-lane views-lane gds-top picture-top bench-cases
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/ec_lane || status=1; \
 	$(MAKE) --no-print-directory $(ANTENNA_DECK) || status=1; \
-	$(MAKE) --no-print-directory -k antenna-check antenna-check-bad-wire > $(SIGNOFF_LOGS)/antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory -k -j2 antenna-check antenna-check-bad-wire antenna-check-bad-top-wire \
+	  > $(SIGNOFF_LOGS)/antenna.log 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory antenna-check-bad > $(SIGNOFF_LOGS)/antenna_bad.log 2>&1 & antenna_bad=$$!; \
 	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sentosa_ec || status=1; \
 	wait $$antenna || status=1; \
 	wait $$antenna_bad; \
 	grep -h '^antenna' $(SIGNOFF_LOGS)/antenna.log $(SIGNOFF_LOGS)/antenna_bad.log; \
-	$(SIGNOFF) run signoff/sentosa_ec_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sentosa_ec_rev2 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
-	$(MAKE) --no-print-directory rev2-paths rev2-spares rev2-spares-bad rev2-pictures > $(SIGNOFF_LOGS)/rev2_record.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory spares spares-bad spare-picture > $(SIGNOFF_LOGS)/spares.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/spares.log; \
 	exit $$status
+
+# SPARES
+# The spares of each level: cells by kind, used and free, the flops' clocks, and no spare changed
+# from its planned cell.
+.PHONY: spares spares-bad spare-picture
+spares:
+	$(PYTHON) scripts/spares.py $(LANE_RESULTS)/6_final.def
+	$(PYTHON) scripts/spares.py $(TOP_FINAL_RESULTS)/6_final.def
+
+# The spare report must fail on a copy of the top's layout in which one spare is resized.
+spares-bad:
+	mkdir -p build/spares
+	sed 's/- spare_r00_c00_nand2_1_0 sg13g2_nand2_1 /- spare_r00_c00_nand2_1_0 sg13g2_nand2_2 /' $(TOP_FINAL_RESULTS)/6_final.def \
+	  > build/spares/resized_spare.def
+	! $(PYTHON) scripts/spares.py build/spares/resized_spare.def > build/spares/spares_bad.log 2>&1
+	grep '^FAIL  spare_r00_c00_nand2_1_0 is sg13g2_nand2_2' build/spares/spares_bad.log
+
+# The top with its spares marked
+spare-picture:
+	mkdir -p build/spares
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/spare_picture.py $(TOP_FINAL_RESULTS)/6_final.def build/spares/top_spares.png \
+	  --width 480 --lef $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_FINAL_VIEWS)/ec_lane.lef
 
 # OWN CHECKS
 # Each check runs on the routed netlists, and each is also run once on a broken copy, which
@@ -171,31 +184,3 @@ $(addprefix own-checks-,$(OWN_CHECK_GROUPS)): own-checks-%:
 xcheck-final:
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v \
 	  XCHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v XCHECK_BUILD=$(ROOT)/build/xcheck/final
-
-# Revision 2's ECO of the routed top, on its own constraints, extraction and build folders. The
-# strict antenna deck is a fourth group here, because make signoff runs it on the base alone.
-# The lane is the base's.
-OWN_REV2_GROUPS = scan flat switch antenna
-own_checks_rev2_scan = $(own_checks_scan)
-own_checks_rev2_flat = flat-check flat-check-bad xcheck-layout xcheck-registers-bad xcheck-bad port-padding
-own_checks_rev2_switch = $(own_checks_switch)
-own_checks_rev2_antenna = antenna-check antenna-check-bad-wire antenna-check-bad-top-wire
-.PHONY: own-checks-rev2 $(addprefix own-checks-rev2-,$(OWN_REV2_GROUPS))
-own-checks-rev2:
-	mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	for group in $(OWN_REV2_GROUPS); do \
-	  $(MAKE) --no-print-directory -k own-checks-rev2-$$group > $(SIGNOFF_LOGS)/own_rev2_$$group.log 2>&1 & \
-	  eval pid_$$group=$$!; \
-	done; \
-	for group in $(OWN_REV2_GROUPS); do \
-	  eval wait \$$pid_$$group && echo "own checks, revision 2: $$group passed" \
-	    || { echo "own checks, revision 2: $$group failed, see $(SIGNOFF_LOGS)/own_rev2_$$group.log"; status=1; }; \
-	done; \
-	exit $$status
-
-# The antenna group's two runs of the deck on the top take about half an hour each on one thread,
-# so that group runs two jobs at a time (three threads, see checks/antenna/antenna.mk).
-own_checks_rev2_jobs_antenna = -j2
-$(addprefix own-checks-rev2-,$(OWN_REV2_GROUPS)): own-checks-rev2-%:
-	$(MAKE) --no-print-directory -k $(own_checks_rev2_jobs_$*) OWN_VARIANT=rev2 $(own_checks_rev2_$*)

@@ -14,11 +14,11 @@
   ],
   "bench": {
     "top": "sentosa_ec_tb",
-    "files": ["tb/ec_tb_pkg.sv", "tb/ec_tb_apb_master.sv", "tb/ec_tb_clock.sv", "tb/ec_tb_converter.sv", "tb/ec_tb_edge_checker.sv", "tb/ec_tb_output_monitor.sv", "tb/ec_tb_watchdog.sv", "tb/sentosa_ec_tb.sv"],
+    "files": ["tb/ec_tb_pkg.sv", "tb/ec_tb_apb_master.sv", "tb/ec_tb_clock.sv", "tb/ec_tb_converter.sv", "tb/ec_tb_edge_checker.sv", "tb/ec_tb_output_monitor.sv", "tb/ec_tb_watchdog.sv", "tb/ec_tb_out_clip.sv", "tb/sentosa_ec_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["build/rev2/src/tests/cases"],
     "timescale": "1ns/1fs",
-    "plusargs": ["+test=live", "+test=ident", "+test=track", "+test=lag_edges", "+test=workload", "+test=switch", "+test=stop", "+test=apb_errors", "+test=latency", "+test=resets"]
+    "plusargs": ["+test=live", "+test=ident", "+test=track", "+test=lag_edges", "+test=workload", "+test=switch", "+test=stop", "+test=apb_errors", "+test=latency", "+test=resets", "+test=out_clip"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sentosa_ec.py",

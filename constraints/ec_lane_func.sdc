@@ -1,15 +1,4 @@
 set sdc_dir [file dirname [info script]]
-
-# CLOCK
-# The lane runs on the top's core clock, timed at clk_a's period, the shorter of the two sources.
-set lane_clock clk
-set lane_period 9.765625
-create_clock -name $lane_clock -period $lane_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_clocks $lane_clock]
-set_clock_uncertainty -hold 0.05 [get_clocks $lane_clock]
-
-# MODE
-# scan_en is low outside scan mode, so the clock gate follows its enable and the chain is idle.
-set_case_analysis 0 [get_ports scan_en]
-
-source [file join $sdc_dir ec_lane_ports.sdc]
+# clk_a at its nominal 102.4 MHz
+set lane_mhz 102.4
+source [file join $sdc_dir ec_lane_core.sdc]

@@ -1,7 +1,9 @@
 # CLOCKS
 # All four clocks exist in every mode, so that the clock mux's own registers are always clocked.
 # Case analysis in the mode file decides which source reaches the core and the APB domain.
-set period(clk_a) 9.765625
+# clk_a runs at 102.4 MHz, or at the 112.64 MHz speed grade in func_a112: the mode file sets
+# clk_a_mhz, and the period and every budget that is a share of it follow from that figure.
+set period(clk_a) [expr {1000.0 / $clk_a_mhz}]
 set period(clk_b) 13.0208333
 set period(pclk) 40.0
 set period(scan_clk) 50.0

@@ -26,9 +26,10 @@ set held_response [get_cells {u_handshake_core/ack_rdata* u_handshake_core/ack_e
 set_max_delay 9.765625 -ignore_clock_latency -from $held_response -to [get_clocks $apb_clock]
 set_false_path -hold -from $held_response -to [get_clocks $apb_clock]
 
-# Commit, tracker limit and identification error events cross as toggles, each held for 16 core
-# cycles, into two-stage synchronizers.
-set event_stages [get_pins {u_event_commit/u_sync/stage1*/D u_event_track_limit/u_sync/stage1*/D u_event_ident_error/u_sync/stage1*/D}]
+# Commit, tracker limit, identification error and output clip events cross as toggles, each
+# held for 16 core cycles, into two-stage synchronizers.
+set event_stages [get_pins {u_event_commit/u_sync/stage1*/D u_event_track_limit/u_sync/stage1*/D
+  u_event_ident_error/u_sync/stage1*/D u_event_out_clip/u_sync/stage1*/D}]
 set_max_delay 9.765625 -ignore_clock_latency -to $event_stages
 set_false_path -hold -to $event_stages
 

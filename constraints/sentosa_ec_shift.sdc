@@ -1,4 +1,6 @@
 set sdc_dir [file dirname [info script]]
+# clk_a at its nominal 102.4 MHz; it reaches only the clock mux's own registers here
+set clk_a_mhz 102.4
 source [file join $sdc_dir sentosa_ec_clocks.sdc]
 
 # MODE

@@ -37,6 +37,7 @@ OP_LOOP = 0x0B
 OP_LOOP_TAIL = 0x0C
 OP_IRQ = 0x0D
 OP_WAIT_STREAM = 0x0E
+OP_CLIP = 0x0F
 
 STREAM_FREE = 0
 STREAM_ALIGNED = 1
@@ -232,6 +233,14 @@ class Builder:
             raise RuntimeError(f"{self.name}: {len(outputs)} outputs for {valid} valid samples")
         return outputs
 
+    def clip_check(self, outputs, note):
+        """Counts the full-scale outputs of the segment just streamed, which
+        raise OUT_CLIP, and gives the first and the last of them."""
+        clips = [index for index, (out_i, out_q) in enumerate(outputs)
+                 if out_i in ec.FULL_SCALE or out_q in ec.FULL_SCALE]
+        first, last = (clips[0], clips[-1]) if clips else (0, 0)
+        self.op(OP_CLIP, ec.IRQ_STATUS, len(clips), first, last, note=f"full-scale outputs, {note}".rstrip(", "))
+
     def stream(self, words, aligned=False, watch=False, compare_last=None, note=""):
         """Streams the words and expects their outputs, or only the last
         compare_last of them. Returns the outputs and the window steps."""
@@ -245,6 +254,7 @@ class Builder:
         self.stimulus += words
         self.expected += [output_word(*o) for o in compared]
         self.op(OP_STREAM, 0, len(words), len(compared), mode, note=note)
+        self.clip_check(outputs, note)
         if watch:
             self.op(OP_WATCH_CHECK, 0, steps["up"], steps["down"], note="window steps")
         return outputs, steps
@@ -261,6 +271,7 @@ class Builder:
         self.stimulus += period_words
         self.expected += [output_word(*o) for o in compared]
         self.op(OP_LOOP_TAIL, 0, samples, len(period_words), mode, note=note)
+        self.clip_check(outputs, note)
         return outputs
 
     def loop_across_commit(self, period_words, samples, result, note=""):
@@ -309,6 +320,12 @@ class Builder:
         self.stimulus += period_words
         self.expected += [output_word(*o) for o in pre + post]
         self.op(OP_LOOP, 0, samples, period, STREAM_FREE, note=note)
+
+        # Outputs near the commit are not placed exactly, so a full-scale one
+        # there could not be expected at a given sample.
+        if any(out_i in ec.FULL_SCALE or out_q in ec.FULL_SCALE for out_i, out_q in outputs):
+            raise RuntimeError(f"{self.name}: a loop across a commit reaches full scale")
+        self.clip_check(outputs, note)
         return outputs
 
     def window_readback(self, memory, addresses, note=""):

@@ -31,11 +31,15 @@ WIN_DATA0 = 0x204
 WIN_DATA1 = 0x208
 
 ID_MAGIC = 0x5EC0
-ID_VERSION = 1
+ID_VERSION = 2
 
 IRQ_COMMIT = 1 << 0
 IRQ_TRACK_LIMIT = 1 << 1
 IRQ_IDENT_ERROR = 1 << 2
+IRQ_OUT_CLIP = 1 << 3
+IRQ_BITS = 0xF
+
+FULL_SCALE = (8191, -8192)
 
 CMD_START = 1 << 0
 CMD_ABORT = 1 << 1
@@ -49,6 +53,10 @@ SWEEPS_RESET = 32
 def core_ctrl(ec=0, lms=0, track=0, lms_shift=7, track_shift=9, track_hyst=16):
     return ((ec & 1) | (lms & 1) << 1 | (track & 1) << 2 | (lms_shift & 15) << 4 | (track_shift & 15) << 8
             | (track_hyst & 255) << 16)
+
+
+def clipped(outputs):
+    return 1 if outputs.out_valid and (outputs.out_i in FULL_SCALE or outputs.out_q in FULL_SCALE) else 0
 
 
 def tap_address(index):
@@ -148,6 +156,7 @@ class SentosaEc:
         self.clk_sel = 0
         self.irq_status = 0
         self.irq_enable = 0
+        self.out_clip = 0
         self.sweeps = SWEEPS_RESET
         self.window_address = 0
         self.window_target = 0
@@ -184,9 +193,9 @@ class SentosaEc:
                 self.abort()
                 self.ident.committed = 0
         elif address == IRQ_STATUS:
-            self.irq_status &= ~data & 7
+            self.irq_status &= ~data & IRQ_BITS
         elif address == IRQ_ENABLE:
-            self.irq_enable = data & 7
+            self.irq_enable = data & IRQ_BITS
         elif address == CORE_CTRL:
             self.set_core_ctrl(data)
         elif address == CMD:
@@ -275,6 +284,8 @@ class SentosaEc:
     # ONE EDGE
 
     def step(self, ref_i, ref_q, ref_valid, rx_i, rx_q, rx_valid):
+        if self.out_clip:
+            self.irq_status |= IRQ_OUT_CLIP
         smp = self.live.smp()
         result = self.ident.step(smp, self.sweeps)
         if result is not None:
@@ -290,6 +301,9 @@ class SentosaEc:
         if self.ident.error:
             self.ident.error = 0
             self.irq_status |= IRQ_IDENT_ERROR
+
+        # The core raises OUT_CLIP at the edge after the sample is at the pins.
+        self.out_clip = clipped(outputs)
         return outputs
 
     def idle(self, cycles):

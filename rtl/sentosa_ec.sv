@@ -148,6 +148,7 @@ module sentosa_ec #(
   logic        event_commit;
   logic        event_track_limit;
   logic        event_ident_error;
+  logic        event_out_clip;
 
   ec_apb u_apb (
     .clk           (clk_apb),
@@ -177,7 +178,7 @@ module sentosa_ec #(
     .rst_n             (pclk_rst_n),
     .word              (paddr[7:2]),
     .pwrite            (pwrite),
-    .pwdata            (pwdata[2:0]),
+    .pwdata            (pwdata[3:0]),
     .reg_write         (reg_write),
     .reg_rdata         (reg_rdata),
     .reg_error         (reg_error),
@@ -189,6 +190,7 @@ module sentosa_ec #(
     .event_commit      (event_commit),
     .event_track_limit (event_track_limit),
     .event_ident_error (event_ident_error),
+    .event_out_clip    (event_out_clip),
     .irq               (irq)
   );
 
@@ -277,6 +279,28 @@ module sentosa_ec #(
     .dst_clk   (clk_apb),
     .dst_rst_n (pclk_rst_n),
     .dst_pulse (event_ident_error)
+  );
+
+  // A valid output sample at full scale in I or Q, taken from the output register one cycle
+  // later, so that the comparison adds no load inside the subtractor's last stage.
+  logic out_clip;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_clip <= 1'b0;
+    end else begin
+      out_clip <= cv_out_valid && (cv_out_i == 14'h1FFF || cv_out_i == 14'h2000
+                                   || cv_out_q == 14'h1FFF || cv_out_q == 14'h2000);
+    end
+  end
+
+  ec_sync_toggle u_event_out_clip (
+    .src_clk   (clk_core),
+    .src_rst_n (core_rst_n),
+    .src_pulse (out_clip),
+    .dst_clk   (clk_apb),
+    .dst_rst_n (pclk_rst_n),
+    .dst_pulse (event_out_clip)
   );
 
   // CORE REGISTERS

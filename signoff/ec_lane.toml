@@ -11,6 +11,11 @@ gds = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/6_final.gds"
 name = "func"
 sdc = ["constraints/ec_lane_func.sdc"]
 
+# The 112.64 MHz speed grade: func with clk at 1000/112.64 ns
+[[mode]]
+name = "func112"
+sdc = ["constraints/ec_lane_func112.sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/ec_lane_shift.sdc"]

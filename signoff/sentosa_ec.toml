@@ -16,6 +16,11 @@ gds = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/base/6_final
 name = "func_a"
 sdc = ["constraints/sentosa_ec_func_a.sdc"]
 
+# The 112.64 MHz speed grade: func_a with clk_a at 1000/112.64 ns
+[[mode]]
+name = "func_a112"
+sdc = ["constraints/sentosa_ec_func_a112.sdc"]
+
 [[mode]]
 name = "func_b"
 sdc = ["constraints/sentosa_ec_func_b.sdc"]
@@ -45,7 +50,7 @@ report = "build/signoff/ec_lane/report.json"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func_a", "func_b"]
+modes = ["func_a", "func_a112", "func_b"]
 reason = "asynchronous inputs that assert at once and release through a two-flop reset synchronizer in each domain they reset"
 
 [[crossing]]
@@ -83,8 +88,9 @@ reason = "held with the acknowledge until the request falls; the APB side takes 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_event_commit/toggle$*", "u_event_track_limit/toggle$*", "u_event_ident_error/toggle$*"]
-reason = "core events as toggles, each level held 16 core cycles, into the sticky interrupt bits"
+from = ["u_event_commit/toggle$*", "u_event_track_limit/toggle$*", "u_event_ident_error/toggle$*",
+  "u_event_out_clip/toggle$*"]
+reason = "core events (commit, tracker limit, identification error, output clip) as toggles, each level held 16 core cycles, into the sticky interrupt bits"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,267 +1,0 @@
-include = "signoff/sentosa_ec_rev2.limits.toml"
-design = "designs/sentosa_ec_rev2.json"
-
-# The top is signed off on the routed lane's views. An early run on the placed top passes
-# -D lane_views=build/flow/ec_lane/base/views, the views it was placed with.
-[vars]
-lane_views = "build/flow/ec_lane/base/views_final"
-
-[files]
-synth = "build/rev2/synth/sentosa_ec.v"
-def = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/rev2/6_final.def"
-gds = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/rev2/6_final.gds"
-
-# FROZEN BASE
-# Revision 2 is a metal-only change of the base's routed top: the cells, their places, the clock
-# tree with its sinks, the pins and the outline stay as the base left them.
-[frozen]
-start = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/base/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "revision 2 is built from the base's spare cells and rewired in Metal1 to Metal5 only"
-
-# No cell of the base is added, removed, resized or moved.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# MODES
-[[mode]]
-name = "func_a"
-sdc = ["build/rev2/src/constraints/sentosa_ec_func_a.sdc"]
-
-[[mode]]
-name = "func_b"
-sdc = ["build/rev2/src/constraints/sentosa_ec_func_b.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/rev2/src/constraints/sentosa_ec_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "ec_lane"
-lef = "$lane_views/ec_lane.lef"
-gds = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/6_final.gds"
-lib = { slow = "$lane_views/ec_lane_slow.lib", typical = "$lane_views/ec_lane_typ.lib", fast = "$lane_views/ec_lane_fast.lib" }
-report = "build/signoff/ec_lane/report.json"
-
-# RESETS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func_a", "func_b"]
-reason = "asynchronous inputs that assert at once and release through a two-flop reset synchronizer in each domain they reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode forces every synchronized reset inactive, so the resets reach no register that shifts"
-
-# CLOCK MUX
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs/clk_sel*"]
-reason = "CTRL.CLK_SEL into the select synchronizer of each mux side and into the core's mode change detector"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clk_mux/enable_a*", "u_clk_mux/enable_b*"]
-reason = "each side's enable into the other side's feedback synchronizer and into STATUS in the APB domain"
-
-# APB AND CORE
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_handshake_pclk/req$*", "u_handshake_core/ack$*"]
-reason = "four-phase request into the core domain and its acknowledge back into the APB domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_handshake_pclk/req_write*", "u_handshake_pclk/req_addr*", "u_handshake_pclk/req_wdata*"]
-reason = "held from the request until the next start; the core takes them on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_handshake_core/ack_rdata*", "u_handshake_core/ack_error*"]
-reason = "held with the acknowledge until the request falls; the APB side takes them on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_event_commit/toggle$*", "u_event_track_limit/toggle$*", "u_event_ident_error/toggle$*"]
-reason = "core events as toggles, each level held 16 core cycles, into the sticky interrupt bits"
-
-# Revision 2's output clip event crosses the same way. Its toggle register is the spare flop that
-# the ECO's table (rev2_spares.txt) gives for u_event_out_clip/toggle.
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_r10_c01_sdfrbpq_1_0"]
-reason = "output clip events as a toggle, each level held 16 core cycles, into IRQ_STATUS.OUT_CLIP"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_core/stage[1]*"]
-reason = "the core-in-reset level into STATUS.CORE_RESET and the bus timeout"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, "u_lane*/scan_in" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into 8 chains after global placement, which also rewires each lane's scan_in from its tie-off to the chain, so that pin is held at its tied value for the comparison; the lane reads it only with scan_en high"
-
-# POWER
-# The grid is fed where the chip's TopMetal2 straps cross the top's TopMetal1 straps. The chip's
-# straps run east to west, one of each net every 151.2 um, VDD at 37.8 um from the south edge of
-# the die and VSS half a pitch above it. scripts/check_floorplan.py holds this list to the placed
-# grid and prints it anew when the floorplan moves.
-[power]
-mode = "func_a"
-sources.VDD = [
-  ["TopMetal1", 81.54, 37.8], ["TopMetal1", 81.54, 189], ["TopMetal1", 81.54, 340.2], ["TopMetal1", 81.54, 491.4],
-  ["TopMetal1", 81.54, 642.6], ["TopMetal1", 81.54, 793.8], ["TopMetal1", 81.54, 945], ["TopMetal1", 81.54, 1096.2],
-  ["TopMetal1", 81.54, 1247.4], ["TopMetal1", 81.54, 1398.6], ["TopMetal1", 81.54, 1549.8], ["TopMetal1", 81.54, 1701],
-  ["TopMetal1", 81.54, 1852.2], ["TopMetal1", 81.54, 2003.4], ["TopMetal1", 157.14, 37.8], ["TopMetal1", 157.14, 189],
-  ["TopMetal1", 157.14, 340.2], ["TopMetal1", 157.14, 491.4], ["TopMetal1", 157.14, 642.6], ["TopMetal1", 157.14, 793.8],
-  ["TopMetal1", 157.14, 945], ["TopMetal1", 157.14, 1096.2], ["TopMetal1", 157.14, 1247.4], ["TopMetal1", 157.14, 1398.6],
-  ["TopMetal1", 157.14, 1549.8], ["TopMetal1", 157.14, 1701], ["TopMetal1", 157.14, 1852.2], ["TopMetal1", 157.14, 2003.4],
-  ["TopMetal1", 232.74, 37.8], ["TopMetal1", 232.74, 189], ["TopMetal1", 232.74, 340.2], ["TopMetal1", 232.74, 491.4],
-  ["TopMetal1", 232.74, 642.6], ["TopMetal1", 232.74, 793.8], ["TopMetal1", 232.74, 945], ["TopMetal1", 232.74, 1096.2],
-  ["TopMetal1", 232.74, 1247.4], ["TopMetal1", 232.74, 1398.6], ["TopMetal1", 232.74, 1549.8], ["TopMetal1", 232.74, 1701],
-  ["TopMetal1", 232.74, 1852.2], ["TopMetal1", 232.74, 2003.4], ["TopMetal1", 308.34, 37.8], ["TopMetal1", 308.34, 189],
-  ["TopMetal1", 308.34, 340.2], ["TopMetal1", 308.34, 491.4], ["TopMetal1", 308.34, 642.6], ["TopMetal1", 308.34, 793.8],
-  ["TopMetal1", 308.34, 945], ["TopMetal1", 308.34, 1096.2], ["TopMetal1", 308.34, 1247.4], ["TopMetal1", 308.34, 1398.6],
-  ["TopMetal1", 308.34, 1549.8], ["TopMetal1", 308.34, 1701], ["TopMetal1", 308.34, 1852.2], ["TopMetal1", 308.34, 2003.4],
-  ["TopMetal1", 383.94, 37.8], ["TopMetal1", 383.94, 189], ["TopMetal1", 383.94, 340.2], ["TopMetal1", 383.94, 491.4],
-  ["TopMetal1", 383.94, 642.6], ["TopMetal1", 383.94, 793.8], ["TopMetal1", 383.94, 945], ["TopMetal1", 383.94, 1096.2],
-  ["TopMetal1", 383.94, 1247.4], ["TopMetal1", 383.94, 1398.6], ["TopMetal1", 383.94, 1549.8], ["TopMetal1", 383.94, 1701],
-  ["TopMetal1", 383.94, 1852.2], ["TopMetal1", 383.94, 2003.4], ["TopMetal1", 459.54, 37.8], ["TopMetal1", 459.54, 189],
-  ["TopMetal1", 459.54, 340.2], ["TopMetal1", 459.54, 491.4], ["TopMetal1", 459.54, 642.6], ["TopMetal1", 459.54, 793.8],
-  ["TopMetal1", 459.54, 945], ["TopMetal1", 459.54, 1096.2], ["TopMetal1", 459.54, 1247.4], ["TopMetal1", 459.54, 1398.6],
-  ["TopMetal1", 459.54, 1549.8], ["TopMetal1", 459.54, 1701], ["TopMetal1", 459.54, 1852.2], ["TopMetal1", 459.54, 2003.4],
-  ["TopMetal1", 535.14, 37.8], ["TopMetal1", 535.14, 189], ["TopMetal1", 535.14, 340.2], ["TopMetal1", 535.14, 491.4],
-  ["TopMetal1", 535.14, 642.6], ["TopMetal1", 535.14, 793.8], ["TopMetal1", 535.14, 945], ["TopMetal1", 535.14, 1096.2],
-  ["TopMetal1", 535.14, 1247.4], ["TopMetal1", 535.14, 1398.6], ["TopMetal1", 535.14, 1549.8], ["TopMetal1", 535.14, 1701],
-  ["TopMetal1", 535.14, 1852.2], ["TopMetal1", 535.14, 2003.4], ["TopMetal1", 610.74, 37.8], ["TopMetal1", 610.74, 189],
-  ["TopMetal1", 610.74, 340.2], ["TopMetal1", 610.74, 491.4], ["TopMetal1", 610.74, 642.6], ["TopMetal1", 610.74, 793.8],
-  ["TopMetal1", 610.74, 945], ["TopMetal1", 610.74, 1096.2], ["TopMetal1", 610.74, 1247.4], ["TopMetal1", 610.74, 1398.6],
-  ["TopMetal1", 610.74, 1549.8], ["TopMetal1", 610.74, 1701], ["TopMetal1", 610.74, 1852.2], ["TopMetal1", 610.74, 2003.4],
-  ["TopMetal1", 686.34, 37.8], ["TopMetal1", 686.34, 189], ["TopMetal1", 686.34, 340.2], ["TopMetal1", 686.34, 491.4],
-  ["TopMetal1", 686.34, 642.6], ["TopMetal1", 686.34, 793.8], ["TopMetal1", 686.34, 945], ["TopMetal1", 686.34, 1096.2],
-  ["TopMetal1", 686.34, 1247.4], ["TopMetal1", 686.34, 1398.6], ["TopMetal1", 686.34, 1549.8], ["TopMetal1", 686.34, 1701],
-  ["TopMetal1", 686.34, 1852.2], ["TopMetal1", 686.34, 2003.4], ["TopMetal1", 761.94, 37.8], ["TopMetal1", 761.94, 189],
-  ["TopMetal1", 761.94, 340.2], ["TopMetal1", 761.94, 491.4], ["TopMetal1", 761.94, 642.6], ["TopMetal1", 761.94, 793.8],
-  ["TopMetal1", 761.94, 945], ["TopMetal1", 761.94, 1096.2], ["TopMetal1", 761.94, 1247.4], ["TopMetal1", 761.94, 1398.6],
-  ["TopMetal1", 761.94, 1549.8], ["TopMetal1", 761.94, 1701], ["TopMetal1", 761.94, 1852.2], ["TopMetal1", 761.94, 2003.4],
-  ["TopMetal1", 837.54, 37.8], ["TopMetal1", 837.54, 189], ["TopMetal1", 837.54, 340.2], ["TopMetal1", 837.54, 491.4],
-  ["TopMetal1", 837.54, 642.6], ["TopMetal1", 837.54, 793.8], ["TopMetal1", 837.54, 945], ["TopMetal1", 837.54, 1096.2],
-  ["TopMetal1", 837.54, 1247.4], ["TopMetal1", 837.54, 1398.6], ["TopMetal1", 837.54, 1549.8], ["TopMetal1", 837.54, 1701],
-  ["TopMetal1", 837.54, 1852.2], ["TopMetal1", 837.54, 2003.4], ["TopMetal1", 913.14, 37.8], ["TopMetal1", 913.14, 189],
-  ["TopMetal1", 913.14, 340.2], ["TopMetal1", 913.14, 491.4], ["TopMetal1", 913.14, 642.6], ["TopMetal1", 913.14, 793.8],
-  ["TopMetal1", 913.14, 945], ["TopMetal1", 913.14, 1096.2], ["TopMetal1", 913.14, 1247.4], ["TopMetal1", 913.14, 1398.6],
-  ["TopMetal1", 913.14, 1549.8], ["TopMetal1", 913.14, 1701], ["TopMetal1", 913.14, 1852.2], ["TopMetal1", 913.14, 2003.4],
-  ["TopMetal1", 963.62, 1852.2], ["TopMetal1", 963.62, 2003.4], ["TopMetal1", 988.74, 37.8], ["TopMetal1", 988.74, 189],
-  ["TopMetal1", 988.74, 340.2], ["TopMetal1", 988.74, 491.4], ["TopMetal1", 988.74, 642.6], ["TopMetal1", 988.74, 793.8],
-  ["TopMetal1", 988.74, 945], ["TopMetal1", 988.74, 1096.2], ["TopMetal1", 988.74, 1247.4], ["TopMetal1", 988.74, 1398.6],
-  ["TopMetal1", 988.74, 1549.8], ["TopMetal1", 988.74, 1701], ["TopMetal1", 988.74, 1852.2], ["TopMetal1", 988.74, 2003.4],
-  ["TopMetal1", 1064.34, 37.8], ["TopMetal1", 1064.34, 189], ["TopMetal1", 1064.34, 340.2], ["TopMetal1", 1064.34, 491.4],
-  ["TopMetal1", 1064.34, 642.6], ["TopMetal1", 1064.34, 793.8], ["TopMetal1", 1064.34, 945], ["TopMetal1", 1064.34, 1096.2],
-  ["TopMetal1", 1064.34, 1247.4], ["TopMetal1", 1064.34, 1398.6], ["TopMetal1", 1064.34, 1549.8], ["TopMetal1", 1064.34, 1701],
-  ["TopMetal1", 1064.34, 1852.2], ["TopMetal1", 1064.34, 2003.4], ["TopMetal1", 1139.94, 37.8], ["TopMetal1", 1139.94, 189],
-  ["TopMetal1", 1139.94, 340.2], ["TopMetal1", 1139.94, 491.4], ["TopMetal1", 1139.94, 642.6], ["TopMetal1", 1139.94, 793.8],
-  ["TopMetal1", 1139.94, 945], ["TopMetal1", 1139.94, 1096.2], ["TopMetal1", 1139.94, 1247.4], ["TopMetal1", 1139.94, 1398.6],
-  ["TopMetal1", 1139.94, 1549.8], ["TopMetal1", 1139.94, 1701], ["TopMetal1", 1139.94, 1852.2], ["TopMetal1", 1139.94, 2003.4],
-  ["TopMetal1", 1215.54, 37.8], ["TopMetal1", 1215.54, 189], ["TopMetal1", 1215.54, 340.2], ["TopMetal1", 1215.54, 491.4],
-  ["TopMetal1", 1215.54, 642.6], ["TopMetal1", 1215.54, 793.8], ["TopMetal1", 1215.54, 945], ["TopMetal1", 1215.54, 1096.2],
-  ["TopMetal1", 1215.54, 1247.4], ["TopMetal1", 1215.54, 1398.6], ["TopMetal1", 1215.54, 1549.8], ["TopMetal1", 1215.54, 1701],
-  ["TopMetal1", 1215.54, 1852.2], ["TopMetal1", 1215.54, 2003.4], ["TopMetal1", 1291.14, 37.8], ["TopMetal1", 1291.14, 189],
-  ["TopMetal1", 1291.14, 340.2], ["TopMetal1", 1291.14, 491.4], ["TopMetal1", 1291.14, 642.6], ["TopMetal1", 1291.14, 793.8],
-  ["TopMetal1", 1291.14, 945], ["TopMetal1", 1291.14, 1096.2], ["TopMetal1", 1291.14, 1247.4], ["TopMetal1", 1291.14, 1398.6],
-  ["TopMetal1", 1291.14, 1549.8], ["TopMetal1", 1291.14, 1701], ["TopMetal1", 1291.14, 1852.2], ["TopMetal1", 1291.14, 2003.4],
-  ["TopMetal1", 1366.74, 37.8], ["TopMetal1", 1366.74, 189], ["TopMetal1", 1366.74, 340.2], ["TopMetal1", 1366.74, 491.4],
-  ["TopMetal1", 1366.74, 642.6], ["TopMetal1", 1366.74, 793.8], ["TopMetal1", 1366.74, 945], ["TopMetal1", 1366.74, 1096.2],
-  ["TopMetal1", 1366.74, 1247.4], ["TopMetal1", 1366.74, 1398.6], ["TopMetal1", 1366.74, 1549.8], ["TopMetal1", 1366.74, 1701],
-  ["TopMetal1", 1366.74, 1852.2], ["TopMetal1", 1366.74, 2003.4],
-]
-sources.VSS = [
-  ["TopMetal1", 119.34, 113.4], ["TopMetal1", 119.34, 264.6], ["TopMetal1", 119.34, 415.8], ["TopMetal1", 119.34, 567],
-  ["TopMetal1", 119.34, 718.2], ["TopMetal1", 119.34, 869.4], ["TopMetal1", 119.34, 1020.6], ["TopMetal1", 119.34, 1171.8],
-  ["TopMetal1", 119.34, 1323], ["TopMetal1", 119.34, 1474.2], ["TopMetal1", 119.34, 1625.4], ["TopMetal1", 119.34, 1776.6],
-  ["TopMetal1", 119.34, 1927.8], ["TopMetal1", 119.34, 2079], ["TopMetal1", 194.94, 113.4], ["TopMetal1", 194.94, 264.6],
-  ["TopMetal1", 194.94, 415.8], ["TopMetal1", 194.94, 567], ["TopMetal1", 194.94, 718.2], ["TopMetal1", 194.94, 869.4],
-  ["TopMetal1", 194.94, 1020.6], ["TopMetal1", 194.94, 1171.8], ["TopMetal1", 194.94, 1323], ["TopMetal1", 194.94, 1474.2],
-  ["TopMetal1", 194.94, 1625.4], ["TopMetal1", 194.94, 1776.6], ["TopMetal1", 194.94, 1927.8], ["TopMetal1", 194.94, 2079],
-  ["TopMetal1", 270.54, 113.4], ["TopMetal1", 270.54, 264.6], ["TopMetal1", 270.54, 415.8], ["TopMetal1", 270.54, 567],
-  ["TopMetal1", 270.54, 718.2], ["TopMetal1", 270.54, 869.4], ["TopMetal1", 270.54, 1020.6], ["TopMetal1", 270.54, 1171.8],
-  ["TopMetal1", 270.54, 1323], ["TopMetal1", 270.54, 1474.2], ["TopMetal1", 270.54, 1625.4], ["TopMetal1", 270.54, 1776.6],
-  ["TopMetal1", 270.54, 1927.8], ["TopMetal1", 270.54, 2079], ["TopMetal1", 346.14, 113.4], ["TopMetal1", 346.14, 264.6],
-  ["TopMetal1", 346.14, 415.8], ["TopMetal1", 346.14, 567], ["TopMetal1", 346.14, 718.2], ["TopMetal1", 346.14, 869.4],
-  ["TopMetal1", 346.14, 1020.6], ["TopMetal1", 346.14, 1171.8], ["TopMetal1", 346.14, 1323], ["TopMetal1", 346.14, 1474.2],
-  ["TopMetal1", 346.14, 1625.4], ["TopMetal1", 346.14, 1776.6], ["TopMetal1", 346.14, 1927.8], ["TopMetal1", 346.14, 2079],
-  ["TopMetal1", 421.74, 113.4], ["TopMetal1", 421.74, 264.6], ["TopMetal1", 421.74, 415.8], ["TopMetal1", 421.74, 567],
-  ["TopMetal1", 421.74, 718.2], ["TopMetal1", 421.74, 869.4], ["TopMetal1", 421.74, 1020.6], ["TopMetal1", 421.74, 1171.8],
-  ["TopMetal1", 421.74, 1323], ["TopMetal1", 421.74, 1474.2], ["TopMetal1", 421.74, 1625.4], ["TopMetal1", 421.74, 1776.6],
-  ["TopMetal1", 421.74, 1927.8], ["TopMetal1", 421.74, 2079], ["TopMetal1", 497.34, 113.4], ["TopMetal1", 497.34, 264.6],
-  ["TopMetal1", 497.34, 415.8], ["TopMetal1", 497.34, 567], ["TopMetal1", 497.34, 718.2], ["TopMetal1", 497.34, 869.4],
-  ["TopMetal1", 497.34, 1020.6], ["TopMetal1", 497.34, 1171.8], ["TopMetal1", 497.34, 1323], ["TopMetal1", 497.34, 1474.2],
-  ["TopMetal1", 497.34, 1625.4], ["TopMetal1", 497.34, 1776.6], ["TopMetal1", 497.34, 1927.8], ["TopMetal1", 497.34, 2079],
-  ["TopMetal1", 572.94, 113.4], ["TopMetal1", 572.94, 264.6], ["TopMetal1", 572.94, 415.8], ["TopMetal1", 572.94, 567],
-  ["TopMetal1", 572.94, 718.2], ["TopMetal1", 572.94, 869.4], ["TopMetal1", 572.94, 1020.6], ["TopMetal1", 572.94, 1171.8],
-  ["TopMetal1", 572.94, 1323], ["TopMetal1", 572.94, 1474.2], ["TopMetal1", 572.94, 1625.4], ["TopMetal1", 572.94, 1776.6],
-  ["TopMetal1", 572.94, 1927.8], ["TopMetal1", 572.94, 2079], ["TopMetal1", 648.54, 113.4], ["TopMetal1", 648.54, 264.6],
-  ["TopMetal1", 648.54, 415.8], ["TopMetal1", 648.54, 567], ["TopMetal1", 648.54, 718.2], ["TopMetal1", 648.54, 869.4],
-  ["TopMetal1", 648.54, 1020.6], ["TopMetal1", 648.54, 1171.8], ["TopMetal1", 648.54, 1323], ["TopMetal1", 648.54, 1474.2],
-  ["TopMetal1", 648.54, 1625.4], ["TopMetal1", 648.54, 1776.6], ["TopMetal1", 648.54, 1927.8], ["TopMetal1", 648.54, 2079],
-  ["TopMetal1", 724.14, 113.4], ["TopMetal1", 724.14, 264.6], ["TopMetal1", 724.14, 415.8], ["TopMetal1", 724.14, 567],
-  ["TopMetal1", 724.14, 718.2], ["TopMetal1", 724.14, 869.4], ["TopMetal1", 724.14, 1020.6], ["TopMetal1", 724.14, 1171.8],
-  ["TopMetal1", 724.14, 1323], ["TopMetal1", 724.14, 1474.2], ["TopMetal1", 724.14, 1625.4], ["TopMetal1", 724.14, 1776.6],
-  ["TopMetal1", 724.14, 1927.8], ["TopMetal1", 724.14, 2079], ["TopMetal1", 799.74, 113.4], ["TopMetal1", 799.74, 264.6],
-  ["TopMetal1", 799.74, 415.8], ["TopMetal1", 799.74, 567], ["TopMetal1", 799.74, 718.2], ["TopMetal1", 799.74, 869.4],
-  ["TopMetal1", 799.74, 1020.6], ["TopMetal1", 799.74, 1171.8], ["TopMetal1", 799.74, 1323], ["TopMetal1", 799.74, 1474.2],
-  ["TopMetal1", 799.74, 1625.4], ["TopMetal1", 799.74, 1776.6], ["TopMetal1", 799.74, 1927.8], ["TopMetal1", 799.74, 2079],
-  ["TopMetal1", 875.34, 113.4], ["TopMetal1", 875.34, 264.6], ["TopMetal1", 875.34, 415.8], ["TopMetal1", 875.34, 567],
-  ["TopMetal1", 875.34, 718.2], ["TopMetal1", 875.34, 869.4], ["TopMetal1", 875.34, 1020.6], ["TopMetal1", 875.34, 1171.8],
-  ["TopMetal1", 875.34, 1323], ["TopMetal1", 875.34, 1474.2], ["TopMetal1", 875.34, 1625.4], ["TopMetal1", 875.34, 1776.6],
-  ["TopMetal1", 875.34, 1927.8], ["TopMetal1", 875.34, 2079], ["TopMetal1", 950.94, 113.4], ["TopMetal1", 950.94, 264.6],
-  ["TopMetal1", 950.94, 415.8], ["TopMetal1", 950.94, 567], ["TopMetal1", 950.94, 718.2], ["TopMetal1", 950.94, 869.4],
-  ["TopMetal1", 950.94, 1020.6], ["TopMetal1", 950.94, 1171.8], ["TopMetal1", 950.94, 1323], ["TopMetal1", 950.94, 1474.2],
-  ["TopMetal1", 950.94, 1625.4], ["TopMetal1", 950.94, 1776.6], ["TopMetal1", 950.94, 1927.8], ["TopMetal1", 950.94, 2079],
-  ["TopMetal1", 1026.54, 113.4], ["TopMetal1", 1026.54, 264.6], ["TopMetal1", 1026.54, 415.8], ["TopMetal1", 1026.54, 567],
-  ["TopMetal1", 1026.54, 718.2], ["TopMetal1", 1026.54, 869.4], ["TopMetal1", 1026.54, 1020.6], ["TopMetal1", 1026.54, 1171.8],
-  ["TopMetal1", 1026.54, 1323], ["TopMetal1", 1026.54, 1474.2], ["TopMetal1", 1026.54, 1625.4], ["TopMetal1", 1026.54, 1776.6],
-  ["TopMetal1", 1026.54, 1927.8], ["TopMetal1", 1026.54, 2079], ["TopMetal1", 1102.14, 113.4], ["TopMetal1", 1102.14, 264.6],
-  ["TopMetal1", 1102.14, 415.8], ["TopMetal1", 1102.14, 567], ["TopMetal1", 1102.14, 718.2], ["TopMetal1", 1102.14, 869.4],
-  ["TopMetal1", 1102.14, 1020.6], ["TopMetal1", 1102.14, 1171.8], ["TopMetal1", 1102.14, 1323], ["TopMetal1", 1102.14, 1474.2],
-  ["TopMetal1", 1102.14, 1625.4], ["TopMetal1", 1102.14, 1776.6], ["TopMetal1", 1102.14, 1927.8], ["TopMetal1", 1102.14, 2079],
-  ["TopMetal1", 1177.74, 113.4], ["TopMetal1", 1177.74, 264.6], ["TopMetal1", 1177.74, 415.8], ["TopMetal1", 1177.74, 567],
-  ["TopMetal1", 1177.74, 718.2], ["TopMetal1", 1177.74, 869.4], ["TopMetal1", 1177.74, 1020.6], ["TopMetal1", 1177.74, 1171.8],
-  ["TopMetal1", 1177.74, 1323], ["TopMetal1", 1177.74, 1474.2], ["TopMetal1", 1177.74, 1625.4], ["TopMetal1", 1177.74, 1776.6],
-  ["TopMetal1", 1177.74, 1927.8], ["TopMetal1", 1177.74, 2079], ["TopMetal1", 1253.34, 113.4], ["TopMetal1", 1253.34, 264.6],
-  ["TopMetal1", 1253.34, 415.8], ["TopMetal1", 1253.34, 567], ["TopMetal1", 1253.34, 718.2], ["TopMetal1", 1253.34, 869.4],
-  ["TopMetal1", 1253.34, 1020.6], ["TopMetal1", 1253.34, 1171.8], ["TopMetal1", 1253.34, 1323], ["TopMetal1", 1253.34, 1474.2],
-  ["TopMetal1", 1253.34, 1625.4], ["TopMetal1", 1253.34, 1776.6], ["TopMetal1", 1253.34, 1927.8], ["TopMetal1", 1253.34, 2079],
-  ["TopMetal1", 1328.94, 113.4], ["TopMetal1", 1328.94, 264.6], ["TopMetal1", 1328.94, 415.8], ["TopMetal1", 1328.94, 567],
-  ["TopMetal1", 1328.94, 718.2], ["TopMetal1", 1328.94, 869.4], ["TopMetal1", 1328.94, 1020.6], ["TopMetal1", 1328.94, 1171.8],
-  ["TopMetal1", 1328.94, 1323], ["TopMetal1", 1328.94, 1474.2], ["TopMetal1", 1328.94, 1625.4], ["TopMetal1", 1328.94, 1776.6],
-  ["TopMetal1", 1328.94, 1927.8], ["TopMetal1", 1328.94, 2079],
-]
