@@ -19,11 +19,13 @@ DELAY_RAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 # Packages are read first, the shared one ahead of the others.
 RTL_PACKAGES = $(FLOW_ROOT)/rtl/ec_pkg.sv $(filter-out %/ec_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*_pkg.sv)))
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
-LANE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func.sdc
-TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a.sdc
+# Both levels are built to the 112.64 MHz speed grade, whose constraints hold every path of the
+# nominal functional mode to a shorter period.
+LANE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func112.sdc
+TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a112.sdc
 COMMON := $(FLOW_ROOT)/flow/common
 FLOW_SCRIPTS := $(addprefix $(COMMON)/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl scan_stitch.tcl \
-  global_place_done.tcl spares.tcl outline.py)
+  global_place_done.tcl spares.tcl port_cells.tcl outline.py)
 ROUTE_SCRIPTS := $(addprefix $(COMMON)/,platform.mk post_cts.tcl global_route.tcl fill.tcl)
 REPORT_SCRIPTS := $(addprefix $(COMMON)/,report_place.tcl congestion_png.py picture.tcl)
 
@@ -117,6 +119,9 @@ check-lane: $(LANE_WORK)/checks.ok
 
 # The SDC files source their neighbours, so the flow gets a one-line SDC that sources the
 # constraints where they stand.
+# The top's target-specific settings reach the lane when the top's synthesis asks for its views,
+# so the lane states its own.
+$(LANE_RESULTS)/1_2_yosys.v: SYNTH_KEEP =
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_STAMP)
 	$(call synthesize,ec_lane,$(RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
 	  $(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,$(LANE_SDC),$@,$(LANE_WORK)/synth)

@@ -26,6 +26,12 @@ export PLACE_DENSITY = 0.62
 # Two spare clusters, side by side under the bank, since a lane's ECO changes all three copies.
 export SPARE_PITCH = 400
 
+# Every signal port's buffer at its pin, with the port net closed to the repairs. Built to the
+# speed grade, the timing repair took the buffer off scan_en and hung a scan flop and its own
+# buffers on the port net.
+export PRE_RESIZE_TCL = $(LANE_SCRIPTS)/../common/port_cells.tcl
+export PORT_CELLS_CLOCKS = clk
+
 # CLOCK TREE
 # Tree buffers at most 100 um apart (the router takes 151 um, its least). Without the bound the
 # lane's insertion was 0.1 ns lower; the top, where it cost 0.9 ns, leaves it out.

@@ -49,7 +49,8 @@ export PLACE_DENSITY = 0.62
 # Spare clusters every 180 um, 31 of them clear of the macros.
 export SPARE_PITCH = 180
 # Every signal port's buffer at its pin, with the port net closed to the repairs.
-export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/port_cells.tcl
+export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/../common/port_cells.tcl
+export PORT_CELLS_CLOCKS = clk_a clk_b pclk scan_clk
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_tree.tcl

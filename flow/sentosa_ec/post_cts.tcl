@@ -18,16 +18,16 @@ detailed_placement
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 
 # SHIFT HOLD
-# The flow times func_a alone, where scan_en is held low. In shift the scan ports, scan_en and
+# The flow times func_a112 alone, where scan_en is held low. In shift the scan ports, scan_en and
 # the links between the APB and core chains are timed on scan_clk, whose tree reaches the APB
 # flops about 1.4 ns before the core flops, so their hold is repaired in a mode of its own.
-# Switching to that mode drops the func_a constraints, which are read again after it. The
-# margin is wider than func_a's, and shift has over 15 ns of setup slack to give.
+# Switching to that mode drops the func_a112 constraints, which are read again after it. The
+# margin is wider than func_a112's, and shift has over 15 ns of setup slack to give.
 set_mode shift
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The converter inputs are timed by the same rule at their pins in func_a and in shift, and
+# The converter inputs are timed by the same rule at their pins in func_a112 and in shift, and
 # their registers hang on the same tree below the test mux, so they are left to the functional
 # repair. On the placement estimate scan_clk's source net, about 900 um from its south pin to
 # the test muxes by the clk_a pin, reaches the core 0.45 to 0.54 ns later at the fast corner
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 
-# The repair at global routing sees func_a alone and rebuffers nets, which could take these
+# The repair at global routing sees func_a112 alone and rebuffers nets, which could take these
 # delay cells out again. They are kept from later repairs.
 set kept 0
 foreach inst [$block getInsts] {
@@ -56,6 +56,6 @@ puts "Shift hold cells kept from later repairs: $kept"
 detailed_placement
 check_placement -verbose
 
-set_mode func_a
+set_mode func_a112
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -9,11 +9,12 @@
 # closed to the repairs, hold padding sits behind the port buffer and the view's lumped
 # capacitance is the net's true load.
 # Runs before the placement repair, after scan stitching has tied the scan ports to the chains.
-# The clock ports are left to the clock tree step, which puts a root buffer at each pin.
+# The clock ports (PORT_CELLS_CLOCKS) are left to the clock tree step, which puts a root buffer
+# at each pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set clock_ports {clk_a clk_b pclk scan_clk}
+set clock_ports $::env(PORT_CELLS_CLOCKS)
 set port_buffer sg13g2_buf_2
 
 # The buffer's location just inside the core, opposite the pin.
