@@ -1,25 +1,8 @@
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 include $(HANDOFF_ROOT)/tools/views.mk
-include $(HANDOFF_ROOT)/checks/variant.mk
 
-# REVISION
-# The release hands off revision 2, the metal-only ECO of the base's routed top, with its own
-# constraints and extraction. HANDOFF_VARIANT=base builds the base's views into a folder of
-# their own. The lane is the same in both.
-HANDOFF_VARIANT ?= rev2
-ifeq ($(filter $(VARIANTS),$(HANDOFF_VARIANT)),)
-$(error HANDOFF_VARIANT is '$(HANDOFF_VARIANT)', but only $(VARIANTS) are laid out)
-endif
-handoff_revision_base = 1, the base layout
-handoff_revision_rev2 = 2, the OUT_CLIP interrupt and ID.VERSION 2 as a metal-only ECO of the base layout
-handoff_top_run_base = top r13
-handoff_top_run_rev2 = top rev2
-HANDOFF_REVISION = $(handoff_revision_$(HANDOFF_VARIANT))
-HANDOFF_TOP_RESULTS = $(variant_results_$(HANDOFF_VARIANT))
-HANDOFF_CONSTRAINTS = $(variant_constraints_$(HANDOFF_VARIANT))
-
-HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff$(if $(filter base,$(HANDOFF_VARIANT)),_base)
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_JOBS ?= 3
 HANDOFF_PYTHON ?= $(or $(PYTHON),python3)
@@ -29,14 +12,17 @@ VIEWS_SCRIPT ?= $(HANDOFF_ROOT)/flow/common/abstract.tcl
 # INPUTS
 # The routed databases and sign-off's extraction of them are read where they lie and never
 # rebuilt from here, so a missing one fails. The run names go into the manifest.
-HANDOFF_TOP_RUN ?= $(handoff_top_run_$(HANDOFF_VARIANT))
-HANDOFF_LANE_RUN ?= lane r3
-HANDOFF_TOP_PARASITICS ?= $(variant_signoff_$(HANDOFF_VARIANT))/parasitics
-HANDOFF_LANE_PARASITICS ?= $(HANDOFF_ROOT)/build/signoff/ec_lane/parasitics
+HANDOFF_TOP_RUN ?= top r14
+HANDOFF_LANE_RUN ?= lane r4
+HANDOFF_TOP_RESULTS = $(TOP_FINAL_RESULTS)
+HANDOFF_CONSTRAINTS = $(HANDOFF_ROOT)/constraints
+HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff
+HANDOFF_TOP_PARASITICS ?= $(HANDOFF_SIGNOFF)/sentosa_ec/parasitics
+HANDOFF_LANE_PARASITICS ?= $(HANDOFF_SIGNOFF)/ec_lane/parasitics
 
+# Every functional mode and scan shift gets a timing view at each corner.
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func_a func_b
-HANDOFF_SDC_MODES = func_a func_b shift
+HANDOFF_MODES = func_a func_a112 func_b shift
 handoff_extraction_slow = slow_1p08V_125C
 handoff_extraction_typ = typ_1p20V_25C
 handoff_extraction_fast = fast_1p32V_m40C
@@ -49,7 +35,7 @@ handoff_sram_corner_fast = fast_1p32V_m55C
 handoff_cells = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_extraction_$(1)).lib
 handoff_sram = $(SRAM_DIR)/lib/$(1)_$(handoff_sram_corner_$(2)).lib
 handoff_top_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(CAPTURE_RAM),$(1)) \
-  $(call handoff_sram,$(DELAY_RAM),$(1)) $(LANE_FINAL_VIEWS)/ec_lane_$(1).lib
+  $(call handoff_sram,$(DELAY_RAM),$(1)) $(HANDOFF_DIR)/lib/ec_lane_$(1).lib
 handoff_lane_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(BANK),$(1))
 handoff_flat_libs = $(call handoff_cells,$(1)) $(foreach ram,$(CAPTURE_RAM) $(DELAY_RAM) $(BANK),$(call handoff_sram,$(ram),$(1)))
 HANDOFF_FLAT_LEFS = $(STD_LEFS) $(foreach ram,$(CAPTURE_RAM) $(DELAY_RAM) $(BANK),$(SRAM_DIR)/lef/$(ram).lef)
@@ -58,8 +44,7 @@ handoff_library_key_typ = TYP_LIB_FILES
 handoff_library_key_fast = FAST_LIB_FILES
 
 HANDOFF_INPUTS = $(foreach suffix,odb def v gds sdc,$(HANDOFF_TOP_RESULTS)/6_final.$(suffix) $(LANE_RESULTS)/6_final.$(suffix)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_FINAL_VIEWS)/ec_lane_$(corner).lib \
-    $(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(corner)).spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(corner)).spef \
     $(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$(corner)).spef)
 
 # FILES
@@ -70,7 +55,7 @@ HANDOFF_FILES = $(HANDOFF_DIR)/gds/sentosa_ec.gds $(HANDOFF_DIR)/gds/ec_lane.gds
   $(HANDOFF_DIR)/netlist/sentosa_ec.v $(HANDOFF_DIR)/netlist/ec_lane.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/sentosa_ec_$(handoff_extraction_$(corner)).spef \
     $(HANDOFF_DIR)/spef/ec_lane_$(handoff_extraction_$(corner)).spef) \
-  $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/sdc/sentosa_ec_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/sentosa_ec_$(mode).sdc)
 
 # $(call handoff_note,file,made from,run) records a file's origin for the manifest.
 handoff_note = mkdir -p $(HANDOFF_WORK)/manifest && echo '$(patsubst $(HANDOFF_DIR)/%,%,$(1))|$(2)|$(3)' \
@@ -146,7 +131,10 @@ $(VIEWS_RUN) $(VIEWS_SCRIPT) > $(HANDOFF_WORK)/views/$(5).log 2>&1 \
   || { tail -20 $(HANDOFF_WORK)/views/$(5).log; echo "handoff: the session for $(5) failed"; exit 1; }
 endef
 
-# The top's views link the lane's own views, with which the top was routed.
+# The top's views link the lane's views of this hand-off, so that both levels are timed on
+# sign-off's extraction as in flat timing. The lane's flow views, on which the top was routed,
+# come from the router's extraction and read a chain's last lane flop about 0.1 ns early at
+# scan_out in shift.
 # $(call handoff_top_view,mode,corner)
 define handoff_top_view
 $(call handoff_view,sentosa_ec,$(HANDOFF_TOP_RESULTS),$(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc,$(2),sentosa_ec_$(1)_$(2),$(call handoff_top_libs,$(2)),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(2)).spef,)
@@ -155,11 +143,11 @@ cp $(HANDOFF_WORK)/views/sentosa_ec_$(1)_$(2).lib $(HANDOFF_DIR)/lib/
 $(call handoff_note,$(HANDOFF_DIR)/lib/sentosa_ec_$(1)_$(2).lib,routed database; sdc/sentosa_ec_$(1).sdc without driving cells; sign-off extraction $(handoff_extraction_$(2)),$(HANDOFF_TOP_RUN))
 endef
 
-$(HANDOFF_DIR)/lib/sentosa_ec_func_a_%.lib: $(HANDOFF_DIR)/sdc/sentosa_ec_func_a.sdc
-	$(call handoff_top_view,func_a,$*)
-
-$(HANDOFF_DIR)/lib/sentosa_ec_func_b_%.lib: $(HANDOFF_DIR)/sdc/sentosa_ec_func_b.sdc
-	$(call handoff_top_view,func_b,$*)
+define handoff_mode_rule
+$(HANDOFF_DIR)/lib/sentosa_ec_$(1)_%.lib: $(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc $(HANDOFF_DIR)/lib/ec_lane_%.lib
+	$$(call handoff_top_view,$(1),$$*)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rule,$(mode))))
 
 # The lane's views come from the constraint set that its flow wrote, which is already flat.
 $(HANDOFF_DIR)/lib/ec_lane_%.lib:
@@ -170,7 +158,7 @@ $(HANDOFF_DIR)/lib/ec_lane_%.lib:
 
 # Each abstract keeps TopMetal1 obstructed for the chip, so it differs from the lane's own
 # abstract, on which the top is routed.
-$(HANDOFF_DIR)/lef/sentosa_ec.lef: $(HANDOFF_DIR)/sdc/sentosa_ec_func_a.sdc
+$(HANDOFF_DIR)/lef/sentosa_ec.lef: $(HANDOFF_DIR)/sdc/sentosa_ec_func_a.sdc $(HANDOFF_DIR)/lib/ec_lane_slow.lib
 	mkdir -p $(dir $@)
 	$(call handoff_view,sentosa_ec,$(HANDOFF_TOP_RESULTS),$<,slow,sentosa_ec_abstract,$(call handoff_top_libs,slow),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_slow).spef,$@)
 	$(call handoff_note,$@,routed database,$(HANDOFF_TOP_RUN))
@@ -190,11 +178,10 @@ handoff-manifest:
 	  if [ $$changed -eq 0 ]; then echo "working tree: clean"; \
 	  else echo "working tree: dirty, $$changed files changed or new:"; \
 	    git -C $(HANDOFF_ROOT) status --porcelain | sed 's/^/  /'; fi; \
-	  echo "revision: $(HANDOFF_REVISION)"; \
 	  echo "layouts: $(HANDOFF_TOP_RUN) from $(HANDOFF_TOP_RESULTS), $(HANDOFF_LANE_RUN) from $(LANE_RESULTS)"; \
-	  echo "constraints: $(HANDOFF_CONSTRAINTS)"; \
+	  echo "modes: $(HANDOFF_MODES), each at $(HANDOFF_CORNERS)"; \
 	  echo "parasitics: $(HANDOFF_TOP_PARASITICS), $(HANDOFF_LANE_PARASITICS)"; \
-	  echo "lane views linked by the top's views: $(LANE_FINAL_VIEWS)"; \
+	  echo "lane views linked by the top's views: lib/ec_lane_*.lib"; \
 	  echo "$$(cat $(HANDOFF_WORK)/check.status 2>/dev/null || echo 'views check: not run'), reports in work/check"; \
 	  echo; \
 	  printf '%-40s %12s  %-16s  %-8s  %s\n' file bytes sha256 run "made from"; \
@@ -299,9 +286,10 @@ views-check:
 
 # BROKEN COPIES
 # Each must fail the check for its own reason. The func_b views held to func_a flat timing at
-# the slow corner time the converter ports against clk_b. An abstract of the top with
-# clk_a moved one pin pitch north no longer matches the routed DEF, and the lane's own abstract,
-# on which the top is routed, leaves TopMetal1 open.
+# the slow corner time the converter ports against clk_b. The shift view at the slow corner,
+# written on the lane's flow views, misses flat timing at the scan outputs of the chains that
+# end in a lane. An abstract of the top with clk_a moved one pin pitch north no longer matches
+# the routed DEF, and the lane's own abstract, on which the top is routed, leaves TopMetal1 open.
 HANDOFF_BAD_DIR = $(HANDOFF_WORK)/bad
 
 # $(call views_bad,name,expected line) runs one broken copy, whose check has written
@@ -315,7 +303,8 @@ else grep '^FAIL' $(HANDOFF_BAD_DIR)/$(1).txt | head -3; \
 endef
 
 handoff-bad: $(HANDOFF_CHECK_DIR)/func_a_slow.flat.rpt $(HANDOFF_CHECK_DIR)/func_a_slow.ports.sdc $(HANDOFF_CHECK_DIR)/wrapper.v \
-  $(HANDOFF_DIR)/lib/sentosa_ec_func_b_slow.lib $(HANDOFF_DIR)/lef/sentosa_ec.lef
+  $(HANDOFF_DIR)/lib/sentosa_ec_func_b_slow.lib $(HANDOFF_DIR)/lef/sentosa_ec.lef \
+  $(HANDOFF_CHECK_DIR)/shift_slow.flat.rpt $(HANDOFF_CHECK_DIR)/shift_slow.ports.sdc $(HANDOFF_DIR)/sdc/sentosa_ec_shift.sdc
 	rm -rf $(HANDOFF_BAD_DIR)
 	mkdir -p $(HANDOFF_BAD_DIR)/mode
 	cp $(HANDOFF_CHECK_DIR)/func_a_slow.flat.rpt $(HANDOFF_CHECK_DIR)/func_a_slow.written.sdc \
@@ -324,6 +313,14 @@ handoff-bad: $(HANDOFF_CHECK_DIR)/func_a_slow.flat.rpt $(HANDOFF_CHECK_DIR)/func
 	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py timing --reports $(HANDOFF_BAD_DIR)/mode --modes func_a \
 	  --corners slow > $(HANDOFF_BAD_DIR)/mode.txt; status=$$?; \
 	  $(call views_bad,mode,^FAIL func_a slow converter .* is timed from clk_. to clk_b in the view)
+	mkdir -p $(HANDOFF_BAD_DIR)/lane
+	cp $(HANDOFF_CHECK_DIR)/shift_slow.flat.rpt $(HANDOFF_CHECK_DIR)/shift_slow.written.sdc \
+	  $(HANDOFF_CHECK_DIR)/shift_slow.ports.sdc $(HANDOFF_BAD_DIR)/lane
+	$(call handoff_view,sentosa_ec,$(HANDOFF_TOP_RESULTS),$(HANDOFF_DIR)/sdc/sentosa_ec_shift.sdc,slow,sentosa_ec_shift_slow_flow_lane,$(patsubst $(HANDOFF_DIR)/lib/%,$(LANE_FINAL_VIEWS)/%,$(call handoff_top_libs,slow)),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_slow).spef,)
+	$(call views_model,$(HANDOFF_BAD_DIR)/lane,shift_slow,$(HANDOFF_WORK)/views/sentosa_ec_shift_slow_flow_lane.lib)
+	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py timing --reports $(HANDOFF_BAD_DIR)/lane --modes shift \
+	  --corners slow > $(HANDOFF_BAD_DIR)/lane.txt; status=$$?; \
+	  $(call views_bad,lane,^FAIL shift slow scan clock-to-output max: scan_out.* over)
 	perl -0pe 's/(PIN clk_a\n.*?RECT +\S+ +)(\S+)( +\S+ +)(\S+)/$$1 . ($$2 + 3.36) . $$3 . ($$4 + 3.36)/se' $(HANDOFF_DIR)/lef/sentosa_ec.lef \
 	  > $(HANDOFF_BAD_DIR)/sentosa_ec_moved_pin.lef
 	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(HANDOFF_BAD_DIR)/sentosa_ec_moved_pin.lef \

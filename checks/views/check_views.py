@@ -8,7 +8,8 @@ from pathlib import Path
 TOLERANCE_NS = 0.020
 TOLERANCE_SHARE = 0.02
 
-INTERFACES = {"converter": re.compile(r"cv_"), "apb": re.compile(r"(paddr|psel|penable|pwrite|pwdata|prdata|pready|pslverr|irq)\b")}
+INTERFACES = {"converter": re.compile(r"cv_"), "apb": re.compile(r"(paddr|psel|penable|pwrite|pwdata|prdata|pready|pslverr|irq)\b"),
+              "scan": re.compile(r"scan_(in|out|en)\b")}
 CHECKS = {("input", "max"): "setup", ("input", "min"): "hold",
           ("output", "max"): "clock-to-output max", ("output", "min"): "clock-to-output min"}
 

@@ -1,8 +1,8 @@
 # PORT TIMING
-# Worst setup and hold slack of every converter and APB port, with the launching and the
+# Worst setup and hold slack of every converter, APB and scan port, with the launching and the
 # capturing clock. An input reports the paths that start at it, an output the paths that end
 # at it.
-set checked_ports {cv_* paddr* psel penable pwrite pwdata* prdata* pready pslverr irq}
+set checked_ports {cv_* paddr* psel penable pwrite pwdata* prdata* pready pslverr irq scan_in* scan_out* scan_en}
 
 proc port_slack {port direction side} {
   if {$direction eq "input"} {
