@@ -38,10 +38,13 @@ export CAP_MARGIN = 10
 # One cluster: the scan flop that every register behind the trees uses, two-input gates, an
 # inverter pair, a multiplexer, an exclusive-or, an AND-OR and an OR-AND inverter, a buffer and
 # a hold delay cell. A level sets the pitch. Sites within the keep-out of a macro's edge are
-# refused. The specification's section on spare cells derives the mix and the pitches.
+# refused. The specification's section on spare cells derives the mix and the pitches. A level
+# with an APB clock can set a minimum count of spare flops on it (SPARE_PCLK_FLOPS), which
+# the clusters nearest the registers that SPARE_PCLK_REGISTERS matches then carry.
 export SPARE_CELLS = sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 6 sg13g2_nor2_1 6 sg13g2_inv_1 2 sg13g2_mux2_1 1 \
   sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1
 export SPARE_MACRO_KEEPOUT = 16
+export SPARE_PCLK_FLOPS = 0
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters keep to 8 sinks. A level

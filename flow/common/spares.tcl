@@ -3,8 +3,8 @@
 # They are added after global placement and scan stitching, so they stay off the chains, and the
 # detailed placement that follows makes them legal. Gate and tie inputs are tied, the gates, the
 # ties and the tie nets are dont_touch. Flops are left free of dont_touch, because that stops the
-# tree builder, and each hangs on the clock net that its neighbours use, so it is a sink of that
-# tree when the tree is built.
+# tree builder, and each hangs on the clock net that its neighbours use, or on the APB clock in
+# the clusters nearest its registers, so it is a sink of that tree when the tree is built.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -98,14 +98,11 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# CLUSTERS
-set spare_count 0
-set report {}
+# CLOCKS OF THE SITES
+# The clocks of the registers within a pitch, most used first, else of the nearest one.
+set site_clocks [dict create]
 foreach site $sites {
   lassign $site row column x y
-  set prefix [format "spare_r%02d_c%02d" $row $column]
-
-  # The clocks of the registers within a pitch, most used first, else of the nearest one.
   set counts [dict create]
   set nearest ""
   set nearest_distance -1
@@ -124,6 +121,87 @@ foreach site $sites {
   if {![llength $clocks]} {
     set clocks [list $nearest]
   }
+  dict set site_clocks "$row $column" $clocks
+}
+
+# APB CLOCK
+# The clusters nearest the APB registers, by mean distance, give every flop to the APB clock
+# until they hold SPARE_PCLK_FLOPS. The neighbour rule alone gives pclk one flop in a shared
+# cluster, and some of those only because a synchronizer stage sits far from the register file.
+set pclk_flops $::env(SPARE_PCLK_FLOPS)
+if {$pclk_flops > 0} {
+  # The net at the CLK pins of the named registers, and every register on it
+  set apb_counts [dict create]
+  foreach {inst net} $clocked {
+    foreach pattern $::env(SPARE_PCLK_REGISTERS) {
+      if {[string match $pattern [$inst getName]]} {
+        dict incr apb_counts $net
+        break
+      }
+    }
+  }
+  if {![dict size $apb_counts]} {
+    utl::error FLW 975 "spare cells: no register matches $::env(SPARE_PCLK_REGISTERS)"
+  }
+  set apb_net [lindex [lsort -integer -decreasing -stride 2 -index 1 $apb_counts] 0]
+  set apb_registers [lmap {inst net} $clocked {
+    if {$net ne $apb_net} continue
+    $inst getLocation
+  }]
+  set apb_driver "no driver"
+  foreach iterm [$apb_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set apb_driver "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    }
+  }
+  utl::info FLW 977 "spare cells: APB clock [$apb_net getName] from $apb_driver at [llength $apb_registers] registers"
+
+  # Mean and least distance from each site to those registers
+  set site_distance {}
+  foreach site $sites {
+    lassign $site row column x y
+    set total 0
+    set nearest -1
+    foreach location $apb_registers {
+      lassign $location rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      incr total $distance
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lappend site_distance [list "$row $column" [expr {$total / [llength $apb_registers]}] $nearest]
+  }
+
+  set flops_per_cluster 0
+  foreach {name count} $mix {
+    if {[[spare_master $db $name] isSequential]} {
+      incr flops_per_cluster $count
+    }
+  }
+  set given 0
+  set pclk_report {}
+  foreach entry [lsort -integer -index 1 $site_distance] {
+    if {$given >= $pclk_flops} break
+    lassign $entry key mean nearest
+    dict set site_clocks $key [list $apb_net]
+    incr given $flops_per_cluster
+    lappend pclk_report [format "spare_r%02d_c%02d (mean %.0f um, nearest %.0f um)" {*}$key \
+      [expr {double($mean) / $dbu}] [expr {double($nearest) / $dbu}]]
+  }
+  if {$given < $pclk_flops} {
+    utl::error FLW 976 "spare cells: only $given flops can take the APB clock, $pclk_flops wanted"
+  }
+  utl::info FLW 978 "spare cells: $given flops on the APB clock in [join $pclk_report {, }]"
+}
+
+# CLUSTERS
+set spare_count 0
+set report {}
+foreach site $sites {
+  lassign $site row column x y
+  set prefix [format "spare_r%02d_c%02d" $row $column]
+  set clocks [dict get $site_clocks "$row $column"]
 
   # Ties
   lassign [spare_tie $block [spare_master $db sg13g2_tielo] ${prefix}_tielo L_LO] low_cell low_net
@@ -191,6 +269,15 @@ foreach site $sites {
 global_connect
 
 utl::info FLW 973 "spare cells: [llength $sites] clusters, $spare_count cells, pitch $::env(SPARE_PITCH) um"
+if {$pclk_flops > 0} {
+  set on_apb 0
+  foreach iterm [$apb_net getITerms] {
+    if {[string match spare_r* [[$iterm getInst] getName]]} {
+      incr on_apb
+    }
+  }
+  utl::info FLW 979 "spare cells: $on_apb flops on the APB clock in all"
+}
 foreach line $report {
   puts "  $line"
 }

@@ -46,8 +46,11 @@ export SCAN_EXCLUDE = u_clk_mux/*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# Spare clusters every 180 um, 31 of them clear of the macros.
+# Spare clusters every 180 um, 31 of them clear of the macros. At least ten spare flops hang on
+# pclk, because revision 2 used all five that the neighbour rule gave pclk in release 1.3.
 export SPARE_PITCH = 180
+export SPARE_PCLK_FLOPS = 10
+export SPARE_PCLK_REGISTERS = u_apb* u_handshake_pclk*
 # Every signal port's buffer at its pin, with the port net closed to the repairs.
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/port_cells.tcl
 
