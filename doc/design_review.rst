@@ -189,8 +189,8 @@ Release 1.1 narrows the live path's products to an error budget, so the changed 
      - That channel is the budget's fourth (D), held to 0.2 dB, and the kernel is widened to a 10-bit centre sample and power and a 12-bit q, where D loses 0.08 dB.
      - The budget run of the model, and testbench run ``test=workload``, whose ERLE window is set from the model (43.4 dB after the commit).
 
-Spare cells and revision 2
---------------------------
+Spare cells and revision 2 (release 1.3)
+----------------------------------------
 
 The job that adds spare cells to both levels and makes revision 2 as a metal-only ECO was reviewed by reading, in one round, against the requirements, the released design and the sign-off command's pages. A further finding (E6) came from the first ECO trial.
 
@@ -232,3 +232,40 @@ The job that adds spare cells to both levels and makes revision 2 as a metal-onl
      - high
      - The base repairs nets to 90% of their capacitance limit. The top builds the live path and the identification engine as modules apart with port borders, and revision 2's synthesis takes the base's choices and borders, so the unchanged logic is built as in the base.
      - The ECO's electrical and equivalence checks.
+
+Speed grade and revision 2 in the RTL (release 2.0)
+---------------------------------------------------
+
+Release 2.0 is a new base layout with revision 2's function in the RTL and a 112.64 MHz speed grade of clk_a beside the nominal 102.4 MHz. The job was reviewed by reading, in one round, against the requirements, the released design, the locked limits as edited for the grade and the sign-off command's pages. Four faults were found, and each is fixed in the plan, the limits or the job. The release 2.0 run has not been made yet, so the last column names the test or run that will cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The testbench, which sign-off's lock check holds as released, passes clk_a's nominal period to its switch checks as the shortest allowed phase. Its switch runs at the grade's 8.878 ns would report every clk_a interval as a miss on correct RTL, and the switch sweep had 9.765625 ns and its beat written in. The grade's 22:15 switch would go unshown.
+     - high
+     - The switch sweep takes clk_a's period as a setting and runs at 102.4 and 112.64 MHz, in both directions. The testbench's switch runs stay at the nominal period, with the reason written beside them.
+     - The switch sweep at 112.64 MHz on the routed netlist, in the release 2.0 run.
+   * - F2
+     - Folding revision 2 into the RTL leaves pieces only in the retired configuration: the out_clip bench file and run, the fourth toggle crossing (listed by a spare's name), the reset crossing's modes, which lack func_a112, and a spare's name in the constraints. Bench, gatesim, coverage and mutants then stop at compile on the testbench, and the crossings check finds an unlisted crossing.
+     - high
+     - The fold moves the bench file and run, the toggle crossing under its RTL name and func_a112's entries into the top's design file and configuration. The constraints name the RTL register alone, and revision 2's configuration and limits are retired.
+     - Sign-off crossings, bench, gatesim and lock at every landing in CI, and in the release 2.0 run.
+   * - F3
+     - Budgets typed rounded (8.8778, 0.266, 3.551 and 3.995 ns) fail sign-off's sdc check in func_a112 on every converter port at every corner, because its tolerance on port budgets is 1e-5 ns. Scaling every budget with the period would also take the 50 ps hold uncertainty below its limit.
+     - medium
+     - The constraints compute the period from 1000/112.64 ns and derive the setup uncertainty and the converter budgets from it. The fixed figures stay: 50 ps of hold uncertainty, the 0.5 ns input minimum, the crossings' 9.765625 ns and the tree's 2.7 and 0.6 ns (specification, "Speed grade").
+     - Sign-off sdc and slack in func_a112 at every corner.
+   * - F4
+     - At the grade a capture RAM read leaves about 0.75 ns for wire and skew, not the 0.9 ns first planned, because the 7.32 ns access with the 5% late derate is 7.69 ns, and the capturing flop's setup takes about 0.15 ns. A read register placed for 0.9 ns, or useful skew spent against the read, fails func_a112 setup at the slow corner.
+     - medium
+     - The read registers are placed for 0.75 ns, and the clock tree takes no useful skew from these reads (specification, "Memories").
+     - Sign-off setup in func_a112 at the slow corner, and the capture RAM read slack in the release 2.0 run record.
+
+Checked and found sound in the same review: the mode order and first match of both edited limits files, the slack estimates at the grade, the delay line and bank reads (about 2.9 ns left), the converter ports at the grade, the tree and mux limits, the switch time, the crossing bounds, scan shift and resets, the cell ceilings, die area and utilization, IR drop at the grade, and that the testbench held by the lock check equals the released one with revision 2's changes.

@@ -1,7 +1,7 @@
 sentosa-ec interface
 ====================
 
-sentosa-ec sits between the converter macro and the chip's housekeeping controller. The converter side carries three sample buses on the selected sample clock (clk_a or clk_b). The controller side is a 32-bit APB3 slave on pclk with one level interrupt. A scan port serves the chip's test controller. This document gives what is seen at the ports and in the registers. The clock mux, the reset tree, the handshake and the crossings behind them are described in the specification's section "Clocking, resets and control".
+sentosa-ec sits between the converter macro and the chip's housekeeping controller. The converter side carries three sample buses on the selected sample clock (clk_a or clk_b). clk_a runs at 102.4 MHz, or at 112.64 MHz in the speed grade, and every figure below that depends on its period is given for both. The controller side is a 32-bit APB3 slave on pclk with one level interrupt. A scan port serves the chip's test controller. This document gives what is seen at the ports and in the registers. The clock mux, the reset tree, the handshake and the crossings behind them are described in the specification's section "Clocking, resets and control".
 
 Ports
 -----
@@ -21,7 +21,7 @@ Samples are signed two's complement. All timing is at the pins. "Input" gives th
      - 1
      - in
      - west
-     - (102.4 MHz)
+     - (102.4 MHz, 112.64 MHz in the speed grade)
      - sample clock of mode A
    * - clk_b
      - 1
@@ -150,7 +150,7 @@ Samples are signed two's complement. All timing is at the pins. "Input" gives th
      - scan_clk
      - output 25 ns
 
-In mode A the converter buses are timed against clk_a (input 0.5 to 3.906 ns, output 4.395 ns) and in mode B against clk_b (input 0.5 to 5.208 ns, output 5.859 ns). The west pins follow the converter macro's order, which is given with the floorplan in the specification. scan_out is held at 0 until the scan chains are stitched.
+In mode A the converter buses are timed against clk_a (input 0.5 to 3.906 ns, output 4.395 ns), at the speed grade against its 8.87784 ns period (input 0.5 to 3.55114 ns, output 3.99503 ns), and in mode B against clk_b (input 0.5 to 5.208 ns, output 5.859 ns). The west pins follow the converter macro's order, which is given with the floorplan in the specification. scan_out is held at 0 until the scan chains are stitched.
 
 Converter buses
 ~~~~~~~~~~~~~~~
@@ -202,7 +202,7 @@ The block leaves reset in this order once rst_n rises:
    * - pclk registers and the pclk half of the handshake leave reset
      - at the second rising edge of pclk (40 to 80 ns)
    * - the selected mux side turns on, clk_core runs
-     - within 3.5 periods of the selected source (34.2 ns for clk_a, 45.6 ns for clk_b), if it runs
+     - within 3.5 periods of the selected source (34.2 ns for clk_a, 31.1 ns at the speed grade, 45.6 ns for clk_b), if it runs
    * - core registers leave reset
      - at the second rising edge of clk_core after that
    * - STATUS.CORE_RESET reads 0
@@ -283,7 +283,7 @@ These registers are answered without the handshake and stay readable while the c
      -
      - [15:8]
      - VERSION
-     - 1
+     - 2
      -
    * -
      -
@@ -341,17 +341,34 @@ These registers are answered without the handshake and stay readable while the c
      - IDENT_ERROR
      - 0
      - ABORT or a mode change ended an identification before its commit
+   * -
+     -
+     -
+     - [3]
+     - OUT_CLIP
+     - 0
+     - a valid output sample was at full scale in I or Q
    * - 0x010
      - IRQ_ENABLE
      - RW
-     - [2:0]
+     - [3:0]
      - same bits as IRQ_STATUS
      - 0
-     - irq = OR of (IRQ_STATUS AND IRQ_ENABLE)
+     - irq = OR of (IRQ_STATUS AND IRQ_ENABLE) over the four bits
 
 Unlisted bits read 0 and are ignored on write. STATUS is sampled through two-flop synchronizers, so it follows the mux and the core by two or three pclk cycles. CORE_RESET reads 1 after rst_n until the core has left reset, and stays 1 while the selected source does not run.
 
-IRQ_STATUS bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as the clear of its bit sets it again. An event reaches IRQ_STATUS two to four pclk cycles after the core raises it, and irq follows one pclk cycle after IRQ_STATUS. Events of one kind closer than 16 clk_core cycles may merge into one. Events are taken only once STATUS.CORE_RESET has been clear for two pclk cycles, so clearing the core's event state in a reset never raises a bit.
+IRQ_STATUS bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as the clear of its bit sets it again. irq follows one pclk cycle after IRQ_STATUS.
+
+An isolated event sets its bit two to four pclk cycles after the core raises it. Each kind of event crosses to pclk through a toggle that is held for 16 clk_core cycles after it flips, and an event raised during the hold waits for the hold to end, merged with every other event of that hold. So:
+
+- Events of one kind closer than 16 clk_core cycles may merge into one.
+- An event waits at most 16 clk_core cycles for its toggle, and its bit is set at the third pclk edge after the toggle flips.
+- An event can be late even when it is more than 16 cycles from the one before it, if that one was itself held. With events A and B one cycle apart and C 17 to 24 cycles after A, B flips the toggle 16 cycles after A and starts a new hold, and C waits for that hold to end. C's bit is then set up to 6.9 pclk cycles after the core raises C with clk_a at 102.4 MHz, up to 6.6 at 112.64 MHz and up to 8.2 with clk_b (one more if a first synchronizer stage resolves late).
+
+Software that needs the time of an event must therefore allow for 16 clk_core cycles on top of the isolated figure. Events are taken only while STATUS.CORE_RESET is clear and has been clear for the two pclk cycles before, and an event that reaches the pclk side earlier is dropped. Clearing the core's event state in a reset therefore never raises a bit, and an event that the core raises before STATUS.CORE_RESET clears can be lost.
+
+OUT_CLIP is defined on the output pins. A sample counts when cv_out_valid is high in its cycle and cv_out_i or cv_out_q equals +8191 (0x1FFF) or -8192 (0x2000). Samples with cv_out_valid low never count. The core raises the event one clk_core cycle after such a sample is at the pins, and a run of such samples raises one event in each cycle, most of which merge. A mode change does not stop the detection. The estimate is then forced to zero, so the output is 4 times the received sample, and a received sample of -2048 sets the bit. rst_n clears the event's state in the core together with the rest of the core, and an event that was on its way when the core entered reset is lost. presetn alone leaves IRQ_STATUS and IRQ_ENABLE as they were.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -598,53 +615,3 @@ writes the word at edge 4. A READ sampled 4 or more edges after the WRITE return
 and one sampled 1 or 2 edges after returns the old one. A READ or STORE sampled exactly 3 edges
 after meets the WRITE at the bank and is dropped, which the sequencer never lets happen. The
 lane's own bench checks these distances at its ports (tests/lane, ``test=distance``).
-
-Revision 2
-----------
-
-Revision 2 adds one interrupt, OUT_CLIP, and is made as a metal-only change of the base layout
-(specification, "Revision 2"). Every other port and register behaves exactly as in revision 1,
-and the received and reference latencies stay 2 and 13 clk_core cycles.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - bits
-     - field
-     - reset
-     - meaning
-   * - 0x000
-     - ID
-     - [15:8]
-     - VERSION
-     - 2
-     - revision 2
-   * - 0x00C
-     - IRQ_STATUS
-     - [3]
-     - OUT_CLIP
-     - 0
-     - a valid output sample was at full scale in I or Q (RW1C)
-   * - 0x010
-     - IRQ_ENABLE
-     - [3:0]
-     - same bits as IRQ_STATUS
-     - 0
-     - irq = OR of (IRQ_STATUS AND IRQ_ENABLE) over the four bits
-
-The event is defined on the output pins. A sample counts when cv_out_valid is high in its cycle
-and cv_out_i or cv_out_q equals +8191 (0x1FFF) or -8192 (0x2000). Samples with cv_out_valid low
-never count. The core raises the event one clk_core cycle after such a sample is at the pins, and
-from there it follows the rules of the other events: IRQ_STATUS[3] is set two to four pclk
-cycles later, irq follows one pclk cycle after that when IRQ_ENABLE[3] is set, events closer
-than 16 clk_core cycles may merge into one, an event in the same cycle as the write-one-to-clear
-of the bit sets it again, and events are taken only once STATUS.CORE_RESET has been clear for two
-pclk cycles.
-
-A mode change does not stop the detection. The estimate is then forced to zero, so the output is
-4 times the received sample, and a received sample of -2048 sets the bit. rst_n clears the
-event's state in the core together with the rest of the core, and an event that was on its way
-when the core entered reset is lost. presetn alone leaves IRQ_STATUS and IRQ_ENABLE as they were,
-as for the other bits.

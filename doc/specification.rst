@@ -3,7 +3,7 @@ sentosa-ec specification
 
 sentosa-ec is the full-duplex echo canceller of a DOCSIS amplifier. The converter macro feeds it a reference stream (downstream) and a received stream (upstream) as complex 12-bit samples, one sample per clock. The block subtracts an estimate of the downstream echo from the received stream and returns the result as complex 14-bit samples. A background engine captures 1,024-sample blocks of both streams, finds the coupling delay, solves a four-term least-squares kernel (three linear taps around the echo peak and one third-order term) and loads it into the live path. A round-robin LMS then keeps the taps tracking, and a drift tracker follows slow changes of the fractional delay.
 
-The block is built in IHP SG13G2 and closes at 102.4 MHz at the slow corner (1.08 V, 125 C), with hold at the fast corner. There is one canceller per chip.
+The block is built in IHP SG13G2 and closes at 102.4 MHz at the slow corner (1.08 V, 125 C), with hold at the fast corner. A speed grade runs clk_a at 112.64 MHz on the same layout. There is one canceller per chip.
 
 Modes and clocks
 ----------------
@@ -19,6 +19,10 @@ Modes and clocks
      - clk_a
      - 9.765625 ns (102.4 MHz)
      - 96 MHz OFDMA channel
+   * - func_a112
+     - clk_a
+     - 8.87784 ns (112.64 MHz)
+     - speed grade of mode A
    * - func_b
      - clk_b
      - 13.0208333 ns (76.8 MHz)
@@ -29,6 +33,35 @@ Modes and clocks
      - scan shift
 
 clk_a and clk_b are asynchronous to each other and reach the logic only through the glitch-free mux. pclk (25 MHz) clocks the APB interface and is asynchronous to both. The clocking, the resets and every clock-domain crossing are specified in `Clocking, resets and control`_.
+
+Speed grade
+~~~~~~~~~~~
+
+clk_a runs at 102.4 MHz nominal, or at 112.64 MHz as a speed grade. The grade is timed in a mode of its own, func_a112 at the top and func112 in the lane, in the same sign-off and on the same layout as the nominal modes, and func_a at 102.4 MHz stays signed off. The grade changes no cycle that a port sees: the received and reference latencies stay 2 and 13 clk_core cycles.
+
+The grade's period is 1000/112.64 = 8.87784 ns. The constraints compute it from that quotient and derive from it every budget that the requirements give as a share of the period, because a rounded figure typed in (8.8778 ns, say) misses sign-off's tolerance on the port budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - rule
+     - func_a (ns)
+     - func_a112 (ns)
+   * - setup uncertainty
+     - 3% of the period
+     - 0.29297
+     - 0.26634
+   * - converter inputs valid after the clk_a edge
+     - 40% of the period
+     - 3.90625
+     - 3.55114
+   * - converter outputs required before the next edge
+     - 45% of the period
+     - 4.39453
+     - 3.99503
+
+The fixed figures do not scale with the period and are the same in both modes: 50 ps of hold uncertainty, the converter inputs' 0.5 ns minimum, the crossings' bound of 9.765625 ns (one nominal clk_a period), and the clock tree's 2.7 ns of insertion and 0.6 ns of skew. clk_b, pclk and scan_clk, and every other target, are unchanged. The clock switch is run between 112.64 and 76.8 MHz as well, a 22:15 ratio (see `Switch time`_).
 
 Hierarchy
 ---------
@@ -41,7 +74,7 @@ Hierarchy
      - contents
    * - (top)
      - sentosa_ec
-     - ports, clock mux and test muxes, reset synchronizers, APB slave and handshake
+     - ports, clock mux and test muxes, reset synchronizers, APB slave and handshake, output clip register and event synchronizers
    * - u_live
      - ec_live
      - input and output registers, delay line ``u_delay`` (2P 256x32), window, Farrow interpolator, taps, cubic kernel, subtractor, LMS, drift tracker
@@ -92,10 +125,12 @@ Every SRAM sits behind a wrapper that ties A_DLY (and B_DLY) high and holds ever
 
 The capture RAMs bound the cycle. With 9.766 ns, 0.293 ns of uncertainty, 5% OCV on the clock-to-output (0.37 ns) and the capturing flop's setup (about 0.15 ns at the slow corner), about 1.6 ns remain for the wire from the RAM's pins to its register and for skew. The register is therefore placed at the pins.
 
+At the speed grade about half of that margin remains. Of 8.878 ns, the uncertainty takes 0.266 ns, the derated access 7.69 ns and the setup about 0.15 ns, which leaves about 0.75 ns for wire and skew. The capture RAMs' read registers are placed for that figure, and the clock tree spends no useful skew against these reads. Whatever skew it leaves between a RAM and its read register counts against the 0.75 ns. The delay line and the banks keep about 2.9 ns at the grade.
+
 Floorplan
 ---------
 
-The outline is a rectangle with a 1.5:1 aspect, long side west, at 52% starting utilization. All converter buses and both sample clocks sit on the west edge in the converter macro's pin order, APB on the north edge and scan on the south edge. The figures below are those of release 1.1's layout, top r9 on lane r3, with 1.0's (top r7 on lane r2) where they changed. Coordinates are in um from the lower-left corner of each level's die.
+The outline is a rectangle with a 1.5:1 aspect, long side west, at 52% starting utilization. All converter buses and both sample clocks sit on the west edge in the converter macro's pin order, APB on the north edge and scan on the south edge. The figures below are those of release 1.1's layout, top r9 on lane r3, with 1.0's (top r7 on lane r2) where they changed. Releases 1.2, 1.3 and 2.0 keep 1.1's outline, pins and pin order, so each drops into the chip unchanged. Coordinates are in um from the lower-left corner of each level's die.
 
 Outline
 ~~~~~~~
@@ -200,7 +235,7 @@ The wires thus drop about 0.2 mV against the top's 24 mV share. Sign-off measure
 Clock tree
 ----------
 
-clk_core has one tree, built from the output of the core test mux (``u_test_mux_core/u_mux/X``), and serves func_a and func_b on the same layout. The APB domain has a tree of its own from ``u_test_mux_apb/u_mux/X``. Each clock port drives its few loads (the mux's own flops and gate, or the test muxes) through one sg13g2_buf_8 placed beside the port. Built from the clock ports instead, the tree builder padded the clk_b and scan_clk nets to the core tree's insertion, and that padding lay ahead of the core in func_b and shift.
+clk_core has one tree, built from the output of the core test mux (``u_test_mux_core/u_mux/X``), and serves func_a, func_a112 and func_b on the same layout, with the same limits of 2.7 ns of insertion and 0.6 ns of skew in each. The APB domain has a tree of its own from ``u_test_mux_apb/u_mux/X``. Each clock port drives its few loads (the mux's own flops and gate, or the test muxes) through one sg13g2_buf_8 placed beside the port. Built from the clock ports instead, the tree builder padded the clk_b and scan_clk nets to the core tree's insertion, and that padding lay ahead of the core in func_b and shift.
 
 Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 holds on clock nets too. The top tree has no bound on the distance between buffers, because with buffers bounded to 151 um the core registers came 3.9 ns after the clk_a pin (top r2). The lane's tree bounds it to 100 um, which the tree builder raises to its least distance of 151.2 um. The lane's timing view carries its insertion, so the top tree drives each lane's clock pin that much earlier than its own registers. Clock gates are sg13g2_slgcp_1 with scan_en on the test enable.
 
@@ -229,7 +264,7 @@ Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 holds on
      - 0.6
      - 0.286 (1.1: 0.258; 1.0: 0.216)
 
-The mux figures are the early and late arrivals at the test mux output, and the mean arrival is sign-off's, both from top r7. The lane tree is lane r2's. Insertion and skew are the flat clock check's over 5,504 pins of top r13 with lane r3 (release 1.2; top r9 in 1.1, 5,895 pins of top r7 in 1.0), at the late derate; the segment figures above them are 1.0's. The top tree runs about 0.2 ns over its share and the lane tree 0.29 ns over its own, and the mux's spare and the lanes' early clock pins take both up. From clk_b the flat figures of top r13 are 2.142 to 2.428 ns with the same skew. At the fast corner insertion is at most 1.112 ns and skew 0.164 ns.
+The mux figures are the early and late arrivals at the test mux output, and the mean arrival is sign-off's, both from top r7. The lane tree is lane r2's. Insertion and skew are the flat clock check's over 5,504 pins of top r13 with lane r3 (release 1.2; top r9 in 1.1, 5,895 pins of top r7 in 1.0), at the late derate; the segment figures above them are 1.0's. The top tree runs about 0.2 ns over its share and the lane tree 0.29 ns over its own, and the mux's spare and the lanes' early clock pins take both up. From clk_b the flat figures of top r13 are 2.142 to 2.428 ns with the same skew. At the fast corner insertion is at most 1.112 ns and skew 0.164 ns. Release 2.0's figures, in func_a112 too, are to be given by the release 2.0 run.
 
 The core tree has 674 buffers and inverters in 11 levels from the test mux to the leaves, and the APB tree 25. The lane's tree has 160 buffers in up to 10 levels, with a skew of 0.052 ns inside the lane. The 84 registers at the converter ports lie within 0.033 ns of their mean arrival (sign-off port skew, top r7).
 
@@ -270,6 +305,8 @@ What the path has without padding differs by bus. A received input passes only i
 
 The padding and slack are top r13's, from ``make port-padding`` on sign-off's extraction, and the need is figured for func_a. The padding runs up to 0.9 ns over the need with its margin at the slow corner. Two things explain it: the repair runs on the placement estimate, where the tree reaches these registers about 0.2 ns later at the fast corner than on extracted wires (0.54 ns at the slow corner), and it pads in whole cells of about 0.65 ns at the slow corner. cv_ref_valid drives the enables of the 24 reference sample registers, and its padding sits behind the enable gates, where each register's cells serve its data input and the valid alike.
 
+The speed grade needs the same padding, because neither the hold uncertainty nor the 0.5 ns input minimum scales with the period and the tree reaches these registers at the same time. The setup time left after the input's arrival and the uncertainty is 57% of the period, 5.06 ns at the grade against 5.57 ns, so each padded input gives up about 0.51 ns of the slack above. The padded inputs' func_a112 slack is to be given by the release 2.0 run.
+
 Spare cells
 -----------
 
@@ -308,11 +345,11 @@ Both levels carry clusters of unused cells, so that a functional change found af
 
 The clock mux's own sg13g2_dfrbpq_1 registers run ahead of the trees, so the mix has no plain flop. The two-input gates come six of each, because a full-scale or address comparison is a tree of them, and an inverter can also be a NOR2 whose second input stays on the low tie.
 
-Pitch. A spare gate drives about 4.3 ns/pF at the slow corner (sg13g2_nand2_1, 0.1 ns input slew), and routed signal wire on Metal2 and Metal3 is about 0.21 fF/um. A cluster every 180 um leaves every point of the standard-cell area within 180 um of wire of one, and a spare that drives that much wire with two inputs adds about 0.2 ns to its stage over a short net. A change of eight such stages then spends under 4 ns of the 9.77 ns core period, and a change that reaches two clusters away still closes. The top has 31 clusters on that pitch over the core, where their sites clear the macros' keep-outs by 16 um, and the lane 2 on a 400 um pitch under its bank, because a lane change must be made in all three copies and the lane is 323 um tall below the bank.
+Pitch. A spare gate drives about 4.3 ns/pF at the slow corner (sg13g2_nand2_1, 0.1 ns input slew), and routed signal wire on Metal2 and Metal3 is about 0.21 fF/um. A cluster every 180 um leaves every point of the standard-cell area within 180 um of wire of one, and a spare that drives that much wire with two inputs adds about 0.2 ns to its stage over a short net. A change of eight such stages then spends under 4 ns of the core period (9.77 ns, or 8.88 ns at the speed grade), and a change that reaches two clusters away still closes. The top has 31 clusters on that pitch over the core, where their sites clear the macros' keep-outs by 16 um, and the lane 2 on a 400 um pitch under its bank, because a lane change must be made in all three copies and the lane is 323 um tall below the bank.
 
 Cost. The floorplan check counts the spares (flops as their plain twins, as for all scan flops): 10,607 um2 over all levels with the lanes' 573 um2 counted three times, 0.37 points of the top's starting utilization, which is 53.75% against 53.38% without them and the check's 52 +- 2 (base run, top r14 on lane r4). The outline stays 1.1's.
 
-Ties and clocks. Each cluster has one low and one high tie cell. Every gate input and the flops' D, SCD and SCE are on the low tie, and the flops' RESET_B on the high tie, so no input floats and the flops never shift or reset. A spare flop's clock pin is on the clock net that the registers within one pitch of its cluster use, before the tree is built, so the tree builder takes it as a sink: where the core clock and pclk registers meet, the cluster's two flops take one each. A later change then touches no clock buffer, and the tree's fanout limit, insertion and skew hold as signed off. Gates, ties and tie nets are dont_touch. The flops are not, because a dont_touch sink stops the tree builder, and the base run's record shows that no repair changed them. No spare is on a scan chain. In the base (top r14), 57 of the top's 62 spare flops are on the core clock's tree and 5 on pclk's, which revision 2 uses all of.
+Ties and clocks. Each cluster has one low and one high tie cell. Every gate input and the flops' D, SCD and SCE are on the low tie, and the flops' RESET_B on the high tie, so no input floats and the flops never shift or reset. A spare flop's clock pin is on the clock net that the registers within one pitch of its cluster use, before the tree is built, so the tree builder takes it as a sink: where the core clock and pclk registers meet, the cluster's two flops take one each. A later change then touches no clock buffer, and the tree's fanout limit, insertion and skew hold as signed off. Gates, ties and tie nets are dont_touch. The flops are not, because a dont_touch sink stops the tree builder, and the base run's record shows that no repair changed them. No spare is on a scan chain. In release 1.3's base (top r14), 57 of the top's 62 spare flops were on the core clock's tree and 5 on pclk's, and the OUT_CLIP change, then made in metal, used all five of those. Release 2.0 therefore places more spare flops on pclk. Their count is to be given by the release 2.0 run.
 
 Test
 ----
@@ -394,7 +431,7 @@ Budgets
    * - starting utilization
      - 52% at each level, lanes counted by their cells and banks
    * - capture RAM read
-     - about 1.6 ns of wire and skew
+     - about 1.6 ns of wire and skew, about 0.75 ns at the speed grade
    * - converter input
      - valid 40% of the period after the source edge, at least 0.5 ns, at the pin
    * - converter output
@@ -404,17 +441,6 @@ Budgets
    * - identification
      - about 150,000/L cycles
    * - clock switch
-     - within 8 cycles of the slower clock, with no phase at the mux output shorter than the shorter source's
-
-Revision 2
-----------
-
-Revision 2 adds the OUT_CLIP interrupt (interface, "Revision 2") and is made as a metal-only ECO on the base layout, which carries the spare cells above. The base's RTL, testbench, constraints and flow stay as released, so that make still rebuilds the base. Revision 2 is a set of patches in eco/rev2 (RTL, model, testbench and constraints) that make applies to a copy under build/rev2/src, and the ECO is a script on the base's routed top (eco/rev2/eco.tcl) in a flow variant of its own.
-
-Logic. A core register ``out_clip`` takes the output register, so every new core path starts and ends at a flop: it is set in the cycle after a valid sample at full scale in I or Q, and feeds a fourth toggle synchronizer (``u_event_out_clip``) exactly like the other three events. In ec_apb_regs, IRQ_STATUS and IRQ_ENABLE grow to four bits and ID.VERSION reads 2. The pclk registers reset synchronously and the synchronizer's two stages have no reset, as in the RTL of the other events, and the new core registers reset asynchronously from the core's reset.
-
-Spare cells. eco/rev2/gates.py writes revision 2's logic as a table of gates in the kinds the clusters hold (eco/rev2/gates.tcl, committed with it): 57 NAND2, 50 NOR2, 34 inverters, 7 MUX2, 5 XOR2 and 12 flops, 7 on the core clock and 5 on pclk. The full-scale test is two 13-input AND trees of NAND2 and NOR2 for each of I and Q, one for all ones and one for all zeros, chosen by the sign bit in a MUX2. The APB side starts at the port buffers of paddr, psel, penable, pwrite and pwdata[3] and at the registers of the APB state machine, and it drives the D pins of irq and prdata[3], prdata[8] and prdata[9], whose old logic becomes one input of a new OR or AND. The ECO stage puts each gate on the nearest free spare of its kind (an inverter may also use a NOR2 whose second input stays on its low tie), improves the choice by moves and swaps that shorten the wire to the base cells and to its neighbours, and takes a base signal from whichever copy of it (behind buffers) has room under the fanout limit of 8. It then rewires the pins, routes the touched nets again in Metal1 to Metal5, and writes the table from each new register and gate to its spare (rev2_spares.txt in the variant's results).
-
-Constraints. The first stage of the new synchronizer is bounded like the other three stages (set_max_delay of one clk_a period, no hold check), by its RTL name for revision 2's synthesis and by the name of the spare that carries it for the layout. The ECO stage stops if the constraints do not name the spare that it chose, and the flow stops if the sign-off configuration's crossings do not name the spare that carries the toggle.
-
-Equivalence. Revision 2's RTL is synthesized for the equivalence check as the base was. The top keeps the live path and the identification engine as modules built apart with port borders, and revision 2's synthesis is given the base run's choices of operators and its borders, so that the unchanged logic, the multipliers among it, is built exactly as in the base. Without that, a flat resynthesis rebuilt 18 of 110 operators and left the next states of 167 registers of the cubic products undecided.
+     - within 8 cycles of the slower clock, with no phase at the mux output shorter than the shorter source's, from clk_a at 102.4 MHz and at 112.64 MHz
+   * - speed grade
+     - clk_a at 112.64 MHz in func_a112 (func112 in the lane), the shares of the period computed from 1000/112.64 ns, the fixed figures, outline, pins and latencies unchanged

@@ -47,13 +47,21 @@ The bound is therefore 3.5 T_old + 4 T_new, plus a few flop and gate delays.
      - 84.6 ns
      - 61.8 ns
      - 6.5
+   * - clk_a at 112.64 MHz to clk_b
+     - 83.2 ns
+     - 61.3 ns
+     - 6.4
+   * - clk_b to clk_a at 112.64 MHz
+     - 81.1 ns
+     - 59.2 ns
+     - 6.2
 
-Both are inside the 8 cycles of clk_b (104.2 ns) that the requirements allow. Simulations of 400 switches at random source phases, run from six seeds without modelling late resolution, measured at most 4.86 cycles of clk_b.
+All are inside the 8 cycles of clk_b (104.2 ns) that the requirements allow. Simulations of 400 switches at random source phases, run from six seeds without modelling late resolution, measured at most 4.86 cycles of clk_b at 102.4 MHz. At the speed grade the two sources run at 22:15 instead of 4:3, and the shortest phase allowed at the mux output is half of 8.878 ns at 50% duty. The switch sweep therefore takes clk_a's period as a setting and runs at both frequencies. Its figures at 112.64 MHz are to be given by the release 2.0 run.
 
 Spacing of select changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interlock holds only if CLK_SEL stays put long enough. If it changes back before a switch has finished, the old side can see its own select again while its feedback synchronizer still shows the new side off, and both sides turn on. The new side's enable rises at most 3.5 T_old + 3.5 T_new after the first change and reaches the old side's feedback output within another 3 T_old. A second change reaches the old side's select output at least T_old after it is made. Changes must therefore be more than 5.5 T_old + 3.5 T_new apart, which is 99.3 ns for a switch from clk_a and 105.8 ns for a switch from clk_b.
+The interlock holds only if CLK_SEL stays put long enough. If it changes back before a switch has finished, the old side can see its own select again while its feedback synchronizer still shows the new side off, and both sides turn on. The new side's enable rises at most 3.5 T_old + 3.5 T_new after the first change and reaches the old side's feedback output within another 3 T_old. A second change reaches the old side's select output at least T_old after it is made. Changes must therefore be more than 5.5 T_old + 3.5 T_new apart, which is 99.3 ns for a switch from clk_a and 105.8 ns for a switch from clk_b (94.4 and 102.7 ns with clk_a at 112.64 MHz).
 
 ``u_apb_regs`` lets CLK_SEL change at most once in 8 pclk cycles (320 ns), counted from the previous change or from the end of the pclk reset. A CTRL write that would change it sooner is held with wait states until the 8 cycles have passed. A CTRL write that leaves CLK_SEL unchanged is never held.
 
@@ -69,9 +77,9 @@ Test muxes and modes
      - case analysis
      - clk_core
      - clk_apb
-   * - func_a
+   * - func_a, func_a112
      - scan_mode = 0, scan_en = 0, u_clk_mux/u_gate_a/B = 1, u_clk_mux/u_gate_b/B = 0
-     - clk_a
+     - clk_a (102.4 or 112.64 MHz)
      - pclk
    * - func_b
      - scan_mode = 0, scan_en = 0, u_clk_mux/u_gate_a/B = 0, u_clk_mux/u_gate_b/B = 1
@@ -149,7 +157,7 @@ presetn resets only ``u_apb``. A transfer in flight then ends without pready, a 
 Crossings
 ~~~~~~~~~
 
-No other signal crosses between clock domains. Every crossing is timed by a maximum delay of one clk_a period with its hold check removed. scan_mode and scan_en are static in the functional modes.
+No other signal crosses between clock domains. Every crossing is timed by a maximum delay of 9.765625 ns, one clk_a period at 102.4 MHz, with its hold check removed. The bound stays the same in func_a112, where it is still well inside the two destination cycles after which held data is captured. scan_mode and scan_en are static in the functional modes.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +214,16 @@ No other signal crosses between clock domains. Every crossing is timed by a maxi
      - clk_core
      - clk_apb
      - held data, captured while u_ack's output is high
-   * - commit, track_limit, ident_error
+   * - commit, track_limit, ident_error, out_clip
      - clk_core
      - clk_apb
-     - toggle synchronizers u_event_commit, u_event_track_limit, u_event_ident_error
+     - toggle synchronizers u_event_commit, u_event_track_limit, u_event_ident_error, u_event_out_clip
 
-Each event toggle is held for 16 clk_core cycles (at least 156 ns) before it may toggle again, so the 25 MHz side samples every level. Events that arrive during the hold merge into one later toggle. The interrupt bits are sticky, so a merged event loses nothing that software can see.
+Interrupt events
+~~~~~~~~~~~~~~~~
+
+The core raises four kinds of event: a commit, the tracker reaching its limit, an identification error and an output clip. Each is a pulse that is high for one clk_core cycle per event, and a run of clipped samples gives one event in each of its cycles. The output clip comes from the core register ``out_clip``, which is set in the cycle after a valid sample at full scale in I or Q leaves the output register (cv_out_i or cv_out_q at 0x1FFF or 0x2000 with cv_out_valid high). It compares the output register's contents rather than the subtractor's result, so that the test adds no load to the subtractor's last stage and every path of it starts and ends at a flop.
+
+Each kind has its own toggle synchronizer (ec_sync_toggle). A pulse flips the toggle, which is then held for 16 clk_core cycles (at least 142 ns, at 112.64 MHz) before it may flip again, so the 25 MHz side samples every level. A pulse that arrives during the hold is remembered and flips the toggle when the hold ends, together with every other pulse of that hold. No pulse therefore waits more than 16 clk_core cycles for its toggle, and a pulse can wait even when it is more than 16 cycles from the one before it, if that one was itself held back. On the pclk side the toggle passes two synchronizer stages and an edge flop, and the resulting one-cycle pulse sets its IRQ_STATUS bit at the third pclk edge after the toggle flips. The timing that software sees is given in the interface specification, section "pclk registers".
+
+The toggle, its pending flag and its hold counter reset asynchronously with core_rst_n, the edge flop synchronously with pclk_rst_n, and the two synchronizer stages not at all. A reset that clears a toggle set to 1 makes the pclk side see one more flip. ``u_apb_regs`` therefore takes events only while the synchronized core reset (STATUS.CORE_RESET) is clear and has been clear for the two pclk cycles before. An event that reaches it earlier is dropped, not held.
