@@ -139,17 +139,25 @@ signoff: gds-lane views-lane gds-top picture-top bench-cases
 # The spares of each level: cells by kind, used and free, the flops' clocks, and no spare changed
 # from its planned cell.
 .PHONY: spares spares-bad spare-picture
+SPARE_PCLK_FLOPS := $(shell sed -n 's/^export SPARE_PCLK_FLOPS = //p' flow/sentosa_ec/config.mk)
 spares:
 	$(PYTHON) scripts/spares.py $(LANE_RESULTS)/6_final.def
-	$(PYTHON) scripts/spares.py $(TOP_FINAL_RESULTS)/6_final.def
+	$(PYTHON) scripts/spares.py $(TOP_FINAL_RESULTS)/6_final.def --min-flops pclk=$(SPARE_PCLK_FLOPS)
 
-# The spare report must fail on a copy of the top's layout in which one spare is resized.
+# The spare report must fail on a copy of the top's layout in which one spare is resized ...
 spares-bad:
 	mkdir -p build/spares
 	sed 's/- spare_r00_c00_nand2_1_0 sg13g2_nand2_1 /- spare_r00_c00_nand2_1_0 sg13g2_nand2_2 /' $(TOP_FINAL_RESULTS)/6_final.def \
 	  > build/spares/resized_spare.def
 	! $(PYTHON) scripts/spares.py build/spares/resized_spare.def > build/spares/spares_bad.log 2>&1
 	grep '^FAIL  spare_r00_c00_nand2_1_0 is sg13g2_nand2_2' build/spares/spares_bad.log
+# ... and on a copy in which every spare flop's clock pin is moved onto the core tree's root net.
+	flops="$$(grep -o '( spare_r[0-9]*_c[0-9]*_sdfrbpq_1_[0-9]* CLK )' $(TOP_FINAL_RESULTS)/6_final.def | tr '\n' ' ')"; \
+	sed -e 's/ ( spare_r[0-9]*_c[0-9]*_sdfrbpq_1_[0-9]* CLK )//g' -e "s/( u_test_mux_core..u_mux X )/& $$flops/" \
+	  $(TOP_FINAL_RESULTS)/6_final.def > build/spares/spares_off_pclk.def
+	! $(PYTHON) scripts/spares.py build/spares/spares_off_pclk.def --min-flops pclk=$(SPARE_PCLK_FLOPS) \
+	  > build/spares/spares_off_pclk.log 2>&1
+	grep '^FAIL  pclk tree has 0 spare flops, fewer than $(SPARE_PCLK_FLOPS)' build/spares/spares_off_pclk.log
 
 # The top with its spares marked
 spare-picture:

@@ -29,10 +29,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_REPORT_METRICS = 1
 
 # REPAIR
-# Nets are repaired to 90% of their capacitance limit. A metal-only ECO routes the nets around
+# Nets are repaired to 80% of their capacitance limit. A metal-only ECO routes the nets around
 # its spares again and can lengthen a neighbour's wire, so a base that left a net at its limit
-# could not take one (a 296 fF net of the base rose to 301.5 fF in revision 2's first trial).
-export CAP_MARGIN = 10
+# could not take one (a 296 fF net rose to 301.5 fF in an ECO trial on release 1.3's base). At
+# 90%, one buffer of the first grade build drove 308.8 fF once extracted.
+export CAP_MARGIN = 20
 
 # SPARE CELLS
 # One cluster: the scan flop that every register behind the trees uses, two-input gates, an
