@@ -97,12 +97,13 @@ proc print_spread {out label pins low high} {
 # CLOCK TREE
 # In a functional mode the source clock is followed from its port. The core tree starts at the
 # test mux, and the APB tree at its own test mux. The clock mux's flops are what the source
-# reaches ahead of the test muxes.
-set sources [dict create func_a clk_a func_b clk_b]
-if {![dict exists $sources $mode]} {
+# reaches ahead of the test muxes. Every core pin counts in the skew with its own arrival, so any
+# latency that the tree builder added on purpose (useful skew) counts too.
+set source $env(FLAT_SOURCE)
+set converter_clocks {clk_a clk_b}
+if {$source eq ""} {
   puts $out "clock none"
 } else {
-  set source [dict get $sources $mode]
   set core_mux u_test_mux_core/u_mux
   set apb_mux u_test_mux_apb/u_mux
   set core [clock_sinks [get_pins $core_mux/X] {}]
@@ -110,7 +111,7 @@ if {![dict exists $sources $mode]} {
   set mux_own [clock_sinks [get_ports $source] [list $core_mux $apb_mux]]
 
   set other_mux {}
-  foreach port [dict values $sources] {
+  foreach port $converter_clocks {
     if {$port ne $source} { lappend other_mux {*}[clock_sinks [get_ports $port] [list $core_mux $apb_mux]] }
   }
 

@@ -2,8 +2,8 @@ set out [open $env(FLAT_REPORT) w]
 source [file join [file dirname [info script]] load.tcl]
 
 # HOLD PADDING
-# Each converter input's worst func_a setup path, with the delay of the hold cells that the
-# repair put on it. Setup would gain that delay if the padding were not there.
+# Each converter input's worst setup path in the mode at hand, with the delay of the hold cells
+# that the repair put on it. Setup would gain that delay if the padding were not there.
 proc padding_on {path_end} {
   set cells 0
   set delay 0.0
@@ -34,4 +34,5 @@ foreach port [get_ports {cv_ref_i* cv_ref_q* cv_ref_valid cv_rx_i* cv_rx_q* cv_r
   puts $out [format "%s %d %.3f %.3f %.3f %d %s" [get_full_name $port] $cells $delay $slack \
     [expr {$slack + $delay}] $held [get_full_name [get_property $end endpoint]]]
 }
+puts $out "end"
 close $out

@@ -5,10 +5,9 @@ import re
 import sys
 from pathlib import Path
 
-# Clock tree limits, both functional modes, from the clk_a or clk_b pin, mux included (ns)
+# Clock tree limits, every functional mode, from the clk_a or clk_b pin, mux included (ns)
 INSERTION_LIMIT = 2.7
 SKEW_LIMIT = 0.6
-CLOCK_SOURCES = {"func_a": "clk_a", "func_b": "clk_b"}
 
 NAME = r"(\S+)"
 NUMBER = r"(-?\d+\.\d+)"
@@ -203,10 +202,16 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, type=Path)
     parser.add_argument("--parasitics", nargs="*", default=[], metavar="MODULE=SPEF",
                         help="each SPEF read, with the module whose netlist it belongs to")
+    parser.add_argument("--clock-sources", nargs="*", default=[], metavar="MODE:PORT",
+                        help="each functional mode with the clock pin that feeds the core in it")
     parser.add_argument("--signoff-report")
     arguments = parser.parse_args()
 
     failures = []
+    clock_sources = dict(entry.split(":", 1) for entry in arguments.clock_sources)
+    for mode in arguments.modes:
+        if mode.startswith("func") and mode not in clock_sources:
+            failures.append(f"FAIL clock {mode}: a functional mode with no clock source, so its tree goes unmeasured")
 
     # Register and macro clock pins in the netlists
     registers, clock_pins, constant_cells, drivers = set(), {}, set(), set()
@@ -273,7 +278,7 @@ def main():
     # FLAT TIMING
     print()
     print("FLAT TIMING (ns)")
-    print(f"{'mode':8} {'corner':17} {'check':6} {'flat':>8} {'failing':>8} {'sign-off':>9}")
+    print(f"{'mode':9} {'corner':17} {'check':6} {'flat':>8} {'failing':>8} {'sign-off':>9}")
     paths = []
     for (mode, corner), report in reports.items():
         if report is None:
@@ -292,10 +297,10 @@ def main():
                 theirs = number(figure) if figure is not None else "-"
             if len(fields) == 1:
                 failures.append(f"FAIL timing {check} {mode} {corner}: no constrained path")
-                print(f"{mode:8} {corner:17} {check:6} {'none':>8} {'-':>8} {theirs:>9}")
+                print(f"{mode:9} {corner:17} {check:6} {'none':>8} {'-':>8} {theirs:>9}")
                 continue
             _, slack, failing, start, end = fields
-            print(f"{mode:8} {corner:17} {check:6} {number(slack)} {failing:>8} {theirs:>9}")
+            print(f"{mode:9} {corner:17} {check:6} {number(slack)} {failing:>8} {theirs:>9}")
             paths.append(f"  {mode} {corner} {check}: flat {start} to {end}")
             if signoff is not None:
                 # Sign-off lists register and output checks apart; its figure is the worse one.
@@ -313,12 +318,12 @@ def main():
     # FLAT CLOCK TREE
     print()
     print(f"FLAT CLOCK TREE (ns; insertion at most {INSERTION_LIMIT}, skew at most {SKEW_LIMIT})")
-    print(f"{'mode':8} {'corner':17} {'source':7} {'pins':>6} {'min':>8} {'insertion':>9} {'skew':>8}")
+    print(f"{'mode':9} {'corner':17} {'source':7} {'pins':>6} {'min':>8} {'insertion':>9} {'skew':>8}")
     extremes = []
     for (mode, corner), report in reports.items():
         if report is None:
             continue
-        if mode not in CLOCK_SOURCES:
+        if mode not in clock_sources:
             if "no_clock" not in report:
                 failures.append(f"FAIL report {mode}_{corner}: a clock section where none was asked for")
             continue
@@ -348,10 +353,10 @@ def main():
             failures.append(f"FAIL clock {mode} {corner}: no core pin has an arrival")
             continue
         _, source, pins, low, low_pin, high, high_pin = fields
-        if source != CLOCK_SOURCES[mode]:
-            failures.append(f"FAIL clock {mode} {corner}: measured from {source}, not {CLOCK_SOURCES[mode]}")
+        if source != clock_sources[mode]:
+            failures.append(f"FAIL clock {mode} {corner}: measured from {source}, not {clock_sources[mode]}")
         skew = float(high) - float(low)
-        print(f"{mode:8} {corner:17} {source:7} {pins:>6} {number(low)} {float(high):9.3f} {skew:8.3f}")
+        print(f"{mode:9} {corner:17} {source:7} {pins:>6} {number(low)} {float(high):9.3f} {skew:8.3f}")
         extremes.append(f"  {mode} {corner}: min at {low_pin}, max at {high_pin}")
         mux_fields = report["mux"]
         if len(mux_fields) == 7:

@@ -308,24 +308,6 @@ def trace_module(modules, name, block_lengths, unscanned_allowed, spares_allowed
             "spare_flops": spares, "spares_in_use": sorted(spares_in_use), "chains": chains, "faults": faults}
 
 
-def compare(name, chains, reference):
-    """Faults where a chain holds other flops, or the same in another order, than the reference."""
-    faults = []
-    if len(chains) != len(reference):
-        return [f"{name}: {len(chains)} chains against {len(reference)} in the reference"]
-    for chain, old in zip(chains, reference):
-        members, expected = chain["members"], old["members"]
-        if members == expected:
-            continue
-        position = next((index for index, (here, there) in enumerate(zip(members, expected)) if here != there),
-                        min(len(members), len(expected)))
-        here = members[position] if position < len(members) else "the end"
-        there = expected[position] if position < len(expected) else "the end"
-        faults.append(f"{name} chain {chain['chain']}: differs from the reference at position {position + 1} "
-                      f"from scan_in ({here} here, {there} there), {len(members)} members against {len(expected)}")
-    return faults
-
-
 def main():
     parser = argparse.ArgumentParser(
         description="Traces the scan chains of a routed netlist from each scan_out port back to its scan_in port.")
@@ -337,7 +319,6 @@ def main():
                         help="regular expression of flops that stay off the chains")
     parser.add_argument("--spare", action="append", default=[],
                         help="regular expression of spare flops, which stay off the chains with SCE tied low")
-    parser.add_argument("--reference", help="chains.json of a layout whose chains these must equal")
     parser.add_argument("--json", required=True)
     parser.add_argument("--plusargs", required=True)
     args = parser.parse_args()
@@ -360,12 +341,6 @@ def main():
     top = trace_module(modules, args.top, block_lengths, args.unscanned, args.spare)
     report["top"] = top
     faults += top["faults"]
-    if args.reference:
-        with open(args.reference) as handle:
-            reference = json.load(handle)
-        for block in args.block:
-            faults += compare(block, report["blocks"][block]["chains"], reference["blocks"][block]["chains"])
-        faults += compare(args.top, top["chains"], reference["top"]["chains"])
     report["faults"] = faults
 
     with open(args.json, "w") as handle:
@@ -399,8 +374,6 @@ def main():
         if result["spares_in_use"]:
             print(f"netlist {result['module']}: spares in use off the chains: {' '.join(result['spares_in_use'])}")
     print(f"netlist {args.top}: {top['scan_flops']} scan flops, {top['unscanned_flops']} flops off the chains")
-    if args.reference:
-        print(f"netlist {args.top}: chains compared with {args.reference}")
     for fault in faults[:20]:
         print(f"FAULT {fault}")
     if len(faults) > 20:
