@@ -2,9 +2,8 @@ FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef PNR_EXE
 include $(FLAT_ROOT)/tools/tools.mk
 endif
-include $(FLAT_ROOT)/checks/variant.mk
 
-FLAT_BUILD ?= $(FLAT_ROOT)/build/flat$(OWN_SUFFIX)
+FLAT_BUILD ?= $(FLAT_ROOT)/build/flat
 FLAT_THREADS ?= 4
 FLAT_PYTHON ?= $(or $(PYTHON),python3)
 FLAT_SCRIPTS = $(FLAT_ROOT)/checks/flat
@@ -12,15 +11,21 @@ FLAT_SCRIPTS = $(FLAT_ROOT)/checks/flat
 # INPUTS
 # The routed netlists and the parasitics that sign-off extracted from them. They are read
 # where they lie and never rebuilt from here, so a missing one fails.
-FLAT_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-FLAT_TOP_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
-FLAT_LANE_PARASITICS ?= $(FLAT_ROOT)/build/signoff/ec_lane/parasitics
-FLAT_SIGNOFF_REPORT ?= $(OWN_SIGNOFF)/report.json
-FLAT_CONSTRAINTS ?= $(OWN_CONSTRAINTS)
+FLAT_SIGNOFF ?= $(FLAT_ROOT)/build/signoff
+FLAT_TOP_PARASITICS ?= $(FLAT_SIGNOFF)/sentosa_ec/parasitics
+FLAT_LANE_PARASITICS ?= $(FLAT_SIGNOFF)/ec_lane/parasitics
+FLAT_SIGNOFF_REPORT ?= $(FLAT_SIGNOFF)/sentosa_ec/report.json
+FLAT_CONSTRAINTS ?= $(FLAT_ROOT)/constraints
 
-FLAT_MODES ?= func_a func_b shift
+# MODES
+# The clock tree of each functional mode is measured from the converter clock pin that feeds the
+# core in it. A functional mode without a source here fails the summary.
+FLAT_MODES ?= func_a func_a112 func_b shift
 FLAT_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+FLAT_CLOCK_SOURCES = func_a:clk_a func_a112:clk_a func_b:clk_b
+flat_source = $(patsubst $(1):%,%,$(filter $(1):%,$(FLAT_CLOCK_SOURCES)))
 
 # LIBRARIES
 # The SRAMs have no -40 C view, so their -55 C one stands in at the fast corner, as in sign-off.
@@ -34,14 +39,15 @@ flat_libs = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
 FLAT_LEFS = $(FLAT_PLATFORM)/lef/sg13g2_tech.lef $(FLAT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(FLAT_MACROS),$(FLAT_SRAM)/lef/$(macro).lef)
 
-# $(call flat_session,folder,mode,corner,lane netlist,lane parasitics folder[,script]) times one
-# mode at one corner in a router session of its own, and writes folder/MODE_CORNER.rpt.
+# $(call flat_session,folder,mode,corner,lane netlist,lane parasitics folder[,script[,top
+# parasitics folder]]) times one mode at one corner in a router session of its own, and writes
+# folder/MODE_CORNER.rpt.
 define flat_session
 echo "flat: $(2) at $(3)"; \
-FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(1)/$(2)_$(3).rpt \
+FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(1)/$(2)_$(3).rpt FLAT_SOURCE=$(call flat_source,$(2)) \
 FLAT_LIBS='$(call flat_libs,$(3))' FLAT_LEFS='$(FLAT_LEFS)' \
 FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(4) \
-FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(3).spef FLAT_LANE_SPEF=$(5)/$(3).spef \
+FLAT_TOP_SPEF=$(or $(7),$(FLAT_TOP_PARASITICS))/$(3).spef FLAT_LANE_SPEF=$(5)/$(3).spef \
 FLAT_SDC=$(FLAT_CONSTRAINTS)/sentosa_ec_$(2).sdc \
 $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(FLAT_SCRIPTS)/$(or $(6),flat.tcl) > $(1)/$(2)_$(3).log 2>&1 \
   || { tail -20 $(1)/$(2)_$(3).log; echo "flat: the session for $(2) at $(3) failed, see $(1)/$(2)_$(3).log"; exit 1; };
@@ -54,7 +60,7 @@ flat_sessions = $(foreach corner,$(3),$(foreach mode,$(2),$(call flat_session,$(
 flat_summary = $(FLAT_PYTHON) $(FLAT_SCRIPTS)/summarise.py --reports $(1) --modes $(2) --corners $(3) \
   --top sentosa_ec --netlists $(FLAT_TOP_NETLIST) $(4) --liberty $(call flat_libs,slow_1p08V_125C) \
   --parasitics $(foreach corner,$(3),sentosa_ec=$(FLAT_TOP_PARASITICS)/$(corner).spef ec_lane=$(5)/$(corner).spef) \
-  --signoff-report $(FLAT_SIGNOFF_REPORT)
+  --clock-sources $(FLAT_CLOCK_SOURCES) --signoff-report $(FLAT_SIGNOFF_REPORT)
 
 # $(call flat_inputs,files) fails on the first file that is missing
 define flat_inputs
@@ -125,12 +131,64 @@ flat-bad-slack:
 	  $(FLAT_BUILD)/bad/slack/parasitics/$(FLAT_BAD_CORNER).spef --factor 1.5
 	$(call flat_bad,slack,$(FLAT_LANE_NETLIST),$(FLAT_BUILD)/bad/slack/parasitics,^FAIL timing setup func_a)
 
-# HOLD PADDING OF THE CONVERTER INPUTS
-# Not a check: a table for the run record of what the shift hold repair costs func_a setup.
-.PHONY: port-padding
+# CONVERTER INPUTS
+# Each converter input's worst setup path at the slow corner, with the delay of the hold cells
+# that the shift repair put on it: in func_a for the run record, and in func_a112, where every
+# input must keep at least FLAT_PADDING_LIMIT of setup slack.
+FLAT_PADDING_CORNER = slow_1p08V_125C
+FLAT_PADDING_MODES = func_a func_a112
+FLAT_PADDING_MODE = func_a112
+FLAT_PADDING_LIMIT = 1.5
+
+# $(call flat_padding_judge,report) fails on an input under the limit and on a report that did
+# not end
+define flat_padding_judge
+awk -v limit=$(FLAT_PADDING_LIMIT) -v mode=$(FLAT_PADDING_MODE) ' \
+  $$1 == "port" { table = 1; next } \
+  $$1 == "end" { ended = 1; next } \
+  table && NF == 7 { \
+    ports++; \
+    if (ports == 1 || $$4 < worst) { worst = $$4; worst_port = $$1 }; \
+    if ($$4 < limit) { print "FAIL padding " mode " " $$1 ": setup slack " $$4 " ns, under " limit " ns"; failed++ }; \
+  } \
+  END { \
+    if (!ended || !ports) { print "FAIL padding " mode ": the report is incomplete"; exit 1 }; \
+    print "padding: " ports " converter inputs in " mode ", worst setup slack " worst " ns at " worst_port; \
+    if (failed) { print "padding: FAIL (" failed " inputs under " limit " ns)"; exit 1 }; \
+    print "padding: PASS (every input at least " limit " ns)"; \
+  }' $(1)
+endef
+
+.PHONY: port-padding port-padding-bad
 port-padding:
 	@$(call flat_inputs,$(FLAT_INPUTS))
 	rm -rf $(FLAT_BUILD)/padding
 	mkdir -p $(FLAT_BUILD)/padding
-	@$(call flat_session,$(FLAT_BUILD)/padding,func_a,slow_1p08V_125C,$(FLAT_LANE_NETLIST),$(FLAT_LANE_PARASITICS),port_padding.tcl)
-	column -t $(FLAT_BUILD)/padding/func_a_slow_1p08V_125C.rpt
+	@$(foreach mode,$(FLAT_PADDING_MODES),$(call flat_session,$(FLAT_BUILD)/padding,$(mode),$(FLAT_PADDING_CORNER),$(FLAT_LANE_NETLIST),$(FLAT_LANE_PARASITICS),port_padding.tcl))
+	@for mode in $(FLAT_PADDING_MODES); do echo "$$mode:"; column -t $(FLAT_BUILD)/padding/$${mode}_$(FLAT_PADDING_CORNER).rpt; done
+	@$(call flat_padding_judge,$(FLAT_BUILD)/padding/$(FLAT_PADDING_MODE)_$(FLAT_PADDING_CORNER).rpt)
+
+# BAD INPUT
+# A copy of the top's extraction in which the wire from the cv_ref_valid pin has 300 times its
+# capacitance must fail on that input. On release 1.3's layout this took its func_a112 slack from
+# 2.634 to 0.363 ns, still positive, so the limit is what catches it.
+FLAT_PADDING_BAD_PORT = cv_ref_valid
+FLAT_PADDING_BAD_FACTOR = 300
+
+port-padding-bad:
+	@$(call flat_inputs,$(FLAT_INPUTS))
+	rm -rf $(FLAT_BUILD)/padding_bad
+	mkdir -p $(FLAT_BUILD)/padding_bad/parasitics
+	$(FLAT_PYTHON) $(FLAT_SCRIPTS)/bad_copy.py spef $(FLAT_TOP_PARASITICS)/$(FLAT_PADDING_CORNER).spef \
+	  $(FLAT_BUILD)/padding_bad/parasitics/$(FLAT_PADDING_CORNER).spef --net $(FLAT_PADDING_BAD_PORT) --factor $(FLAT_PADDING_BAD_FACTOR)
+	@$(call flat_session,$(FLAT_BUILD)/padding_bad,$(FLAT_PADDING_MODE),$(FLAT_PADDING_CORNER),$(FLAT_LANE_NETLIST),$(FLAT_LANE_PARASITICS),port_padding.tcl,$(FLAT_BUILD)/padding_bad/parasitics)
+	@if $(call flat_padding_judge,$(FLAT_BUILD)/padding_bad/$(FLAT_PADDING_MODE)_$(FLAT_PADDING_CORNER).rpt) \
+	  > $(FLAT_BUILD)/padding_bad/judge.txt; then \
+	  cat $(FLAT_BUILD)/padding_bad/judge.txt; echo "padding: the $(FLAT_PADDING_BAD_PORT) copy passed"; exit 1; \
+	fi
+	@cat $(FLAT_BUILD)/padding_bad/judge.txt
+	@if grep -q '^FAIL padding $(FLAT_PADDING_MODE) $(FLAT_PADDING_BAD_PORT):' $(FLAT_BUILD)/padding_bad/judge.txt; then \
+	  echo "padding: the $(FLAT_PADDING_BAD_PORT) copy failed on that input, as it must"; \
+	else \
+	  echo "padding: the $(FLAT_PADDING_BAD_PORT) copy failed for another reason"; exit 1; \
+	fi

@@ -1,6 +1,5 @@
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-include $(SCAN_ROOT)/checks/variant.mk
-SCAN_BUILD ?= $(SCAN_ROOT)/build/scan$(OWN_SUFFIX)
+SCAN_BUILD ?= $(SCAN_ROOT)/build/scan
 SCAN_BENCH = $(SCAN_ROOT)/checks/scan
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 4
@@ -13,25 +12,20 @@ SCAN_PLATFORM_LIB ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 
 # ROUTED INPUTS
 # Read where the flow and sign-off left them, never rebuilt from here.
-SCAN_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 SCAN_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-SCAN_TOP_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
+SCAN_TOP_PARASITICS ?= $(SCAN_ROOT)/build/signoff/sentosa_ec/parasitics
 SCAN_LANE_PARASITICS ?= $(SCAN_ROOT)/build/signoff/ec_lane/parasitics
 SCAN_LANE_INSTANCES = $(wordlist 1,$(SCAN_LANES),u_lane0 u_lane1 u_lane2 u_lane3)
-SCAN_TOP_SDC = $(OWN_CONSTRAINTS)/sentosa_ec_shift.sdc
+SCAN_TOP_SDC = $(SCAN_ROOT)/constraints/sentosa_ec_shift.sdc
 SCAN_LANE_SDC = $(SCAN_ROOT)/constraints/ec_lane_shift.sdc
 SCAN_BROKEN_CHAIN ?= 2
 scan_comma := ,
 
 # SPARE CELLS
 # Spare flops stay off the chains with SCE on their cluster's low tie, also once a change puts
-# them to use. Revision 2's twelve registers are such spares, so no pattern loads or observes
-# them, and the OUT_CLIP gates between them and the interrupt bits go untested by scan. Revision
-# 2 changes metal alone, so its chains must equal the base's, flop for flop.
+# them to use. Every other flop, the clock mux's own excepted, must be on a chain.
 SCAN_SPARES = ^spare_r[0-9]+_c[0-9]+_
-SCAN_REFERENCE_NETLIST = $(if $(filter rev2,$(OWN_VARIANT)),$(variant_results_base)/6_final.v)
-SCAN_REFERENCE = $(if $(SCAN_REFERENCE_NETLIST),scan-reference)
-scan_reference_option = $(if $(SCAN_REFERENCE_NETLIST),--reference $(SCAN_BUILD)/reference/chains.json)
 
 # CORNERS
 # The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
@@ -128,7 +122,7 @@ fi
 endef
 
 .PHONY: scan-check scan-check-bad scan-lane scan-top scan-lane-slow scan-lane-fast scan-top-slow \
-  scan-top-fast scan-top-resets scan-reference scan-bad-top scan-bad-lane scan-bad-resets scan-bad-hold scan-bad-clock
+  scan-top-fast scan-top-resets scan-bad-top scan-bad-lane scan-bad-resets scan-bad-hold scan-bad-clock
 
 scan-check: scan-lane scan-top scan-top-resets
 
@@ -145,29 +139,21 @@ scan-lane-slow scan-lane-fast: scan-lane-%:
 	$(call scan_sim,$(SCAN_BUILD)/lane_$*,scan_shift_lane_tb,$(SCAN_LANE_NETLIST),$(SCAN_BUILD)/lane_$*/layout.sdf)
 	$(call scan_pass,$(SCAN_BUILD)/lane_$*)
 
-# REFERENCE CHAINS
-scan-reference:
-	$(call scan_inputs,$(SCAN_REFERENCE_NETLIST) $(SCAN_LANE_NETLIST))
-	rm -rf $(SCAN_BUILD)/reference
-	$(call scan_trace,$(SCAN_BUILD)/reference,sentosa_ec,$(SCAN_REFERENCE_NETLIST) $(SCAN_LANE_NETLIST),--block ec_lane --unscanned '^u_clk_mux/')
-	@test "$$(cat $(SCAN_BUILD)/reference/trace.status)" = 0 \
-	  || { echo "scan: the reference chains do not trace, see $(SCAN_BUILD)/reference/trace.log"; exit 1; }
-
 # TOP WITH LANES
 # The lane is a black box in the top netlist, so the lane's netlist supplies every instance.
-scan-top-slow scan-top-fast: scan-top-%: $(SCAN_REFERENCE)
+scan-top-slow scan-top-fast: scan-top-%:
 	$(call scan_inputs,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST))
 	rm -rf $(SCAN_BUILD)/top_$*
-	$(call scan_trace,$(SCAN_BUILD)/top_$*,sentosa_ec,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),--block ec_lane --unscanned '^u_clk_mux/' $(scan_reference_option))
+	$(call scan_trace,$(SCAN_BUILD)/top_$*,sentosa_ec,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),--block ec_lane --unscanned '^u_clk_mux/')
 	$(call scan_sdf_top,$(SCAN_BUILD)/top_$*,$*,$(SCAN_TOP_NETLIST))
 	$(call scan_sim,$(SCAN_BUILD)/top_$*,scan_shift_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN_BUILD)/top_$*/layout.sdf)
 	$(call scan_pass,$(SCAN_BUILD)/top_$*)
 
 # rst_n and presetn stay low through the whole shift, at the slow corner.
-scan-top-resets: $(SCAN_REFERENCE)
+scan-top-resets:
 	$(call scan_inputs,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST))
 	rm -rf $(SCAN_BUILD)/top_resets
-	$(call scan_trace,$(SCAN_BUILD)/top_resets,sentosa_ec,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),--block ec_lane --unscanned '^u_clk_mux/' $(scan_reference_option))
+	$(call scan_trace,$(SCAN_BUILD)/top_resets,sentosa_ec,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),--block ec_lane --unscanned '^u_clk_mux/')
 	$(call scan_sdf_top,$(SCAN_BUILD)/top_resets,slow,$(SCAN_TOP_NETLIST))
 	$(call scan_sim,$(SCAN_BUILD)/top_resets,scan_shift_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN_BUILD)/top_resets/layout.sdf,+resets_held)
 	$(call scan_pass,$(SCAN_BUILD)/top_resets)
