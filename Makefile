@@ -171,7 +171,7 @@ spare-picture:
 # keeping its log; a group goes on past a failure.
 OWN_CHECK_GROUPS = scan flat switch
 own_checks_scan = scan-check scan-check-bad
-own_checks_flat = flat-check flat-check-bad xcheck-final port-padding
+own_checks_flat = flat-check flat-check-bad xcheck-final xcheck-final-bad port-padding port-padding-bad
 own_checks_switch = switch-check switch-check-bad
 .PHONY: own-checks $(addprefix own-checks-,$(OWN_CHECK_GROUPS))
 own-checks:

@@ -290,7 +290,7 @@ module sentosa_ec_xcheck_tb;
 
     // CLOCK A, FROM RESET
     read_registers();
-    apb_write(IRQ_ENABLE, 32'h7);
+    apb_write(IRQ_ENABLE, 32'hF);
     apb_write(W1_I, 32'h0_4000);
     apb_write(CORE_CTRL, 32'h0010_0977);
     apb_write(CMD, 32'h1);
@@ -301,7 +301,7 @@ module sentosa_ec_xcheck_tb;
     // The switch aborts the running capture, so IDENT_ERROR raises irq.
     switch_clock(1'b1);
     apb_read(IRQ_STATUS, rdata);
-    apb_write(IRQ_STATUS, 32'h7);
+    apb_write(IRQ_STATUS, 32'hF);
     read_registers();
     apb_write(CMD, 32'h1);
     wait_selected_cycles(CHECK_CYCLES);
@@ -309,7 +309,7 @@ module sentosa_ec_xcheck_tb;
 
     // CLOCK A, AFTER A SWITCH
     switch_clock(1'b0);
-    apb_write(IRQ_STATUS, 32'h7);
+    apb_write(IRQ_STATUS, 32'hF);
     read_registers();
     wait_selected_cycles(CHECK_CYCLES);
 
