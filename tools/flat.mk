@@ -168,6 +168,21 @@ port-padding:
 	@for mode in $(FLAT_PADDING_MODES); do echo "$$mode:"; column -t $(FLAT_BUILD)/padding/$${mode}_$(FLAT_PADDING_CORNER).rpt; done
 	@$(call flat_padding_judge,$(FLAT_BUILD)/padding/$(FLAT_PADDING_MODE)_$(FLAT_PADDING_CORNER).rpt)
 
+# SRAM READS
+# The worst read of every SRAM, top and lanes, in func_a and func_a112 at the slow corner, for
+# the run record; a session that finds no SRAM or no read path fails.
+FLAT_RAM_MODES ?= func_a func_a112
+.PHONY: ram-reads
+ram-reads:
+	@$(call flat_inputs,$(FLAT_INPUTS))
+	rm -rf $(FLAT_BUILD)/ram_reads
+	mkdir -p $(FLAT_BUILD)/ram_reads
+	@$(foreach mode,$(FLAT_RAM_MODES),$(call flat_session,$(FLAT_BUILD)/ram_reads,$(mode),slow_1p08V_125C,$(FLAT_LANE_NETLIST),$(FLAT_LANE_PARASITICS),ram_reads.tcl))
+	@for mode in $(FLAT_RAM_MODES); do echo "$$mode, slow: SRAM, macro, worst read slack (ns), endpoint"; \
+	  grep -v "^parasitics" $(FLAT_BUILD)/ram_reads/$${mode}_slow_1p08V_125C.rpt | column -t; \
+	  if grep -q ' none$$' $(FLAT_BUILD)/ram_reads/$${mode}_slow_1p08V_125C.rpt; then echo "ram-reads: an SRAM without a read path"; exit 1; fi; \
+	done
+
 # BAD INPUT
 # A copy of the top's extraction in which the wire from the cv_ref_valid pin has 300 times its
 # capacitance must fail on that input. On release 1.3's layout this took its func_a112 slack from
