@@ -111,6 +111,7 @@ ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 # SIGN-OFF
 # Both levels to GDS, then the whole sign-off of the lane and of the top, one at a time, then the
 # project's own checks on the routed netlists and on sign-off's extraction, and the spare report.
+# Power and IR drop are also taken at the nominal clock.
 # The strict antenna deck and its broken copies read only the GDS, so they run beside the top's
 # sign-off. A failure stops nothing that follows it, and fails the target at the end. The top
 # built without the lane-edge antenna cells passes the strict deck (runs/antenna.rst), so that
@@ -118,10 +119,16 @@ ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 # copies that must fail.
 # The release run is make signoff SIGNOFF_FLAGS=--release, then make handoff.
 SIGNOFF_LOGS = build/signoff/logs
+# Power and IR drop at the nominal clock, beside the sign-offs' figures at the speed grade
+NOMINAL_POWER_LANE = -D power_mode=func -D power_workload=test=mac
+NOMINAL_POWER_TOP = -D power_mode=func_a -D power_workload=test=workload \
+  -D lane_report=build/signoff/ec_lane_nominal/report.json
 signoff: gds-lane views-lane gds-top picture-top bench-cases
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/ec_lane || status=1; \
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only power,ir $(NOMINAL_POWER_LANE) \
+	  --out build/signoff/ec_lane_nominal || status=1; \
 	$(MAKE) --no-print-directory $(ANTENNA_DECK) || status=1; \
 	$(MAKE) --no-print-directory -k -j2 antenna-check antenna-check-bad-wire antenna-check-bad-top-wire \
 	  > $(SIGNOFF_LOGS)/antenna.log 2>&1 & antenna=$$!; \
@@ -130,7 +137,11 @@ signoff: gds-lane views-lane gds-top picture-top bench-cases
 	wait $$antenna || status=1; \
 	wait $$antenna_bad; \
 	grep -h '^antenna' $(SIGNOFF_LOGS)/antenna.log $(SIGNOFF_LOGS)/antenna_bad.log; \
+	$(SIGNOFF) run signoff/sentosa_ec.toml -j 4 --only power,ir $(NOMINAL_POWER_TOP) \
+	  --out build/signoff/sentosa_ec_nominal > $(SIGNOFF_LOGS)/nominal_power.log 2>&1 & nominal=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$nominal || status=1; \
+	grep -h '^PASS\|^FAIL\|^ERROR\|^figures' $(SIGNOFF_LOGS)/nominal_power.log; \
 	$(MAKE) --no-print-directory spares spares-bad spare-picture > $(SIGNOFF_LOGS)/spares.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/spares.log; \
 	exit $$status
@@ -171,7 +182,7 @@ spare-picture:
 # keeping its log; a group goes on past a failure.
 OWN_CHECK_GROUPS = scan flat switch
 own_checks_scan = scan-check scan-check-bad
-own_checks_flat = flat-check flat-check-bad xcheck-final xcheck-final-bad port-padding port-padding-bad
+own_checks_flat = flat-check flat-check-bad xcheck-final xcheck-final-bad port-padding port-padding-bad ram-reads
 own_checks_switch = switch-check switch-check-bad
 .PHONY: own-checks $(addprefix own-checks-,$(OWN_CHECK_GROUPS))
 own-checks:

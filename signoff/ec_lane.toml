@@ -1,6 +1,12 @@
 include = "signoff/ec_lane.limits.toml"
 design = "designs/ec_lane.json"
 
+# Power and IR drop are judged at the speed grade; make signoff runs them again at the nominal
+# clock with -D power_mode=func -D power_workload=test=mac.
+[vars]
+power_mode = "func112"
+power_workload = "test=mac +period_ns=8.87784091"
+
 [files]
 synth = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/1_2_yosys.v"
 def = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/6_final.def"
@@ -60,3 +66,8 @@ top = "ec_lane_write_tb"
 files = ["tests/lane/ec_lane_write_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=distance", "+test=traffic +seed=1", "+test=traffic +seed=2"]
+
+# POWER
+[power]
+mode = "$power_mode"
+workload = "$power_workload"

@@ -3,8 +3,15 @@ design = "design.json"
 
 # The top is signed off on the routed lane's views. An early run on the placed top passes
 # -D lane_views=build/flow/ec_lane/base/views, the views it was placed with.
+#
+# Power and IR drop are judged at the speed grade, whose clock draws the most current. make signoff
+# runs them again at the nominal clock with -D power_mode=func_a -D power_workload=test=workload
+# -D lane_report=build/signoff/ec_lane_nominal/report.json.
 [vars]
 lane_views = "build/flow/ec_lane/base/views_final"
+lane_report = "build/signoff/ec_lane/report.json"
+power_mode = "func_a112"
+power_workload = "test=workload +period_ns=8.87784091"
 
 [files]
 synth = "build/flow/sentosa_ec/l3_final/results/ihp-sg13g2/sentosa_ec/base/1_2_yosys.v"
@@ -44,7 +51,7 @@ name = "ec_lane"
 lef = "$lane_views/ec_lane.lef"
 gds = "build/flow/ec_lane/base/results/ihp-sg13g2/ec_lane/base/6_final.gds"
 lib = { slow = "$lane_views/ec_lane_slow.lib", typical = "$lane_views/ec_lane_typ.lib", fast = "$lane_views/ec_lane_fast.lib" }
-report = "build/signoff/ec_lane/report.json"
+report = "$lane_report"
 
 # RESETS
 [[crossing]]
@@ -110,7 +117,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # the die and VSS half a pitch above it. scripts/check_floorplan.py holds this list to the placed
 # grid and prints it anew when the floorplan moves.
 [power]
-mode = "func_a"
+mode = "$power_mode"
+workload = "$power_workload"
 sources.VDD = [
   ["TopMetal1", 81.54, 37.8], ["TopMetal1", 81.54, 189], ["TopMetal1", 81.54, 340.2], ["TopMetal1", 81.54, 491.4],
   ["TopMetal1", 81.54, 642.6], ["TopMetal1", 81.54, 793.8], ["TopMetal1", 81.54, 945], ["TopMetal1", 81.54, 1096.2],
