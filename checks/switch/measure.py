@@ -4,11 +4,9 @@ import bisect
 import math
 import re
 import sys
+from fractions import Fraction
 from pathlib import Path
 
-PERIOD_A = 9.765625        # ns, clk_a at 102.4 MHz
-PERIOD_B = 1000.0 / 76.8   # ns, clk_b at 76.8 MHz, the slower source
-BEAT = 4 * PERIOD_A        # clk_a and clk_b edges repeat after 4 and 3 cycles
 LIMIT_CYCLES = 8.0         # cycles of the slower clock
 PATH_SPREAD = 0.02         # of the clk_a period
 RESOLUTION = 0.001         # ns, the simulation's time step
@@ -24,6 +22,28 @@ class Miss(Exception):
     pass
 
 
+# Periods in ns from frequencies in MHz, which must be whole kHz. The edges of
+# both sources repeat every beat, the least common multiple of the periods.
+class Clocks:
+    def __init__(self, clk_a_mhz, clk_b_mhz):
+        khz = {}
+        for name, text in (("clk_a", clk_a_mhz), ("clk_b", clk_b_mhz)):
+            value = Fraction(text) * 1000
+            if value.denominator != 1 or value <= 0:
+                raise ValueError(f"{name} at {text} MHz is not a whole number of kHz")
+            khz[name] = value.numerator
+        self.mhz_a = clk_a_mhz
+        self.mhz_b = clk_b_mhz
+        self.period_a = 1.0e6 / khz["clk_a"]
+        self.period_b = 1.0e6 / khz["clk_b"]
+        divisor = math.gcd(khz["clk_a"], khz["clk_b"])
+        self.beat = 1.0e6 / divisor
+        self.ratio = f"{khz['clk_a'] // divisor}:{khz['clk_b'] // divisor}"
+        self.shorter = min(self.period_a, self.period_b)
+        self.slower = max(self.period_a, self.period_b)
+        self.slower_name = "clk_b" if self.period_b >= self.period_a else "clk_a"
+
+
 def read_run(folder):
     log = folder / "sim.log"
     status = folder / "sim.status"
@@ -31,7 +51,8 @@ def read_run(folder):
         if not path.is_file():
             raise Miss(f"{path} is missing")
     run = {"edges": {}, "switches": [], "pins": [], "cases": [], "stops": [], "starts": [], "reset": None,
-           "end": None, "sweep_end": None, "beat": None, "duty": None, "passed": False,
+           "end": None, "sweep_end": None, "beat": None, "beat_length": None, "duty": None,
+           "periods": None, "passed": False,
            "status": status.read_text().strip(), "errors": [], "pin_count": None, "silent": None}
     for line in log.read_text(errors="replace").splitlines():
         words = line.split()
@@ -54,9 +75,11 @@ def read_run(folder):
         elif words[0] in ("STOP", "START") and len(words) >= 3:
             run["stops" if words[0] == "STOP" else "starts"].append((words[1], float(words[2])))
         elif line.startswith("SOURCES ") and len(words) == 7:
+            run["periods"] = (float(words[2]), float(words[4]))
             run["duty"] = float(words[6])
         elif line.startswith("BEAT ") and len(words) == 3:
             run["beat"] = float(words[1])
+            run["beat_length"] = float(words[2])
         elif line.startswith("RESET RELEASE "):
             run["reset"] = float(words[2])
         elif line.startswith("SWEEP END "):
@@ -113,6 +136,12 @@ def timing_violations(folder, after):
     return crossing, other
 
 
+# Largest gap between points on a circle of the given length
+def largest_gap(points, length):
+    points = sorted(points)
+    return max([b - a for a, b in zip(points, points[1:])] + [points[0] + length - points[-1]])
+
+
 # Signed distance from a time to the nearest of the sorted edges
 def nearest(edges, when):
     index = bisect.bisect_left(edges, when)
@@ -123,13 +152,13 @@ def nearest(edges, when):
 
 
 # Returns the shortest high and low phase at the mux output from shortly
-# before the switch to the next one, the switch time in cycles of clk_b, and
-# the misses. The switch ends at the first rising edge of the new source at
-# the mux output.
-def measure_switch(edges, gated, direction, ordered, stop, limit):
+# before the switch to the next one, the switch time in cycles of the slower
+# clock, and the misses. The switch ends at the first rising edge of the new
+# source at the mux output.
+def measure_switch(clocks, edges, gated, direction, ordered, stop, limit):
     old, new = direction[0], direction[-1]
     misses = []
-    high, low = phases(edges, ordered - 4 * PERIOD_B, stop)
+    high, low = phases(edges, ordered - 4 * clocks.slower, stop)
     if not high or not low:
         return None, None, math.inf, [f"no full phase around the switch at {ordered:.3f} ns"]
     for (length, when), kind in ((min(high), "high"), (min(low), "low")):
@@ -142,35 +171,42 @@ def measure_switch(edges, gated, direction, ordered, stop, limit):
         return (*shortest, math.inf, misses + [f"clk_{new.lower()} never passed the mux after the switch at "
                                                f"{ordered:.3f} ns"])
     arrival = rises(edges, first_new[0], stop)
-    if not arrival or arrival[0] - first_new[0] > PERIOD_A / 2:
+    if not arrival or arrival[0] - first_new[0] > clocks.shorter / 2:
         return (*shortest, math.inf, misses + [f"the first clk_{new.lower()} pulse through the mux, at "
                                                f"{first_new[0]:.3f} ns, made no rising edge"])
     late_old = rises(gated[old], first_new[0], stop)
     if late_old:
         misses.append(f"clk_{old.lower()} still passed at {late_old[0]:.3f} ns, after clk_{new.lower()} took over")
-    cycles = (arrival[0] - ordered) / PERIOD_B
+    cycles = (arrival[0] - ordered) / clocks.slower
     if cycles > LIMIT_CYCLES:
-        misses.append(f"the switch at {ordered:.3f} ns took {cycles:.2f} cycles of clk_b")
+        misses.append(f"the switch at {ordered:.3f} ns took {cycles:.2f} cycles of {clocks.slower_name}")
     return (*shortest, cycles, misses)
 
 
 # Where the select met both sources: its arrival at side A's synchronizer in
-# the beat, and its distance to the nearest rising edge at the old and at the
-# new side's synchronizer (negative ahead of the edge)
-def select_phase(run, direction, ordered):
+# the beat, its arrival at each side's synchronizer after that side's last
+# clock edge, and its distance to the nearest rising edge at the old and at
+# the new side's synchronizer (negative ahead of the edge)
+def select_phase(clocks, run, direction, ordered):
     arrival = {}
     for side in "ab":
         found = changes(run["edges"].get(f"select_d_{side}", []), ordered)
-        if not found or found[0] - ordered > PERIOD_A:
+        if not found or found[0] - ordered > clocks.shorter:
             raise Miss(f"the select never reached side {side.upper()}'s synchronizer after {ordered:.3f} ns")
         arrival[side] = found[0]
-    clocks = {side: [t for t, _ in run["edges"].get(f"select_clock_{side}", [])] for side in "ab"}
+    edges_at = {side: [t for t, _ in run["edges"].get(f"select_clock_{side}", [])] for side in "ab"}
+    after = {}
+    for side, period in (("a", clocks.period_a), ("b", clocks.period_b)):
+        index = bisect.bisect_right(edges_at[side], arrival[side])
+        if not index:
+            raise Miss(f"no clock edge at side {side.upper()}'s synchronizer before {arrival[side]:.3f} ns")
+        after[side] = (arrival[side] - edges_at[side][index - 1]) % period
     old, new = direction[0].lower(), direction[-1].lower()
-    return ((arrival["a"] - run["beat"]) % BEAT, nearest(clocks[old], arrival[old]),
-            nearest(clocks[new], arrival[new]))
+    return ((arrival["a"] - run["beat"]) % clocks.beat, after, nearest(edges_at[old], arrival[old]),
+            nearest(edges_at[new], arrival[new]))
 
 
-def special_cases(run, limit, clocks_b):
+def special_cases(clocks, run, clocks_b):
     outcomes = []
     misses = []
     cases = {tuple(words[:2]) if words[0] == "stopped_target" else tuple(words[:3]): words for words in run["cases"]}
@@ -190,12 +226,13 @@ def special_cases(run, limit, clocks_b):
     if not first_edge:
         misses.append("stopped target: no clk_b edge after it started")
     else:
-        cycles = (done - first_edge[0]) / PERIOD_B
+        cycles = (done - first_edge[0]) / clocks.slower
         outcomes.append(f"switch to a stopped clk_b: core accesses refused after "
                         f"{cases[('stopped_target', 'refused')][2]} access cycles, switch completed "
-                        f"{cycles:.2f} cycles of clk_b after its first edge")
+                        f"{cycles:.2f} cycles of {clocks.slower_name} after clk_b's first edge")
         if cycles > LIMIT_CYCLES:
-            misses.append(f"stopped target: the switch took {cycles:.2f} cycles of clk_b once it started")
+            misses.append(f"stopped target: the switch took {cycles:.2f} cycles of {clocks.slower_name} "
+                          f"once clk_b started")
 
     # Selected source stopped, recovered by rst_n
     for source in ("clk_b", "clk_a"):
@@ -204,15 +241,16 @@ def special_cases(run, limit, clocks_b):
         if source == "clk_a":
             selected = float(cases[("stopped_source", "clk_a", "select")][3])
             through = float(cases[("stopped_source", "clk_a", "done")][3])
-            cycles = (through - selected) / PERIOD_B
-            text += f", switch to clk_b after rst_n took {cycles:.2f} cycles of clk_b"
+            cycles = (through - selected) / clocks.slower
+            text += f", switch to clk_b after rst_n took {cycles:.2f} cycles of {clocks.slower_name}"
             if cycles > LIMIT_CYCLES:
-                misses.append(f"stopped source: the switch to clk_b after rst_n took {cycles:.2f} cycles of clk_b")
+                misses.append(f"stopped source: the switch to clk_b after rst_n took {cycles:.2f} cycles of "
+                              f"{clocks.slower_name}")
         outcomes.append(text)
     return outcomes, misses
 
 
-def judge(corner, folder, pin_names):
+def judge(clocks, corner, folder, pin_names):
     run = read_run(folder)
     misses = []
     if run["end"] is None:
@@ -221,9 +259,14 @@ def judge(corner, folder, pin_names):
         misses.append(f"the simulation exited with {run['status']}")
     if not run["passed"]:
         misses.append("the testbench reported errors: " + "; ".join(run["errors"][:4]))
-    for key in ("reset", "beat", "duty", "sweep_end", "pin_count"):
+    for key in ("reset", "beat", "duty", "periods", "sweep_end", "pin_count"):
         if run[key] is None:
             raise Miss(f"no {key} line in the log")
+    for name, ran, wanted in (("clk_a period", run["periods"][0], clocks.period_a),
+                              ("clk_b period", run["periods"][1], clocks.period_b),
+                              ("beat", run["beat_length"], clocks.beat)):
+        if abs(ran - wanted) > 1.0e-4:
+            raise Miss(f"the testbench ran a {name} of {ran} ns, not {wanted:.6f} ns")
     for direction in DIRECTIONS:
         if direction not in [name for name, _, _, _ in run["switches"]]:
             raise Miss(f"no {direction} switch in the log")
@@ -239,9 +282,11 @@ def judge(corner, folder, pin_names):
     # The limit is the shorter source's shortest phase, that of clk_a, taken
     # at the mux output from clk_a alone before the first switch, because
     # rise and fall delays differ along the path. It must lie within
-    # PATH_SPREAD of the source's own phase.
+    # PATH_SPREAD of the source's own phase at the clk_a period in use.
+    if clocks.period_a > clocks.period_b:
+        raise Miss("clk_a is the slower source, but the limit is taken from clk_a alone")
     duty = run["duty"]
-    source_phase = min(duty, 1.0 - duty) * PERIOD_A
+    source_phase = min(duty, 1.0 - duty) * clocks.period_a
     edges = run["edges"].get("mux_out")
     gated = {"A": run["edges"].get("gated_a", []), "B": run["edges"].get("gated_b", [])}
     if not edges:
@@ -253,7 +298,7 @@ def judge(corner, folder, pin_names):
         raise Miss("too few clk_a cycles at the mux output before the first switch")
     high, low = phases(edges, start[1], first_switch)
     limit = min(min(high)[0], min(low)[0])
-    if abs(limit - source_phase) > PATH_SPREAD * PERIOD_A:
+    if abs(limit - source_phase) > PATH_SPREAD * clocks.period_a:
         misses.append(f"mux_out: clk_a alone has a {limit:.3f} ns phase, more than {PATH_SPREAD:.0%} of its "
                       f"period from its source's {source_phase:.3f} ns")
 
@@ -264,7 +309,7 @@ def judge(corner, folder, pin_names):
     if len(windows) != len(run["switches"]) or len(base) != 1 or len(special) != 1:
         raise Miss(f"{len(windows)} pin windows for {len(run['switches'])} switches")
     pin_limit = min(base[0]["high"], base[0]["low"])
-    if abs(pin_limit - source_phase) > PATH_SPREAD * PERIOD_A:
+    if abs(pin_limit - source_phase) > PATH_SPREAD * clocks.period_a:
         misses.append(f"clk_core: clk_a alone has a {pin_limit:.3f} ns phase at "
                       f"{pin_names[base[0]['low_pin'] if base[0]['low'] < base[0]['high'] else base[0]['high_pin']]}, "
                       f"more than {PATH_SPREAD:.0%} of its period from its source's {source_phase:.3f} ns")
@@ -283,25 +328,28 @@ def judge(corner, folder, pin_names):
                 continue
             if window["window"] != direction:
                 raise Miss(f"pin window {window['window']} follows a {direction} switch")
-            high, low, cycles, found = measure_switch(edges, gated, direction, ordered, stop, limit)
-            beat, old_margin, new_margin = select_phase(run, direction, ordered)
-            pin_cycles = (window["arrival"] - ordered) / PERIOD_B if window["arrival"] > ordered else math.inf
+            high, low, cycles, found = measure_switch(clocks, edges, gated, direction, ordered, stop, limit)
+            beat, after, old_margin, new_margin = select_phase(clocks, run, direction, ordered)
+            pin_cycles = (window["arrival"] - ordered) / clocks.slower if window["arrival"] > ordered else math.inf
             found = [f"mux_out {direction}: {miss}" for miss in found]
             if window["margin"] < -RESOLUTION:
                 found.append(f"clk_core {direction}: a phase {-window['margin']:.3f} ns below its pin's limit at "
                              f"{pin_names[window['margin_pin']]}, switch at {ordered:.3f} ns")
             if pin_cycles > LIMIT_CYCLES:
                 found.append(f"clk_core {direction}: the switch at {ordered:.3f} ns reached every pin after "
-                             f"{pin_cycles:.2f} cycles of clk_b")
+                             f"{pin_cycles:.2f} cycles of {clocks.slower_name}")
             misses.extend(found)
-            results.append((high, low, cycles, window, pin_cycles, beat, old_margin, new_margin))
+            results.append((high, low, cycles, window, pin_cycles, beat, old_margin, new_margin, after))
             phase_lines.append(f"{corner} {direction} {aim} {target:+.4f} at {ordered:.3f} ns: beat phase "
                                f"{beat:.3f} ns, to old edge {old_margin:+.3f} ns, to new edge {new_margin:+.3f} ns, "
                                f"switch {cycles:.2f} cycles at mux_out, {pin_cycles:.2f} at clk_core"
                                + ("" if not found else " FAIL"))
 
-        beats = sorted(result[5] for result in results)
-        gap = max([b - a for a, b in zip(beats, beats[1:])] + [beats[0] + BEAT - beats[-1]])
+        # The sweep covers the beat, and with it every phase of the select
+        # against each source, which the gaps below show.
+        gap = largest_gap([result[5] for result in results], clocks.beat)
+        gap_a = largest_gap([result[8]["a"] for result in results], clocks.period_a)
+        gap_b = largest_gap([result[8]["b"] for result in results], clocks.period_b)
         near_old = sum(abs(result[6]) <= NEAR_EDGE for result in results)
         near_new = sum(abs(result[7]) <= NEAR_EDGE for result in results)
         highs = [result[0] for result in results if result[0] is not None]
@@ -309,7 +357,7 @@ def judge(corner, folder, pin_names):
         worst = max(result[2] for result in results)
         worst_pins = max(result[4] for result in results)
         rows.append((corner, f"{duty * 100:.0f}/{100 - duty * 100:.0f}", direction, str(len(results)),
-                     f"{gap:.2f}", f"{near_old}/{near_new}",
+                     f"{gap:.2f}", f"{gap_a:.2f}/{gap_b:.2f}", f"{near_old}/{near_new}",
                      f"{min(highs):.3f}" if highs else "-", f"{min(lows):.3f}" if lows else "-", f"{limit:.3f}",
                      f"{min(result[3]['high'] for result in results):.3f}",
                      f"{min(result[3]['low'] for result in results):.3f}", f"{pin_limit:.3f}",
@@ -327,7 +375,7 @@ def judge(corner, folder, pin_names):
     if special[0]["margin"] < -RESOLUTION:
         misses.append(f"clk_core special cases: a phase {-special[0]['margin']:.3f} ns below its pin's limit at "
                       f"{pin_names[special[0]['margin_pin']]}")
-    outcomes, found = special_cases(run, limit, clocks_b)
+    outcomes, found = special_cases(clocks, run, clocks_b)
     misses.extend(f"special cases: {miss}" for miss in found)
 
     notes = [f"timing-check violations after reset: {crossing} at synchronizer first stages, {len(other)} elsewhere",
@@ -341,16 +389,28 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="LABEL=FOLDER",
                         help="a run folder with sim.log, sim.status and tchk.rpt")
     parser.add_argument("--pins", type=Path, required=True, help="the probed clock pins, in probe order")
+    parser.add_argument("--clk-a-mhz", required=True, help="clk_a as the runs had it, in MHz")
+    parser.add_argument("--clk-b-mhz", required=True, help="clk_b as the runs had it, in MHz")
     parser.add_argument("--table", type=Path, help="also write the table, notes and phases here")
     args = parser.parse_args()
 
+    try:
+        clocks = Clocks(args.clk_a_mhz, args.clk_b_mhz)
+    except ValueError as error:
+        print(f"MISS {error}")
+        print("SWITCH CHECK FAIL")
+        return 1
+    title = (f"clk_a {clocks.mhz_a} MHz ({clocks.period_a:.6f} ns) against clk_b {clocks.mhz_b} MHz "
+             f"({clocks.period_b:.6f} ns), {clocks.ratio}, beat {clocks.beat:.4f} ns, switches in cycles of "
+             f"{clocks.slower_name}")
+    print(title)
     if not args.pins.is_file():
         print(f"MISS {args.pins} is missing")
         print("SWITCH CHECK FAIL")
         return 1
     pin_names = args.pins.read_text().split()
 
-    header = ("corner", "duty", "direction", "switches", "beat gap ns", "near old/new",
+    header = ("corner", "duty", "direction", "switches", "beat gap ns", "a/b gap ns", "near old/new",
               "mux high ns", "mux low ns", "mux limit ns", "core high ns", "core low ns", "core limit ns",
               "switch mux", "switch core")
     rows = []
@@ -360,7 +420,7 @@ def main():
     for item in args.run:
         label, _, folder = item.partition("=")
         try:
-            run_rows, run_misses, run_notes, run_phases = judge(label, Path(folder), pin_names)
+            run_rows, run_misses, run_notes, run_phases = judge(clocks, label, Path(folder), pin_names)
         except Miss as miss:
             misses.append(f"{label}: {miss}")
             continue
@@ -375,7 +435,7 @@ def main():
     print("\n".join(table))
     print("\n".join(notes))
     if args.table:
-        args.table.write_text("\n".join(table + [""] + notes + [""] + phase_lines) + "\n")
+        args.table.write_text("\n".join([title, ""] + table + [""] + notes + [""] + phase_lines) + "\n")
     for miss in misses:
         print(f"MISS {miss}")
     if misses or not rows:

@@ -8,6 +8,7 @@ module switch_source #(
   output logic clk
 );
 
+  realtime period = PERIOD;           // may be set at time 0
   real     duty = 0.5;                // high part of the period
   bit      run = 1'b1;
   bit      stop_level = 1'b0;         // level held while stopped
@@ -22,16 +23,16 @@ module switch_source #(
   initial begin
     clk = 1'b0;
     forever begin
-      #(base + cycle * PERIOD - $realtime);
+      #(base + cycle * period - $realtime);
       clk = 1'b1;
       if (!run && stop_level) begin
         stopped = 1'b1;
         wait (run);
         stopped = 1'b0;
-        base = $realtime - cycle * PERIOD;
+        base = $realtime - cycle * period;
       end
 
-      #(base + (cycle + duty) * PERIOD - $realtime);
+      #(base + (cycle + duty) * period - $realtime);
       clk = 1'b0;
       cycle++;
       base += delay_rise;
@@ -40,7 +41,7 @@ module switch_source #(
         stopped = 1'b1;
         wait (run);
         stopped = 1'b0;
-        base = $realtime + (1.0 - duty) * PERIOD - cycle * PERIOD;
+        base = $realtime + (1.0 - duty) * period - cycle * period;
       end
     end
   end
@@ -49,9 +50,9 @@ module switch_source #(
   function automatic realtime next_rise(input realtime after);
     longint index;
 
-    index = longint'($floor((after - base) / PERIOD));
-    while (base + index * PERIOD < after) index++;
-    return base + index * PERIOD;
+    index = longint'($floor((after - base) / period));
+    while (base + index * period < after) index++;
+    return base + index * period;
   endfunction
 
 endmodule

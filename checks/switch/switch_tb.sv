@@ -7,13 +7,18 @@ module switch_tb;
   import switch_probe_pkg::GATED;
 
   // CLOCKS
-  // clk_a and clk_b run at their constrained periods, 4 to 3, so their edges
-  // repeat every beat of 39.0625 ns.
-  localparam realtime PERIOD_A    = 9.765625;
-  localparam realtime PERIOD_B    = 1000.0 / 76.8;
+  // clk_a and clk_b run at the frequencies that the plusargs give, taken to
+  // the kHz. Their edges repeat every beat, the least common multiple of the
+  // two periods: 39.0625 ns at 102.4 and 76.8 MHz (4 to 3), 195.3125 ns at
+  // 112.64 and 76.8 MHz (22 to 15).
   localparam realtime PERIOD_PCLK = 40.0;
   localparam realtime PERIOD_SCAN = 50.0;
-  localparam realtime BEAT        = 4 * PERIOD_A;
+
+  real     clk_a_mhz = 102.4;
+  real     clk_b_mhz = 76.8;
+  realtime period_a;
+  realtime period_b;
+  realtime beat = 0.0;
 
   // Converter inputs change 40% of the source period after its rising edge,
   // the latest that the port budget allows.
@@ -109,10 +114,38 @@ module switch_tb;
 
   // SOURCES
   // The start times keep the edges of different clocks apart at first.
-  switch_source #(.PERIOD(PERIOD_A), .START(1.1)) source_a (.clk(clk_a));
-  switch_source #(.PERIOD(PERIOD_B), .START(2.3)) source_b (.clk(clk_b));
+  // clk_a and clk_b take their periods at time 0, ahead of their first edge.
+  switch_source #(.START(1.1)) source_a (.clk(clk_a));
+  switch_source #(.START(2.3)) source_b (.clk(clk_b));
   switch_source #(.PERIOD(PERIOD_PCLK), .START(3.7)) source_pclk (.clk(pclk));
   switch_source #(.PERIOD(PERIOD_SCAN), .START(4.9)) source_scan (.clk(scan_clk));
+
+  // PERIODS AND BEAT
+  function automatic int common_divisor(input int first, input int second);
+    int rest;
+
+    while (second != 0) begin
+      rest = first % second;
+      first = second;
+      second = rest;
+    end
+    return first;
+  endfunction
+
+  task automatic set_clocks();
+    int clk_a_khz;
+    int clk_b_khz;
+
+    void'($value$plusargs("clk_a_mhz=%f", clk_a_mhz));
+    void'($value$plusargs("clk_b_mhz=%f", clk_b_mhz));
+    clk_a_khz = int'(clk_a_mhz * 1000.0);
+    clk_b_khz = int'(clk_b_mhz * 1000.0);
+    period_a = 1.0e6 / clk_a_khz;
+    period_b = 1.0e6 / clk_b_khz;
+    source_a.period = period_a;
+    source_b.period = period_b;
+    beat = 1.0e6 / common_divisor(clk_a_khz, clk_b_khz);
+  endtask
 
   // PROBES
   // The mux cells keep their instance names through the flow. The register
@@ -306,14 +339,14 @@ module switch_tb;
 
   always @(posedge clk_a) begin
     if (enable_a === 1'b1) begin
-      #(INPUT_DELAY * PERIOD_A);
+      #(INPUT_DELAY * period_a);
       next_sample();
     end
   end
 
   always @(posedge clk_b) begin
     if (enable_b === 1'b1) begin
-      #(INPUT_DELAY * PERIOD_B);
+      #(INPUT_DELAY * period_b);
       next_sample();
     end
   end
@@ -490,7 +523,7 @@ module switch_tb;
     case (aim)
       BEAT_PHASE: begin
         arrival = earliest + select_delay[to_b][0];
-        arrival = beat_origin + target + BEAT * $ceil((arrival - beat_origin - target) / BEAT);
+        arrival = beat_origin + target + beat * $ceil((arrival - beat_origin - target) / beat);
         edge_end = arrival - select_delay[to_b][0];
       end
       OLD_EDGE, NEW_EDGE: begin
@@ -713,7 +746,8 @@ module switch_tb;
     duty = duty_percent / 100.0;
     source_a.duty = duty;
     source_b.duty = duty;
-    $display("SOURCES clk_a %0.6f clk_b %0.6f duty %0.2f", PERIOD_A, PERIOD_B, duty);
+    set_clocks();
+    $display("SOURCES clk_a %0.9f clk_b %0.9f duty %0.2f", period_a, period_b, duty);
 
     // RESET
     #5;
@@ -745,7 +779,7 @@ module switch_tb;
     if (estimate_seen == 0) fail("no output carried an estimate before the first switch");
     if (clock_delay_a < 0.0 || clock_delay_b < 0.0) $fatal(1, "no clock edge at a select synchronizer");
     beat_origin = source_a.next_rise(0.0) + clock_delay_a;
-    $display("BEAT %0.4f %0.4f", beat_origin, BEAT);
+    $display("BEAT %0.4f %0.4f", beat_origin, beat);
 
     // SWEEP
     // The first pair is not aimed and gives the delays of the select, with
@@ -755,7 +789,7 @@ module switch_tb;
     // through the later switches, and each switch aborts a capture started
     // before it.
     switch_pair(UNAIMED, 0.0, 1'b1);
-    for (int point = 0; point < sweep; point++) switch_pair(BEAT_PHASE, (point + 0.5) * BEAT / sweep);
+    for (int point = 0; point < sweep; point++) switch_pair(BEAT_PHASE, (point + 0.5) * beat / sweep);
     foreach (EDGE_OFFSETS[offset]) switch_pair(OLD_EDGE, EDGE_OFFSETS[offset]);
     foreach (EDGE_OFFSETS[offset]) switch_pair(NEW_EDGE, EDGE_OFFSETS[offset]);
     $display("SWEEP END %0.4f", $realtime);
@@ -781,13 +815,15 @@ module switch_tb;
   end
 
   // WATCHDOG
-  // A pair of switches takes under 4 us, the special cases about 20 us, and
-  // the two captures without gaps about 25 us.
+  // A pair of switches takes under 4 us and each aimed write waits up to a
+  // beat more, the special cases take about 20 us, and the two captures
+  // without gaps about 25 us. The limit waits until the plusargs are read.
   initial begin
-    int limit_us;
+    realtime limit;
 
-    limit_us = 80 + 4 * (sweep + 5);
-    #(limit_us * 1us);
+    wait (beat > 0.0);
+    limit = (80.0 + 4.0 * (sweep + 5)) * 1us + 2 * beat * (sweep + 5);
+    #(limit);
     $fatal(1, "watchdog: the sequence did not finish by %0.3f ns", $realtime);
   end
 
