@@ -14,6 +14,13 @@ SWITCH_LANES ?= $(or $(LANES),3)
 SWITCH_PDK ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 SWITCH_PLATFORM_LIB ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 
+# CLOCKS
+# clk_a runs at each of its grades against clk_b, in MHz to the kHz. The
+# testbench and the measurement derive the periods and the beat from these.
+SWITCH_CLK_A_MHZ ?= 102.4 112.64
+SWITCH_CLK_B_MHZ ?= 76.8
+SWITCH_BAD_CLK_A_MHZ ?= $(SWITCH_CLK_A_MHZ)
+
 # ROUTED INPUTS
 # Read where the flow and sign-off left them, never rebuilt from here.
 SWITCH_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
@@ -84,85 +91,98 @@ $(SWITCH_PYTHON) $(SWITCH_CHECKS)/probes.py --netlist $(5) --pins $(1)/clock_pin
   --lanes $(SWITCH_LANE_INSTANCES) --output $(1)/switch_probes.sv --list $(1)/probe_pins.txt
 endef
 
-# $(call switch_sim,folder,top netlist,sdf,duties,sweep) runs the testbench
-# once for each duty cycle, in folder/dutyNN, with the delays annotated, and
-# keeps its log, exit code and timing-check report there. Every cell instance
+# $(call switch_job,folder,sdf folder,top netlist,duty,sweep,clk_a MHz)
+# writes the file list and command of one simulation into its own folder.
+switch_job = rm -rf $(1) && mkdir -p $(1) && \
+  printf '%s\n' $(SWITCH_MODELS) $(SWITCH_LANE_NETLIST) $(3) $(2)/switch_probes.sv \
+    $(SWITCH_CHECKS)/switch_source.sv $(SWITCH_CHECKS)/switch_tb.sv > $(1)/files.f && \
+  echo '$(SWITCH_SIM) sim $(SWITCH_SIM_OPTIONS) +duty=$(4) +sweep=$(5) +clk_a_mhz=$(6) +clk_b_mhz=$(SWITCH_CLK_B_MHZ) -f files.f -sdf max:switch_tb.dut=$(2)/sentosa_ec.sdf' > $(1)/command;
+
+# $(call switch_sim,folders) runs the prepared simulations, each keeping its
+# log, exit code and timing-check report in its folder. Every cell instance
 # must take its delays, or the run proves nothing.
 define switch_sim
-$(call switch_inputs,$(2) $(3) $(1)/switch_probes.sv)
-for duty in $(4); do \
-  rm -rf $(1)/duty$$duty && mkdir -p $(1)/duty$$duty && \
-  printf '%s\n' $(SWITCH_MODELS) $(SWITCH_LANE_NETLIST) $(2) $(1)/switch_probes.sv \
-    $(SWITCH_CHECKS)/switch_source.sv $(SWITCH_CHECKS)/switch_tb.sv > $(1)/duty$$duty/files.f; \
-done
-printf '%s\n' $(4) | xargs -P $(SWITCH_THREADS) -I '{}' sh -c 'cd $(1)/duty{} && \
-  $(SWITCH_SIM) sim $(SWITCH_SIM_OPTIONS) +duty={} +sweep=$(5) -f files.f -sdf max:switch_tb.dut=$(3) \
-  > sim.log 2>&1; echo $$? > sim.status'
-@for duty in $(4); do \
-  log=$(1)/duty$$duty/sim.log; \
-  grep -m 1 '^\[sdf\]' $$log | sed "s/^/switch: $(notdir $(1)) duty $$duty: /" \
-    || { echo "switch: no SDF was annotated in $(1)/duty$$duty"; exit 1; }; \
-  grep -m 1 '^\[sdf\]' $$log | grep -Eq 'cells ([0-9]+)/\1 matched .*parse errors 0' \
-    || { echo "switch: the SDF did not annotate every cell in $(1)/duty$$duty"; exit 1; }; \
+printf '%s\n' $(1) | xargs -P $(SWITCH_THREADS) -I '{}' sh -c 'cd {} && sh ./command > sim.log 2>&1; echo $$? > sim.status'
+@for folder in $(1); do \
+  grep -m 1 '^\[sdf\]' $$folder/sim.log | sed "s|^|switch: $${folder#$(SWITCH_BUILD)/}: |" \
+    || { echo "switch: no SDF was annotated in $$folder"; exit 1; }; \
+  grep -m 1 '^\[sdf\]' $$folder/sim.log | grep -Eq 'cells ([0-9]+)/\1 matched .*parse errors 0' \
+    || { echo "switch: the SDF did not annotate every cell in $$folder"; exit 1; }; \
 done
 endef
 
-switch_runs = $(foreach corner,$(1),$(foreach duty,$(SWITCH_DUTIES),--run $(corner)=$(SWITCH_BUILD)/$(corner)/duty$(duty)))
+switch_folder = $(SWITCH_BUILD)/clk_a_$(1)
+switch_check_runs = $(foreach mhz,$(SWITCH_CLK_A_MHZ),$(foreach corner,slow fast,$(foreach duty,$(SWITCH_DUTIES),$(call switch_folder,$(mhz))/$(corner)/duty$(duty))))
+switch_runs = $(foreach corner,$(2),$(foreach duty,$(SWITCH_DUTIES),--run $(corner)=$(call switch_folder,$(1))/$(corner)/duty$(duty)))
 
-.PHONY: switch-check switch-check-bad switch-run-slow switch-run-fast
+.PHONY: switch-check switch-check-bad switch-sdf-slow switch-sdf-fast
 
-# BOTH CORNERS
-# The corners run one after the other to keep to the thread count.
+# EVERY FREQUENCY
+# The SDF of each corner serves every frequency. All simulations then share
+# one pool of SWITCH_THREADS, and each frequency is judged on its own.
 switch-check:
-	$(MAKE) --no-print-directory switch-run-slow
-	$(MAKE) --no-print-directory switch-run-fast
+	$(MAKE) --no-print-directory switch-sdf-slow
+	$(MAKE) --no-print-directory switch-sdf-fast
 	cmp -s $(SWITCH_BUILD)/slow/probe_pins.txt $(SWITCH_BUILD)/fast/probe_pins.txt \
 	  || { echo "switch: the corners probed different pins"; exit 1; }
-	$(SWITCH_PYTHON) $(SWITCH_CHECKS)/measure.py $(call switch_runs,slow fast) \
-	  --pins $(SWITCH_BUILD)/slow/probe_pins.txt --table $(SWITCH_BUILD)/switch_table.txt
+	$(call switch_inputs,$(SWITCH_TOP_NETLIST) $(SWITCH_BUILD)/slow/switch_probes.sv $(SWITCH_BUILD)/fast/switch_probes.sv)
+	@$(foreach mhz,$(SWITCH_CLK_A_MHZ),$(foreach corner,slow fast,$(foreach duty,$(SWITCH_DUTIES),\
+	  $(call switch_job,$(call switch_folder,$(mhz))/$(corner)/duty$(duty),$(SWITCH_BUILD)/$(corner),$(SWITCH_TOP_NETLIST),$(duty),$(SWITCH_SWEEP),$(mhz))))) true
+	$(call switch_sim,$(switch_check_runs))
+	@status=0; \
+	$(foreach mhz,$(SWITCH_CLK_A_MHZ),\
+	  $(SWITCH_PYTHON) $(SWITCH_CHECKS)/measure.py --clk-a-mhz $(mhz) --clk-b-mhz $(SWITCH_CLK_B_MHZ) \
+	    $(call switch_runs,$(mhz),slow fast) --pins $(SWITCH_BUILD)/slow/probe_pins.txt \
+	    --table $(call switch_folder,$(mhz))/switch_table.txt > $(call switch_folder,$(mhz))/measure.log 2>&1 \
+	    || status=1; \
+	  cat $(call switch_folder,$(mhz))/measure.log; echo;) \
+	exit $$status
 
-switch-run-slow:
+switch-sdf-slow:
 	$(call switch_sdf,$(SWITCH_BUILD)/slow,$(SWITCH_SLOW_LIBS),$(SWITCH_TOP_PARASITICS)/$(SWITCH_SLOW_SPEF),$(SWITCH_LANE_PARASITICS)/$(SWITCH_SLOW_SPEF),$(SWITCH_TOP_NETLIST))
-	$(call switch_sim,$(SWITCH_BUILD)/slow,$(SWITCH_TOP_NETLIST),$(SWITCH_BUILD)/slow/sentosa_ec.sdf,$(SWITCH_DUTIES),$(SWITCH_SWEEP))
 
-switch-run-fast:
+switch-sdf-fast:
 	$(call switch_sdf,$(SWITCH_BUILD)/fast,$(SWITCH_FAST_LIBS),$(SWITCH_TOP_PARASITICS)/$(SWITCH_FAST_SPEF),$(SWITCH_LANE_PARASITICS)/$(SWITCH_FAST_SPEF),$(SWITCH_TOP_NETLIST))
-	$(call switch_sim,$(SWITCH_BUILD)/fast,$(SWITCH_TOP_NETLIST),$(SWITCH_BUILD)/fast/sentosa_ec.sdf,$(SWITCH_DUTIES),$(SWITCH_SWEEP))
 
 # BAD INPUTS
 # Two broken copies of the top, with the routed delays of the real netlist at
-# the slow corner and a short sweep, must each fail on their own fault:
+# the slow corner and a short sweep, must each fail on their own fault at
+# every frequency of SWITCH_BAD_CLK_A_MHZ:
 #   glitch   u_gate_b takes the select ahead of its synchronizer, so short
 #            phases reach the mux output and the register clock pins
 #   no_reset the enable of side A ignores rst_n, so a stopped clk_a that is
 #            selected is never cleared and the recovery fails
+SWITCH_FAULTS = glitch no_reset
+switch_bad_runs = $(foreach mhz,$(SWITCH_BAD_CLK_A_MHZ),$(foreach fault,$(SWITCH_FAULTS),$(SWITCH_BUILD)/bad/$(fault)/clk_a_$(mhz)))
+
 switch-check-bad:
 	rm -rf $(SWITCH_BUILD)/bad
 	$(call switch_inputs,$(SWITCH_TOP_NETLIST))
 	$(call switch_sdf,$(SWITCH_BUILD)/bad,$(SWITCH_SLOW_LIBS),$(SWITCH_TOP_PARASITICS)/$(SWITCH_SLOW_SPEF),$(SWITCH_LANE_PARASITICS)/$(SWITCH_SLOW_SPEF),$(SWITCH_TOP_NETLIST))
-	for fault in glitch no_reset; do \
+	for fault in $(SWITCH_FAULTS); do \
 	  $(SWITCH_PYTHON) $(SWITCH_CHECKS)/break_mux.py --fault $$fault $(SWITCH_TOP_NETLIST) \
 	    $(SWITCH_BUILD)/bad/$$fault/sentosa_ec_bad.v || exit 1; \
-	  cp $(SWITCH_BUILD)/bad/switch_probes.sv $(SWITCH_BUILD)/bad/$$fault/; \
 	done
-	$(call switch_sim,$(SWITCH_BUILD)/bad/glitch,$(SWITCH_BUILD)/bad/glitch/sentosa_ec_bad.v,$(SWITCH_BUILD)/bad/sentosa_ec.sdf,50,2)
-	$(call switch_sim,$(SWITCH_BUILD)/bad/no_reset,$(SWITCH_BUILD)/bad/no_reset/sentosa_ec_bad.v,$(SWITCH_BUILD)/bad/sentosa_ec.sdf,50,2)
-	@for fault in glitch no_reset; do \
-	  log=$(SWITCH_BUILD)/bad/$$fault/measure.log; \
+	@$(foreach mhz,$(SWITCH_BAD_CLK_A_MHZ),$(foreach fault,$(SWITCH_FAULTS),\
+	  $(call switch_job,$(SWITCH_BUILD)/bad/$(fault)/clk_a_$(mhz),$(SWITCH_BUILD)/bad,$(SWITCH_BUILD)/bad/$(fault)/sentosa_ec_bad.v,50,2,$(mhz)))) true
+	$(call switch_sim,$(switch_bad_runs))
+	@for mhz in $(SWITCH_BAD_CLK_A_MHZ); do for fault in $(SWITCH_FAULTS); do \
+	  folder=$(SWITCH_BUILD)/bad/$$fault/clk_a_$$mhz; \
+	  log=$$folder/measure.log; \
 	  case $$fault in \
 	    glitch) expected='^MISS slow 50/50: (mux_out A_to_B: (high|low) phase of .* shorter than|clk_core A_to_B: a phase .* below its pin)' ;; \
 	    no_reset) expected='^MISS slow( 50/50)?: .*clk_a stopped high: enables 1 0 and mux output 1 with rst_n low' ;; \
 	  esac; \
-	  if $(SWITCH_PYTHON) $(SWITCH_CHECKS)/measure.py --run slow=$(SWITCH_BUILD)/bad/$$fault/duty50 \
-	      --pins $(SWITCH_BUILD)/bad/probe_pins.txt > $$log 2>&1; then \
-	    cat $$log; echo "switch: the $$fault copy was not caught"; exit 1; \
+	  if $(SWITCH_PYTHON) $(SWITCH_CHECKS)/measure.py --clk-a-mhz $$mhz --clk-b-mhz $(SWITCH_CLK_B_MHZ) \
+	      --run slow=$$folder --pins $(SWITCH_BUILD)/bad/probe_pins.txt > $$log 2>&1; then \
+	    cat $$log; echo "switch: the $$fault copy at $$mhz MHz was not caught"; exit 1; \
 	  elif [ $$fault = glitch ] && ! { grep -Eq '^MISS slow 50/50: mux_out A_to_B: (high|low) phase' $$log && \
 	      grep -Eq '^MISS slow 50/50: clk_core A_to_B: a phase' $$log; }; then \
-	    cat $$log; echo "switch: the glitch copy failed, but not on a short phase at both points"; exit 1; \
+	    cat $$log; echo "switch: the glitch copy at $$mhz MHz failed, but not on a short phase at both points"; exit 1; \
 	  elif ! grep -Eq "$$expected" $$log; then \
-	    cat $$log; echo "switch: the $$fault copy failed, but not on its own fault"; exit 1; \
+	    cat $$log; echo "switch: the $$fault copy at $$mhz MHz failed, but not on its own fault"; exit 1; \
 	  else \
 	    grep -m 4 -E "$$expected" $$log | cut -c 1-240; \
-	    echo "switch: the $$fault copy failed on its own fault, as it must"; \
+	    echo "switch: the $$fault copy at $$mhz MHz failed on its own fault, as it must"; \
 	  fi; \
-	done
+	done; done
