@@ -6,6 +6,8 @@ include $(ROOT)/flow/flow.mk
 -include $(ROOT)/tools/equiv.mk
 -include $(ROOT)/tools/xcheck.mk
 -include $(ROOT)/tools/lane_write.mk
+-include $(ROOT)/tools/out_clip.mk
+-include $(ROOT)/tools/bench_grade.mk
 -include $(ROOT)/tools/mutants.mk
 -include $(ROOT)/tools/scan.mk
 -include $(ROOT)/tools/flat.mk
@@ -104,7 +106,8 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad floorplan-bad model-check model-check-bad
+ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade floorplan-bad \
+  model-check model-check-bad
 
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 

@@ -111,6 +111,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into 8 chains after global placement, which also rewires each lane's scan_in from its tie-off to the chain, so that pin is held at its tied value for the comparison; the lane reads it only with scan_en high"
 
+# BENCHES
+# OUT_CLIP around the core reset: events only once CORE_RESET has been clear for two pclk cycles
+[[extra_bench]]
+top = "sentosa_ec_out_clip_tb"
+files = ["tests/out_clip/sentosa_ec_out_clip_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # POWER
 # The grid is fed where the chip's TopMetal2 straps cross the top's TopMetal1 straps. The chip's
 # straps run east to west, one of each net every 151.2 um, VDD at 37.8 um from the south edge of
