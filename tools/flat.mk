@@ -122,13 +122,14 @@ flat-bad-open:
 	  --drop '^clkbuf_leaf_'
 	$(call flat_bad,open,$(FLAT_BUILD)/bad/open/ec_lane.v,$(FLAT_LANE_PARASITICS),^FAIL clock arrival func_a)
 
-# Half as much again of every capacitance in the lane makes its multiplier paths miss setup.
+# Twice every capacitance in the lane makes its paths miss setup. Half as much again, which
+# served on release 1.3's layout, left the first 2.0 layout's worst flat path at +0.079 ns.
 flat-bad-slack:
 	@$(call flat_inputs,$(FLAT_INPUTS))
 	rm -rf $(FLAT_BUILD)/bad/slack
 	mkdir -p $(FLAT_BUILD)/bad/slack/parasitics
 	$(FLAT_PYTHON) $(FLAT_SCRIPTS)/bad_copy.py spef $(FLAT_LANE_PARASITICS)/$(FLAT_BAD_CORNER).spef \
-	  $(FLAT_BUILD)/bad/slack/parasitics/$(FLAT_BAD_CORNER).spef --factor 1.5
+	  $(FLAT_BUILD)/bad/slack/parasitics/$(FLAT_BAD_CORNER).spef --factor 2
 	$(call flat_bad,slack,$(FLAT_LANE_NETLIST),$(FLAT_BUILD)/bad/slack/parasitics,^FAIL timing setup func_a)
 
 # CONVERTER INPUTS
@@ -184,11 +185,12 @@ ram-reads:
 	done
 
 # BAD INPUT
-# A copy of the top's extraction in which the wire from the cv_ref_valid pin has 300 times its
-# capacitance must fail on that input. On release 1.3's layout this took its func_a112 slack from
-# 2.634 to 0.363 ns, still positive, so the limit is what catches it.
+# A copy of the top's extraction in which the wire from the cv_ref_valid pin has 1,000 times its
+# capacitance must fail on that input. 300 times took its func_a112 slack from 2.634 to 0.363 ns
+# on release 1.3's layout, but only from 3.481 to 1.896 ns on the first 2.0 layout, whose port
+# net is a few microns long.
 FLAT_PADDING_BAD_PORT = cv_ref_valid
-FLAT_PADDING_BAD_FACTOR = 300
+FLAT_PADDING_BAD_FACTOR = 1000
 
 port-padding-bad:
 	@$(call flat_inputs,$(FLAT_INPUTS))
