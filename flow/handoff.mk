@@ -12,8 +12,8 @@ VIEWS_SCRIPT ?= $(HANDOFF_ROOT)/flow/common/abstract.tcl
 # INPUTS
 # The routed databases and sign-off's extraction of them are read where they lie and never
 # rebuilt from here, so a missing one fails. The run names go into the manifest.
-HANDOFF_TOP_RUN ?= top r14
-HANDOFF_LANE_RUN ?= lane r4
+HANDOFF_TOP_RUN ?= top r15
+HANDOFF_LANE_RUN ?= lane r5
 HANDOFF_TOP_RESULTS = $(TOP_FINAL_RESULTS)
 HANDOFF_CONSTRAINTS = $(HANDOFF_ROOT)/constraints
 HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff
@@ -34,8 +34,10 @@ handoff_sram_corner_typ = typ_1p20V_25C
 handoff_sram_corner_fast = fast_1p32V_m55C
 handoff_cells = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_extraction_$(1)).lib
 handoff_sram = $(SRAM_DIR)/lib/$(1)_$(handoff_sram_corner_$(2)).lib
+# $(call handoff_top_libs,corner[,mode]): the top's shift view links the lane's shift view.
+handoff_lane_view = $(HANDOFF_DIR)/lib/ec_lane_$(if $(filter shift,$(2)),shift_)$(1).lib
 handoff_top_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(CAPTURE_RAM),$(1)) \
-  $(call handoff_sram,$(DELAY_RAM),$(1)) $(HANDOFF_DIR)/lib/ec_lane_$(1).lib
+  $(call handoff_sram,$(DELAY_RAM),$(1)) $(call handoff_lane_view,$(1),$(2))
 handoff_lane_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(BANK),$(1))
 handoff_flat_libs = $(call handoff_cells,$(1)) $(foreach ram,$(CAPTURE_RAM) $(DELAY_RAM) $(BANK),$(call handoff_sram,$(ram),$(1)))
 HANDOFF_FLAT_LEFS = $(STD_LEFS) $(foreach ram,$(CAPTURE_RAM) $(DELAY_RAM) $(BANK),$(SRAM_DIR)/lef/$(ram).lef)
@@ -49,7 +51,8 @@ HANDOFF_INPUTS = $(foreach suffix,odb def v gds sdc,$(HANDOFF_TOP_RESULTS)/6_fin
 
 # FILES
 HANDOFF_TOP_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/sentosa_ec_$(mode)_$(corner).lib))
-HANDOFF_LANE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/ec_lane_$(corner).lib)
+HANDOFF_LANE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/ec_lane_$(corner).lib \
+  $(HANDOFF_DIR)/lib/ec_lane_shift_$(corner).lib)
 HANDOFF_FILES = $(HANDOFF_DIR)/gds/sentosa_ec.gds $(HANDOFF_DIR)/gds/ec_lane.gds \
   $(HANDOFF_DIR)/lef/sentosa_ec.lef $(HANDOFF_DIR)/lef/ec_lane.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_LANE_LIBS) \
   $(HANDOFF_DIR)/netlist/sentosa_ec.v $(HANDOFF_DIR)/netlist/ec_lane.v \
@@ -137,14 +140,14 @@ endef
 # scan_out in shift.
 # $(call handoff_top_view,mode,corner)
 define handoff_top_view
-$(call handoff_view,sentosa_ec,$(HANDOFF_TOP_RESULTS),$(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc,$(2),sentosa_ec_$(1)_$(2),$(call handoff_top_libs,$(2)),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(2)).spef,)
+$(call handoff_view,sentosa_ec,$(HANDOFF_TOP_RESULTS),$(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc,$(2),sentosa_ec_$(1)_$(2),$(call handoff_top_libs,$(2),$(1)),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_$(2)).spef,)
 mkdir -p $(HANDOFF_DIR)/lib
 cp $(HANDOFF_WORK)/views/sentosa_ec_$(1)_$(2).lib $(HANDOFF_DIR)/lib/
 $(call handoff_note,$(HANDOFF_DIR)/lib/sentosa_ec_$(1)_$(2).lib,routed database; sdc/sentosa_ec_$(1).sdc without driving cells; sign-off extraction $(handoff_extraction_$(2)),$(HANDOFF_TOP_RUN))
 endef
 
 define handoff_mode_rule
-$(HANDOFF_DIR)/lib/sentosa_ec_$(1)_%.lib: $(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc $(HANDOFF_DIR)/lib/ec_lane_%.lib
+$(HANDOFF_DIR)/lib/sentosa_ec_$(1)_%.lib: $(HANDOFF_DIR)/sdc/sentosa_ec_$(1).sdc $(call handoff_lane_view,%,$(1))
 	$$(call handoff_top_view,$(1),$$*)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rule,$(mode))))
@@ -155,6 +158,19 @@ $(HANDOFF_DIR)/lib/ec_lane_%.lib:
 	mkdir -p $(dir $@)
 	cp $(HANDOFF_WORK)/views/ec_lane_$*.lib $@
 	$(call handoff_note,$@,routed database; func constraints as the lane flow wrote them without driving cells; sign-off extraction $(handoff_extraction_$*),$(HANDOFF_LANE_RUN))
+
+# The lane's functional constraints hold scan_en at 0, so its functional views have no scan_en
+# arcs, and a top's shift view linked to them missed flat timing at scan_en by up to 0.44 ns
+# (the first 2.0 layout), where the lane's own scan_en paths are the longest. The top's shift
+# view links a lane view written from the lane's shift constraints as sign-off read them at the
+# same corner, which are flat and hold each port's reference register.
+handoff_lane_shift_sdc = $(HANDOFF_SIGNOFF)/ec_lane/timing/shift/$(handoff_extraction_$(1))/effective.sdc
+$(HANDOFF_DIR)/lib/ec_lane_shift_%.lib:
+	@test -f $(call handoff_lane_shift_sdc,$*) || { echo "handoff: $(call handoff_lane_shift_sdc,$*) is missing; run the lane's sign-off first"; exit 1; }
+	$(call handoff_view,ec_lane,$(LANE_RESULTS),$(call handoff_lane_shift_sdc,$*),$*,ec_lane_shift_$*,$(call handoff_lane_libs,$*),$(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$*).spef,)
+	mkdir -p $(dir $@)
+	cp $(HANDOFF_WORK)/views/ec_lane_shift_$*.lib $@
+	$(call handoff_note,$@,routed database; shift constraints as sign-off read them at $(handoff_extraction_$*) without driving cells; sign-off extraction $(handoff_extraction_$*),$(HANDOFF_LANE_RUN))
 
 # Each abstract keeps TopMetal1 obstructed for the chip, so it differs from the lane's own
 # abstract, on which the top is routed.
