@@ -53,7 +53,7 @@ $(EQUIV_LANE)/synth/net.v: private SYNTH_EXE := $(EQUIV_SYNTH_EXE)
 $(EQUIV_LANE)/synth/net.v: $(LANE_RESULTS)/1_2_yosys.v $(TOOLS_DIR)/equiv_synth.tcl
 	rm -rf $(EQUIV_LANE)/synth
 	$(call synthesize,ec_lane,$(RTL_FILES),,,$(EQUIV_LANE_LIBS),$(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,\
-	  $(LANE_SDC),$@,$(EQUIV_LANE)/synth)
+	  $(LANE_SYNTH_SDC),$@,$(EQUIV_LANE)/synth)
 
 $(EQUIV_LANE)/in/ref.v: $(RTL_FILES)
 	$(call equiv_reference,ec_lane,--remove-port scan_out,$(EQUIV_LANE_LIBS),$(EQUIV_LANE))
@@ -83,7 +83,7 @@ $(EQUIV_TOP)/synth/net.v: SYNTH_KEEP = $(TOP_SYNTH_KEEP)
 $(EQUIV_TOP)/synth/net.v: $(TOP_RESULTS)/1_2_yosys.v $(TOOLS_DIR)/equiv_synth.tcl
 	rm -rf $(EQUIV_TOP)/synth
 	$(call synthesize,sentosa_ec,$(RTL_FILES),LANES=$(LANES),ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
-	  $(TOP_SDC),$@,$(EQUIV_TOP)/synth)
+	  $(TOP_SYNTH_SDC),$@,$(EQUIV_TOP)/synth)
 
 $(EQUIV_TOP)/in/ref.v: $(RTL_FILES)
 	$(call equiv_reference,sentosa_ec,-G LANES=$(LANES) --blackbox ec_lane --remove-port scan_out,\
