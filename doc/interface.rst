@@ -366,7 +366,7 @@ An isolated event sets its bit two to four pclk cycles after the core raises it.
 - An event waits at most 16 clk_core cycles for its toggle, and its bit is set at the third pclk edge after the toggle flips.
 - An event can be late even when it is more than 16 cycles from the one before it, if that one was itself held. With events A and B one cycle apart and C 17 to 24 cycles after A, B flips the toggle 16 cycles after A and starts a new hold, and C waits for that hold to end. C's bit is then set up to 6.9 pclk cycles after the core raises C with clk_a at 102.4 MHz, up to 6.6 at 112.64 MHz and up to 8.2 with clk_b (one more if a first synchronizer stage resolves late).
 
-Software that needs the time of an event must therefore allow for 16 clk_core cycles on top of the isolated figure. Events are taken only while STATUS.CORE_RESET is clear and has been clear for the two pclk cycles before, and an event that reaches the pclk side earlier is dropped. Clearing the core's event state in a reset therefore never raises a bit, and an event that the core raises before STATUS.CORE_RESET clears can be lost.
+Software that needs the time of an event must therefore allow for 16 clk_core cycles on top of the isolated figure. Events are taken only at a pclk edge where STATUS.CORE_RESET is clear and was clear at the two edges before, that is from the third pclk edge after it clears, and an event that reaches the pclk side earlier is dropped. Clearing the core's event state in a reset therefore never raises a bit, and an event that the core raises before STATUS.CORE_RESET clears can be lost.
 
 OUT_CLIP is defined on the output pins. A sample counts when cv_out_valid is high in its cycle and cv_out_i or cv_out_q equals +8191 (0x1FFF) or -8192 (0x2000). Samples with cv_out_valid low never count. The core raises the event one clk_core cycle after such a sample is at the pins, and a run of such samples raises one event in each cycle, most of which merge. A mode change does not stop the detection. The estimate is then forced to zero, so the output is 4 times the received sample, and a received sample of -2048 sets the bit. rst_n clears the event's state in the core together with the rest of the core, and an event that was on its way when the core entered reset is lost. presetn alone leaves IRQ_STATUS and IRQ_ENABLE as they were.
 

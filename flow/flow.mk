@@ -19,10 +19,24 @@ DELAY_RAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 # Packages are read first, the shared one ahead of the others.
 RTL_PACKAGES = $(FLOW_ROOT)/rtl/ec_pkg.sv $(filter-out %/ec_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*_pkg.sv)))
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
-# Both levels are built to the 112.64 MHz speed grade, whose constraints hold every path of the
-# nominal functional mode to a shorter period.
+
+# CONSTRAINTS BY STAGE
+# Both levels are timed and repaired at the 112.64 MHz speed grade from the clock tree on, whose
+# constraints hold every path of the nominal functional mode to a shorter period. Floorplan and
+# placement repair at the nominal period: repaired to the grade there, the top's own cells grew
+# by 9,800 um2 and each lane's by 1,700 um2 before the tree, which took the top's starting
+# utilization to 54.23%, over the floorplan's 52 +- 2. The top is synthesized at the grade, whose
+# identification engine it needs (the solver's row into the lane operand port missed by 0.22 ns
+# when mapped at the nominal period), for 2,700 um2 more in the live path; the lane is
+# synthesized at the nominal period, since at the grade it grew by 2,500 um2 and needed a row
+# more than 1.3's outline. Built so, the top starts at 53.79% and meets func_a112 by 0.144 ns.
 LANE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func112.sdc
+LANE_SYNTH_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func.sdc
+LANE_PLACE_SDC ?= $(FLOW_ROOT)/constraints/ec_lane_func.sdc
 TOP_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a112.sdc
+TOP_SYNTH_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a112.sdc
+TOP_PLACE_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_func_a.sdc
+
 COMMON := $(FLOW_ROOT)/flow/common
 FLOW_SCRIPTS := $(addprefix $(COMMON)/,platform.mk tracks.tcl routing.tcl rows.tcl scan_swap.tcl scan_stitch.tcl \
   global_place_done.tcl spares.tcl port_cells.tcl outline.py)
@@ -95,12 +109,14 @@ LANE_FINAL_VIEWS = $(LANE_WORK)/views_final
 # top's placement is wanted, as in continuous integration.
 LANE_VIEWS_FROM ?= placed
 LANE_VIEWS = $(if $(filter final,$(LANE_VIEWS_FROM)),$(LANE_FINAL_VIEWS),$(LANE_PLACED_VIEWS))
-LANE_FLOW = $(call stock_flow,ec_lane,$(LANE_WORK),$(LANE_SDC),$(LANE_RESULTS))
+# The lane's outline is fixed; $(LANE_WORK)/outline.mk derives it afresh for make outline-top.
+LANE_OUTLINE ?= $(FLOW_ROOT)/flow/ec_lane/outline.mk
+LANE_FLOW = $(call stock_flow,ec_lane,$(LANE_WORK),$(LANE_SDC),$(LANE_RESULTS)) FLOW_OUTLINE=$(LANE_OUTLINE)
 LANE_SDC_FILES = $(wildcard $(dir $(LANE_SDC))ec_lane_*.sdc)
 LANE_OWN = $(wildcard $(FLOW_ROOT)/flow/ec_lane/*)
 
 LANE_SYNTH_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-synth,$(RTL_FILES) $(LANE_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
-  $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(LANE_SDC))
+  $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(LANE_SYNTH_SDC) place_sdc=$(LANE_PLACE_SDC))
 LANE_PLACE_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-place,$(LANE_OWN) $(FLOW_SCRIPTS) $(LANE_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(LANE_SDC))
 LANE_CHECK_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-checks,$(COMMON)/checks.tcl $(LANE_SDC_FILES),sdc=$(LANE_SDC))
@@ -124,14 +140,14 @@ check-lane: $(LANE_WORK)/checks.ok
 $(LANE_RESULTS)/1_2_yosys.v: SYNTH_KEEP =
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_STAMP)
 	$(call synthesize,ec_lane,$(RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
-	  $(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,$(LANE_SDC),$@,$(LANE_WORK)/synth)
-	echo 'source $(LANE_SDC)' > $(LANE_RESULTS)/1_2_yosys.sdc
+	  $(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,$(LANE_SYNTH_SDC),$@,$(LANE_WORK)/synth)
+	echo 'source $(LANE_PLACE_SDC)' > $(LANE_RESULTS)/1_2_yosys.sdc
 
 $(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_2_yosys.v $(LANE_PLACE_STAMP)
 	$(PYTHON) $(COMMON)/outline.py lane --cells $(LANE_WORK)/synth/synth_cells_flat.txt \
 	  --bank-lef $(SRAM_DIR)/lef/$(BANK).lef --output $@
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/outline.mk $(LANE_PLACE_STAMP)
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_OUTLINE) $(LANE_PLACE_STAMP)
 	$(LANE_FLOW) do-1_synth do-floorplan do-place
 
 $(LANE_RESULTS)/3_place.def: $(LANE_RESULTS)/3_place.odb
@@ -237,7 +253,8 @@ TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM)
 # can be proved register by register.
 TOP_SYNTH_KEEP = -ports ec_live ec_ident
 TOP_SYNTH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-synth,$(RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
-  $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(TOP_SDC) lanes=$(LANES) top_keep=$(TOP_SYNTH_KEEP))
+  $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(TOP_SYNTH_SDC) place_sdc=$(TOP_PLACE_SDC) lanes=$(LANES) \
+  top_keep=$(TOP_SYNTH_KEEP))
 TOP_PLACE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-place,$(TOP_OWN) $(TOP_OUTLINE) $(FLOW_SCRIPTS) $(TOP_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
 TOP_CHECK_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-checks,$(COMMON)/checks.tcl $(TOP_SDC_FILES),sdc=$(TOP_SDC))
@@ -257,8 +274,8 @@ legalize-top: $(TOP_WORK)/place_reports/3_place/layout.png
 $(TOP_RESULTS)/1_2_yosys.v: SYNTH_KEEP = $(TOP_SYNTH_KEEP)
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_STAMP) $(LANE_VIEWS)/ec_lane_slow.lib
 	$(call synthesize,sentosa_ec,$(RTL_FILES),LANES=$(LANES),ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
-	  $(TOP_SDC),$@,$(TOP_WORK)/synth)
-	echo 'source $(TOP_SDC)' > $(TOP_RESULTS)/1_2_yosys.sdc
+	  $(TOP_SYNTH_SDC),$@,$(TOP_WORK)/synth)
+	echo 'source $(TOP_PLACE_SDC)' > $(TOP_RESULTS)/1_2_yosys.sdc
 
 # The top's outline is fixed in flow/sentosa_ec/outline.mk; this derives it afresh from the
 # present synthesis, for comparison, and checks that the east column holds the lanes, the delay
