@@ -266,6 +266,46 @@ its outline at the top.
      - as r14
      - 0
      - 738,914 cells, 1,487,740 macros
+   * - `top r15 g1 <top_r15.rst>`_, every stage at the 112.64 MHz grade
+     - GDS, slack, electrical
+     - 0 (+0.078 in func_a112)
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+   * - `top r15 g2 <top_r15.rst>`_, repair margin 20%, lane port buffers
+     - GDS, slack, electrical; floorplan check failed (54.15%)
+     - 0 (+0.108 in func_a112)
+     - 0
+     - +0.171
+     - not read
+     - not run
+     - not read
+   * - `top r15 g4 <top_r15.rst>`_, synthesis at the nominal period
+     - GDS, slack failed
+     - -0.218 in func_a112
+     - -4.165 in func_a112
+     - +0.019
+     - not read
+     - not run
+     - not read
+   * - `lane r5 <top_r15.rst>`_, release 2.0's lane, sign-off with --record
+     - GDS, SIGNOFF PASS
+     - 0 (+0.648; +0.320 in func112)
+     - 0
+     - +0.084
+     - not read
+     - 0
+     - 110,080
+   * - `top r15 <top_r15.rst>`_, release 2.0's base, sign-off with --record (DRC, LVS, antenna and simulation left to the release run)
+     - GDS, 17 checks passed
+     - 0 (+0.721; +0.144 in func_a112)
+     - 0
+     - +0.167 (shift)
+     - not read
+     - left to the release run
+     - 756,410 cells, 1,487,740 macros
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
