@@ -264,7 +264,7 @@ Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 holds on
      - 0.6
      - 0.286 (1.1: 0.258; 1.0: 0.216)
 
-The mux figures are the early and late arrivals at the test mux output, and the mean arrival is sign-off's, both from top r7. The lane tree is lane r2's. Insertion and skew are the flat clock check's over 5,504 pins of top r13 with lane r3 (release 1.2; top r9 in 1.1, 5,895 pins of top r7 in 1.0), at the late derate; the segment figures above them are 1.0's. The top tree runs about 0.2 ns over its share and the lane tree 0.29 ns over its own, and the mux's spare and the lanes' early clock pins take both up. From clk_b the flat figures of top r13 are 2.142 to 2.428 ns with the same skew. At the fast corner insertion is at most 1.112 ns and skew 0.164 ns. Release 2.0's figures, in func_a112 too, are to be given by the release 2.0 run.
+The mux figures are the early and late arrivals at the test mux output, and the mean arrival is sign-off's, both from top r7. The lane tree is lane r2's. Insertion and skew are the flat clock check's over 5,504 pins of top r13 with lane r3 (release 1.2; top r9 in 1.1, 5,895 pins of top r7 in 1.0), at the late derate; the segment figures above them are 1.0's. The top tree runs about 0.2 ns over its share and the lane tree 0.29 ns over its own, and the mux's spare and the lanes' early clock pins take both up. From clk_b the flat figures of top r13 are 2.142 to 2.428 ns with the same skew. At the fast corner insertion is at most 1.112 ns and skew 0.164 ns. Release 2.0's are over 5,573 pins of top r15 with lane r5, in func_a and func_a112 alike: 2.165 to 2.440 ns from clk_a with 0.275 ns of skew at the slow corner, at most 1.142 ns with 0.181 ns at the fast corner, and up to 2.442 ns from clk_b (own check flat-check).
 
 The core tree has 674 buffers and inverters in 11 levels from the test mux to the leaves, and the APB tree 25. The lane's tree has 160 buffers in up to 10 levels, with a skew of 0.052 ns inside the lane. The 84 registers at the converter ports lie within 0.033 ns of their mean arrival (sign-off port skew, top r7).
 
@@ -305,7 +305,7 @@ What the path has without padding differs by bus. A received input passes only i
 
 The padding and slack are top r13's, from ``make port-padding`` on sign-off's extraction, and the need is figured for func_a. The padding runs up to 0.9 ns over the need with its margin at the slow corner. Two things explain it: the repair runs on the placement estimate, where the tree reaches these registers about 0.2 ns later at the fast corner than on extracted wires (0.54 ns at the slow corner), and it pads in whole cells of about 0.65 ns at the slow corner. cv_ref_valid drives the enables of the 24 reference sample registers, and its padding sits behind the enable gates, where each register's cells serve its data input and the valid alike.
 
-The speed grade needs the same padding, because neither the hold uncertainty nor the 0.5 ns input minimum scales with the period and the tree reaches these registers at the same time. The setup time left after the input's arrival and the uncertainty is 57% of the period, 5.06 ns at the grade against 5.57 ns, so each padded input gives up about 0.51 ns of the slack above. The padded inputs' func_a112 slack is to be given by the release 2.0 run.
+The speed grade needs the same padding, because neither the hold uncertainty nor the 0.5 ns input minimum scales with the period and the tree reaches these registers at the same time. The setup time left after the input's arrival and the uncertainty is 57% of the period, 5.06 ns at the grade against 5.57 ns, so each padded input gives up about 0.51 ns of the slack above. In top r15 the padded inputs keep at least 2.149 ns of func_a112 setup slack at the slow corner (cv_ref_valid), and every data input at least 3.29 ns (own check port-padding).
 
 Spare cells
 -----------
@@ -349,7 +349,7 @@ Pitch. A spare gate drives about 4.3 ns/pF at the slow corner (sg13g2_nand2_1, 0
 
 Cost. The floorplan check counts the spares (flops as their plain twins, as for all scan flops): 10,607 um2 over all levels with the lanes' 573 um2 counted three times, 0.37 points of the top's starting utilization, which is 53.75% against 53.38% without them and the check's 52 +- 2 (base run, top r14 on lane r4). The outline stays 1.1's.
 
-Ties and clocks. Each cluster has one low and one high tie cell. Every gate input and the flops' D, SCD and SCE are on the low tie, and the flops' RESET_B on the high tie, so no input floats and the flops never shift or reset. A spare flop's clock pin is on the clock net that the registers within one pitch of its cluster use, before the tree is built, so the tree builder takes it as a sink: where the core clock and pclk registers meet, the cluster's two flops take one each. A later change then touches no clock buffer, and the tree's fanout limit, insertion and skew hold as signed off. Gates, ties and tie nets are dont_touch. The flops are not, because a dont_touch sink stops the tree builder, and the base run's record shows that no repair changed them. No spare is on a scan chain. In release 1.3's base (top r14), 57 of the top's 62 spare flops were on the core clock's tree and 5 on pclk's, and the OUT_CLIP change, then made in metal, used all five of those. Release 2.0 therefore places more spare flops on pclk. Their count is to be given by the release 2.0 run.
+Ties and clocks. Each cluster has one low and one high tie cell. Every gate input and the flops' D, SCD and SCE are on the low tie, and the flops' RESET_B on the high tie, so no input floats and the flops never shift or reset. A spare flop's clock pin is on the clock net that the registers within one pitch of its cluster use, before the tree is built, so the tree builder takes it as a sink: where the core clock and pclk registers meet, the cluster's two flops take one each. A later change then touches no clock buffer, and the tree's fanout limit, insertion and skew hold as signed off. Gates, ties and tie nets are dont_touch. The flops are not, because a dont_touch sink stops the tree builder, and the base run's record shows that no repair changed them. No spare is on a scan chain. In release 1.3's base (top r14), 57 of the top's 62 spare flops were on the core clock's tree and 5 on pclk's, and the OUT_CLIP change, then made in metal, used all five of those. Release 2.0 therefore places more spare flops on pclk: at the top, the clusters nearest the APB registers by their mean distance give both flops to pclk's clock net until at least ten hang on it, and the others keep the rule above. In top r15, 12 of the top's 62 spare flops are on pclk's tree after the clock tree and 50 on the core clock's (spare report).
 
 Test
 ----

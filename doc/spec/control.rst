@@ -56,7 +56,7 @@ The bound is therefore 3.5 T_old + 4 T_new, plus a few flop and gate delays.
      - 59.2 ns
      - 6.2
 
-All are inside the 8 cycles of clk_b (104.2 ns) that the requirements allow. Simulations of 400 switches at random source phases, run from six seeds without modelling late resolution, measured at most 4.86 cycles of clk_b at 102.4 MHz. At the speed grade the two sources run at 22:15 instead of 4:3, and the shortest phase allowed at the mux output is half of 8.878 ns at 50% duty. The switch sweep therefore takes clk_a's period as a setting and runs at both frequencies. Its figures at 112.64 MHz are to be given by the release 2.0 run.
+All are inside the 8 cycles of clk_b (104.2 ns) that the requirements allow. Simulations of 400 switches at random source phases, run from six seeds without modelling late resolution, measured at most 4.86 cycles of clk_b at 102.4 MHz. At the speed grade the two sources run at 22:15 instead of 4:3, and the shortest phase allowed at the mux output is half of 8.878 ns at 50% duty. The switch sweep therefore takes clk_a's period as a setting and runs at both frequencies. On top r15 it measured at most 4.94 cycles of clk_b at 112.64 MHz and 5.01 at 102.4 MHz, with no phase shorter than its limit (own check switch-check).
 
 Spacing of select changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
