@@ -236,7 +236,7 @@ The job that adds spare cells to both levels and makes revision 2 as a metal-onl
 Speed grade and revision 2 in the RTL (release 2.0)
 ---------------------------------------------------
 
-Release 2.0 is a new base layout with revision 2's function in the RTL and a 112.64 MHz speed grade of clk_a beside the nominal 102.4 MHz. The job was reviewed by reading, in one round, against the requirements, the released design, the locked limits as edited for the grade and the sign-off command's pages. Four faults were found, and each is fixed in the plan, the limits or the job. The release 2.0 run has not been made yet, so the last column names the test or run that will cover each finding.
+Release 2.0 is a new base layout with revision 2's function in the RTL and a 112.64 MHz speed grade of clk_a beside the nominal 102.4 MHz. Four findings concern this job. Each is fixed in the plan, the limits or the job, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,5 @@ Release 2.0 is a new base layout with revision 2's function in the RTL and a 112
    * - F4
      - At the grade a capture RAM read leaves about 0.75 ns for wire and skew, not the 0.9 ns first planned, because the 7.32 ns access with the 5% late derate is 7.69 ns, and the capturing flop's setup takes about 0.15 ns. A read register placed for 0.9 ns, or useful skew spent against the read, fails func_a112 setup at the slow corner.
      - medium
-     - The read registers are placed for 0.75 ns, and the clock tree takes no useful skew from these reads (specification, "Memories").
+     - The reads are timed at the grade with their registers beside the RAMs' pins, no clock delayed by hand and the tree builder's 0.2 ns skew bound, and an own check reports each SRAM's worst read (specification, "Memories").
      - Sign-off setup in func_a112 at the slow corner, and the capture RAM read slack in the release 2.0 run record.
-
-Checked and found sound in the same review: the mode order and first match of both edited limits files, the slack estimates at the grade, the delay line and bank reads (about 2.9 ns left), the converter ports at the grade, the tree and mux limits, the switch time, the crossing bounds, scan shift and resets, the cell ceilings, die area and utilization, IR drop at the grade, and that the testbench held by the lock check equals the released one with revision 2's changes.

@@ -125,7 +125,7 @@ Every SRAM sits behind a wrapper that ties A_DLY (and B_DLY) high and holds ever
 
 The capture RAMs bound the cycle. With 9.766 ns, 0.293 ns of uncertainty, 5% OCV on the clock-to-output (0.37 ns) and the capturing flop's setup (about 0.15 ns at the slow corner), about 1.6 ns remain for the wire from the RAM's pins to its register and for skew. The register is therefore placed at the pins.
 
-At the speed grade about half of that margin remains. Of 8.878 ns, the uncertainty takes 0.266 ns, the derated access 7.69 ns and the setup about 0.15 ns, which leaves about 0.75 ns for wire and skew. The capture RAMs' read registers are placed for that figure, and the clock tree spends no useful skew against these reads. Whatever skew it leaves between a RAM and its read register counts against the 0.75 ns. The delay line and the banks keep about 2.9 ns at the grade.
+At the speed grade about half of that margin remains. Of 8.878 ns, the uncertainty takes 0.266 ns, the derated access 7.69 ns and the setup about 0.15 ns, which leaves about 0.75 ns for wire and skew. The read registers lie beside the RAMs' pins, which face the logic, and no clock is delayed by hand, so the tree takes no useful skew from these reads beyond what its 0.2 ns skew bound leaves, and that counts against the 0.75 ns. The delay line and the banks keep about 2.9 ns at the grade. In top r15 the capture RAMs' worst reads keep +0.446 and +0.640 ns in func_a112 at the slow corner, the delay line's +1.522 ns and the banks' +2.372 ns (own check ram-reads).
 
 Floorplan
 ---------

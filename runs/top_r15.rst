@@ -87,3 +87,110 @@ the grade's period).
      - +0.320
      - 53.79%
      -
+
+.. image:: img/top_r15_spares.png
+   :width: 240
+
+The top's 31 spare clusters in blue, as in 1.3. The flops of spare_r08_c00, r09_c00, r09_c01,
+r10_c00 and r10_c01, the clusters nearest the APB registers by mean distance, hang on pclk's
+net, and after the tree 12 of the 62 spare flops are on pclk's tree (the other two by the
+neighbour rule, in r08_c05 and r08_c06) and 50 on the core tree (``make spares``).
+
+SRAM reads at the grade
+-----------------------
+
+The capture RAMs' reads have the least room at the grade: their 7.32 ns access with the late
+derate and the register's setup leave about 0.75 ns for wire and skew. The tree builder keeps its
+skew bound (0.2 ns) and no clock was delayed by hand, so no useful skew is taken from these reads.
+Worst read of each SRAM at the slow corner (``make ram-reads``, flat over both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - func_a (ns)
+     - func_a112 (ns)
+     - endpoint
+   * - u_ident/u_cap_ref
+     - +1.307
+     - +0.446
+     - u_ident/u_cap_ref/rdata[17]
+   * - u_ident/u_cap_rx
+     - +1.502
+     - +0.640
+     - u_ident/u_cap_rx/rdata[6]
+   * - u_live/u_delay_line (delay line)
+     - +2.383
+     - +1.522
+     - u_live/u_delay_line/read_data[14]
+   * - u_lane0 to u_lane2 banks
+     - +3.233
+     - +2.372
+     - u_lane*/u_bank/rdata[47]
+
+Against release 1.3
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (top r14, lane r4)
+     - release 2.0 (top r15, lane r5)
+   * - top setup, func_a and func_a112 (ns)
+     - +0.520; func_a112 not timed (flat -0.344)
+     - +0.721 and +0.144
+   * - top hold (ns)
+     - +0.189 (shift, fast)
+     - +0.167 (shift, fast)
+   * - lane setup, func and func112 (ns)
+     - +0.649; func112 not timed
+     - +0.648 and +0.320
+   * - lane hold (ns)
+     - +0.083
+     - +0.084
+   * - converter inputs, worst setup at the slow corner (ns)
+     - +3.140 (func_a)
+     - +2.655 (func_a), +2.149 (func_a112)
+   * - flat clock tree at the slow corner (ns)
+     - up to 2.295, skew 0.228
+     - up to 2.440, skew 0.275
+   * - starting utilization, top and lane
+     - 53.75%, 53.22%
+     - 53.79%, 53.24%
+   * - synthesized cells, top and lane
+     - 43,192 and 7,644
+     - 43,372 and 7,644
+   * - top cell area (um2)
+     - 738,914
+     - 756,412
+   * - wire length, top (um)
+     - 2,781,060
+     - 2,950,900
+   * - power, top and lane (mW)
+     - 71.7 and 6.32 (102.4 MHz)
+     - 84.1 and 6.77 (112.64 MHz)
+   * - IR drop, top and lane
+     - 0.12%, 0.06%
+     - 0.25%, 0.07% (func_a112)
+   * - spare flops on pclk's tree
+     - 5 of 62
+     - 12 of 62
+   * - scan chains
+     - 703 to 708 flops, revision 2's 12 registers off them
+     - 705 to 709 flops, every register of the RTL but the clock mux's on them
+
+Both levels' DIEAREA and every pin, supply pins included, were compared with release 1.3's
+routed DEFs (read from that release run's build folder) and are equal, so the block drops into
+a floorplan made for 1.3.
+
+@@WORST@@
+
+Not checked here
+----------------
+
+- The figures above are the development build's, at commit bc40972 and later commits that
+  change no flow input; the release run rebuilds the layouts from an empty build folder and its
+  DRC, LVS, antenna, equivalence and simulation checks judge them (README, Release 2.0).
+- The switch sweep, scan check and hand-off views were run on this build with sign-off's
+  extraction of the partial runs above; the release run repeats them.
