@@ -267,3 +267,5 @@ Release 2.0 is a new base layout with revision 2's function in the RTL and a 112
      - medium
      - The reads are timed at the grade with their registers beside the RAMs' pins, no clock delayed by hand and the tree builder's 0.2 ns skew bound, and an own check reports each SRAM's worst read (specification, "Memories").
      - Sign-off setup in func_a112 at the slow corner, and the capture RAM read slack in the release 2.0 run record.
+
+In the release 2.0 run (commit b8b18ec) each cover passed: the switch sweep at 112.64 MHz on the routed netlist (F1); crossings, bench, gatesim and lock in the top's sign-off (F2); sdc and slack in func_a112 at every corner (F3); and func_a112 setup at the slow corner, with the capture RAM reads at +0.446 and +0.640 ns (F4, runs/top_r15.rst).

@@ -107,9 +107,26 @@ It took each crossing as an ideal supply, 254 for VDD (two of them on the short 
 
 The requirement allows 3% static IR drop per rail. The block shares it out as 2% at the top level and 1% inside each lane, because the drops of the two levels add. The chip's own drop down to its TopMetal2 straps is outside this share.
 
-Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. Each lane counts with the power of its own sign-off run, so sign-off marks both figures as estimates. The block draws @@POWER_GRADE@@ at the grade and @@POWER_NOMINAL@@ at 102.4 MHz.
+Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 84.1 mW (release 2.0 run, top r15 on lane r5). At 102.4 MHz the top's own cells and macros draw 58.1 mW and each lane 6.16 mW in its own run, about 76.5 mW in all; that run of the top leaves the lanes' power out, because the lane's nominal run is a partial sign-off, so its IR figure lacks their current.
 
-@@IR_TABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - drop at 112.64 MHz (func_a112)
+     - drop at 102.4 MHz (func_a)
+     - run
+   * - top
+     - 2%
+     - 3.04 mV (0.253%)
+     - 2.76 mV (0.230%), without the lanes' current
+     - top r15, release 2.0 run
+   * - lane
+     - 1%
+     - 0.79 mV (0.066%)
+     - 0.72 mV (0.060%)
+     - lane r5, release 2.0 run
 
 Clocks
 ------
@@ -548,4 +565,4 @@ Hand-off views
 
 Each Liberty view is written from the routed database in a session of its own, one corner a session, from the mode's constraints without their driving cells. The top's views link the lane's views of the same hand-off, so both levels are timed on sign-off's extraction. The lane's functional views come from its functional constraints as its flow wrote them, which hold scan_en at 0 and leave the lane no scan_en arcs. The top's shift views therefore link the lane's shift views, which are written from the lane's shift constraints as sign-off read them. The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner, as in sign-off.
 
-A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. It also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. @@VIEWS@@
+A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. It also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.0 run every port of every mode and corner read within 9.3 ps of flat timing (scan_out[7], clock to output, func_a at the slow corner), the converter and APB ports within 1.7 ps, and both LEFs agreed with their DEFs.

@@ -305,7 +305,15 @@ its outline at the top.
      - +0.167 (shift)
      - not read
      - left to the release run
-     - 756,410 cells, 1,487,740 macros
+     - 756,412 cells, 1,487,740 macros
+   * - release 2.0 run (`top r15 <top_r15.rst>`_ on lane r5), commit b8b18ec from an empty build folder
+     - GDS, SIGNOFF PASS for ec_lane and sentosa_ec (release bars), own checks and hand-off views check passed
+     - 0 (+0.721; +0.144 in func_a112)
+     - 0
+     - +0.167 (shift)
+     - as r15
+     - 0
+     - 756,412 cells, 1,487,740 macros
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -

@@ -184,13 +184,286 @@ Both levels' DIEAREA and every pin, supply pins included, were compared with rel
 routed DEFs (read from that release run's build folder) and are equal, so the block drops into
 a floorplan made for 1.3.
 
-@@WORST@@
+Worst paths
+-----------
+
+The worst setup and hold path of every mode and corner at both levels, from the release 2.0
+run's sign-off reports (``scripts/worst_paths.py``, register names without synthesis suffixes;
+a lane path names the lane's ports, and a top path through a lane names the lane instance).
+In every functional mode but func_a112 the top's worst setup path at the slow and typical
+corners runs from lane 2's scan_out to the scan_out[7] pin, which the functional constraints
+time against the core clock; the grade's worst is inside the live path's taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - check
+     - slack (ns)
+     - path
+   * - top
+     - func_a
+     - fast
+     - setup
+     - +2.887
+     - u_lane2 to scan_out[7]
+   * - top
+     - func_a
+     - fast
+     - hold
+     - +0.208
+     - u_live/u_taps/older_sum[11] to u_live/u_taps/older_sum[25]
+   * - top
+     - func_a
+     - slow
+     - setup
+     - +0.721
+     - u_lane2 to scan_out[7]
+   * - top
+     - func_a
+     - slow
+     - hold
+     - +0.274
+     - cv_ref_i[6] to u_live/smp_ref_i[6]
+   * - top
+     - func_a
+     - typ
+     - setup
+     - +2.094
+     - u_lane2 to scan_out[7]
+   * - top
+     - func_a
+     - typ
+     - hold
+     - +0.243
+     - cv_ref_i[6] to u_live/smp_ref_i[6]
+   * - top
+     - func_a112
+     - fast
+     - setup
+     - +2.470
+     - u_lane2 to scan_out[7]
+   * - top
+     - func_a112
+     - fast
+     - hold
+     - +0.208
+     - u_live/u_taps/older_sum[11] to u_live/u_taps/older_sum[25]
+   * - top
+     - func_a112
+     - slow
+     - setup
+     - +0.144
+     - u_live/u_lms/tap[75] to u_live/u_taps/re[2][19]
+   * - top
+     - func_a112
+     - slow
+     - hold
+     - +0.274
+     - cv_ref_i[6] to u_live/smp_ref_i[6]
+   * - top
+     - func_a112
+     - typ
+     - setup
+     - +1.677
+     - u_lane2 to scan_out[7]
+   * - top
+     - func_a112
+     - typ
+     - hold
+     - +0.243
+     - cv_ref_i[6] to u_live/smp_ref_i[6]
+   * - top
+     - func_b
+     - fast
+     - setup
+     - +4.353
+     - u_clk_mux/u_reset_a/stage[1] to u_clk_mux/enable_a
+   * - top
+     - func_b
+     - fast
+     - hold
+     - +0.208
+     - u_live/u_taps/older_sum[11] to u_live/u_taps/older_sum[25]
+   * - top
+     - func_b
+     - slow
+     - setup
+     - +2.249
+     - u_lane2 to scan_out[7]
+   * - top
+     - func_b
+     - slow
+     - hold
+     - +0.272
+     - cv_ref_i[6] to u_live/smp_ref_i[6]
+   * - top
+     - func_b
+     - typ
+     - setup
+     - +3.622
+     - u_lane2 to scan_out[7]
+   * - top
+     - func_b
+     - typ
+     - hold
+     - +0.241
+     - cv_ref_i[6] to u_live/smp_ref_i[6]
+   * - top
+     - shift
+     - fast
+     - setup
+     - +4.171
+     - u_clk_mux/enable_a to u_clk_mux/u_gate_a
+   * - top
+     - shift
+     - fast
+     - hold
+     - +0.167
+     - u_ident/u_stream/rx_stage[9][18] to u_ident/u_stream/rx_stage[9][8]
+   * - top
+     - shift
+     - slow
+     - setup
+     - +3.583
+     - u_clk_mux/enable_a to u_clk_mux/u_gate_a
+   * - top
+     - shift
+     - slow
+     - hold
+     - +0.289
+     - cv_ref_i[6] to u_live/smp_ref_i[6]
+   * - top
+     - shift
+     - typ
+     - setup
+     - +3.963
+     - u_clk_mux/enable_a to u_clk_mux/u_gate_a
+   * - top
+     - shift
+     - typ
+     - hold
+     - +0.236
+     - cv_ref_i[6] to u_live/smp_ref_i[6]
+   * - lane
+     - func
+     - fast
+     - setup
+     - +2.418
+     - command[5] to b0_im[18]
+   * - lane
+     - func
+     - fast
+     - hold
+     - +0.084
+     - bank_wdata[63] to u_bank/u_mem
+   * - lane
+     - func
+     - slow
+     - setup
+     - +0.648
+     - command[5] to b0_im[18]
+   * - lane
+     - func
+     - slow
+     - hold
+     - +0.227
+     - bank_wdata[63] to u_bank/u_mem
+   * - lane
+     - func
+     - typ
+     - setup
+     - +1.779
+     - command[5] to b0_im[18]
+   * - lane
+     - func
+     - typ
+     - hold
+     - +0.135
+     - bank_wdata[63] to u_bank/u_mem
+   * - lane
+     - func112
+     - fast
+     - setup
+     - +2.090
+     - command[5] to b0_im[18]
+   * - lane
+     - func112
+     - fast
+     - hold
+     - +0.084
+     - bank_wdata[63] to u_bank/u_mem
+   * - lane
+     - func112
+     - slow
+     - setup
+     - +0.320
+     - command[5] to b0_im[18]
+   * - lane
+     - func112
+     - slow
+     - hold
+     - +0.227
+     - bank_wdata[63] to u_bank/u_mem
+   * - lane
+     - func112
+     - typ
+     - setup
+     - +1.450
+     - command[5] to b0_im[18]
+   * - lane
+     - func112
+     - typ
+     - hold
+     - +0.135
+     - bank_wdata[63] to u_bank/u_mem
+   * - lane
+     - shift
+     - fast
+     - setup
+     - +17.224
+     - scan_en to p_im[30]
+   * - lane
+     - shift
+     - fast
+     - hold
+     - +0.084
+     - bank_wdata[63] to u_bank/u_mem
+   * - lane
+     - shift
+     - slow
+     - setup
+     - +15.273
+     - scan_en to result[36]
+   * - lane
+     - shift
+     - slow
+     - hold
+     - +0.227
+     - bank_wdata[63] to u_bank/u_mem
+   * - lane
+     - shift
+     - typ
+     - setup
+     - +16.497
+     - scan_en to result[36]
+   * - lane
+     - shift
+     - typ
+     - hold
+     - +0.135
+     - bank_wdata[63] to u_bank/u_mem
+
 
 Not checked here
 ----------------
 
-- The figures above are the development build's, at commit bc40972 and later commits that
-  change no flow input; the release run rebuilds the layouts from an empty build folder and its
-  DRC, LVS, antenna, equivalence and simulation checks judge them (README, Release 2.0).
-- The switch sweep, scan check and hand-off views were run on this build with sign-off's
-  extraction of the partial runs above; the release run repeats them.
+- The builds g1 to g4 were judged by sign-off's slack and electrical checks and the floorplan
+  check only. R15's own figures above come from the development build at commit bc40972; the
+  release run (commit b8b18ec, README, Release 2.0) rebuilt both layouts from an empty build
+  folder byte for byte equal to it, and its full sign-off repeated all 24 recorded figures.
+- The nominal-clock power run of the top in make signoff leaves the lanes' power out, because
+  the lane's own nominal run is a partial sign-off whose report the top does not take: it reads
+  58.1 mW for the top's own cells and macros, to which the lanes add 3 x 6.16 mW.
