@@ -364,7 +364,7 @@ An isolated event sets its bit two to four pclk cycles after the core raises it.
 
 - Events of one kind closer than 16 clk_core cycles may merge into one.
 - An event waits at most 16 clk_core cycles for its toggle, and its bit is set at the third pclk edge after the toggle flips.
-- An event can be late even when it is more than 16 cycles from the one before it, if that one was itself held. With events A and B one cycle apart and C 17 to 24 cycles after A, B flips the toggle 16 cycles after A and starts a new hold, and C waits for that hold to end. C's bit is then set up to 6.9 pclk cycles after the core raises C with clk_a at 102.4 MHz, up to 6.6 at 112.64 MHz and up to 8.2 with clk_b (one more if a first synchronizer stage resolves late).
+- An event can be late even when it is more than 16 cycles from the one before it, if that one was itself held. With events A and B one cycle apart and C 17 to 24 cycles after A, B flips the toggle 16 cycles after A and starts a new hold, and C waits for that hold to end. C then waits up to 15 clk_core cycles for its toggle, so its bit is set up to 6.9 pclk cycles after the core raises C with clk_a at 102.4 MHz, up to 6.6 at 112.64 MHz and up to 8.2 with clk_b (one more if a first synchronizer stage resolves late). These figures follow from the toggle's hold and the isolated figure at the worst phase of pclk; no testbench measures them.
 
 Software that needs the time of an event must therefore allow for 16 clk_core cycles on top of the isolated figure. Events are taken only at a pclk edge where STATUS.CORE_RESET is clear and was clear at the two edges before, that is from the third pclk edge after it clears, and an event that reaches the pclk side earlier is dropped. Clearing the core's event state in a reset therefore never raises a bit, and an event that the core raises before STATUS.CORE_RESET clears can be lost.
 
