@@ -1,6 +1,6 @@
 {
   "top": "sentosa_ec",
-  "files": ["rtl/ec_pkg.sv", "rtl/ec_ident_pkg.sv", "rtl/ec_lane_pkg.sv", "rtl/ec_apb.sv", "rtl/ec_apb_regs.sv", "rtl/ec_bank_mux.sv", "rtl/ec_capture.sv", "rtl/ec_clk_mux.sv", "rtl/ec_clk_test_mux.sv", "rtl/ec_clock_gate.sv", "rtl/ec_core_regs.sv", "rtl/ec_cubic_basis.sv", "rtl/ec_cubic_kernel.sv", "rtl/ec_delay_line.sv", "rtl/ec_farrow.sv", "rtl/ec_handshake_core.sv", "rtl/ec_handshake_pclk.sv", "rtl/ec_ident.sv", "rtl/ec_ident_port.sv", "rtl/ec_ident_round_shift.sv", "rtl/ec_ident_stream.sv", "rtl/ec_ident_window.sv", "rtl/ec_lane.sv", "rtl/ec_lane_scale.sv", "rtl/ec_live.sv", "rtl/ec_live_control.sv", "rtl/ec_lms.sv", "rtl/ec_peak_search.sv", "rtl/ec_reset_sync.sv", "rtl/ec_sequencer.sv", "rtl/ec_solver.sv", "rtl/ec_sram_1p_1024x32.sv", "rtl/ec_sram_1p_256x64.sv", "rtl/ec_sram_2p_256x32.sv", "rtl/ec_subtract.sv", "rtl/ec_sync.sv", "rtl/ec_sync_toggle.sv", "rtl/ec_taps.sv", "rtl/ec_tracker.sv", "rtl/ec_window.sv", "rtl/sentosa_ec.sv"],
+  "files": ["rtl/ec_pkg.sv", "rtl/ec_ident_pkg.sv", "rtl/ec_lane_pkg.sv", "rtl/products/sentosa_ec_pkg.sv", "rtl/ec_apb.sv", "rtl/ec_apb_regs.sv", "rtl/ec_bank_mux.sv", "rtl/ec_capture.sv", "rtl/ec_clk_mux.sv", "rtl/ec_clk_test_mux.sv", "rtl/ec_clock_gate.sv", "rtl/ec_core_regs.sv", "rtl/ec_cubic_basis.sv", "rtl/ec_cubic_kernel.sv", "rtl/ec_delay_line.sv", "rtl/ec_farrow.sv", "rtl/ec_handshake_core.sv", "rtl/ec_handshake_pclk.sv", "rtl/ec_ident.sv", "rtl/ec_ident_port.sv", "rtl/ec_ident_round_shift.sv", "rtl/ec_ident_stream.sv", "rtl/ec_ident_window.sv", "rtl/ec_lane.sv", "rtl/ec_lane_scale.sv", "rtl/ec_live.sv", "rtl/ec_live_control.sv", "rtl/ec_lms.sv", "rtl/ec_peak_search.sv", "rtl/ec_reset_sync.sv", "rtl/ec_sequencer.sv", "rtl/ec_solver.sv", "rtl/ec_sram_1p_1024x32.sv", "rtl/ec_sram_1p_256x64.sv", "rtl/ec_sram_2p_256x32.sv", "rtl/ec_subtract.sv", "rtl/ec_sync.sv", "rtl/ec_sync_toggle.sv", "rtl/ec_taps.sv", "rtl/ec_tracker.sv", "rtl/ec_window.sv", "rtl/sentosa_ec.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_a", "period_ns": 9.765625, "target_ns": 9.765625},

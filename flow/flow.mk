@@ -4,7 +4,6 @@ include $(FLOW_ROOT)/tools/tools.mk
 
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 4
-LANES ?= 3
 PYTHON ?= python3
 VIEW_EXE ?= openroad
 
@@ -16,9 +15,19 @@ BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 CAPTURE_RAM := RM_IHPSG13_1P_1024x32_c2_bm_bist
 DELAY_RAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Packages are read first, the shared one ahead of the others.
-RTL_PACKAGES = $(FLOW_ROOT)/rtl/ec_pkg.sv $(filter-out %/ec_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*_pkg.sv)))
-RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+# PRODUCTS
+# sentosa_ec has three lanes and sentosa_ec_l4 four. Each product's design file lists its RTL,
+# its own configuration package among it, which sets the lane count; synthesis reads that list.
+PRODUCT ?= sentosa_ec
+PRODUCTS = sentosa_ec sentosa_ec_l4
+product_design = $(FLOW_ROOT)/$(if $(filter sentosa_ec,$(1)),design.json,designs/$(1).json)
+design_files = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+RTL_FILES := $(call design_files,$(call product_design,$(PRODUCT)))
+LANE_RTL_FILES := $(call design_files,$(FLOW_ROOT)/designs/ec_lane.json)
+LANES := $(shell sed -n 's/^ *localparam int LANES *= *\([0-9]*\);.*/\1/p' $(filter %/products/$(PRODUCT)_pkg.sv,$(RTL_FILES)))
+ifeq ($(LANES),)
+$(error no lane count for product $(PRODUCT) in its configuration package)
+endif
 
 # CONSTRAINTS BY STAGE
 # Both levels are timed and repaired at the 112.64 MHz speed grade from the clock tree on, whose
@@ -115,7 +124,7 @@ LANE_FLOW = $(call stock_flow,ec_lane,$(LANE_WORK),$(LANE_SDC),$(LANE_RESULTS)) 
 LANE_SDC_FILES = $(wildcard $(dir $(LANE_SDC))ec_lane_*.sdc)
 LANE_OWN = $(wildcard $(FLOW_ROOT)/flow/ec_lane/*)
 
-LANE_SYNTH_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-synth,$(RTL_FILES) $(LANE_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
+LANE_SYNTH_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-synth,$(LANE_RTL_FILES) $(LANE_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
   $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(LANE_SYNTH_SDC) place_sdc=$(LANE_PLACE_SDC))
 LANE_PLACE_STAMP := $(call stamp,ec_lane-$(LANE_VARIANT)-place,$(LANE_OWN) $(FLOW_SCRIPTS) $(LANE_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(LANE_SDC))
@@ -139,7 +148,7 @@ check-lane: $(LANE_WORK)/checks.ok
 # so the lane states its own.
 $(LANE_RESULTS)/1_2_yosys.v: SYNTH_KEEP =
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_STAMP)
-	$(call synthesize,ec_lane,$(RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
+	$(call synthesize,ec_lane,$(LANE_RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
 	  $(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,$(LANE_SYNTH_SDC),$@,$(LANE_WORK)/synth)
 	echo 'source $(LANE_PLACE_SDC)' > $(LANE_RESULTS)/1_2_yosys.sdc
 
@@ -223,24 +232,26 @@ $(LANE_WORK)/route_reports/6_final/density.png: $(LANE_RESULTS)/6_final.gds $(LA
 
 # TOP
 TOP_VARIANT ?= l$(LANES)$(if $(filter final,$(LANE_VIEWS_FROM)),_final)
-TOP_WORK = $(FLOW_BUILD)/sentosa_ec/$(TOP_VARIANT)
+TOP_WORK = $(FLOW_BUILD)/$(PRODUCT)/$(TOP_VARIANT)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sentosa_ec/base
 # The routed top, whatever variant this call places
-TOP_FINAL_RESULTS = $(FLOW_BUILD)/sentosa_ec/l$(LANES)_final/results/ihp-sg13g2/sentosa_ec/base
+TOP_FINAL_WORK = $(FLOW_BUILD)/$(PRODUCT)/l$(LANES)_final
+TOP_FINAL_RESULTS = $(TOP_FINAL_WORK)/results/ihp-sg13g2/sentosa_ec/base
 # Each lane is one segment of a top-level chain, as long as the lane's own chain.
 TOP_SHIFT_SDC ?= $(FLOW_ROOT)/constraints/sentosa_ec_shift.sdc
 # The committed outline, or another outline file for a trial (TOP_OUTLINE), such as the one that
 # make outline-top derives, in a variant of its own (TOP_VARIANT).
-TOP_OUTLINE ?= $(FLOW_ROOT)/flow/sentosa_ec/outline.mk
-TOP_FLOW = $(call stock_flow,sentosa_ec,$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) LANE_VIEWS=$(LANE_VIEWS) LANES=$(LANES) \
+TOP_OUTLINE ?= $(FLOW_ROOT)/flow/$(PRODUCT)/outline.mk
+TOP_FLOW = $(call stock_flow,$(PRODUCT),$(TOP_WORK),$(TOP_SDC),$(TOP_RESULTS)) LANE_VIEWS=$(LANE_VIEWS) LANES=$(LANES) \
   SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_OUTLINE=$(TOP_OUTLINE) \
   SCAN_SEGMENT_LENGTH=$(shell grep -c ' sg13g2_sdfrbp' $(LANE_RESULTS)/3_place.def 2>/dev/null) \
   $(if $(filter final,$(LANE_VIEWS_FROM)),LANE_GDS=$(LANE_RESULTS)/6_final.gds)
 TOP_SDC_FILES = $(wildcard $(dir $(TOP_SDC))sentosa_ec_*.sdc)
 # The hooks from the clock tree on are left out of the placement's stamp.
+# A product other than sentosa_ec takes the three-lane product's scripts where it has none of its own.
 TOP_ROUTE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/sentosa_ec/,clock_tree.tcl post_cts.tcl lane_antennas.tcl \
   pre_global_route.tcl post_global_route.tcl eco.tcl)
-TOP_OWN = $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard $(FLOW_ROOT)/flow/sentosa_ec/*))
+TOP_OWN = $(filter-out $(TOP_ROUTE_HOOKS),$(sort $(wildcard $(FLOW_ROOT)/flow/sentosa_ec/* $(FLOW_ROOT)/flow/$(PRODUCT)/*)))
 TOP_SYNTH_LIBS = $(STD_SLOW_LIB) $(wildcard $(LANE_VIEWS)/ec_lane_slow.lib) \
   $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib
 TOP_SYNTH_LEFS = $(STD_LEFS) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
@@ -252,16 +263,16 @@ TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM)
 # synthesis is given this run's choices and borders, so that its equivalence with the layout
 # can be proved register by register.
 TOP_SYNTH_KEEP = -ports ec_live ec_ident
-TOP_SYNTH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-synth,$(RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
+TOP_SYNTH_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-synth,$(RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
   $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(TOP_SYNTH_SDC) place_sdc=$(TOP_PLACE_SDC) lanes=$(LANES) \
   top_keep=$(TOP_SYNTH_KEEP))
-TOP_PLACE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-place,$(TOP_OWN) $(TOP_OUTLINE) $(FLOW_SCRIPTS) $(TOP_SDC_FILES) \
+TOP_PLACE_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-place,$(TOP_OWN) $(TOP_OUTLINE) $(FLOW_SCRIPTS) $(TOP_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
-TOP_CHECK_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-checks,$(COMMON)/checks.tcl $(TOP_SDC_FILES),sdc=$(TOP_SDC))
-TOP_REPORT_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-report,$(REPORT_SCRIPTS))
-TOP_ROUTE_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-route,$(TOP_OWN) $(TOP_ROUTE_HOOKS) $(ROUTE_SCRIPTS) $(TOP_SDC_FILES) \
+TOP_CHECK_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-checks,$(COMMON)/checks.tcl $(TOP_SDC_FILES),sdc=$(TOP_SDC))
+TOP_REPORT_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-report,$(REPORT_SCRIPTS))
+TOP_ROUTE_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-route,$(TOP_OWN) $(TOP_ROUTE_HOOKS) $(ROUTE_SCRIPTS) $(TOP_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
-TOP_FINISH_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-finish,$(COMMON)/gds_pins.py $(COMMON)/report_route.tcl)
+TOP_FINISH_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-finish,$(COMMON)/gds_pins.py $(COMMON)/report_route.tcl)
 
 .PHONY: synth-top floorplan-top place-top check-top report-top legalize-top
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
@@ -273,7 +284,7 @@ legalize-top: $(TOP_WORK)/place_reports/3_place/layout.png
 
 $(TOP_RESULTS)/1_2_yosys.v: SYNTH_KEEP = $(TOP_SYNTH_KEEP)
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_STAMP) $(LANE_VIEWS)/ec_lane_slow.lib
-	$(call synthesize,sentosa_ec,$(RTL_FILES),LANES=$(LANES),ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
+	$(call synthesize,sentosa_ec,$(RTL_FILES),,ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
 	  $(TOP_SYNTH_SDC),$@,$(TOP_WORK)/synth)
 	echo 'source $(TOP_PLACE_SDC)' > $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -348,7 +359,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.g
 
 # Views of the routed top as its flow sees it, func_a at each corner, one corner a session as for the
 # lane. The views that integration receives come from make handoff.
-TOP_VIEWS_STAMP := $(call stamp,sentosa_ec-$(TOP_VARIANT)-views,$(COMMON)/abstract.tcl $(TOP_SDC_FILES))
+TOP_VIEWS_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-views,$(COMMON)/abstract.tcl $(TOP_SDC_FILES))
 top_view = $(TOP_FLOW) CORNERS=$(1) VIEWS_STAGE=6_final VIEWS_DIR=$(TOP_WORK)/views_final RUN_SCRIPT=$(COMMON)/abstract.tcl \
   RUN_LOG_NAME_STEM=6_final_abstract_$(1) run
 
@@ -364,7 +375,7 @@ $(TOP_WORK)/route_reports/6_final/density.png: $(TOP_RESULTS)/6_final.gds $(TOP_
 # The routed top's wires with the macros outlined, the README's picture
 .PHONY: picture-top
 picture-top:
-	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) LANE_VIEWS_FROM=final $(FLOW_BUILD)/sentosa_ec/l$(LANES)_final/route_reports/6_final/routed.png
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) LANE_VIEWS_FROM=final $(TOP_FINAL_WORK)/route_reports/6_final/routed.png
 
 $(TOP_WORK)/route_reports/6_final/routed.png: $(TOP_RESULTS)/6_final.gds $(COMMON)/routed_picture.py
 	mkdir -p $(dir $@)

@@ -1,6 +1,6 @@
 // Echo canceller top level: clocking, resets, APB and the core units.
 module sentosa_ec #(
-  parameter int LANES = 3
+  parameter int LANES = ec_product_pkg::LANES   // set by the product's configuration package
 ) (
   // CONVERTER
   input  logic        clk_a,
