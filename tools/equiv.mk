@@ -14,11 +14,11 @@ ODB_FILE=$(1) NETLIST_FILE=$(2) $(PNR_RUN) $(FLOW_ROOT)/flow/common/write_netlis
   || { tail -20 $(2).log; exit 1; }
 endef
 
-# $(call equiv_reference,top,options,libraries,folder) writes the RTL as the reference
+# $(call equiv_reference,top,options,libraries,folder,files) writes the RTL as the reference
 define equiv_reference
 mkdir -p $(4)/in
 $(SYNTH_EXE) ref --top $(1) $(2) $(addprefix --lib ,$(3)) --findings $(4)/ref.findings -o $(4)/in/ref.v \
-  $(RTL_FILES) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+  $(5) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
 grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(4)/ref.findings || true
 endef
 
@@ -52,11 +52,11 @@ equiv-lane: $(EQUIV_LANE)/equiv.pass
 $(EQUIV_LANE)/synth/net.v: private SYNTH_EXE := $(EQUIV_SYNTH_EXE)
 $(EQUIV_LANE)/synth/net.v: $(LANE_RESULTS)/1_2_yosys.v $(TOOLS_DIR)/equiv_synth.tcl
 	rm -rf $(EQUIV_LANE)/synth
-	$(call synthesize,ec_lane,$(RTL_FILES),,,$(EQUIV_LANE_LIBS),$(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,\
+	$(call synthesize,ec_lane,$(LANE_RTL_FILES),,,$(EQUIV_LANE_LIBS),$(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,\
 	  $(LANE_SYNTH_SDC),$@,$(EQUIV_LANE)/synth)
 
-$(EQUIV_LANE)/in/ref.v: $(RTL_FILES)
-	$(call equiv_reference,ec_lane,--remove-port scan_out,$(EQUIV_LANE_LIBS),$(EQUIV_LANE))
+$(EQUIV_LANE)/in/ref.v: $(LANE_RTL_FILES)
+	$(call equiv_reference,ec_lane,--remove-port scan_out,$(EQUIV_LANE_LIBS),$(EQUIV_LANE),$(LANE_RTL_FILES))
 
 $(EQUIV_LANE)/placed.v: $(LANE_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/common/write_netlist.tcl
 	$(call equiv_write_netlist,$<,$@)
@@ -72,7 +72,7 @@ $(EQUIV_LANE)/equiv.pass: $(EQUIV_LANE)/in/ref.v $(EQUIV_LANE)/in/net.v $(EQUIV_
 # TOP
 # The lanes are black boxes, compared at their pins like the SRAMs. The prover takes the lane
 # from its timing view, as synthesis did, so that it can read the stages.
-EQUIV_TOP = $(EQUIV_BUILD)/sentosa_ec
+EQUIV_TOP = $(EQUIV_BUILD)/$(PRODUCT)
 EQUIV_TOP_LIBS = $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib
 
@@ -82,12 +82,12 @@ $(EQUIV_TOP)/synth/net.v: private SYNTH_EXE := $(EQUIV_SYNTH_EXE)
 $(EQUIV_TOP)/synth/net.v: SYNTH_KEEP = $(TOP_SYNTH_KEEP)
 $(EQUIV_TOP)/synth/net.v: $(TOP_RESULTS)/1_2_yosys.v $(TOOLS_DIR)/equiv_synth.tcl
 	rm -rf $(EQUIV_TOP)/synth
-	$(call synthesize,sentosa_ec,$(RTL_FILES),LANES=$(LANES),ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
+	$(call synthesize,sentosa_ec,$(RTL_FILES),,ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
 	  $(TOP_SYNTH_SDC),$@,$(EQUIV_TOP)/synth)
 
 $(EQUIV_TOP)/in/ref.v: $(RTL_FILES)
-	$(call equiv_reference,sentosa_ec,-G LANES=$(LANES) --blackbox ec_lane --remove-port scan_out,\
-	  $(EQUIV_TOP_LIBS),$(EQUIV_TOP))
+	$(call equiv_reference,sentosa_ec,--blackbox ec_lane --remove-port scan_out,\
+	  $(EQUIV_TOP_LIBS),$(EQUIV_TOP),$(RTL_FILES))
 
 $(EQUIV_TOP)/placed.v: $(TOP_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/flow/common/write_netlist.tcl
 	$(call equiv_write_netlist,$<,$@)

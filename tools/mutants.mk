@@ -16,9 +16,8 @@ MUTANT_LIBS_boxed = $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(CAPTURE_RAM)_slow_1p08V_12
   $(SRAM_DIR)/lib/$(DELAY_RAM)_slow_1p08V_125C.lib
 MUTANT_LIBS_flat = $(MUTANT_LIBS_boxed) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
 
-# $(call mutant_files,folder) lists the RTL under folder/rtl, packages first
-mutant_files = $$(ls $(1)/rtl/ec_pkg.sv; ls $(1)/rtl/*_pkg.sv | grep -v '/ec_pkg.sv$$' | sort; \
-  ls $(1)/rtl/*.sv | grep -v '_pkg.sv$$' | sort)
+# $(call mutant_files,folder) lists the product's RTL files in their copy under folder
+mutant_files = $(patsubst $(FLOW_ROOT)/%,$(1)%,$(RTL_FILES))
 
 # DESIGNS
 # A design is the RTL as it is (original) or with one mutant's patch (7, 9 ...), in one scope.
@@ -34,13 +33,13 @@ $(MUTANT_BUILD)/%/rtl.ok: $(RTL_FILES) $(wildcard $(MUTANT_PATCHES)/mutant_*.pat
 	touch $@
 
 $(MUTANT_BUILD)/%/ref.v: $(MUTANT_BUILD)/%/rtl.ok
-	$(SYNTH_EXE) ref --top sentosa_ec -G LANES=$(LANES) $(mutant_boxes_$(call mutant_scope_of,$*)) \
+	$(SYNTH_EXE) ref --top sentosa_ec $(mutant_boxes_$(call mutant_scope_of,$*)) \
 	  $(addprefix --lib ,$(MUTANT_LIBS_$(call mutant_scope_of,$*))) --findings $(dir $@)ref.findings -o $@ \
 	  $(call mutant_files,$(dir $@)) > $(dir $@)ref.log 2>&1 || { tail -20 $(dir $@)ref.log; exit 1; }
 
 $(MUTANT_BUILD)/%/net.v: $(MUTANT_BUILD)/%/rtl.ok
 	rm -rf $(dir $@)stages
-	$(SYNTH_EXE) --top sentosa_ec -G LANES=$(LANES) $(mutant_boxes_$(call mutant_scope_of,$*)) \
+	$(SYNTH_EXE) --top sentosa_ec $(mutant_boxes_$(call mutant_scope_of,$*)) \
 	  $(addprefix --lib ,$(MUTANT_LIBS_$(call mutant_scope_of,$*))) $(addprefix --lef ,$(STD_LEFS)) --same-polarity --registers keep \
 	  --threads $(MUTANT_THREADS) --stages $(dir $@)stages -o $@ \
 	  $(call mutant_files,$(dir $@)) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
