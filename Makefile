@@ -69,15 +69,16 @@ bench-lane:
 early-lane: place-lane
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_place.def --out $(CI_OUT)/ec_lane.early
 
+# The top of the product that PRODUCT names (sentosa_ec unless given)
 early-top: place-top
-	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_3_place_gp.def \
-	  -D lane_views=$(patsubst $(ROOT)/%,%,$(LANE_VIEWS)) --out $(CI_OUT)/sentosa_ec.early
+	$(SIGNOFF) run signoff/$(PRODUCT).toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_3_place_gp.def \
+	  -D lane_views=$(patsubst $(ROOT)/%,%,$(LANE_VIEWS)) --out $(CI_OUT)/$(PRODUCT).early
 
 floorplan-check: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py \
 	  --lane $(LANE_RESULTS)/3_place.def --lane-config flow/ec_lane/config.mk \
-	  --top $(TOP_RESULTS)/3_3_place_gp.def --top-config flow/sentosa_ec/config.mk \
-	  --lef $(LANE_VIEWS)/ec_lane.lef
+	  --top $(TOP_RESULTS)/3_3_place_gp.def --top-config flow/$(PRODUCT)/config.mk \
+	  --signoff-config signoff/$(PRODUCT).toml --lef $(LANE_VIEWS)/ec_lane.lef
 
 # The check must fail on a DEF with two converter pins swapped.
 floorplan-bad:
@@ -109,7 +110,9 @@ ci:
 ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade floorplan-bad \
   model-check model-check-bad
 
+# The four-lane product takes the top's steps after the three-lane product's, on the same lane.
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
+	$(MAKE) --no-print-directory PRODUCT=sentosa_ec_l4 check-top equiv-top early-top floorplan-check
 
 # SIGN-OFF
 # Both levels to GDS, then the whole sign-off of the lane and of the top, one at a time, then the

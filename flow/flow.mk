@@ -288,12 +288,13 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_STAMP) $(LANE_VIEWS)/ec_lane_slow.lib
 	  $(TOP_SYNTH_SDC),$@,$(TOP_WORK)/synth)
 	echo 'source $(TOP_PLACE_SDC)' > $(TOP_RESULTS)/1_2_yosys.sdc
 
-# The top's outline is fixed in flow/sentosa_ec/outline.mk; this derives it afresh from the
-# present synthesis, for comparison, and checks that the east column holds the lanes, the delay
-# line and the capture RAMs.
+# Each product's outline is fixed in its flow folder's outline.mk; this derives it afresh from the
+# present synthesis, for comparison, and checks that the east column holds what the product's
+# floorplan stacks in it (OUTLINE_COLUMN in its config.mk).
+TOP_OUTLINE_COLUMN := $(or $(shell sed -n 's/^export OUTLINE_COLUMN = //p' $(FLOW_ROOT)/flow/$(PRODUCT)/config.mk),capture)
 .PHONY: outline-top
 outline-top: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/outline.mk
-	$(PYTHON) $(COMMON)/outline.py top --lanes $(LANES) --cells $(TOP_WORK)/synth/synth_cells_flat.txt \
+	$(PYTHON) $(COMMON)/outline.py top --lanes $(LANES) --column $(TOP_OUTLINE_COLUMN) --cells $(TOP_WORK)/synth/synth_cells_flat.txt \
 	  --lane-cells $(LANE_WORK)/synth/synth_cells_flat.txt --lane-outline $(LANE_WORK)/outline.mk \
 	  --capture-lef $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef --delay-lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef \
 	  --output $(TOP_WORK)/outline_derived.mk

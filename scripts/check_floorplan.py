@@ -50,7 +50,6 @@ FACING = {
 CHIP_STRAP_PITCH_UM = 151.2
 CHIP_STRAP_OFFSET_UM = {"VDD": 37.8, "VSS": 113.4}
 FEED_LAYER = "TopMetal1"
-SIGNOFF_CONFIG = ROOT / "signoff/sentosa_ec.toml"
 
 SCAN_TWINS = {"sg13g2_sdfrbp_1": "sg13g2_dfrbp_1", "sg13g2_sdfrbp_2": "sg13g2_dfrbp_2",
               "sg13g2_sdfrbpq_1": "sg13g2_dfrbpq_1", "sg13g2_sdfrbpq_2": "sg13g2_dfrbpq_2"}
@@ -752,16 +751,16 @@ def sources_toml(points):
     return "\n".join(lines)
 
 
-def check_power(level, report):
+def check_power(level, report, config):
     if level.name != "sentosa_ec":
         return
     wanted = feed_points(level)
-    given = tomllib.loads(SIGNOFF_CONFIG.read_text()).get("power", {}).get("sources", {})
+    given = tomllib.loads(config.read_text()).get("power", {}).get("sources", {})
     for net, points in wanted.items():
         listed = {(round(float(x), 3), round(float(y), 3)) for layer, x, y in given.get(net, []) if layer == FEED_LAYER}
         missing, extra = set(points) - listed, listed - set(points)
         report.item(f"power/sources/{net}", bool(points) and not missing and not extra,
-                    f"{len(points)} feed points of the chip's straps, all listed in {SIGNOFF_CONFIG.name}" if points and not missing and not extra
+                    f"{len(points)} feed points of the chip's straps, all listed in {config.name}" if points and not missing and not extra
                     else f"{len(points)} crossings; {len(missing)} not listed, {len(extra)} listed off the straps (--print-sources gives the list)")
 
 
@@ -801,6 +800,8 @@ def main():
     parser.add_argument("--only", help="checks, with commas between them: " + ", ".join(CHECKS))
     parser.add_argument("--print-sources", action="store_true", help="print the top's feed points as TOML and stop")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"), help="open items, NAME REASON a row")
+    parser.add_argument("--signoff-config", default=str(ROOT / "signoff/sentosa_ec.toml"),
+                        help="the product's sign-off configuration, whose power sources the top's grid must feed")
     args = parser.parse_args()
 
     only = args.only.split(",") if args.only else CHECKS
@@ -848,7 +849,7 @@ def main():
                  "orientation": lambda: check_orientation(level, report, settings),
                  "scan": lambda: check_scan(level, report),
                  "layers": lambda: check_layers(level, report, settings),
-                 "power": lambda: check_power(level, report)}
+                 "power": lambda: check_power(level, report, Path(args.signoff_config))}
         for name in only:
             steps[name]()
         failed += report.failed

@@ -10,13 +10,14 @@ design = "designs/sentosa_ec_l4.json"
 [vars]
 lane_views = "build/flow/ec_lane/base/views_final"
 lane_report = "build/signoff/ec_lane/report.json"
+top_results = "build/flow/sentosa_ec_l4/l4_final/results/ihp-sg13g2/sentosa_ec/base"
 power_mode = "func_a112"
 power_workload = "test=workload +period_ns=8.87784091"
 
 [files]
-synth = "build/flow/sentosa_ec_l4/l4_final/results/ihp-sg13g2/sentosa_ec/base/1_2_yosys.v"
-def = "build/flow/sentosa_ec_l4/l4_final/results/ihp-sg13g2/sentosa_ec/base/6_final.def"
-gds = "build/flow/sentosa_ec_l4/l4_final/results/ihp-sg13g2/sentosa_ec/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+def = "$top_results/6_final.def"
+gds = "$top_results/6_final.gds"
 
 # MODES
 [[mode]]

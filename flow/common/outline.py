@@ -99,14 +99,19 @@ def top_outline(args):
     width = (5 * margin + math.sqrt(25 * margin ** 2 - 6 * (4 * margin ** 2 - core_area))) / 3
     width = snap_up(width - 2 * margin, SITE_WIDTH) + 2 * margin
 
-    # The east column stacks the lanes from the south edge and the capture RAMs against the north
-    # edge, with the delay line between them, one channel apart at least.
+    # The east column stacks the lanes from the south edge. With the capture RAMs in it (capture),
+    # they stand against the north edge with the delay line between, one channel apart at least.
+    # With the capture RAMs in the west strip (delay), the delay line tops the lanes over its own
+    # wider channel, with one channel above it.
     column = None
-    if args.lane_outline and args.capture_lef and args.delay_lef:
+    if args.lane_outline and args.delay_lef and (args.capture_lef or args.column == "delay"):
         lane_height = die_height(args.lane_outline)
-        capture_height = macro_size(args.capture_lef)[1]
         delay_height = macro_size(args.delay_lef)[1]
-        column = lanes * lane_height + (lanes + 1) * args.channel + delay_height + capture_height
+        if args.column == "capture":
+            capture_height = macro_size(args.capture_lef)[1]
+            column = lanes * lane_height + (lanes + 1) * args.channel + delay_height + capture_height
+        else:
+            column = lanes * lane_height + lanes * args.channel + args.delay_channel + delay_height
 
     # Rows start on a whole number of rows from the die's edge, as the floorplan snaps them,
     # so the width grows a site at a time until the rows hold the counted area and the column.
@@ -136,7 +141,7 @@ def top_outline(args):
     if column is not None:
         binds = "the cell area sets the die" if width == area_width else \
             f"the column sets the die, {width - area_width:.2f} um wider than the cell area needs"
-        notes.append(f"east column {column:.1f} um high with {args.channel:g} um channels, {lanes} lanes of "
+        notes.append(f"east column ({args.column}) {column:.1f} um high with {args.channel:g} um channels, {lanes} lanes of "
                      f"{lane_height:.2f} um: {core_height - column:.1f} um to spare around the delay line, {binds}")
     write_outline(args.output, die, core, notes)
     print("\n".join(notes))
@@ -154,6 +159,10 @@ def main():
     parser.add_argument("--capture-lef", help="a capture RAM's LEF, for the east column")
     parser.add_argument("--delay-lef", help="the delay line's LEF, for the east column")
     parser.add_argument("--channel", type=float, default=40.0, help="least channel between macros in the column")
+    parser.add_argument("--column", choices=["capture", "delay"], default="capture",
+                        help="what tops the lane stack in the east column: the capture RAMs over the delay line, "
+                             "or the delay line alone")
+    parser.add_argument("--delay-channel", type=float, default=110.0, help="channel under the delay line (column delay)")
     parser.add_argument("--bank-side", type=float, default=7.68)
     parser.add_argument("--margin", type=float, default=9.6)
     parser.add_argument("--output", required=True)
