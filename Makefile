@@ -7,6 +7,7 @@ include $(ROOT)/flow/flow.mk
 -include $(ROOT)/tools/xcheck.mk
 -include $(ROOT)/tools/lane_write.mk
 -include $(ROOT)/tools/out_clip.mk
+-include $(ROOT)/tools/irq_merge.mk
 -include $(ROOT)/tools/bench_grade.mk
 -include $(ROOT)/tools/mutants.mk
 -include $(ROOT)/tools/scan.mk
@@ -107,7 +108,7 @@ ci:
 	test $$function = 0 && test $$layout = 0
 
 ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade floorplan-bad \
-  model-check model-check-bad
+  model-check model-check-bad irq-merge-check irq-merge-bad
 
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 
