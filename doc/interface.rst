@@ -364,7 +364,7 @@ An isolated event sets its bit two to four pclk cycles after the core raises it.
 
 - Events of one kind closer than 16 clk_core cycles may merge into one.
 - An event waits at most 16 clk_core cycles for its toggle, and its bit is set at the third pclk edge after the toggle flips.
-- An event can be late even when it is more than 16 cycles from the one before it, if that one was itself held. With events A and B one cycle apart and C 17 to 24 cycles after A, B flips the toggle 16 cycles after A and starts a new hold, and C waits for that hold to end. C then waits up to 15 clk_core cycles for its toggle, so its bit is set up to 6.9 pclk cycles after the core raises C with clk_a at 102.4 MHz, up to 6.6 at 112.64 MHz and up to 8.2 with clk_b (one more if a first synchronizer stage resolves late). These figures follow from the toggle's hold and the isolated figure at the worst phase of pclk. The RTL testbench of ``make irq-merge-check`` measures them for all four kinds, from the clk_core edge at which C's pulse rises at the toggle's input to the pclk edge at which its IRQ_STATUS bit rises, with A placed at 1,000 phases of pclk. The worst case is C 17 cycles after A, with its toggle flipping just after a pclk edge, and measures 6.906 pclk cycles at 102.4 MHz, 6.550 at 112.64 MHz and 8.208 with clk_b. These lie within 0.001 cycle of the analysis' 16 clk_core cycles plus three pclk cycles (6.906, 6.551 and 8.208), so the 6.9 and 8.2 above are rounded down, and the bench, which holds 6.9, 6.6 and 8.2 as bounds, misses the first and last by under 0.01 cycle. An isolated event measures 2.24 to 3.24 pclk cycles at 102.4 MHz, 2.22 to 3.22 at 112.64 MHz and 2.33 to 3.33 with clk_b. The simulation has no late-resolving stage.
+- An event can be late even when it is more than 16 cycles from the one before it, if that one was itself held. With events A and B one cycle apart and C 17 to 24 cycles after A, B flips the toggle 16 cycles after A and starts a new hold, and C waits for that hold to end. C then waits up to 15 clk_core cycles for its toggle, and its bit is set up to 16 clk_core cycles plus three pclk cycles after the core raises C: 6.91 pclk cycles with clk_a at 102.4 MHz, 6.56 at 112.64 MHz and 8.21 with clk_b (one more if a first synchronizer stage resolves late). The RTL testbench of ``make irq-merge-check`` measures this for all four kinds, from the clk_core edge at which C's pulse rises at the toggle's input to the pclk edge at which its IRQ_STATUS bit rises, with A placed at 1,000 phases of pclk, and holds these figures as bounds. The worst case is C 17 cycles after A, with its toggle flipping just after a pclk edge: 6.906 pclk cycles at 102.4 MHz, 6.550 at 112.64 MHz and 8.208 with clk_b. Release 2.0 gave the bounds rounded down to 6.9, 6.6 and 8.2, which the measured figures at 102.4 MHz and with clk_b exceed by under 0.01 cycle. An isolated event measures 2.24 to 3.24 pclk cycles at 102.4 MHz, 2.22 to 3.22 at 112.64 MHz and 2.33 to 3.33 with clk_b. The simulation has no late-resolving stage.
 
 Software that needs the time of an event must therefore allow for 16 clk_core cycles on top of the isolated figure. Events are taken only at a pclk edge where STATUS.CORE_RESET is clear and was clear at the two edges before, that is from the third pclk edge after it clears, and an event that reaches the pclk side earlier is dropped. Clearing the core's event state in a reset therefore never raises a bit, and an event that the core raises before STATUS.CORE_RESET clears can be lost.
 

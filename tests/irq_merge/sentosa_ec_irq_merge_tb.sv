@@ -401,7 +401,7 @@ module sentosa_ec_irq_merge_tb;
       end
       if (index != 0 && delay > bound) begin
         over_bound++;
-        miss($sformatf("%s: C %0d cycles after A, raised at %0.3f ns, set its bit %0.4f pclk cycles later, over %0.1f",
+        miss($sformatf("%s: C %0d cycles after A, raised at %0.3f ns, set its bit %0.4f pclk cycles later, over %0.2f",
                        kind_name(kind), offset(index), timed, delay, bound));
       end
     end
@@ -513,12 +513,12 @@ module sentosa_ec_irq_merge_tb;
                          measured[kind][index], phases));
     if (total == 0)
       miss("no event reached its bit");
-    $display("irq merge: %s at %0.2f MHz worst %0.4f pclk cycles against %0.1f, isolated %0.4f to %0.4f, %0d events timed",
+    $display("irq merge: %s at %0.2f MHz worst %0.4f pclk cycles against %0.2f, isolated %0.4f to %0.4f, %0d events timed",
              clock, 1.0e3 / core_period(), worst, bound, least, most, total);
 
     // These lines stand whatever the number of misses before them.
     if (over_bound > 0)
-      $display("MISS report: %0d C events over %0.1f pclk cycles", over_bound, bound);
+      $display("MISS report: %0d C events over %0.2f pclk cycles", over_bound, bound);
     if (outside_isolated > 0)
       $display("MISS report: %0d isolated events outside %0.0f to %0.0f pclk cycles", outside_isolated,
                ISOLATED_EARLIEST, ISOLATED_LATEST);
