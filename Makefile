@@ -116,41 +116,56 @@ ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 	$(MAKE) --no-print-directory PRODUCT=sentosa_ec_l4 check-top equiv-top early-top floorplan-check
 
 # SIGN-OFF
-# Both levels to GDS, then the whole sign-off of the lane and of the top, one at a time, then the
-# project's own checks on the routed netlists and on sign-off's extraction, and the spare report.
-# Power and IR drop are also taken at the nominal clock.
-# The strict antenna deck and its broken copies read only the GDS, so they run beside the top's
+# Both products and their shared lane to GDS, then the whole sign-off of the lane and of each
+# product's top, one at a time, then the project's own checks of each product on its routed
+# netlists and on sign-off's extraction, and the spare reports.
+# Power and IR drop are also taken at the nominal clock. The lane is signed off a second time,
+# whole, with its power at the nominal clock, since a top counts a lane's power only from a
+# lane run that passed; each top's nominal power run takes that report.
+# The strict antenna deck and its broken copies read only the GDS, so they run beside each top's
 # sign-off. A failure stops nothing that follows it, and fails the target at the end. The top
 # built without the lane-edge antenna cells passes the strict deck (runs/antenna.rst), so that
-# copy is run and its outcome printed, and the long wires at a lane pin and at a top pin are the
-# copies that must fail.
+# copy is run for sentosa_ec and its outcome printed, and the long wires at a lane pin and at a
+# top pin are the copies that must fail.
 # The release run is make signoff SIGNOFF_FLAGS=--release, then make handoff.
 SIGNOFF_LOGS = build/signoff/logs
 # Power and IR drop at the nominal clock, beside the sign-offs' figures at the speed grade
-NOMINAL_POWER_LANE = -D power_mode=func -D power_workload=test=mac
+NOMINAL_POWER_LANE = -D run_name=ec_lane_nominal -D power_mode=func -D power_workload=test=mac
 NOMINAL_POWER_TOP = -D power_mode=func_a -D power_workload=test=workload \
   -D lane_report=build/signoff/ec_lane_nominal/report.json
 signoff: gds-lane views-lane gds-top picture-top bench-cases
+	$(MAKE) --no-print-directory PRODUCT=sentosa_ec_l4 gds-top picture-top
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/ec_lane || status=1; \
-	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only power,ir $(NOMINAL_POWER_LANE) \
-	  --out build/signoff/ec_lane_nominal || status=1; \
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) $(NOMINAL_POWER_LANE) \
+	  --out build/signoff/ec_lane_nominal > $(SIGNOFF_LOGS)/ec_lane_nominal.log 2>&1 || status=1; \
+	grep -h '^SIGNOFF\|^figures' $(SIGNOFF_LOGS)/ec_lane_nominal.log; \
 	$(MAKE) --no-print-directory $(ANTENNA_DECK) || status=1; \
-	$(MAKE) --no-print-directory -k -j2 antenna-check antenna-check-bad-wire antenna-check-bad-top-wire \
-	  > $(SIGNOFF_LOGS)/antenna.log 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory antenna-check-bad > $(SIGNOFF_LOGS)/antenna_bad.log 2>&1 & antenna_bad=$$!; \
-	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sentosa_ec || status=1; \
-	wait $$antenna || status=1; \
+	for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory PRODUCT=$$product -k -j2 antenna-check antenna-check-bad-wire antenna-check-bad-top-wire \
+	    > $(SIGNOFF_LOGS)/antenna_$$product.log 2>&1 & antenna=$$!; \
+	  $(SIGNOFF) run signoff/$$product.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$product || status=1; \
+	  wait $$antenna || status=1; \
+	  grep -h '^antenna' $(SIGNOFF_LOGS)/antenna_$$product.log; \
+	done; \
 	wait $$antenna_bad; \
-	grep -h '^antenna' $(SIGNOFF_LOGS)/antenna.log $(SIGNOFF_LOGS)/antenna_bad.log; \
-	$(SIGNOFF) run signoff/sentosa_ec.toml -j 4 --only power,ir $(NOMINAL_POWER_TOP) \
-	  --out build/signoff/sentosa_ec_nominal > $(SIGNOFF_LOGS)/nominal_power.log 2>&1 & nominal=$$!; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	grep -h '^antenna' $(SIGNOFF_LOGS)/antenna_bad.log; \
+	( nominal=0; for product in $(PRODUCTS); do \
+	  $(SIGNOFF) run signoff/$$product.toml -j 4 --only power,ir $(NOMINAL_POWER_TOP) \
+	    --out build/signoff/$${product}_nominal > $(SIGNOFF_LOGS)/nominal_power_$$product.log 2>&1 || nominal=1; \
+	  grep -h '^PASS\|^FAIL\|^ERROR\|^figures' $(SIGNOFF_LOGS)/nominal_power_$$product.log; \
+	done; exit $$nominal ) & nominal=$$!; \
+	for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory PRODUCT=$$product own-checks || status=1; \
+	done; \
 	wait $$nominal || status=1; \
-	grep -h '^PASS\|^FAIL\|^ERROR\|^figures' $(SIGNOFF_LOGS)/nominal_power.log; \
-	$(MAKE) --no-print-directory spares spares-bad spare-picture > $(SIGNOFF_LOGS)/spares.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/spares.log; \
+	for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory PRODUCT=$$product spares spares-bad spare-picture \
+	    > $(SIGNOFF_LOGS)/spares_$$product.log 2>&1 || status=1; \
+	  cat $(SIGNOFF_LOGS)/spares_$$product.log; \
+	done; \
 	exit $$status
 
 # SPARES

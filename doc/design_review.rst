@@ -269,3 +269,43 @@ Release 2.0 is a new base layout with revision 2's function in the RTL and a 112
      - Sign-off setup in func_a112 at the slow corner, and the capture RAM read slack in the release 2.0 run record.
 
 In the release 2.0 run (commit b8b18ec) each cover passed: the switch sweep at 112.64 MHz on the routed netlist (F1); crossings, bench, gatesim and lock in the top's sign-off (F2); sdc and slack in func_a112 at every corner (F3); and func_a112 setup at the slow corner, with the capture RAM reads at +0.446 and +0.640 ns (F4, runs/top_r15.rst).
+
+Four-lane derivative (release 2.1)
+----------------------------------
+
+Release 2.1 adds sentosa_ec_l4, the block with four lanes, as a second product on an outline of its own, signed off beside the three-lane product from one commit. The job was reviewed by reading, in one round, against the requirements, the plan, the derivative's limits, the released design and the sign-off command's pages. Five findings concern it. Each is fixed in the plan or the job, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 2.0's testbench has three lanes written into its APB error run, which expects window targets 5 to 7 to end with pslverr. At L = 4 target 5 is lane 3's bank, so ``test=apb_errors`` fails on correct RTL, and a locked bench could not be mended. Refusing target 5 in the RTL would make bank 3 unreachable.
+     - high
+     - The testbench leaves the lock for this job and takes the lane count from ID, with every check kept. A bench expectation tied to three lanes is a bench fault. The bench is locked again at release 2.1.
+     - Bench and gatesim of both products, and the bench's diff against 2.0's in its run record (runs/bench_l4.rst).
+   * - G2
+     - The bench's vectors come from the model at L = 3 and from a fixed build path. At L = 4 the bank read-back after channel A expects the three-lane word layout, and the identification under traffic expects 43,768 cycles against the four-lane schedule's 33,150, so ``test=ident`` fails, and both products would share one vector folder.
+     - high
+     - The vector generator takes the lane count. Both sets are committed with their generator and checked against the model, and each product's bench reads its own set.
+     - The model check in CI, and ``test=ident`` at both lane counts.
+   * - G3
+     - Shared flow files keep 2.0's three-lane layout. The outline script's column rule with the capture RAM gives about 4,277,000 um2 against the goal, the floorplan's macro and region scripts place the capture RAMs over the column, leaving no room for the delay line, synthesis reads every package by a glob and passes a LANES override, and 2.0's power sources leave the new die's east and north edges unfed.
+     - medium
+     - Each product has its own design file and package, vectors, sign-off configuration with its own power sources, and flow variant with outline, macro placement and regions. Synthesis reads the design file's list with no override, and the three-lane product's files are not edited for the derivative.
+     - The floorplan check and ``signoff run --early`` on the derivative in CI, and grid and ir in its sign-off.
+   * - G4
+     - The fourth lane is instantiated in a generate block, so its netlist name is ``g_lane3.u_lane3``, not ``u_lane3``. The scan and switch scripts list ``u_lane0`` to ``u_lane3`` and read its parasitics by that path, and the sign-off hold pattern ``u_lane*/scan_in`` misses it, so those checks could not run, or would compare a tied pin against a stitched chain.
+     - medium
+     - Every script and sign-off pattern finds the lanes by a pattern that matches all four names. The RTL is not renamed, which would change the three-lane netlist.
+     - The scan check and switch sweep on the derivative, and equiv in its sign-off.
+   * - G5
+     - The plan's column put a 40 um channel under the delay line, which 2.0 widened to 110 um after a closed channel of that width overflowed global routing by 4,800 tracks.
+     - low
+     - The column is budgeted with 110 um under the delay line (about 2,197 um, and 2,237 um with a channel above, against a core of about 2,245 um). The column may set the die at about 1,510 x 2,264 um, under the goal.
+     - Global-route overflow and the congestion map in the derivative's run record.

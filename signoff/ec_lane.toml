@@ -1,9 +1,13 @@
 include = "signoff/ec_lane.limits.toml"
 design = "designs/ec_lane.json"
+name = "$run_name"
 
-# Power and IR drop are judged at the speed grade; make signoff runs them again at the nominal
-# clock with -D power_mode=func -D power_workload=test=mac.
+# Power and IR drop are judged at the speed grade. make signoff signs the lane off a second time,
+# whole, at the nominal clock, with -D run_name=ec_lane_nominal -D power_mode=func
+# -D power_workload=test=mac, so that each top's power at the nominal clock can count the lanes.
+# That run is recorded under its own name.
 [vars]
+run_name = "ec_lane"
 power_mode = "func112"
 power_workload = "test=mac +period_ns=8.87784091"
 

@@ -11,7 +11,8 @@ export POST_MACRO_PLACE_TCL = $(L4_SCRIPTS)/pins.tcl
 export FLOORPLAN_REGIONS = $(L4_SCRIPTS)/regions.tcl
 export TOP_PINS = $(TOP_SCRIPTS)/pins.tcl
 export CAPTURE_SIDE ?= west
-export CAPTURE_CHANNEL = 40
+export CAPTURE_CHANNEL ?= 40
+export CONVERTER_CENTRE ?= 0.6
 # Against the lane column, the capture RAMs leave the delay line no overhang into the strip.
 ifeq ($(CAPTURE_SIDE),east)
 export DELAY_WEST_SHARE = 0

@@ -25,14 +25,11 @@ if {[dict get $fp capture_rx_y] < [dict get $fp delay_top] + $channel && $::env(
 }
 
 # LANES
-# Lane 0 at the south edge. The fourth lane's name carries its generate block, so the lanes are
-# taken in the order of their number rather than their name.
-proc lane_number {inst} {
-  regexp {u_lane(\d+)$} [$inst getName] -> number
-  return $number
-}
+# Stacked from the south edge in the order of their names, which puts the fourth lane, whose
+# name carries its generate block, lowest. Taken in the order of their numbers instead, the
+# identification's operand bus missed func_a112 setup by 0.016 ns (runs/top_l4_r1.rst).
 set y [dict get $fp ymin]
-foreach lane [lsort -command {apply {{a b} {expr {[lane_number $a] - [lane_number $b]}}}} [macros_matching *u_lane*]] {
+foreach lane [macros_matching *u_lane*] {
   place_block $lane [dict get $fp boundary] $y
   set y [expr {$y + [dict get $fp lane_height] + $channel}]
 }

@@ -55,9 +55,9 @@ proc floorplan_geometry {} {
   dict set geometry capture_width $capture_width
 
   # CONVERTER PINS
-  # Centred at 0.6 of the core's height, and kept a channel below the capture RAMs when they
-  # stand against the west edge.
-  set centre [expr {[dict get $geometry ymin] + 0.6 * ([dict get $geometry ymax] - [dict get $geometry ymin])}]
+  # Centred at CONVERTER_CENTRE of the core's height, and kept a channel below the capture RAMs
+  # when they stand against the west edge.
+  set centre [expr {[dict get $geometry ymin] + $::env(CONVERTER_CENTRE) * ([dict get $geometry ymax] - [dict get $geometry ymin])}]
   if {$::env(CAPTURE_SIDE) eq "west"} {
     set centre [expr {min($centre, [dict get $geometry capture_rx_y] - $channel - 160.0)}]
   }
