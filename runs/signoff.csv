@@ -11,6 +11,18 @@ ec_lane,setup_slack_ns,0.319834
 ec_lane,synth_cells,7644
 ec_lane,timed_endpoints,4239
 ec_lane,wire_length_um,345228
+ec_lane_nominal,cell_area_um2,110081
+ec_lane_nominal,core_area_um2,257091
+ec_lane_nominal,die_area_um2,370368
+ec_lane_nominal,excepted_endpoints,0
+ec_lane_nominal,exceptions,1
+ec_lane_nominal,hold_slack_ns,0.084245
+ec_lane_nominal,period_ns,9.76562
+ec_lane_nominal,power_mw,6.15744
+ec_lane_nominal,setup_slack_ns,0.319834
+ec_lane_nominal,synth_cells,7644
+ec_lane_nominal,timed_endpoints,4239
+ec_lane_nominal,wire_length_um,345228
 sentosa_ec,bench_cycles,51160
 sentosa_ec,bench_ident_cycles,45207
 sentosa_ec,bench_lanes,3
