@@ -15,9 +15,22 @@ link_design -hier sentosa_ec
 suppress_message STA 1647
 suppress_message STA 1654
 read_spef $env(VIEWS_TOP_SPEF)
+# The fourth lane of sentosa_ec_l4 sits in a generate block (g_lane3.u_lane3), so the lanes are
+# found as the top's hierarchical instances and counted against the product's lane count. Each
+# copy after the first is linked as a module of its own (ec_lane_u_lane1 and so on).
 set lanes [get_cells -quiet -filter "is_hierarchical==1" *]
-if {![llength $lanes]} { error "views: no lane instance found in sentosa_ec" }
-foreach lane $lanes { read_spef -path [get_full_name $lane] $env(VIEWS_LANE_SPEF) }
+foreach lane $lanes {
+  if {![string match ec_lane* [get_property $lane ref_name]]} {
+    error "views: [get_full_name $lane] is a [get_property $lane ref_name], not a lane"
+  }
+}
+if {[llength $lanes] != $env(VIEWS_LANES)} {
+  error "views: [llength $lanes] lanes in sentosa_ec, $env(VIEWS_LANES) expected"
+}
+foreach lane $lanes {
+  puts "views: lane [get_full_name $lane]"
+  read_spef -path [get_full_name $lane] $env(VIEWS_LANE_SPEF)
+}
 
 # A driver without parasitics is tolerated only where nothing loads it.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
