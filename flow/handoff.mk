@@ -5,6 +5,7 @@ include $(HANDOFF_ROOT)/tools/views.mk
 # Each product's hand-off has a folder of its own, and the lane's files are written once into
 # theirs and copied into each product's.
 HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_PRODUCTS ?= $(PRODUCTS)
 HANDOFF_DIR = $(HANDOFF_OUT)/$(PRODUCT)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LANE_DIR = $(HANDOFF_OUT)/ec_lane
@@ -100,10 +101,10 @@ handoff:
 	rm -rf $(HANDOFF_OUT)
 	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-lane
 	status=0; \
-	for product in $(PRODUCTS); do \
+	for product in $(HANDOFF_PRODUCTS); do \
 	  $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) PRODUCT=$$product handoff-product || status=1; \
 	done; \
-	for product in $(PRODUCTS); do \
+	for product in $(HANDOFF_PRODUCTS); do \
 	  echo "handoff $$product: $$(cat $(HANDOFF_OUT)/$$product/work/check.status 2>/dev/null || echo 'not built')"; \
 	done; \
 	exit $$status
@@ -361,7 +362,7 @@ endef
 
 handoff-bad:
 	status=0; \
-	for product in $(PRODUCTS); do \
+	for product in $(HANDOFF_PRODUCTS); do \
 	  echo "views: broken copies of $$product"; \
 	  $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) PRODUCT=$$product handoff-bad-product || status=1; \
 	done; \
