@@ -5,6 +5,8 @@ sentosa-ec is placed on the amplifier die as one hard block beside the converter
 
 The layout of release 2.0 is top r15 on lane r5, a new base layout with revision 2's function (the OUT_CLIP interrupt, IRQ_ENABLE[3] and ID.VERSION 2) in its RTL and a 112.64 MHz speed grade of clk_a. It keeps release 1.3's outline, pins, pin order and grid. The DIEAREA and every PIN of the routed DEFs of both levels, supply pins included, are equal to those of top r14 and lane r4, so a chip floorplan made for 1.3 takes 2.0 unchanged. Release 1.3 was revision 2 built as a metal-only ECO of top r14, and it is built from its own commit. Where a figure below names top r13, it is release 1.2's layout on lane r3, and top r9 is release 1.1's. Both have the same outline, pins and grid. Release 1.0's layout was top r8 on lane r2.
 
+Release 2.1 adds a second product built from the same commit, sentosa_ec_l4, with four lanes in place of three. It keeps sentosa_ec's ports, registers, clocks, resets, modes and constraints. Its outline, pins, grid, chains and spares are given in `Four-lane derivative`_ at the end of these notes, and every other section describes sentosa_ec.
+
 Outline
 -------
 
@@ -541,7 +543,7 @@ Each lane's 4 spare flops are on the lane's gated clock (spare report on lane r5
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off into ``build/handoff/`` from the routed databases of both levels (top r15 and lane r5) and sign-off's extraction of them, and writes ``MANIFEST.txt`` beside the files. The manifest names the commit, the runs the layouts come from, and each file's size, checksum and origin.
+``make handoff`` builds one hand-off folder for each product, ``build/handoff/sentosa_ec/`` and ``build/handoff/sentosa_ec_l4/``, from the routed databases of both levels (for sentosa_ec top r15 and lane r5) and sign-off's extraction of them, and writes ``MANIFEST.txt`` in each. The lane's files are written once, into ``build/handoff/ec_lane/``, before either product starts, and are then copied into both folders, so both products hand over the same lane views. The manifest names the product and its lane count, the commit, the runs the layouts come from, and each file's size, checksum and origin. The top module of both products is sentosa_ec, so both folders hold the files below under the same names. ``make handoff HANDOFF_PRODUCTS=sentosa_ec`` builds one product's folder alone.
 
 .. list-table::
    :header-rows: 1
@@ -565,4 +567,213 @@ Hand-off views
 
 Each Liberty view is written from the routed database in a session of its own, one corner a session, from the mode's constraints without their driving cells. The top's views link the lane's views of the same hand-off, so both levels are timed on sign-off's extraction. The lane's functional views come from its functional constraints as its flow wrote them, which hold scan_en at 0 and leave the lane no scan_en arcs. The top's shift views therefore link the lane's shift views, which are written from the lane's shift constraints as sign-off read them. The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner, as in sign-off.
 
-A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. It also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.0 run every port of every mode and corner read within 9.3 ps of flat timing (scan_out[7], clock to output, func_a at the slow corner), the converter and APB ports within 1.7 ps, and both LEFs agreed with their DEFs.
+A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. The flat session takes the top's hierarchical instances as its lanes, whatever their instance names, and fails unless each is a lane and their count is the product's. The check also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.0 run every port of every mode and corner read within 9.3 ps of flat timing (scan_out[7], clock to output, func_a at the slow corner), the converter and APB ports within 1.7 ps, and both LEFs agreed with their DEFs.
+
+Four-lane derivative
+--------------------
+
+sentosa_ec_l4 is sentosa_ec with a fourth correlation lane, built from the same commit as a second chip option. Its RTL, ports, register map, clocks, resets, modes and constraints are sentosa_ec's, and its four lanes are copies of the same hardened lane (lane r5) with its outline, pins and layout. The top module keeps the name sentosa_ec, so the GDS cell, the LEF macro and the Liberty cell carry that name in both products. Software tells them apart by ID.LANES.
+
+The figures in this section were read from the derivative's first routed layout, built with the flow of commit 13a4e82 and not yet recorded as a run. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sentosa_ec
+     - sentosa_ec_l4
+   * - lanes
+     - 3
+     - 4
+   * - ID (0x000)
+     - 0x5EC0_0203
+     - 0x5EC0_0204
+   * - identification, cycles at 32 sweeps by the specification's schedule (limit 150,000/L)
+     - 45,160 (limit 50,000), 45,207 in the testbench
+     - 34,542 (limit 37,500)
+   * - die
+     - 1406.40 x 2109.60 um
+     - 1509.60 x 2264.40 um
+   * - lane column
+     - three lanes against the east edge from x = 587.04 um, the capture RAMs side by side along the north edge
+     - four lanes against the east edge from x = 690.24 um with the delay line above them, the capture RAMs stacked in the north-west corner
+   * - lane instances
+     - u_lane0, u_lane1, u_lane2
+     - u_lane0, u_lane1, u_lane2 and g_lane3.u_lane3
+   * - scan chains
+     - 705 to 709 flops
+     - 784 to 788 flops
+   * - top spare clusters
+     - 31, 12 spare flops on pclk's tree
+     - 29, 10 spare flops on pclk's tree
+
+The fourth lane is instantiated in a generate block, so its instance name is g_lane3.u_lane3 in the netlists, the DEF and the SPEF. A chip script that finds the lanes by name must match all four (``*u_lane*``), not list u_lane0 to u_lane3.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - origin
+     - (0, 0) at the die's lower-left corner, orientation N
+   * - die
+     - 1509.60 x 2264.40 um (3.418 mm2), height over width 1.500, long side west
+   * - core
+     - (9.60, 11.34) to (1500.00, 2252.88), 1490.40 x 2241.54 um
+   * - layers
+     - as sentosa_ec: signals in Metal1 to Metal5, supply straps and pins in TopMetal1, TopMetal2 free for the chip
+
+The outline was derived from the derivative's own synthesis at 52% starting utilization and 1.5:1. The east column sets the die: four lanes with 40 um channels, a 110 um channel, the delay line and a 40 um channel above it take 2,236.5 um of the core's 2,241.54 um height. The die is 3,418,338 um2 against a goal of 3,470,000 um2, and the starting utilization is 50.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - lower-left corner (um)
+     - size (um)
+   * - lane 0 to lane 3
+     - u_lane0, u_lane1, u_lane2, g_lane3.u_lane3
+     - x = 690.24, y = 11.34, 508.62, 1005.90 and 1503.18
+     - 809.76 x 457.38
+   * - delay line
+     - u_live/u_delay_line/u_delay/u_sram
+     - (444.00, 2070.60)
+     - 702.83 x 136.97
+   * - capture RAM, received
+     - u_ident/u_cap_rx/u_mem
+     - (9.60, 1539.72)
+     - 416.64 x 336.46
+   * - capture RAM, reference
+     - u_ident/u_cap_ref/u_mem
+     - (9.60, 1916.04)
+     - 416.64 x 336.46
+
+The delay line sits 110.04 um above lane 3 and reaches 246.24 um west of the lane column. The west strip is 680.64 um wide.
+
+Pins
+~~~~
+
+The pins keep sentosa_ec's edges, layers, shapes, pitches and order, and the order of every edge was found equal in the two routed DEFs. Only their positions follow the new outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - first centre
+     - pitch
+     - last centre
+   * - west (x = 0)
+     - Metal3
+     - 81
+     - y = 1205.40 um
+     - 3.36 um
+     - y = 1474.20 um
+   * - north (y = 2264.40)
+     - Metal2
+     - 85
+     - x = 466.08 um
+     - 3.84 um
+     - x = 788.64 um
+   * - south (y = 0)
+     - Metal2
+     - 19
+     - x = 315.36 um
+     - 3.84 um
+     - x = 384.48 um
+
+Pin n of the west group from the south lies at y = 1205.40 + 3.36 n um, so clk_a (pin 41) is at y = 1343.16 um and clk_b (pin 42) at y = 1346.52 um. The group is centred at y = 1339.80 um, about 200 um below the received capture RAM. The APB row starts about 40 um east of the capture RAMs, and the scan row is centred on the west strip.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The supply pins are vertical TopMetal1 straps 2.2 um wide, VDD and VSS alternating 37.8 um apart as in sentosa_ec:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - centres (x)
+     - count
+   * - VDD
+     - 33.54 um + 75.6 k um, up to 1469.94 um
+     - 20
+   * - VSS
+     - 71.34 um + 75.6 k um, up to 1432.14 um
+     - 19
+
+The 18 straps west of the lanes run the full height of the die. The 21 over the lanes are pins from y = 6.34 um, 5 um below lane 0, to the north edge, as in sentosa_ec. The chip feeds them from TopMetal2 straps with a via at each crossing. The derivative's sign-off configuration does not yet list the crossings it takes as feeds, so the TopMetal2 pitch and offsets are to be confirmed with its power figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - share
+     - at 112.64 MHz (func_a112)
+     - at 102.4 MHz (func_a)
+     - run
+   * - block power, four lanes counted
+     -
+     - from release 2.1's sign-off
+     - from release 2.1's sign-off
+     - release 2.1 sign-off of sentosa_ec_l4, not yet run
+   * - IR drop, top
+     - 2%
+     - from release 2.1's sign-off
+     - from release 2.1's sign-off
+     - release 2.1 sign-off of sentosa_ec_l4, not yet run
+   * - IR drop, lane
+     - 1%
+     - 0.79 mV (0.066%)
+     - 0.72 mV (0.060%)
+     - lane r5, release 2.0 run (the same lane)
+
+Scan
+~~~~
+
+The block has 8 chains, as sentosa_ec, and each lane's 512 flops form one segment at the end of one of the last four chains. The chains below were traced in the routed DEF by the floorplan check's scan trace. The scan check with layout delays (``make scan-check``) has not been run on the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - own flops
+     - lane segment, at the end
+     - length
+   * - 0 to 3
+     - 788 each
+     -
+     - 788
+   * - 4
+     - 272
+     - g_lane3.u_lane3 (512)
+     - 784
+   * - 5
+     - 272
+     - u_lane0 (512)
+     - 784
+   * - 6
+     - 272
+     - u_lane1 (512)
+     - 784
+   * - 7
+     - 274
+     - u_lane2 (512)
+     - 786
+
+The top's own segments hold 4,242 scan flops and the lanes 2,048. The 14 flops of the clock mux and the 58 spare flops are on no chain.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares follow sentosa_ec's clusters and 180 um pitch. The top has 29 clusters, 638 spare cells with 58 flops, and each lane keeps its 2 clusters and 44 cells. The spare report on the routed DEF puts 10 spare flops on pclk's tree, both flops of spare_r07_c01, spare_r07_c02, spare_r08_c02, spare_r09_c02 and spare_r10_c02, and the other 48 on the core tree. None of the spares is used.
+
+Hand-off
+~~~~~~~~
+
+The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On its first routed layout the views check read every port of every mode and corner within 8.0 ps of flat timing (scan_out[6], clock to output, func_a112 at the slow corner), the converter and APB ports within 2.8 ps (cv_out_q[0], clock to output, func_a at the slow corner), and both LEFs agreed with their DEFs.
