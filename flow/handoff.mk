@@ -2,8 +2,8 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 include $(HANDOFF_ROOT)/tools/views.mk
 
-# Each product's hand-off has a folder of its own, and the lane's files are written once into
-# theirs and copied into each product's.
+# Each product's hand-off has a folder of its own. The lane's files are written once, into a
+# folder of the lane, and copied into each product's.
 HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_PRODUCTS ?= $(PRODUCTS)
 HANDOFF_DIR = $(HANDOFF_OUT)/$(PRODUCT)
