@@ -263,9 +263,11 @@ TOP_BLOCK_LEFS = $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM)
 # synthesis is given this run's choices and borders, so that its equivalence with the layout
 # can be proved register by register.
 TOP_SYNTH_KEEP = -ports ec_live ec_ident
+# A product's config.mk can ask for more synthesis effort at the top (SYNTH_EFFORT there).
+TOP_SYNTH_EFFORT := $(or $(shell sed -n 's/^export SYNTH_EFFORT = //p' $(FLOW_ROOT)/flow/$(PRODUCT)/config.mk),$(SYNTH_EFFORT))
 TOP_SYNTH_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-synth,$(RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl \
   $(TOOLS_DIR)/tools.mk,$(SYNTH_SETTINGS) sdc=$(TOP_SYNTH_SDC) place_sdc=$(TOP_PLACE_SDC) lanes=$(LANES) \
-  top_keep=$(TOP_SYNTH_KEEP))
+  top_keep=$(TOP_SYNTH_KEEP) top_effort=$(TOP_SYNTH_EFFORT))
 TOP_PLACE_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-place,$(TOP_OWN) $(TOP_OUTLINE) $(FLOW_SCRIPTS) $(TOP_SDC_FILES) \
   $(TOOLS_DIR)/tools.mk,sdc=$(TOP_SDC) lanes=$(LANES))
 TOP_CHECK_STAMP := $(call stamp,$(PRODUCT)-$(TOP_VARIANT)-checks,$(COMMON)/checks.tcl $(TOP_SDC_FILES),sdc=$(TOP_SDC))
@@ -283,6 +285,7 @@ report-top: $(TOP_WORK)/place_reports/3_3_place_gp/layout.png
 legalize-top: $(TOP_WORK)/place_reports/3_place/layout.png
 
 $(TOP_RESULTS)/1_2_yosys.v: SYNTH_KEEP = $(TOP_SYNTH_KEEP)
+$(TOP_RESULTS)/1_2_yosys.v: SYNTH_EFFORT = $(TOP_SYNTH_EFFORT)
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_STAMP) $(LANE_VIEWS)/ec_lane_slow.lib
 	$(call synthesize,sentosa_ec,$(RTL_FILES),,ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
 	  $(TOP_SYNTH_SDC),$@,$(TOP_WORK)/synth)
