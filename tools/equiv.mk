@@ -80,6 +80,7 @@ equiv-top: $(EQUIV_TOP)/equiv.pass
 
 $(EQUIV_TOP)/synth/net.v: private SYNTH_EXE := $(EQUIV_SYNTH_EXE)
 $(EQUIV_TOP)/synth/net.v: SYNTH_KEEP = $(TOP_SYNTH_KEEP)
+$(EQUIV_TOP)/synth/net.v: SYNTH_EFFORT = $(TOP_SYNTH_EFFORT)
 $(EQUIV_TOP)/synth/net.v: $(TOP_RESULTS)/1_2_yosys.v $(TOOLS_DIR)/equiv_synth.tcl
 	rm -rf $(EQUIV_TOP)/synth
 	$(call synthesize,sentosa_ec,$(RTL_FILES),,ec_lane,$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),\
