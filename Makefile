@@ -28,7 +28,8 @@ CI_OUT = build/ci
 all: place-top
 
 # TEST VECTORS
-# The committed vectors in tests/cases are written by the reference model.
+# The committed vectors in tests/cases are written by the reference model, each product's
+# testbench vectors in a folder of the product's name.
 cases:
 	$(PYTHON) model/gen_cases.py
 
@@ -36,28 +37,26 @@ lane-cases:
 	$(PYTHON) model/gen_lane_cases.py
 
 # The model's studies are options that are off by default: at its defaults it must still
-# write exactly the committed vectors.
+# write exactly the committed vectors of both products and of the lane.
 model-check:
 	$(PYTHON) model/check_default.py
 
-# The same check must fail on a copy of the vectors with one word changed.
+# The same check must fail on a copy of the vectors with one word changed in the lane's set, and
+# with the four-lane identification expecting the three-lane schedule's cycles.
 model-check-bad:
 	rm -rf $(CI_OUT)/bad_cases
 	mkdir -p $(CI_OUT)/bad_cases
-	cp tests/cases/*.hex $(CI_OUT)/bad_cases/
+	cp -r tests/cases/*.hex $(addprefix tests/cases/,$(PRODUCTS)) $(CI_OUT)/bad_cases/
 	sed -i '2s/^0/1/' $(CI_OUT)/bad_cases/lane_mac.hex
+	sed -i 's/^0211c000 0000817e /0211c000 0000aaf8 /' $(CI_OUT)/bad_cases/sentosa_ec_l4/ident.prog.hex
 	! $(PYTHON) model/check_default.py --cases $(CI_OUT)/bad_cases > $(CI_OUT)/model_bad.log 2>&1
 	grep 'lane_mac.hex' $(CI_OUT)/model_bad.log
+	grep 'sentosa_ec_l4/ident.prog.hex' $(CI_OUT)/model_bad.log
 
-# The testbench reads its vectors from build/rev2/src/tests/cases, where revision 2's model first
-# wrote them; the committed vectors are copied there, and the copy is refreshed when they change.
-BENCH_CASES = build/rev2/src/tests/cases
-bench-cases: $(BENCH_CASES)/.copied
-$(BENCH_CASES)/.copied: $(wildcard tests/cases/*)
-	rm -rf $(BENCH_CASES)
-	mkdir -p $(BENCH_CASES)
-	cp tests/cases/* $(BENCH_CASES)/
-	touch $@
+# Each product's testbench reads the vectors of its own folder, so every one must be there.
+BENCH_CASES = $(foreach product,$(PRODUCTS),$(foreach case,live ident track lag_edges workload, \
+  $(foreach kind,prog stim expect,tests/cases/$(product)/$(case).$(kind).hex)))
+bench-cases: $(BENCH_CASES)
 
 # FUNCTION
 bench-top: bench-cases

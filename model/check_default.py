@@ -28,26 +28,37 @@ def main(argv=None):
         with contextlib.redirect_stdout(io.StringIO()):
             gen_cases.main([])
             gen_lane_cases.main([])
-        written = sorted(scratch.iterdir())
+        written = sorted(path.relative_to(scratch) for path in scratch.rglob("*") if path.is_file())
         if not written:
             print("FAIL: the generators wrote no vectors")
             return 1
 
-        # compare file by file
+        # compare file by file, and no product folder may hold a file the model no longer writes
         failed = 0
-        for path in written:
-            committed = args.cases / path.name
+        for name in written:
+            committed = args.cases / name
             if not committed.is_file():
-                print(f"FAIL: {path.name} is not in {args.cases}")
+                print(f"FAIL: {name} is not in {args.cases}")
                 failed += 1
-            elif committed.read_bytes() != path.read_bytes():
-                print(f"FAIL: {path.name} differs from the model's default output")
+            elif committed.read_bytes() != (scratch / name).read_bytes():
+                print(f"FAIL: {name} differs from the model's default output")
                 failed += 1
+        for product in gen_cases.PRODUCTS.values():
+            folder = args.cases / product
+            if not folder.is_dir():
+                print(f"FAIL: {folder} is missing")
+                failed += 1
+                continue
+            for path in sorted(folder.iterdir()):
+                if path.relative_to(args.cases) not in written:
+                    print(f"FAIL: {path.relative_to(args.cases)} is not written by the model")
+                    failed += 1
 
     if failed:
-        print(f"FAIL: {failed} of {len(written)} vector files differ")
+        print(f"FAIL: {failed} vector files missing, different or extra, against {len(written)} written")
         return 1
-    print(f"PASS: all {len(written)} vector files equal the model's default output")
+    products = ", ".join(gen_cases.PRODUCTS.values())
+    print(f"PASS: all {len(written)} vector files ({products} and the lane's) equal the model's default output")
     return 0
 
 

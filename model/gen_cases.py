@@ -18,7 +18,11 @@ else:
     from .constants import D_MIN, LAG_OFFSET
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-HEADER = "// made by model/gen_cases.py from the bit-exact model: python3 model/gen_cases.py {name}"
+HEADER = "// made by model/gen_cases.py from the bit-exact model: python3 model/gen_cases.py{options} {name}"
+
+# Each product's vectors go into a folder of its name. The three-lane set's header names no
+# option, so that set stays byte-equal to the one the three-lane bench has always read.
+PRODUCTS = {3: "sentosa_ec", 4: "sentosa_ec_l4"}
 MASK32 = 0xFFFF_FFFF
 
 # PROGRAM OPERATIONS, as in the bench's package
@@ -121,7 +125,7 @@ def tap_parts(w_i, w_q):
 # PROGRAM BUILDER
 
 class Builder:
-    def __init__(self, name, timing, lanes=3):
+    def __init__(self, name, timing, lanes):
         self.name = name
         self.timing = timing
         self.model = ec.SentosaEc(lanes)
@@ -359,7 +363,8 @@ class Builder:
         return lines
 
     def files(self):
-        header = HEADER.format(name=self.name)
+        options = "" if self.model.lanes == 3 else f" --lanes {self.model.lanes}"
+        header = HEADER.format(options=options, name=self.name)
         return {
             f"{self.name}.prog.hex": [header] + self.program_lines(),
             f"{self.name}.stim.hex": [header] + [f"{w:013x}" for w in self.stimulus],
@@ -395,8 +400,8 @@ def ident_program(b, capture, sweeps=None, note="", taps=True):
     return result
 
 
-def case_live(timing, seed=11):
-    b = Builder("live", timing)
+def case_live(timing, lanes, seed=11):
+    b = Builder("live", timing, lanes)
     rng = np.random.default_rng(seed)
     b.power_on()
 
@@ -475,8 +480,8 @@ def case_live(timing, seed=11):
     return b
 
 
-def case_ident(timing, seed=21):
-    b = Builder("ident", timing)
+def case_ident(timing, lanes, seed=21):
+    b = Builder("ident", timing, lanes)
     rng = np.random.default_rng(seed)
     b.power_on()
     b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1), note="canceller on, LMS and tracker off")
@@ -529,10 +534,10 @@ def case_ident(timing, seed=21):
     b.write(ec.SWEEPS, sweeps, note="three sweeps")
     b.write(ec.IRQ_STATUS, 7)
     b.background_loop(stream_words(ch.generate(channel, 1024, seed + 2, periodic=True), rng=rng),
-                      ident.cycles(3, sweeps) + 4000, note="traffic under a second identification")
+                      ident.cycles(lanes, sweeps) + 4000, note="traffic under a second identification")
     b.write(ec.CMD, ec.CMD_START, note="START under traffic")
     b.poll(ec.IRQ_STATUS, ec.IRQ_COMMIT, ec.IRQ_COMMIT, 20000, note="commit")
-    if b.expect(ec.IDENT_CYCLES, note="cycles from START to commit") != ident.cycles(3, sweeps):
+    if b.expect(ec.IDENT_CYCLES, note="cycles from START to commit") != ident.cycles(lanes, sweeps):
         raise RuntimeError("ident: the model's count differs from the schedule")
     b.wait_stream()
     return b
@@ -542,8 +547,8 @@ ERLE_CHANNEL_A_DB = 54.8
 ERLE_MARGIN_DB = 3.0
 
 
-def case_lag_edges(timing, seed=31):
-    b = Builder("lag_edges", timing)
+def case_lag_edges(timing, lanes, seed=31):
+    b = Builder("lag_edges", timing, lanes)
     rng = np.random.default_rng(seed)
     b.power_on()
     b.write(ec.CORE_CTRL, ec.core_ctrl(ec=1), note="canceller on")
@@ -584,8 +589,8 @@ def case_lag_edges(timing, seed=31):
     return b
 
 
-def case_track(timing, seed=41):
-    b = Builder("track", timing)
+def case_track(timing, lanes, seed=41):
+    b = Builder("track", timing, lanes)
     rng = np.random.default_rng(seed)
     b.power_on()
     gain = 0.5 * np.exp(0.7j)
@@ -670,8 +675,8 @@ def burst_limit(received, residual, start, window=64):
     return int(0.5 * max(np.max(np.abs(received.real[start:])), np.max(np.abs(received.imag[start:]))))
 
 
-def case_workload(timing, seed=51):
-    b = Builder("workload", timing)
+def case_workload(timing, lanes, seed=51):
+    b = Builder("workload", timing, lanes)
     rng = np.random.default_rng(seed)
     b.power_on()
     channel = ch.Channel(echoes=[ch.Echo(delay=57.0, gain=0.35 * complex(0.36, -0.93), cubic=0.04 * complex(0.5, 0.87))],
@@ -684,8 +689,8 @@ def case_workload(timing, seed=51):
     b.write(ec.CMD, ec.CMD_START, note="START")
     b.poll(ec.CORE_STATUS, ec.PHASE_CAPTURE << 1, 0xE, 50, note="capture")
     result = ident.identify(period.ref_i.tolist(), period.ref_q.tolist(), period.rx_i.tolist(),
-                            period.rx_q.tolist(), sweeps=32, lanes=3)
-    samples = ident.cycles(3, 32) + WORKLOAD_AFTER_COMMIT
+                            period.rx_q.tolist(), sweeps=32, lanes=lanes)
+    samples = ident.cycles(lanes, 32) + WORKLOAD_AFTER_COMMIT
     b.window_start()
     outputs = b.loop_across_commit(words, samples, result, note="live traffic across an identification")
     if b.model.ident.result is None or b.model.ident.result["commit_w_i"] != result["commit_w_i"]:
@@ -731,25 +736,28 @@ def same_case(first, second):
     return True
 
 
-def build(name):
-    first = CASE_BUILDERS[name](TIMINGS[0])
-    second = CASE_BUILDERS[name](TIMINGS[1])
+def build(name, lanes):
+    first = CASE_BUILDERS[name](TIMINGS[0], lanes)
+    second = CASE_BUILDERS[name](TIMINGS[1], lanes)
     if not same_case(first, second):
         raise RuntimeError(f"{name}: the case depends on where the accesses fall inside their gaps")
     return first
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Writes the testbench's cases into tests/cases.")
+    parser = argparse.ArgumentParser(description="Writes the testbench's cases of each product into tests/cases.")
     parser.add_argument("names", nargs="*", choices=[[]] + list(CASE_BUILDERS), default=[])
+    parser.add_argument("--lanes", type=int, choices=sorted(PRODUCTS), help="one product's cases only")
     args = parser.parse_args(argv)
-    CASES.mkdir(parents=True, exist_ok=True)
-    for name in args.names or list(CASE_BUILDERS):
-        case = build(name)
-        for file, lines in case.files().items():
-            (CASES / file).write_text("\n".join(lines) + "\n")
-        print(f"{name}: {len(case.ops)} operations, {len(case.stimulus)} stimulus words, "
-              f"{len(case.expected)} expected outputs {case.notes}")
+    for lanes in [args.lanes] if args.lanes else sorted(PRODUCTS):
+        folder = CASES / PRODUCTS[lanes]
+        folder.mkdir(parents=True, exist_ok=True)
+        for name in args.names or list(CASE_BUILDERS):
+            case = build(name, lanes)
+            for file, lines in case.files().items():
+                (folder / file).write_text("\n".join(lines) + "\n")
+            print(f"{PRODUCTS[lanes]} {name}: {len(case.ops)} operations, {len(case.stimulus)} stimulus words, "
+                  f"{len(case.expected)} expected outputs {case.notes}")
     return 0
 
 
