@@ -23,7 +23,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-layout cases lane-cases bench-cases model-check model-check-bad bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases lane-cases bench-cases model-check model-check-bad bench-top bench-top-l4 bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
@@ -61,6 +61,10 @@ bench-cases: $(BENCH_CASES)
 # FUNCTION
 bench-top: bench-cases
 	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sentosa_ec.bench
+
+bench-top-l4: bench-cases
+	$(SIGNOFF) run signoff/sentosa_ec_l4.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/sentosa_ec_l4.bench
 
 bench-lane:
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/ec_lane.bench
@@ -107,8 +111,8 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade floorplan-bad \
-  model-check model-check-bad irq-merge-check irq-merge-bad
+ci-function: bench-top bench-top-l4 bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade \
+  floorplan-bad model-check model-check-bad irq-merge-check irq-merge-bad
 
 # The four-lane product takes the top's steps after the three-lane product's, on the same lane.
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad

@@ -16,7 +16,7 @@
     "top": "sentosa_ec_tb",
     "files": ["tb/ec_tb_pkg.sv", "tb/ec_tb_apb_master.sv", "tb/ec_tb_clock.sv", "tb/ec_tb_converter.sv", "tb/ec_tb_edge_checker.sv", "tb/ec_tb_output_monitor.sv", "tb/ec_tb_watchdog.sv", "tb/ec_tb_out_clip.sv", "tb/sentosa_ec_tb.sv"],
     "inc": [],
-    "data": ["build/rev2/src/tests/cases"],
+    "data": ["tests/cases/sentosa_ec_l4"],
     "timescale": "1ns/1fs",
     "plusargs": ["+test=live", "+test=ident", "+test=track", "+test=lag_edges", "+test=workload", "+test=switch", "+test=stop", "+test=apb_errors", "+test=latency", "+test=resets", "+test=out_clip"]
   },
