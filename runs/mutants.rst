@@ -142,3 +142,42 @@ Two longer runs of ``make mutant-proof-9`` with a budget of 2,700 s a proof also
 answer, after 1,128 s (the mutant's RTL against the original's netlist) and 1,194 s (the other
 way), and so did a run of the first direction that let the RTL's unset registers take their
 values after the reset, after 18 minutes. None of these is a pass.
+
+Release 2.1, four lanes
+-----------------------
+
+The four-lane product's RTL elaborates a fourth lane, so its draw differs from the three-lane
+one beyond the lanes. Its top run (``make bench-top-l4``) caught 27 of 30 in the general draw (one
+more proved equal, and 24, a change to lane 3's bank read data, set aside by rule and redrawn) and 19 of 20 in the
+control draw, against bars of 85% and 70%. The survivors are the three-lane draw's 8, 11, 21 and
+95 at the same numbers and places. Number 10, ``u_lane0.s0_emit`` stuck at 1 in the three-lane
+draw, is ``g_lane3.u_lane3.s1_subtract`` inverted in this one, which ``test=workload`` catches.
+At L = 3 the testbench of release 2.1 catches what 2.0's did, 26 of 30 and 19 of 20, with the
+same survivors.
+
+Release 1.1's record lists three mutants of the lane's control draw in the held B operand, which
+only a fourth lane reads: lane 3 alone sets ``delay_b`` in the lag search, to take slot 3 one
+sample late for the lag d0 + 3. In today's lane draw they are 91, 105 and 108, and the lane's own
+bench catches all three in ``test=delay``. We wrote each into a copy of rtl/ec_lane.sv, so that
+every lane carries it, and ran every run of the top's bench on both products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane mutant
+     - L = 4
+     - L = 3
+   * - 91, the load condition of ``b_held_re`` stuck at 0
+     - caught by ``test=ident`` (bank 3 word 0 after channel A, ``0x204 reads 0xffff94ae, expected
+       0xffed3693``) and by ``test=lag_edges`` (PEAK after the D_MIN + 127 search)
+     - survives every run, since no lane reads ``b_held``
+   * - 105, ``is_load`` inverted
+     - caught by ``test=ident`` (``0x204 reads 0xffecfc00``) and ``test=lag_edges``
+     - survives every run
+   * - 108, the load condition of ``b_held_im`` inverted
+     - caught by ``test=ident`` (``0x204 reads 0xffeda1e5``) and ``test=lag_edges``
+     - survives every run
+
+Neither top draw holds these three, so they count toward no top figure. The two mutants that
+make every MAC emit and the two stage flags without a reset do not involve ``delay_b`` and were
+not run here; the lane's own bench catches them.
