@@ -124,9 +124,9 @@ workload's identification then reads 45,206 cycles where 2.0's bench read 45,207
 count moves by one with the phase of pclk against clk_a (the ident run read 45,206 with both
 benches), and the workload starts at 4,463 ns instead of 4,343 ns. No other figure moved.
 
-In CI, ``bench-top-l4`` took 9 min 53 s and 10 min 28 s in two runs with 4 cores (CI gives sign-off 8), the grade runs of
-both products 24 s together, and ``model-check`` and ``model-check-bad`` 93 s and 92 s, 27 s
-more each than with one set.
+In CI, ``bench-top-l4`` took 9 min 53 s and 10 min 28 s in two runs with 4 cores (CI gives sign-off
+8), the grade runs of both products 24 s together, and ``model-check`` and ``model-check-bad`` 93 s
+and 92 s, 27 s more each than with one set.
 
 Open
 ----

@@ -146,14 +146,14 @@ values after the reset, after 18 minutes. None of these is a pass.
 Release 2.1, four lanes
 -----------------------
 
-The four-lane product's RTL elaborates a fourth lane, so its draw differs from the three-lane
-one beyond the lanes. Its top run (``make bench-top-l4``) caught 27 of 30 in the general draw (one
-more proved equal, and 24, a change to lane 3's bank read data, set aside by rule and redrawn) and 19 of 20 in the
-control draw, against bars of 85% and 70%. The survivors are the three-lane draw's 8, 11, 21 and
-95 at the same numbers and places. Number 10, ``u_lane0.s0_emit`` stuck at 1 in the three-lane
-draw, is ``g_lane3.u_lane3.s1_subtract`` inverted in this one, which ``test=workload`` catches.
-At L = 3 the testbench of release 2.1 catches what 2.0's did, 26 of 30 and 19 of 20, with the
-same survivors.
+The four-lane product's RTL elaborates a fourth lane, so its draw differs from the three-lane one
+beyond the lanes. Its top run (``make bench-top-l4``) caught 27 of 30 in the general draw (one more
+proved equal, and 24, a change to lane 3's bank read data, set aside by rule and redrawn) and 19 of
+20 in the control draw, against bars of 85% and 70%. The survivors are the three-lane draw's 8, 11,
+21 and 95 at the same numbers and places. Number 10, ``u_lane0.s0_emit`` stuck at 1 in the
+three-lane draw, is ``g_lane3.u_lane3.s1_subtract`` inverted in this one, which ``test=workload``
+catches. At L = 3 the testbench of release 2.1 catches what 2.0's did, 26 of 30 and 19 of 20, with
+the same survivors.
 
 Release 1.1's record lists three mutants of the lane's control draw in the held B operand, which
 only a fourth lane reads: lane 3 alone sets ``delay_b`` in the lag search, to take slot 3 one
