@@ -46,8 +46,8 @@ command file beside each run's log changes to it), and nothing is copied, so the
 opened by the same relative path as in the project's grade runs. The design check fails when a
 folder under the bench's ``data`` is missing (tried: ``named files do not exist:
 tests/cases/nowhere``), so each design file names its own folder. Gatesim was not run here,
-because this build has no netlist. Release 2.0's gatesim read build/rev2/src/tests/cases by its
-relative path in the same way.
+because this build has no netlist. Release 2.0's gatesim passed (22 of 22 items) with the bench
+opening build/rev2/src/tests/cases by its relative path in the same way.
 
 Broken inputs
 -------------
@@ -116,7 +116,8 @@ Every item passed, test=switch included, and ID read 3 and 4.
      - 10 min 28 s
 
 The model's schedule gives 34,542 cycles for the whole identification at L = 4, and the bench's
-34,588 includes the capture's wait for the stream after START. Both are under 37,500. The
+34,588 includes 46 cycles of the capture's wait for the stream after START
+(45,206 against 45,160 at L = 3). Both are under 37,500. The
 mutant survivors and what a fourth lane reads are in runs/mutants.rst.
 
 The ID read adds three pclk cycles to power-on, which moves every later access by 120 ns. The
