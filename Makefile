@@ -23,12 +23,13 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
-.PHONY: all ci ci-function ci-layout cases lane-cases bench-cases model-check model-check-bad bench-top bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
+.PHONY: all ci ci-function ci-layout cases lane-cases bench-cases model-check model-check-bad bench-top bench-top-l4 bench-lane early-top early-lane floorplan-check floorplan-bad utilization-bad equiv signoff
 
 all: place-top
 
 # TEST VECTORS
-# The committed vectors in tests/cases are written by the reference model.
+# The committed vectors in tests/cases are written by the reference model, each product's
+# testbench vectors in a folder of the product's name.
 cases:
 	$(PYTHON) model/gen_cases.py
 
@@ -36,32 +37,34 @@ lane-cases:
 	$(PYTHON) model/gen_lane_cases.py
 
 # The model's studies are options that are off by default: at its defaults it must still
-# write exactly the committed vectors.
+# write exactly the committed vectors of both products and of the lane.
 model-check:
 	$(PYTHON) model/check_default.py
 
-# The same check must fail on a copy of the vectors with one word changed.
+# The same check must fail on a copy of the vectors with one word changed in the lane's set, and
+# with the four-lane identification expecting the three-lane schedule's cycles.
 model-check-bad:
 	rm -rf $(CI_OUT)/bad_cases
 	mkdir -p $(CI_OUT)/bad_cases
-	cp tests/cases/*.hex $(CI_OUT)/bad_cases/
+	cp -r tests/cases/*.hex $(addprefix tests/cases/,$(PRODUCTS)) $(CI_OUT)/bad_cases/
 	sed -i '2s/^0/1/' $(CI_OUT)/bad_cases/lane_mac.hex
+	sed -i 's/^0211c000 0000817e /0211c000 0000aaf8 /' $(CI_OUT)/bad_cases/sentosa_ec_l4/ident.prog.hex
 	! $(PYTHON) model/check_default.py --cases $(CI_OUT)/bad_cases > $(CI_OUT)/model_bad.log 2>&1
 	grep 'lane_mac.hex' $(CI_OUT)/model_bad.log
+	grep 'sentosa_ec_l4/ident.prog.hex' $(CI_OUT)/model_bad.log
 
-# The testbench reads its vectors from build/rev2/src/tests/cases, where revision 2's model first
-# wrote them; the committed vectors are copied there, and the copy is refreshed when they change.
-BENCH_CASES = build/rev2/src/tests/cases
-bench-cases: $(BENCH_CASES)/.copied
-$(BENCH_CASES)/.copied: $(wildcard tests/cases/*)
-	rm -rf $(BENCH_CASES)
-	mkdir -p $(BENCH_CASES)
-	cp tests/cases/* $(BENCH_CASES)/
-	touch $@
+# Each product's testbench reads the vectors of its own folder, so every one must be there.
+BENCH_CASES = $(foreach product,$(PRODUCTS),$(foreach case,live ident track lag_edges workload, \
+  $(foreach kind,prog stim expect,tests/cases/$(product)/$(case).$(kind).hex)))
+bench-cases: $(BENCH_CASES)
 
 # FUNCTION
 bench-top: bench-cases
 	$(SIGNOFF) run signoff/sentosa_ec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sentosa_ec.bench
+
+bench-top-l4: bench-cases
+	$(SIGNOFF) run signoff/sentosa_ec_l4.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/sentosa_ec_l4.bench
 
 bench-lane:
 	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/ec_lane.bench
@@ -108,8 +111,8 @@ ci:
 	echo "ci: function exit $$function, layout exit $$layout"; \
 	test $$function = 0 && test $$layout = 0
 
-ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade floorplan-bad \
-  model-check model-check-bad irq-merge-check irq-merge-bad
+ci-function: bench-top bench-top-l4 bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade \
+  floorplan-bad model-check model-check-bad irq-merge-check irq-merge-bad
 
 # The four-lane product takes the top's steps after the three-lane product's, on the same lane.
 ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
