@@ -102,16 +102,19 @@ equiv: equiv-lane equiv-top
 
 # The function runs and the flow go side by side in two makes, because the stock flow's
 # stage goals must run one after another and would not under a parallel make.
+# The four-lane product's bench, coverage and mutants take a third make of their own.
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) bench-top-l4 > $(CI_OUT)/function_l4.log 2>&1 & function_l4=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
 	wait $$function; function=$$?; \
-	cat $(CI_OUT)/function.log; \
-	echo "ci: function exit $$function, layout exit $$layout"; \
-	test $$function = 0 && test $$layout = 0
+	wait $$function_l4; function_l4=$$?; \
+	cat $(CI_OUT)/function.log $(CI_OUT)/function_l4.log; \
+	echo "ci: function exit $$function, four-lane bench exit $$function_l4, layout exit $$layout"; \
+	test $$function = 0 && test $$function_l4 = 0 && test $$layout = 0
 
-ci-function: bench-top bench-top-l4 bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade \
+ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade \
   floorplan-bad model-check model-check-bad irq-merge-check irq-merge-bad
 
 # The four-lane product takes the top's steps after the three-lane product's, on the same lane.

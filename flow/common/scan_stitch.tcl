@@ -8,6 +8,7 @@ set segment_length 0
 if {[info exists ::env(SCAN_SEGMENT_LENGTH)] && $::env(SCAN_SEGMENT_LENGTH) ne ""} {
   set segment_length $::env(SCAN_SEGMENT_LENGTH)
 }
+set segments_first [expr {[info exists ::env(SCAN_SEGMENTS_FIRST)] && $::env(SCAN_SEGMENTS_FIRST)}]
 
 proc plain_name {name} {
   return [string map {\\ {}} $name]
@@ -133,9 +134,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $ordered $start [expr {$start + [lindex $lengths $chain] - 1}]]
   set start [expr {$start + [lindex $lengths $chain]}]
 
+  # A segment ends its chain, or with SCAN_SEGMENTS_FIRST begins it, so that the chain ends on
+  # one of the top's own flops rather than on a block far from the scan_out pins. The flops then
+  # run towards the chain's scan_out pin.
+  if {$segments_first && [llength $members] > 1} {
+    set pin_box [[lindex [[lindex $outputs $chain] getBPins] 0] getBBox]
+    set distances {}
+    foreach member [list [lindex $members 0] [lindex $members end]] {
+      lassign [$member getLocation] x y
+      lappend distances [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    }
+    if {[lindex $distances 0] < [lindex $distances 1]} {
+      set members [lreverse $members]
+    }
+  }
   # A chain must not end on the first stage of a synchronizer, where shift data would arrive
   # asynchronously in capture, so the last flop that is none moves to the end.
-  if {$chain < $first_segment} {
+  if {$chain < $first_segment || $segments_first} {
     for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
       if {![regexp $first_stage [plain_name [[lindex $members $index] getName]]]} {
         break
@@ -144,8 +159,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$index >= 0} {
       set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     }
-  } else {
-    lappend members [lindex $segments [expr {$chain - $first_segment}]]
+  }
+  if {$chain >= $first_segment} {
+    set segment [lindex $segments [expr {$chain - $first_segment}]]
+    if {$segments_first} {
+      set members [concat [list $segment] $members]
+    } else {
+      lappend members $segment
+    }
   }
 
   set source_port [lindex $inputs $chain]
