@@ -24,13 +24,13 @@ ec_lane_nominal,synth_cells,7644
 ec_lane_nominal,timed_endpoints,4239
 ec_lane_nominal,wire_length_um,345228
 sentosa_ec,bench_cycles,51160
-sentosa_ec,bench_ident_cycles,45207
+sentosa_ec,bench_ident_cycles,45206
 sentosa_ec,bench_lanes,3
 sentosa_ec,bench_ref_latency_cycles,13
 sentosa_ec,bench_rx_latency_cycles,2
 sentosa_ec,bench_switch_cycles,5
-sentosa_ec,bench_workload_end_ns,504096
-sentosa_ec,bench_workload_start_ns,4343
+sentosa_ec,bench_workload_end_ns,504214
+sentosa_ec,bench_workload_start_ns,4463
 sentosa_ec,cell_area_um2,756412
 sentosa_ec,core_area_um2,2.89448e+06
 sentosa_ec,die_area_um2,2.96694e+06
