@@ -110,6 +110,7 @@ endef
 
 # LANE
 LANE_VARIANT ?= base
+LANE_SYNTH_EFFORT := $(SYNTH_EFFORT)
 LANE_WORK = $(FLOW_BUILD)/ec_lane/$(LANE_VARIANT)
 LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/ec_lane/base
 LANE_PLACED_VIEWS = $(LANE_WORK)/views
@@ -147,6 +148,7 @@ check-lane: $(LANE_WORK)/checks.ok
 # The top's target-specific settings reach the lane when the top's synthesis asks for its views,
 # so the lane states its own.
 $(LANE_RESULTS)/1_2_yosys.v: SYNTH_KEEP =
+$(LANE_RESULTS)/1_2_yosys.v: SYNTH_EFFORT = $(LANE_SYNTH_EFFORT)
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_STAMP)
 	$(call synthesize,ec_lane,$(LANE_RTL_FILES),,,$(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib,\
 	  $(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,$(LANE_SYNTH_SDC),$@,$(LANE_WORK)/synth)
