@@ -50,6 +50,7 @@ equiv-lane: $(EQUIV_LANE)/equiv.pass
 # Synthesis is run again as the flow ran it, with its stages kept, whenever the flow's netlist
 # changes. The same inputs give the same netlist, which the proof step compares.
 $(EQUIV_LANE)/synth/net.v: private SYNTH_EXE := $(EQUIV_SYNTH_EXE)
+$(EQUIV_LANE)/synth/net.v: SYNTH_EFFORT = $(LANE_SYNTH_EFFORT)
 $(EQUIV_LANE)/synth/net.v: $(LANE_RESULTS)/1_2_yosys.v $(TOOLS_DIR)/equiv_synth.tcl
 	rm -rf $(EQUIV_LANE)/synth
 	$(call synthesize,ec_lane,$(LANE_RTL_FILES),,,$(EQUIV_LANE_LIBS),$(STD_LEFS) $(SRAM_DIR)/lef/$(BANK).lef,\
