@@ -14,9 +14,8 @@ link_design -hier sentosa_ec
 suppress_message STA 1647
 suppress_message STA 1654
 read_spef $env(FLAT_TOP_SPEF)
-set lanes [get_cells -quiet -filter "is_hierarchical==1" *]
-set lane_names [lmap lane $lanes { get_full_name $lane }]
-if {![llength $lanes]} { error "no lane instance found in sentosa_ec" }
+source [file join [file dirname [info script]] .. lanes.tcl]
+set lane_names [lane_instances $env(FLAT_LANE_PATTERN) $env(FLAT_LANES)]
 foreach name $lane_names { read_spef -path $name $env(FLAT_LANE_SPEF) }
 
 # A driver without parasitics is tolerated only where nothing loads it.

@@ -297,6 +297,8 @@ def trace_module(modules, name, block_lengths, unscanned_allowed, spares_allowed
         elif PLAIN_FLOP.match(cell):
             unscanned.append(plain(instance))
         elif cell in block_lengths:
+            if plain(instance) not in on_chain:
+                faults.append(f"{name}: block {plain(instance)} is on no chain")
             source, inverted = tracer.enable_source(module, driver, pins.get("scan_en", ["undriven"])[0])
             if source != "scan_en" or inverted:
                 faults.append(f"{name}: block {plain(instance)} takes scan_en from {plain(source)}")

@@ -12,8 +12,11 @@ link_design $::env(SCAN_DESIGN)
 # PARASITICS
 # The lane's extraction is read once for each lane instance of the top.
 read_spef $::env(SCAN_SPEF)
-foreach lane $::env(SCAN_LANE_INSTANCES) {
-  read_spef -path $lane $::env(SCAN_LANE_SPEF)
+if {$::env(SCAN_LANE_SPEF) ne ""} {
+  source [file join [file dirname [info script]] .. lanes.tcl]
+  foreach lane [lane_instances $::env(SCAN_LANE_PATTERN) $::env(SCAN_LANES)] {
+    read_spef -path $lane $::env(SCAN_LANE_SPEF)
+  }
 }
 report_parasitic_annotation -report_unannotated
 

@@ -9,6 +9,11 @@ def escaped(name):
     return "\\" + name + " "
 
 
+def scope(name):
+    """A lane's instance name as a path component, escaped where it is no plain identifier."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else escaped(name)
+
+
 def instance(text, prefix):
     match = re.search(r"^\s*\w+\s+\\(" + re.escape(prefix) + r"\S*)\s+\(", text, re.MULTILINE)
     if not match:
@@ -20,7 +25,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench's probes on the routed top's clock pins.")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--pins", type=Path, required=True, help="core clock pins with their nets and kinds")
-    parser.add_argument("--lanes", nargs="+", required=True, help="lane instance names")
+    parser.add_argument("--lane-pattern", required=True, help="regular expression of the lane instances' whole names")
+    parser.add_argument("--lane-count", type=int, required=True, help="lanes whose clock pins must be probed")
     parser.add_argument("--output", type=Path, required=True)
     parser.add_argument("--list", type=Path, required=True, help="the probed pins, in probe order")
     args = parser.parse_args()
@@ -45,13 +51,18 @@ def main():
     # A lane is a module instance in the simulation, so its own cells sit one
     # level down under their netlist names.
     paths = []
+    lanes = set()
     for pin in pins:
         cell, _, port = pin.rpartition("/")
         lane, _, inside = cell.partition("/")
-        if lane in args.lanes:
-            paths.append(f"switch_tb.dut.{lane}.{escaped(inside)}.{port}")
+        if inside and re.fullmatch(args.lane_pattern, lane):
+            lanes.add(lane)
+            paths.append(f"switch_tb.dut.{scope(lane)}.{escaped(inside)}.{port}")
         else:
             paths.append(f"switch_tb.dut.{escaped(cell)}.{port}")
+    if len(lanes) != args.lane_count:
+        sys.exit(f"probes: clock pins in {len(lanes)} lanes ({' '.join(sorted(lanes))}), "
+                 f"expected {args.lane_count}")
 
     # SELECT SYNCHRONIZERS
     select = {side: instance(text, f"u_clk_mux/u_select_{side}/stage1$") for side in "ab"}
@@ -73,8 +84,8 @@ def main():
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text("\n".join(lines))
     args.list.write_text("\n".join(pins) + "\n")
-    print(f"probes: {len(pins)} of {len(rows)} core clock pins, one a net, select synchronizers "
-          f"{select['a']} and {select['b']}")
+    print(f"probes: {len(pins)} of {len(rows)} core clock pins, one a net, in the top and in lanes "
+          f"{' '.join(sorted(lanes))}, select synchronizers {select['a']} and {select['b']}")
 
 
 if __name__ == "__main__":

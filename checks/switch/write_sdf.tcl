@@ -11,7 +11,8 @@ link_design sentosa_ec
 # PARASITICS
 # The lane's extraction is read once for each copy, under its instance.
 read_spef $::env(SWITCH_TOP_SPEF)
-foreach lane $::env(SWITCH_LANE_INSTANCES) {
+source [file join [file dirname [info script]] .. lanes.tcl]
+foreach lane [lane_instances $::env(SWITCH_LANE_PATTERN) $::env(SWITCH_LANES)] {
   read_spef -path $lane $::env(SWITCH_LANE_SPEF)
 }
 report_parasitic_annotation -report_unannotated
