@@ -2,8 +2,9 @@ FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef PNR_EXE
 include $(FLAT_ROOT)/tools/tools.mk
 endif
+include $(FLAT_ROOT)/checks/variant.mk
 
-FLAT_BUILD ?= $(FLAT_ROOT)/build/flat
+FLAT_BUILD ?= $(FLAT_ROOT)/build/flat$(OWN_SUFFIX)
 FLAT_THREADS ?= 4
 FLAT_PYTHON ?= $(or $(PYTHON),python3)
 FLAT_SCRIPTS = $(FLAT_ROOT)/checks/flat
@@ -11,13 +12,13 @@ FLAT_SCRIPTS = $(FLAT_ROOT)/checks/flat
 # INPUTS
 # The routed netlists and the parasitics that sign-off extracted from them. They are read
 # where they lie and never rebuilt from here, so a missing one fails.
-FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 FLAT_SIGNOFF ?= $(FLAT_ROOT)/build/signoff
-FLAT_TOP_PARASITICS ?= $(FLAT_SIGNOFF)/sentosa_ec/parasitics
+FLAT_TOP_PARASITICS ?= $(FLAT_SIGNOFF)/$(OWN_PRODUCT)/parasitics
 FLAT_LANE_PARASITICS ?= $(FLAT_SIGNOFF)/ec_lane/parasitics
-FLAT_SIGNOFF_REPORT ?= $(FLAT_SIGNOFF)/sentosa_ec/report.json
-FLAT_CONSTRAINTS ?= $(FLAT_ROOT)/constraints
+FLAT_SIGNOFF_REPORT ?= $(FLAT_SIGNOFF)/$(OWN_PRODUCT)/report.json
+FLAT_CONSTRAINTS ?= $(OWN_CONSTRAINTS)
 
 # MODES
 # The clock tree of each functional mode is measured from the converter clock pin that feeds the
@@ -46,7 +47,7 @@ define flat_session
 echo "flat: $(2) at $(3)"; \
 FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(1)/$(2)_$(3).rpt FLAT_SOURCE=$(call flat_source,$(2)) \
 FLAT_LIBS='$(call flat_libs,$(3))' FLAT_LEFS='$(FLAT_LEFS)' \
-FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(4) \
+FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(4) FLAT_LANE_PATTERN='$(OWN_LANE_PATTERN)' FLAT_LANES=$(OWN_LANES) \
 FLAT_TOP_SPEF=$(or $(7),$(FLAT_TOP_PARASITICS))/$(3).spef FLAT_LANE_SPEF=$(5)/$(3).spef \
 FLAT_SDC=$(FLAT_CONSTRAINTS)/sentosa_ec_$(2).sdc \
 $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(FLAT_SCRIPTS)/$(or $(6),flat.tcl) > $(1)/$(2)_$(3).log 2>&1 \

@@ -1,22 +1,23 @@
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SCAN_BUILD ?= $(SCAN_ROOT)/build/scan
+include $(SCAN_ROOT)/checks/variant.mk
+SCAN_BUILD ?= $(SCAN_ROOT)/build/scan$(OWN_SUFFIX)
 SCAN_BENCH = $(SCAN_ROOT)/checks/scan
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 4
 SCAN_SIM ?= $(or $(SIM_EXE),poppy)
 SCAN_PNR ?= $(or $(PNR_EXE),/usr/local/bin/laypnr)
 SCAN_PYTHON ?= $(or $(PYTHON),python3)
-SCAN_LANES ?= $(or $(LANES),3)
+SCAN_LANES ?= $(OWN_LANES)
 SCAN_PDK ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 SCAN_PLATFORM_LIB ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 
 # ROUTED INPUTS
 # Read where the flow and sign-off left them, never rebuilt from here.
-SCAN_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
 SCAN_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-SCAN_TOP_PARASITICS ?= $(SCAN_ROOT)/build/signoff/sentosa_ec/parasitics
+SCAN_TOP_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
 SCAN_LANE_PARASITICS ?= $(SCAN_ROOT)/build/signoff/ec_lane/parasitics
-SCAN_LANE_INSTANCES = $(wordlist 1,$(SCAN_LANES),u_lane0 u_lane1 u_lane2 u_lane3)
+SCAN_LANE_PATTERN = $(OWN_LANE_PATTERN)
 SCAN_TOP_SDC = $(SCAN_ROOT)/constraints/sentosa_ec_shift.sdc
 SCAN_LANE_SDC = $(SCAN_ROOT)/constraints/ec_lane_shift.sdc
 SCAN_BROKEN_CHAIN ?= 2
@@ -71,27 +72,28 @@ $(SCAN_PYTHON) $(SCAN_BENCH)/scan_chains.py $(abspath $(3)) --top $(2) $(4) --sp
   echo $$? > $(1)/trace.status; head -40 $(1)/trace.log
 endef
 
-# $(call scan_sdf,folder,module,netlists,corner,spef,lane spef,lane instances,sdc) writes the
-# layout's delays at one corner and the shift mode's scan_clk period
+# $(call scan_sdf,folder,module,netlists,corner,spef,lane spef,sdc) writes the layout's delays at
+# one corner and the shift mode's scan_clk period. With a lane spef, the top's lanes are found by
+# SCAN_LANE_PATTERN.
 define scan_sdf
-$(call scan_inputs,$(3) $(5) $(6) $(8) $(SCAN_LIBS_$(4)))
+$(call scan_inputs,$(3) $(5) $(6) $(7) $(SCAN_LIBS_$(4)))
 $(call scan_fresh,$(5),$(lastword $(3)))
 $(if $(6),$(call scan_fresh,$(6),$(firstword $(3))))
 mkdir -p $(1)
 rm -f $(1)/layout.sdf $(1)/period.args
 SCAN_LIBS='$(SCAN_LIBS_$(4))' SCAN_NETLISTS='$(abspath $(3))' SCAN_DESIGN=$(2) SCAN_SPEF=$(5) \
-SCAN_LANE_SPEF='$(6)' SCAN_LANE_INSTANCES='$(7)' SCAN_SDC=$(8) SCAN_SDF=$(1)/layout.sdf \
+SCAN_LANE_SPEF='$(6)' SCAN_LANE_PATTERN='$(SCAN_LANE_PATTERN)' SCAN_LANES=$(SCAN_LANES) SCAN_SDC=$(7) SCAN_SDF=$(1)/layout.sdf \
 SCAN_PERIOD=$(1)/period.args SCAN_SDF_OPTIONS='$(SCAN_SDF_OPTIONS)' \
   $(SCAN_PNR) -exit -no_splash -threads $(SCAN_THREADS) $(SCAN_BENCH)/write_sdf.tcl > $(1)/sdf.log 2>&1 \
   || { tail -20 $(1)/sdf.log; exit 1; }
 test -s $(1)/layout.sdf
 test -s $(1)/period.args
-@grep -E '^(Found .* unannotated|scan_clk period)' $(1)/sdf.log | sed 's/^/scan: $(notdir $(1)): /'
+@grep -E '^(Found .* unannotated|scan_clk period|lanes: )' $(1)/sdf.log | sed 's/^/scan: $(notdir $(1)): /'
 endef
 
 # $(call scan_sdf_top,folder,corner,top netlist) and $(call scan_sdf_lane,folder,corner,lane netlist)
-scan_sdf_top = $(call scan_sdf,$(1),sentosa_ec,$(SCAN_LANE_NETLIST) $(3),$(2),$(SCAN_TOP_PARASITICS)/$(SCAN_SPEF_$(2)),$(SCAN_LANE_PARASITICS)/$(SCAN_SPEF_$(2)),$(SCAN_LANE_INSTANCES),$(SCAN_TOP_SDC))
-scan_sdf_lane = $(call scan_sdf,$(1),ec_lane,$(3),$(2),$(SCAN_LANE_PARASITICS)/$(SCAN_SPEF_$(2)),,,$(SCAN_LANE_SDC))
+scan_sdf_top = $(call scan_sdf,$(1),sentosa_ec,$(SCAN_LANE_NETLIST) $(3),$(2),$(SCAN_TOP_PARASITICS)/$(SCAN_SPEF_$(2)),$(SCAN_LANE_PARASITICS)/$(SCAN_SPEF_$(2)),$(SCAN_TOP_SDC))
+scan_sdf_lane = $(call scan_sdf,$(1),ec_lane,$(3),$(2),$(SCAN_LANE_PARASITICS)/$(SCAN_SPEF_$(2)),,$(SCAN_LANE_SDC))
 
 # $(call scan_sim,folder,testbench,netlists,sdf,plusargs) shifts the patterns and keeps the log,
 # exit code and timing-check report in folder

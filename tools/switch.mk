@@ -10,7 +10,7 @@ SWITCH_THREADS ?= 3
 SWITCH_SEED ?= 1
 SWITCH_SWEEP ?= 16
 SWITCH_DUTIES ?= 50 45 55
-SWITCH_LANES ?= $(or $(LANES),3)
+SWITCH_LANES ?= $(OWN_LANES)
 SWITCH_PDK ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 SWITCH_PLATFORM_LIB ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 
@@ -27,7 +27,7 @@ SWITCH_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
 SWITCH_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 SWITCH_TOP_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
 SWITCH_LANE_PARASITICS ?= $(SWITCH_ROOT)/build/signoff/ec_lane/parasitics
-SWITCH_LANE_INSTANCES = $(wordlist 1,$(SWITCH_LANES),u_lane0 u_lane1 u_lane2 u_lane3)
+SWITCH_LANE_PATTERN = $(OWN_LANE_PATTERN)
 
 # CORNERS
 # The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
@@ -80,15 +80,16 @@ $(call switch_fresh,$(4),$(SWITCH_LANE_NETLIST))
 mkdir -p $(1)
 rm -f $(1)/sentosa_ec.sdf $(1)/clock_pins.txt $(1)/probe_pins.txt $(1)/switch_probes.sv
 SWITCH_LIBS='$(2)' SWITCH_TOP_NETLIST=$(5) SWITCH_LANE_NETLIST=$(SWITCH_LANE_NETLIST) \
-SWITCH_TOP_SPEF=$(3) SWITCH_LANE_SPEF=$(4) SWITCH_LANE_INSTANCES='$(SWITCH_LANE_INSTANCES)' \
+SWITCH_TOP_SPEF=$(3) SWITCH_LANE_SPEF=$(4) SWITCH_LANE_PATTERN='$(SWITCH_LANE_PATTERN)' SWITCH_LANES=$(SWITCH_LANES) \
 SWITCH_SDF=$(1)/sentosa_ec.sdf SWITCH_SDF_OPTIONS='$(SWITCH_SDF_OPTIONS)' SWITCH_CLOCK_PINS=$(1)/clock_pins.txt \
   $(SWITCH_PNR) -exit -no_splash -threads $(SWITCH_THREADS) $(SWITCH_CHECKS)/write_sdf.tcl > $(1)/sdf.log 2>&1 \
   || { tail -20 $(1)/sdf.log; exit 1; }
 test -s $(1)/sentosa_ec.sdf
 test -s $(1)/clock_pins.txt
-grep -E '^Found .* unannotated|^switch: ' $(1)/sdf.log | sed 's/^\(switch: \)\{0,1\}/switch: $(notdir $(1)): /'
+grep -E '^Found .* unannotated|^switch: |^lanes: ' $(1)/sdf.log | sed 's/^\(switch: \)\{0,1\}/switch: $(notdir $(1)): /'
 $(SWITCH_PYTHON) $(SWITCH_CHECKS)/probes.py --netlist $(5) --pins $(1)/clock_pins.txt \
-  --lanes $(SWITCH_LANE_INSTANCES) --output $(1)/switch_probes.sv --list $(1)/probe_pins.txt
+  --lane-pattern '$(SWITCH_LANE_PATTERN)' --lane-count $(SWITCH_LANES) --output $(1)/switch_probes.sv \
+  --list $(1)/probe_pins.txt
 endef
 
 # $(call switch_job,folder,sdf folder,top netlist,duty,sweep,clk_a MHz)

@@ -1,5 +1,6 @@
 XCHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-XCHECK_BUILD ?= $(XCHECK_ROOT)/build/xcheck
+include $(XCHECK_ROOT)/checks/variant.mk
+XCHECK_BUILD ?= $(XCHECK_ROOT)/build/xcheck$(OWN_SUFFIX)
 XCHECK_SEED ?= 1
 XCHECK_THREADS ?= 4
 XCHECK_SIM ?= $(or $(SIM_EXE),poppy)
@@ -12,17 +13,21 @@ XCHECK_BAD_PATCH = $(XCHECK_ROOT)/tests/cases/xcheck_irq_status_no_reset.patch
 # FUNCTIONAL, because their timed view leaves the core's inputs undriven
 # without specify blocks.
 XCHECK_OPTIONS = --top sentosa_ec_xcheck_tb --seed $(XCHECK_SEED) --threads $(XCHECK_THREADS) \
-  -nospecify +define+FUNCTIONAL --timescale 1ns/1ps
+  -nospecify +define+FUNCTIONAL --timescale 1ns/1ps +lanes=$(OWN_LANES)
+
+# The product's design file, from the root
+XCHECK_DESIGN ?= $(if $(filter sentosa_ec,$(OWN_PRODUCT)),design.json,designs/$(OWN_PRODUCT).json)
 
 # Netlists of the flow: the top from synthesis, with the lane's own netlist
 XCHECK_TOP_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
 XCHECK_LANE_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
 
-# $(call xcheck_rtl_list,root,list) writes the RTL files that root's design.json names, one a line
+# $(call xcheck_rtl_list,root,list) writes the RTL files that root's copy of the product's design
+# file names, one a line
 define xcheck_rtl_list
 $(XCHECK_PYTHON) -c 'import json, os, sys; \
-  files = json.load(open(os.path.join(sys.argv[1], "design.json")))["files"]; \
-  print("\n".join(os.path.join(sys.argv[1], name) for name in files))' $(1) > $(2)
+  files = json.load(open(os.path.join(sys.argv[1], sys.argv[2])))["files"]; \
+  print("\n".join(os.path.join(sys.argv[1], name) for name in files))' $(1) $(XCHECK_DESIGN) > $(2)
 endef
 
 # $(call xcheck_netlists,netlists) fails on a missing netlist and notes one older than the RTL
@@ -71,7 +76,7 @@ xcheck-rtl:
 xcheck-bad:
 	rm -rf $(XCHECK_BUILD)/bad
 	mkdir -p $(XCHECK_BUILD)/bad
-	cp -r $(XCHECK_ROOT)/rtl $(XCHECK_ROOT)/design.json $(XCHECK_BUILD)/bad/
+	cp -r $(XCHECK_ROOT)/rtl $(XCHECK_ROOT)/design.json $(XCHECK_ROOT)/designs $(XCHECK_BUILD)/bad/
 	cd $(XCHECK_BUILD)/bad && GIT_CEILING_DIRECTORIES="$$(dirname "$$PWD")" git apply -p1 $(XCHECK_BAD_PATCH)
 	$(call xcheck_rtl_list,$(XCHECK_BUILD)/bad,$(XCHECK_BUILD)/bad/rtl.f)
 	$(call xcheck_sim,$(XCHECK_BUILD)/bad,-f rtl.f $(XCHECK_PROBE))
@@ -95,7 +100,7 @@ xcheck-netlist:
 # A copy of the routed top whose identification error toggle takes RESET_B from a constant high
 # must fail on irq. The toggle then keeps the unknown value that it starts with, and the bench
 # enables that interrupt and raises the event.
-XCHECK_FINAL_TOP ?= $(TOP_FINAL_RESULTS)/6_final.v
+XCHECK_FINAL_TOP ?= $(OWN_TOP_RESULTS)/6_final.v
 XCHECK_FINAL_LANE ?= $(LANE_RESULTS)/6_final.v
 XCHECK_BROKEN_REGISTER ?= u_event_ident_error/toggle
 
