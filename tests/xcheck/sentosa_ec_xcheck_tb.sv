@@ -28,6 +28,10 @@ module sentosa_ec_xcheck_tb;
   // Cycles of the selected clock checked in each selection, at least.
   localparam int CHECK_CYCLES = 2000;
 
+  // The product's lane count, which ID must read (+lanes=N)
+  int lanes;
+  initial if (!$value$plusargs("lanes=%d", lanes)) $fatal(1, "no +lanes=N given");
+
   logic        clk_a = 1'b0;
   logic        clk_b = 1'b0;
   logic        pclk = 1'b0;
@@ -286,7 +290,7 @@ module sentosa_ec_xcheck_tb;
     apb_read(STATUS, rdata);
     if (rdata[2:0] !== 3'b001) $fatal(1, "STATUS 0x%08h %0.1f ns after reset, expected clk_a on and the core running", rdata, RESET_SETTLE);
     apb_read(ID, rdata);
-    if (rdata[7:0] !== 8'd3) $fatal(1, "ID reads 0x%08h, expected 3 lanes", rdata);
+    if (rdata[7:0] !== 8'(lanes)) $fatal(1, "ID reads 0x%08h, expected %0d lanes", rdata, lanes);
 
     // CLOCK A, FROM RESET
     read_registers();
