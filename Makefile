@@ -154,52 +154,61 @@ signoff: gds-lane views-lane gds-top picture-top bench-cases
 
 # SPARES
 # The spares of each level: cells by kind, used and free, the flops' clocks, and no spare changed
-# from its planned cell.
+# from its planned cell. The product's flow configuration is read by make, since a product's
+# config.mk may take the figure from the one that it includes.
 .PHONY: spares spares-bad spare-picture
-SPARE_PCLK_FLOPS := $(shell sed -n 's/^export SPARE_PCLK_FLOPS = //p' flow/sentosa_ec/config.mk)
+SPARE_PCLK_FLOPS := $(shell printf 'include %s\nvalue:\n\t@echo $$(SPARE_PCLK_FLOPS)\n' $(ROOT)/flow/$(PRODUCT)/config.mk \
+  | MAKEFLAGS= $(MAKE) --no-print-directory -s -f - value)
+SPARES_BUILD = build/spares$(OWN_SUFFIX)
 spares:
+	@if [ -z "$(SPARE_PCLK_FLOPS)" ]; then echo "spares: no SPARE_PCLK_FLOPS in flow/$(PRODUCT)/config.mk"; exit 1; fi
 	$(PYTHON) scripts/spares.py $(LANE_RESULTS)/6_final.def
 	$(PYTHON) scripts/spares.py $(TOP_FINAL_RESULTS)/6_final.def --min-flops pclk=$(SPARE_PCLK_FLOPS)
 
-# The spare report must fail on a copy of the top's layout in which one spare is resized ...
+# The spare report must fail on a copy of the top's layout in which its first spare NAND2 is
+# resized ...
 spares-bad:
-	mkdir -p build/spares
-	sed 's/- spare_r00_c00_nand2_1_0 sg13g2_nand2_1 /- spare_r00_c00_nand2_1_0 sg13g2_nand2_2 /' $(TOP_FINAL_RESULTS)/6_final.def \
-	  > build/spares/resized_spare.def
-	! $(PYTHON) scripts/spares.py build/spares/resized_spare.def > build/spares/spares_bad.log 2>&1
-	grep '^FAIL  spare_r00_c00_nand2_1_0 is sg13g2_nand2_2' build/spares/spares_bad.log
+	@if [ -z "$(SPARE_PCLK_FLOPS)" ]; then echo "spares: no SPARE_PCLK_FLOPS in flow/$(PRODUCT)/config.mk"; exit 1; fi
+	mkdir -p $(SPARES_BUILD)
+	spare="$$(grep -m 1 -o '^ *- spare_r[0-9]*_c[0-9]*_nand2_1_[0-9]* sg13g2_nand2_1 ' $(TOP_FINAL_RESULTS)/6_final.def | awk '{print $$2}')"; \
+	test -n "$$spare" || { echo "spares: no spare NAND2 in $(TOP_FINAL_RESULTS)/6_final.def"; exit 1; }; \
+	sed "s/- $$spare sg13g2_nand2_1 /- $$spare sg13g2_nand2_2 /" $(TOP_FINAL_RESULTS)/6_final.def \
+	  > $(SPARES_BUILD)/resized_spare.def; \
+	! $(PYTHON) scripts/spares.py $(SPARES_BUILD)/resized_spare.def > $(SPARES_BUILD)/spares_bad.log 2>&1 || exit 1; \
+	grep "^FAIL  $$spare is sg13g2_nand2_2" $(SPARES_BUILD)/spares_bad.log
 # ... and on a copy in which every spare flop's clock pin is moved onto the core tree's root net.
 	flops="$$(grep -o '( spare_r[0-9]*_c[0-9]*_sdfrbpq_1_[0-9]* CLK )' $(TOP_FINAL_RESULTS)/6_final.def | tr '\n' ' ')"; \
 	sed -e 's/ ( spare_r[0-9]*_c[0-9]*_sdfrbpq_1_[0-9]* CLK )//g' -e "s/( u_test_mux_core..u_mux X )/& $$flops/" \
-	  $(TOP_FINAL_RESULTS)/6_final.def > build/spares/spares_off_pclk.def
-	! $(PYTHON) scripts/spares.py build/spares/spares_off_pclk.def --min-flops pclk=$(SPARE_PCLK_FLOPS) \
-	  > build/spares/spares_off_pclk.log 2>&1
-	grep '^FAIL  pclk tree has 0 spare flops, fewer than $(SPARE_PCLK_FLOPS)' build/spares/spares_off_pclk.log
+	  $(TOP_FINAL_RESULTS)/6_final.def > $(SPARES_BUILD)/spares_off_pclk.def
+	! $(PYTHON) scripts/spares.py $(SPARES_BUILD)/spares_off_pclk.def --min-flops pclk=$(SPARE_PCLK_FLOPS) \
+	  > $(SPARES_BUILD)/spares_off_pclk.log 2>&1
+	grep '^FAIL  pclk tree has 0 spare flops, fewer than $(SPARE_PCLK_FLOPS)' $(SPARES_BUILD)/spares_off_pclk.log
 
 # The top with its spares marked
 spare-picture:
-	mkdir -p build/spares
-	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/spare_picture.py $(TOP_FINAL_RESULTS)/6_final.def build/spares/top_spares.png \
+	mkdir -p $(SPARES_BUILD)
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/spare_picture.py $(TOP_FINAL_RESULTS)/6_final.def $(SPARES_BUILD)/top_spares.png \
 	  --width 480 --lef $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_DIR)/lef/$(DELAY_RAM).lef $(LANE_FINAL_VIEWS)/ec_lane.lef
 
 # OWN CHECKS
-# Each check runs on the routed netlists, and each is also run once on a broken copy, which
-# it must fail. The three groups have build folders of their own and run side by side, each
-# keeping its log; a group goes on past a failure.
+# Each check runs on the routed netlists of the product that PRODUCT names, and each is also run
+# once on a broken copy, which it must fail. The three groups have build folders of their own and
+# run side by side, each keeping its log; a group goes on past a failure.
 OWN_CHECK_GROUPS = scan flat switch
+OWN_LOGS = $(SIGNOFF_LOGS)$(OWN_SUFFIX)
 own_checks_scan = scan-check scan-check-bad
 own_checks_flat = flat-check flat-check-bad xcheck-final xcheck-final-bad port-padding port-padding-bad ram-reads
 own_checks_switch = switch-check switch-check-bad
 .PHONY: own-checks $(addprefix own-checks-,$(OWN_CHECK_GROUPS))
 own-checks:
-	mkdir -p $(SIGNOFF_LOGS)
+	mkdir -p $(OWN_LOGS)
 	status=0; \
 	for group in $(OWN_CHECK_GROUPS); do \
-	  $(MAKE) --no-print-directory -k own-checks-$$group > $(SIGNOFF_LOGS)/own_$$group.log 2>&1 & \
+	  $(MAKE) --no-print-directory -k own-checks-$$group > $(OWN_LOGS)/own_$$group.log 2>&1 & \
 	  eval pid_$$group=$$!; \
 	done; \
 	for group in $(OWN_CHECK_GROUPS); do \
-	  eval wait \$$pid_$$group && echo "own checks: $$group passed" || { echo "own checks: $$group failed, see $(SIGNOFF_LOGS)/own_$$group.log"; status=1; }; \
+	  eval wait \$$pid_$$group && echo "own checks: $(OWN_PRODUCT) $$group passed" || { echo "own checks: $(OWN_PRODUCT) $$group failed, see $(OWN_LOGS)/own_$$group.log"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -207,5 +216,5 @@ $(addprefix own-checks-,$(OWN_CHECK_GROUPS)): own-checks-%:
 	$(MAKE) --no-print-directory -k $(own_checks_$*)
 
 xcheck-final:
-	$(MAKE) --no-print-directory xcheck-netlist XCHECK_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v \
-	  XCHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v XCHECK_BUILD=$(ROOT)/build/xcheck/final
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_TOP_NETLIST=$(OWN_TOP_RESULTS)/6_final.v \
+	  XCHECK_LANE_NETLIST=$(LANE_RESULTS)/6_final.v XCHECK_BUILD=$(ROOT)/build/xcheck$(OWN_SUFFIX)/final
