@@ -26,7 +26,7 @@ ANTENNA_LEFS = $(word 2,$(STD_LEFS)) $(SRAM_DIR)/lef/$(CAPTURE_RAM).lef $(SRAM_D
 
 # The top built without the diodes at the lanes' edges
 ANTENNA_BAD_VARIANT ?= l$(LANES)_final_noantenna
-ANTENNA_BAD_RESULTS = $(FLOW_BUILD)/sentosa_ec/$(ANTENNA_BAD_VARIANT)/results/ihp-sg13g2/sentosa_ec/base
+ANTENNA_BAD_RESULTS = $(FLOW_BUILD)/$(OWN_PRODUCT)/$(ANTENNA_BAD_VARIANT)/results/ihp-sg13g2/sentosa_ec/base
 
 # STRICT DECK
 # The kit's deck looks for its rule values beside itself, and the copy lies under build, so
