@@ -124,7 +124,8 @@ fi
 endef
 
 .PHONY: scan-check scan-check-bad scan-lane scan-top scan-lane-slow scan-lane-fast scan-top-slow \
-  scan-top-fast scan-top-resets scan-bad-top scan-bad-lane scan-bad-resets scan-bad-hold scan-bad-clock
+  scan-top-fast scan-top-resets scan-bad-top scan-bad-lane scan-bad-resets scan-bad-hold scan-bad-clock \
+  scan-bad-lanes scan-sdf-lanes
 
 scan-check: scan-lane scan-top scan-top-resets
 
@@ -180,7 +181,7 @@ endef
 # carries unknowns. In the lane, one flop halfway along reads a tie-low cell, so the chain carries
 # known zeros. Each copy must fail on that chain alone. The timing faults and the reset copy
 # follow at the end.
-scan-check-bad: scan-bad-top scan-bad-lane scan-bad-resets scan-bad-hold scan-bad-clock
+scan-check-bad: scan-bad-top scan-bad-lane scan-bad-resets scan-bad-hold scan-bad-clock scan-bad-lanes
 
 scan-bad-top:
 	$(call scan_inputs,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST))
@@ -283,3 +284,21 @@ scan-bad-clock:
 	else \
 	  echo "scan: the late clock copy was not caught as it must be, see $(SCAN_BUILD)/bad_clock"; exit 1; \
 	fi
+
+# The top's delays asked for with one lane fewer than the product has must stop on the lane
+# count, since a lane left out would be simulated without its wires.
+scan-bad-lanes:
+	$(call scan_inputs,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST))
+	rm -rf $(SCAN_BUILD)/bad_lanes
+	mkdir -p $(SCAN_BUILD)/bad_lanes
+	@fewer=$$(( $(SCAN_LANES) - 1 )); \
+	if $(MAKE) --no-print-directory scan-sdf-lanes SCAN_LANES=$$fewer > $(SCAN_BUILD)/bad_lanes/make.log 2>&1; then \
+	  echo "scan: the top's delays were written for $$fewer lanes, see $(SCAN_BUILD)/bad_lanes"; exit 1; \
+	elif grep -E "lanes: $(SCAN_LANES) lane instances .*, the product has $$fewer\$$" $(SCAN_BUILD)/bad_lanes/sdf.log; then \
+	  echo "scan: the top's delays for $$fewer lanes stopped on the lane count, as they must"; \
+	else \
+	  tail -5 $(SCAN_BUILD)/bad_lanes/make.log; echo "scan: the copy with a lane too few failed for another reason"; exit 1; \
+	fi
+
+scan-sdf-lanes:
+	$(call scan_sdf_top,$(SCAN_BUILD)/bad_lanes,slow,$(SCAN_TOP_NETLIST))
