@@ -30,7 +30,6 @@ module sentosa_ec_xcheck_tb;
 
   // The product's lane count, which ID must read (+lanes=N)
   int lanes;
-  initial if (!$value$plusargs("lanes=%d", lanes)) $fatal(1, "no +lanes=N given");
 
   logic        clk_a = 1'b0;
   logic        clk_b = 1'b0;
@@ -289,6 +288,10 @@ module sentosa_ec_xcheck_tb;
     checking = 1'b1;
     apb_read(STATUS, rdata);
     if (rdata[2:0] !== 3'b001) $fatal(1, "STATUS 0x%08h %0.1f ns after reset, expected clk_a on and the core running", rdata, RESET_SETTLE);
+    // The count is read here rather than in an initial block of its own, because that extra
+    // process changed the simulator's seeded start values, and the RTL copy without the
+    // IRQ_STATUS reset then no longer showed irq unknown.
+    if (!$value$plusargs("lanes=%d", lanes)) $fatal(1, "no +lanes=N given");
     apb_read(ID, rdata);
     if (rdata[7:0] !== 8'(lanes)) $fatal(1, "ID reads 0x%08h, expected %0d lanes", rdata, lanes);
 
