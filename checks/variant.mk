@@ -11,7 +11,6 @@ OWN_TOP_RESULTS = $(TOP_FINAL_RESULTS)
 OWN_CONSTRAINTS = $(VARIANT_ROOT)/constraints
 OWN_SIGNOFF = $(VARIANT_ROOT)/build/signoff/$(OWN_PRODUCT)
 OWN_SUFFIX = $(if $(filter sentosa_ec,$(OWN_PRODUCT)),,_$(OWN_PRODUCT))
-OWN_CONFIG = $(VARIANT_ROOT)/flow/$(OWN_PRODUCT)/config.mk
 
 # LANES
 # The lanes are the top's ec_lane instances. A lane in a generate block carries its scope in its
