@@ -45,3 +45,25 @@ sentosa_ec,setup_slack_ns,0.144351
 sentosa_ec,synth_cells,43372
 sentosa_ec,timed_endpoints,35409
 sentosa_ec,wire_length_um,2.95091e+06
+sentosa_ec_l4,bench_cycles,40542
+sentosa_ec_l4,bench_ident_cycles,34588
+sentosa_ec_l4,bench_lanes,4
+sentosa_ec_l4,bench_ref_latency_cycles,13
+sentosa_ec_l4,bench_rx_latency_cycles,2
+sentosa_ec_l4,bench_switch_cycles,5
+sentosa_ec_l4,bench_workload_end_ns,400532
+sentosa_ec_l4,bench_workload_start_ns,4463
+sentosa_ec_l4,cell_area_um2,749541
+sentosa_ec_l4,core_area_um2,3.34079e+06
+sentosa_ec_l4,die_area_um2,3.41834e+06
+sentosa_ec_l4,excepted_endpoints,606
+sentosa_ec_l4,exceptions,32
+sentosa_ec_l4,hold_slack_ns,0.114171
+sentosa_ec_l4,ident_work,138352
+sentosa_ec_l4,max_delays_ns,9.76562
+sentosa_ec_l4,period_ns,9.76562
+sentosa_ec_l4,power_mw,85.9672
+sentosa_ec_l4,setup_slack_ns,0.104658
+sentosa_ec_l4,synth_cells,42292
+sentosa_ec_l4,timed_endpoints,36915
+sentosa_ec_l4,wire_length_um,2.93652e+06
