@@ -127,7 +127,8 @@ ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
 # netlists and on sign-off's extraction, and the spare reports.
 # Power and IR drop are also taken at the nominal clock. The lane is signed off a second time,
 # whole, with its power at the nominal clock, since a top counts a lane's power only from a
-# lane run that passed; each top's nominal power run takes that report.
+# lane run that passed; each top's nominal power run takes that report. A product's nominal
+# power run and own checks start once its top is signed off, beside the next product's sign-off.
 # The strict antenna deck and its broken copies read only the GDS, so they run beside each top's
 # sign-off. A failure stops nothing that follows it, and fails the target at the end. The top
 # built without the lane-edge antenna cells passes the strict deck (runs/antenna.rst), so that
@@ -149,25 +150,25 @@ signoff: gds-lane views-lane gds-top picture-top bench-cases
 	grep -h '^SIGNOFF\|^figures' $(SIGNOFF_LOGS)/ec_lane_nominal.log; \
 	$(MAKE) --no-print-directory $(ANTENNA_DECK) || status=1; \
 	$(MAKE) --no-print-directory antenna-check-bad > $(SIGNOFF_LOGS)/antenna_bad.log 2>&1 & antenna_bad=$$!; \
+	after=""; \
 	for product in $(PRODUCTS); do \
 	  $(MAKE) --no-print-directory PRODUCT=$$product -k -j2 antenna-check antenna-check-bad-wire antenna-check-bad-top-wire \
 	    > $(SIGNOFF_LOGS)/antenna_$$product.log 2>&1 & antenna=$$!; \
 	  $(SIGNOFF) run signoff/$$product.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$product || status=1; \
 	  wait $$antenna || status=1; \
 	  grep -h '^antenna' $(SIGNOFF_LOGS)/antenna_$$product.log; \
+	  ( failed=0; \
+	    $(SIGNOFF) run signoff/$$product.toml -j 4 --only power,ir $(NOMINAL_POWER_TOP) \
+	      --out build/signoff/$${product}_nominal > $(SIGNOFF_LOGS)/nominal_power_$$product.log 2>&1 || failed=1; \
+	    $(MAKE) --no-print-directory PRODUCT=$$product own-checks || failed=1; \
+	    exit $$failed ) > $(SIGNOFF_LOGS)/after_$$product.log 2>&1 & after="$$after $$!"; \
 	done; \
+	for pid in $$after; do wait $$pid || status=1; done; \
 	wait $$antenna_bad; \
 	grep -h '^antenna' $(SIGNOFF_LOGS)/antenna_bad.log; \
-	( nominal=0; for product in $(PRODUCTS); do \
-	  $(SIGNOFF) run signoff/$$product.toml -j 4 --only power,ir $(NOMINAL_POWER_TOP) \
-	    --out build/signoff/$${product}_nominal > $(SIGNOFF_LOGS)/nominal_power_$$product.log 2>&1 || nominal=1; \
+	for product in $(PRODUCTS); do \
 	  grep -h '^PASS\|^FAIL\|^ERROR\|^figures' $(SIGNOFF_LOGS)/nominal_power_$$product.log; \
-	done; exit $$nominal ) & nominal=$$!; \
-	for product in $(PRODUCTS); do \
-	  $(MAKE) --no-print-directory PRODUCT=$$product own-checks || status=1; \
-	done; \
-	wait $$nominal || status=1; \
-	for product in $(PRODUCTS); do \
+	  grep -h '^own checks' $(SIGNOFF_LOGS)/after_$$product.log; \
 	  $(MAKE) --no-print-directory PRODUCT=$$product spares spares-bad spare-picture \
 	    > $(SIGNOFF_LOGS)/spares_$$product.log 2>&1 || status=1; \
 	  cat $(SIGNOFF_LOGS)/spares_$$product.log; \

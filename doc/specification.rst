@@ -197,6 +197,22 @@ Every macro has a keep-out of 7.68 um (16 sites) east and west and 7.56 um (2 ro
 
 The converter pin order interleaves the three sample buses bit by bit (south to north: for k = 0 to 13, cv_ref_i[k], cv_rx_i[k], cv_out_i[k], the inputs only for k < 12, then cv_ref_valid, cv_rx_valid, cv_out_valid, clk_a, clk_b, then the Q bits in the same pattern). Every live datapath therefore starts and ends on the west edge, and only the live path has a fixed latency. Capture writes and reads, lane operands and results are pipelined across the die. The pins' positions are given in the integration notes.
 
+Four-lane derivative
+~~~~~~~~~~~~~~~~~~~~
+
+sentosa_ec_l4 is the block with four lanes, a second product from the same RTL. Its configuration package sets L = 4, so ID reads 4, and the identification takes 34,588 cycles under the testbench (34,542 by the model's schedule, against 37,500 allowed). Its modes, clocks, ports, resets and register map are sentosa_ec's, and its lanes are four copies of lane r5. The fourth lane is instantiated in a generate block, so its instance is g_lane3.u_lane3, and every script finds the lanes by a pattern that takes all four names.
+
+Its outline is derived the same way from its own synthesis (make PRODUCT=sentosa_ec_l4 outline-top). The counted area is 1,694,416 um2 (top cells 575,066 um2, SRAMs 376,632 um2, four lanes of 185,679 um2), which needs 3,258,492 um2 of core at 52%. 2.0's east column cannot hold four lanes with the delay line and a capture RAM (about 2,503 um against 2,245), so the capture RAMs leave the column:
+
+- Lane column: four lanes in R0 against the east edge from the south, at x = 690.24 and y = 11.34, 508.62, 1005.90 and 1503.18 (g_lane3.u_lane3 lowest, as the lanes are taken in the order of their names), ports facing west.
+- Delay line: in R0 on the lane stack, 35% of its width west of the column, at (444.00, 2070.60), over a 110 um channel, with 45 um above it.
+- Capture RAMs: stacked in R0 against the west edge in the north of the strip, u_cap_rx at (9.60, 1539.72) and u_cap_ref above it at (9.60, 1916.04), 40 um apart, pins facing south. The APB pins start 40 um east of them.
+- Clock mux: its flops and gates in a 60 um square region at the clock pins, (9.60, 972.54) to (69.60, 1032.54).
+
+The column then needs 4 x 457.38 + 4 x 40 + 110 + 136.97 = 2,236.49 um, so it sets the die rather than the cell area: 1509.60 x 2264.40 um (3,418,338 um2, against a goal of 3,470,000 um2), core 1490.40 x 2241.54 um at (9.60, 11.34), 50.7% starting utilization as synthesized. A second floorplan with the capture RAMs against the lane column was laid out and timed, and overflowed global routing by 326 tracks in the channel between the RAMs and the column (runs/top_l4_r1.rst).
+
+The converter pin group is centred at 0.44 of the core's height (y = 997.6 um), over the live path, whose placed centre stands about 100 um below it. The scan chains begin with a lane's segment, so that each chain ends on one of the top's own flops near its scan_out pin: 8 chains of about 790 flops, each lane's 512 flops inside one. The top is synthesized at high effort and its setup repaired to 0.1 ns above the period, because the identification's paths into the lane operand port are bound by logic depth (runs/top_l4_r1.rst).
+
 Power grid
 ----------
 
