@@ -314,6 +314,30 @@ its outline at the top.
      - as r15
      - 0
      - 756,412 cells, 1,487,740 macros
+   * - `four-lane floorplans <top_l4_r1.rst>`_ west and east, sentosa_ec_l4 to GDS, sign-off timing
+     - GDS
+     - 0 (+0.601 west, +0.599 east; func_a112 +0.104 and +0.121)
+     - 0
+     - +0.107 (west), +0.168 (east)
+     - 2 (west), 326 (east)
+     - not run
+     - die 3,418,338
+   * - `l4 r1 <top_l4_r1.rst>`_, sentosa_ec_l4 on lane r5, whole sign-off with --record
+     - GDS, SIGNOFF PASS
+     - 0 (+0.876; +0.105 in func_a112)
+     - 0
+     - +0.114
+     - 11
+     - 0
+     - die 3,418,338
+   * - `testbench of both products <bench_l4.rst>`_ at L = 3 and 4
+     - RTL
+     -
+     -
+     -
+     - not routed
+     -
+     -
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -

@@ -145,27 +145,102 @@ D2's settings on lane r5. Its figures below come from its own sign-off.
 
 No RTL was changed, no clock was delayed by hand, and the tree builder kept its 0.2 ns skew bound.
 
-Worst paths of r1
------------------
+Sign-off of r1
+--------------
 
-Sign-off's timing of r1 (``--only timing`` on the build that main's flow reproduces byte for
-byte), ``scripts/worst_paths.py``::
+r1 was built in the development build folder at commit 2918fb5's flow (main's settings, lane r5)
+and signed off whole with ``--record`` on 10 threads (61 minutes, most of it DRC beside the own
+checks)::
 
-    func_a     slow  setup   +0.813  u_ident/u_peak/best[58] to scan_out[1]
-    func_a     fast  hold    +0.087  u_live/smp_ref_i[0] to u_live/u_delay_line/u_delay/u_sram
-    func_a112  slow  setup   +0.344  u_live/u_lms/tap[75] to u_live/u_taps/re[2][20]
-    func_a112  slow  hold    +0.340  u_live/smp_ref_i[5] to u_live/u_delay_line/u_delay/u_sram
-    func_a112  fast  hold    +0.087  u_live/smp_ref_i[0] to u_live/u_delay_line/u_delay/u_sram
-    func_b     slow  setup   +2.359  u_ident/u_peak/best[58] to scan_out[1]
-    func_b     fast  hold    +0.087  u_live/smp_ref_i[0] to u_live/u_delay_line/u_delay/u_sram
-    shift      slow  setup   +3.520  u_clk_mux/enable_a to u_clk_mux/u_gate_a
-    shift      fast  hold    +0.087  u_live/smp_ref_i[0] to u_live/u_delay_line/u_delay/u_sram
+    SIGNOFF PASS sentosa_ec_l4: 30 passed; not applicable: frozen, rebuilt, faults, record
+    figures: bench_ident_cycles=34588 bench_lanes=4 synth_cells=42292 die_area_um2=3.4183e+06
+      core_area_um2=3.3408e+06 cell_area_um2=7.4954e+05 power_mw=85.967 setup_slack_ns=0.10466
+      hold_slack_ns=0.11417 ident_work=1.3835e+05
 
-SRAM reads at the grade, slow corner (``make ram-reads``)::
+IR drop at the grade is 0.110% on VDD and 0.091% on VSS, fed at the 300 and 285 points where the
+chip's TopMetal2 straps cross the block's, and each of the four lanes counts with its own run's
+6.773 mW. Worst paths, ``scripts/worst_paths.py`` on that run::
 
-    u_ident/u_cap_ref/u_mem             RM_IHPSG13_1P_1024x32_c2_bm_bist  0.3548  u_ident/u_cap_ref/rdata[5]
-    u_ident/u_cap_rx/u_mem              RM_IHPSG13_1P_1024x32_c2_bm_bist  0.5457  u_ident/u_cap_rx/rdata[26]
-    u_live/u_delay_line/u_delay/u_sram  RM_IHPSG13_2P_256x32_c2_bm_bist   1.9342  u_live/u_delay_line/read_data[13]
+    func_a     slow  setup   +0.876  u_live/u_farrow/second[1][6] to scan_out[7]
+    func_a     fast  hold    +0.114  u_live/smp_ref_q[11] to u_live/u_delay_line/u_delay/u_sram
+    func_a112  slow  setup   +0.105  u_live/u_cubic/qi[0] to u_live/u_cubic/cubic_q[21]
+    func_a112  slow  hold    +0.396  cv_ref_q[6] to u_live/smp_ref_q[6]
+    func_a112  fast  hold    +0.114  u_live/smp_ref_q[11] to u_live/u_delay_line/u_delay/u_sram
+    func_b     slow  setup   +2.419  u_live/u_farrow/second[1][6] to scan_out[7]
+    func_b     fast  hold    +0.114  u_live/smp_ref_q[11] to u_live/u_delay_line/u_delay/u_sram
+    shift      slow  setup   +3.301  u_clk_mux/enable_a to u_clk_mux/u_gate_a
+    shift      fast  hold    +0.114  u_live/smp_ref_q[11] to u_live/u_delay_line/u_delay/u_sram
 
-Global routing of r1 left 11 tracks of overflow on 11 gcell edges.
-The converter group is centred at y = 998 um with the live path at 892 um.
+On lane r5 the identification's operand port paths no longer lead: func_a112's worst path is the
+live path's cubic kernel, +0.105 ns, as thin as 2.0's +0.144 ns on the three-lane top.
+
+Own checks of r1 (``make PRODUCT=sentosa_ec_l4 own-checks`` on that sign-off's extraction), each
+with its broken copies failing:
+
+- Scan with layout delays: 8 chains of 784 to 788 flops, each lane's 512 flops in one of chains 4
+  to 7, every bit returned at both corners and with the resets held.
+- Flat clock tree from the clk_a or clk_b pin over 6,203 pins of both levels: insertion up to
+  2.477 ns, skew 0.247 ns (func_a, func_a112 and func_b at the slow corner). Flat timing passes in
+  every mode and corner.
+- Converter inputs: at least 3.814 ns of func_a112 setup slack (cv_ref_valid).
+- SRAM reads at the grade, slow corner: capture RAMs +0.353 ns (u_cap_ref) and +0.430 ns (u_cap_rx),
+  delay line and banks over +1.9 ns. No useful skew is taken from them.
+- Four-state reset on the routed netlists: passes.
+- Switch sweep: at most 5.04 cycles of clk_b at 102.4 MHz and 4.97 at 112.64 MHz, both corners
+  and duties.
+- Spares (``make PRODUCT=sentosa_ec_l4 spares``): 10 spare flops on pclk's tree, exactly the
+  minimum, and 48 on the core tree, none used.
+
+The lane's extraction was dated before the lane's netlist, which the shared flow had rewritten
+byte for byte, so the scan and switch checks first refused it. The extraction was re-dated after
+``cmp`` showed the lane's netlist equal to release 2.0's, and the checks were run again.
+
+Against sentosa_ec
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sentosa_ec (top r15, release 2.0)
+     - sentosa_ec_l4 (l4 r1)
+   * - die
+     - 1406.40 x 2109.60 um, 2,966,940 um2
+     - 1509.60 x 2264.40 um, 3,418,338 um2
+   * - cells as synthesized (top)
+     - 43,372
+     - 42,292
+   * - identification
+     - 45,206 cycles
+     - 34,588 cycles
+   * - func_a112 setup, slow
+     - +0.144 ns
+     - +0.105 ns
+   * - hold, fast
+     - +0.167 ns
+     - +0.114 ns
+   * - capture RAM reads at the grade
+     - +0.446 / +0.640 ns
+     - +0.353 / +0.430 ns
+   * - flat insertion, skew
+     - 2.440, 0.275 ns
+     - 2.477, 0.247 ns
+   * - power at the grade, lanes counted
+     - 84.1 mW
+     - 86.0 mW
+   * - IR drop at the grade
+     - 0.25%
+     - 0.11%
+   * - scan chains
+     - 8 of 705 to 709 flops
+     - 8 of 784 to 788 flops
+   * - spare flops on pclk
+     - 12
+     - 10
+
+.. image:: img/top_l4_r1_routed.png
+   :width: 240
+
+The routed l4 r1 from its GDS, Metal2 to TopMetal1, each macro outlined in black: the capture RAMs
+in the north-west, the delay line over the lane column, and the four lanes stacked against the
+east edge.
