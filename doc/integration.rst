@@ -109,7 +109,7 @@ It took each crossing as an ideal supply, 254 for VDD (two of them on the short 
 
 The requirement allows 3% static IR drop per rail. The block shares it out as 2% at the top level and 1% inside each lane, because the drops of the two levels add. The chip's own drop down to its TopMetal2 straps is outside this share.
 
-Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 84.1 mW (release 2.0 run, top r15 on lane r5). At 102.4 MHz the top's own cells and macros draw 58.1 mW and each lane 6.16 mW in its own run, about 76.5 mW in all; that run of the top leaves the lanes' power out, because the lane's nominal run is a partial sign-off, so its IR figure lacks their current.
+Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 84.1 mW (release 2.0 run, top r15 on lane r5). At 102.4 MHz the block draws 76.54 mW with each lane counted at the 6.16 mW of the lane's whole sign-off at the nominal clock, and the top's drop is 0.23% on VDD (development run at commit 2918fb5 on release 2.0's layout; release 2.0's own run took a partial lane run, which the top does not count, and gave 58.1 mW without the lanes).
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,7 @@ With scan_mode high the core and the APB registers run on scan_clk, and scan_en 
 
    * - chain
      - own flops
-     - lane segment, at the end
+     - lane segment, at the start
      - length
    * - 0 to 4
      - 709 each
@@ -574,7 +574,7 @@ Four-lane derivative
 
 sentosa_ec_l4 is sentosa_ec with a fourth correlation lane, built from the same commit as a second chip option. Its RTL, ports, register map, clocks, resets, modes and constraints are sentosa_ec's, and its four lanes are copies of the same hardened lane (lane r5) with its outline, pins and layout. The top module keeps the name sentosa_ec, so the GDS cell, the LEF macro and the Liberty cell carry that name in both products. Software tells them apart by ID.LANES.
 
-The figures in this section were read from the derivative's first routed layout, built with the flow of commit 13a4e82 and not yet recorded as a run. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
+The figures in this section were read from the derivative's layout l4 r1, built and signed off in the development build folder with the flow of commit 2918fb5 (runs/top_l4_r1.rst), and not yet from a release run. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +589,8 @@ The figures in this section were read from the derivative's first routed layout,
      - 0x5EC0_0203
      - 0x5EC0_0204
    * - identification, cycles at 32 sweeps by the specification's schedule (limit 150,000/L)
-     - 45,160 (limit 50,000), 45,207 in the testbench
-     - 34,542 (limit 37,500)
+     - 45,160 (limit 50,000), 45,206 in the testbench
+     - 34,542 (limit 37,500), 34,588 in the testbench
    * - die
      - 1406.40 x 2109.60 um
      - 1509.60 x 2264.40 um
@@ -671,9 +671,9 @@ The pins keep sentosa_ec's edges, layers, shapes, pitches and order, and the ord
    * - west (x = 0)
      - Metal3
      - 81
-     - y = 1205.40 um
+     - y = 863.10 um
      - 3.36 um
-     - y = 1474.20 um
+     - y = 1131.90 um
    * - north (y = 2264.40)
      - Metal2
      - 85
@@ -687,7 +687,7 @@ The pins keep sentosa_ec's edges, layers, shapes, pitches and order, and the ord
      - 3.84 um
      - x = 384.48 um
 
-Pin n of the west group from the south lies at y = 1205.40 + 3.36 n um, so clk_a (pin 41) is at y = 1343.16 um and clk_b (pin 42) at y = 1346.52 um. The group is centred at y = 1339.80 um, about 200 um below the received capture RAM. The APB row starts about 40 um east of the capture RAMs, and the scan row is centred on the west strip.
+Pin n of the west group from the south lies at y = 863.10 + 3.36 n um, so clk_a (pin 41) is at y = 1000.86 um and clk_b (pin 42) at y = 1004.22 um. The group is centred at y = 997.50 um, 0.44 of the core's height, over the live path, and its last pin lies 408 um below the received capture RAM. The clock mux's flops sit in a 60 um square at the clock pins. The APB row starts about 40 um east of the capture RAMs, and the scan row is centred on the west strip.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -707,7 +707,7 @@ The supply pins are vertical TopMetal1 straps 2.2 um wide, VDD and VSS alternati
      - 71.34 um + 75.6 k um, up to 1432.14 um
      - 19
 
-The 18 straps west of the lanes run the full height of the die. The 21 over the lanes are pins from y = 6.34 um, 5 um below lane 0, to the north edge, as in sentosa_ec. The chip feeds them from TopMetal2 straps with a via at each crossing. The derivative's sign-off configuration does not yet list the crossings it takes as feeds, so the TopMetal2 pitch and offsets are to be confirmed with its power figures.
+The 18 straps west of the lanes run the full height of the die. The 21 over the lanes are pins from y = 6.34 um, 5 um below lane 0, to the north edge, as in sentosa_ec. The chip feeds them from TopMetal2 straps with a via at each crossing. As for sentosa_ec, the sign-off takes the chip's TopMetal2 straps as east-to-west pairs every 151.2 um, VDD at 37.8 um from the die's south edge and VSS half a pitch above it, which cross the block's straps at 300 VDD and 285 VSS points.
 
 .. list-table::
    :header-rows: 1
@@ -719,14 +719,14 @@ The 18 straps west of the lanes run the full height of the die. The 21 over the 
      - run
    * - block power, four lanes counted
      -
-     - from release 2.1's sign-off
-     - from release 2.1's sign-off
-     - release 2.1 sign-off of sentosa_ec_l4, not yet run
-   * - IR drop, top
+     - 85.97 mW (6.77 mW a lane)
+     - 78.21 mW (6.16 mW a lane)
+     - l4 r1, development sign-off and nominal power run at commit 2918fb5
+   * - IR drop, top (VDD / VSS)
      - 2%
-     - from release 2.1's sign-off
-     - from release 2.1's sign-off
-     - release 2.1 sign-off of sentosa_ec_l4, not yet run
+     - 1.31 mV (0.110%) / 1.09 mV (0.091%)
+     - 1.20 mV (0.100%) / 0.99 mV (0.082%)
+     - l4 r1, the same runs
    * - IR drop, lane
      - 1%
      - 0.79 mV (0.066%)
@@ -736,14 +736,14 @@ The 18 straps west of the lanes run the full height of the die. The 21 over the 
 Scan
 ~~~~
 
-The block has 8 chains, as sentosa_ec, and each lane's 512 flops form one segment at the end of one of the last four chains. The chains below were traced in the routed DEF by the floorplan check's scan trace. The scan check with layout delays (``make scan-check``) has not been run on the derivative.
+The block has 8 chains, as sentosa_ec, and each lane's 512 flops form one segment at the start of one of the last four chains, so that every chain ends on one of the top's own flops near its scan_out pin. The chains below were traced in r1's routed netlist by the scan check with layout delays (``make PRODUCT=sentosa_ec_l4 scan-check``), which shifted every bit through at both corners.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - own flops
-     - lane segment, at the end
+     - lane segment, at the start
      - length
    * - 0 to 3
      - 788 each
