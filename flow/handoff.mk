@@ -167,7 +167,7 @@ $(HANDOFF_DIR)/sdc/sentosa_ec_%.sdc: $(HANDOFF_CONSTRAINTS)/sentosa_ec_%.sdc
 define handoff_view
 mkdir -p $(1)/views
 SCRIPTS_DIR=$(FLOW_HOME)/scripts PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(1)/views \
-DESIGN_NAME=$(2) RESULTS_DIR=$(3) VIEWS_STAGE=6_final $(if $(4),VIEWS_SDC=$(4)) CORNERS=$(5) VIEWS_NAME=$(6) \
+DESIGN_NAME=$(2) RESULTS_DIR=$(3) VIEWS_STAGE=6_final $(if $(4),VIEWS_SDC=$(4)) $(if $(10),VIEWS_UNTIMED_PORTS='$(10)') CORNERS=$(5) VIEWS_NAME=$(6) \
 $(handoff_library_key_$(5))='$(7)' VIEWS_SPEF=$(8) VIEWS_LEF=$(9) VIEWS_OPEN_LAYERS= VIEWS_DIR=$(1)/views \
 $(VIEWS_RUN) $(VIEWS_SCRIPT) > $(1)/views/$(6).log 2>&1 \
   || { tail -20 $(1)/views/$(6).log; echo "handoff: the session for $(6) failed"; exit 1; }
@@ -192,8 +192,11 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rule,$(mode))))
 
 # The lane's views come from the constraint set that its flow wrote, which is already flat.
+# Those constraints hold scan_en at 0, and the functional views leave scan_in untimed, as flat
+# timing does: the view would otherwise keep the first scan flop's checks at scan_in, which a
+# four-lane top, whose chains begin in the lanes, carried to scan_in[4] to [7] of its own views.
 $(HANDOFF_LANE_DIR)/lib/ec_lane_%.lib:
-	$(call handoff_view,$(HANDOFF_LANE_WORK),ec_lane,$(LANE_RESULTS),,$*,ec_lane_$*,$(call handoff_lane_libs,$*),$(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$*).spef,)
+	$(call handoff_view,$(HANDOFF_LANE_WORK),ec_lane,$(LANE_RESULTS),,$*,ec_lane_$*,$(call handoff_lane_libs,$*),$(HANDOFF_LANE_PARASITICS)/$(handoff_extraction_$*).spef,,scan_in)
 	mkdir -p $(dir $@)
 	cp $(HANDOFF_LANE_WORK)/views/ec_lane_$*.lib $@
 	$(call handoff_note,$(HANDOFF_LANE_DIR),$@,routed database; func constraints as the lane flow wrote them without driving cells; sign-off extraction $(handoff_extraction_$*),$(HANDOFF_LANE_RUN))

@@ -34,6 +34,13 @@ close $copy
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# A view can leave input ports out of its timing (VIEWS_UNTIMED_PORTS). The hand-off's functional
+# views of the lane leave out scan_in, which only scan flops' scan inputs read: flat timing with
+# scan_en at 0 times no path from it, while the view would keep their checks.
+if {[info exists ::env(VIEWS_UNTIMED_PORTS)] && $::env(VIEWS_UNTIMED_PORTS) ne ""} {
+  set_false_path -from [get_ports $::env(VIEWS_UNTIMED_PORTS)]
+}
+
 # PARASITICS
 # A routed level is timed on its extracted wires and its own clock tree.
 if {$stage eq "6_final"} {
