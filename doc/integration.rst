@@ -776,4 +776,4 @@ The spares follow sentosa_ec's clusters and 180 um pitch. The top has 29 cluster
 Hand-off
 ~~~~~~~~
 
-The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On its first routed layout the views check read every port of every mode and corner within 8.0 ps of flat timing (scan_out[6], clock to output, func_a112 at the slow corner), the converter and APB ports within 2.8 ps (cv_out_q[0], clock to output, func_a at the slow corner), and both LEFs agreed with their DEFs.
+The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On l4 r1 (``make handoff`` at commit 328fcd7) the views check read every port of every mode and corner within 8.6 ps of flat timing (scan_in[7] setup in shift at the slow corner), the converter and APB ports within 2.3 ps, and both LEFs agreed with their DEFs. In the functional modes scan_in[4] to [7], which begin the chains in the lanes, are untimed in the views as in flat timing, since the lane's functional views leave scan_in untimed with scan_en at 0.
