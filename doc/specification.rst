@@ -209,7 +209,7 @@ Its outline is derived the same way from its own synthesis (make PRODUCT=sentosa
 - Capture RAMs: stacked in R0 against the west edge in the north of the strip, u_cap_rx at (9.60, 1539.72) and u_cap_ref above it at (9.60, 1916.04), 40 um apart, pins facing south. The APB pins start 40 um east of them.
 - Clock mux: its flops and gates in a 60 um square region at the clock pins, (9.60, 972.54) to (69.60, 1032.54).
 
-The column then needs 4 x 457.38 + 4 x 40 + 110 + 136.97 = 2,236.49 um, so it sets the die rather than the cell area: 1509.60 x 2264.40 um (3,418,338 um2, against a goal of 3,470,000 um2), core 1490.40 x 2241.54 um at (9.60, 11.34), 50.7% starting utilization as synthesized. A second floorplan with the capture RAMs against the lane column was laid out and timed, and overflowed global routing by 326 tracks in the channel between the RAMs and the column (runs/top_l4_r1.rst).
+The column then needs 4 x 457.38 + 4 x 40 + 110 + 136.97 = 2,236.49 um, so it sets the die rather than the cell area: 1509.60 x 2264.40 um (3,418,338 um2, against a goal of 3,470,000 um2), core 1490.40 x 2241.54 um at (9.60, 11.34), 50.7% starting utilization in the outline derivation and 52.32% in the floorplan check on the placed top (CI at commit 328fcd7). A second floorplan with the capture RAMs against the lane column was laid out and timed, and overflowed global routing by 326 tracks in the channel between the RAMs and the column (runs/top_l4_r1.rst).
 
 The converter pin group is centred at 0.44 of the core's height (y = 997.6 um), over the live path, whose placed centre stands about 100 um below it. The scan chains begin with a lane's segment, so that each chain ends on one of the top's own flops near its scan_out pin: 8 chains of about 790 flops, each lane's 512 flops inside one. The top is synthesized at high effort and its setup repaired to 0.1 ns above the period, because the identification's paths into the lane operand port are bound by logic depth (runs/top_l4_r1.rst).
 

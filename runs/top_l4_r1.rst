@@ -23,7 +23,8 @@ three 40 um channels between them, the delay line over a 110 um channel and 40 u
     around the delay line, the column sets the die, 17.76 um wider than the cell area needs
 
 The die is 3,418,338 um2 against the goal of 3,470,000 um2. The column sets the die, so the
-starting utilization is 50.7% (51.1% with the spares), inside the floorplan check's 52 +- 2.
+derivation's starting utilization is 50.7%. The floorplan check on the placed top, which counts
+the placed cells and the spares, reads 52.32% (CI at commit 328fcd7), inside its 52 +- 2.
 
 Floorplans compared
 -------------------
