@@ -190,7 +190,11 @@ with its broken copies failing:
 - Switch sweep: at most 5.04 cycles of clk_b at 102.4 MHz and 4.97 at 112.64 MHz, both corners
   and duties.
 - Spares (``make PRODUCT=sentosa_ec_l4 spares``): 10 spare flops on pclk's tree, exactly the
-  minimum, and 48 on the core tree, none used.
+  minimum, and 48 on the core tree, none used; both broken copies fail.
+- The stricter antenna deck (``make PRODUCT=sentosa_ec_l4 antenna-check``): the lane and the top
+  pass with no ratio over the margin (the top's deck took 1,870 s). Its broken copies were run on
+  an earlier four-lane layout, where the long wires at a lane pin and at a top pin were caught and
+  the top without the lane-edge antenna cells was not, as for sentosa_ec.
 
 The lane's extraction was dated before the lane's netlist, which the shared flow had rewritten
 byte for byte, so the scan and switch checks first refused it. The extraction was re-dated after
