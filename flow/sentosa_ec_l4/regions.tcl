@@ -1,4 +1,4 @@
-# The helpers and the three-lane geometry come from sentosa_ec; this geometry replaces it.
+# The procedures and the three-lane geometry come from sentosa_ec; this geometry replaces it.
 source [file join [file dirname [info script]] .. sentosa_ec regions.tcl]
 
 proc floorplan_geometry {} {
