@@ -19,6 +19,7 @@ VIEWS_SCRIPT ?= $(HANDOFF_ROOT)/flow/common/abstract.tcl
 # The routed databases and sign-off's extraction of them are read where they lie and never
 # rebuilt from here, so a missing one fails. The run names go into the manifest.
 handoff_top_run_sentosa_ec = top r15
+handoff_top_run_sentosa_ec_l4 = l4 r1
 HANDOFF_TOP_RUN ?= $(or $(handoff_top_run_$(PRODUCT)),unrecorded run)
 HANDOFF_LANE_RUN ?= lane r5
 HANDOFF_TOP_RESULTS = $(TOP_FINAL_RESULTS)
@@ -347,9 +348,17 @@ views-check:
 # Each must fail the check for its own reason. The func_b views held to func_a flat timing at
 # the slow corner time the converter ports against clk_b. The shift view at the slow corner,
 # written on the lane's flow views, misses flat timing at the scan outputs of the chains that
-# end in a lane. An abstract of the top with clk_a moved one pin pitch north no longer matches
-# the routed DEF. These three run for each product. The lane's own abstract, on which the tops
-# are routed, leaves TopMetal1 open, and runs once.
+# end in a lane. The shift view written on the lane's functional hand-off view, which leaves
+# scan_in untimed, has no timed path at the scan inputs of the chains that begin in a lane. An
+# abstract of the top with clk_a moved one pin pitch north no longer matches the routed DEF.
+# These run for each product. The lane's own abstract, on which the tops are routed, leaves
+# TopMetal1 open, and runs once.
+# No chain of sentosa_ec_l4 ends in a lane, so its shift view on the lane's flow views reads
+# flat timing within the tolerance: that copy is not caught there, a listed miss (README, Known
+# weaknesses), whose outcome is printed without failing the target. No chain of sentosa_ec
+# begins in a lane, so the functional-view copy is judged on sentosa_ec_l4 alone.
+handoff_bad_flow_lane_miss_sentosa_ec_l4 = listed
+handoff_bad_func_lane_sentosa_ec_l4 = run
 HANDOFF_BAD_DIR = $(HANDOFF_WORK)/bad
 HANDOFF_LANE_BAD_DIR = $(HANDOFF_LANE_WORK)/bad
 
@@ -361,6 +370,12 @@ if grep -qE '$(3)' $(1)/$(2).txt; then grep -E '$(3)' $(1)/$(2).txt | head -3; \
   echo "views: the $(2) copy failed, as it must"; \
 else grep '^FAIL' $(1)/$(2).txt | head -3; \
   echo "views: the $(2) copy failed for another reason, see $(1)/$(2).txt"; exit 1; fi
+endef
+
+# $(call views_listed_miss,folder,name) prints the outcome of a broken copy that is a listed miss.
+define views_listed_miss
+if [ $$status -eq 0 ]; then echo "views: the $(2) copy passed on $(PRODUCT) (a listed miss) - see $(1)/$(2).txt"; \
+else grep '^FAIL' $(1)/$(2).txt | head -3; echo "views: the $(2) copy failed on $(PRODUCT)"; fi
 endef
 
 handoff-bad:
@@ -391,7 +406,17 @@ handoff-bad-product: $(HANDOFF_CHECK_DIR)/func_a_slow.flat.rpt $(HANDOFF_CHECK_D
 	$(call views_model,$(HANDOFF_BAD_DIR)/lane,shift_slow,$(HANDOFF_WORK)/views/sentosa_ec_shift_slow_flow_lane.lib)
 	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py timing --reports $(HANDOFF_BAD_DIR)/lane --modes shift \
 	  --corners slow > $(HANDOFF_BAD_DIR)/lane.txt; status=$$?; \
-	  $(call views_bad,$(HANDOFF_BAD_DIR),lane,^FAIL shift slow scan clock-to-output max: scan_out.* over)
+	  $(if $(handoff_bad_flow_lane_miss_$(PRODUCT)),$(call views_listed_miss,$(HANDOFF_BAD_DIR),lane),$(call views_bad,$(HANDOFF_BAD_DIR),lane,^FAIL shift slow scan clock-to-output max: scan_out.* over))
+ifneq ($(handoff_bad_func_lane_$(PRODUCT)),)
+	mkdir -p $(HANDOFF_BAD_DIR)/func_lane
+	cp $(HANDOFF_CHECK_DIR)/shift_slow.flat.rpt $(HANDOFF_CHECK_DIR)/shift_slow.written.sdc \
+	  $(HANDOFF_CHECK_DIR)/shift_slow.ports.sdc $(HANDOFF_BAD_DIR)/func_lane
+	$(call handoff_view,$(HANDOFF_WORK),sentosa_ec,$(HANDOFF_TOP_RESULTS),$(HANDOFF_DIR)/sdc/sentosa_ec_shift.sdc,slow,sentosa_ec_shift_slow_func_lane,$(call handoff_top_libs,slow),$(HANDOFF_TOP_PARASITICS)/$(handoff_extraction_slow).spef,)
+	$(call views_model,$(HANDOFF_BAD_DIR)/func_lane,shift_slow,$(HANDOFF_WORK)/views/sentosa_ec_shift_slow_func_lane.lib)
+	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py timing --reports $(HANDOFF_BAD_DIR)/func_lane --modes shift \
+	  --corners slow > $(HANDOFF_BAD_DIR)/func_lane.txt; status=$$?; \
+	  $(call views_bad,$(HANDOFF_BAD_DIR),func_lane,^FAIL shift slow scan (setup|hold): scan_in.* has no timed path in the view)
+endif
 	perl -0pe 's/(PIN clk_a\n.*?RECT +\S+ +)(\S+)( +\S+ +)(\S+)/$$1 . ($$2 + 3.36) . $$3 . ($$4 + 3.36)/se' $(HANDOFF_DIR)/lef/sentosa_ec.lef \
 	  > $(HANDOFF_BAD_DIR)/sentosa_ec_moved_pin.lef
 	@$(HANDOFF_PYTHON) $(HANDOFF_CHECK)/check_views.py layout --lef $(HANDOFF_BAD_DIR)/sentosa_ec_moved_pin.lef \
