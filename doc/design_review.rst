@@ -310,4 +310,4 @@ Release 2.1 adds sentosa_ec_l4, the block with four lanes, as a second product o
      - The column is budgeted with 110 um under the delay line (about 2,197 um, and 2,237 um with a channel above, against a core of about 2,245 um). The column may set the die at about 1,510 x 2,264 um, under the goal.
      - Global-route overflow and the congestion map in the derivative's run record.
 
-No release run of 2.1 has been made yet. In development runs each cover passed: bench and gatesim of both products in their sign-offs, with the bench's diff against 2.0's in runs/bench_l4.rst (G1); the model check in CI and ``test=ident`` at both lane counts, 45,206 and 34,588 cycles (G2); the floorplan check and the early sign-off of the derivative in CI, and grid and ir in its sign-off with its own 300 and 285 feed points (G3); the scan check and switch sweep on the derivative's routed netlist, with all four lanes found, and equiv in its sign-off (G4); and global routing of the two floorplans, 2 and 326 tracks of overflow with their congestion maps, and 11 tracks on l4 r1 (G5, runs/top_l4_r1.rst).
+In the release 2.1 run (commit a079026, from a clean checkout and an empty build folder) each cover passed: bench and gatesim of both products in their sign-offs, which ended SIGNOFF PASS, with the bench's diff against 2.0's in runs/bench_l4.rst (G1); ``test=ident`` at both lane counts, 45,206 and 34,588 cycles, with the model check in CI on that commit (G2); grid and ir in the derivative's sign-off with its own 300 and 285 feed points (IR drop 0.110% at the grade), and the floorplan check and early sign-off of the derivative in CI (G3); the scan check and switch sweep on the derivative's routed netlist, with all four lanes found, and equiv in its sign-off (G4). G5's cover, global routing of the two floorplans (2 and 326 tracks of overflow, with their congestion maps) and 11 tracks on l4 r1, comes from the development runs recorded in runs/top_l4_r1.rst, whose layout the release run rebuilt byte for byte.

@@ -5,7 +5,7 @@ sentosa-ec is placed on the amplifier die as one hard block beside the converter
 
 The layout of release 2.0 is top r15 on lane r5, a new base layout with revision 2's function (the OUT_CLIP interrupt, IRQ_ENABLE[3] and ID.VERSION 2) in its RTL and a 112.64 MHz speed grade of clk_a. It keeps release 1.3's outline, pins, pin order and grid. The DIEAREA and every PIN of the routed DEFs of both levels, supply pins included, are equal to those of top r14 and lane r4, so a chip floorplan made for 1.3 takes 2.0 unchanged. Release 1.3 was revision 2 built as a metal-only ECO of top r14, and it is built from its own commit. Where a figure below names top r13, it is release 1.2's layout on lane r3, and top r9 is release 1.1's. Both have the same outline, pins and grid. Release 1.0's layout was top r8 on lane r2.
 
-Release 2.1 adds a second product built from the same commit, sentosa_ec_l4, with four lanes in place of three. It keeps sentosa_ec's ports, registers, clocks, resets, modes and constraints. Its outline, pins, grid, chains and spares are given in `Four-lane derivative`_ at the end of these notes, and every other section describes sentosa_ec.
+Release 2.1 (commit a079026) keeps release 2.0's layout of sentosa_ec, equal byte for byte, and adds a second product built from the same commit, sentosa_ec_l4, with four lanes in place of three. It keeps sentosa_ec's ports, registers, clocks, resets, modes and constraints. Its outline, pins, grid, chains and spares are given in `Four-lane derivative`_ at the end of these notes, and every other section describes sentosa_ec.
 
 Outline
 -------
@@ -109,7 +109,7 @@ It took each crossing as an ideal supply, 254 for VDD (two of them on the short 
 
 The requirement allows 3% static IR drop per rail. The block shares it out as 2% at the top level and 1% inside each lane, because the drops of the two levels add. The chip's own drop down to its TopMetal2 straps is outside this share.
 
-Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 84.1 mW (release 2.0 run, top r15 on lane r5). At 102.4 MHz the block draws 76.54 mW with each lane counted at the 6.16 mW of the lane's whole sign-off at the nominal clock, and the top's drop is 0.23% on VDD (development run at commit 2918fb5 on release 2.0's layout; release 2.0's own run took a partial lane run, which the top does not count, and gave 58.1 mW without the lanes).
+Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 84.14 mW. At 102.4 MHz the block draws 76.54 mW with each lane counted at the 6.16 mW of the lane's whole sign-off at the nominal clock, and the top's drop is 0.230% on VDD (both from the release 2.1 run, on release 2.0's layout; release 2.0's own run took a partial lane run, which the top does not count, and gave 58.1 mW without the lanes).
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +122,13 @@ Sign-off judges power and IR drop at the speed grade, in func_a112, running the 
    * - top
      - 2%
      - 3.04 mV (0.253%)
-     - 2.76 mV (0.230%), without the lanes' current
-     - top r15, release 2.0 run
+     - 2.76 mV (0.230%), with the lanes' power counted (the same drop as without them)
+     - top r15, release 2.1 run
    * - lane
      - 1%
      - 0.79 mV (0.066%)
      - 0.72 mV (0.060%)
-     - lane r5, release 2.0 run
+     - lane r5, release 2.1 run (ec_lane and ec_lane_nominal)
 
 Clocks
 ------
@@ -567,14 +567,14 @@ Hand-off views
 
 Each Liberty view is written from the routed database in a session of its own, one corner a session, from the mode's constraints without their driving cells. The top's views link the lane's views of the same hand-off, so both levels are timed on sign-off's extraction. The lane's functional views come from its functional constraints as its flow wrote them, which hold scan_en at 0 and leave the lane no scan_en arcs. The top's shift views therefore link the lane's shift views, which are written from the lane's shift constraints as sign-off read them. The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner, as in sign-off.
 
-A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. The flat session takes the top's hierarchical instances as its lanes, whatever their instance names, and fails unless each is a lane and their count is the product's. The check also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.0 run every port of every mode and corner read within 9.3 ps of flat timing (scan_out[7], clock to output, func_a at the slow corner), the converter and APB ports within 1.7 ps, and both LEFs agreed with their DEFs.
+A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. The flat session takes the top's hierarchical instances as its lanes, whatever their instance names, and fails unless each is a lane and their count is the product's. The check also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.1 run, as in release 2.0's, every port of sentosa_ec in every mode and corner read within 9.3 ps of flat timing (scan_out[7], clock to output, func_a at the slow corner), the converter and APB ports within 1.7 ps, and both LEFs agreed with their DEFs.
 
 Four-lane derivative
 --------------------
 
 sentosa_ec_l4 is sentosa_ec with a fourth correlation lane, built from the same commit as a second chip option. Its RTL, ports, register map, clocks, resets, modes and constraints are sentosa_ec's, and its four lanes are copies of the same hardened lane (lane r5) with its outline, pins and layout. The top module keeps the name sentosa_ec, so the GDS cell, the LEF macro and the Liberty cell carry that name in both products. Software tells them apart by ID.LANES.
 
-The figures in this section were read from the derivative's layout l4 r1, built and signed off in the development build folder with the flow of commit 2918fb5 (runs/top_l4_r1.rst), and not yet from a release run. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
+The figures in this section are those of the derivative's layout l4 r1 (runs/top_l4_r1.rst) as the release 2.1 run rebuilt and signed it off from commit a079026, equal byte for byte to its development build. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
 
 .. list-table::
    :header-rows: 1
@@ -721,7 +721,7 @@ The 18 straps west of the lanes run the full height of the die. The 21 over the 
      -
      - 85.97 mW (6.77 mW a lane)
      - 78.21 mW (6.16 mW a lane)
-     - l4 r1, development sign-off and nominal power run at commit 2918fb5
+     - l4 r1, release 2.1 run: sign-off and nominal power run
    * - IR drop, top (VDD / VSS)
      - 2%
      - 1.31 mV (0.110%) / 1.09 mV (0.091%)
@@ -731,7 +731,7 @@ The 18 straps west of the lanes run the full height of the die. The 21 over the 
      - 1%
      - 0.79 mV (0.066%)
      - 0.72 mV (0.060%)
-     - lane r5, release 2.0 run (the same lane)
+     - lane r5, release 2.1 run (the same lane)
 
 Scan
 ~~~~
@@ -776,4 +776,4 @@ The spares follow sentosa_ec's clusters and 180 um pitch. The top has 29 cluster
 Hand-off
 ~~~~~~~~
 
-The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On l4 r1 (``make handoff`` at commit 328fcd7) the views check read every port of every mode and corner within 8.6 ps of flat timing (scan_in[7] setup in shift at the slow corner), the converter and APB ports within 2.3 ps, and both LEFs agreed with their DEFs. In the functional modes scan_in[4] to [7], which begin the chains in the lanes, are untimed in the views as in flat timing, since the lane's functional views leave scan_in untimed with scan_en at 0.
+The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On l4 r1 (``make handoff`` in the release 2.1 run) the views check read every port of every mode and corner within 8.6 ps of flat timing (scan_in[7] setup in shift at the slow corner), the converter and APB ports within 2.3 ps, and both LEFs agreed with their DEFs. In the functional modes scan_in[4] to [7], which begin the chains in the lanes, are untimed in the views as in flat timing, since the lane's functional views leave scan_in untimed with scan_en at 0.

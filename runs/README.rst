@@ -338,6 +338,14 @@ its outline at the top.
      - not routed
      -
      -
+   * - release 2.1 run (top r15 and `l4 r1 <top_l4_r1.rst>`_ on lane r5), commit a079026 from an empty build folder
+     - GDS, SIGNOFF PASS for ec_lane, ec_lane_nominal, sentosa_ec and sentosa_ec_l4 (release bars), own checks and hand-off views check of both products passed
+     - 0 (sentosa_ec +0.721, func_a112 +0.144; sentosa_ec_l4 +0.876, func_a112 +0.105)
+     - 0
+     - +0.167 (sentosa_ec), +0.114 (sentosa_ec_l4)
+     - as r15 and l4 r1
+     - 0
+     - as r15; die 3,418,338 (sentosa_ec_l4)
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -

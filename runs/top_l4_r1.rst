@@ -249,3 +249,12 @@ Against sentosa_ec
 The routed l4 r1 from its GDS, Metal2 to TopMetal1, each macro outlined in black: the capture RAMs
 in the north-west, the delay line over the lane column, and the four lanes stacked against the
 east edge.
+
+Release 2.1
+-----------
+
+The release 2.1 run (commit a079026, from a clean checkout and an empty build folder) rebuilt l4 r1
+with its synthesized and routed netlists, DEF, GDS and picture equal byte for byte to the
+development build above, and ended SIGNOFF PASS under the release bars (31 checks, record 24 of
+24 repeated). Its nominal power run, own checks, spare report, antenna deck and hand-off gave the
+figures above again (README, "Release 2.1"; runs/release_2_1_signoff.txt).
