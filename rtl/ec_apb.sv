@@ -19,7 +19,7 @@ module ec_apb #(
   output logic        reg_write,
   input  logic [31:0] reg_rdata,
   input  logic        reg_error,
-  input  logic        ctrl_hold,
+  input  logic        write_hold,
 
   // CORE HANDSHAKE
   input  logic        core_reset,
@@ -32,7 +32,7 @@ module ec_apb #(
 
   typedef enum logic [1:0] {
     IDLE,
-    CTRL_WAIT,
+    WRITE_WAIT,
     CORE_WAIT
   } state_t;
 
@@ -48,17 +48,18 @@ module ec_apb #(
   // A transfer is taken at the end of its setup phase. One first seen in its
   // access phase had its setup phase inside the presetn synchronizer's delay
   // and is taken there. The access phase being answered is not taken again.
+  // While presetn's copy holds this machine, nothing is written or launched.
   assign taken      = state == IDLE && psel && !(penable && pready);
   assign aligned    = byte_offset == 2'b00;
   assign core_space = page != 4'h0;
   assign timeout    = timer == $bits(timer)'(TIMEOUT_CYCLES - 1);
 
-  assign reg_write = psel && pwrite && aligned && !core_space && !ctrl_hold
-                     && (taken || state == CTRL_WAIT);
+  assign reg_write = rst_n && psel && pwrite && aligned && !core_space && !write_hold
+                     && (taken || state == WRITE_WAIT);
 
   always_comb begin
     core_start = 1'b0;
-    if (core_idle && !core_reset) begin
+    if (rst_n && core_idle && !core_reset) begin
       if (state == IDLE) begin
         core_start = taken && aligned && core_space;
       end else if (state == CORE_WAIT) begin
@@ -87,8 +88,8 @@ module ec_apb #(
               pready  <= 1'b1;
               pslverr <= 1'b1;
             end else if (!core_space) begin
-              if (ctrl_hold) begin
-                state <= CTRL_WAIT;
+              if (write_hold) begin
+                state <= WRITE_WAIT;
               end else begin
                 pready  <= 1'b1;
                 pslverr <= reg_error;
@@ -104,8 +105,8 @@ module ec_apb #(
             end
           end
         end
-        CTRL_WAIT: begin
-          if (!ctrl_hold) begin
+        WRITE_WAIT: begin
+          if (!write_hold) begin
             state   <= IDLE;
             pready  <= 1'b1;
             pslverr <= reg_error;

@@ -264,6 +264,8 @@ module ec_core_regs (
   end
 
   // MODE CHANGE AND COMMIT STATUS
+  // COMMITTED is cleared by the registered mode change, the same cycle that
+  // sets FROZEN in the live path, and a commit in that cycle leaves it clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clk_sel_last <= 1'b0;
@@ -272,7 +274,7 @@ module ec_core_regs (
     end else begin
       clk_sel_last <= clk_sel;
       mode_change  <= clk_sel != clk_sel_last;
-      if (clk_sel != clk_sel_last) begin
+      if (mode_change) begin
         committed <= 1'b0;
       end else if (commit) begin
         committed <= 1'b1;
