@@ -118,8 +118,8 @@ ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad out-cli
   floorplan-bad model-check model-check-bad irq-merge-check irq-merge-bad
 
 # The four-lane product takes the top's steps after the three-lane product's, on the same lane.
-ci-layout: check-flow equiv early-lane early-top floorplan-check utilization-bad
-	$(MAKE) --no-print-directory PRODUCT=sentosa_ec_l4 check-top equiv-top early-top floorplan-check
+ci-layout: check-flow check-top-bad equiv early-lane early-top floorplan-check utilization-bad
+	$(MAKE) --no-print-directory PRODUCT=sentosa_ec_l4 check-top check-top-bad equiv-top early-top floorplan-check
 
 # SIGN-OFF
 # Both products and their shared lane to GDS, then the whole sign-off of the lane and of each

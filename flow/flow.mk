@@ -398,3 +398,17 @@ $(TOP_WORK)/checks.ok: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CHECK_STAMP)
 	$(TOP_FLOW) CHECK_DB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TOP_SDC) \
 	  RUN_SCRIPT=$(COMMON)/checks.tcl RUN_LOG_NAME_STEM=3_9_checks run
 	touch $@
+
+# The checks must fail on a copy of the constraints without the reset ports' input delay, which
+# leaves the first stages of the pclk reset synchronizers untimed.
+CHECK_BAD_DIR = $(FLOW_BUILD)/check_bad/$(PRODUCT)
+.PHONY: check-top-bad
+check-top-bad: $(TOP_RESULTS)/3_3_place_gp.odb
+	rm -rf $(CHECK_BAD_DIR) && mkdir -p $(CHECK_BAD_DIR)/constraints
+	cp $(TOP_SDC_FILES) $(CHECK_BAD_DIR)/constraints/
+	sed -i '/^set_input_delay .*{rst_n presetn}/d' $(CHECK_BAD_DIR)/constraints/sentosa_ec_resets.sdc
+	! grep -q '^set_input_delay' $(CHECK_BAD_DIR)/constraints/sentosa_ec_resets.sdc
+	! $(TOP_FLOW) CHECK_DB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CHECK_BAD_DIR)/constraints/$(notdir $(TOP_SDC)) \
+	  RUN_SCRIPT=$(COMMON)/checks.tcl RUN_LOG_NAME_STEM=3_9_checks_bad run > $(CHECK_BAD_DIR)/checks.log 2>&1
+	grep -A 4 '^CHECK FAIL unconstrained endpoints' $(CHECK_BAD_DIR)/checks.log | tee $(CHECK_BAD_DIR)/ends.txt
+	grep -q 'u_reset_pclk' $(CHECK_BAD_DIR)/ends.txt && grep -q 'u_preset_pclk' $(CHECK_BAD_DIR)/ends.txt

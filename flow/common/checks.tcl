@@ -45,46 +45,18 @@ foreach sdc $::env(CHECK_SDC) {
 estimate_parasitics -placement
 
 # UNCONSTRAINED ENDPOINTS
-# A reset synchronizer that also asserts through its flops takes the raw reset on a D pin. The
-# reset port has no input delay, so the timer leaves that D pin out of the set_max_delay that
-# bounds the port. Such an end is accepted only when every start of its fan-in is an input
-# listed in CHECK_ASYNC_INPUTS, and it is printed.
+# Every end that the timer leaves untimed fails the check.
 lassign [captured {check_setup -unconstrained_endpoints -verbose}] status text
-set async_inputs {}
-if {[info exists ::env(CHECK_ASYNC_INPUTS)]} {
-  set async_inputs $::env(CHECK_ASYNC_INPUTS)
-}
 set unconstrained {}
-set async_ends {}
 foreach line [split $text \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning:*" $name]} {
     continue
   }
-  set starts {}
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    foreach start [get_fanin -to $pin -startpoints_only -flat] {
-      lappend starts [get_full_name $start]
-    }
-  }
-  set only_async [expr {[llength $starts] > 0}]
-  foreach start $starts {
-    if {[lsearch -exact $async_inputs $start] < 0} {
-      set only_async 0
-    }
-  }
-  if {$only_async} {
-    lappend async_ends "$name (from [join $starts {, }])"
-  } else {
-    lappend unconstrained $name
-  }
+  lappend unconstrained $name
 }
 report_check "unconstrained endpoints" [expr {!$status && [llength $unconstrained] == 0}] \
   "[llength $unconstrained] ends\n    [join [lrange $unconstrained 0 19] "\n    "]"
-foreach end $async_ends {
-  puts "    taken from an asynchronous input only: $end"
-}
 lassign [captured {check_setup -no_clock -verbose}] status text
 report_check "unclocked registers" [expr {!$status && [string trim $text] eq ""}] "[first_lines $text 20]"
 

@@ -76,8 +76,3 @@ export GRT_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 # Diodes at the lanes' edges ahead of global routing. Only the broken copy that the antenna
 # check must fail is built with 0.
 export LANE_ANTENNA_CELLS ?= 1
-
-# CHECKS
-# Inputs that the constraints bound by set_max_delay as asynchronous: an end whose fan-in
-# starts only at these is not counted as unconstrained.
-export CHECK_ASYNC_INPUTS = rst_n presetn
