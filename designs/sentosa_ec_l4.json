@@ -18,7 +18,7 @@
     "inc": [],
     "data": ["tests/cases/sentosa_ec_l4"],
     "timescale": "1ns/1fs",
-    "plusargs": ["+test=live", "+test=ident", "+test=track", "+test=lag_edges", "+test=workload", "+test=switch", "+test=stop", "+test=apb_errors", "+test=latency", "+test=resets", "+test=out_clip"]
+    "plusargs": ["+test=live", "+test=ident", "+test=track", "+test=lag_edges", "+test=workload", "+test=switch", "+test=stop", "+test=apb_errors", "+test=latency", "+test=resets", "+test=out_clip", "+test=meet"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sentosa_ec.py",
