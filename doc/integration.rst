@@ -245,7 +245,7 @@ After rst_n both mux sides are off and CTRL.CLK_SEL is 0, so clk_a is selected a
 2. The old side turns its gate off at a falling edge of the old source, and the new side turns on at a falling edge of the new one, each after two-stage synchronizers. clk_core stays low in between.
 3. The switch completes within 86.3 ns (6.6 cycles of clk_b) by analysis with clk_a at 102.4 MHz, and the grade's shorter clk_a period only shortens it. Software polls STATUS until only the new side's bit is set.
 
-The block holds a CTRL write that would change CLK_SEL again within 8 pclk cycles with wait states, so changes cannot come closer than the interlock needs. A change of CLK_SEL aborts a capture or identification, forces the estimate to zero (the output is then sat14(4 rx)) and freezes the LMS and the drift tracker until the next commit. Samples presented while clk_core is stopped are not taken.
+The block holds a CTRL write that would change CLK_SEL again within 8 pclk cycles (320 ns) with wait states. With clk_a and clk_b at 30 MHz or faster, changes therefore cannot come closer than the interlock needs (5.5 T_old + 3.5 T_new). A change of CLK_SEL aborts a capture or identification, forces the estimate to zero (the output is then sat14(4 rx)) and freezes the LMS and the drift tracker until the next commit. Samples presented while clk_core is stopped are not taken.
 
 Both sources must run for the whole switch. A side whose source has stopped cannot turn off, the switch then never finishes, and core accesses end with pslverr after 32 pclk cycles. rst_n is the recovery, after which CLK_SEL may select whichever source runs.
 
@@ -273,6 +273,7 @@ What the chip must guarantee
 ----------------------------
 
 - clk_a no faster than 102.4 MHz, or 112.64 MHz on a part of the speed grade, and clk_b no faster than 76.8 MHz, each at 50% duty with its jitter inside the setup uncertainty of its mode.
+- clk_a and clk_b no slower than 30 MHz, so that the 320 ns hold-off covers the 5.5 T_old + 3.5 T_new that the interlock needs.
 - Both sample clocks running from a CLK_SEL write until STATUS shows the new side on.
 - rst_n low for at least 4 pclk cycles and presetn for at least 2, with pclk running.
 - scan_mode and scan_en low in functional operation. func_a, func_a112 and func_b are timed with both held at 0.
@@ -436,7 +437,7 @@ The constraints of each mode are in ``constraints/``, arranged by clock and inte
      - the timer ignores scan_en in the SCD check, and with scan_en held low no hop carries data
      - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, in the release run of top r9's layout). Every hop is timed in shift (+3.583 ns setup, +0.167 ns hold, sign-off of top r15) and shifted by the scan check
    * - all
-     - bound on paths from rst_n and presetn
+     - bound on paths from rst_n and presetn, which take a zero input delay on the APB clock as their start
      - the ports into the reset synchronizers
      - asynchronous inputs whose release is bounded, not clocked
      - sign-off crossings (reset scheme in func_a, func_a112 and func_b); testbench resets and stop runs

@@ -208,9 +208,11 @@ The block leaves reset in this order once rst_n rises:
    * - STATUS.CORE_RESET reads 0
      - two or three pclk edges later, within 210 ns of rst_n rising with either source
 
-An access that starts in the first cycle after rst_n rises meets the pclk registers still in reset for up to two pclk edges and the core still in reset for longer. The outcome of a core access there is free between two answers, and software must accept either: pslverr with no effect (CORE_RESET was still set when the access was decoded), or a normal completion that reads reset values or whose write takes effect on the core's reset values. A pclk register access there completes normally, but a write made while the pclk copy of rst_n is still low is lost, and a read then gives reset values.
+A pclk register write is held with wait states while the pclk copy of rst_n is low, and takes effect once the copy is high. A write whose setup phase ends on the first or second pclk edge after rst_n rises is therefore answered two or one cycles later than usual. rst_n restarts the hold-off of CLK_SEL. A CTRL write that changes CLK_SEL, one still held when the pclk copy of rst_n falls included, stays held and changes CLK_SEL 8 pclk cycles after the pclk reset ends. A pclk register read is never held, and gives reset values while the copy is low.
 
-presetn acts from the second pclk edge after it falls and ends at the second pclk edge after it rises. A transfer whose setup phase ends in the synchronizer's delay after presetn rises is taken in its access phase, one cycle later than usual.
+An access that starts in the first cycle after rst_n rises meets the core still in reset for longer. The outcome of a core access there is free between two answers, and software must accept either: pslverr with no effect (CORE_RESET was still set when the access was decoded), or a normal completion that reads reset values or whose write takes effect on the core's reset values.
+
+presetn holds the transfer state machine from the second pclk edge after it falls through the second edge after it rises. A transfer whose setup phase ends on the first or second edge after the rise is taken at the third edge, in its access phase, so it is answered two or one cycles later than usual.
 
 APB transfers
 -------------
@@ -228,7 +230,7 @@ The slave is APB3 without wait-state limits. It takes a transfer at the end of i
      - first access cycle (no wait state)
      - on an unmapped address or a write to ID or STATUS
      - a write takes effect at the end of the setup phase
-   * - CTRL write that changes CLK_SEL within 8 pclk cycles of the previous change, or of the end of the pclk reset
+   * - CTRL write that changes CLK_SEL within 8 pclk cycles of the previous change
      - held until the 8 cycles have passed
      - no
      - CLK_SEL changes when pready is raised
@@ -249,9 +251,9 @@ The slave is APB3 without wait-state limits. It takes a transfer at the end of i
      - at the limit
      - as for a core register
 
-A core access that finds the handshake busy has been preceded by a timed-out access or by a transfer that presetn ended. It waits for the earlier request to finish and then launches its own. Its own 32-cycle limit counts from the end of its setup phase, so while the core clock stays stopped every core access ends with pslverr. An acknowledge that arrives after its transfer has ended never completes another transfer. Reads of write-only fields return 0. prdata is 0 except in the cycle in which pready is high, and pslverr is low outside that cycle.
+A core access can find the handshake busy after a timed-out access, after a transfer that presetn ended, or in the few cycles after the previous core answer while the acknowledge falls. The 4 or 5 wait states include that wait. A core access that finds the handshake busy waits for the earlier request to finish and then launches its own. Its own 32-cycle limit counts from the end of its setup phase, so while the core clock stays stopped every core access ends with pslverr. An acknowledge that arrives after its transfer has ended never completes another transfer. Reads of write-only fields return 0. prdata is 0 except in the cycle in which pready is high, and pslverr is low outside that cycle.
 
-presetn during a transfer ends it without pready. A write to a pclk register has then already taken effect, because it happens at the end of the setup phase. A core write whose request was launched still takes effect in the core, and the answer to a core read is dropped. The first core access after presetn waits for the handshake to go idle.
+presetn during a transfer ends it without pready. A write to a pclk register has then already taken effect, because it happens at the end of the setup phase, unless it was still held. presetn that ends a CTRL write still held by the hold-off leaves CLK_SEL unchanged, and one that ends a write held by the pclk reset leaves its register unchanged. A core write whose request was launched still takes effect in the core, and the answer to a core read is dropped. The first core access after presetn waits for the handshake to go idle.
 
 Registers
 ---------
@@ -340,7 +342,7 @@ These registers are answered without the handshake and stay readable while the c
      - [2]
      - IDENT_ERROR
      - 0
-     - ABORT or a mode change ended an identification before its commit
+     - ABORT or a mode change ended an identification before its commit, or met the commit's cycle
    * -
      -
      -
@@ -360,7 +362,7 @@ Unlisted bits read 0 and are ignored on write. STATUS is sampled through two-flo
 
 IRQ_STATUS bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as the clear of its bit sets it again. irq follows one pclk cycle after IRQ_STATUS.
 
-An isolated event sets its bit two to four pclk cycles after the core raises it. Each kind of event crosses to pclk through a toggle that is held for 16 clk_core cycles after it flips, and an event raised during the hold waits for the hold to end, merged with every other event of that hold. So:
+An isolated event sets its bit two to four pclk cycles after the core raises it. These times count while clk_core runs. An event that the core raises just before clk_core stops reaches its toggle once clk_core runs again. Each kind of event crosses to pclk through a toggle that is held for 16 clk_core cycles after it flips, and an event raised during the hold waits for the hold to end, merged with every other event of that hold. So:
 
 - Events of one kind closer than 16 clk_core cycles may merge into one.
 - An event waits at most 16 clk_core cycles for its toggle, and its bit is set at the third pclk edge after the toggle flips.
@@ -559,7 +561,7 @@ Clock switching
 
 A CTRL write that changes CLK_SEL starts a switch. The switch is counted from the pclk edge at the end of the write's setup phase, where CLK_SEL changes, to the first rising edge of clk_core from the new source. It completes within 86.3 ns (6.6 periods of clk_b) in either direction. clk_core stays low from a falling edge of the old source to a rising edge of the new one, and no high or low phase of clk_core is shorter than the shorter source's own phase at the same point (about half a clk_a period at 50% duty, less the difference between the rise and fall delays of the clock path). Only rst_n can cut a phase short, when it clears the enable of a running side, and every register on clk_core is then being reset. STATUS shows the old side off and then the new side on. Software can poll STATUS until only the new side's bit is set.
 
-In the core the change arrives through a synchronizer as a mode change. It aborts a capture or identification, forces the estimate to zero and freezes the LMS and the tracker until the next commit, because a kernel identified at one sample rate does not fit the other.
+In the core the change arrives through a synchronizer as a mode change. It aborts a capture or identification, forces the estimate to zero and freezes the LMS and the tracker until the next commit, because a kernel identified at one sample rate does not fit the other. A core that leaves reset with CLK_SEL at 1 sees a mode change, so FROZEN reads 1 until the first commit.
 
 If the selected source stops, its side stays enabled and the switch cannot finish. STATUS then keeps showing the old side on, core accesses end with pslverr after 32 cycles, and rst_n is the recovery. After rst_n both sides are off, CLK_SEL is 0, and writing CLK_SEL selects a source that runs even when the other is stopped.
 
@@ -580,7 +582,9 @@ Requests that meet
    * - commit and a BULK write in one cycle
      - the commit's b, s = 2 and mu = 0 are loaded
    * - commit and a mode change in one cycle
-     - the commit loads its kernel, but FROZEN is set and COMMITTED is cleared, so the estimate stays zero until the next commit
+     - the commit loads its kernel, but FROZEN is set and COMMITTED is cleared, so the estimate stays zero until the next commit. COMMIT and IDENT_ERROR are both raised
+   * - commit and ABORT in one cycle
+     - the commit loads its kernel, and COMMIT and IDENT_ERROR are both raised
    * - window access to a capture RAM or bank while BUSY, capture included
      - pslverr, no effect
    * - START while BUSY
@@ -598,7 +602,7 @@ Requests that meet
    * - core access while the core clock is stopped
      - pslverr 32 pclk cycles after the setup phase. A write stays held and takes effect once when the clock returns.
    * - core access behind a held request
-     - waits for the held request, then runs; pslverr at its own 32-cycle limit
+     - waits for the held request, then runs; pslverr at its own 32-cycle limit, and no effect if its own request was not launched by then
    * - presetn during a transfer
      - the transfer ends; a launched write takes effect, a read is dropped
    * - rst_n during a core read

@@ -464,6 +464,81 @@ def accuracy(level_dbfs, trials=40, channel="kernel", seed=7, widths=None):
     return worst
 
 
+# CUBIC OPERAND SATURATION STUDY
+
+def cubic_saturated(x_i, x_q, mu, k):
+    """Samples whose cubic operand cubic_basis saturates, in either part."""
+    x_i = np.asarray(x_i, dtype=np.int64)
+    x_q = np.asarray(x_q, dtype=np.int64)
+    t = x_i * x_i + x_q * x_q - (mu << 6)
+    mag = np.where(t >= 0, t, -t - 1)
+    exponent = np.maximum(np.array([bit_length(v) for v in mag], dtype=np.int64) - 11, 0)
+    half = np.where(exponent > 0, np.left_shift(1, np.maximum(exponent - 1, 0)), 0)
+    unclipped = (t + half) >> exponent
+    mantissa = np.clip(unclipped, -2048, 2047)
+    shift = 16 - exponent - k
+    hit = unclipped != mantissa
+    for part in (mantissa * x_i, mantissa * x_q):
+        full = np.array([shift_round(int(p), int(s), 64) for p, s in zip(part, shift)], dtype=np.int64)
+        hit |= full != np.clip(full, -(1 << 17), (1 << 17) - 1)
+    return hit
+
+
+def saturation(level_dbfs, trials, channel, seed=7):
+    """Saturated cubic operands over the Gram window of each block, and the largest tap
+    differences from the float solution in blocks with and without one."""
+    rng = np.random.default_rng(seed)
+    counts = {"samples": 0, "saturated": 0, "blocks": 0, "hit_blocks": 0}
+    worst = {True: np.zeros(4), False: np.zeros(4)}
+    for trial in range(trials):
+        delay = int(rng.integers(D_MIN + 4, D_MIN + LAG_COUNT - 4))
+        gain = rng.uniform(0.05, 1.0) * np.exp(2j * np.pi * rng.uniform())
+        cubic = gain * rng.uniform(0.0, 0.1) * np.exp(2j * np.pi * rng.uniform())
+        frac = rng.uniform(-0.5, 0.5)
+        if channel == "kernel":
+            taps = [gain * 0.3 * max(frac, 0), gain * (1 - abs(frac)), gain * 0.3 * max(-frac, 0), cubic]
+            blocks = kernel_blocks(delay, taps, level_dbfs, seed=trial)
+        else:
+            from live import Channel, make_stream
+            blocks = make_stream(Channel("sinc", delay=delay + frac, gain=gain, cubic=cubic, noise_dbfs=-60.0),
+                                 BLOCK_LEN, trial, level_dbfs=level_dbfs)
+        result = identify(*blocks)
+        n = np.arange(FIRST, BLOCK_LEN) - result["found_delay"]
+        hits = int(np.count_nonzero(cubic_saturated(np.asarray(blocks[0])[n], np.asarray(blocks[1])[n],
+                                                    result["mu"], result["k"])))
+        counts["samples"] += len(n)
+        counts["saturated"] += hits
+        counts["blocks"] += 1
+        counts["hit_blocks"] += hits > 0
+        reference = float_taps(*blocks, result["found_delay"])
+        for t in range(4):
+            error = max(abs(result["w_i"][t] - reference[t].real), abs(result["w_q"][t] - reference[t].imag))
+            worst[hits > 0][t] = max(worst[hits > 0][t], error)
+    return counts, worst
+
+
+def saturation_run(job):
+    channel, level, trials = job
+    return channel, level, saturation(level, trials, channel)
+
+
+def saturation_study(trials, jobs):
+    from multiprocessing import Pool
+    work = [(channel, level, trials) for channel in ("kernel", "sinc") for level in LEVELS]
+    with Pool(jobs) as pool:
+        results = pool.map(saturation_run, work)
+    print(f"cubic operand saturation over {trials} channels of each echo, drawn as in the accuracy table; "
+          "largest |error| in LSB of the tap format, linear = worst of w0..w2")
+    print(f"{'echo':6s} {'level':>9s} {'samples':>9s} {'saturated':>9s} {'rate':>9s} {'blocks hit':>10s}  "
+          f"{'hit: linear':>11s} {'w3':>6s}  {'clean: linear':>13s} {'w3':>6s}")
+    for channel, level, (counts, worst) in results:
+        rate = counts["saturated"] / counts["samples"]
+        hit = f"{max(worst[True][:3]):11.1f} {worst[True][3]:6.1f}" if counts["hit_blocks"] else f"{'-':>11s} {'-':>6s}"
+        print(f"{channel:6s} {level:5.1f} dBFS {counts['samples']:9d} {counts['saturated']:9d} {rate:9.2e} "
+              f"{counts['hit_blocks']:5d}/{counts['blocks']:<4d}  {hit}  "
+              f"{max(worst[False][:3]):13.1f} {worst[False][3]:6.1f}", flush=True)
+
+
 # OPERAND WIDTH STUDY
 
 LEVELS = (-9.0, -12.0, -15.0, -18.0)
@@ -515,7 +590,7 @@ def accuracy_table(rows):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["accuracy", "cycles", "widths"])
+    parser.add_argument("command", choices=["accuracy", "cycles", "widths", "saturation"])
     parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("--sweeps", type=int, default=32)
     parser.add_argument("--trials", type=int, default=40)
@@ -529,6 +604,9 @@ def main(argv=None):
         return 0
     if args.command == "widths":
         operand_widths(args.bits, args.trials, args.jobs)
+        return 0
+    if args.command == "saturation":
+        saturation_study(args.trials, args.jobs)
         return 0
     rows = []
     for channel in ("kernel", "sinc"):

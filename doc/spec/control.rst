@@ -14,7 +14,7 @@ Glitch-free clock mux
 - an enable flop clocked on the falling edge of its own clock, cleared by the side's reset,
 - an AND gate (``u_gate_a``, ``u_gate_b``, sg13g2_and2_1) with the source clock on pin A and the enable on pin B.
 
-The two gated clocks are ORed by ``u_or`` (sg13g2_or2_1). A side sets its enable when it sees its own select and sees the other side off, and clears it when it sees the other select. The enable changes only on its own falling edge, while the source is low, so every high phase at the output is a whole high phase of one source, and the low phase across a switch lasts at least half a period of the new source. The kit has no falling-edge flop, so synthesis builds each enable flop from a rising-edge flop and a clock inverter.
+The two gated clocks are ORed by ``u_or`` (sg13g2_or2_1). At each falling edge of its clock, a side's enable takes the value: own select seen, and the other side seen off. The enable changes only on its own falling edge, while the source is low, so every high phase at the output is a whole high phase of one source, and the low phase across a switch lasts at least half a period of the new source. The kit has no falling-edge flop, so synthesis builds each enable flop from a rising-edge flop and a clock inverter.
 
 The enable flops can be reset, which a latch clock gate cannot. A source that stops high with its side enabled holds the output high until rst_n clears the enable. A source that stops low leaves its enable set, so a switch away from it cannot finish. In both cases rst_n clears both enables, and afterwards the first selection needs only the new source to run. rst_n clears a running side's enable at once, which can cut the current high phase short, but every register on clk_core is being reset at that moment.
 
@@ -63,7 +63,7 @@ Spacing of select changes
 
 The interlock holds only if CLK_SEL stays put long enough. If it changes back before a switch has finished, the old side can see its own select again while its feedback synchronizer still shows the new side off, and both sides turn on. The new side's enable rises at most 3.5 T_old + 3.5 T_new after the first change and reaches the old side's feedback output within another 3 T_old. A second change reaches the old side's select output at least T_old after it is made. Changes must therefore be more than 5.5 T_old + 3.5 T_new apart, which is 99.3 ns for a switch from clk_a and 105.8 ns for a switch from clk_b (94.4 and 102.7 ns with clk_a at 112.64 MHz).
 
-``u_apb_regs`` lets CLK_SEL change at most once in 8 pclk cycles (320 ns), counted from the previous change or from the end of the pclk reset. A CTRL write that would change it sooner is held with wait states until the 8 cycles have passed. A CTRL write that leaves CLK_SEL unchanged is never held.
+``u_apb_regs`` lets CLK_SEL change at most once in 8 pclk cycles (320 ns), counted from the previous change or from the end of the pclk reset. A CTRL write that would change it sooner is held with wait states until the 8 cycles have passed. A CTRL write that leaves CLK_SEL unchanged is held only by the pclk reset, as every pclk register write is. The hold-off covers the interlock's 5.5 T_old + 3.5 T_new while both clocks run at 30 MHz or faster, which the integration notes require of the chip.
 
 Test muxes and modes
 ~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +152,7 @@ The held values are captured only while the synchronized req is high, and the re
 - If no answer comes within 32 pclk cycles of the end of the setup phase, the access ends with pslverr. Its request stays held until the core acknowledges it, so a timed-out write can still take effect once, when the core clock returns.
 - A core access that finds the handshake still busy with an earlier request, one that timed out or one whose transfer presetn ended, waits until it is idle before launching its own request. The 32-cycle limit counts from the end of its own setup phase, so while the core clock stays stopped every later core access ends with pslverr.
 
-presetn resets only ``u_apb``. A transfer in flight then ends without pready, a write whose request was launched still takes effect in the core, and the answer to a read is dropped.
+presetn resets only ``u_apb``. A transfer in flight then ends without pready, a write whose request was launched still takes effect in the core, and the answer to a read is dropped. While the copy of presetn holds ``u_apb``, no register write and no core request leaves it, and a transfer whose setup phase ended in that time is taken once the copy is high.
 
 Crossings
 ~~~~~~~~~
