@@ -217,7 +217,7 @@ presetn holds the transfer state machine from the second pclk edge after it fall
 APB transfers
 -------------
 
-The slave is APB3 without wait-state limits. It takes a transfer at the end of its setup phase and decodes paddr[11:2]. paddr[1:0] must be 0, and a transfer with either bit set ends with pslverr and no effect. Addresses below 0x100 are pclk registers. Addresses 0x100 and up are core registers, reached through the handshake.
+The slave is APB3 without wait-state limits. It takes a transfer at the end of its setup phase and decodes paddr[11:2]. paddr[1:0] must be 0, and a transfer with either bit set ends with pslverr, prdata 0 and no effect. Addresses below 0x100 are pclk registers. Addresses 0x100 and up are core registers, reached through the handshake.
 
 .. list-table::
    :header-rows: 1
