@@ -44,6 +44,11 @@ constraints, and the check for it failed.
      - all (the session stops)
      - the target fails
 
+``make check-top-bad`` repeats one case on the present placed top of each product, in CI: the
+resets' constraints without the input delay on ``rst_n`` and ``presetn``. On the placed top of
+sentosa_ec (top r16's placement) the check failed with 2 unconstrained ends,
+``u_preset_pclk/stage[0]$_DFF_P_/D`` and ``u_reset_pclk/stage[0]$_DFF_P_/D``.
+
 Found on the design
 -------------------
 
@@ -58,7 +63,10 @@ Both are the first stage of a reset synchronizer without asynchronous assertion,
 is the reset port itself. The resets' constraints bound them with ``set_max_delay -from`` the
 ports, but the ports carry no input delay, so no path starts there and the timer leaves the ends
 untimed. The fix belongs to the constraints (an input delay on ``rst_n`` and ``presetn`` to pclk,
-or a bound that names the ends).
+or a bound that names the ends). The check was at first widened instead, to pass an end whose
+fan-in starts only at the two ports, which would also have passed a new register that sampled a
+reset port without a synchronizer. The constraints now give both ports a zero input delay on the
+APB domain's clock, the exemption is gone, and both products' placed tops pass with 0 ends.
 
 With the chains stitched, eight more ends are unconstrained: the first scan input of each chain,
 which only ``scan_in[k]`` feeds and which func_a cuts with ``set_false_path -from scan_in*``.
