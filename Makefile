@@ -117,9 +117,13 @@ ci:
 ci-function: bench-top bench-lane xcheck lane-write-check lane-write-bad out-clip-check out-clip-bad bench-grade \
   floorplan-bad model-check model-check-bad irq-merge-check irq-merge-bad
 
-# The four-lane product takes the top's steps after the three-lane product's, on the same lane.
-ci-layout: check-flow check-top-bad equiv early-lane early-top floorplan-check utilization-bad
-	$(MAKE) --no-print-directory PRODUCT=sentosa_ec_l4 check-top check-top-bad equiv-top early-top floorplan-check
+# The tops are placed on the routed lane's views, as their layouts are, so that the floorplan check
+# judges the placement that is routed. The four-lane product takes the top's steps after the
+# three-lane product's, on the same lane.
+CI_LAYOUT_TOP = check-top check-top-bad equiv-top early-top floorplan-check
+ci-layout: check-lane equiv-lane early-lane utilization-bad
+	$(MAKE) --no-print-directory LANE_VIEWS_FROM=final $(CI_LAYOUT_TOP)
+	$(MAKE) --no-print-directory LANE_VIEWS_FROM=final PRODUCT=sentosa_ec_l4 $(CI_LAYOUT_TOP)
 
 # SIGN-OFF
 # Both products and their shared lane to GDS, then the whole sign-off of the lane and of each
