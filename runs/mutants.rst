@@ -181,3 +181,25 @@ every lane carries it, and ran every run of the top's bench on both products.
 Neither top draw holds these three, so they count toward no top figure. The two mutants that
 make every MAC emit and the two stage flags without a reset do not involve ``delay_b`` and were
 not run here; the lane's own bench catches them.
+
+Reset repair (top r16 and l4 r2)
+--------------------------------
+
+The repair of the reset handling and of COMMITTED changed ec_apb, ec_apb_regs and ec_core_regs,
+which moved the three-lane draw. The first development sign-off of the repaired RTL, with the
+testbench's new ``test=meet`` run, caught 25 of 30 (83.3%, three more proved equal), under the
+85% bar, and 19 of 20 in the control draw. The survivors were 7 (``arrival_row``), 9 (lane 0's
+``s0_emit`` stuck at 1), 10 (the Farrow stage-6 bit) and 20 (a bit of the window's read data in
+a refused read), the earlier draw's 8, 10, 11 and 21 at their new numbers and with the reasons
+above, 96 in the control draw (the earlier 95), and one new one:
+
+- 25, a constant of ``u_apb``'s prdata logic in the branch of an unaligned transfer inverted. It
+  changes prdata only in the cycle that answers an unaligned access with pslverr, which the
+  interface left undefined.
+
+The interface now gives prdata 0 for an unaligned transfer, which the RTL already returned, and
+``test=apb_errors`` reads four unaligned addresses (a core register, ID, IRQ_ENABLE and a tap)
+and checks pslverr and prdata 0. A mutants run of sentosa_ec (``--only lock,design,bench,mutants``)
+then caught 26 of 30 (86.7%) and 19 of 20 (95.0%), with survivors 7, 9, 10, 20 and 96. The
+four-lane product's sign-off in the same development run, with the unaligned reads in its bench,
+caught 27 of 30 (90.0%) and 19 of 20, with survivors 7, 10, 20 and 96.
