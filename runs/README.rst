@@ -346,6 +346,14 @@ its outline at the top.
      - as r15 and l4 r1
      - 0
      - as r15; die 3,418,338 (sentosa_ec_l4)
+   * - `top r16 and l4 r2 <top_r16.rst>`_, the repaired RTL on lane r5, whole sign-off of each top with --record
+     - GDS, SIGNOFF PASS for both tops
+     - 0 (sentosa_ec +0.727, func_a112 +0.283; sentosa_ec_l4 +0.584, func_a112 +0.166)
+     - 0
+     - +0.197 (sentosa_ec), +0.110 (sentosa_ec_l4)
+     - 50 (sentosa_ec), 7 (sentosa_ec_l4)
+     - 0
+     - as r15 and l4 r1
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
