@@ -33,7 +33,7 @@ Release 1.0's block was 1484.16 x 2226.24 um with its core from (9.60, 11.34) to
 Pins
 ----
 
-Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r16, development sign-off, where they are the same as in every layout since top r13.
+Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r16, release 2.2 run, where they are the same as in every layout since top r13.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ It took each crossing as an ideal supply, 254 for VDD (two of them on the short 
 
 The requirement allows 3% static IR drop per rail. The block shares it out as 2% at the top level and 1% inside each lane, because the drops of the two levels add. The chip's own drop down to its TopMetal2 straps is outside this share.
 
-Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 81.31 mW. At 102.4 MHz the block draws 73.97 mW with each lane counted at the 6.16 mW of the lane's whole sign-off at the nominal clock, and the top's largest drop is 0.198% on VSS (top r16, development sign-off).
+Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 81.31 mW. At 102.4 MHz the block draws 73.97 mW with each lane counted at the 6.16 mW of the lane's whole sign-off at the nominal clock, and the top's largest drop is 0.198% on VSS (top r16, release 2.2 run).
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +123,12 @@ Sign-off judges power and IR drop at the speed grade, in func_a112, running the 
      - 2%
      - 1.68 mV (0.140%) / 2.61 mV (0.218%)
      - 1.53 mV (0.127%) / 2.37 mV (0.198%), with the lanes' power counted
-     - top r16, development sign-off
+     - top r16, release 2.2 run
    * - lane, VDD / VSS
      - 1%
      - 0.601 mV (0.050%) / 0.790 mV (0.066%)
      - 0.546 mV (0.046%) / 0.718 mV (0.060%)
-     - lane r5, development sign-off (ec_lane and ec_lane_nominal)
+     - lane r5, release 2.2 run (ec_lane and ec_lane_nominal)
 
 Clocks
 ------
@@ -173,7 +173,7 @@ Clocks
      - 1.5 ns (3%)
      - 0.05 ns
 
-The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. In top r13 their half-cycle paths kept 4.08 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.50 ns high at a lane's clock pin) kept 4.45 ns. Every mode is met in sign-off (top r16, development sign-off), func_a112's 4.44 ns half period included. Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
+The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. In top r13 their half-cycle paths kept 4.08 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.50 ns high at a lane's clock pin) kept 4.45 ns. Every mode is met in sign-off (top r16, release 2.2 run), func_a112's 4.44 ns half period included. Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
 
 The converter buses are timed at the block's pins, against the edge of the selected clock at the block's own clk_a or clk_b pin. Any skew between the converter macro's clock and that pin is the chip's to close.
 
@@ -195,7 +195,7 @@ The converter buses are timed at the block's pins, against the edge of the selec
 
 APB inputs and outputs take 20 ns of pclk, and the scan ports 25 ns of scan_clk. Inputs are driven by an sg13g2_buf_4 in the constraints, and each output is loaded with 20 fF.
 
-Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (flat clock check of top r16, development sign-off, with lane r5, 5,575 clock pins, late arrival with the 5% derate):
+Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (flat clock check of top r16, release 2.2 run, with lane r5, 5,575 clock pins, late arrival with the 5% derate):
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ What the chip must guarantee
 Clock switch results
 --------------------
 
-The switch was swept on the routed top (top r16, development sign-off, on lane r5) with delays from sign-off's extraction at the slow and fast corners, while converter samples flowed and the output was checked (``make switch-check``). The sweep takes the two frequencies as settings and derives the periods and the beat from them, and it ran with clk_a at 102.4 MHz and at 112.64 MHz, each against clk_b at 76.8 MHz. At 102.4 MHz the two clocks are 4:3 and their edges repeat every 39.0625 ns. At 112.64 MHz they are 22:15 and repeat every 195.3125 ns.
+The switch was swept on the routed top (top r16, release 2.2 run, on lane r5) with delays from sign-off's extraction at the slow and fast corners, while converter samples flowed and the output was checked (``make switch-check``). The sweep takes the two frequencies as settings and derives the periods and the beat from them, and it ran with clk_a at 102.4 MHz and at 112.64 MHz, each against clk_b at 76.8 MHz. At 102.4 MHz the two clocks are 4:3 and their edges repeat every 39.0625 ns. At 112.64 MHz they are 22:15 and repeat every 195.3125 ns.
 
 Each run places 21 switches in each direction, with both sources at 50/50, 45/55 and 55/45 duty: one not aimed, 16 spread evenly over the beat and 4 within 50 ps of a synchronizer clock edge. At 112.64 MHz the 16 lie 12.21 ns apart. Taken within one period of each source they leave no gap over 1.11 ns of clk_a or 0.82 ns of clk_b (2.44 and 0.82 ns at 102.4 MHz). The limit for a phase is the shortest phase of clk_a alone at the same point, which is the shorter source's own phase after the rise and fall delays of the path. clk_core is probed at one register clock pin on each of the 859 clock nets behind the tree, the lanes' nets included, and at the three lane clock gates, 862 probes in all. A switch is counted in cycles of clk_b from the pclk edge of the write to the first rising edge of the new source.
 
@@ -401,7 +401,7 @@ The locked testbench's own switch runs keep clk_a at its nominal period, because
 Timing exceptions
 -----------------
 
-The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period at 102.4 MHz in every mode, the grade's included, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the four modes, each with a reason and each matching paths, and 606 excepted endpoints (top r16, development sign-off).
+The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period at 102.4 MHz in every mode, the grade's included, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the four modes, each with a reason and each matching paths, and 606 excepted endpoints (top r16, release 2.2 run).
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +430,12 @@ The constraints of each mode are in ``constraints/``, arranged by clock and inte
      - ``set_case_analysis 1`` on scan_mode
      - the functional clocks' paths through the test muxes
      - scan mode hands clk_core and clk_apb to scan_clk
-     - scan check (top r16, development sign-off)
+     - scan check (top r16, release 2.2 run)
    * - func_a, func_a112, func_b
      - ``set_disable_timing -from CLK -to SCD`` on every scan flop
      - every chain hop, inside clk_a (or clk_b), inside pclk and between them
      - the timer ignores scan_en in the SCD check, and with scan_en held low no hop carries data
-     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, top r16, development sign-off). Every hop is timed in shift (+3.568 ns setup, +0.197 ns hold, top r16, development sign-off) and shifted by the scan check
+     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, top r16, release 2.2 run). Every hop is timed in shift (+3.568 ns setup, +0.197 ns hold, top r16, release 2.2 run) and shifted by the scan check
    * - all
      - bound on paths from rst_n and presetn, which take a zero input delay on the APB clock as their start
      - the ports into the reset synchronizers
@@ -523,9 +523,9 @@ With scan_mode high the core and the APB registers run on scan_clk, and scan_en 
      - u_lane2 (512)
      - 708
 
-The scan check (``make scan-check``) traced these chains in top r16, development sign-off, with lane r5, and every chain returned its pattern exactly at the slow and the fast corner. The top's own chain segments hold 4,127 scan flops, the 12 registers that revision 2 added for OUT_CLIP among them, and the lanes 1,536. Each chain has an even number of inverting links, so data leaves a chain as it entered.
+The scan check (``make scan-check``) traced these chains in top r16, release 2.2 run, with lane r5, and every chain returned its pattern exactly at the slow and the fast corner. The top's own chain segments hold 4,127 scan flops, the 12 registers that revision 2 added for OUT_CLIP among them, and the lanes 1,536. Each chain has an even number of inverting links, so data leaves a chain as it entered.
 
-scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.568 ns of setup (slow) and +0.197 ns of hold (fast) (top r16, development sign-off).
+scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.568 ns of setup (slow) and +0.197 ns of hold (fast) (top r16, release 2.2 run).
 
 Spare cells
 -----------
@@ -534,12 +534,12 @@ In release 2.0 revision 2's registers are ordinary RTL registers (IRQ_STATUS[3],
 
 The base carries 31 spare clusters at the top, one every 180 um over the standard-cell area, and 2 in each lane (specification, "Spare cells"). A cluster holds two sg13g2_sdfrbpq_1 flops, six NAND2, six NOR2, two inverters, a MUX2, an XOR2, an A21OI, an O21AI, a BUF2 and a delay cell, with its own low and high tie cells. That makes 682 spare cells at the top and 44 in each lane, ties not counted. The gates and ties are dont_touch. The flops are sinks of the clock tree of the registers around their cluster, so a metal-only change touches no clock buffer, and no spare is on a scan chain.
 
-The top's spare flops hang on both of its trees after the clock tree is built (spare report, top r16, development sign-off):
+The top's spare flops hang on both of its trees after the clock tree is built (spare report, top r16, release 2.2 run):
 
 - pclk's tree: 10 flops, both flops of the five clusters nearest the APB registers (spare_r08_c00, spare_r09_c00, spare_r09_c01, spare_r10_c00 and spare_r10_c01),
 - the core tree: the other 52.
 
-Each lane's 4 spare flops are on the lane's gated clock (spare report on lane r5, development sign-off). None of the spares is used.
+Each lane's 4 spare flops are on the lane's gated clock (spare report on lane r5, release 2.2 run). None of the spares is used.
 
 Hand-off views
 --------------
@@ -568,14 +568,14 @@ Hand-off views
 
 Each Liberty view is written from the routed database in a session of its own, one corner a session, from the mode's constraints without their driving cells. The top's views link the lane's views of the same hand-off, so both levels are timed on sign-off's extraction. The lane's functional views come from its functional constraints as its flow wrote them, which hold scan_en at 0 and leave the lane no scan_en arcs. The top's shift views therefore link the lane's shift views, which are written from the lane's shift constraints as sign-off read them. The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner, as in sign-off.
 
-A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. The flat session takes the top's hierarchical instances as its lanes, whatever their instance names, and fails unless each is a lane and their count is the product's. The check also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.1 run, as in release 2.0's, every port of sentosa_ec in every mode and corner read within 9.3 ps of flat timing (scan_out[7], clock to output, func_a at the slow corner), the converter and APB ports within 1.7 ps, and both LEFs agreed with their DEFs.
+A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. The flat session takes the top's hierarchical instances as its lanes, whatever their instance names, and fails unless each is a lane and their count is the product's. The check also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.2 run every port of sentosa_ec (top r16) in every mode and corner read within 9.1 ps of flat timing (scan_out[6], clock to output, func_b at the slow corner), the converter and APB ports within 1.0 ps, and both LEFs agreed with their DEFs.
 
 Four-lane derivative
 --------------------
 
 sentosa_ec_l4 is sentosa_ec with a fourth correlation lane, built from the same commit as a second chip option. Its RTL, ports, register map, clocks, resets, modes and constraints are sentosa_ec's, and its four lanes are copies of the same hardened lane (lane r5) with its outline, pins and layout. The top module keeps the name sentosa_ec, so the GDS cell, the LEF macro and the Liberty cell carry that name in both products. Software tells them apart by ID.LANES.
 
-The figures in this section are those of the derivative's layout in l4 r2, development sign-off, except the hand-off figures, which name their own run. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
+The figures in this section are those of the derivative's layout in l4 r2, release 2.2 run, except the hand-off figures, which name their own run. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
 
 .. list-table::
    :header-rows: 1
@@ -722,22 +722,22 @@ The 18 straps west of the lanes run the full height of the die. The 21 over the 
      -
      - 85.63 mW (6.77 mW a lane)
      - 77.90 mW (6.16 mW a lane)
-     - l4 r2, development sign-off: sign-off and nominal power run
+     - l4 r2, release 2.2 run: sign-off and nominal power run
    * - IR drop, top (VDD / VSS)
      - 2%
      - 1.30 mV (0.108%) / 1.14 mV (0.095%)
      - 1.18 mV (0.099%) / 1.04 mV (0.087%)
-     - l4 r2, development sign-off, the same runs
+     - l4 r2, release 2.2 run, the same runs
    * - IR drop, lane
      - 1%
      - 0.79 mV (0.066%)
      - 0.72 mV (0.060%)
-     - lane r5, development sign-off (the same lane)
+     - lane r5, release 2.2 run (the same lane)
 
 Scan
 ~~~~
 
-The block has 8 chains, as sentosa_ec, and each lane's 512 flops form one segment at the start of one of the last four chains, so that every chain ends on one of the top's own flops near its scan_out pin. The chains below were traced in the routed netlist of l4 r2, development sign-off, by the scan check with layout delays (``make PRODUCT=sentosa_ec_l4 scan-check``), which shifted every bit through at both corners.
+The block has 8 chains, as sentosa_ec, and each lane's 512 flops form one segment at the start of one of the last four chains, so that every chain ends on one of the top's own flops near its scan_out pin. The chains below were traced in the routed netlist of l4 r2, release 2.2 run, by the scan check with layout delays (``make PRODUCT=sentosa_ec_l4 scan-check``), which shifted every bit through at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -772,9 +772,9 @@ The top's own segments hold 4,242 scan flops and the lanes 2,048. The 14 flops o
 Spare cells
 ~~~~~~~~~~~
 
-The spares follow sentosa_ec's clusters and 180 um pitch. The top has 29 clusters, 638 spare cells with 58 flops, and each lane keeps its 2 clusters and 44 cells. The spare report on the routed DEF (l4 r2, development sign-off) puts 10 spare flops on pclk's tree, both flops of spare_r07_c01, spare_r07_c02, spare_r08_c02, spare_r09_c02 and spare_r10_c02, and the other 48 on the core tree. None of the spares is used.
+The spares follow sentosa_ec's clusters and 180 um pitch. The top has 29 clusters, 638 spare cells with 58 flops, and each lane keeps its 2 clusters and 44 cells. The spare report on the routed DEF (l4 r2, release 2.2 run) puts 10 spare flops on pclk's tree, both flops of spare_r07_c01, spare_r07_c02, spare_r08_c02, spare_r09_c02 and spare_r10_c02, and the other 48 on the core tree. None of the spares is used.
 
 Hand-off
 ~~~~~~~~
 
-The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On l4 r1 (``make handoff`` in the release 2.1 run) the views check read every port of every mode and corner within 8.6 ps of flat timing (scan_in[7] setup in shift at the slow corner), the converter and APB ports within 2.3 ps, and both LEFs agreed with their DEFs. In the functional modes scan_in[4] to [7], which begin the chains in the lanes, are untimed in the views as in flat timing, since the lane's functional views leave scan_in untimed with scan_en at 0.
+The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On l4 r2 (``make handoff`` in the release 2.2 run) the views check read every port of every mode and corner within 7.6 ps of flat timing (scan_in[5] setup in shift at the slow corner), the converter and APB ports within 1.4 ps, and both LEFs agreed with their DEFs. In the functional modes scan_in[4] to [7], which begin the chains in the lanes, are untimed in the views as in flat timing, since the lane's functional views leave scan_in untimed with scan_en at 0.

@@ -354,6 +354,14 @@ its outline at the top.
      - 50 (sentosa_ec), 7 (sentosa_ec_l4)
      - 0
      - as r15 and l4 r1
+   * - release 2.2 run (`top r16 and l4 r2 <top_r16.rst>`_ on lane r5), commit c69d279 from an empty build folder
+     - GDS, SIGNOFF PASS for ec_lane, ec_lane_nominal, sentosa_ec and sentosa_ec_l4 (release bars), own checks and hand-off views check of both products passed
+     - 0 (sentosa_ec +0.727, func_a112 +0.283; sentosa_ec_l4 +0.584, func_a112 +0.166)
+     - 0
+     - +0.197 (sentosa_ec), +0.110 (sentosa_ec_l4)
+     - as r16 and l4 r2
+     - 0
+     - as r15 and l4 r1
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -

@@ -127,7 +127,21 @@ The own checks of both products passed on the new layouts, each with its broken 
 - four-state reset on the routed netlists, the stricter antenna deck on both GDS files;
 - spares: 10 spare flops on pclk's tree at each top (top r15 had 12), 52 and 48 on the core tree.
 
-Not run on these layouts before the release run: ``make handoff``.
+``make handoff`` on the development build passed for both products: every port within 9.1 ps
+(sentosa_ec, scan_out[6]) and 7.6 ps (sentosa_ec_l4, scan_in[5]) of flat timing, LEFs equal to the
+DEFs.
+
+Release 2.2 run
+---------------
+
+The release run of commit c69d279, from a clean checkout and an empty build folder (13:08 to
+14:20 UTC), rebuilt both layouts and the lane equal byte for byte to the development build, and
+ended SIGNOFF PASS for ec_lane, ec_lane_nominal, sentosa_ec and sentosa_ec_l4 with the release
+bars (31 checks at each top, record 24 of 24 repeated); every sign-off figure but the
+simulation time and every own-check figure above repeated. ``make handoff`` and ``make
+handoff-bad`` passed; the copy on the lane's flow views, listed as a miss on sentosa_ec_l4 since
+l4 r1, failed on l4 r2 (scan_en setup in shift 735 ps off). The log excerpt is
+runs/release_2_2_signoff.txt.
 
 Pictures
 --------
