@@ -19,7 +19,7 @@ module ec_apb #(
   output logic        reg_write,
   input  logic [31:0] reg_rdata,
   input  logic        reg_error,
-  input  logic        write_hold,
+  input  logic        access_hold,
 
   // CORE HANDSHAKE
   input  logic        core_reset,
@@ -32,7 +32,7 @@ module ec_apb #(
 
   typedef enum logic [1:0] {
     IDLE,
-    WRITE_WAIT,
+    HOLD_WAIT,
     CORE_WAIT
   } state_t;
 
@@ -54,8 +54,8 @@ module ec_apb #(
   assign core_space = page != 4'h0;
   assign timeout    = timer == $bits(timer)'(TIMEOUT_CYCLES - 1);
 
-  assign reg_write = rst_n && psel && pwrite && aligned && !core_space && !write_hold
-                     && (taken || state == WRITE_WAIT);
+  assign reg_write = rst_n && psel && pwrite && aligned && !core_space && !access_hold
+                     && (taken || state == HOLD_WAIT);
 
   always_comb begin
     core_start = 1'b0;
@@ -88,8 +88,8 @@ module ec_apb #(
               pready  <= 1'b1;
               pslverr <= 1'b1;
             end else if (!core_space) begin
-              if (write_hold) begin
-                state <= WRITE_WAIT;
+              if (access_hold) begin
+                state <= HOLD_WAIT;
               end else begin
                 pready  <= 1'b1;
                 pslverr <= reg_error;
@@ -105,11 +105,12 @@ module ec_apb #(
             end
           end
         end
-        WRITE_WAIT: begin
-          if (!write_hold) begin
+        HOLD_WAIT: begin
+          if (!access_hold) begin
             state   <= IDLE;
             pready  <= 1'b1;
             pslverr <= reg_error;
+            prdata  <= pwrite ? '0 : reg_rdata;
           end
         end
         default: begin

@@ -13,7 +13,7 @@ module ec_apb_regs #(
   input  logic        reg_write,
   output logic [31:0] reg_rdata,
   output logic        reg_error,
-  output logic        write_hold,
+  output logic        access_hold,
 
   // CLOCKING AND STATUS
   output logic        clk_sel,
@@ -77,14 +77,14 @@ module ec_apb_regs #(
     endcase
   end
 
-  // WRITE HOLD
-  // A write is held with wait states while this domain's copy of rst_n is
-  // low, and takes effect once the copy is high.
+  // ACCESS HOLD
+  // Every access is held with wait states while this domain's copy of rst_n
+  // is low, and is answered once the copy is high.
   // CLK_SEL changes at most once in HOLD_CYCLES, counted from the previous
   // change or from the end of the reset. Faster changes could let the two mux
   // sides see opposite selects while both are off, so a CTRL write that comes
   // too soon is also held.
-  assign write_hold = pwrite && (!rst_n || (word == ADDR_CTRL && pwdata[0] != clk_sel && hold != 0));
+  assign access_hold = !rst_n || (pwrite && word == ADDR_CTRL && pwdata[0] != clk_sel && hold != 0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -139,7 +139,7 @@ module sentosa_ec #(
   logic        reg_write;
   logic [31:0] reg_rdata;
   logic        reg_error;
-  logic        write_hold;
+  logic        access_hold;
   logic        core_start;
   logic        core_idle;
   logic        core_response;
@@ -164,7 +164,7 @@ module sentosa_ec #(
     .reg_write     (reg_write),
     .reg_rdata     (reg_rdata),
     .reg_error     (reg_error),
-    .write_hold    (write_hold),
+    .access_hold   (access_hold),
     .core_reset    (!core_running),
     .core_start    (core_start),
     .core_idle     (core_idle),
@@ -182,7 +182,7 @@ module sentosa_ec #(
     .reg_write         (reg_write),
     .reg_rdata         (reg_rdata),
     .reg_error         (reg_error),
-    .write_hold        (write_hold),
+    .access_hold       (access_hold),
     .clk_sel           (clk_sel),
     .clk_a_on          (clk_a_on),
     .clk_b_on          (clk_b_on),
