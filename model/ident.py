@@ -466,8 +466,9 @@ def accuracy(level_dbfs, trials=40, channel="kernel", seed=7, widths=None):
 
 # CUBIC OPERAND SATURATION STUDY
 
-def cubic_saturated(x_i, x_q, mu, k):
-    """Samples whose cubic operand cubic_basis saturates, in either part."""
+def cubic_clips(x_i, x_q, mu, k):
+    """Samples whose cubic operand saturates in either part of c (step 4), and samples whose
+    12-bit mantissa clips in step 2 while c stays in range."""
     x_i = np.asarray(x_i, dtype=np.int64)
     x_q = np.asarray(x_q, dtype=np.int64)
     t = x_i * x_i + x_q * x_q - (mu << 6)
@@ -477,19 +478,20 @@ def cubic_saturated(x_i, x_q, mu, k):
     unclipped = (t + half) >> exponent
     mantissa = np.clip(unclipped, -2048, 2047)
     shift = 16 - exponent - k
-    hit = unclipped != mantissa
+    saturated = np.zeros(len(t), dtype=bool)
     for part in (mantissa * x_i, mantissa * x_q):
         full = np.array([shift_round(int(p), int(s), 64) for p, s in zip(part, shift)], dtype=np.int64)
-        hit |= full != np.clip(full, -(1 << 17), (1 << 17) - 1)
-    return hit
+        saturated |= full != np.clip(full, -(1 << 17), (1 << 17) - 1)
+    return saturated, (unclipped != mantissa) & ~saturated
 
 
 def saturation(level_dbfs, trials, channel, seed=7):
-    """Saturated cubic operands over the Gram window of each block, and the largest tap
-    differences from the float solution in blocks with and without one."""
+    """Saturated cubic operands and mantissa clips over the Gram window of each block, and the
+    largest tap differences from the float solution in blocks with a saturated operand, blocks
+    with mantissa clips alone, and blocks with neither."""
     rng = np.random.default_rng(seed)
-    counts = {"samples": 0, "saturated": 0, "blocks": 0, "hit_blocks": 0}
-    worst = {True: np.zeros(4), False: np.zeros(4)}
+    counts = {"samples": 0, "saturated": 0, "saturated_blocks": 0, "clipped": 0, "clipped_blocks": 0, "blocks": 0}
+    worst = {kind: np.zeros(4) for kind in ("saturated", "clipped", "clean")}
     for trial in range(trials):
         delay = int(rng.integers(D_MIN + 4, D_MIN + LAG_COUNT - 4))
         gain = rng.uniform(0.05, 1.0) * np.exp(2j * np.pi * rng.uniform())
@@ -504,16 +506,20 @@ def saturation(level_dbfs, trials, channel, seed=7):
                                  BLOCK_LEN, trial, level_dbfs=level_dbfs)
         result = identify(*blocks)
         n = np.arange(FIRST, BLOCK_LEN) - result["found_delay"]
-        hits = int(np.count_nonzero(cubic_saturated(np.asarray(blocks[0])[n], np.asarray(blocks[1])[n],
-                                                    result["mu"], result["k"])))
+        saturated, clipped = cubic_clips(np.asarray(blocks[0])[n], np.asarray(blocks[1])[n], result["mu"], result["k"])
+        saturated = int(np.count_nonzero(saturated))
+        clipped = int(np.count_nonzero(clipped))
         counts["samples"] += len(n)
-        counts["saturated"] += hits
+        counts["saturated"] += saturated
+        counts["saturated_blocks"] += saturated > 0
+        counts["clipped"] += clipped
+        counts["clipped_blocks"] += clipped > 0 and not saturated
         counts["blocks"] += 1
-        counts["hit_blocks"] += hits > 0
+        kind = "saturated" if saturated else "clipped" if clipped else "clean"
         reference = float_taps(*blocks, result["found_delay"])
         for t in range(4):
             error = max(abs(result["w_i"][t] - reference[t].real), abs(result["w_q"][t] - reference[t].imag))
-            worst[hits > 0][t] = max(worst[hits > 0][t], error)
+            worst[kind][t] = max(worst[kind][t], error)
     return counts, worst
 
 
@@ -527,16 +533,23 @@ def saturation_study(trials, jobs):
     work = [(channel, level, trials) for channel in ("kernel", "sinc") for level in LEVELS]
     with Pool(jobs) as pool:
         results = pool.map(saturation_run, work)
-    print(f"cubic operand saturation over {trials} channels of each echo, drawn as in the accuracy table; "
+    print(f"cubic operand over {trials} channels of each echo, drawn as in the accuracy table: samples whose c "
+          "saturates (step 4), and samples whose mantissa alone clips (step 2); blocks counted by the worse event; "
           "largest |error| in LSB of the tap format, linear = worst of w0..w2")
-    print(f"{'echo':6s} {'level':>9s} {'samples':>9s} {'saturated':>9s} {'rate':>9s} {'blocks hit':>10s}  "
-          f"{'hit: linear':>11s} {'w3':>6s}  {'clean: linear':>13s} {'w3':>6s}")
+    print(f"{'echo':6s} {'level':>9s} {'samples':>9s} {'c sat':>6s} {'blocks':>9s} {'m clip':>6s} {'blocks':>9s}  "
+          f"{'c sat: linear':>13s} {'w3':>6s}  {'m clip: linear':>14s} {'w3':>6s}  {'clean: linear':>13s} {'w3':>6s}")
+
+    def worst_of(counts, worst, kind, width):
+        if not counts[kind + "_blocks"]:
+            return f"{'-':>{width}s} {'-':>6s}"
+        return f"{max(worst[kind][:3]):{width}.1f} {worst[kind][3]:6.1f}"
+
     for channel, level, (counts, worst) in results:
-        rate = counts["saturated"] / counts["samples"]
-        hit = f"{max(worst[True][:3]):11.1f} {worst[True][3]:6.1f}" if counts["hit_blocks"] else f"{'-':>11s} {'-':>6s}"
-        print(f"{channel:6s} {level:5.1f} dBFS {counts['samples']:9d} {counts['saturated']:9d} {rate:9.2e} "
-              f"{counts['hit_blocks']:5d}/{counts['blocks']:<4d}  {hit}  "
-              f"{max(worst[False][:3]):13.1f} {worst[False][3]:6.1f}", flush=True)
+        print(f"{channel:6s} {level:5.1f} dBFS {counts['samples']:9d} {counts['saturated']:6d} "
+              f"{counts['saturated_blocks']:4d}/{counts['blocks']:<4d} {counts['clipped']:6d} "
+              f"{counts['clipped_blocks']:4d}/{counts['blocks']:<4d}  {worst_of(counts, worst, 'saturated', 13)}  "
+              f"{worst_of(counts, worst, 'clipped', 14)}  {max(worst['clean'][:3]):13.1f} {worst['clean'][3]:6.1f}",
+              flush=True)
 
 
 # OPERAND WIDTH STUDY

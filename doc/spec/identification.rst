@@ -205,7 +205,7 @@ where M00_re is the real part of the bank word of M00. mu has the LSB 2^-16 of f
 3. p_i = m i and p_q = m q, 23 bits each.
 4. c_i = sat18(p_i rounded by 16 - e - k bits) and likewise c_q, where a negative count shifts left.
 
-c then carries (abs(x)^2 - mu) x 2^k with the LSB 2^-17, the same as the linear operands, and the floating mantissa keeps its relative error below 2^-11 at any level. The operand saturates where a part of c exceeds 2^-k. Since k follows the reference level, this happens at every level of the accuracy table, in about one sample in 15,000 to 37,000 (see Accuracy).
+c then carries (abs(x)^2 - mu) x 2^k with the LSB 2^-17, the same as the linear operands, and the floating mantissa keeps its relative error below 2^-11 at any level. Rounding can carry m to 2048 in step 2, where sat12 clips it, and the relative error then stays below 2^-11 as well. The operand saturates where a part of c exceeds 2^-k. Among the levels of the accuracy table this happens only at -9 dBFS, in about one sample in 68,000 (see Accuracy).
 
 The 14 entries are taken in the order below, L to a pass, so the Gram build takes ceil(14/L) passes: 5 at L = 3 and 4 at L = 4. Entry e is formed by lane e mod L and written to bank address 0x80 + floor(e / L). A lane forms A conj(B).
 
@@ -326,36 +326,46 @@ Accuracy. The bit-exact model compares the committed taps with a floating-point 
 
 The figures are the largest over the table's 40 channels, not bounds. w3 grows as the reference gets quieter because the cubic term then carries little energy, and with a fractional delay the least-squares w3 also absorbs the part of the echo that three taps cannot follow, which makes it sensitive to the last bit of the basis.
 
-The cubic operand saturates in a few blocks at every level. ``python3 model/ident.py saturation --trials 1000`` (about 20 seconds with 6 jobs) draws 1,000 channels of each echo as the table does and counts the saturated operands in the Gram window, whose 881 samples a block holds. The rate is the same for both echoes, which share their references. A saturated sample costs little at -12 dBFS and below, but at -9 dBFS it moved the committed taps far from the floating-point solution. The blocks without a saturated sample reached 2.3 LSB on the linear taps over the 1,000 channels.
+The cubic operand saturates in a few blocks at -9 dBFS and in none at the lower levels of the table. ``python3 model/ident.py saturation --trials 1000`` (about 25 seconds with 6 jobs) draws 1,000 channels of each echo as the table does and counts, over the Gram window of 881 samples a block, the samples whose c saturates and apart from them the samples whose mantissa alone is clipped. The counts are the same for both echoes, which share their references. At -9 dBFS a saturated sample moved the committed taps far from the floating-point solution. A clipped mantissa changes c by less than 2^-11 of its value, and the blocks with only such clips stayed within 1.8 LSB of the solution on the linear taps, where the blocks with neither event reached 2.3 LSB.
 
 .. list-table::
    :header-rows: 1
 
    * - reference level
-     - saturated samples
+     - samples with c saturated
      - blocks with one
      - largest difference in those blocks, linear taps (kernel / sinc)
      - the same, w3
+     - samples with the mantissa alone clipped (blocks)
+     - largest difference in those blocks, linear taps (kernel / sinc)
    * - -9 dBFS
-     - 6.6 in 10^5
-     - 55 of 1,000
+     - 13 of 881,000
+     - 13 of 1,000
      - 16.7 / 13.9 LSB
      - 76.5 / 62.0 LSB
+     - 45 (42 of 1,000)
+     - 1.5 / 1.8 LSB
    * - -12 dBFS
-     - 5.1 in 10^5
-     - 45 of 1,000
+     - none
+     - none
+     - \-
+     - \-
+     - 45 (45 of 1,000)
      - 1.3 / 1.7 LSB
-     - 1.6 / 1.9 LSB
    * - -15 dBFS
-     - 4.5 in 10^5
-     - 40 of 1,000
+     - none
+     - none
+     - \-
+     - \-
+     - 40 (40 of 1,000)
      - 1.5 / 1.5 LSB
-     - 4.4 / 5.3 LSB
    * - -18 dBFS
-     - 2.7 in 10^5
-     - 24 of 1,000
+     - none
+     - none
+     - \-
+     - \-
+     - 24 (24 of 1,000)
      - 1.4 / 1.4 LSB
-     - 4.4 / 13.9 LSB
 
 Commit
 ~~~~~~
