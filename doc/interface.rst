@@ -208,7 +208,7 @@ The block leaves reset in this order once rst_n rises:
    * - STATUS.CORE_RESET reads 0
      - two or three pclk edges later, within 210 ns of rst_n rising with either source
 
-A pclk register write is held with wait states while the pclk copy of rst_n is low, and takes effect once the copy is high. A write whose setup phase ends on the first or second pclk edge after rst_n rises is therefore answered two or one cycles later than usual. rst_n restarts the hold-off of CLK_SEL. A CTRL write that changes CLK_SEL, one still held when the pclk copy of rst_n falls included, stays held and changes CLK_SEL 8 pclk cycles after the pclk reset ends. A pclk register read is never held, and gives reset values while the copy is low.
+Every pclk register access, read or write, is held with wait states while the pclk copy of rst_n is low, and is answered once the copy is high. A held write then takes effect, and a held read returns the register's value at that time. An access whose setup phase ends on the first or second pclk edge after rst_n rises is therefore answered two or one cycles later than usual. rst_n restarts the hold-off of CLK_SEL. A CTRL write that changes CLK_SEL, one still held when the pclk copy of rst_n falls included, stays held and changes CLK_SEL 8 pclk cycles after the pclk reset ends.
 
 An access that starts in the first cycle after rst_n rises meets the core still in reset for longer. The outcome of a core access there is free between two answers, and software must accept either: pslverr with no effect (CORE_RESET was still set when the access was decoded), or a normal completion that reads reset values or whose write takes effect on the core's reset values.
 
@@ -227,7 +227,7 @@ The slave is APB3 without wait-state limits. It takes a transfer at the end of i
      - pslverr
      - effect
    * - pclk register
-     - first access cycle (no wait state)
+     - first access cycle (no wait state), unless held by the pclk reset (see Resets)
      - on an unmapped address or a write to ID or STATUS
      - a write takes effect at the end of the setup phase
    * - CTRL write that changes CLK_SEL within 8 pclk cycles of the previous change

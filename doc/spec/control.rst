@@ -63,7 +63,7 @@ Spacing of select changes
 
 The interlock holds only if CLK_SEL stays put long enough. If it changes back before a switch has finished, the old side can see its own select again while its feedback synchronizer still shows the new side off, and both sides turn on. The new side's enable rises at most 3.5 T_old + 3.5 T_new after the first change and reaches the old side's feedback output within another 3 T_old. A second change reaches the old side's select output at least T_old after it is made. Changes must therefore be more than 5.5 T_old + 3.5 T_new apart, which is 99.3 ns for a switch from clk_a and 105.8 ns for a switch from clk_b (94.4 and 102.7 ns with clk_a at 112.64 MHz).
 
-``u_apb_regs`` lets CLK_SEL change at most once in 8 pclk cycles (320 ns), counted from the previous change or from the end of the pclk reset. A CTRL write that would change it sooner is held with wait states until the 8 cycles have passed. A CTRL write that leaves CLK_SEL unchanged is held only by the pclk reset, as every pclk register write is. The hold-off covers the interlock's 5.5 T_old + 3.5 T_new while both clocks run at 30 MHz or faster, which the integration notes require of the chip.
+``u_apb_regs`` lets CLK_SEL change at most once in 8 pclk cycles (320 ns), counted from the previous change or from the end of the pclk reset. A CTRL write that would change it sooner is held with wait states until the 8 cycles have passed. A CTRL write that leaves CLK_SEL unchanged is held only by the pclk reset, as every pclk register access is. The hold-off covers the interlock's 5.5 T_old + 3.5 T_new while both clocks run at 30 MHz or faster, which the integration notes require of the chip.
 
 Test muxes and modes
 ~~~~~~~~~~~~~~~~~~~~
