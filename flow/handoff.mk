@@ -18,8 +18,8 @@ VIEWS_SCRIPT ?= $(HANDOFF_ROOT)/flow/common/abstract.tcl
 # INPUTS
 # The routed databases and sign-off's extraction of them are read where they lie and never
 # rebuilt from here, so a missing one fails. The run names go into the manifest.
-handoff_top_run_sentosa_ec = top r16
-handoff_top_run_sentosa_ec_l4 = l4 r2
+handoff_top_run_sentosa_ec = top r17
+handoff_top_run_sentosa_ec_l4 = l4 r3
 HANDOFF_TOP_RUN ?= $(or $(handoff_top_run_$(PRODUCT)),unrecorded run)
 HANDOFF_LANE_RUN ?= lane r5
 HANDOFF_TOP_RESULTS = $(TOP_FINAL_RESULTS)

@@ -203,3 +203,20 @@ and checks pslverr and prdata 0. A mutants run of sentosa_ec (``--only lock,desi
 then caught 26 of 30 (86.7%) and 19 of 20 (95.0%), with survivors 7, 9, 10, 20 and 96. The
 four-lane product's sign-off in the same development run, with the unaligned reads in its bench,
 caught 27 of 30 (90.0%) and 19 of 20, with survivors 7, 10, 20 and 96.
+
+Read hold (top r17 and l4 r3)
+-----------------------------
+
+Holding pclk register reads during the pclk reset changed ec_apb and ec_apb_regs, which moved
+the control draw again. The testbench with the new reads in ``test=meet`` (``--only
+lock,design,bench,coverage,mutants`` on the new RTL) caught 26 of 30 (86.7%, three more proved
+equal) and 18 of 20 (90.0%, 105 set aside by rule) for sentosa_ec, and 27 of 30 (90.0%) and 18 of
+20 for sentosa_ec_l4. The general draw's survivors are those of the reset repair, 7, 9, 10 and 20
+at L = 3 and 7, 10 and 20 at L = 4. In the control draw 95 is the earlier 96 (the bank mux's
+flush in the tag pipe), and one is new at this draw:
+
+- 110, ``start`` stuck at 1 in ``else if (start)`` in the logic of ``u_solver.running``. The
+  branch is then taken in every cycle without a flush, so ``running`` is set from the first edge
+  after a reset or flush and never cleared by ``done``. That is the change of mutant 109's patch
+  (tests/cases/mutant_109.patch), which ``make mutant-invariant`` decides as above: the solver's
+  results come only while the original's ``running`` is set.
