@@ -362,6 +362,14 @@ its outline at the top.
      - as r16 and l4 r2
      - 0
      - as r15 and l4 r1
+   * - `top r17 and l4 r3 <top_r17.rst>`_, pclk register reads held during the pclk reset, on lane r5, whole sign-off with --record
+     - GDS, SIGNOFF PASS for ec_lane, ec_lane_nominal, sentosa_ec and sentosa_ec_l4, own checks passed
+     - 0 (sentosa_ec +0.741, func_a112 +0.267; sentosa_ec_l4 +0.818, func_a112 +0.304)
+     - 0
+     - +0.202 (sentosa_ec), +0.084 (sentosa_ec_l4)
+     - 45 (sentosa_ec), 3 (sentosa_ec_l4)
+     - 0
+     - 2,232,767 (sentosa_ec), 2,612,697 (sentosa_ec_l4)
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -
