@@ -3,7 +3,7 @@ Integration notes
 
 sentosa-ec is placed on the amplifier die as one hard block beside the converter macro. The converter buses and both sample clocks enter on its west edge, the APB bus from the housekeeping controller on its north edge and the scan port on its south edge. The block has one supply pair, and its supply pins are TopMetal1 straps that the chip feeds from its own TopMetal2. The ports and registers are specified in the interface specification, and the block's internal floorplan, grid and clock tree are derived in the specification. Every figure below names the run that made it.
 
-The current layouts are top r16 of sentosa_ec, with three lanes, and l4 r2 of sentosa_ec_l4, with four. Both are built from the RTL with the repaired reset handling and COMMITTED status bit, and both place lane r5. Figures that were not measured again on these layouts name the earlier layout or release run that they come from, and top r9 and top r13 have top r16's outline, pins and grid.
+The current layouts are top r17 of sentosa_ec, with three lanes, and l4 r3 of sentosa_ec_l4, with four. Both are built from the RTL that holds pclk register accesses (reads as well as writes) during the pclk reset, and both place lane r5. Figures that were not measured again on these layouts name the earlier layout or release run that they come from, and top r9 and top r13 have top r17's outline, pins and grid.
 
 sentosa_ec_l4 is built from the same commit as sentosa_ec and keeps its ports, registers, clocks, resets, modes and constraints. Its outline, pins, grid, chains and spares are given in `Four-lane derivative`_ at the end of these notes, and every other section describes sentosa_ec.
 
@@ -33,7 +33,7 @@ Release 1.0's block was 1484.16 x 2226.24 um with its core from (9.60, 11.34) to
 Pins
 ----
 
-Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r16, release 2.2 run, where they are the same as in every layout since top r13.
+Every signal pin is a 0.20 um wide rectangle that reaches 0.72 um into the die from its edge. The positions below are pin centres along the edge. They are set by rule in the floorplan and were read from the routed DEF of top r17, release 2.3 run, where they are the same as in every layout since top r13.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ It took each crossing as an ideal supply, 254 for VDD (two of them on the short 
 
 The requirement allows 3% static IR drop per rail. The block shares it out as 2% at the top level and 1% inside each lane, because the drops of the two levels add. The chip's own drop down to its TopMetal2 straps is outside this share.
 
-Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 81.31 mW. At 102.4 MHz the block draws 73.97 mW with each lane counted at the 6.16 mW of the lane's whole sign-off at the nominal clock, and the top's largest drop is 0.198% on VSS (top r16, release 2.2 run).
+Sign-off judges power and IR drop at the speed grade, in func_a112, running the sustained workload (test=workload) with clk_a at 8.87784 ns, because the faster clock draws the most current, and ``make signoff`` repeats both at the nominal clock in func_a. The drops are static, at the typical corner. At the grade each lane counts with the 6.77 mW of its own sign-off run, and the block draws 79.52 mW. At 102.4 MHz the block draws 72.35 mW with each lane counted at the 6.16 mW of the lane's whole sign-off at the nominal clock, and the top's largest drop is 0.196% on VSS (top r17, release 2.3 run).
 
 .. list-table::
    :header-rows: 1
@@ -121,14 +121,14 @@ Sign-off judges power and IR drop at the speed grade, in func_a112, running the 
      - run
    * - top, VDD / VSS
      - 2%
-     - 1.68 mV (0.140%) / 2.61 mV (0.218%)
-     - 1.53 mV (0.127%) / 2.37 mV (0.198%), with the lanes' power counted
-     - top r16, release 2.2 run
+     - 1.77 mV (0.148%) / 2.59 mV (0.216%)
+     - 1.61 mV (0.134%) / 2.36 mV (0.196%), with the lanes' power counted
+     - top r17, release 2.3 run
    * - lane, VDD / VSS
      - 1%
      - 0.601 mV (0.050%) / 0.790 mV (0.066%)
      - 0.546 mV (0.046%) / 0.718 mV (0.060%)
-     - lane r5, release 2.2 run (ec_lane and ec_lane_nominal)
+     - lane r5, release 2.3 run (ec_lane and ec_lane_nominal)
 
 Clocks
 ------
@@ -173,7 +173,7 @@ Clocks
      - 1.5 ns (3%)
      - 0.05 ns
 
-The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. In top r13 their half-cycle paths kept 4.08 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.50 ns high at a lane's clock pin) kept 4.45 ns. Every mode is met in sign-off (top r16, release 2.2 run), func_a112's 4.44 ns half period included. Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
+The four clocks are asynchronous to each other. The constraints assume a 50% duty cycle for every clock and no source latency, and the uncertainty is the only allowance for jitter. Only the two enable flops of the clock mux use the falling edge. In top r13 their half-cycle paths kept 4.08 ns of clk_a's 4.88 ns half period and 5.54 ns of clk_b's 6.51 ns at the slow corner, and the tightest pulse-width check (0.50 ns high at a lane's clock pin) kept 4.45 ns. Every mode is met in sign-off (top r17, release 2.3 run), func_a112's 4.44 ns half period included. Every other path runs from rising edge to rising edge. The constraints drive each clock pin with an sg13g2_buf_8.
 
 The converter buses are timed at the block's pins, against the edge of the selected clock at the block's own clk_a or clk_b pin. Any skew between the converter macro's clock and that pin is the chip's to close.
 
@@ -195,7 +195,7 @@ The converter buses are timed at the block's pins, against the edge of the selec
 
 APB inputs and outputs take 20 ns of pclk, and the scan ports 25 ns of scan_clk. Inputs are driven by an sg13g2_buf_4 in the constraints, and each output is loaded with 20 fF.
 
-Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (flat clock check of top r16, release 2.2 run, with lane r5, 5,575 clock pins, late arrival with the 5% derate):
+Inside the block, clk_a and clk_b reach every core register and SRAM clock pin of both levels through the clock mux, the test mux and one tree. Measured flat over both levels from the clk_a or clk_b pin (flat clock check of top r17, release 2.3 run, with lane r5, 5,572 clock pins, late arrival with the 5% derate):
 
 .. list-table::
    :header-rows: 1
@@ -206,20 +206,20 @@ Inside the block, clk_a and clk_b reach every core register and SRAM clock pin o
      - skew (ns)
    * - func_a and func_a112, from clk_a
      - slow
-     - 2.155 to 2.365
-     - 0.210
+     - 2.149 to 2.410
+     - 0.261
    * - func_a and func_a112, from clk_a
      - fast
-     - 0.955 to 1.080
-     - 0.125
+     - 0.939 to 1.083
+     - 0.144
    * - func_b, from clk_b
      - slow
-     - 2.141 to 2.350
-     - 0.210
+     - 2.143 to 2.404
+     - 0.261
    * - func_b, from clk_b
      - fast
-     - 0.950 to 1.075
-     - 0.125
+     - 0.936 to 1.080
+     - 0.144
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew, mux included, in every functional mode. The tree does not depend on the period, so func_a and func_a112 read the same.
 
@@ -284,9 +284,9 @@ What the chip must guarantee
 Clock switch results
 --------------------
 
-The switch was swept on the routed top (top r16, release 2.2 run, on lane r5) with delays from sign-off's extraction at the slow and fast corners, while converter samples flowed and the output was checked (``make switch-check``). The sweep takes the two frequencies as settings and derives the periods and the beat from them, and it ran with clk_a at 102.4 MHz and at 112.64 MHz, each against clk_b at 76.8 MHz. At 102.4 MHz the two clocks are 4:3 and their edges repeat every 39.0625 ns. At 112.64 MHz they are 22:15 and repeat every 195.3125 ns.
+The switch was swept on the routed top (top r17, release 2.3 run, on lane r5) with delays from sign-off's extraction at the slow and fast corners, while converter samples flowed and the output was checked (``make switch-check``). The sweep takes the two frequencies as settings and derives the periods and the beat from them, and it ran with clk_a at 102.4 MHz and at 112.64 MHz, each against clk_b at 76.8 MHz. At 102.4 MHz the two clocks are 4:3 and their edges repeat every 39.0625 ns. At 112.64 MHz they are 22:15 and repeat every 195.3125 ns.
 
-Each run places 21 switches in each direction, with both sources at 50/50, 45/55 and 55/45 duty: one not aimed, 16 spread evenly over the beat and 4 within 50 ps of a synchronizer clock edge. At 112.64 MHz the 16 lie 12.21 ns apart. Taken within one period of each source they leave no gap over 1.11 ns of clk_a or 0.82 ns of clk_b (2.44 and 0.82 ns at 102.4 MHz). The limit for a phase is the shortest phase of clk_a alone at the same point, which is the shorter source's own phase after the rise and fall delays of the path. clk_core is probed at one register clock pin on each of the 859 clock nets behind the tree, the lanes' nets included, and at the three lane clock gates, 862 probes in all. A switch is counted in cycles of clk_b from the pclk edge of the write to the first rising edge of the new source.
+Each run places 21 switches in each direction, with both sources at 50/50, 45/55 and 55/45 duty: one not aimed, 16 spread evenly over the beat and 4 within 50 ps of a synchronizer clock edge. At 112.64 MHz the 16 lie 12.21 ns apart. Taken within one period of each source they leave no gap over 1.11 ns of clk_a or 0.82 ns of clk_b (2.44 and 0.82 ns at 102.4 MHz). The limit for a phase is the shortest phase of clk_a alone at the same point, which is the shorter source's own phase after the rise and fall delays of the path. clk_core is probed at one register clock pin on each of the 918 clock nets behind the tree, the lanes' nets included, and at the three lane clock gates, 921 probes in all. A switch is counted in cycles of clk_b from the pclk edge of the write to the first rising edge of the new source.
 
 .. list-table:: clk_a at 102.4 MHz against clk_b at 76.8 MHz
    :header-rows: 1
@@ -300,46 +300,46 @@ Each run places 21 switches in each direction, with both sources at 50/50, 45/55
      - longest switch B to A, mux / clk_core (cycles)
    * - slow
      - 50/50
-     - 4.914 / 4.838
-     - 4.850 / 4.804
-     - 4.850 / 4.804
-     - 4.85 / 4.99
-     - 4.69 / 4.84
+     - 4.913 / 4.873
+     - 4.851 / 4.803
+     - 4.851 / 4.803
+     - 4.89 / 5.03
+     - 4.73 / 4.88
    * - slow
      - 45/55
-     - 4.426 / 4.349
-     - 5.339 / 5.293
-     - 4.426 / 4.349
-     - 4.85 / 4.99
-     - 4.69 / 4.84
+     - 4.425 / 4.384
+     - 5.340 / 5.292
+     - 4.425 / 4.384
+     - 4.89 / 5.03
+     - 4.73 / 4.88
    * - slow
      - 55/45
-     - 5.403 / 5.326
-     - 4.362 / 4.316
-     - 4.362 / 4.316
-     - 4.85 / 4.99
-     - 4.69 / 4.84
+     - 5.402 / 5.361
+     - 4.363 / 4.315
+     - 4.363 / 4.315
+     - 4.89 / 5.03
+     - 4.73 / 4.88
    * - fast
      - 50/50
-     - 4.894 / 4.863
-     - 4.870 / 4.846
-     - 4.870 / 4.846
-     - 4.79 / 4.86
-     - 4.64 / 4.70
+     - 4.893 / 4.873
+     - 4.871 / 4.844
+     - 4.871 / 4.844
+     - 4.81 / 4.87
+     - 4.65 / 4.72
    * - fast
      - 45/55
-     - 4.406 / 4.374
-     - 5.359 / 5.335
-     - 4.406 / 4.374
-     - 4.79 / 4.86
-     - 4.64 / 4.70
+     - 4.405 / 4.384
+     - 5.360 / 5.333
+     - 4.405 / 4.384
+     - 4.81 / 4.87
+     - 4.65 / 4.72
    * - fast
      - 55/45
-     - 5.383 / 5.351
-     - 4.382 / 4.358
-     - 4.382 / 4.358
-     - 4.79 / 4.86
-     - 4.64 / 4.70
+     - 5.382 / 5.361
+     - 4.383 / 4.356
+     - 4.383 / 4.356
+     - 4.81 / 4.87
+     - 4.65 / 4.72
 
 .. list-table:: clk_a at 112.64 MHz against clk_b at 76.8 MHz
    :header-rows: 1
@@ -353,55 +353,55 @@ Each run places 21 switches in each direction, with both sources at 50/50, 45/55
      - longest switch B to A, mux / clk_core (cycles)
    * - slow
      - 50/50
-     - 4.470 / 4.394
-     - 4.406 / 4.360
-     - 4.406 / 4.360
-     - 4.79 / 4.93
-     - 4.49 / 4.63
+     - 4.469 / 4.429
+     - 4.407 / 4.359
+     - 4.407 / 4.359
+     - 4.83 / 4.97
+     - 4.53 / 4.67
    * - slow
      - 45/55
-     - 4.027 / 3.950
-     - 4.850 / 4.804
-     - 4.027 / 3.950
-     - 4.47 / 4.61
-     - 4.49 / 4.63
+     - 4.026 / 3.985
+     - 4.851 / 4.803
+     - 4.026 / 3.985
+     - 4.51 / 4.66
+     - 4.53 / 4.67
    * - slow
      - 55/45
-     - 4.914 / 4.837
-     - 3.963 / 3.917
-     - 3.963 / 3.917
-     - 4.79 / 4.93
-     - 4.49 / 4.63
+     - 4.913 / 4.872
+     - 3.964 / 3.916
+     - 3.964 / 3.916
+     - 4.83 / 4.97
+     - 4.53 / 4.67
    * - fast
      - 50/50
-     - 4.450 / 4.419
-     - 4.426 / 4.402
-     - 4.426 / 4.402
-     - 4.42 / 4.48
+     - 4.449 / 4.429
+     - 4.427 / 4.400
+     - 4.427 / 4.400
      - 4.43 / 4.50
+     - 4.45 / 4.51
    * - fast
      - 45/55
-     - 4.007 / 3.975
-     - 4.870 / 4.846
-     - 4.007 / 3.975
-     - 4.42 / 4.48
+     - 4.006 / 3.985
+     - 4.871 / 4.844
+     - 4.006 / 3.985
      - 4.43 / 4.50
+     - 4.45 / 4.51
    * - fast
      - 55/45
-     - 4.894 / 4.862
-     - 3.983 / 3.959
-     - 3.983 / 3.959
-     - 4.73 / 4.80
-     - 4.43 / 4.50
+     - 4.893 / 4.872
+     - 3.984 / 3.957
+     - 3.984 / 3.957
+     - 4.75 / 4.81
+     - 4.45 / 4.51
 
-No phase was shorter than its limit. The longest switch took 4.99 cycles of clk_b with clk_a at 102.4 MHz and 4.93 at 112.64 MHz, against 8. At either frequency a switch towards a source that is not running leaves both sides off and core accesses end with pslverr, and it completes 2.00 to 2.01 cycles of clk_b after that source's first edge, with the held write then taking effect. A selected source that stops, high or low, keeps its side on, core accesses end with pslverr and a switch away never finishes. While rst_n is low both enables and the mux output are 0, after rst_n CLK_SEL reads 0, and a write of CLK_SEL then brings up the running source. The sources keep one start offset to each other, and metastability is not modelled.
+No phase was shorter than its limit. The longest switch took 5.03 cycles of clk_b with clk_a at 102.4 MHz and 4.97 at 112.64 MHz, against 8. At either frequency a switch towards a source that is not running leaves both sides off and core accesses end with pslverr, and it completes 2.00 to 2.01 cycles of clk_b after that source's first edge, with the held write then taking effect. A selected source that stops, high or low, keeps its side on, core accesses end with pslverr and a switch away never finishes. While rst_n is low both enables and the mux output are 0, after rst_n CLK_SEL reads 0, and a write of CLK_SEL then brings up the running source. The sources keep one start offset to each other, and metastability is not modelled.
 
 The locked testbench's own switch runs keep clk_a at its nominal period, because they bound the shortest phase by the period they are given. The grade's switch is covered by the sweep above.
 
 Timing exceptions
 -----------------
 
-The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period at 102.4 MHz in every mode, the grade's included, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the four modes, each with a reason and each matching paths, and 606 excepted endpoints (top r16, release 2.2 run).
+The constraints of each mode are in ``constraints/``, arranged by clock and interface, with the reason beside every exception. Every crossing bound is ``set_max_delay 9.765625 -ignore_clock_latency``, one clk_a period at 102.4 MHz in every mode, the grade's included, paired with ``set_false_path -hold`` on the same paths. Sign-off's exceptions check finds 32 exceptions over the four modes, each with a reason and each matching paths, and 606 excepted endpoints (top r17, release 2.3 run).
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +430,12 @@ The constraints of each mode are in ``constraints/``, arranged by clock and inte
      - ``set_case_analysis 1`` on scan_mode
      - the functional clocks' paths through the test muxes
      - scan mode hands clk_core and clk_apb to scan_clk
-     - scan check (top r16, release 2.2 run)
+     - scan check (top r17, release 2.3 run)
    * - func_a, func_a112, func_b
      - ``set_disable_timing -from CLK -to SCD`` on every scan flop
      - every chain hop, inside clk_a (or clk_b), inside pclk and between them
      - the timer ignores scan_en in the SCD check, and with scan_en held low no hop carries data
-     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, top r16, release 2.2 run). Every hop is timed in shift (+3.568 ns setup, +0.197 ns hold, top r16, release 2.2 run) and shifted by the scan check
+     - proof: sign-off's equivalence of the final netlist with the RTL, with scan_en held at 0, shows that no SCD input reaches a register in these modes (equiv 6 of 6, rtl 7 of 7, top r17, release 2.3 run). Every hop is timed in shift (+3.510 ns setup, +0.202 ns hold, top r17, release 2.3 run) and shifted by the scan check
    * - all
      - bound on paths from rst_n and presetn, which take a zero input delay on the APB clock as their start
      - the ports into the reset synchronizers
@@ -523,9 +523,9 @@ With scan_mode high the core and the APB registers run on scan_clk, and scan_en 
      - u_lane2 (512)
      - 708
 
-The scan check (``make scan-check``) traced these chains in top r16, release 2.2 run, with lane r5, and every chain returned its pattern exactly at the slow and the fast corner. The top's own chain segments hold 4,127 scan flops, the 12 registers that revision 2 added for OUT_CLIP among them, and the lanes 1,536. Each chain has an even number of inverting links, so data leaves a chain as it entered.
+The scan check (``make scan-check``) traced these chains in top r17, release 2.3 run, with lane r5, and every chain returned its pattern exactly at the slow and the fast corner. The top's own chain segments hold 4,127 scan flops, the 12 registers that revision 2 added for OUT_CLIP among them, and the lanes 1,536. Each chain has an even number of inverting links, so data leaves a chain as it entered.
 
-scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.568 ns of setup (slow) and +0.197 ns of hold (fast) (top r16, release 2.2 run).
+scan_in and scan_en are timed as inputs on scan_clk, valid 0 to 25 ns after its edge, and scan_out as an output required 25 ns before the next edge. scan_en also drives the clock gates' test enable, so the lanes' gated clocks run in shift. Capture runs at scan_clk's 20 MHz, and shift mode times both shift and capture paths with scan_en free. scan_mode is not timed. It is static in every mode, set by case analysis, and the chip changes it only while scan_clk is stopped. With scan_mode high, shift closes at +3.510 ns of setup (slow) and +0.202 ns of hold (fast) (top r17, release 2.3 run).
 
 Spare cells
 -----------
@@ -534,17 +534,17 @@ In release 2.0 revision 2's registers are ordinary RTL registers (IRQ_STATUS[3],
 
 The base carries 31 spare clusters at the top, one every 180 um over the standard-cell area, and 2 in each lane (specification, "Spare cells"). A cluster holds two sg13g2_sdfrbpq_1 flops, six NAND2, six NOR2, two inverters, a MUX2, an XOR2, an A21OI, an O21AI, a BUF2 and a delay cell, with its own low and high tie cells. That makes 682 spare cells at the top and 44 in each lane, ties not counted. The gates and ties are dont_touch. The flops are sinks of the clock tree of the registers around their cluster, so a metal-only change touches no clock buffer, and no spare is on a scan chain.
 
-The top's spare flops hang on both of its trees after the clock tree is built (spare report, top r16, release 2.2 run):
+The top's spare flops hang on both of its trees after the clock tree is built (spare report, top r17, release 2.3 run):
 
-- pclk's tree: 10 flops, both flops of the five clusters nearest the APB registers (spare_r08_c00, spare_r09_c00, spare_r09_c01, spare_r10_c00 and spare_r10_c01),
-- the core tree: the other 52.
+- pclk's tree: 13 flops, both flops of the five clusters nearest the APB registers (spare_r06_c02, spare_r07_c01, spare_r07_c02, spare_r08_c05 and spare_r09_c01) and one flop of each of spare_r08_c00, spare_r08_c06 and spare_r09_c00, where the two trees meet,
+- the core tree: the other 49.
 
-Each lane's 4 spare flops are on the lane's gated clock (spare report on lane r5, release 2.2 run). None of the spares is used.
+Each lane's 4 spare flops are on the lane's gated clock (spare report on lane r5, release 2.3 run). None of the spares is used.
 
 Hand-off views
 --------------
 
-``make handoff`` builds one hand-off folder for each product, ``build/handoff/sentosa_ec/`` and ``build/handoff/sentosa_ec_l4/``, from the routed databases of both levels (for sentosa_ec top r16 and lane r5) and sign-off's extraction of them, and writes ``MANIFEST.txt`` in each. The lane's files are written once, into ``build/handoff/ec_lane/``, before either product starts, and are then copied into both folders, so both products hand over the same lane views. The manifest names the product and its lane count, the commit, the runs the layouts come from, and each file's size, checksum and origin. The top module of both products is sentosa_ec, so both folders hold the files below under the same names. ``make handoff HANDOFF_PRODUCTS=sentosa_ec`` builds one product's folder alone.
+``make handoff`` builds one hand-off folder for each product, ``build/handoff/sentosa_ec/`` and ``build/handoff/sentosa_ec_l4/``, from the routed databases of both levels (for sentosa_ec top r17 and lane r5) and sign-off's extraction of them, and writes ``MANIFEST.txt`` in each. The lane's files are written once, into ``build/handoff/ec_lane/``, before either product starts, and are then copied into both folders, so both products hand over the same lane views. The manifest names the product and its lane count, the commit, the runs the layouts come from, and each file's size, checksum and origin. The top module of both products is sentosa_ec, so both folders hold the files below under the same names. ``make handoff HANDOFF_PRODUCTS=sentosa_ec`` builds one product's folder alone.
 
 .. list-table::
    :header-rows: 1
@@ -568,14 +568,14 @@ Hand-off views
 
 Each Liberty view is written from the routed database in a session of its own, one corner a session, from the mode's constraints without their driving cells. The top's views link the lane's views of the same hand-off, so both levels are timed on sign-off's extraction. The lane's functional views come from its functional constraints as its flow wrote them, which hold scan_en at 0 and leave the lane no scan_en arcs. The top's shift views therefore link the lane's shift views, which are written from the lane's shift constraints as sign-off read them. The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner, as in sign-off.
 
-A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. The flat session takes the top's hierarchical instances as its lanes, whatever their instance names, and fails unless each is a lane and their count is the product's. The check also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.2 run every port of sentosa_ec (top r16) in every mode and corner read within 9.1 ps of flat timing (scan_out[6], clock to output, func_b at the slow corner), the converter and APB ports within 1.0 ps, and both LEFs agreed with their DEFs.
+A views check runs with the hand-off. It times each Liberty view of the top, in every mode and at every corner, at its ports and holds it to flat timing of both routed netlists on sign-off's extraction, within 20 ps or 2%, whichever is larger. The flat session takes the top's hierarchical instances as its lanes, whatever their instance names, and fails unless each is a lane and their count is the product's. The check also holds each LEF abstract to its routed DEF (outline, pins and obstructed layers). The hand-off fails when the check fails, and the manifest records its verdict. In the release 2.3 run every port of sentosa_ec (top r17) in every mode and corner read within 8.6 ps of flat timing (scan_out[7], clock to output, func_a and func_a112 at the slow corner), the converter and APB ports within 1.5 ps, and both LEFs agreed with their DEFs.
 
 Four-lane derivative
 --------------------
 
 sentosa_ec_l4 is sentosa_ec with a fourth correlation lane, built from the same commit as a second chip option. Its RTL, ports, register map, clocks, resets, modes and constraints are sentosa_ec's, and its four lanes are copies of the same hardened lane (lane r5) with its outline, pins and layout. The top module keeps the name sentosa_ec, so the GDS cell, the LEF macro and the Liberty cell carry that name in both products. Software tells them apart by ID.LANES.
 
-The figures in this section are those of the derivative's layout in l4 r2, release 2.2 run, except the hand-off figures, which name their own run. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
+The figures in this section are those of the derivative's layout in l4 r3, release 2.3 run, except the hand-off figures, which name their own run. Its pins are set by rule from the outline and the macro placement, so they move only if those change.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +605,7 @@ The figures in this section are those of the derivative's layout in l4 r2, relea
      - 705 to 709 flops
      - 784 to 788 flops
    * - top spare clusters
-     - 31, 10 spare flops on pclk's tree
+     - 31, 13 spare flops on pclk's tree
      - 29, 10 spare flops on pclk's tree
 
 The fourth lane is instantiated in a generate block, so its instance name is g_lane3.u_lane3 in the netlists, the DEF and the SPEF. A chip script that finds the lanes by name must match all four (``*u_lane*``), not list u_lane0 to u_lane3.
@@ -720,24 +720,24 @@ The 18 straps west of the lanes run the full height of the die. The 21 over the 
      - run
    * - block power, four lanes counted
      -
-     - 85.63 mW (6.77 mW a lane)
-     - 77.90 mW (6.16 mW a lane)
-     - l4 r2, release 2.2 run: sign-off and nominal power run
+     - 88.43 mW (6.77 mW a lane)
+     - 80.45 mW (6.16 mW a lane)
+     - l4 r3, release 2.3 run: sign-off and nominal power run
    * - IR drop, top (VDD / VSS)
      - 2%
-     - 1.30 mV (0.108%) / 1.14 mV (0.095%)
-     - 1.18 mV (0.099%) / 1.04 mV (0.087%)
-     - l4 r2, release 2.2 run, the same runs
+     - 1.34 mV (0.112%) / 1.15 mV (0.096%)
+     - 1.22 mV (0.102%) / 1.04 mV (0.087%)
+     - l4 r3, release 2.3 run, the same runs
    * - IR drop, lane
      - 1%
      - 0.79 mV (0.066%)
      - 0.72 mV (0.060%)
-     - lane r5, release 2.2 run (the same lane)
+     - lane r5, release 2.3 run (the same lane)
 
 Scan
 ~~~~
 
-The block has 8 chains, as sentosa_ec, and each lane's 512 flops form one segment at the start of one of the last four chains, so that every chain ends on one of the top's own flops near its scan_out pin. The chains below were traced in the routed netlist of l4 r2, release 2.2 run, by the scan check with layout delays (``make PRODUCT=sentosa_ec_l4 scan-check``), which shifted every bit through at both corners.
+The block has 8 chains, as sentosa_ec, and each lane's 512 flops form one segment at the start of one of the last four chains, so that every chain ends on one of the top's own flops near its scan_out pin. The chains below were traced in the routed netlist of l4 r3, release 2.3 run, by the scan check with layout delays (``make PRODUCT=sentosa_ec_l4 scan-check``), which shifted every bit through at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -772,9 +772,9 @@ The top's own segments hold 4,242 scan flops and the lanes 2,048. The 14 flops o
 Spare cells
 ~~~~~~~~~~~
 
-The spares follow sentosa_ec's clusters and 180 um pitch. The top has 29 clusters, 638 spare cells with 58 flops, and each lane keeps its 2 clusters and 44 cells. The spare report on the routed DEF (l4 r2, release 2.2 run) puts 10 spare flops on pclk's tree, both flops of spare_r07_c01, spare_r07_c02, spare_r08_c02, spare_r09_c02 and spare_r10_c02, and the other 48 on the core tree. None of the spares is used.
+The spares follow sentosa_ec's clusters and 180 um pitch. The top has 29 clusters, 638 spare cells with 58 flops, and each lane keeps its 2 clusters and 44 cells. The spare report on the routed DEF (l4 r3, release 2.3 run) puts 10 spare flops on pclk's tree, both flops of spare_r07_c01, spare_r07_c02, spare_r08_c02, spare_r09_c02 and spare_r10_c02, and the other 48 on the core tree. None of the spares is used.
 
 Hand-off
 ~~~~~~~~
 
-The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On l4 r2 (``make handoff`` in the release 2.2 run) the views check read every port of every mode and corner within 7.6 ps of flat timing (scan_in[5] setup in shift at the slow corner), the converter and APB ports within 1.4 ps, and both LEFs agreed with their DEFs. In the functional modes scan_in[4] to [7], which begin the chains in the lanes, are untimed in the views as in flat timing, since the lane's functional views leave scan_in untimed with scan_en at 0.
+The derivative's views are in ``build/handoff/sentosa_ec_l4/``, with the same files and modes as sentosa_ec's and the same lane files. On l4 r3 (``make handoff`` in the release 2.3 run) the views check read every port of every mode and corner within 7.3 ps of flat timing (scan_in[4] setup in shift at the slow corner), the converter and APB ports within 3.6 ps, and both LEFs agreed with their DEFs. In the functional modes scan_in[4] to [7], which begin the chains in the lanes, are untimed in the views as in flat timing, since the lane's functional views leave scan_in untimed with scan_en at 0.
