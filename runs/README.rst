@@ -370,6 +370,14 @@ its outline at the top.
      - 45 (sentosa_ec), 3 (sentosa_ec_l4)
      - 0
      - 2,232,767 (sentosa_ec), 2,612,697 (sentosa_ec_l4)
+   * - release 2.3 run (`top r17 and l4 r3 <top_r17.rst>`_ on lane r5), commit 24301c0 from an empty build folder
+     - GDS, SIGNOFF PASS for ec_lane, ec_lane_nominal, sentosa_ec and sentosa_ec_l4 (release bars), own checks and hand-off views check of both products passed
+     - 0 (sentosa_ec +0.741, func_a112 +0.267; sentosa_ec_l4 +0.818, func_a112 +0.304)
+     - 0
+     - +0.202 (sentosa_ec), +0.084 (sentosa_ec_l4)
+     - as r17 and l4 r3
+     - 0
+     - as r17 and l4 r3
    * - `placement checks <placement_checks.rst>`_ on top r1 (beside)
      - global placement
      -

@@ -109,6 +109,20 @@ Against l4 r2, l4 r3's reference capture RAM read lost 0.078 ns (0.288 against 0
 flat insertion rose to 2.631 ns (2.544 ns); both stay inside their limits and are listed as thin
 margins in the README.
 
+Release 2.3 run
+---------------
+
+The release run of commit 24301c0, from a clean checkout and an empty build folder (17:08 to
+18:12 UTC), rebuilt both layouts and the lane equal byte for byte to the development build, and
+ended SIGNOFF PASS for ec_lane, ec_lane_nominal, sentosa_ec and sentosa_ec_l4 with the release
+bars (31 checks at each top, record 24 of 24 repeated); every sign-off figure but the
+simulation time and every own-check figure above repeated. ``make handoff`` passed its views
+check for both products, every port within 8.6 ps (sentosa_ec, scan_out[7]) and 7.3 ps
+(sentosa_ec_l4, scan_in[4]) of flat timing, LEFs equal to the DEFs. ``make handoff-bad`` failed
+each broken copy; the copy on the lane's flow views, listed as a miss on sentosa_ec_l4, failed on
+l4 r3 as on l4 r2 (scan_en setup in shift 1,987 ps off). The log excerpt is
+runs/release_2_3_signoff.txt.
+
 Pictures
 --------
 
